@@ -1,0 +1,512 @@
+Interface
+=========
+
+``tic_icache`` has one clock, ``clk``, and one reset, ``rst_n``. Every port is
+sampled or driven on the rising edge of ``clk``. Latencies below count clock
+edges after the edge that accepts a request at the pins (edge 0).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 8 62
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - 1.067 GHz functional clock, 100 MHz in scan shift
+   * - ``rst_n``
+     - in
+     - 1
+     - reset, active low, asserted asynchronously, released synchronously inside
+   * - ``fetch_req_valid``
+     - in
+     - 1
+     - fetch request
+   * - ``fetch_req_ready``
+     - out
+     - 1
+     - high when requests are accepted (registered)
+   * - ``fetch_req_addr``
+     - in
+     - 39
+     - virtual address; bits 4:0 are not used, the 32-byte block is returned
+   * - ``fetch_req_asid``
+     - in
+     - 16
+     - address space identifier
+   * - ``fetch_rsp_valid``
+     - out
+     - 1
+     - response, exactly 7 cycles after the request was accepted
+   * - ``fetch_rsp_status``
+     - out
+     - 3
+     - see `Fetch status`_
+   * - ``fetch_rsp_data``
+     - out
+     - 256
+     - the 32-byte block, byte ``i`` on bits ``8i+7:8i``; meaningful on a hit
+   * - ``miss_req_valid``
+     - out
+     - 1
+     - miss request to L2
+   * - ``miss_req_ready``
+     - in
+     - 1
+     - L2 takes the request in a cycle where valid and ready are both high
+   * - ``miss_req_addr``
+     - out
+     - 33
+     - virtual line address, bits 38:6
+   * - ``miss_req_asid``
+     - out
+     - 16
+     - ASID of the missing fetch
+   * - ``miss_req_id``
+     - out
+     - 5
+     - fill-buffer entry, ``{bank[2:0], entry[1:0]}``
+   * - ``fill_valid``
+     - in
+     - 1
+     - one fill beat; needs a fill credit
+   * - ``fill_id``
+     - in
+     - 5
+     - id of the miss that the fill answers
+   * - ``fill_beat``
+     - in
+     - 1
+     - 0 for bytes 0 to 31 of the line, 1 for bytes 32 to 63
+   * - ``fill_paddr``
+     - in
+     - 44
+     - physical address of the line; bits 43:12 are used, see `Fill`_
+   * - ``fill_global``
+     - in
+     - 1
+     - the page is global (matches every ASID)
+   * - ``fill_error``
+     - in
+     - 2
+     - bit 0 denied, bit 1 corrupt
+   * - ``fill_data``
+     - in
+     - 256
+     - 32 bytes of the beat, byte ``i`` on bits ``8i+7:8i``
+   * - ``fill_credit``
+     - out
+     - 1
+     - one pulse returns one fill credit
+   * - ``snoop_valid``
+     - in
+     - 1
+     - one snoop packet; needs a snoop credit
+   * - ``snoop_op``
+     - in
+     - 3
+     - operation, see `Snoop operations`_
+   * - ``snoop_addr``
+     - in
+     - 44
+     - physical address, ASID or configuration word, by operation
+   * - ``snoop_credit``
+     - out
+     - 1
+     - one pulse returns one snoop credit
+   * - ``snoop_ack_valid``
+     - out
+     - 1
+     - acknowledge, one for each snoop packet, in packet order
+   * - ``snoop_ack_status``
+     - out
+     - 2
+     - see `Snoop operations`_
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable; held at 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 16
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - scan chain outputs
+
+Every output is driven from a register, except ``scan_out``, which comes from
+the lock-up latch at the end of each chain.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - value
+     - meaning
+   * - ``FILL_ENTRIES``
+     - 2 (1 to 3)
+     - fill-buffer entries in each bank, a parameter of ``tic_bank``
+   * - fill credits
+     - 4
+     - fill beats that L2 may have in flight
+   * - snoop credits
+     - 4
+     - snoop packets that L2 may have in flight (the snoop queue depth)
+   * - fetch latency
+     - 7
+     - edges from acceptance to ``fetch_rsp_valid``
+   * - uncontended snoop latency
+     - 6
+     - edges from acceptance to ``snoop_ack_valid`` for an invalidate that
+       waits for nothing
+   * - sweep latency
+     - at most 40
+     - edges from acceptance to ``snoop_ack_valid`` for a sweep with no earlier
+       packet ahead of it
+
+Address fields
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - virtual address
+     - physical address
+   * - byte in 32-byte block
+     - 4:0
+     - 4:0
+   * - half line
+     - 5
+     - 5
+   * - bank
+     - 8:6
+     - 8:6
+   * - set in bank
+     - 13:9
+     - 13:9
+   * - tag
+     - 38:14
+     - 43:14
+
+Bits 11:0 of the virtual and physical address of one line are equal (4 KB
+pages), so both arrays use the same bank and bits 11:9 of the set. Bits 13:12
+may differ.
+
+Fetch
+-----
+
+A request is accepted in a cycle where ``fetch_req_valid`` and
+``fetch_req_ready`` are both high. ``fetch_req_ready`` is low during reset and
+rises at most 8 cycles after ``rst_n`` rises; after that it stays high, so the
+fetch unit can issue one request every cycle. Every accepted request gets one
+response 7 cycles later (``fetch_rsp_valid`` high at edge 7), in request order.
+There is no backpressure on the response.
+
+Fetch status
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``fetch_rsp_status``
+     - name
+     - meaning
+   * - 0
+     - hit
+     - ``fetch_rsp_data`` holds the block
+   * - 1
+     - miss
+     - the line is not cached; a miss request has been queued for it, or one is
+       already outstanding for the same virtual line and ASID. Replay after the
+       fill.
+   * - 2
+     - retry
+     - the bank could not complete the lookup. Replay at once.
+   * - 4
+     - access fault
+     - the line was filled with ``fill_error`` denied
+   * - 5
+     - hardware error
+     - the line was filled with ``fill_error`` corrupt, or a parity check failed
+   * - 3, 6, 7
+     - none
+     - never sent
+
+A lookup hits a line that is valid, whose virtual tag equals address bits
+38:14, and whose ASID equals ``fetch_req_asid`` or whose global bit is set.
+Retry is answered when:
+
+- a fill write, a sweep scan or an injection holds the bank's macros;
+- the lookup misses and no fill-buffer entry is free, or allocation is held
+  off by a sweep scan;
+- the lookup misses and the only entry for its virtual line and ASID carries a
+  sweep or drop mark (`Marks`_).
+
+With the tag check enabled, a lookup that finds a valid way with a failing
+virtual-tag parity answers hardware error, whether another way hits or not,
+and every such way is invalidated with its reverse entry. With the data check
+enabled, a hit whose data parity fails in any of the eight 32-bit words answers
+hardware error, and the line is invalidated with its reverse entry within 4
+cycles of the response. The next fetch then misses and refills from L2. A line
+filled with an error code is not invalidated by its hits: every hit answers
+the fault again until the line is evicted, snooped or swept.
+
+Miss
+----
+
+A miss request is a standard valid/ready transfer: ``miss_req_valid`` and its
+payload stay stable until ``miss_req_ready`` is high. ``miss_req_id`` names
+the fill-buffer entry that will take the fill. An id is not used again until its
+fill has been taken and released. L2 answers every miss request with exactly
+one fill of two beats, unless a reset intervenes.
+
+Fill
+----
+
+A fill is two beats, ``fill_beat`` 0 and 1, in either order and possibly
+interleaved with beats of other fills. Each beat needs one fill credit; after
+reset the cache returns 4 credits, one ``fill_credit`` pulse each, and returns a
+credit 2 cycles after each beat is taken. Beats are never refused: the cache
+takes a beat in every cycle where ``fill_valid`` is high.
+
+``fill_paddr``, ``fill_global`` and ``fill_error`` are the same on both beats.
+The cache takes physical address bits 43:12 from ``fill_paddr`` and bits 11:6
+from the virtual line address of the miss, so bits 11:0 of ``fill_paddr`` are
+not used. A fill that ends in error (``fill_error`` not 0) is written as an
+ordinary line that carries its error code: it is placed at the physical line
+``{fill_paddr[43:12], vaddr[11:6]}``, so L2 must send a physical address even
+when translation failed. We recommend ``fill_paddr[43:12]`` = 0 then; the
+line is then removed by a snoop of physical page 0 like any other line of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``fill_error``
+     - stored code
+     - later hits answer
+   * - 0
+     - none
+     - hit
+   * - 1 (denied)
+     - access fault
+     - access fault
+   * - 2 (corrupt), 3
+     - hardware error
+     - hardware error
+
+A fill is written once both beats have been taken. Before writing, the bank
+looks up the reverse set of the physical line. If the line is already cached
+(a synonym under another virtual address or ASID), that entry is the reverse
+victim; otherwise an invalid reverse way or the pseudo-LRU way is. The virtual
+victim is an invalid way of the virtual set or its pseudo-LRU way. Both victims,
+and the lines that they point to, are invalidated before the new line is
+written, so a physical line is cached at most once. A reverse entry whose
+parity fails counts as a match.
+
+A beat whose id names no allocated entry is dropped, and its credit is still
+returned.
+
+Snoop operations
+----------------
+
+A packet is taken in a cycle where ``snoop_valid`` is high. Each packet needs
+one snoop credit; after reset the cache returns 4 credits, one
+``snoop_credit`` pulse each, and returns one when a packet leaves the snoop
+queue. Every packet gets exactly one acknowledge, and acknowledges leave in
+packet order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 32 42
+
+   * - ``snoop_op``
+     - name
+     - ``snoop_addr``
+     - ``snoop_ack_status``
+   * - 0
+     - invalidate
+     - physical line, bits 43:6
+     - 1 hit (a line was invalidated) or 0 miss
+   * - 1
+     - sweep
+     - ASID, bits 15:0
+     - 2 done
+   * - 2
+     - invalidate all
+     - not used
+     - 2 done
+   * - 3
+     - configuration write
+     - configuration word (below)
+     - 2 done
+   * - 4
+     - inject
+     - physical line, bits 43:6; bit 5 half line; bit 0 array (0 virtual tag,
+       1 data)
+     - 2 done, or 3 failed
+   * - 5, 6, 7
+     - reserved
+     - not used
+     - 3 failed, with no other effect
+
+Configuration word, written by operation 3 and cleared to its reset value by
+reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - name
+     - reset
+     - meaning
+   * - 0
+     - ``tag_check``
+     - 1
+     - check virtual-tag parity on lookups and sweeps
+   * - 1
+     - ``data_check``
+     - 1
+     - check data parity on hits
+   * - 43:2
+     - reserved
+     - 0
+     - written as 0
+
+Reverse-tag parity is checked at all times, since a missed match there would
+leave a stale line.
+
+Invalidate
+~~~~~~~~~~
+
+The snoop looks up the reverse set of its physical line and invalidates the
+matching entry and its virtual line. A reverse entry whose parity fails counts
+as a match: the cache ignores the pointer stored in it, and invalidates the
+virtual line whose forward pointer names that reverse entry. If a buffered or
+in-progress fill of the same physical line exists in the bank, the snoop waits
+until every such entry has been released, written or not, and then probes. The
+acknowledge then reports whether a line was invalidated. An invalidate that
+waits for nothing is acknowledged at edge 6.
+
+Sweep
+~~~~~
+
+The sweep clears every valid line of the ASID that is not global, and every
+line whose virtual-tag parity fails (with the tag check enabled), with their
+reverse entries. Every allocated fill-buffer entry of that ASID receives the
+sweep mark. Lookups are answered retry and no entry is allocated until the
+scan ends. The acknowledge leaves at most 40 cycles after the sweep is
+accepted, if no earlier packet is ahead of it.
+
+Invalidate all
+~~~~~~~~~~~~~~
+
+Clears every valid bit in every bank, and gives every allocated fill-buffer
+entry the drop mark.
+
+Inject
+~~~~~~
+
+Looks up the physical line like an invalidate. If it is cached with good
+reverse parity and the check of the selected array is enabled, the cache reads
+the virtual-tag entry, or the data word of byte lane 0 to 3 in the selected
+half, and writes it back with its parity bit inverted; the status is done. The
+next lookup of the line then answers hardware error. Otherwise nothing is
+written and the status is failed (a reverse entry with failing parity is
+invalidated with its virtual line, as in an invalidate).
+
+Marks
+-----
+
+Each fill-buffer entry has two marks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mark
+     - set by
+     - when the fill completes
+   * - sweep
+     - a sweep of the entry's ASID
+     - written only if ``fill_global`` is 1
+   * - drop
+     - invalidate all
+     - never written
+
+A marked entry never satisfies a lookup. A fill that is already writing checks
+its marks again before it sets its valid bit.
+
+Reset
+-----
+
+``rst_n`` is asserted asynchronously and released synchronously by a two-stage
+synchroniser; the logic behind it is reset synchronously. The clock must run
+for at least 4 cycles while ``rst_n`` is low. Reset:
+
+- clears every valid bit, the pseudo-LRU state, the fill buffer, the snoop
+  queue, the completion table and the pipelines, and returns the configuration
+  word to its reset value;
+- holds ``fetch_req_ready``, ``fill_credit``, ``snoop_credit``,
+  ``miss_req_valid``, ``fetch_rsp_valid`` and ``snoop_ack_valid`` low until
+  every bank is out of reset. No port accepts a transfer during reset;
+- discards requests, fills and snoops in flight. The responses and
+  acknowledges of requests accepted before reset are never sent.
+
+There is one reset for the whole clock domain, and it covers L2's ends of the
+miss, fill and snoop channels. L2 must discard its outstanding misses, fills
+and snoops and reset its credit counts to 0 with the cache. After reset the
+cache returns 4 fill credits and 4 snoop credits, and ids start afresh.
+
+Ordering
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - requests that meet
+     - outcome
+   * - fetch and fill of one line
+     - A fetch that reaches the bank before the fill sets its valid bit answers
+       miss (entry outstanding) or retry (fill holds the bank); one after it
+       hits.
+   * - fill and snoop of one physical line
+     - A fill whose first beat reaches the pins before the snoop, or in the
+       same cycle, is waited for: the snoop invalidates the line after the fill
+       has been written or released. A fill whose first beat comes later is
+       not seen by the snoop and is written.
+   * - two fills of one physical line
+     - The second finds the first in the reverse set and evicts it with its
+       virtual line: the physical line is cached at most once.
+   * - snoop and snoop
+     - Acknowledges leave in packet order. Invalidates issue in order, one at a
+       time to each bank, and may overlap in different banks. A sweep,
+       invalidate-all, configuration write or injection waits for every
+       earlier packet and holds later ones until it completes.
+   * - sweep and fill
+     - Entries of the ASID get the sweep mark. A fill that is writing costs the
+       sweep at most one cycle and checks the mark before it sets its valid
+       bit; fills that have not started wait until the scan ends.
+   * - sweep and lookup
+     - Lookups are answered retry during the scan, and no entry is allocated.
+   * - invalidate all and buffered fills
+     - Every allocated entry gets the drop mark and is released unwritten.
+   * - injection and traffic
+     - Lookups are answered retry while the injection holds the bank; the
+       injection is ordered with other packets like a sweep.
+   * - fill for an unallocated id
+     - Dropped, credit returned.
+   * - parity invalidation and fill
+     - The line is invalidated by set and way. If a fill has already replaced
+       it, the new line is invalidated and fetched again; nothing stale
+       remains.

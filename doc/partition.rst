@@ -1,0 +1,227 @@
+Bank partition
+==============
+
+``tic_bank`` is the hardened partition, placed eight times. It holds 32 sets of
+four ways (8 KB), the reverse array and ``FILL_ENTRIES`` fill-buffer entries.
+The top drives each bank from registers and registers everything that it
+returns, so that every path across the partition edge starts or ends at a
+register on one side. The same constraint set is used for all eight
+placements.
+
+Ports
+-----
+
+Inputs are captured by the bank's input registers at the edge given; outputs
+come from the bank's output registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 8 64
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - clock, pin on the interface edge
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low, from the top's reset register
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 16
+     - one input for each of the bank's 16 chains
+   * - ``scan_out``
+     - out
+     - 16
+     - chain outputs; tied low in the RTL, driven once the chains are stitched
+   * - ``cfg_tag_check``
+     - in
+     - 1
+     - configuration bit 0, static between configuration writes
+   * - ``cfg_data_check``
+     - in
+     - 1
+     - configuration bit 1 (the bank uses it for injection)
+   * - ``req_valid``
+     - in
+     - 1
+     - lookup for this bank (edge 2)
+   * - ``req_tag``
+     - in
+     - 25
+     - virtual address 38:14
+   * - ``req_set``
+     - in
+     - 5
+     - virtual address 13:9
+   * - ``req_half``
+     - in
+     - 1
+     - virtual address 5
+   * - ``req_asid``
+     - in
+     - 16
+     - ASID
+   * - ``ret_valid``
+     - out
+     - 1
+     - the bank answers a lookup (edge 5)
+   * - ``ret_status``
+     - out
+     - 3
+     - status as on ``fetch_rsp_status``; hardware error here covers the
+       virtual tag only, data parity is checked at the top
+   * - ``ret_way``
+     - out
+     - 2
+     - way that hit
+   * - ``ret_data``
+     - out
+     - 256
+     - the 32-byte block; word ``d`` from data macro ``d``
+   * - ``ret_parity``
+     - out
+     - 8
+     - stored parity of word ``d`` on bit ``d``
+   * - ``perr_valid``
+     - in
+     - 1
+     - invalidate a line whose data parity failed at the top
+   * - ``perr_set``
+     - in
+     - 5
+     - its set
+   * - ``perr_way``
+     - in
+     - 2
+     - its way
+   * - ``miss_valid``
+     - out
+     - 1
+     - miss request of this bank, held until taken
+   * - ``miss_ready``
+     - in
+     - 1
+     - from a register of the top's arbiter; taken in a cycle where both are high
+   * - ``miss_addr``
+     - out
+     - 30
+     - virtual address 38:9
+   * - ``miss_asid``
+     - out
+     - 16
+     - ASID
+   * - ``miss_entry``
+     - out
+     - 2
+     - fill-buffer entry
+   * - ``fill_valid``
+     - in
+     - 1
+     - fill beat for this bank (edge 2)
+   * - ``fill_entry``
+     - in
+     - 2
+     - fill-buffer entry, ``fill_id[1:0]``
+   * - ``fill_beat``
+     - in
+     - 1
+     - half line
+   * - ``fill_paddr``
+     - in
+     - 32
+     - physical address 43:12
+   * - ``fill_global``
+     - in
+     - 1
+     - global page
+   * - ``fill_error``
+     - in
+     - 2
+     - as on the pins
+   * - ``fill_data``
+     - in
+     - 256
+     - beat data
+   * - ``probe_valid``
+     - in
+     - 1
+     - snoop packet for this bank (edge 2)
+   * - ``probe_op``
+     - in
+     - 3
+     - 0 invalidate, 1 sweep, 2 invalidate all, 4 inject; 3 and 5 to 7 are
+       never sent
+   * - ``probe_tag``
+     - in
+     - 30
+     - physical address 43:14; the ASID on bits 15:0 for a sweep
+   * - ``probe_set``
+     - in
+     - 5
+     - physical address 13:9
+   * - ``probe_half``
+     - in
+     - 1
+     - physical address 5 (inject)
+   * - ``probe_array``
+     - in
+     - 1
+     - physical address 0 (inject: 0 virtual tag, 1 data)
+   * - ``probe_done``
+     - out
+     - 1
+     - one pulse when the probe has finished
+   * - ``probe_status``
+     - out
+     - 2
+     - as on ``snoop_ack_status``, with ``probe_done``
+
+Rules at the partition edge
+---------------------------
+
+- Return outputs (``ret_*``) are 0 in every cycle in which ``ret_valid`` is
+  low, so the top can OR the eight return buses.
+- The top sends at most one probe to a bank until that bank's
+  ``probe_done``. A sweep or invalidate-all goes to all eight banks at once
+  and completes when all eight have answered.
+- An invalidate probe waits in the bank while a buffered or in-progress fill
+  of its physical line exists; the bank's other work goes on meanwhile.
+- A fill beat and a probe that reach the bank in the same cycle are taken in
+  that order: the beat counts as earlier.
+- The top never holds a fill beat: ``fill_valid`` is accepted in every cycle.
+
+Bank pipeline
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - lookup
+     - invalidate probe
+     - fill (after both beats)
+   * - 2
+     - lookup register
+     - probe register; fill-buffer match
+     - beat register
+   * - 3
+     - virtual-tag macros read, valid bits read
+     - reverse-tag macros read
+     - reverse set read (first cycle of the write)
+   * - 4
+     - tag compare into the data-macro address, data macros read
+     - compare, valid bits cleared, done register
+     - victims invalidated; tag, reverse tag and first data row written
+   * - 5
+     - return register
+     -
+     - second data row written; valid bits and pointers set, entry released
