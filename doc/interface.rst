@@ -352,8 +352,8 @@ packet order.
      - 2 done
    * - 4
      - inject
-     - physical line, bits 43:6; bit 5 half line; bit 0 array (0 virtual tag,
-       1 data)
+     - physical line, bits 43:6; bit 5 half line; bits 1:0 array (0 virtual
+       tag, 1 data, 2 reverse tag, 3 reserved)
      - 2 done, or 3 failed
    * - 5, 6, 7
      - reserved
@@ -418,12 +418,24 @@ Inject
 ~~~~~~
 
 Looks up the physical line like an invalidate. If it is cached with good
-reverse parity and the check of the selected array is enabled, the cache reads
-the virtual-tag entry, or the data word of byte lane 0 to 3 in the selected
-half, and writes it back with its parity bit inverted; the status is done. The
-next lookup of the line then answers hardware error. Otherwise nothing is
-written and the status is failed (a reverse entry with failing parity is
-invalidated with its virtual line, as in an invalidate).
+reverse parity, the cache writes one single-bit error into the selected array
+and answers done:
+
+- virtual tag: the entry of the line is read and written back with its parity
+  bit inverted. The next lookup of the line answers hardware error;
+- data: the word of byte lanes 0 to 3 in the selected half is read and written
+  back with its parity bit inverted. The next hit on that half answers
+  hardware error;
+- reverse tag: the entry is read and written back with bit 0 of its stored
+  way pointer inverted, so that its parity fails and its pointer is wrong. The
+  next snoop, fill or injection of the line counts it as a match and
+  invalidates the line through its forward pointer.
+
+Nothing is written and the status is failed when the line is not cached, when
+the array code is 3, or when the check of the selected array (``tag_check``
+for the virtual tag, ``data_check`` for data) is disabled. A reverse entry
+whose parity already fails is invalidated with its virtual line, as in an
+invalidate, and the injection answers failed.
 
 Marks
 -----

@@ -174,8 +174,9 @@ come from the bank's output registers.
      - physical address 5 (inject)
    * - ``probe_array``
      - in
-     - 1
-     - physical address 0 (inject: 0 virtual tag, 1 data)
+     - 2
+     - physical address 1:0 (inject: 0 virtual tag, 1 data, 2 reverse tag;
+       3 is answered failed at the top and never sent)
    * - ``probe_done``
      - out
      - 1
