@@ -492,6 +492,9 @@ Ordering
      - A fetch that reaches the bank before the fill sets its valid bit answers
        miss (entry outstanding) or retry (fill holds the bank); one after it
        hits.
+   * - fetch and snoop of one line
+     - A fetch accepted before the snoop's acknowledge may still hit the old
+       copy. A fetch accepted after the acknowledge never does.
    * - fill and snoop of one physical line
      - A fill whose first beat reaches the pins before the snoop, or in the
        same cycle, is waited for: the snoop invalidates the line after the fill

@@ -1,0 +1,171 @@
+Design review
+=============
+
+The architecture was reviewed before design work by working concrete cases
+through it, and only faults that could be shown with a failing case were kept.
+Rows 1 to 11 come from that review. Rows 12 to 15 were found later against the
+same architecture. The design takes all the fixes below. Each row names the
+bench run or the flow run that covers it, and a later change to the
+architecture gets the same review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 36 15
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A fetch of ASID A misses and allocates an entry. The sweep of A arrives
+       before the fill, whose global bit is not yet known, and the entry is
+       left alone. The fill then writes the line under A, and the next process
+       with ASID A hits the old process's code. A lookup in the pipeline can
+       also allocate during the sweep, and a fill that is writing can set its
+       valid bit in a set that the scan has passed.
+     - serious
+     - The sweep marks all allocated entries of the ASID, in any state. A
+       marked entry does not satisfy lookups and is written only if its fill
+       is global. Nothing is allocated during the scan, and a fill that is
+       writing checks the mark before it sets its valid bit.
+     - ``sweep``
+   * - 2
+     - An entry for physical line P is marked or ends in error. A snoop of P
+       waits for it to be written, but it is released unwritten. The snoop
+       waits for ever, and the snoop queue, the acknowledges and L2 stop.
+     - serious
+     - The wait ends when all matching entries have been released, written or
+       not. The snoop then probes the reverse array.
+     - ``snoop``
+   * - 3
+     - A wrong-path miss gets a denied fill and is not replayed. If the error
+       is kept only in the entry, two such misses fill a bank's entries and
+       all later misses in that bank retry for ever. If the entry is freed at
+       once instead, a fetch that really faults misses again on each replay
+       and does not see its fault.
+     - serious
+     - The error code (2 bits) is stored in the virtual-tag entry under its
+       parity, and the errored fill is written as an ordinary line. A replay
+       hits it and is answered fault. Snoops, sweeps and evictions remove it
+       like any other line.
+     - ``basic``
+   * - 4
+     - Synonyms VA1 (ASID A) and VA2 (ASID B) of physical line P miss in one
+       bank and hold two entries. L2 sends both fills and then a snoop of P.
+       The snoop waits for the first fill only, invalidates it and is
+       acknowledged. The second fill then writes data that L2 sent before the
+       snoop.
+     - serious
+     - The snoop waits until no buffered or writing fill of P remains in the
+       bank.
+     - ``snoop``, ``synonym``
+   * - 5
+     - A sweep accepted at edge 0 is answered near edge 37, while an
+       invalidate accepted at edge 1 is answered by another bank at edge 7.
+       L2 pairs each status with the wrong packet. A snoop waiting in one bank
+       is also overtaken by a later snoop to another bank, and L2 takes the
+       first as done while its old fill can still be written.
+     - serious
+     - Acknowledges leave in packet order from an in-order completion table at
+       the top. A sweep, invalidate-all, configuration write or injection
+       holds later packets until it is acknowledged.
+     - ``snoop``
+   * - 6
+     - A fill sent before an invalidate-all has its beats buffered. The
+       invalidate-all clears the valid bits and is acknowledged, and the fill
+       then writes its line, which outlives the flush.
+     - serious
+     - Invalidate-all marks all allocated entries not to be written (the drop
+       mark, see 12).
+     - ``flush``
+   * - 7
+     - The sweep without contention is answered near edge 37. A fill that took
+       the bank just before holds it for three to five cycles, a second
+       completed fill can follow, and the acknowledge leaves at edge 41 or
+       later.
+     - serious
+     - The sweep takes the virtual-tag macros at once. A fill that is writing
+       costs it one tag-write cycle, and fills that have not started wait
+       until the scan ends. The 40 cycles count from acceptance of a sweep
+       with no earlier packet ahead of it.
+     - ``sweep`` (``FIGURE sweep_cycles``)
+   * - 8
+     - One bit of P's reverse tag flips. An invalidate of P misses in the
+       reverse compare and is acknowledged as a miss while the virtual line
+       keeps hitting. A later fill of P under another address misses the
+       synonym, and P is cached twice. A flipped ASID or global bit in a
+       virtual tag likewise survives a sweep.
+     - serious
+     - A reverse entry whose parity fails counts as a match in a snoop, fill
+       or injection and is invalidated with its virtual line. The sweep also
+       clears lines whose virtual-tag parity fails.
+     - ``parity``
+   * - 9
+     - Miss id {3, 0} is outstanding and two snoops are queued when ``rst_n``
+       is asserted while L2 keeps running. After reset the cache returns all
+       credits again, L2 overruns the snoop queue and waits for acknowledges
+       of the lost snoops, and a new miss reuses id {3, 0}. The old fill then
+       writes line A's data under line B's tag.
+     - serious
+     - The one reset of the clock domain covers L2's ends of the miss, fill
+       and snoop channels. Both sides discard outstanding transfers and
+       restart the credits from their reset values. A fill for an unallocated
+       id is dropped and its credit returned. The bench resets its L2 model
+       with the cache.
+     - ``reset_traffic``
+   * - 10
+     - With the fill, the reduced return and the narrow buses all in the
+       spine, about 690 wires cross each cut between columns, some 130% of the
+       usable horizontal tracks in 12 um, and the top cannot route.
+     - serious
+     - The fill and the request and snoop broadcasts run across the south
+       strip and climb once per column on M7. The spine carries only the
+       return reduction and the banks' narrow outputs (about 350 wires), the
+       south strip about 410.
+     - first global route of the top
+   * - 11
+     - Hold on the 776 macro input pins of a bank (50 ps at all corners in the
+       typical-only views) and scan hold repair add about 1,600 cells a bank
+       after synthesis. A bank synthesized at 20,000 cells places near 21,600,
+       and the cache near 186,000.
+     - minor
+     - Cells are counted at the first synthesis and again after placement with
+       hold repair, and ``FILL_ENTRIES`` is set on the placed count.
+     - placed cell count (run table under ``runs/``)
+   * - 12
+     - One mark served both the sweep and invalidate-all. An entry marked by
+       invalidate-all whose fill was global was therefore written, and its
+       line outlived the flush.
+     - serious
+     - Each entry has two marks. The sweep mark lets a global fill be written,
+       and the drop mark lets no fill be written.
+     - ``flush``, ``sweep``
+   * - 13
+     - A reverse entry with a parity error may hold a wrong pointer. The
+       invalidate then clears another virtual line and leaves the real copy
+       valid after its acknowledge.
+     - serious
+     - When reverse parity fails, the stored pointer is ignored, and the
+       virtual line is found through the forward pointers in flip-flops. Only
+       16 virtual lines share address bits 11:9 with the entry. Reverse-tag
+       injection inverts a pointer bit so that the case can be provoked.
+     - ``parity``
+   * - 14
+     - A fill that ends in error for a failed translation has no physical
+       address. Its reverse entry lands in an undefined physical set, and its
+       pointers name lines that it does not belong to, which later evictions
+       and snoops invalidate by mistake.
+     - serious
+     - Physical address bits 11:6 are always taken from the entry's virtual
+       line address, and the interface defines ``fill_paddr`` for a failed
+       translation.
+     - ``basic``
+   * - 15
+     - A line with a parity error stayed valid. One soft error made each
+       later fetch of that line fault until it was evicted.
+     - serious
+     - On a virtual-tag parity error the bank invalidates the way. On a data
+       parity error the top returns bank, set and way, and the bank
+       invalidates the line with its reverse entry. The next fetch refills it.
+     - ``parity``
