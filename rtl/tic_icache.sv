@@ -350,7 +350,8 @@ module tic_icache
 
   // BANKS
   // Column c holds bank c in the near row and bank c + 4 in the far row.
-  // Each chain runs through the banks in order, with a lock-up latch after each bank.
+  // Each chain runs east along the near row and back west along the far row
+  // (banks 0, 1, 2, 3, 7, 6, 5, 4), with a lock-up latch after each bank.
   logic [BANKS:0][SCAN_CHAINS-1:0] chain;
 
   assign chain[0] = scan_in;
@@ -358,6 +359,7 @@ module tic_icache
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     localparam int COLUMN = bank % 4;
     localparam int ROW = bank / 4;
+    localparam int POSITION = (ROW == 0) ? bank : 11 - bank;
 
     logic [SCAN_CHAINS-1:0] bank_scan_out;
 
@@ -365,7 +367,7 @@ module tic_icache
       .clk(clk),
       .rst_n(column_rst_n[COLUMN]),
       .scan_en(scan_en),
-      .scan_in(chain[bank]),
+      .scan_in(chain[POSITION]),
       .scan_out(bank_scan_out),
       .cfg_tag_check(tag_check),
       .cfg_data_check(data_check),
@@ -408,7 +410,7 @@ module tic_icache
       tic_scan_lockup u_lockup (
         .clk(clk),
         .d(bank_scan_out[index]),
-        .q(chain[bank+1][index])
+        .q(chain[POSITION+1][index])
       );
     end
   end
