@@ -474,6 +474,11 @@ for at least 4 cycles while ``rst_n`` is low. Reset:
 - discards requests, fills and snoops in flight. The responses and
   acknowledges of requests accepted before reset are never sent.
 
+Reset takes effect at the second rising edge of ``clk`` after ``rst_n``
+falls, since the synchroniser and the distribution register stand in front of
+the logic. A transfer at the pins in the cycles before that edge may still be
+taken, and is discarded with everything else.
+
 There is one reset for the whole clock domain, and it covers L2's ends of the
 miss, fill and snoop channels. L2 must discard its outstanding misses, fills
 and snoops and reset its credit counts to 0 with the cache. After reset the
@@ -525,3 +530,27 @@ Ordering
      - The line is invalidated by set and way. If a fill has already replaced
        it, the new line is invalidated and fetched again; nothing stale
        remains.
+
+Corner cases
+------------
+
+- Credit pulses of one channel are returned at most one a cycle. A pulse that
+  would coincide with another is delayed by a cycle, never lost. The four
+  initial pulses of each channel start within 8 cycles of ``rst_n`` rising.
+- Data parity is checked only on a hit. A line that carries an error code
+  answers its fault and is not invalidated by a data parity failure.
+- A second injection into the same word inverts the parity bit back, so the
+  word reads as good again.
+- Software must not map one virtual page as global in one address space and
+  as not global in another. If it does, a lookup may match two ways, and
+  either line can be returned.
+- A beat for an entry whose fill is complete but not yet released is dropped
+  like a beat for an unallocated id.
+- When a reverse set holds a matching entry and an entry with failing
+  parity, a snoop, fill or injection invalidates both, each with its virtual
+  line.
+- A fill whose first beat reaches the pins after a snoop of its line, while
+  that snoop still waits in the queue, may be written before the snoop probes
+  and is then invalidated by it. Either outcome leaves no data older than the
+  snoop.
+
