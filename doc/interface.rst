@@ -504,7 +504,8 @@ Ordering
      - A fill whose first beat reaches the pins before the snoop, or in the
        same cycle, is waited for: the snoop invalidates the line after the fill
        has been written or released. A fill whose first beat comes later is
-       not seen by the snoop and is written.
+       not waited for. It may be written before the probe, which then
+       invalidates it and answers hit, or after it.
    * - two fills of one physical line
      - The second finds the first in the reverse set and evicts it with its
        virtual line: the physical line is cached at most once.
