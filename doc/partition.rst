@@ -209,20 +209,40 @@ Bank pipeline
    * - edge
      - lookup
      - invalidate probe
-     - fill (after both beats)
    * - 2
      - lookup register
-     - probe register; fill-buffer match
-     - beat register
+     - probe register; the buffered fills of its line are taken as its wait
+       set, a beat in the same cycle included
    * - 3
-     - virtual-tag macros read, valid bits read
-     - reverse-tag macros read
-     - reverse set read (first cycle of the write)
+     - virtual-tag macros read, valid bits of the set registered
+     - reverse-tag macros read, once the wait set is empty and no fill holds
+       the reverse array
    * - 4
      - tag compare into the data-macro address, data macros read
-     - compare, valid bits cleared, done register
-     - victims invalidated; tag, reverse tag and first data row written
+     - compare, ``probe_done`` register
    * - 5
-     - return register
-     -
-     - second data row written; valid bits and pointers set, entry released
+     - return register; ways with failing tag parity cleared
+     - matching entry and its virtual line cleared
+
+A fill takes three cycles once both beats are in and the probe sequencer is
+idle or waiting:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - fill write
+   * - 1
+     - marks checked (a drop mark, or a sweep mark without ``fill_global``,
+       releases the entry unwritten); reverse set read; virtual victim chosen
+   * - 2
+     - virtual tag and data half 0 written; virtual victim cleared with its
+       reverse entry; reverse compare registered
+   * - 3
+     - reverse victim chosen and cleared with its virtual line (every matching
+       or failing way); reverse tag and data half 1 written; marks checked
+       again; valid bits, pointers and pseudo-LRU set; entry released
+
+Lookups whose tag read falls in any of the three cycles answer retry. A sweep
+reads set ``s`` at edge ``3 + s`` and compares it one edge later, so its done
+leaves at edge 35, or 36 when a fill's write cycle is in the way.
