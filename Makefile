@@ -1,0 +1,42 @@
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF_OUT := build/signoff-ci
+
+.PHONY: ci designs function-bank function-top early-top model refmodel place-bank place-top signoff clean
+
+# TEST COMMAND
+ci: designs refmodel function-top function-bank
+	$(MAKE) -C flow ci-bank
+	$(MAKE) early-top
+
+designs:
+	$(PYTHON) scripts/design_files.py
+	git diff --exit-code designs/
+
+refmodel:
+	$(PYTHON) -m pytest -q tests/test_tic_model.py
+
+# Sign-off groups that need only the sources; each run gets its own folder.
+function-top:
+	signoff run signoff/tic_icache.toml --only lock,design,bench --out $(SIGNOFF_OUT)/tic_icache
+
+function-bank:
+	signoff run signoff/tic_bank.toml --only lock,design,bench --out $(SIGNOFF_OUT)/tic_bank
+
+early-top:
+	$(MAKE) -C flow top-synth
+	signoff run signoff/tic_icache.toml --early build/flow/tic_icache/results/asap7/tic_icache/base/1_synth.v --out $(SIGNOFF_OUT)/tic_icache.early
+
+# PROTOCOL MODELS (outside CI)
+model:
+	$(MAKE) -C model
+
+# FLOW
+place-bank:
+	$(MAKE) -C flow bank-place
+
+place-top:
+	$(MAKE) -C flow top-place
+
+clean:
+	rm -rf build/*

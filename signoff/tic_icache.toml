@@ -1,0 +1,40 @@
+include = "signoff/tic_icache.limits.toml"
+design = "designs/tic_icache.json"
+
+[files]
+synth = "build/flow/tic_icache/results/asap7/tic_icache/base/1_synth.v"
+odb = "build/flow/tic_icache/results/asap7/tic_icache/base/6_final.odb"
+gds = "build/flow/tic_icache/results/asap7/tic_icache/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tic_icache_func.sdc"]
+[[mode]]
+name = "shift"
+sdc = ["constraints/tic_icache_shift.sdc"]
+
+[[macro]]
+name = "fakeram_32x46"
+[[macro]]
+name = "fakeram7_256x34"
+[[macro]]
+name = "tic_bank"
+lef = "build/views/tic_bank.lef"
+gds = "build/views/tic_bank.gds"
+lib = { SS = "build/views/tic_bank_SS.lib", TT = "build/views/tic_bank_TT.lib", FF = "build/views/tic_bank_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's scan flops are swapped and stitched ahead of the banks' chains after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["fetch_req_addr[0]", "fetch_req_addr[1]", "fetch_req_addr[2]", "fetch_req_addr[3]", "fetch_req_addr[4]"]
+reason = "the cache returns the whole 32-byte block, so the byte offset is not used"
+
+[[allow]]
+what = "unread_input"
+names = ["fill_paddr[0]", "fill_paddr[1]", "fill_paddr[2]", "fill_paddr[3]", "fill_paddr[4]", "fill_paddr[5]", "fill_paddr[6]", "fill_paddr[7]", "fill_paddr[8]", "fill_paddr[9]", "fill_paddr[10]", "fill_paddr[11]"]
+reason = "physical address bits 11:6 are taken from the miss's virtual line address and bits 5:0 address bytes inside the line"
