@@ -113,6 +113,7 @@ module tic_icache_tb;
   // RESET STATE
   logic    rst_next;
   int      reset_edges;                        // edges in a row that sampled rst_n low
+  int      reset_grace;                        // edges of a reset pulse whose outputs are not judged
   int      release_edges;                      // edges that sampled rst_n high since the release
   bit      ready_seen;
   longint  ready_edge;                         // first edge after the release with fetch_req_ready high
@@ -129,6 +130,7 @@ module tic_icache_tb;
   bit      sweep_latency_seen;
   int      status_count[8];
   int      ack_count[8][4];                    // by operation and status
+  int      late_fill_count;                    // hits and dones legal only through a later fill
 
   // FETCHES
   typedef struct {
@@ -171,6 +173,7 @@ module tic_icache_tb;
     bit          global;
     logic [11:0] low;                          // fill_paddr 11:0, unused by the cache
     bit          first;                        // beat sent first
+    longint      first_edge;                   // edge that took the first beat
     longint      due_first;
     longint      due_second;
     logic [1:0]  queued;
@@ -203,6 +206,7 @@ module tic_icache_tb;
     logic [3:0]  allowed;                      // legal acknowledge statuses
     longint      prior_fill;                   // last first beat and invalidate of the line before it
     longint      prior_invalidate;
+    longint      late_fill;                    // second beat of a fill begun after it, or -1
   } packet_t;
 
   miss_t          misses[int];
@@ -334,9 +338,10 @@ module tic_icache_tb;
   //   FILL  id beat paddr global error data
   //   SNOOP op addr
   //   ACK   status
+  //   CREDIT channel                            (F fill, S snoop)
   //   RESET level
-  // Outputs in the first four edges of a reset pulse are neither judged nor
-  // traced.
+  // Outputs in the first edge of a reset pulse, and in the first four after
+  // power-up, are neither judged nor traced.
   function automatic void trace(longint edge_number, string kind, string fields);
     if (trace_on) $display("TRACE %0d %s %s", edge_number, kind, fields);
   endfunction
@@ -506,6 +511,13 @@ module tic_icache_tb;
     return 1'b0;
   endfunction
 
+  function automatic bit inject_effective(packet_t packet);
+    if (packet.addr[1:0] == ARRAY_RESERVED) return 1'b0;
+    if (packet.addr[1:0] == ARRAY_TAG && !packet.config_word[0]) return 1'b0;
+    if (packet.addr[1:0] == ARRAY_DATA && !packet.config_word[1]) return 1'b0;
+    return 1'b1;
+  endfunction
+
   function automatic logic [3:0] allowed_acks(packet_t packet);
     line_t line;
     line = packet.addr[43:6];
@@ -516,9 +528,7 @@ module tic_icache_tb;
       end
       OP_SWEEP, OP_INVALIDATE_ALL, OP_CONFIGURE: return 4'b0100;
       OP_INJECT: begin
-        if (packet.addr[1:0] == ARRAY_RESERVED) return 4'b1000;
-        if (packet.addr[1:0] == ARRAY_TAG && !packet.config_word[0]) return 4'b1000;
-        if (packet.addr[1:0] == ARRAY_DATA && !packet.config_word[1]) return 4'b1000;
+        if (!inject_effective(packet)) return 4'b1000;
         if (!possibly_cached(line)) return 4'b1000;
         return 4'b1100;
       end
@@ -555,11 +565,13 @@ module tic_icache_tb;
     end
     foreach (maps[m]) begin
       line = line_of(maps[m], request.addr);
-      if (status == STATUS_HARDWARE_ERROR && injected(request, line, 1'b0)) return 1'b1;
+
+      // data parity counts only on a hit, never on a line that carries a fault
       if (maps[m].fault != 2'd0) begin
         if (status == STATUS_ACCESS_FAULT && maps[m].fault == FILL_DENIED) return 1'b1;
         if (status == STATUS_HARDWARE_ERROR && maps[m].fault == 2'd3) return 1'b1;
       end else begin
+        if (status == STATUS_HARDWARE_ERROR && injected(request, line, 1'b0)) return 1'b1;
         if (line_answer_allowed(line, version_of(line), poison_of(line), request, status, data)) return 1'b1;
         foreach (stale_lines[i]) begin
           if (stale_lines[i].line == line && alive(stale_lines[i].kill_edge, request.accept) &&
@@ -735,6 +747,13 @@ module tic_icache_tb;
   function automatic void complete_packet(packet_t packet, logic [1:0] status);
     int latency;
     latency = int'(now - packet.accept);
+    if (packet.late_fill >= 0 && packet.late_fill < now && !packet.allowed[status]) begin
+      if ((packet.op == OP_INVALIDATE && status == ACK_HIT) || (packet.op == OP_INJECT && status == ACK_DONE &&
+                                                                 inject_effective(packet))) begin
+        packet.allowed[status] = 1'b1;
+        late_fill_count++;
+      end
+    end
     trace(now, "ACK", $sformatf("%h", status));
     ack_status[packet.seq] = status;
     ack_latency[packet.seq] = latency;
@@ -742,9 +761,9 @@ module tic_icache_tb;
     acked_seq = packet.seq;
     ack_count[packet.op][status]++;
     if (!packet.allowed[status]) begin
-      fail($sformatf("packet %0d (op %0d, addr %h, accepted at edge %0d) acknowledged %s; last fill of the line at edge %0d, last invalidate at edge %0d",
+      fail($sformatf("packet %0d (op %0d, addr %h, accepted at edge %0d) acknowledged %s; last fill of the line at edge %0d, last invalidate at edge %0d, later fill complete at edge %0d",
                      packet.seq, packet.op, packet.addr, packet.accept, ack_name(status), packet.prior_fill,
-                     packet.prior_invalidate));
+                     packet.prior_invalidate, packet.late_fill));
     end
     if (packet.quiet) begin
       if (latency > snoop_latency_max) snoop_latency_max = latency;
@@ -792,7 +811,11 @@ module tic_icache_tb;
 
   function automatic void watch_credits();
     if (fill_credit) begin
-      if (first_fill_credit_edge < 0) first_fill_credit_edge = now;
+      trace(now, "CREDIT", "F");
+      if (first_fill_credit_edge < 0) begin
+        first_fill_credit_edge = now;
+        if (release_edges > READY_LIMIT) fail($sformatf("first fill credit %0d edges after the release", release_edges));
+      end
       if (fill_returns.size() > 0 && fill_returns[0].due <= now) begin
         void'(fill_returns.pop_front());
       end else if (fill_initial > 0) begin
@@ -810,7 +833,11 @@ module tic_icache_tb;
       void'(fill_returns.pop_front());
     end
     if (snoop_credit) begin
-      if (first_snoop_credit_edge < 0) first_snoop_credit_edge = now;
+      trace(now, "CREDIT", "S");
+      if (first_snoop_credit_edge < 0) begin
+        first_snoop_credit_edge = now;
+        if (release_edges > READY_LIMIT) fail($sformatf("first snoop credit %0d edges after the release", release_edges));
+      end
       snoop_credits_since_release++;
       if (snoop_owed == 0) fail("snoop credit pulse beyond the 4 credits");
       else snoop_owed--;
@@ -845,7 +872,7 @@ module tic_icache_tb;
       reset_edges = 0;
       release_edges++;
     end
-    if (!rst_n && reset_edges < RESET_EDGES) return;
+    if (!rst_n && reset_edges < reset_grace) return;
 
     if ($isunknown({fetch_req_ready, fetch_rsp_valid, miss_req_valid, fill_credit, snoop_credit, snoop_ack_valid}))
       fail("control output unknown");
@@ -957,6 +984,7 @@ module tic_icache_tb;
     miss.global = 1'b0;
     miss.low = 12'd0;
     miss.first = 1'b0;
+    miss.first_edge = -1;
     miss.due_first = -1;
     miss.due_second = -1;
     miss.queued = 2'b00;
@@ -985,6 +1013,7 @@ module tic_icache_tb;
     else misses[id].error = 2'd0;
     misses[id].low = fill_low_random ? 12'($urandom) : {line[5:0], 6'd0};
     misses[id].translated = 1'b1;
+    misses[id].first_edge = now + 1;
     last_fill[line] = now + 1;
     if (!touched_set.exists(line)) begin
       touched_set[line] = 1'b1;
@@ -1141,6 +1170,7 @@ module tic_icache_tb;
 
       // races with the second beat: a sweep of the fill's ASID
       if (misses[id].sent == 2'b11) begin
+        note_late_fill(id);
         if (traffic_on && chance(2)) void'(send_snoop(OP_SWEEP, 44'(misses[id].asid)));
         finish_miss(id);
       end
@@ -1158,6 +1188,17 @@ module tic_icache_tb;
     fill_returns.push_back(credit);
     last_beat_edge = now + 1;
     trace(now + 1, "FILL", $sformatf("%h %h %h %h %h %h", fill_id, fill_beat, fill_paddr, fill_global, fill_error, fill_data));
+  endfunction
+
+  // A snoop does not wait for a fill whose first beat comes after it. Such a
+  // fill may still be written before the probe, so a hit or done becomes
+  // legal once its second beat is in before the acknowledge.
+  function automatic void note_late_fill(int id);
+    foreach (acks[k]) begin
+      if ((acks[k].op == OP_INVALIDATE || acks[k].op == OP_INJECT) && acks[k].addr[43:6] == misses[id].pline &&
+          acks[k].accept < misses[id].first_edge && acks[k].late_fill < 0)
+        acks[k].late_fill = now + 1;
+    end
   endfunction
 
   function automatic bit fill_in_flight();
@@ -1179,6 +1220,7 @@ module tic_icache_tb;
     line = packet.addr[43:6];
     packet.prior_fill = last_fill.exists(line) ? last_fill[line] : -1;
     packet.prior_invalidate = last_invalidate.exists(line) ? last_invalidate[line] : -1;
+    packet.late_fill = -1;
     if (packet.op == OP_INVALIDATE) begin
       last_invalidate[line] = now + 1;
       invalidate_seq[line] = packet.seq;
@@ -1236,10 +1278,22 @@ module tic_icache_tb;
   endfunction
 
   function automatic void drive();
+    bit entering;
+    entering = 1'b0;
     if (rst_n !== rst_next) begin
+
+      // The edge that first samples rst_n low can still take a transfer, which
+      // the reset then discards, so whatever is queued goes out with the fall.
+      if (rst_n && !rst_next) begin
+        entering = 1'b1;
+        drive_fetch();
+        drive_fill();
+        drive_snoop();
+      end
       rst_n = rst_next;
       trace(now + 1, "RESET", $sformatf("%h", rst_n));
       if (!rst_n) begin
+        reset_grace = RESET_DELAY;
         reset_models();
       end else begin
         release_edges = 0;
@@ -1254,9 +1308,10 @@ module tic_icache_tb;
       end
     end
     if (!rst_n) begin
+      miss_req_ready = 1'b0;
+      if (entering) return;
       fetch_req_valid = 1'b0;
       if (reset_edges >= RESET_EDGES - 1) drive_fetch();
-      miss_req_ready = 1'b0;
       fill_valid = 1'b0;
       snoop_valid = 1'b0;
       return;
@@ -1298,6 +1353,7 @@ module tic_icache_tb;
              ack_count[OP_INVALIDATE][ACK_HIT], ack_count[OP_INVALIDATE][ACK_MISS], ack_count[OP_SWEEP][ACK_DONE],
              ack_count[OP_INVALIDATE_ALL][ACK_DONE], ack_count[OP_CONFIGURE][ACK_DONE], ack_count[OP_INJECT][ACK_DONE],
              ack_count[OP_INJECT][ACK_FAILED], ack_count[5][ACK_FAILED] + ack_count[6][ACK_FAILED] + ack_count[7][ACK_FAILED]);
+    $display("%0d hits and dones on a fill that began after the packet", late_fill_count);
     if (fetch_latency_max == 0) fail("no fetch answered");
     if (!snoop_latency_seen) fail("no uncontended invalidate measured");
     if (errors == 0) begin
@@ -1462,6 +1518,19 @@ module tic_icache_tb;
 
     static task expect_snoop(logic [2:0] op, logic [43:0] addr, logic [1:0] want);
       expect_ack(send_snoop(op, addr), want);
+    endtask
+
+    // An invalidate that a fill of its line follows may see it or not, and the
+    // line must agree with the answer.
+    static task expect_late_fill(int seq, logic [15:0] asid, logic [38:0] addr);
+      logic [1:0] status;
+      wait_ack(seq, status);
+      wait_fills();
+      settle();
+      expect_fetch(asid, addr, status == ACK_HIT ? STATUS_MISS : STATUS_HIT);
+      $display("fill after the invalidate at edge %0d written %0s the probe", packet_accept[seq],
+               status == ACK_HIT ? "before" : "after");
+      fill_all();
     endtask
 
     // an invalidate that waits for nothing is acknowledged at edge 6
@@ -1900,6 +1969,24 @@ module tic_icache_tb;
       fill(id[0]);
       expect_fetch(asid_a, addr, STATUS_HIT);
 
+      // a third beat one to three edges behind a complete fill is dropped
+      begin_step("beat for a complete fill");
+      for (int gap = 0; gap < 3; gap++) begin
+        for (int half = 0; half < 2; half++) begin
+          addr = va(page[11], {2'(gap), 1'(half), 3'd2}, 1'(half));
+          expect_miss(asid_a, addr, id[0]);
+          send_beat(id[0], 1'b0);
+          send_beat(id[0], 1'b1);
+          wait_fills();
+          cycles(gap);
+          queue_bogus_beat(5'(id[0]), 1'(half), current_line(asid_a, addr));
+          wait_fills();
+          settle();
+          if (fill_credits != CREDITS) fail($sformatf("%0d fill credits after a dropped beat", fill_credits));
+          expect_fetch(asid_a, addr, STATUS_HIT);
+        end
+      end
+
       begin_step("credits");
       page[0] = map_fresh(asid_b, 2'd3, 2'd3);
       for (int n = 0; n < 3; n++) expect_miss(asid_b, va(page[0], {3'd5, 3'(n)}), id[n]);
@@ -1923,6 +2010,7 @@ module tic_icache_tb;
       int id[8];
       int seq[4];
       int entries;
+      logic [1:0] status;
 
       asid_a = 16'h0101;
       asid_b = 16'h0202;
@@ -1968,13 +2056,10 @@ module tic_icache_tb;
       cycle();
       send_beat(id[3], 1'b0);
       send_beat(id[3], 1'b1);
-      expect_ack(seq[0], ACK_MISS);
-      wait_fills();
-      settle();
-      expect_fetch(asid_a, addr[3], STATUS_HIT);
+      expect_late_fill(seq[0], asid_a, addr[3]);
 
       // The invalidate waits in the queue behind a sweep while its line's
-      // fill, sent after it, is buffered: the fill must not be seen.
+      // fill, sent after it, is written.
       begin_step("fill after a queued snoop");
       addr[4] = va(map_fresh(asid_a, 2'd2, 2'd1), 6'd8);
       expect_miss(asid_a, addr[4], id[4]);
@@ -1984,9 +2069,24 @@ module tic_icache_tb;
       send_beat(id[4], 1'b0);
       send_beat(id[4], 1'b1);
       expect_ack(seq[0], ACK_DONE);
-      expect_ack(seq[1], ACK_MISS);
+      expect_late_fill(seq[1], asid_a, addr[4]);
+
+      // the same behind a sweep, for an injection
+      begin_step("fill after a queued injection");
+      addr[4] = va(map_fresh(asid_a, 2'd3, 2'd1), 6'd10);
+      expect_miss(asid_a, addr[4], id[4]);
+      seq[0] = send_snoop(OP_SWEEP, 44'(asid_b));
+      seq[1] = send_snoop(OP_INJECT, inject_addr(current_line(asid_a, addr[4]), 1'b0, ARRAY_TAG));
+      cycles(3);
+      send_beat(id[4], 1'b0);
+      send_beat(id[4], 1'b1);
+      expect_ack(seq[0], ACK_DONE);
+      wait_ack(seq[1], status);
+      wait_fills();
       settle();
-      expect_fetch(asid_a, addr[4], STATUS_HIT);
+      expect_fetch(asid_a, addr[4], status == ACK_DONE ? STATUS_HARDWARE_ERROR : STATUS_HIT);
+      $display("fill after the injection at edge %0d written %0s the probe", packet_accept[seq[1]],
+               status == ACK_DONE ? "before" : "after");
       fill_all();
 
       begin_step("two synonym fills then a snoop");
@@ -2362,6 +2462,7 @@ module tic_icache_tb;
       logic [38:0] synonym;
       logic [38:0] neighbour;
       logic [38:0] foreign;
+      logic [38:0] denied;
       line_t line;
       vpage_t vpage;
       int id;
@@ -2402,6 +2503,30 @@ module tic_icache_tb;
       expect_miss(asid_a, three, id);
       fill(id);
       expect_fetch(asid_a, three ^ 39'h20, STATUS_HIT);
+
+      // the second inverts the parity bit back
+      begin_step("two injections into one word");
+      expect_snoop(OP_INJECT, inject_addr(current_line(asid_a, three), 1'b1, ARRAY_DATA), ACK_DONE);
+      expect_snoop(OP_INJECT, inject_addr(current_line(asid_a, three), 1'b1, ARRAY_DATA), ACK_DONE);
+      expect_fetch(asid_a, three ^ 39'h20, STATUS_HIT);
+      expect_snoop(OP_INJECT, inject_addr(current_line(asid_a, one), 1'b0, ARRAY_TAG), ACK_DONE);
+      expect_snoop(OP_INJECT, inject_addr(current_line(asid_a, one), 1'b0, ARRAY_TAG), ACK_DONE);
+      expect_fetch(asid_a, one, STATUS_HIT);
+      expect_fetch(asid_a, two, STATUS_HIT);
+
+      // data parity is not checked on a line that carries a fault
+      begin_step("data injection into a denied line");
+      vpage = fresh_vpage(2'd1);
+      set_mapping(asid_a, vpage, 32'h0, 1'b0, FILL_DENIED);
+      denied = va(vpage, 6'd40);
+      expect_miss(asid_a, denied, id);
+      fill(id);
+      expect_fetch(asid_a, denied, STATUS_ACCESS_FAULT);
+      expect_snoop(OP_INJECT, inject_addr(current_line(asid_a, denied), 1'b0, ARRAY_DATA), ACK_DONE);
+      expect_fetch(asid_a, denied, STATUS_ACCESS_FAULT);
+      cycles(4);
+      expect_fetch(asid_a, denied, STATUS_ACCESS_FAULT);
+      expect_snoop(OP_INVALIDATE, {current_line(asid_a, denied), 6'd0}, ACK_HIT);
 
       begin_step("injections that fail");
       line = {fresh_ppage(2'd1), 6'd25};
@@ -2492,6 +2617,16 @@ module tic_icache_tb;
       expect_fetch(asid_a, one, STATUS_HIT);
       expect_fetch(asid_a, neighbour, STATUS_HIT);
 
+      // an invalidate of one line also takes the failing entry beside it
+      begin_step("snoop of a reverse set with a failing entry");
+      expect_snoop(OP_INJECT, inject_addr(current_line(asid_a, one), 1'b0, ARRAY_REVERSE), ACK_DONE);
+      expect_snoop(OP_INVALIDATE, {current_line(asid_a, neighbour), 6'd0}, ACK_HIT);
+      expect_fetch(asid_a, neighbour, STATUS_MISS);
+      expect_fetch(asid_a, one, STATUS_MISS);
+      fill_all();
+      expect_fetch(asid_a, one, STATUS_HIT);
+      expect_fetch(asid_a, neighbour, STATUS_HIT);
+
       begin_step("reserved operations");
       for (int op = 5; op < 8; op++) expect_snoop(3'(op), {current_line(asid_a, one), 6'd0}, ACK_FAILED);
       expect_fetch(asid_a, one, STATUS_HIT);
@@ -2502,6 +2637,7 @@ module tic_icache_tb;
       logic [15:0] asid;
       logic [38:0] addr[3];
       int handle;
+      int entry_handle;
       int seq;
       int id;
       int pulses[2];
@@ -2520,10 +2656,17 @@ module tic_icache_tb;
         wait_idle();
         cycles(8);
 
+        // a fetch, a beat and a packet at the edge that first samples rst_n low
         begin_step(round == 0 ? "short reset" : "long reset");
         addr[2] = va(map_fresh(asid, 2'd3, 2'd1), 6'd29);
+        expect_miss(asid, va(map_fresh(asid, 2'd2, 2'd3), 6'd28), id);
+        entry_handle = fetch_push(asid, addr[1]);
+        void'(send_snoop(OP_INVALIDATE, {current_line(asid, addr[0]), 6'd0}));
+        queue_beat(id, 1'b1);
         rst_next = 1'b0;
         cycle();
+        if (!fetches[entry_handle].lost) fail("fetch not accepted at the edge that first samples rst_n low");
+        fetches.delete(entry_handle);
         handle = fetch_push(asid, addr[2]);
         seq = send_snoop(OP_INVALIDATE, {current_line(asid, addr[0]), 6'd0});
         queue_bogus_beat({3'd0, 2'd3}, 1'b0, current_line(asid, addr[2]));
@@ -2651,10 +2794,7 @@ module tic_icache_tb;
       cycle();
       send_beat(id, 1'b0);
       send_beat(id, 1'b1);
-      expect_ack(seq, ACK_MISS);
-      wait_fills();
-      settle();
-      expect_fetch(asid_a, addr, STATUS_HIT);
+      expect_late_fill(seq, asid_a, addr);
 
       begin_step("sweep racing a fill");
       for (int global = 0; global < 2; global++) begin
@@ -2686,6 +2826,7 @@ module tic_icache_tb;
     rst_n = 1'b0;
     rst_next = 1'b0;
     reset_edges = 0;
+    reset_grace = RESET_EDGES;
     release_edges = 0;
     ready_seen = 1'b0;
     ready_edge = -1;
@@ -2701,6 +2842,7 @@ module tic_icache_tb;
     fetch_handle = 0;
     foreach (status_count[i]) status_count[i] = 0;
     foreach (ack_count[i, j]) ack_count[i][j] = 0;
+    late_fill_count = 0;
     miss_last_valid = 1'b0;
     miss_last_taken = 1'b0;
     miss_last_payload = '0;

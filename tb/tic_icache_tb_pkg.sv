@@ -46,6 +46,7 @@ package tic_icache_tb_pkg;
   localparam int CREDIT_RETURN = 2;
   localparam int READY_LIMIT = 8;
   localparam int RESET_EDGES = 4;
+  localparam int RESET_DELAY = 2;              // edges from the fall of rst_n to the reset of the logic
   localparam int MAX_ENTRIES = 3;
 
   typedef logic [37:0] line_t;                 // physical address 43:6
