@@ -25,7 +25,7 @@ function-bank:
 
 early-top:
 	$(MAKE) -C flow top-synth
-	signoff run signoff/tic_icache.toml --early build/flow/tic_icache/results/asap7/tic_icache/base/1_synth.v --out $(SIGNOFF_OUT)/tic_icache.early
+	signoff run signoff/tic_icache.toml --early build/flow/tic_icache/results/asap7/tic_icache/base/1_2_yosys.v --out $(SIGNOFF_OUT)/tic_icache.early
 
 # PROTOCOL MODELS (outside CI)
 model:

@@ -2,7 +2,7 @@ include = "signoff/tic_icache.limits.toml"
 design = "designs/tic_icache.json"
 
 [files]
-synth = "build/flow/tic_icache/results/asap7/tic_icache/base/1_synth.v"
+synth = "build/flow/tic_icache/results/asap7/tic_icache/base/1_2_yosys.v"
 odb = "build/flow/tic_icache/results/asap7/tic_icache/base/6_final.odb"
 gds = "build/flow/tic_icache/results/asap7/tic_icache/base/6_final.gds"
 
@@ -12,6 +12,35 @@ sdc = ["constraints/tic_icache_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/tic_icache_shift.sdc"]
+
+# Budgets of the project's own for the ports and modes that the
+# specification leaves open: scan ports in functional mode, where scan_en is
+# held at 0, and the functional ports in shift mode, held to their
+# functional budgets.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+[[timing.port]]
+name = ["fetch_req_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.375]
+[[timing.port]]
+name = ["fetch_rsp_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.375]
+[[timing.port]]
+name = ["fill_*", "snoop_*", "miss_req_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
 
 [[macro]]
 name = "fakeram_32x46"

@@ -1,0 +1,54 @@
+# CLOCK
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# MODE
+# Shift mode holds the scan enable high, so every scan flop takes its scan input.
+set_case_analysis 1 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+# A bank view made for the typical corner alone is derated by 10%, since its slow and fast figures are guesses.
+if {[info exists ::env(BANK_VIEWS)] && $::env(BANK_VIEWS) eq "typical"} {
+    set banks [get_cells -hierarchical * -filter "ref_name == tic_bank"]
+    set_timing_derate -early -cell_delay 0.90 $banks
+    set_timing_derate -late -cell_delay 1.10 $banks
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 6 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# SCAN
+set_input_delay {*}$outside -max 2000 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$outside -max 2000 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# FUNCTIONAL PORTS
+# The tester holds the functional ports during shift; they keep the functional budgets.
+set_input_delay {*}$outside -max 330 [get_ports {fetch_req_valid fetch_req_addr* fetch_req_asid*}]
+set_input_delay {*}$outside -min 0 [get_ports {fetch_req_valid fetch_req_addr* fetch_req_asid*}]
+set_output_delay {*}$outside -max 375 [get_ports {fetch_req_ready fetch_rsp_*}]
+set_output_delay {*}$outside -min 0 [get_ports {fetch_req_ready fetch_rsp_*}]
+set l2_inputs [get_ports {miss_req_ready fill_valid fill_id* fill_beat fill_paddr* fill_global fill_error* fill_data* snoop_valid snoop_op* snoop_addr*}]
+set l2_outputs [get_ports {miss_req_valid miss_req_addr* miss_req_asid* miss_req_id* fill_credit snoop_credit snoop_ack_*}]
+set_input_delay {*}$outside -max 470 $l2_inputs
+set_input_delay {*}$outside -min 0 $l2_inputs
+set_output_delay {*}$outside -max 470 $l2_outputs
+set_output_delay {*}$outside -min 0 $l2_outputs
+
+# RESET
+set_input_delay {*}$outside -max 0 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+# rst_n is asserted asynchronously and reaches only the reset synchroniser, whose two stages resolve any
+# metastability. Its delay is bounded by the functional period, and it has no hold requirement.
+set_max_delay 937 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
