@@ -1,0 +1,3 @@
+# SUPPLIES
+# Some buffers that repair_design adds come without supply connections.
+global_connect

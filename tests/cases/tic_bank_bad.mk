@@ -1,0 +1,5 @@
+export MAX_ROUTING_LAYER = M7
+export DIE_AREA = 0 0 95.58 125.01
+export CORE_AREA = 0.54 0.54 95.04 124.47
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 1.08
