@@ -2,10 +2,13 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_OUT := build/signoff-ci
 
-.PHONY: ci designs function-bank function-top early-top model refmodel place-bank place-top signoff clean
+.PHONY: ci flow-ci designs function-bank function-top early-top model refmodel place-bank place-top signoff clean
 
 # TEST COMMAND
-ci: designs refmodel function-top function-bank
+ci: designs refmodel
+	$(MAKE) -j 3 --output-sync=target function-top function-bank flow-ci
+
+flow-ci:
 	$(MAKE) -C flow ci-bank
 	$(MAKE) early-top
 
@@ -18,10 +21,10 @@ refmodel:
 
 # Sign-off groups that need only the sources; each run gets its own folder.
 function-top:
-	signoff run signoff/tic_icache.toml --only lock,design,bench --out $(SIGNOFF_OUT)/tic_icache
+	signoff run signoff/tic_icache.toml --only lock,design,bench -j 3 --out $(SIGNOFF_OUT)/tic_icache
 
 function-bank:
-	signoff run signoff/tic_bank.toml --only lock,design,bench --out $(SIGNOFF_OUT)/tic_bank
+	signoff run signoff/tic_bank.toml --only lock,design,bench -j 3 --out $(SIGNOFF_OUT)/tic_bank
 
 early-top:
 	$(MAKE) -C flow top-synth

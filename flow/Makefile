@@ -68,7 +68,7 @@ bank-checks:
 	done
 
 bank-early:
-	cd $(ROOT) && signoff run signoff/tic_bank.toml --early $(BANK_PLACED)
+	cd $(ROOT) && signoff run signoff/tic_bank.toml --early $(BANK_PLACED) --out build/signoff-ci/tic_bank.early
 
 bank-test:
 	cd $(ROOT) && $(ODB_PYTHON) tests/check_floorplan.py $(BANK_RESULTS)/2_floorplan.odb $(BANK_PLACED) $(BANK_CONFIG)
