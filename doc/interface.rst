@@ -281,6 +281,8 @@ credit 2 cycles after each beat is taken. Beats are never refused: the cache
 takes a beat in every cycle where ``fill_valid`` is high.
 
 ``fill_paddr``, ``fill_global`` and ``fill_error`` are the same on both beats.
+A beat must carry data no older than every snoop of its line that L2 sent
+before the beat.
 The cache takes physical address bits 43:12 from ``fill_paddr`` and bits 11:6
 from the virtual line address of the miss, so bits 11:0 of ``fill_paddr`` are
 not used. A fill that ends in error (``fill_error`` not 0) is written as an
@@ -308,7 +310,8 @@ line is then removed by a snoop of physical page 0 like any other line of it.
 A fill is written once both beats have been taken. Before writing, the bank
 looks up the reverse set of the physical line. If the line is already cached
 (a synonym under another virtual address or ASID), that entry is the reverse
-victim; otherwise an invalid reverse way or the pseudo-LRU way is. The virtual
+victim, together with every other matching or failing way of the set;
+otherwise an invalid reverse way or the pseudo-LRU way is. The virtual
 victim is an invalid way of the virtual set or its pseudo-LRU way. Both victims,
 and the lines that they point to, are invalidated before the new line is
 written, so a physical line is cached at most once. A reverse entry whose
@@ -393,8 +396,10 @@ The snoop looks up the reverse set of its physical line and invalidates the
 matching entry and its virtual line. A reverse entry whose parity fails counts
 as a match: the cache ignores the pointer stored in it, and invalidates the
 virtual line whose forward pointer names that reverse entry. If a buffered or
-in-progress fill of the same physical line exists in the bank, the snoop waits
-until every such entry has been released, written or not, and then probes. The
+in-progress fill of the same physical line exists in the bank when the snoop
+reaches it, the snoop waits until every such entry has been released, written
+or not, and then probes. Fills that arrive while it waits are not added to
+its wait. The
 acknowledge then reports whether a line was invalidated. An invalidate that
 waits for nothing is acknowledged at edge 6.
 
@@ -404,8 +409,9 @@ Sweep
 The sweep clears every valid line of the ASID that is not global, and every
 line whose virtual-tag parity fails (with the tag check enabled), with their
 reverse entries. Every allocated fill-buffer entry of that ASID receives the
-sweep mark. Lookups are answered retry and no entry is allocated until the
-scan ends. The acknowledge leaves at most 40 cycles after the sweep is
+sweep mark. Lookups are answered retry and no entry is allocated from the
+cycle in which the sweep reaches the bank until the scan ends. The scan reads
+the valid bits together with the tags. The acknowledge leaves at most 40 cycles after the sweep is
 accepted, if no earlier packet is ahead of it.
 
 Invalidate all

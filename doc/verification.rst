@@ -128,7 +128,8 @@ The snoop, fill and sweep rules are model-checked in Murphi with rumur
   acknowledges and the credits, with two virtual lines that share one physical
   line and two fill entries. A message that a state does not expect is an
   error.
-- The pipeline model follows one bank cycle by cycle, with its valid bits,
+- The pipeline model follows one bank cycle by cycle, with four virtual
+  lines on three physical lines, and with its valid bits,
   pointers, fill entries and marks, and only the stalls and bypasses that the
   specification states.
 
@@ -168,8 +169,10 @@ Not covered
 
 - The fetch unit and L2 are models written from the interface specification.
   A misreading common to the models and the RTL passes.
-- The protocol models stop at two virtual lines, one physical line, two fill
-  entries and one bank. Larger cases are reached only by the random runs.
+- The protocol models stop at one bank, two fill entries, one virtual and
+  one reverse set of two ways, and four virtual lines on three physical lines
+  (doc/models.rst lists what each leaves out). Larger cases are reached only
+  by the random runs.
 - The macros have typical views only, and their timing at SS and FF is
   estimated with a derate and not verified.
 - Scan is checked for shift only. No capture patterns are generated and fault
