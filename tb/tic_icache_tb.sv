@@ -236,6 +236,7 @@ module tic_icache_tb;
   int             miss_ready_percent;
   bit             traffic_on;
   int             traffic_permille;
+  bit             beat_reads_memory;           // each beat reads the line as it leaves
 
   // MEMORY AND PAGE TABLE
   typedef struct {
@@ -1165,6 +1166,7 @@ module tic_icache_tb;
       item.paddr = {misses[id].pline[37:6], misses[id].low};
       item.global = misses[id].global;
       item.error = misses[id].error;
+      if (beat_reads_memory) misses[id].version = version_of(misses[id].pline);
       item.data = block_data(misses[id].pline, misses[id].version, item.beat);
       misses[id].sent[item.beat] = 1'b1;
 
@@ -1568,6 +1570,7 @@ module tic_icache_tb;
       beat_gap_max = 0;
       beat_order_random = 1'b0;
       fill_low_random = 1'b0;
+      beat_reads_memory = 1'b0;
       miss_ready_percent = 100;
     endtask
 
@@ -1647,6 +1650,38 @@ module tic_icache_tb;
         fail($sformatf("fetch of %h answered %s, expected %s", fetches[handle].addr, status_name(fetches[handle].status),
                        status_name(want)));
       fetches.delete(handle);
+    endtask
+
+    // A marked entry still draining answers retry, so the fetch is replayed
+    // until it misses. It must never hit.
+    static task expect_absent(logic [15:0] asid, logic [38:0] addr);
+      logic [2:0] status;
+      int tries;
+      status = STATUS_RETRY;
+      tries = 0;
+      while (status == STATUS_RETRY && tries < 16) begin
+        fetch(asid, addr, status);
+        tries++;
+      end
+      if (status != STATUS_MISS)
+        fail($sformatf("fetch of %h asid %h answered %s, expected a miss", addr, asid, status_name(status)));
+    endtask
+
+    // nothing acknowledged while the bench holds back what the packet waits for
+    static task expect_held(int seq, int count, string reason);
+      cycles(count);
+      if (ack_status.exists(seq)) fail($sformatf("packet %0d acknowledged %s", seq, reason));
+    endtask
+
+    // one copy of a physical line between two synonyms
+    static task expect_one_copy(logic [15:0] asid_one, logic [38:0] one, logic [15:0] asid_two, logic [38:0] two);
+      logic [2:0] status;
+      int count;
+      fetch(asid_one, one, status);
+      count = int'(status == STATUS_HIT);
+      fetch(asid_two, two, status);
+      count += int'(status == STATUS_HIT);
+      if (count != 1) fail($sformatf("%0d copies of one physical line after both synonyms were filled", count));
     endtask
 
     // RANDOM TRAFFIC
@@ -2759,8 +2794,22 @@ module tic_icache_tb;
       logic [15:0] asid_a;
       logic [15:0] asid_b;
       logic [38:0] addr;
+      logic [38:0] synonym;
+      logic [38:0] other;
+      logic [38:0] lines[3];
+      vpage_t vpage;
+      vpage_t synonym_page;
+      line_t line;
+      logic [2:0] status;
+      logic [1:0] ack;
       int id;
       int seq;
+      int ids[2];
+      int seqs[2];
+      int entries;
+      int missing;
+      int reached;
+      longint start;
 
       asid_a = 16'h1001;
       asid_b = 16'h1002;
@@ -2809,6 +2858,329 @@ module tic_icache_tb;
         if (global == 1) expect_fetch(asid_b, addr, STATUS_HIT);
         else expect_fetch(asid_a, addr, STATUS_MISS);
         fill_all();
+      end
+
+      // PROTOCOL MODEL COUNTEREXAMPLES
+
+      // The ports do not show the cycle in which a write starts, so the
+      // invalidate is swept across the write of a fill in the same reverse set.
+      for (int offset = 0; offset <= 8; offset++) begin
+        begin_step($sformatf("bank_reverse_port, offset %0d", offset));
+        other = va(map_fresh(asid_a, 2'd0, 2'd1), 6'd40);
+        addr = va(map_fresh(asid_a, 2'd1, 2'd1), 6'd40);
+        cache_line(asid_a, other);
+        expect_miss(asid_a, addr, id);
+        send_beat(id, 1'b0);
+        cycle();
+        send_beat(id, 1'b1);
+        cycles(offset);
+        seq = send_snoop(OP_INVALIDATE, {current_line(asid_a, other), 6'd0});
+        expect_ack(seq, ACK_HIT);
+        if (ack_latency[seq] > INVALIDATE_LATENCY + FILL_WRITE)
+          fail($sformatf("invalidate beside a fill write acknowledged after %0d edges", ack_latency[seq]));
+        $display("bank_reverse_port offset %0d: acknowledge after %0d edges", offset, ack_latency[seq]);
+        settle();
+        expect_fetch(asid_a, addr, STATUS_HIT);
+        expect_absent(asid_a, other);
+        expect_snoop(OP_INVALIDATE, {current_line(asid_a, addr), 6'd0}, ACK_HIT);
+        fill_all();
+        expect_snoop(OP_INVALIDATE_ALL, 44'd0, ACK_DONE);
+      end
+
+      // the fill finds its synonym and a failing entry of another line
+      begin_step("bank_one_reverse_victim");
+      vpage = map_fresh(asid_a, 2'd0, 2'd2);
+      set_mapping(asid_b, vpage, page_table[page_key(asid_a, vpage)].ppage);
+      addr = va(vpage, 6'd41);
+      other = va(map_fresh(asid_a, 2'd1, 2'd2), 6'd41);
+      cache_line(asid_a, addr);
+      cache_line(asid_a, other);
+      expect_snoop(OP_INJECT, inject_addr(current_line(asid_a, other), 1'b0, ARRAY_REVERSE), ACK_DONE);
+      expect_miss(asid_b, addr, id);
+      fill(id);
+      expect_fetch(asid_b, addr, STATUS_HIT);
+      expect_absent(asid_a, addr);
+      expect_absent(asid_a, other);
+      expect_snoop(OP_INVALIDATE, {current_line(asid_b, addr), 6'd0}, ACK_HIT);
+      fill_all();
+      expect_fetch(asid_a, addr, STATUS_HIT);
+      expect_fetch(asid_a, other, STATUS_HIT);
+      expect_absent(asid_b, addr);
+      fill_all();
+
+      // Two dropped synonym fills are the wait set. A refill of one of them,
+      // begun while the invalidate waits, keeps its second beat until the
+      // acknowledge.
+      begin_step("bank_later_fills");
+      find_entries(asid_a, 3'd2, entries);
+      if (entries >= 2) begin
+        vpage = map_fresh(asid_a, 2'd2, 2'd3);
+        synonym_page = fresh_vpage(2'd0);
+        set_mapping(asid_b, synonym_page, page_table[page_key(asid_a, vpage)].ppage);
+        addr = va(vpage, 6'd42);
+        synonym = va(synonym_page, 6'd42);
+        line = current_line(asid_a, addr);
+        expect_miss(asid_a, addr, ids[0]);
+        expect_miss(asid_b, synonym, ids[1]);
+        send_beat(ids[0], 1'b0);
+        send_beat(ids[1], 1'b0);
+        wait_fills();
+        expect_snoop(OP_INVALIDATE_ALL, 44'd0, ACK_DONE);
+        seq = send_snoop(OP_INVALIDATE, {line, 6'd0});
+        cycles(4);
+        send_beat(ids[0], 1'b1);
+        wait_fills();
+        settle();
+        expect_miss(asid_a, addr, ids[0]);
+        send_beat(ids[0], 1'b0);
+        expect_held(seq, 12, "while a fill buffered at its arrival was still held");
+        send_beat(ids[1], 1'b1);
+        wait_fills();
+        start = now;
+        while (!ack_status.exists(seq) && now - start < 4 * LATENCY_LIMIT) cycle();
+        if (!ack_status.exists(seq))
+          fail($sformatf("invalidate waits for a fill that reached the bank after it, %0d edges after its own fills", now - start));
+        else
+          $display("bank_later_fills: acknowledge %0d edges after the last beat of its wait set", ack_edge[seq] - last_beat_edge);
+        send_beat(ids[0], 1'b1);
+        expect_ack(seq, ACK_MISS);
+        wait_fills();
+        settle();
+        expect_miss(asid_b, synonym, ids[1]);
+        fill_all();
+        expect_one_copy(asid_a, addr, asid_b, synonym);
+        fill_all();
+      end else begin
+        $display("one fill-buffer entry a bank: two synonym fills cannot be buffered together");
+      end
+
+      // Only the offset that meets the last write cycle matters, and the
+      // ports do not show which one that is.
+      for (int offset = 0; offset <= 8; offset++) begin
+        begin_step($sformatf("bank_drop_same_cycle, offset %0d", offset));
+        addr = va(map_fresh(asid_a, 2'(offset), 2'(offset + 1)), {3'(offset), 3'd3});
+        expect_miss(asid_a, addr, id);
+        send_beat(id, 1'b0);
+        cycle();
+        send_beat(id, 1'b1);
+        cycles(offset);
+        expect_snoop(OP_INVALIDATE_ALL, 44'd0, ACK_DONE);
+        expect_absent(asid_a, addr);
+        fill_all();
+        expect_fetch(asid_a, addr, STATUS_HIT);
+      end
+
+      // The synonym's way has to be the pseudo-LRU way, which the ports cannot
+      // force. The other three ways are used after it in three orders, and
+      // when all three survive the fill, the synonym's way was the victim.
+      reached = 0;
+      for (int order = 0; order < 3; order++) begin
+        begin_step($sformatf("bank_freed_victim, order %0d", order));
+        expect_snoop(OP_INVALIDATE_ALL, 44'd0, ACK_DONE);
+        vpage = map_fresh(asid_a, 2'd1, 2'd0);
+        set_mapping(asid_b, vpage, page_table[page_key(asid_a, vpage)].ppage);
+        addr = va(vpage, 6'd43);
+        for (int n = 0; n < 3; n++) lines[n] = va(map_fresh(asid_a, 2'd1, 2'(n + 1)), 6'd43);
+        cache_line(asid_a, addr);
+        for (int n = 0; n < 3; n++) cache_line(asid_a, lines[(n + order) % 3]);
+        for (int n = 0; n < 3; n++) expect_fetch(asid_a, lines[(n + order) % 3], STATUS_HIT);
+        expect_miss(asid_b, addr, id);
+        fill(id);
+        expect_fetch(asid_b, addr, STATUS_HIT);
+        missing = 0;
+        for (int n = 0; n < 3; n++) begin
+          fetch(asid_a, lines[n], status);
+          if (status != STATUS_HIT) missing++;
+        end
+        if (missing > 1) fail($sformatf("one fill took %0d lines of its virtual set", missing + 1));
+        if (missing == 0) reached++;
+        expect_absent(asid_a, addr);
+        expect_snoop(OP_INVALIDATE, {current_line(asid_b, addr), 6'd0}, ACK_HIT);
+        expect_snoop(OP_INVALIDATE, {current_line(asid_b, addr), 6'd0}, ACK_MISS);
+        fill_all();
+        for (int n = 0; n < 3; n++) expect_fetch(asid_a, lines[n], STATUS_HIT);
+        expect_fetch(asid_a, addr, STATUS_HIT);
+        expect_absent(asid_b, addr);
+        fill_all();
+        expect_one_copy(asid_a, addr, asid_b, addr);
+        fill_all();
+      end
+      $display("bank_freed_victim: the synonym's way was the virtual victim in %0d of 3 orders", reached);
+      if (reached == 0) fail("the synonym's way was never the virtual victim, so bank_freed_victim was not reached");
+
+      // Under the frozen rule the invalidate waits for B's fill, which evicts
+      // A's copy, and then clears B's line. Either rule leaves neither copy.
+      for (int variant = 0; variant < 2; variant++) begin
+        begin_step(variant == 0 ? "bank_eco_acknowledge, one beat buffered" : "bank_eco_acknowledge, both beats buffered");
+        vpage = map_fresh(asid_a, 2'd2, 2'(variant + 1));
+        synonym_page = fresh_vpage(2'd3);
+        set_mapping(asid_b, synonym_page, page_table[page_key(asid_a, vpage)].ppage);
+        addr = va(vpage, 6'd44);
+        synonym = va(synonym_page, 6'd44);
+        cache_line(asid_a, addr);
+        expect_miss(asid_b, synonym, id);
+        send_beat(id, 1'b0);
+        if (variant == 1) begin
+          cycle();
+          send_beat(id, 1'b1);
+        end
+        seq = send_snoop(OP_INVALIDATE, {current_line(asid_a, addr), 6'd0});
+        if (variant == 0) begin
+          cycles(6);
+          send_beat(id, 1'b1);
+        end
+        expect_ack(seq, ACK_HIT);
+        expect_absent(asid_a, addr);
+        expect_absent(asid_b, synonym);
+        fill_all();
+        expect_one_copy(asid_a, addr, asid_b, synonym);
+        fill_all();
+      end
+
+      // The L2 writes the line after taking the miss and sends the beats
+      // with, after, and well after the invalidate. Its beats read memory as
+      // they leave, so the fill carries the new data.
+      for (int offset = 0; offset < 3; offset++) begin
+        begin_step($sformatf("message_early_data, offset %0d", offset));
+        addr = va(map_fresh(asid_a, 2'(offset), 2'(offset + 2)), {3'(offset), 3'd6});
+        line = current_line(asid_a, addr);
+        expect_miss(asid_a, addr, id);
+        seq = snoop_seq;
+        update_line(line, 1'b0);
+        if (offset == 2) wait_ack(seq, ack);
+        else cycles(offset * 3);
+        send_beat(id, 1'b0);
+        send_beat(id, 1'b1);
+        expect_late_fill(seq, asid_a, addr);
+        expect_fetch(asid_a, addr, STATUS_HIT);
+      end
+
+      begin_step("message_early_data, write between the beats");
+      beat_reads_memory = 1'b1;
+      addr = va(map_fresh(asid_a, 2'd3, 2'd1), 6'd54);
+      line = current_line(asid_a, addr);
+      expect_miss(asid_a, addr, id);
+      send_beat(id, 1'b0);
+      wait_fills();
+      seq = snoop_seq;
+      update_line(line, 1'b0);
+      send_beat(id, 1'b1);
+      expect_ack(seq, ACK_HIT);
+      expect_absent(asid_a, addr);
+      fill_all();
+      expect_fetch(asid_a, addr, STATUS_HIT);
+      beat_reads_memory = 1'b0;
+
+      // the first beat and the invalidate reach the bank in one cycle
+      for (int first = 0; first < 2; first++) begin
+        begin_step($sformatf("bank_no_bypass, beat %0d first", first));
+        addr = va(map_fresh(asid_a, 2'(first + 2), 2'(first)), 6'd47);
+        expect_miss(asid_a, addr, id);
+        send_beat(id, 1'(first));
+        seq = send_snoop(OP_INVALIDATE, {current_line(asid_a, addr), 6'd0});
+        expect_held(seq, 16, "before the second beat of a fill that reached the bank with it");
+        send_beat(id, 1'(!first));
+        expect_ack(seq, ACK_HIT);
+        expect_absent(asid_a, addr);
+        fill_all();
+        expect_fetch(asid_a, addr, STATUS_HIT);
+      end
+
+      // A sweep of the ASID after the last beat of a fill, with a global fill
+      // one cycle earlier in another bank that the sweep mark must not drop.
+      // The offset that meets the last write cycle is not visible at the
+      // ports, so it is swept.
+      for (int offset = 0; offset <= 8; offset++) begin
+        begin_step($sformatf("bank_no_mark_check, offset %0d", offset));
+        addr = va(map_fresh(asid_a, 2'(offset), 2'(offset + 2)), {3'(offset), 3'd4});
+        other = va(map_fresh(asid_a, 2'(offset + 1), 2'(offset + 3), 1'b1), {3'(offset), 3'd5});
+        expect_miss(asid_a, addr, ids[0]);
+        expect_miss(asid_a, other, ids[1]);
+        send_beat(ids[1], 1'b1);
+        send_beat(ids[0], 1'b0);
+        send_beat(ids[1], 1'b0);
+        send_beat(ids[0], 1'b1);
+        cycles(3 + offset);
+        expect_snoop(OP_SWEEP, 44'(asid_a), ACK_DONE);
+        expect_absent(asid_a, addr);
+        settle();
+        expect_fetch(asid_b, other, STATUS_HIT);
+        fill_all();
+        expect_fetch(asid_a, addr, STATUS_HIT);
+      end
+
+      // the mark releases a half-buffered fill, which ends the wait
+      for (int mark = 0; mark < 2; mark++) begin
+        begin_step(mark == 0 ? "bank_wake_on_write, drop mark" : "bank_wake_on_write, sweep mark");
+        addr = va(map_fresh(asid_a, 2'(mark), 2'(mark + 2)), {3'(mark + 6), 3'd1});
+        line = current_line(asid_a, addr);
+        expect_miss(asid_a, addr, id);
+        send_beat(id, 1'b0);
+        wait_fills();
+        expect_snoop(mark == 0 ? OP_INVALIDATE_ALL : OP_SWEEP, mark == 0 ? 44'd0 : 44'(asid_a), ACK_DONE);
+        seq = send_snoop(OP_INVALIDATE, {line, 6'd0});
+        expect_held(seq, 16, "before the second beat of a marked fill of its line");
+        send_beat(id, 1'b1);
+        expect_ack(seq, ACK_MISS);
+        $display("bank_wake_on_write: acknowledge %0d edges after the second beat", ack_edge[seq] - last_beat_edge);
+        expect_absent(asid_a, addr);
+        fill_all();
+        expect_fetch(asid_a, addr, STATUS_HIT);
+      end
+
+      // Both first beats, then the invalidate and one behind it in another
+      // bank. The second beats follow apart, and neither acknowledge may
+      // come before both.
+      begin_step("message_beat_held");
+      if (entries >= 2) begin
+        vpage = map_fresh(asid_a, 2'd3, 2'd2);
+        synonym_page = fresh_vpage(2'd1);
+        set_mapping(asid_b, synonym_page, page_table[page_key(asid_a, vpage)].ppage);
+        addr = va(vpage, 6'd49);
+        synonym = va(synonym_page, 6'd49);
+        other = va(map_fresh(asid_b, 2'd0, 2'd0), 6'd50);
+        cache_line(asid_b, other);
+        expect_miss(asid_a, addr, ids[0]);
+        expect_miss(asid_b, synonym, ids[1]);
+        send_beat(ids[0], 1'b0);
+        send_beat(ids[1], 1'b0);
+        wait_fills();
+        seqs[0] = send_snoop(OP_INVALIDATE, {current_line(asid_a, addr), 6'd0});
+        seqs[1] = send_snoop(OP_INVALIDATE, {current_line(asid_b, other), 6'd0});
+        expect_held(seqs[0], 12, "before the second beats of the fills that it waits for");
+        send_beat(ids[1], 1'b1);
+        expect_held(seqs[0], 8, "before the second beat of a fill that it waits for");
+        send_beat(ids[0], 1'b1);
+        wait_fills();
+        start = last_beat_edge;
+        expect_ack(seqs[0], ACK_HIT);
+        expect_ack(seqs[1], ACK_HIT);
+        if (ack_edge[seqs[0]] <= start) fail("invalidate acknowledged before the second beats");
+        expect_absent(asid_a, addr);
+        expect_absent(asid_b, synonym);
+        expect_absent(asid_b, other);
+        fill_all();
+        expect_one_copy(asid_a, addr, asid_b, synonym);
+        fill_all();
+      end else begin
+        $display("one fill-buffer entry a bank: two synonym fills cannot be buffered together");
+      end
+
+      // The L2's own order is not visible at the ports. What the cache owes
+      // it is that an invalidate taken with or after the last beat of a fill
+      // of its line leaves none of that fill behind.
+      for (int offset = 0; offset <= 6; offset++) begin
+        begin_step($sformatf("message_snoop_passes_fill, offset %0d", offset));
+        addr = va(map_fresh(asid_b, 2'(offset), 2'(offset + 1)), {3'(offset), 3'd7});
+        expect_miss(asid_b, addr, id);
+        send_beat(id, 1'(offset % 2));
+        cycle();
+        send_beat(id, 1'(offset % 2 == 0));
+        cycles(offset);
+        expect_snoop(OP_INVALIDATE, {current_line(asid_b, addr), 6'd0}, ACK_HIT);
+        expect_absent(asid_b, addr);
+        fill_all();
+        expect_fetch(asid_b, addr, STATUS_HIT);
       end
     endtask
 
@@ -2860,6 +3232,7 @@ module tic_icache_tb;
     beat_gap_max = 0;
     beat_order_random = 1'b0;
     fill_low_random = 1'b0;
+    beat_reads_memory = 1'b0;
     miss_ready_percent = 100;
     traffic_on = 1'b0;
     traffic_permille = 0;

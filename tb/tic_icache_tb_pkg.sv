@@ -40,6 +40,7 @@ package tic_icache_tb_pkg;
   // LIMITS
   localparam int FETCH_LATENCY = 7;
   localparam int INVALIDATE_LATENCY = 6;
+  localparam int FILL_WRITE = 3;               // cycles a fill write can hold the reverse macros
   localparam int LATENCY_LIMIT = 8;
   localparam int SWEEP_LIMIT = 40;
   localparam int CREDITS = 4;
