@@ -399,7 +399,10 @@ virtual line whose forward pointer names that reverse entry. If a buffered or
 in-progress fill of the same physical line exists in the bank when the snoop
 reaches it, the snoop waits until every such entry has been released, written
 or not, and then probes. Fills that arrive while it waits are not added to
-its wait. The
+its wait, and an entry that has no beat yet does not count, since its physical
+address is not known. A fill write in the bank holds the reverse array for its
+three cycles, so an invalidate that meets one is acknowledged at edge 9 at the
+latest. The
 acknowledge then reports whether a line was invalidated. An invalidate that
 waits for nothing is acknowledged at edge 6.
 
