@@ -43,3 +43,5 @@ place-top:
 
 clean:
 	rm -rf build/*
+
+include tests/checks.mk

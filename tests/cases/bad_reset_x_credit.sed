@@ -1,0 +1,1 @@
+/owed_q <= WIDTH'(CREDITS);/d
