@@ -199,6 +199,15 @@ Rules at the partition edge
 - A fill beat and a probe that reach the bank in the same cycle are taken in
   that order: the beat counts as earlier.
 - The top never holds a fill beat: ``fill_valid`` is accepted in every cycle.
+- The bank registers ``cfg_tag_check`` and ``cfg_data_check`` at its edge, so
+  it applies a configuration write one cycle after its inputs change. For a
+  write accepted at the pins at edge 0, the top changes the inputs at edge 1
+  and acknowledges at edge 2, and the bank applies the write at edge 2. A
+  probe sent after the write compares at edge 5 at the earliest, and a lookup
+  accepted after the acknowledge at edge 7, so neither can see the extra
+  cycle. Only a lookup accepted two cycles before the write compares with the
+  old value where the top alone would give it the new one, and the order of a
+  lookup and a later configuration write is free.
 
 Bank pipeline
 -------------
@@ -215,8 +224,8 @@ Bank pipeline
        set, a beat in the same cycle included
    * - 3
      - virtual-tag macros read, valid bits of the set registered
-     - reverse-tag macros read, once the wait set is empty and no fill holds
-       the reverse array
+     - reverse-tag macros read unless a fill holds them; a probe with a wait
+       set reads them again once the set is empty and no fill holds them
    * - 4
      - tag compare into the data-macro address, data macros read
      - compare, ``probe_done`` register
@@ -237,11 +246,21 @@ idle or waiting:
        releases the entry unwritten); reverse set read; virtual victim chosen
    * - 2
      - virtual tag and data half 0 written; virtual victim cleared with its
-       reverse entry; reverse compare registered
+       reverse entry; reverse victim chosen and registered
    * - 3
-     - reverse victim chosen and cleared with its virtual line (every matching
-       or failing way); reverse tag and data half 1 written; marks checked
-       again; valid bits, pointers and pseudo-LRU set; entry released
+     - reverse victim cleared with its virtual line (every matching or failing
+       way); reverse tag and data half 1 written; marks checked again; valid
+       bits, pointers and pseudo-LRU set; entry released
+
+The edge that starts the write copies the entry's line address, tag entry and
+physical address into the fill sequencer. Each beat is stored with the parity
+of its 32 bytes, which gives the parity bit of each word, so the writes come
+from registers. Every matching or failing reverse way is cleared, and the new
+entry takes the first of them, or else an invalid way, or else the pseudo-LRU
+way. The entry that the virtual victim frees at the end of cycle 2 counts as
+invalid. One that a tag-check, parity or sweep clear frees on the same edge
+does not, so the pseudo-LRU way can then be taken although a way has just
+become free.
 
 Lookups whose tag read falls in any of the three cycles answer retry. A sweep
 reads set ``s`` at edge ``3 + s`` and compares it one edge later, so its done

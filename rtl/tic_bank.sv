@@ -81,6 +81,7 @@ module tic_bank
   logic [7:0][33:0] data_read_data;
 
   logic [4:0]       reverse_address;
+  logic [4:0]       reverse_state_set;
   logic [3:0]       reverse_enable;
   logic [3:0]       reverse_write;
   logic [3:0][45:0] reverse_write_data;
@@ -88,7 +89,7 @@ module tic_bank
 
   // BANK STATE SIGNALS
   logic [3:0]       lookup_valid;
-  logic [4:0]       check_set;
+  logic [31:0]      check_select;
   logic [3:0]       check_ways;
   logic             touch;
   logic [4:0]       touch_set;
@@ -125,6 +126,7 @@ module tic_bank
   logic [FILL_ENTRIES-1:0]             entry_global;
   logic [FILL_ENTRIES-1:0][1:0]        entry_code;
   logic [FILL_ENTRIES-1:0][1:0][255:0] entry_data;
+  logic [FILL_ENTRIES-1:0][1:0][7:0]   entry_parity;
   logic [FILL_ENTRIES-1:0]             entry_retire;
 
   // FILL SEQUENCE SIGNALS
@@ -133,15 +135,16 @@ module tic_bank
   logic             fill_first_write;
   logic             fill_second_write;
   logic [4:0]       fill_line_set;
+  logic [31:0]      fill_line_select;
   logic [1:0]       fill_line_way;
   logic [3:0]       fill_line_valid;
   logic [2:0]       fill_line_plru;
+  logic [3:0][3:0]  fill_line_pointer;
   logic [3:0]       fill_victim_ways;
   logic [4:0]       fill_reverse_set;
   logic [29:0]      fill_physical_tag;
   logic [3:0]       fill_reverse_ways;
   logic             commit;
-  logic [1:0]       commit_page;
   logic [1:0]       commit_reverse_way;
   logic [45:0]      fill_tag_entry;
   logic [45:0]      fill_reverse_entry;
@@ -153,6 +156,7 @@ module tic_bank
   logic [29:0]      match_tag;
   logic [4:0]       match_set;
   logic             probe_wait;
+  logic             probe_held;
   logic             sweep_mark;
   logic [15:0]      sweep_asid;
   logic             drop_all;
@@ -175,12 +179,28 @@ module tic_bank
   logic             inject_half;
   logic             invalidate_all;
 
+  // CONFIGURATION REGISTER
+  // A configuration write takes effect one cycle after the inputs change, which is still before
+  // any lookup or probe that follows the write compares.
+  logic tag_check;
+  logic data_check;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_check <= 1'b1;
+      data_check <= 1'b1;
+    end else begin
+      tag_check <= cfg_tag_check;
+      data_check <= cfg_data_check;
+    end
+  end
+
   // LOOKUP
   tic_bank_lookup u_lookup (
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
-    .cfg_tag_check   (cfg_tag_check),
+    .cfg_tag_check   (tag_check),
     .req_valid       (req_valid),
     .req_tag         (req_tag),
     .req_set         (req_set),
@@ -198,7 +218,7 @@ module tic_bank
     .data_read       (data_read),
     .data_address    (lookup_data_address),
     .data_words      (data_read_data),
-    .check_set       (check_set),
+    .check_select    (check_select),
     .check_ways      (check_ways),
     .touch           (touch),
     .touch_set       (touch_set),
@@ -221,21 +241,30 @@ module tic_bank
   );
 
   // DATA PARITY FAILURE REGISTER
-  logic       error_valid;
-  logic [4:0] error_set;
-  logic [1:0] error_way;
+  logic [31:0] error_select;
+  logic [3:0]  error_ways;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      error_valid <= 1'b0;
+      error_ways <= '0;
     end else begin
-      error_valid <= perr_valid;
+      error_ways <= {4{perr_valid}} & (4'b0001 << perr_way);
     end
   end
 
   always_ff @(posedge clk) begin
-    error_set <= perr_set;
-    error_way <= perr_way;
+    error_select <= 32'd1 << perr_set;
+  end
+
+  // REVERSE SET OF THE BANK STATE
+  // The fill and the probe never use this set in the same cycle, so it is registered a cycle
+  // ahead and the macro address multiplexer stays off the readouts and the clears.
+  always_ff @(posedge clk) begin
+    if (fill_reverse_read || fill_first_write) begin
+      reverse_state_set <= fill_reverse_set;
+    end else begin
+      reverse_state_set <= match_set;
+    end
   end
 
   // BANK STATE
@@ -243,27 +272,26 @@ module tic_bank
     .clk                (clk),
     .rst_n              (rst_n),
     .invalidate_all     (invalidate_all),
-    .check_set          (check_set),
+    .check_select       (check_select),
     .check_ways         (check_ways),
-    .error_set          (error_set),
-    .error_ways         ({4{error_valid}} & (4'b0001 << error_way)),
-    .victim_set         (fill_line_set),
+    .error_select       (error_select),
+    .error_ways         (error_ways),
+    .virtual_select     (fill_line_select),
     .victim_ways        (fill_victim_ways),
     .reverse_ways       (fill_reverse_ways | probe_reverse_ways),
     .commit             (commit),
-    .commit_set         (fill_line_set),
     .commit_way         (fill_line_way),
-    .commit_page        (commit_page),
+    .commit_reverse_set (fill_reverse_set),
     .commit_reverse_way (commit_reverse_way),
     .touch              (touch),
     .touch_set          (touch_set),
     .touch_way          (touch_way),
     .lookup_set         (tag_set),
     .lookup_valid       (lookup_valid),
-    .virtual_set        (fill_line_set),
     .virtual_valid      (fill_line_valid),
     .virtual_plru       (fill_line_plru),
-    .reverse_set        (reverse_address),
+    .virtual_pointer    (fill_line_pointer),
+    .reverse_set        (reverse_state_set),
     .reverse_valid      (reverse_valid),
     .reverse_plru       (reverse_plru),
     .reverse_lines      (reverse_lines)
@@ -310,7 +338,8 @@ module tic_bank
     .paddr           (entry_paddr),
     .global_page     (entry_global),
     .code            (entry_code),
-    .data            (entry_data)
+    .data            (entry_data),
+    .parity          (entry_parity)
   );
 
   tic_fill_match #(
@@ -322,6 +351,7 @@ module tic_bank
     .probe_tag   (match_tag),
     .probe_set   (match_set),
     .probe_wait  (probe_wait),
+    .probe_held  (probe_held),
     .header      (entry_header),
     .paddr       (entry_paddr),
     .set         (entry_set),
@@ -351,6 +381,7 @@ module tic_bank
   ) u_fill_write (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .start_allowed       (fill_allowed),
     .complete            (entry_complete),
     .sweep_mark          (entry_sweep_mark),
@@ -364,15 +395,18 @@ module tic_bank
     .global_page         (entry_global),
     .code                (entry_code),
     .data                (entry_data),
+    .parity              (entry_parity),
     .retire              (entry_retire),
     .busy                (fill_busy),
     .reverse_read        (fill_reverse_read),
     .first_write         (fill_first_write),
     .second_write        (fill_second_write),
     .line_set            (fill_line_set),
+    .line_select         (fill_line_select),
     .line_way            (fill_line_way),
     .line_valid          (fill_line_valid),
     .line_plru           (fill_line_plru),
+    .line_pointer        (fill_line_pointer),
     .victim_ways         (fill_victim_ways),
     .reverse_set         (fill_reverse_set),
     .physical_tag        (fill_physical_tag),
@@ -382,7 +416,6 @@ module tic_bank
     .reverse_parity_fail (reverse_parity_fail),
     .reverse_ways        (fill_reverse_ways),
     .commit              (commit),
-    .commit_page         (commit_page),
     .commit_reverse_way  (commit_reverse_way),
     .tag_entry           (fill_tag_entry),
     .reverse_entry       (fill_reverse_entry),
@@ -394,8 +427,8 @@ module tic_bank
   tic_bank_probe u_probe (
     .clk                  (clk),
     .rst_n                (rst_n),
-    .cfg_tag_check        (cfg_tag_check),
-    .cfg_data_check       (cfg_data_check),
+    .cfg_tag_check        (tag_check),
+    .cfg_data_check       (data_check),
     .probe_valid          (probe_valid),
     .probe_op             (probe_op),
     .probe_tag            (probe_tag),
@@ -408,6 +441,7 @@ module tic_bank
     .match_tag            (match_tag),
     .match_set            (match_set),
     .probe_wait           (probe_wait),
+    .probe_held           (probe_held),
     .sweep_mark           (sweep_mark),
     .sweep_asid           (sweep_asid),
     .drop_all             (drop_all),

@@ -34,7 +34,7 @@ module tic_bank_lookup
   input  logic [7:0][33:0] data_words,
 
   // STATE UPDATES
-  output logic [4:0]       check_set,
+  output logic [31:0]      check_select,        // one-hot set
   output logic [3:0]       check_ways,
   output logic             touch,
   output logic [4:0]       touch_set,
@@ -174,7 +174,7 @@ module tic_bank_lookup
   end
 
   always_ff @(posedge clk) begin
-    check_set <= compare_set;
+    check_select <= 32'd1 << compare_set;
   end
 
   // RESULT REGISTER

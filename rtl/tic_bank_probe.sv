@@ -23,6 +23,7 @@ module tic_bank_probe
   output logic [29:0]     match_tag,
   output logic [4:0]      match_set,
   input  logic            probe_wait,
+  input  logic            probe_held,
   output logic            sweep_mark,
   output logic [15:0]     sweep_asid,
   output logic            drop_all,
@@ -113,7 +114,9 @@ module tic_bank_probe
   logic [1:0] target;
   logic [3:0] target_line;
 
-  assign reverse_read = state == PROBE_READ && !probe_wait && !fill_busy;
+  // The macros are read in the first cycle of a probe before its match is known, which keeps
+  // the match off their enables. A probe that has to wait reads them again when it proceeds.
+  assign reverse_read = state == PROBE_READ && !fill_busy && (probe_fresh || !probe_held);
   assign good = reverse_valid & reverse_equal & ~reverse_parity_fail;
   assign failing = reverse_valid & reverse_parity_fail;
   assign target = first_way(good);
@@ -191,7 +194,7 @@ module tic_bank_probe
           end
         end
         PROBE_READ: begin
-          if (reverse_read) begin
+          if (reverse_read && !probe_wait) begin
             state <= PROBE_CHECK;
           end
         end

@@ -49,7 +49,8 @@ module tic_fill_buffer #(
   output logic [ENTRIES-1:0][31:0]        paddr,
   output logic [ENTRIES-1:0]              global_page,
   output logic [ENTRIES-1:0][1:0]         code,
-  output logic [ENTRIES-1:0][1:0][255:0]  data
+  output logic [ENTRIES-1:0][1:0][255:0]  data,
+  output logic [ENTRIES-1:0][1:0][7:0]    parity
 );
 
   logic [ENTRIES-1:0] allocated;
@@ -64,6 +65,15 @@ module tic_fill_buffer #(
         allocate_entry = 2'(e);
       end
     end
+  end
+
+  // BEAT PARITY
+  // Parity is taken by byte at the port and finished by word in the entry, so that neither
+  // the port budget nor the macro write data carries the whole tree.
+  logic [31:0] beat_parity;
+
+  for (genvar b = 0; b < 32; b++) begin : g_parity
+    assign beat_parity[b] = ^fill_data[8*b +: 8];
   end
 
   // ENTRIES
@@ -85,6 +95,7 @@ module tic_fill_buffer #(
       .beat_global     (fill_global),
       .beat_error      (fill_error),
       .beat_data       (fill_data),
+      .beat_parity     (beat_parity),
       .sweep           (sweep),
       .sweep_asid      (sweep_asid),
       .drop            (drop),
@@ -101,7 +112,8 @@ module tic_fill_buffer #(
       .paddr           (paddr[e]),
       .global_page     (global_page[e]),
       .code            (code[e]),
-      .data            (data[e])
+      .data            (data[e]),
+      .parity          (parity[e])
     );
 
     assign match[e] = allocated[e] && tag[e] == lookup_tag && set[e] == lookup_set && asid[e] == lookup_asid;

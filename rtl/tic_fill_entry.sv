@@ -20,6 +20,7 @@ module tic_fill_entry
   input  logic                 beat_global,
   input  logic [1:0]           beat_error,
   input  logic [255:0]         beat_data,
+  input  logic [31:0]          beat_parity,     // one bit for each byte
 
   // MARKS
   input  logic                 sweep,
@@ -40,14 +41,18 @@ module tic_fill_entry
   output logic [31:0]          paddr,
   output logic                 global_page,
   output logic [1:0]           code,
-  output logic [1:0][255:0]    data
+  output logic [1:0][255:0]    data,
+  output logic [1:0][7:0]      parity           // one bit for each 32-bit word
 );
 
   logic [1:0] beats;
+  logic       accepted;
   logic [1:0] taken;
 
-  assign taken[0] = beat_valid && allocated && !beat_half;
-  assign taken[1] = beat_valid && allocated && beat_half;
+  // A beat for a complete entry is dropped, so that it cannot overwrite a line being written.
+  assign accepted = beat_valid && allocated && !complete;
+  assign taken[0] = accepted && !beat_half;
+  assign taken[1] = accepted && beat_half;
 
   assign header = |beats;
   assign complete = &beats;
@@ -109,6 +114,8 @@ module tic_fill_entry
   end
 
   // BEAT DATA
+  logic [1:0][31:0] byte_parity;
+
   for (genvar h = 0; h < 2; h++) begin : g_half
     logic half_clk;
 
@@ -121,6 +128,11 @@ module tic_fill_entry
 
     always_ff @(posedge half_clk) begin
       data[h] <= beat_data;
+      byte_parity[h] <= beat_parity;
+    end
+
+    for (genvar d = 0; d < 8; d++) begin : g_word
+      assign parity[h][d] = ^byte_parity[h][4*d +: 4];
     end
   end
 

@@ -10,6 +10,7 @@ module tic_fill_match #(
   input  logic [29:0]               probe_tag,
   input  logic [4:0]                probe_set,
   output logic                      probe_wait,
+  output logic                      probe_held,      // the registered wait set is not empty
 
   // ENTRIES
   input  logic [ENTRIES-1:0]        header,
@@ -41,5 +42,6 @@ module tic_fill_match #(
   end
 
   assign probe_wait = probe_fresh ? |match : |waiting;
+  assign probe_held = |waiting;
 
 endmodule

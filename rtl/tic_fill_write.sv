@@ -6,6 +6,7 @@ module tic_fill_write
 ) (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            scan_en,
   input  logic                            start_allowed,
 
   // ENTRIES
@@ -21,6 +22,7 @@ module tic_fill_write
   input  logic [ENTRIES-1:0]              global_page,
   input  logic [ENTRIES-1:0][1:0]         code,
   input  logic [ENTRIES-1:0][1:0][255:0]  data,
+  input  logic [ENTRIES-1:0][1:0][7:0]    parity,
   output logic [ENTRIES-1:0]              retire,
 
   // SEQUENCE
@@ -31,9 +33,11 @@ module tic_fill_write
 
   // VIRTUAL SET
   output logic [4:0]                      line_set,
+  output logic [31:0]                     line_select,     // one-hot line_set
   output logic [1:0]                      line_way,
   input  logic [3:0]                      line_valid,
   input  logic [2:0]                      line_plru,
+  input  logic [3:0][3:0]                 line_pointer,
   output logic [3:0]                      victim_ways,
 
   // REVERSE SET
@@ -47,7 +51,6 @@ module tic_fill_write
 
   // COMMIT
   output logic                            commit,
-  output logic [1:0]                      commit_page,
   output logic [1:0]                      commit_reverse_way,
 
   // WRITE DATA
@@ -112,28 +115,41 @@ module tic_fill_write
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      select <= first_ready;
-    end
-  end
-
   assign busy = state != FILL_IDLE;
   assign reverse_read = state == FILL_READ;
   assign first_write = state == FILL_FIRST;
   assign second_write = state == FILL_SECOND;
 
   // SELECTED ENTRY
-  logic [31:0]       selected_paddr;
-  logic [1:0][255:0] selected_data;
-  logic [1:0]        page;
+  // The line's fields are copied once at the start, so that the entry multiplexers stay off
+  // the victim choices, the clears and the macro inputs.
+  logic [43:0] tag_fields;
+  logic [31:0] line_paddr;
+  logic [1:0]  page;
+  logic        line_global;
+  logic        start_clk;
 
-  assign line_set = set[select];
-  assign selected_paddr = paddr[select];
-  assign selected_data = data[select];
-  assign page = selected_paddr[1:0];
-  assign physical_tag = selected_paddr[31:2];
+  assign tag_fields = {code[first_ready], global_page[first_ready], asid[first_ready], tag[first_ready]};
+
+  tic_clock_gate u_start_gate (
+    .clk       (clk),
+    .enable    (start),
+    .scan_en   (scan_en),
+    .gated_clk (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    select <= first_ready;
+    line_set <= set[first_ready];
+    line_select <= 32'd1 << set[first_ready];
+    line_paddr <= paddr[first_ready];
+    tag_entry <= {1'b0, ^tag_fields, tag_fields};
+  end
+
+  assign page = line_paddr[1:0];
+  assign physical_tag = line_paddr[31:2];
   assign reverse_set = {page, line_set[2:0]};
+  assign line_global = tag_entry[TAG_GLOBAL];
 
   // VIRTUAL VICTIM
   logic [1:0] line_choice;
@@ -150,55 +166,73 @@ module tic_fill_write
 
   // REVERSE VICTIM
   // A valid entry of the same physical tag, or one whose parity fails, is a synonym and is
-  // replaced, so that a physical line is cached at most once. The compare is registered and
-  // the victim chosen in the next cycle, which keeps the parity trees off the write enables
-  // and lets an entry freed with the virtual victim be reused.
-  logic [3:0] matched_ways;
+  // replaced, so that a physical line is cached at most once. The victim is chosen in the
+  // first write cycle and registered, which keeps the parity trees and the valid readout off
+  // the clears and the write enables. The entry that the virtual victim frees at the end of
+  // that cycle already counts as free.
+  logic [3:0] matched;
+  logic [3:0] victim_pointer;
+  logic [3:0] freed;
+  logic [3:0] occupied;
+  logic [1:0] reverse_choice;
+
+  assign matched = reverse_valid & (reverse_equal | reverse_parity_fail);
+  assign victim_pointer = line_pointer[line_way];
+  assign freed = {4{line_valid[line_way] && victim_pointer[3:2] == page}} & (4'b0001 << victim_pointer[1:0]);
+  assign occupied = reverse_valid & ~freed;
+
+  always_comb begin
+    if (|matched) begin
+      reverse_choice = first_way(matched);
+    end else if (&occupied) begin
+      reverse_choice = plru_victim(reverse_plru);
+    end else begin
+      reverse_choice = first_way(~occupied);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (first_write) begin
-      matched_ways <= reverse_valid & (reverse_equal | reverse_parity_fail);
+      commit_reverse_way <= reverse_choice;
     end
   end
 
-  always_comb begin
-    if (|matched_ways) begin
-      commit_reverse_way = first_way(matched_ways);
-    end else if (&reverse_valid) begin
-      commit_reverse_way = plru_victim(reverse_plru);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reverse_ways <= '0;
     end else begin
-      commit_reverse_way = first_way(~reverse_valid);
+      reverse_ways <= {4{first_write}} & (matched | (4'b0001 << reverse_choice));
     end
   end
-
-  assign reverse_ways = {4{second_write}} & (matched_ways | (4'b0001 << commit_reverse_way));
 
   // COMMIT
   // Marks are checked again with this cycle's sweep or invalidate-all included.
-  assign commit = second_write && !drop_mark_next[select] && !(sweep_mark_next[select] && !global_page[select]);
-  assign commit_page = page;
+  assign commit = second_write && !drop_mark_next[select] && !(sweep_mark_next[select] && !line_global);
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_retire
     assign retire[e] = (complete[e] && killed[e] && !writing[e]) || (second_write && select == SELECT_BITS'(e));
   end
 
-  // TAG ENTRIES
-  logic [43:0] tag_fields;
+  // REVERSE-TAG ENTRY
   logic [33:0] reverse_fields;
 
-  assign tag_fields = {code[select], global_page[select], asid[select], tag[select]};
-  assign tag_entry = {1'b0, ^tag_fields, tag_fields};
   assign reverse_fields = {line_way, line_set[4:3], physical_tag};
   assign reverse_entry = {11'd0, ^reverse_fields, reverse_fields};
 
   // DATA ROWS
-  logic [255:0] half_data;
+  logic [1:0][255:0] selected_data;
+  logic [1:0][7:0]   selected_parity;
+  logic [255:0]      half_data;
+  logic [7:0]        half_parity;
 
+  assign selected_data = data[select];
+  assign selected_parity = parity[select];
   assign half_data = selected_data[second_write];
+  assign half_parity = selected_parity[second_write];
   assign data_address = {line_set, line_way, second_write};
 
   for (genvar d = 0; d < 8; d++) begin : g_word
-    assign data_words[d] = {1'b0, ^half_data[32*d +: 32], half_data[32*d +: 32]};
+    assign data_words[d] = {1'b0, half_parity[d], half_data[32*d +: 32]};
   end
 
 endmodule
