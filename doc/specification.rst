@@ -324,9 +324,10 @@ Once both beats are in its entry, the fill takes the bank at the next free
 cycle and runs through the fill column of the bank pipeline in the partition
 specification. We call the edge at which it takes the bank F, which is edge 2
 of that table and the beat register of the last beat when the bank is idle. The
-victims are chosen from the reverse set read at F+1. Both victims and the lines
-they point at are invalidated at F+2, on the edge of the first writes, and the
-new line becomes valid at F+3.
+virtual victim is chosen from the set read at F+1 and is invalidated with its
+reverse entry at F+2, on the edge of the first writes. The reverse victim is
+chosen and registered in the second write cycle and is invalidated with its
+virtual line at F+3, when the new line becomes valid.
 
 The lookups in the lookup register at F and F+1 would meet the fill's writes in
 the tag or data macros, and the one at F+2 would compare against a new tag
