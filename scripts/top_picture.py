@@ -15,15 +15,22 @@ UNITS = [
     (r"^u_(response|fill_port|request_steer)/", (30, 150, 60)),
     (r"^u_", (140, 60, 170)),
 ]
+BANK_UNITS = [
+    (r"^u_state/", (200, 40, 40)),
+    (r"^u_fill_buffer/", (40, 90, 200)),
+    (r"^u_fill_write/", (30, 150, 60)),
+    (r"^u_lookup/", (230, 140, 0)),
+    (r"^u_(probe|miss|fill_match)/", (140, 60, 170)),
+]
 BANK = (200, 200, 200)
 OTHER = (70, 70, 70)
 BACKGROUND = (255, 255, 255)
 
 
-def colour(name, master):
+def colour(name, master, units):
     if master.isBlock():
         return BANK
-    for pattern, rgb in UNITS:
+    for pattern, rgb in units:
         if re.search(pattern, name):
             return rgb
     return OTHER
@@ -42,10 +49,11 @@ def write_png(path, width, height, pixels):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Draw the placed tic_icache as a small PNG.")
+    parser = argparse.ArgumentParser(description="Draw a placed level as a small PNG.")
     parser.add_argument("odb", type=Path)
     parser.add_argument("png", type=Path)
     parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--level", choices=("tic_icache", "tic_bank"), default="tic_icache")
     arguments = parser.parse_args()
 
     database = odb.dbDatabase.create()
@@ -67,6 +75,7 @@ def main():
                     continue
                 pixels[(y * width + x) * 3:(y * width + x) * 3 + 3] = bytes(rgb)
 
+    units = UNITS if arguments.level == "tic_icache" else BANK_UNITS
     cells = 0
     for inst in block.getInsts():
         master = inst.getMaster()
@@ -74,7 +83,7 @@ def main():
             fill(inst.getBBox(), BANK)
             fill(inst.getBBox(), (90, 90, 90), outline=True)
         elif not master.isFiller() and master.getType() not in ("CORE_WELLTAP", "ENDCAP"):
-            fill(inst.getBBox(), colour(inst.getName().replace("\\", ""), master))
+            fill(inst.getBBox(), colour(inst.getName().replace("\\", ""), master, units))
             cells += 1
     fill(die, (0, 0, 0), outline=True)
     write_png(arguments.png, width, height, pixels)
