@@ -16,11 +16,11 @@ read data comes back down to the return register at the south edge.
      - size (um)
      - note
    * - die (outline)
-     - 95.58 x 120.15
+     - 98.496 x 123.93
      - origin at its south-west corner
    * - core
-     - 94.50 x 119.07
-     - 0.54 um inset on every side, 1,750 sites by 441 rows
+     - 97.416 x 122.85
+     - 0.54 um inset on every side, 1,804 sites by 455 rows
    * - data macro ``fakeram7_256x34``
      - 8.93 x 42.00
      - pins on the west edge in R0, M4
@@ -41,9 +41,9 @@ The outline is set by the area at the start of placement and the start
 utilization of 54% (cells and macros over the core, the tap cells counted as
 cells). Synthesis is flat: on one RTL it gave 18,751 cells and a worst slack of
 -54 ps after placement, against 23,355 cells and -142 ps with every module
-kept. The RTL of the last run synthesizes to 17,698 cells with the 16 macros
-and 2,946 flops. Before placement the flow removes the 1,523 buffers of
-synthesis and swaps the flops for scan flops.
+kept. With three fill-buffer entries the RTL synthesizes to 19,336 cells with
+the 16 macros and 3,711 flops. Before placement the flow removes the buffers
+of synthesis and swaps the flops for scan flops.
 
 .. list-table:: Area at the start of placement
    :header-rows: 1
@@ -53,21 +53,22 @@ synthesis and swaps the flops for scan flops.
      - um\ :sup:`2`
    * - eight data and eight tag macros
      - 3,545
-   * - standard cells, with 2,946 scan flops
-     - 2,430
-   * - 2,927 tap cells
-     - 85
+   * - standard cells, with 3,711 scan flops
+     - 2,826
+   * - 2,976 tap cells
+     - 87
    * - total
-     - 6,060
+     - 6,458
    * - core at 54%
-     - 11,222
+     - 11,959
 
-The width comes from the top's grid of four columns, 6 um channels between
-them and a die about 400 um wide: 4 x 95.58 + 3 x 6 = 400.3 um. With the
-0.54 um inset the core is 94.50 um wide, and 11,222 um\ :sup:`2` then needs
-118.8 um of height. We take 441 rows (119.07 um), which gives 53.9%. Two rows
-of banks with the 12 um south strip and spine need 2 x 120.15 + 24 = 264.3 um,
-which the top's edge margins bring to about 267 um.
+The core grows in both directions from the outline of two entries (94.50 by
+119.07 um) by the square root of the area ratio, so that the top keeps close
+to its 1.5 to 1 outline: 11,959 um\ :sup:`2` over 11,252 um\ :sup:`2` is a
+factor of 1.031 on each side. We take 1,804 sites (97.416 um) and 455 rows
+(122.85 um), which gives 53.96%. Four columns with 6 um channels then need
+4 x 98.496 + 3 x 6 = 412 um of width, and two rows with the 12 um south strip
+and spine 2 x 123.93 + 24 = 271.9 um of height, before the top's margins.
 
 The check in ``tests/check_floorplan.py`` holds the start utilization to 54%
 within one point, so an RTL change that moves the area by more than about
@@ -202,8 +203,8 @@ inverts from flop to flop. After global placement the flops are sorted from
 west to east and cut into 16 strips of equal count. Chain ``i`` runs through
 strip ``i``, north along its west half and back south along its east half, from
 ``scan_in[i]`` to ``scan_out[i]``, each through a port buffer. The top holds
-the lock-up latch behind every bank's ``scan_out``. The 2,946 flops give 16
-chains of 184 or 185.
+the lock-up latch behind every bank's ``scan_out``. The 3,711 flops give 16
+chains of 231 or 232.
 
 Checks
 ------
@@ -247,31 +248,27 @@ because the logic in front of every macro input already gives more than the
      - setup TNS (ps)
      - failing endpoints
    * - synthesis
-     - 17,698
+     - 19,336
      -
      -
      -
    * - detailed placement
-     - 18,382
-     - 11.8
+     - 19,764
+     - 16.7
      - 0
      - 0
    * - repair
-     - 18,382
-     - 14.7
+     - 19,764
+     - 15.9
      - 0
      - 0
 
-Cell counts include the 16 macros and leave out the 2,927 tap cells. The port
-paths meet their budgets: the worst input path (``miss_ready`` into the miss
-request registers) has 30 ps to spare and the worst output path
-(``ret_data``) 47 ps.
-
-The five worst path groups start at the fill write's state register
-(``u_fill_write.state``), which selects the data-macro address and write data
-and drives the valid-bit and pointer updates. More than a third of their delay
-is buffering of that register's fan-out, so a copy of it for the data macros
-is the first change if the clock tree takes the 15 ps that are left.
+These figures are of three fill-buffer entries (runs/bank_place_3.rst). Cell
+counts include the 16 macros and leave out the 2,976 tap cells. The port paths
+meet their budgets: the worst input path (``miss_ready`` into the miss request
+registers) has 16.7 ps to spare and the worst output path (``ret_data``)
+33.2 ps. The slack rests on the typical-only macro views with their 10%
+derate and is an estimate until the views are characterised.
 
 An earlier RTL showed the two cases that the port budgets now allow for: the
 fill data's parity tree on the way from the pins (-56 ps at 60% for the top)

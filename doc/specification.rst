@@ -204,7 +204,7 @@ Fill buffer
 -----------
 
 Each bank has ``FILL_ENTRIES`` entries (a parameter of ``tic_bank``, 1 to 3,
-set to 2). The miss request carries the entry as the low bits of
+set to 3, see the run record of the cell count). The miss request carries the entry as the low bits of
 ``miss_req_id``.
 
 .. list-table:: Fill-buffer entry
@@ -246,7 +246,8 @@ and a fill that L2 sends after the snoop does not have to be waited for.
 
 The marks and what they do to a completing fill are given in the interface
 specification (section "Marks"). A mark is set in any state, from waiting to
-writing, and an entry allocated on the edge of the marking is marked too. A
+writing. An entry allocated on the edge of an invalidate-all is not marked,
+since its miss request leaves after the invalidate-all and its data is newer. A
 marked entry is still released only after both beats have been taken, and an id
 is therefore not reused while L2 may still send a beat for it. An entry whose
 marks forbid the write is released as soon as both beats are in, without taking

@@ -37,8 +37,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 937
 
 # FLOORPLAN
 # Outline and keep-outs as the bank floorplan notes derive them.
-export DIE_AREA = 0 0 95.58 120.15
-export CORE_AREA = 0.54 0.54 95.04 119.61
+export DIE_AREA = 0 0 98.496 123.93
+export CORE_AREA = 0.54 0.54 97.956 123.39
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = $(BANK_DIR)/pdn.tcl
