@@ -21,11 +21,13 @@
     "rtl/tic_fill_column.sv",
     "rtl/tic_fill_port.sv",
     "rtl/tic_miss_arbiter.sv",
+    "rtl/tic_miss_column.sv",
     "rtl/tic_request_column.sv",
     "rtl/tic_request_steer.sv",
     "rtl/tic_reset_distribution.sv",
     "rtl/tic_reset_sync.sv",
     "rtl/tic_response.sv",
+    "rtl/tic_return_column.sv",
     "rtl/tic_return_reduce.sv",
     "rtl/tic_scan_lockup.sv",
     "rtl/tic_snoop_queue.sv",

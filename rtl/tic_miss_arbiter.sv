@@ -1,4 +1,4 @@
-// Round-robin arbiter from the banks' miss requests to the miss request port.
+// Miss request port, fed one request at a time from the registers beside the banks.
 module tic_miss_arbiter
   import tic_pkg::*;
 (
@@ -20,73 +20,50 @@ module tic_miss_arbiter
   output logic [4:0] miss_req_id
 );
 
-  logic [BANKS-1:0] grant_q;      // registered miss_ready of each bank
-  logic [2:0] last_q;             // bank granted last
+  logic transfer_q;               // the chosen request moves to the port at the next edge
   logic valid_q;
   logic [32:0] addr_q;
   logic [15:0] asid_q;
   logic [4:0] id_q;
 
-  // TRANSFER FROM A BANK
-  logic [BANKS-1:0] taking;
-  logic transfer;
-  logic [2:0] taken_bank;
-  logic [29:0] taken_addr;
-  logic [15:0] taken_asid;
-  logic [1:0] taken_entry;
+  // REQUEST REGISTERS BESIDE THE BANKS
+  // Entry c + 1 of the chain enters column c from the east, and the east end is zero.
+  logic [BANKS-1:0] held;
+  logic [4:0][50:0] westward;
 
-  assign taking = grant_q & miss_valid;
-  assign transfer = taking != '0;
+  assign westward[4] = '0;
 
-  always_comb begin
-    taken_bank = '0;
-    taken_addr = '0;
-    taken_asid = '0;
-    taken_entry = '0;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      if (grant_q[bank]) begin
-        taken_bank = taken_bank | 3'(bank);
-        taken_addr = taken_addr | miss_addr[bank];
-        taken_asid = taken_asid | miss_asid[bank];
-        taken_entry = taken_entry | miss_entry[bank];
-      end
-    end
+  for (genvar column = 0; column < 4; column++) begin : g_column
+    tic_miss_column #(
+      .COLUMN(column)
+    ) u_column (
+      .clk(clk),
+      .rst_n(rst_n),
+      .miss_valid({miss_valid[column+4], miss_valid[column]}),
+      .miss_ready({miss_ready[column+4], miss_ready[column]}),
+      .miss_addr({miss_addr[column+4], miss_addr[column]}),
+      .miss_asid({miss_asid[column+4], miss_asid[column]}),
+      .miss_entry({miss_entry[column+4], miss_entry[column]}),
+      .held({held[column+4], held[column]}),
+      .requests(held),
+      .transfer(transfer_q),
+      .from_east(westward[column+1]),
+      .to_west(westward[column])
+    );
   end
 
-  // ROUND ROBIN
-  logic found;
-  logic [2:0] pick;
-  logic [2:0] candidate;
-
-  always_comb begin
-    found = 1'b0;
-    pick = last_q;
-    for (int step = 1; step <= BANKS; step++) begin
-      candidate = last_q + 3'(step);
-      if (!found && miss_valid[candidate]) begin
-        found = 1'b1;
-        pick = candidate;
-      end
-    end
-  end
-
-  // The grant is registered and the transfer follows one edge later.
-  // Grant only when the port register will be empty by then.
+  // GRANT
+  // The transfer follows the choice by one edge, so grant only when the port register will be empty by
+  // then.
   logic port_free;
-  logic grant;
 
-  assign port_free = (!valid_q || miss_req_ready) && !transfer;
-  assign grant = port_free && found;
+  assign port_free = (!valid_q || miss_req_ready) && !transfer_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      grant_q <= '0;
-      last_q <= 3'd7;
+      transfer_q <= 1'b0;
     end else begin
-      grant_q <= grant ? BANKS'(1) << pick : '0;
-      if (grant) begin
-        last_q <= pick;
-      end
+      transfer_q <= port_free && (held != '0);
     end
   end
 
@@ -94,20 +71,23 @@ module tic_miss_arbiter
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_q <= 1'b0;
-      addr_q <= '0;
-      asid_q <= '0;
-      id_q <= '0;
-    end else if (transfer) begin
+    end else if (transfer_q) begin
       valid_q <= 1'b1;
-      addr_q <= {taken_addr, taken_bank};
-      asid_q <= taken_asid;
-      id_q <= {taken_bank, taken_entry};
     end else if (miss_req_ready) begin
       valid_q <= 1'b0;
     end
   end
 
-  assign miss_ready = grant_q;
+  // The payload is read only while valid_q is set, so it has no reset, which keeps a gate off the chain
+  // from the far columns.
+  always_ff @(posedge clk) begin
+    if (transfer_q) begin
+      addr_q <= {westward[0][47:18], westward[0][50:48]};
+      asid_q <= westward[0][17:2];
+      id_q <= {westward[0][50:48], westward[0][1:0]};
+    end
+  end
+
   assign miss_req_valid = valid_q;
   assign miss_req_addr = addr_q;
   assign miss_req_asid = asid_q;

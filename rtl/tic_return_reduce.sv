@@ -1,4 +1,4 @@
-// Fetch return reduction over the eight banks, one register group per byte lane.
+// Fetch return reduction over the eight banks, column by column along the spine.
 module tic_return_reduce
   import tic_pkg::*;
 (
@@ -20,49 +20,71 @@ module tic_return_reduce
   output logic [7:0] parity
 );
 
-  // OR OF THE BANK RETURNS
-  // An OR selects the answering bank, because idle banks drive zero.
-  logic merged_valid;
-  logic [2:0] merged_status;
-  logic [1:0] merged_way;
-  logic [255:0] merged_data;
-  logic [7:0] merged_parity;
+  // LANE OWNERS
+  // A lane is registered in the column above its pins. The narrow pins take the west third of the
+  // south edge, so lanes 0 to 7 stand under column 1, lanes 8 to 19 under column 2 and lanes 20 to 31
+  // under column 3. Column 0 owns no lane.
+  function automatic int first_lane(int column);
+    case (column)
+      0, 1: return 0;
+      2: return 8;
+      3: return 20;
+      default: return 32;
+    endcase
+  endfunction
 
-  always_comb begin
-    merged_valid = 1'b0;
-    merged_status = '0;
-    merged_way = '0;
-    merged_data = '0;
-    merged_parity = '0;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      merged_valid = merged_valid | ret_valid[bank];
-      merged_status = merged_status | ret_status[bank];
-      merged_way = merged_way | ret_way[bank];
-      merged_data = merged_data | ret_data[bank];
-      merged_parity = merged_parity | ret_parity[bank];
+  // COLUMNS
+  // Each lane crosses every cut between columns once, as a running OR toward its owner. A column hands
+  // all its lanes to both neighbours, and each neighbour takes only the lanes that run its way. Entry
+  // c + 1 of a lane chain and entry c of a westward chain come from column c, and the entries beyond
+  // the ends of the spine are zero.
+  logic [5:0][255:0] chain_data;
+  logic [5:0][7:0] chain_parity;
+  logic [4:0] westward_valid;
+  logic [4:0][2:0] westward_status;
+  logic [4:0][1:0] westward_way;
+
+  assign chain_data[0] = '0;
+  assign chain_parity[0] = '0;
+  assign chain_data[5] = '0;
+  assign chain_parity[5] = '0;
+  assign westward_valid[4] = 1'b0;
+  assign westward_status[4] = '0;
+  assign westward_way[4] = '0;
+
+  for (genvar column = 0; column < 4; column++) begin : g_column
+    tic_return_column #(
+      .COLUMN(column),
+      .FIRST_LANE(first_lane(column)),
+      .END_LANE(first_lane(column + 1))
+    ) u_column (
+      .clk(clk),
+      .ret_valid({ret_valid[column+4], ret_valid[column]}),
+      .ret_status({ret_status[column+4], ret_status[column]}),
+      .ret_way({ret_way[column+4], ret_way[column]}),
+      .ret_data({ret_data[column+4], ret_data[column]}),
+      .ret_parity({ret_parity[column+4], ret_parity[column]}),
+      .from_west_data(chain_data[column]),
+      .from_west_parity(chain_parity[column]),
+      .from_east_data(chain_data[column+2]),
+      .from_east_parity(chain_parity[column+2]),
+      .from_east_valid(westward_valid[column+1]),
+      .from_east_status(westward_status[column+1]),
+      .from_east_way(westward_way[column+1]),
+      .to_west_valid(westward_valid[column]),
+      .to_west_status(westward_status[column]),
+      .to_west_way(westward_way[column]),
+      .data(chain_data[column+1]),
+      .parity(chain_parity[column+1])
+    );
+
+    for (genvar lane = first_lane(column); lane < first_lane(column + 1); lane++) begin : g_lane
+      assign data[8*lane +: 8] = chain_data[column+1][8*lane +: 8];
     end
-  end
 
-  // BYTE LANES
-  for (genvar lane = 0; lane < 32; lane++) begin : g_lane
-    logic [7:0] data_q;
-
-    always_ff @(posedge clk) begin
-      data_q <= merged_data[8*lane +: 8];
+    for (genvar word = first_lane(column) / 4; word < first_lane(column + 1) / 4; word++) begin : g_word
+      assign parity[word] = chain_parity[column+1][word];
     end
-
-    assign data[8*lane +: 8] = data_q;
-  end
-
-  // WORD PARITY
-  for (genvar word = 0; word < 8; word++) begin : g_word
-    logic parity_q;
-
-    always_ff @(posedge clk) begin
-      parity_q <= merged_parity[word];
-    end
-
-    assign parity[word] = parity_q;
   end
 
   // STATUS AND WAY
@@ -76,9 +98,9 @@ module tic_return_reduce
       status_q <= '0;
       way_q <= '0;
     end else begin
-      valid_q <= merged_valid;
-      status_q <= merged_status;
-      way_q <= merged_way;
+      valid_q <= westward_valid[0];
+      status_q <= westward_status[0];
+      way_q <= westward_way[0];
     end
   end
 

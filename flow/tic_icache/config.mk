@@ -11,7 +11,8 @@ export VERILOG_FILES = $(addprefix $(RTL_DIR)/, \
                        tic_pkg.sv tic_icache.sv tic_reset_sync.sv tic_reset_distribution.sv tic_config.sv \
                        tic_request_steer.sv tic_request_column.sv tic_fill_port.sv tic_fill_column.sv \
                        tic_credit.sv tic_snoop_queue.sv tic_snoop_table.sv tic_miss_arbiter.sv \
-                       tic_return_reduce.sv tic_response.sv tic_scan_lockup.sv)
+                       tic_miss_column.sv tic_return_reduce.sv tic_return_column.sv tic_response.sv \
+                       tic_scan_lockup.sv)
 export SDC_FILE = $(ICACHE_DIR)/flow.sdc
 export ICACHE_FUNC_SDC = $(PROJECT_ROOT)/constraints/tic_icache_func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 937
