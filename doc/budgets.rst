@@ -59,8 +59,9 @@ safe side.
      - 45%
      - 172
    * - ``probe_*`` in, ``cfg_*``, ``miss_ready``
-     - snoop decoder, configuration register and miss arbiter at the west end
-       of the south strip, to the far bank of the east column
+     - snoop decoder and configuration register at the west end of the south
+       strip, to the far bank of the east column (``miss_ready`` now comes from
+       the request register beside the bank, so its budget is generous)
      - 450
      - 560
      - 60%

@@ -110,7 +110,8 @@ come from the bank's output registers.
    * - ``miss_ready``
      - in
      - 1
-     - from a register of the top's arbiter; taken in a cycle where both are high
+     - from the top's request register beside the bank (high while it is
+       empty); taken in a cycle where both are high
    * - ``miss_addr``
      - out
      - 30

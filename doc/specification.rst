@@ -306,7 +306,11 @@ fetch and an invalidate across the die.
 Only one bank answers a lookup in a cycle, and a bank drives its return outputs
 to 0 when it does not answer. The top therefore ORs the eight return buses,
 lane by lane along the spine, and each lane crosses each cut between columns
-once. The data parity check takes the eight stored parity bits with the reduced
+once. Each column first ORs its two banks. Every lane has an owning column,
+the one under its pins (lanes 0 to 7 column 1, lanes 8 to 19 column 2, lanes 20
+to 31 column 3, since the narrow pins take the west end), and the columns on
+either side pass it their running OR toward that column, where the edge-6
+register stands. Status, way and valid run west to column 0. The data parity check takes the eight stored parity bits with the reduced
 data, and a failing word makes the response hardware error. The top then sends
 bank, set and way back on ``perr_*``, and the bank clears the line with its
 reverse entry by edge 10.
@@ -567,8 +571,8 @@ only to lookups of that bank.
 Floorplan
 ---------
 
-The die is a rectangle of about 400 by 267 um (1.5 to 1) with all signal pins
-on its south edge. The banks stand in four columns and two rows.
+The die is a rectangle of about 420 by 280 um (1.5 to 1, set from the bank
+outline in the top floorplan notes) with all signal pins on its south edge. The banks stand in four columns and two rows.
 
 - The south strip (12 um) holds the port flops of all lanes and, at the west
   end, the narrow ports, the miss arbiter, the snoop queue, the decoder and the
