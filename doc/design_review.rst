@@ -4,7 +4,8 @@ Design review
 The architecture was reviewed before design work by working concrete cases
 through it, and only faults that could be shown with a failing case were kept.
 Rows 1 to 11 come from that review. Rows 12 to 15 were found later against the
-same architecture. The design takes all the fixes below. Each row names the
+same architecture, and rows 16 to 18 by the protocol models before the
+fill-buffer and snoop RTL was written. The design takes all the fixes below. Each row names the
 bench run or the flow run that covers it, and a later change to the
 architecture gets the same review.
 
@@ -169,3 +170,27 @@ architecture gets the same review.
        parity error the top returns bank, set and way, and the bank
        invalidates the line with its reverse entry. The next fetch refills it.
      - ``parity``
+   * - 16
+     - A fill and an invalidate of another line read the one-port reverse
+       macros in the same cycle, so one of them reads the wrong set (found by
+       the bank pipeline model).
+     - serious
+     - A probe reads the reverse array only while no fill holds it, and a fill
+       starts only while the probe sequencer is idle or waiting.
+     - ``models`` (``bank_reverse_port``)
+   * - 17
+     - A synonym and an entry with failing parity share the fill's reverse set.
+       The fill evicts only one of them, and the physical line is then cached
+       twice (found by the bank pipeline model).
+     - serious
+     - The fill, the snoop and the injection clear every matching or failing
+       way of the reverse set, each with its virtual line.
+     - ``models`` (``bank_one_reverse_victim``)
+   * - 18
+     - Read literally, an invalidate waits for every fill of its line, so a
+       stream of later refills through two entries keeps it waiting for ever
+       (found by the bank pipeline model).
+     - serious
+     - The snoop's wait set is the entries of its line that hold a beat when
+       it reaches the bank, and later fills are not added to it.
+     - ``models`` (``bank_later_fills``)
