@@ -4,8 +4,8 @@ Design review
 The architecture was reviewed before design work by working concrete cases
 through it, and only faults that could be shown with a failing case were kept.
 Rows 1 to 11 come from that review. Rows 12 to 15 were found later against the
-same architecture, and rows 16 to 18 by the protocol models before the
-fill-buffer and snoop RTL was written. The design takes all the fixes below. Each row names the
+same architecture, and rows 16 to 18 by the protocol models, which
+were checked while the fill-buffer and snoop RTL was being written. The design takes all the fixes below. Each row names the
 bench run or the flow run that covers it, and a later change to the
 architecture gets the same review.
 
