@@ -10,7 +10,7 @@ module tic_icache_tb;
   localparam int CREDIT_LIMIT = 32;            // edges from the release to the reset credits
   localparam int FETCH_PATIENCE = 4000;        // edges a fetch unit request may keep replaying
   localparam int WAIT_LIMIT = 200;             // edges a directed step waits for one answer
-  localparam longint WATCHDOG_EDGES = 60000;
+  localparam longint WATCHDOG_EDGES = 120000;
   localparam int ERROR_LIMIT = 10;
 
   // PORTS
@@ -306,6 +306,11 @@ module tic_icache_tb;
   vpage_t      universe_page[$];
   logic [5:0]  universe_line[$];
   logic [31:0] universe_ppage[$];
+
+  // SET AND WAY GRID
+  logic [38:0] grid_addr[32][4];
+  line_t       grid_line[32][4];
+  int          grid_pages;
 
   // WORKLOAD WINDOW
   bit          window_on;
@@ -1684,6 +1689,205 @@ module tic_icache_tb;
       if (count != 1) fail($sformatf("%0d copies of one physical line after both synonyms were filled", count));
     endtask
 
+    // SET AND WAY SWEEPS
+    // Line k of virtual set v goes to reverse set {v[4:3] + k, v[2:0]}, so four lines fill every
+    // virtual and every reverse set of the bank, each reverse set in the order of its virtual sets.
+    // The physical tags are scattered so that every reverse-tag bit is written as 0 and as 1.
+    static function logic [31:0] grid_ppage(logic [1:0] pset);
+      grid_pages++;
+      return {1'b1, 29'(mix(32'h6000 + 32'(grid_pages))), pset};
+    endfunction
+
+    static task grid_map(logic [15:0] asid, logic [2:0] bank, logic [4:0] vset, logic [1:0] pset,
+                         output logic [38:0] addr);
+      vpage_t vpage;
+      vpage = fresh_vpage(vset[4:3]);
+      set_mapping(asid, vpage, grid_ppage(pset));
+      addr = va(vpage, {vset[2:0], bank});
+    endtask
+
+    static function logic [1:0] grid_pset(int vset, int k);
+      return 2'((vset >> 3) + k);
+    endfunction
+
+    static task fill_grid(logic [15:0] asid, logic [2:0] bank);
+      int id;
+      for (int v = 0; v < 32; v++) begin
+        for (int k = 0; k < 4; k++) begin
+          grid_map(asid, bank, 5'(v), grid_pset(v, k), grid_addr[v][k]);
+          grid_line[v][k] = current_line(asid, grid_addr[v][k]);
+          expect_miss(asid, grid_addr[v][k], id);
+          fill(id);
+        end
+      end
+      for (int v = 0; v < 32; v++) expect_hits(asid, grid_addr[v]);
+    endtask
+
+    // fetches back to back, every one a hit with the right block
+    static task expect_hits(logic [15:0] asid, logic [38:0] addrs[]);
+      int handles[$];
+      line_t line;
+      foreach (addrs[i]) handles.push_back(fetch_push(asid, addrs[i]));
+      foreach (handles[i]) begin
+        wait_fetch(handles[i]);
+        line = current_line(asid, addrs[i]);
+        if (fetches[handles[i]].status != STATUS_HIT)
+          fail($sformatf("fetch of %h asid %h answered %s, expected hit", addrs[i], asid,
+                         status_name(fetches[handles[i]].status)));
+        else if (fetches[handles[i]].data !== block_data(line, version_of(line), addrs[i][5]))
+          fail($sformatf("hit on %h asid %h returned %s", addrs[i], asid, describe_block(fetches[handles[i]].data)));
+        fetches.delete(handles[i]);
+      end
+    endtask
+
+    static task expect_hit(logic [15:0] asid, logic [38:0] addr);
+      logic [38:0] one[];
+      one = new[1];
+      one[0] = addr;
+      expect_hits(asid, one);
+    endtask
+
+    // the other lines of the virtual set and of the reverse set of grid line (v, k)
+    static task expect_neighbours(logic [15:0] asid, int v, int k);
+      logic [38:0] addrs[];
+      int n;
+      int pset;
+      int other;
+      addrs = new[6];
+      n = 0;
+      for (int j = 0; j < 4; j++) if (j != k) addrs[n++] = grid_addr[v][j];
+      pset = (v >> 3) + k;
+      for (int high = 0; high < 4; high++) begin
+        other = high * 8 + v % 8;
+        if (other != v) addrs[n++] = grid_addr[other][(pset - high) & 3];
+      end
+      expect_hits(asid, addrs);
+    endtask
+
+    // Every grid line in turn is removed by one mechanism, found absent by an
+    // invalidate, fetched again, and its neighbours checked.
+    static task evict_grid(logic [15:0] asid, int how);
+      line_t line;
+      line_t absent;
+      logic [38:0] addr;
+      int id;
+      for (int v = 0; v < 32; v++) begin
+        for (int k = 0; k < 4; k++) begin
+          line = grid_line[v][k];
+          addr = grid_addr[v][k];
+          case (how)
+            0: begin
+              expect_snoop(OP_INJECT, inject_addr(line, 1'(k), ARRAY_TAG), ACK_DONE);
+              expect_fetch(asid, addr, STATUS_HARDWARE_ERROR);
+            end
+            1: begin
+              expect_snoop(OP_INJECT, inject_addr(line, 1'(v), ARRAY_DATA), ACK_DONE);
+              expect_fetch(asid, addr ^ (39'(v % 2) << 5), STATUS_HARDWARE_ERROR);
+              cycles(4);
+            end
+            2: expect_snoop(OP_INVALIDATE, {line, 6'd0}, ACK_HIT);
+            default: begin
+
+              // an uncached line of the same reverse set meets the failing entry
+              absent = {grid_ppage(line[7:6]), line[5:0]};
+              expect_snoop(OP_INJECT, inject_addr(line, 1'b0, ARRAY_REVERSE), ACK_DONE);
+              expect_snoop(OP_INVALIDATE, {absent, 6'd0}, ACK_HIT);
+            end
+          endcase
+          expect_snoop(OP_INVALIDATE, {line, 6'd0}, ACK_MISS);
+          expect_miss(asid, addr, id);
+          fill(id);
+          expect_hit(asid, addr);
+          expect_neighbours(asid, v, k);
+        end
+      end
+    endtask
+
+    // Pseudo-LRU as assumed here: a free way is taken lowest first, and each set is a tree
+    // of three bits over the way pairs {0, 1} and {2, 3}, whose touched way the bits point away from.
+    // After the grid fill, the first line of each reverse set is its pseudo-LRU way. A new line
+    // there replaces it, with its virtual line, while the virtual set of the new line has room.
+    static task reverse_victims(logic [15:0] asid, logic [2:0] bank);
+      logic [38:0] extra;
+      logic [38:0] addrs[];
+      int first;
+      int room;
+      int room_way;
+      int victim_id;
+      int id;
+
+      // a refill touches reverse set p + 8, so the later groups come first
+      for (int high = 2; high >= 0; high--) begin
+        for (int low = 0; low < 8; low++) begin
+          first = low;
+          room = 8 + low;
+          room_way = high;
+          expect_snoop(OP_INVALIDATE, {grid_line[room][room_way], 6'd0}, ACK_HIT);
+          grid_map(asid, bank, 5'(room), 2'(high), extra);
+          expect_miss(asid, extra, id);
+          fill(id);
+          expect_hit(asid, extra);
+          expect_miss(asid, grid_addr[first][high], victim_id);
+          addrs = new[3];
+          for (int j = 1; j < 4; j++) addrs[j - 1] = grid_addr[8 * j + low][(high - j) & 3];
+          expect_hits(asid, addrs);
+          expect_snoop(OP_INVALIDATE, {grid_line[first][high], 6'd0}, ACK_MISS);
+          expect_snoop(OP_INVALIDATE, {current_line(asid, extra), 6'd0}, ACK_HIT);
+          fill(victim_id);
+          expect_miss(asid, grid_addr[room][room_way], id);
+          fill(id);
+          expect_hit(asid, grid_addr[first][high]);
+          expect_hit(asid, grid_addr[room][room_way]);
+        end
+      end
+    endtask
+
+    // Hits on the sibling of way t and then on the other pair leave t as the
+    // pseudo-LRU way. A new line in the set replaces it, and a free reverse way
+    // waits for the new line in the reverse set of the sibling.
+    static task virtual_victims(logic [15:0] asid, logic [2:0] bank, int t);
+      logic [38:0] extra;
+      logic [38:0] order[];
+      logic [38:0] others[];
+      int pset;
+      int room;
+      int room_way;
+      int victim_id;
+      int id;
+      order = new[3];
+      others = new[3];
+      for (int v = 0; v < 32; v++) begin
+        pset = ((v >> 3) + (t ^ 1)) & 3;
+        room = v ^ 8;
+        room_way = (pset - (room >> 3)) & 3;
+        expect_snoop(OP_INVALIDATE, {grid_line[room][room_way], 6'd0}, ACK_HIT);
+        order[0] = grid_addr[v][t ^ 1];
+        order[1] = grid_addr[v][t ^ 2];
+        order[2] = grid_addr[v][t ^ 3];
+        expect_hits(asid, order);
+        grid_map(asid, bank, 5'(v), 2'(pset), extra);
+        expect_miss(asid, extra, id);
+        fill(id);
+        expect_hit(asid, extra);
+        expect_miss(asid, grid_addr[v][t], victim_id);
+        expect_hits(asid, order);
+        expect_snoop(OP_INVALIDATE, {grid_line[v][t], 6'd0}, ACK_MISS);
+        expect_snoop(OP_INVALIDATE, {current_line(asid, extra), 6'd0}, ACK_HIT);
+        fill(victim_id);
+        expect_miss(asid, grid_addr[room][room_way], id);
+        fill(id);
+        expect_hit(asid, grid_addr[v][t]);
+        expect_neighbours(asid, room, room_way);
+      end
+    endtask
+
+    // every grid line still has its reverse entry
+    static task expect_grid_cached();
+      for (int v = 0; v < 32; v++) begin
+        for (int k = 0; k < 4; k++) expect_snoop(OP_INVALIDATE, {grid_line[v][k], 6'd0}, ACK_HIT);
+      end
+    endtask
+
     // RANDOM TRAFFIC
     static task setup_universe();
       vpage_t vpage;
@@ -2034,6 +2238,35 @@ module tic_icache_tb;
       for (int n = 0; n < 3; n++) expect_fetch(asid_b, va(page[0], {3'd5, 3'(n)}, 1'b1), STATUS_HIT);
       if (fill_credits != CREDITS || snoop_credits != CREDITS)
         fail($sformatf("%0d fill and %0d snoop credits when idle", fill_credits, snoop_credits));
+
+      // Entry 1 is queued first and entry 0 behind it, then the reverse, in
+      // two banks. Each id must reach L2 with its own line.
+      begin_step("miss requests queued behind a stalled L2");
+      for (int bank = 1; bank < 8; bank += 5) begin
+        page[4] = map_fresh(asid_a, 2'd1, 2'd2);
+        expect_miss(asid_a, va(page[4], {3'd0, 3'(bank)}), id[4]);
+        expect_miss(asid_a, va(page[4], {3'd1, 3'(bank)}), id[5]);
+        fill(id[5]);
+        miss_ready_percent = 0;
+        expect_fetch(asid_a, va(page[4], {3'd2, 3'(bank)}), STATUS_MISS);
+        fill(id[4]);
+        expect_fetch(asid_a, va(page[4], {3'd3, 3'(bank)}), STATUS_MISS);
+        cycles(4);
+        if (miss_req_id[1:0] != 2'd1) fail($sformatf("stalled miss request carries entry %0d, expected 1", miss_req_id[1:0]));
+        miss_ready_percent = 100;
+        fill_all();
+        miss_ready_percent = 0;
+        expect_fetch(asid_a, va(page[4], {3'd4, 3'(bank)}), STATUS_MISS);
+        expect_fetch(asid_a, va(page[4], {3'd5, 3'(bank)}), STATUS_MISS);
+        cycles(4);
+        if (miss_req_id[1:0] != 2'd0) fail($sformatf("stalled miss request carries entry %0d, expected 0", miss_req_id[1:0]));
+        miss_ready_percent = 100;
+        fill_all();
+        for (int n = 0; n < 6; n++) begin
+          expect_fetch(asid_a, va(page[4], {3'(n), 3'(bank)}), STATUS_HIT);
+          expect_fetch(asid_a, va(page[4], {3'(n), 3'(bank)}, 1'b1), STATUS_HIT);
+        end
+      end
     endtask
 
     static task test_snoop();
@@ -2249,6 +2482,13 @@ module tic_icache_tb;
       logic [38:0] shared[2];
       logic [38:0] other[4];
       logic [38:0] addr;
+      logic [38:0] marked_private;
+      logic [38:0] marked_global;
+      int private_id;
+      int global_id;
+      int held_id[MAX_ENTRIES];
+      int entries;
+      int count;
       int id;
       int seq;
       int handles[$];
@@ -2322,6 +2562,54 @@ module tic_icache_tb;
 
       // Lookups in the middle of the scan must retry, hits included, and an
       // uncached line gets no miss request.
+      // the sweep mark in either entry: the global fill is written, the private one is not
+      begin_step("marked fills in each entry");
+      for (int order = 0; order < 2; order++) begin
+        marked_private = va(map_fresh(asid_a, 2'(order), 2'(order + 1)), {3'd4, 3'd5});
+        marked_global = va(map_fresh(asid_a, 2'(order + 1), 2'(order + 2), 1'b1), {3'd5, 3'd5});
+        if (order == 0) begin
+          expect_miss(asid_a, marked_private, private_id);
+          expect_miss(asid_a, marked_global, global_id);
+        end else begin
+          expect_miss(asid_a, marked_global, global_id);
+          expect_miss(asid_a, marked_private, private_id);
+        end
+        expect_snoop(OP_SWEEP, 44'(asid_a), ACK_DONE);
+        send_beat(private_id, 1'b0);
+        send_beat(global_id, 1'b1);
+        send_beat(private_id, 1'b1);
+        send_beat(global_id, 1'b0);
+        wait_fills();
+        settle();
+        expect_fetch(asid_b, marked_global, STATUS_HIT);
+        expect_fetch(asid_a, marked_global ^ 39'h20, STATUS_HIT);
+        expect_absent(asid_a, marked_private);
+        fill_all();
+        expect_fetch(asid_a, marked_private, STATUS_HIT);
+      end
+
+      // A marked entry is released unwritten once its beats are in, also when
+      // it was the last entry written, and the bank takes as many misses as before.
+      begin_step("entries released after marked fills");
+      find_entries(asid_b, 3'd4, entries);
+      for (int mark = 0; mark < 2; mark++) begin
+        for (int held = 0; held < entries; held++) begin
+          for (int n = 0; n < held; n++) expect_miss(asid_b, va(map_fresh(asid_b, 2'd2, 2'd1), {3'(n), 3'd4}), held_id[n]);
+          addr = va(map_fresh(asid_a, 2'd1, 2'd2), {3'd6, 3'd4});
+          cache_line(asid_a, addr);
+          addr = va(map_fresh(asid_a, 2'd1, 2'd3), {3'd7, 3'd4});
+          expect_miss(asid_a, addr, id);
+          expect_snoop(mark == 0 ? OP_SWEEP : OP_INVALIDATE_ALL, 44'(asid_a), ACK_DONE);
+          send_beat(id, 1'b1);
+          send_beat(id, 1'b0);
+          wait_fills();
+          settle();
+          for (int n = 0; n < held; n++) fill(held_id[n]);
+          find_entries(asid_b, 3'd4, count);
+          if (count != entries) fail($sformatf("bank 4 took %0d misses after a marked fill, %0d before", count, entries));
+        end
+      end
+
       begin_step("lookups during the scan");
       wait_idle();
       addr = va(map_fresh(asid_b, 2'd3, 2'd3), 6'd13);
@@ -2486,6 +2774,18 @@ module tic_icache_tb;
         lines[n] = va(map_fresh(owners[n], 2'(n), 2'd2), 6'd23);
       end
       overfill(owners, lines);
+
+      begin_step("full bank for the victim sweeps");
+      expect_snoop(OP_INVALIDATE_ALL, 44'd0, ACK_DONE);
+      fill_grid(asid_b, 3'd3);
+      begin_step("reverse pseudo-LRU victims");
+      reverse_victims(asid_b, 3'd3);
+      for (int way = 0; way < 4; way++) begin
+        begin_step($sformatf("virtual pseudo-LRU victims in way %0d", way));
+        virtual_victims(asid_b, 3'd3, way);
+      end
+      begin_step("reverse entries after the victim sweeps");
+      expect_grid_cached();
     endtask
 
     static task test_parity();
@@ -2498,9 +2798,13 @@ module tic_icache_tb;
       logic [38:0] neighbour;
       logic [38:0] foreign;
       logic [38:0] denied;
+      logic [38:0] target;
+      logic [38:0] stream;
       line_t line;
       vpage_t vpage;
       int id;
+      int seq;
+      int handles[$];
 
       asid_a = 16'h0e01;
       asid_b = 16'h0e02;
@@ -2666,6 +2970,51 @@ module tic_icache_tb;
       for (int op = 5; op < 8; op++) expect_snoop(3'(op), {current_line(asid_a, one), 6'd0}, ACK_FAILED);
       expect_fetch(asid_a, one, STATUS_HIT);
       expect_fetch(asid_a, neighbour, STATUS_HIT);
+
+      // Lookups of another set stream through the bank while it injects. They
+      // hit or retry, and the injection lands in its own line.
+      begin_step("injections under a stream of lookups");
+      for (int array = 0; array < 2; array++) begin
+        target = va(map_fresh(asid_a, 2'd2, 2'd0), 6'd45);
+        stream = va(map_fresh(asid_a, 2'd3, 2'd2), 6'd37);
+        cache_line(asid_a, target);
+        cache_line(asid_a, stream);
+        seq = send_snoop(OP_INJECT, inject_addr(current_line(asid_a, target), 1'b1, 2'(array)));
+        for (int n = 0; n < 24; n++) begin
+          handles.push_back(fetch_push(asid_a, stream ^ (39'(n % 2) << 5)));
+          cycle();
+        end
+        expect_ack(seq, ACK_DONE);
+        foreach (handles[i]) begin
+          wait_fetch(handles[i]);
+          if (fetches[handles[i]].status != STATUS_HIT && fetches[handles[i]].status != STATUS_RETRY)
+            fail($sformatf("lookup during an injection answered %s", status_name(fetches[handles[i]].status)));
+          fetches.delete(handles[i]);
+        end
+        handles.delete();
+        expect_fetch(asid_a, stream, STATUS_HIT);
+        expect_fetch(asid_a, stream ^ 39'h20, STATUS_HIT);
+        expect_fetch(asid_a, target ^ 39'h20, STATUS_HARDWARE_ERROR);
+        cycles(4);
+        expect_absent(asid_a, target);
+        fill_all();
+        expect_fetch(asid_a, target, STATUS_HIT);
+      end
+
+      begin_step("full bank for the set and way sweeps");
+      expect_snoop(OP_CONFIGURE, 44'(CHECKS_ON), ACK_DONE);
+      expect_snoop(OP_INVALIDATE_ALL, 44'd0, ACK_DONE);
+      fill_grid(asid_b, 3'd6);
+      begin_step("tag check in every set and way");
+      evict_grid(asid_b, 0);
+      begin_step("data check in every set and way");
+      evict_grid(asid_b, 1);
+      begin_step("invalidate in every set and way");
+      evict_grid(asid_b, 2);
+      begin_step("reverse tag injection in every set and way");
+      evict_grid(asid_b, 3);
+      begin_step("reverse entries after the sweeps");
+      expect_grid_cached();
     endtask
 
     static task test_reset_idle();
@@ -3238,6 +3587,7 @@ module tic_icache_tb;
     traffic_permille = 0;
     vpage_count = 0;
     ppage_count = 0;
+    grid_pages = 0;
     unit_on = 1'b0;
     unit_rate = 0;
     unit_replay = 1'b0;
