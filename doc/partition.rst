@@ -266,3 +266,13 @@ become free.
 Lookups whose tag read falls in any of the three cycles answer retry. A sweep
 reads set ``s`` at edge ``3 + s`` and compares it one edge later, so its done
 leaves at edge 35, or 36 when a fill's write cycle is in the way.
+
+Replacement
+-----------
+
+Both arrays take a free way lowest first. Otherwise the victim follows a
+3-bit tree per set: the root bit points at the older of the way pairs {0, 1}
+and {2, 3}, and each pair bit at the older way of its pair. A touch points the
+bits away from the touched way. Virtual sets are touched by hits and fills,
+never by misses or probes; reverse sets by fills only.
+
