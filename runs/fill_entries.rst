@@ -5,7 +5,7 @@ Cells are counted as placed cells without tap, fill and decap cells, macros
 and the eight bank instances' contents included, as sign-off's
 ``placed_cells`` counts them. The bank was synthesized and placed with two and
 with three entries (bank placements 2 and 3); the top's count is that of top
-placement 1.
+placement 2.
 
 .. list-table::
    :header-rows: 1
@@ -19,21 +19,21 @@ placement 1.
    * - 2
      - 17,609
      - 18,217
-     - 11,614
-     - 157,350
-     - -15,650
+     - 13,675
+     - 159,411
+     - -13,589
    * - 3
      - 19,336
      - 19,764
-     - 11,614
-     - 169,726
-     - -3,274
+     - 13,675
+     - 171,787
+     - -1,213
 
 One entry was not placed: it removes about 1,500 cells a bank and moves the
 cache further from the target. We set ``FILL_ENTRIES`` to 3.
 
 Hold repair at placement added no buffer, because the clocks are still ideal.
 The plan expects several hundred hold buffers a bank on the macro inputs once
-the clock tree is built, which would bring the cache to about 173,000 to
-180,000 cells. The top's count changes with its return-reduction rework and is
-counted again at its next placement.
+the clock tree is built, which would bring the cache to about 175,000 to
+185,000 cells; with two entries it would then still be nearer 165,000 to
+175,000. The choice is made again on the count after clock-tree hold repair.
