@@ -33,7 +33,8 @@ One entry was not placed: it removes about 1,500 cells a bank and moves the
 cache further from the target. We set ``FILL_ENTRIES`` to 3.
 
 Hold repair at placement added no buffer, because the clocks are still ideal.
-The plan expects several hundred hold buffers a bank on the macro inputs once
-the clock tree is built, which would bring the cache to about 175,000 to
-185,000 cells; with two entries it would then still be nearer 165,000 to
-175,000. The choice is made again on the count after clock-tree hold repair.
+The plan expects several hundred to about 1,600 hold buffers a bank on the
+macro inputs once the clock tree is built. Three entries stay nearer the
+target as long as the tree's hold repair adds fewer than about 925 cells a
+bank; with more, two entries come nearer. The choice is therefore made again
+on the count after clock-tree hold repair.
