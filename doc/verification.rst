@@ -1,7 +1,7 @@
 Verification plan
 =================
 
-The cache is verified at its pins by one self-checking top-level testbench,
+The cache is checked at its pins by one self-checking top-level testbench,
 written from the interface specification and not from the RTL. The banks are
 tested where they stand, and all eight copies run in each test. The bench holds
 a fetch-unit model, which sends fetches and replays them on miss and retry, and
