@@ -17,7 +17,7 @@ BANK_WORK = $(BUILD)/tic_bank
 BANK_RESULTS = $(BANK_WORK)/results/asap7/tic_bank/base
 BANK_PLACED = $(BANK_RESULTS)/3_place.odb
 BANK_REPAIRED = $(BANK_RESULTS)/3_6_place_repair_timing.odb
-BANK_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(BANK_CONFIG) \
+BANK_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(BANK_CONFIG) \
             WORK_HOME=$(BANK_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 BANK_SLOW_LIBS = $$($(BANK_ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
 

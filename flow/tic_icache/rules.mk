@@ -17,7 +17,7 @@ ICACHE_BANK_LEF ?= $(ICACHE_BUILD)/standin/tic_bank.lef
 ICACHE_BANK_LIB ?= $(ICACHE_BUILD)/standin/tic_bank_slow.lib
 endif
 
-ICACHE_ORFS = cd $(ICACHE_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ICACHE_ORFS = cd $(ICACHE_ROOT) && $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ICACHE_FLOW)/config.mk WORK_HOME=$(ICACHE_BUILD) NUM_CORES=$(ICACHE_THREADS) \
 	BANK_LEF=$(ICACHE_BANK_LEF) BANK_LIB=$(ICACHE_BANK_LIB) \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" $(if $(RTL_DIR),RTL_DIR=$(RTL_DIR))
