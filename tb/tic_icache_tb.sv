@@ -2563,11 +2563,11 @@ module tic_icache_tb;
       // Lookups in the middle of the scan must retry, hits included, and an
       // uncached line gets no miss request.
       // the sweep mark in either entry: the global fill is written, the private one is not
-      begin_step("marked fills in each entry");
-      for (int order = 0; order < 2; order++) begin
-        marked_private = va(map_fresh(asid_a, 2'(order), 2'(order + 1)), {3'd4, 3'd5});
-        marked_global = va(map_fresh(asid_a, 2'(order + 1), 2'(order + 2), 1'b1), {3'd5, 3'd5});
-        if (order == 0) begin
+      for (int order = 0; order < 16; order++) begin
+        if (order % 2 == 0) begin_step($sformatf("marked fills in each entry of bank %0d", order / 2));
+        marked_private = va(map_fresh(asid_a, 2'(order), 2'(order + 1)), {3'd4, 3'(order / 2)});
+        marked_global = va(map_fresh(asid_a, 2'(order + 1), 2'(order + 2), 1'b1), {3'd5, 3'(order / 2)});
+        if (order % 2 == 0) begin
           expect_miss(asid_a, marked_private, private_id);
           expect_miss(asid_a, marked_global, global_id);
         end else begin
@@ -2590,23 +2590,27 @@ module tic_icache_tb;
 
       // A marked entry is released unwritten once its beats are in, also when
       // it was the last entry written, and the bank takes as many misses as before.
-      begin_step("entries released after marked fills");
-      find_entries(asid_b, 3'd4, entries);
-      for (int mark = 0; mark < 2; mark++) begin
-        for (int held = 0; held < entries; held++) begin
-          for (int n = 0; n < held; n++) expect_miss(asid_b, va(map_fresh(asid_b, 2'd2, 2'd1), {3'(n), 3'd4}), held_id[n]);
-          addr = va(map_fresh(asid_a, 2'd1, 2'd2), {3'd6, 3'd4});
-          cache_line(asid_a, addr);
-          addr = va(map_fresh(asid_a, 2'd1, 2'd3), {3'd7, 3'd4});
-          expect_miss(asid_a, addr, id);
-          expect_snoop(mark == 0 ? OP_SWEEP : OP_INVALIDATE_ALL, 44'(asid_a), ACK_DONE);
-          send_beat(id, 1'b1);
-          send_beat(id, 1'b0);
-          wait_fills();
-          settle();
-          for (int n = 0; n < held; n++) fill(held_id[n]);
-          find_entries(asid_b, 3'd4, count);
-          if (count != entries) fail($sformatf("bank 4 took %0d misses after a marked fill, %0d before", count, entries));
+      for (int bank = 0; bank < 8; bank++) begin
+        begin_step($sformatf("entries of bank %0d released after marked fills", bank));
+        find_entries(asid_b, 3'(bank), entries);
+        for (int mark = 0; mark < 2; mark++) begin
+          for (int held = 0; held < entries; held++) begin
+            for (int n = 0; n < held; n++)
+              expect_miss(asid_b, va(map_fresh(asid_b, 2'd2, 2'd1), {3'(n), 3'(bank)}), held_id[n]);
+            addr = va(map_fresh(asid_a, 2'd1, 2'd2), {3'd6, 3'(bank)});
+            cache_line(asid_a, addr);
+            addr = va(map_fresh(asid_a, 2'd1, 2'd3), {3'd7, 3'(bank)});
+            expect_miss(asid_a, addr, id);
+            expect_snoop(mark == 0 ? OP_SWEEP : OP_INVALIDATE_ALL, 44'(asid_a), ACK_DONE);
+            send_beat(id, 1'b1);
+            send_beat(id, 1'b0);
+            wait_fills();
+            settle();
+            for (int n = 0; n < held; n++) fill(held_id[n]);
+            find_entries(asid_b, 3'(bank), count);
+            if (count != entries)
+              fail($sformatf("bank %0d took %0d misses after a marked fill, %0d before", bank, count, entries));
+          end
         end
       end
 
@@ -2775,17 +2779,25 @@ module tic_icache_tb;
       end
       overfill(owners, lines);
 
-      begin_step("full bank for the victim sweeps");
+      // reverse victims in banks 0 and 1, virtual victims of way t in bank t + 2
+      begin_step("empty banks for the victim sweeps");
       expect_snoop(OP_INVALIDATE_ALL, 44'd0, ACK_DONE);
-      fill_grid(asid_b, 3'd3);
-      begin_step("reverse pseudo-LRU victims");
-      reverse_victims(asid_b, 3'd3);
-      for (int way = 0; way < 4; way++) begin
-        begin_step($sformatf("virtual pseudo-LRU victims in way %0d", way));
-        virtual_victims(asid_b, 3'd3, way);
+      for (int bank = 0; bank < 2; bank++) begin
+        begin_step($sformatf("full bank %0d", bank));
+        fill_grid(asid_b, 3'(bank));
+        begin_step($sformatf("reverse pseudo-LRU victims in bank %0d", bank));
+        reverse_victims(asid_b, 3'(bank));
+        begin_step($sformatf("reverse entries of bank %0d after the victim sweep", bank));
+        expect_grid_cached();
       end
-      begin_step("reverse entries after the victim sweeps");
-      expect_grid_cached();
+      for (int way = 0; way < 4; way++) begin
+        begin_step($sformatf("full bank %0d", way + 2));
+        fill_grid(asid_b, 3'(way + 2));
+        begin_step($sformatf("virtual pseudo-LRU victims in way %0d", way));
+        virtual_victims(asid_b, 3'(way + 2), way);
+        begin_step($sformatf("reverse entries of bank %0d after the victim sweep", way + 2));
+        expect_grid_cached();
+      end
     endtask
 
     static task test_parity();
@@ -2805,9 +2817,13 @@ module tic_icache_tb;
       int id;
       int seq;
       int handles[$];
+      logic [2:0] sweep_bank[4];
+      string sweep_name[4];
 
       asid_a = 16'h0e01;
       asid_b = 16'h0e02;
+      sweep_bank = '{3'd0, 3'd1, 3'd2, 3'd7};
+      sweep_name = '{"tag check", "data check", "invalidate", "reverse tag injection"};
 
       begin_step("configuration write");
       expect_snoop(OP_CONFIGURE, 44'(CHECKS_ON), ACK_DONE);
@@ -3001,20 +3017,18 @@ module tic_icache_tb;
         expect_fetch(asid_a, target, STATUS_HIT);
       end
 
-      begin_step("full bank for the set and way sweeps");
+      // each sweep in a bank of its own
+      begin_step("empty banks for the set and way sweeps");
       expect_snoop(OP_CONFIGURE, 44'(CHECKS_ON), ACK_DONE);
       expect_snoop(OP_INVALIDATE_ALL, 44'd0, ACK_DONE);
-      fill_grid(asid_b, 3'd6);
-      begin_step("tag check in every set and way");
-      evict_grid(asid_b, 0);
-      begin_step("data check in every set and way");
-      evict_grid(asid_b, 1);
-      begin_step("invalidate in every set and way");
-      evict_grid(asid_b, 2);
-      begin_step("reverse tag injection in every set and way");
-      evict_grid(asid_b, 3);
-      begin_step("reverse entries after the sweeps");
-      expect_grid_cached();
+      for (int how = 0; how < 4; how++) begin
+        begin_step($sformatf("full bank %0d", sweep_bank[how]));
+        fill_grid(asid_b, sweep_bank[how]);
+        begin_step($sformatf("%s in every set and way", sweep_name[how]));
+        evict_grid(asid_b, how);
+        begin_step($sformatf("reverse entries of bank %0d after the sweep", sweep_bank[how]));
+        expect_grid_cached();
+      end
     endtask
 
     static task test_reset_idle();
