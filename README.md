@@ -30,7 +30,7 @@ between the rows.
 | channel width | at most 12 um | 6.048 um channels, 11.88 um spine and strip | fe9b3d2, `check-channels` on top_place_2 |
 | static IR drop | 3% per rail (1% bank, 2% top) | not measured | none |
 | size | about 173,000 cells placed | 171,787 with `FILL_ENTRIES` = 3 (before the clock tree's hold buffers) | runs/fill_entries.rst |
-| mutants | 26 of 30 and 14 of 20 | bank 27 and 18; top 25 and 12 (open) | 7e25952, `signoff --only mutants` |
+| mutants | 26 of 30 and 14 of 20 | bank 27 and 18 (7e25952); top 25 and 13 (open) | `signoff --only mutants`, top at the commit that spreads the passes over the banks |
 | port budgets | locked limits | in the SDC of both levels; checked by `signoff --early` in CI | CI |
 
 
@@ -56,7 +56,7 @@ Open (each stands in `signoff/pending` where `signoff` judges it):
   regions (runs/top_place_2.rst).
 - Neither level has a clock tree, routing, GDS, views or a whole `signoff
   run`; the top has been placed only against a stand-in bank view.
-- Top-level mutants: 25 of 30 and 12 of 20 (`signoff/pending`).
+- Top-level mutants: 25 of 30 and 13 of 20 (`signoff/pending`).
 - The four-state reset run passes on the RTL and fails on the synthesized
   netlists (unknown bank return status after the first replay, not yet
   explained).
