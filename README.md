@@ -21,7 +21,7 @@ between the rows.
 |---|---|---|---|
 | clock, setup | 937 ps at SS, 28 ps uncertainty, 5% OCV | bank +16.7 ps placed, +15.9 ps after repair; top -26.1 ps placed (51 of 52 failing endpoints are scan paths timed at the functional period) | bd5223e bank_place_3; 2d546ba top_place_2 (stand-in bank views); estimates |
 | clock, hold | 8 ps at SS and FF | not judged: no clock tree yet | none |
-| sustained hits | at least 34 GB/s | 34.15 GB/s | 7e25952, `signoff --only lock,design,bench` |
+| sustained hits | at least 34 GB/s | 34.15 GB/s | 7e25952 and d0db5c1 (CI run), `signoff --only lock,design,bench` |
 | fetch latency | at most 8 cycles | 7 | 7e25952, same run |
 | snoop latency | at most 8 cycles | 6 (9 beside a fill write) | 7e25952, same run |
 | sweep | at most 40 cycles | 38 | 7e25952, same run |
@@ -30,7 +30,7 @@ between the rows.
 | channel width | at most 12 um | 6.048 um channels, 11.88 um spine and strip | fe9b3d2, `check-channels` on top_place_2 |
 | static IR drop | 3% per rail (1% bank, 2% top) | not measured | none |
 | size | about 173,000 cells placed | 171,787 with `FILL_ENTRIES` = 3 (before the clock tree's hold buffers) | runs/fill_entries.rst |
-| mutants | 26 of 30 and 14 of 20 | bank 27 and 18 (7e25952); top 25 and 13 (open) | `signoff --only mutants`, top at the commit that spreads the passes over the banks |
+| mutants | 26 of 30 and 14 of 20 | bank 27 and 18 (7e25952); top 25 and 13 (open) | `signoff --only mutants`, top at 55b9654 |
 | port budgets | locked limits | in the SDC of both levels; checked by `signoff --early` in CI | CI |
 
 
