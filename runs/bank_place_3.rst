@@ -1,3 +1,39 @@
+Bank placement 3: three fill-buffer entries
+===========================================
+
+RTL of 4d18c5c with ``FILL_ENTRIES`` set to 3 (bd5223e), outline 98.496 x
+123.93 um (doc/floorplan.rst), 6 threads, ideal clocks, placement parasitics,
+SS, func mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after
+     - cells
+     - setup WNS
+     - setup TNS
+     - failing endpoints
+   * - synthesis
+     - 19,336
+     -
+     -
+     -
+   * - detailed placement
+     - 19,764
+     - +16.7 ps
+     - 0
+     - 0
+   * - repair (hold in full)
+     - 19,764
+     - +15.9 ps
+     - 0
+     - 0
+
+Start utilization 53.96% (``tests/check_floorplan.py``, 25 checks passed),
+16 chains of 231 or 232 flops. Worst paths:
+
+.. code-block:: text
+
    worst paths, one for each pair of start and end registers
     1. slack 16.7 ps, 6 cells, 19.4 ps of wire
        from miss_ready
