@@ -124,7 +124,7 @@ architecture gets the same review.
        strip and climb once per column on M7. The spine carries only the
        return reduction and the banks' narrow outputs (about 350 wires), the
        south strip about 410.
-     - first global route of the top
+     - first global route of the top (runs/top_place_1.rst and top_place_2.rst: still overflowing, open)
    * - 11
      - Hold on the 776 macro input pins of a bank (50 ps at all corners in the
        typical-only views) and scan hold repair add about 1,600 cells a bank
@@ -133,7 +133,7 @@ architecture gets the same review.
      - minor
      - Cells are counted at the first synthesis and again after placement with
        hold repair, and ``FILL_ENTRIES`` is set on the placed count.
-     - placed cell count (run table under ``runs/``)
+     - placed cell count (runs/fill_entries.rst)
    * - 12
      - One mark served both the sweep and invalidate-all. An entry marked by
        invalidate-all whose fill was global was therefore written, and its
