@@ -308,8 +308,8 @@ module tic_icache_tb;
   logic [31:0] universe_ppage[$];
 
   // SET AND WAY GRID
-  logic [38:0] grid_addr[32][4];
-  line_t       grid_line[32][4];
+  logic [38:0] grid_addr[8][32][4];
+  line_t       grid_line[8][32][4];
   int          grid_pages;
 
   // WORKLOAD WINDOW
@@ -1710,17 +1710,21 @@ module tic_icache_tb;
       return 2'((vset >> 3) + k);
     endfunction
 
-    static task fill_grid(logic [15:0] asid, logic [2:0] bank);
+    static task fill_grid(logic [15:0] asid);
       int id;
       for (int v = 0; v < 32; v++) begin
         for (int k = 0; k < 4; k++) begin
-          grid_map(asid, bank, 5'(v), grid_pset(v, k), grid_addr[v][k]);
-          grid_line[v][k] = current_line(asid, grid_addr[v][k]);
-          expect_miss(asid, grid_addr[v][k], id);
-          fill(id);
+          for (int bank = 0; bank < 8; bank++) begin
+            grid_map(asid, 3'(bank), 5'(v), grid_pset(v, k), grid_addr[bank][v][k]);
+            grid_line[bank][v][k] = current_line(asid, grid_addr[bank][v][k]);
+            expect_miss(asid, grid_addr[bank][v][k], id);
+            fill(id);
+          end
         end
       end
-      for (int v = 0; v < 32; v++) expect_hits(asid, grid_addr[v]);
+      for (int bank = 0; bank < 8; bank++) begin
+        for (int v = 0; v < 32; v++) expect_hits(asid, grid_addr[bank][v]);
+      end
     endtask
 
     // fetches back to back, every one a hit with the right block
@@ -1748,33 +1752,36 @@ module tic_icache_tb;
     endtask
 
     // the other lines of the virtual set and of the reverse set of grid line (v, k)
-    static task expect_neighbours(logic [15:0] asid, int v, int k);
+    static task expect_neighbours(logic [15:0] asid, int bank, int v, int k);
       logic [38:0] addrs[];
       int n;
       int pset;
       int other;
       addrs = new[6];
       n = 0;
-      for (int j = 0; j < 4; j++) if (j != k) addrs[n++] = grid_addr[v][j];
+      for (int j = 0; j < 4; j++) if (j != k) addrs[n++] = grid_addr[bank][v][j];
       pset = (v >> 3) + k;
       for (int high = 0; high < 4; high++) begin
         other = high * 8 + v % 8;
-        if (other != v) addrs[n++] = grid_addr[other][(pset - high) & 3];
+        if (other != v) addrs[n++] = grid_addr[bank][other][(pset - high) & 3];
       end
       expect_hits(asid, addrs);
     endtask
 
-    // Every grid line in turn is removed by one mechanism, found absent by an
-    // invalidate, fetched again, and its neighbours checked.
+    // Every grid position in turn is removed by one mechanism, found absent by an
+    // invalidate, fetched again, and its neighbours checked. The bank turns with
+    // the set, way and pass, so every pass meets every bank.
     static task evict_grid(logic [15:0] asid, int how);
       line_t line;
       line_t absent;
       logic [38:0] addr;
+      int bank;
       int id;
       for (int v = 0; v < 32; v++) begin
         for (int k = 0; k < 4; k++) begin
-          line = grid_line[v][k];
-          addr = grid_addr[v][k];
+          bank = (v + k + 2 * how) % 8;
+          line = grid_line[bank][v][k];
+          addr = grid_addr[bank][v][k];
           case (how)
             0: begin
               expect_snoop(OP_INJECT, inject_addr(line, 1'(k), ARRAY_TAG), ACK_DONE);
@@ -1798,7 +1805,7 @@ module tic_icache_tb;
           expect_miss(asid, addr, id);
           fill(id);
           expect_hit(asid, addr);
-          expect_neighbours(asid, v, k);
+          expect_neighbours(asid, bank, v, k);
         end
       end
     endtask
@@ -1807,9 +1814,12 @@ module tic_icache_tb;
     // of three bits over the way pairs {0, 1} and {2, 3}, whose touched way the bits point away from.
     // After the grid fill, the first line of each reverse set is its pseudo-LRU way. A new line
     // there replaces it, with its virtual line, while the virtual set of the new line has room.
-    static task reverse_victims(logic [15:0] asid, logic [2:0] bank);
+    // Each reverse set is visited in its own bank, which moves by two per pass. The refill
+    // of the room line disturbs a reverse set of the odd neighbour bank, never one a pass visits.
+    static task reverse_victims(logic [15:0] asid, int pass);
       logic [38:0] extra;
       logic [38:0] addrs[];
+      int bank;
       int first;
       int room;
       int room_way;
@@ -1819,36 +1829,39 @@ module tic_icache_tb;
       // a refill touches reverse set p + 8, so the later groups come first
       for (int high = 2; high >= 0; high--) begin
         for (int low = 0; low < 8; low++) begin
+          bank = (low + high + 2 * pass) % 8;
           first = low;
           room = 8 + low;
           room_way = high;
-          expect_snoop(OP_INVALIDATE, {grid_line[room][room_way], 6'd0}, ACK_HIT);
-          grid_map(asid, bank, 5'(room), 2'(high), extra);
+          expect_snoop(OP_INVALIDATE, {grid_line[bank][room][room_way], 6'd0}, ACK_HIT);
+          grid_map(asid, 3'(bank), 5'(room), 2'(high), extra);
           expect_miss(asid, extra, id);
           fill(id);
           expect_hit(asid, extra);
-          expect_miss(asid, grid_addr[first][high], victim_id);
+          expect_miss(asid, grid_addr[bank][first][high], victim_id);
           addrs = new[3];
-          for (int j = 1; j < 4; j++) addrs[j - 1] = grid_addr[8 * j + low][(high - j) & 3];
+          for (int j = 1; j < 4; j++) addrs[j - 1] = grid_addr[bank][8 * j + low][(high - j) & 3];
           expect_hits(asid, addrs);
-          expect_snoop(OP_INVALIDATE, {grid_line[first][high], 6'd0}, ACK_MISS);
+          expect_snoop(OP_INVALIDATE, {grid_line[bank][first][high], 6'd0}, ACK_MISS);
           expect_snoop(OP_INVALIDATE, {current_line(asid, extra), 6'd0}, ACK_HIT);
           fill(victim_id);
-          expect_miss(asid, grid_addr[room][room_way], id);
+          expect_miss(asid, grid_addr[bank][room][room_way], id);
           fill(id);
-          expect_hit(asid, grid_addr[first][high]);
-          expect_hit(asid, grid_addr[room][room_way]);
+          expect_hit(asid, grid_addr[bank][first][high]);
+          expect_hit(asid, grid_addr[bank][room][room_way]);
         end
       end
     endtask
 
     // Hits on the sibling of way t and then on the other pair leave t as the
     // pseudo-LRU way. A new line in the set replaces it, and a free reverse way
-    // waits for the new line in the reverse set of the sibling.
-    static task virtual_victims(logic [15:0] asid, logic [2:0] bank, int t);
+    // waits for the new line in the reverse set of the sibling. The bank follows the
+    // set and way as in the removal sweeps.
+    static task virtual_victims(logic [15:0] asid, int t);
       logic [38:0] extra;
       logic [38:0] order[];
       logic [38:0] others[];
+      int bank;
       int pset;
       int room;
       int room_way;
@@ -1857,34 +1870,37 @@ module tic_icache_tb;
       order = new[3];
       others = new[3];
       for (int v = 0; v < 32; v++) begin
+        bank = (v + 3 * t) % 8;
         pset = ((v >> 3) + (t ^ 1)) & 3;
         room = v ^ 8;
         room_way = (pset - (room >> 3)) & 3;
-        expect_snoop(OP_INVALIDATE, {grid_line[room][room_way], 6'd0}, ACK_HIT);
-        order[0] = grid_addr[v][t ^ 1];
-        order[1] = grid_addr[v][t ^ 2];
-        order[2] = grid_addr[v][t ^ 3];
+        expect_snoop(OP_INVALIDATE, {grid_line[bank][room][room_way], 6'd0}, ACK_HIT);
+        order[0] = grid_addr[bank][v][t ^ 1];
+        order[1] = grid_addr[bank][v][t ^ 2];
+        order[2] = grid_addr[bank][v][t ^ 3];
         expect_hits(asid, order);
-        grid_map(asid, bank, 5'(v), 2'(pset), extra);
+        grid_map(asid, 3'(bank), 5'(v), 2'(pset), extra);
         expect_miss(asid, extra, id);
         fill(id);
         expect_hit(asid, extra);
-        expect_miss(asid, grid_addr[v][t], victim_id);
+        expect_miss(asid, grid_addr[bank][v][t], victim_id);
         expect_hits(asid, order);
-        expect_snoop(OP_INVALIDATE, {grid_line[v][t], 6'd0}, ACK_MISS);
+        expect_snoop(OP_INVALIDATE, {grid_line[bank][v][t], 6'd0}, ACK_MISS);
         expect_snoop(OP_INVALIDATE, {current_line(asid, extra), 6'd0}, ACK_HIT);
         fill(victim_id);
-        expect_miss(asid, grid_addr[room][room_way], id);
+        expect_miss(asid, grid_addr[bank][room][room_way], id);
         fill(id);
-        expect_hit(asid, grid_addr[v][t]);
-        expect_neighbours(asid, room, room_way);
+        expect_hit(asid, grid_addr[bank][v][t]);
+        expect_neighbours(asid, bank, room, room_way);
       end
     endtask
 
     // every grid line still has its reverse entry
     static task expect_grid_cached();
-      for (int v = 0; v < 32; v++) begin
-        for (int k = 0; k < 4; k++) expect_snoop(OP_INVALIDATE, {grid_line[v][k], 6'd0}, ACK_HIT);
+      for (int bank = 0; bank < 8; bank++) begin
+        for (int v = 0; v < 32; v++) begin
+          for (int k = 0; k < 4; k++) expect_snoop(OP_INVALIDATE, {grid_line[bank][v][k], 6'd0}, ACK_HIT);
+        end
       end
     endtask
 
@@ -2779,25 +2795,23 @@ module tic_icache_tb;
       end
       overfill(owners, lines);
 
-      // reverse victims in banks 0 and 1, virtual victims of way t in bank t + 2
-      begin_step("empty banks for the victim sweeps");
+      // victim sweeps
+      begin_step("empty cache for the victim sweeps");
       expect_snoop(OP_INVALIDATE_ALL, 44'd0, ACK_DONE);
-      for (int bank = 0; bank < 2; bank++) begin
-        begin_step($sformatf("full bank %0d", bank));
-        fill_grid(asid_b, 3'(bank));
-        begin_step($sformatf("reverse pseudo-LRU victims in bank %0d", bank));
-        reverse_victims(asid_b, 3'(bank));
-        begin_step($sformatf("reverse entries of bank %0d after the victim sweep", bank));
-        expect_grid_cached();
+      begin_step("full grid in all eight banks");
+      fill_grid(asid_b);
+      for (int pass = 0; pass < 2; pass++) begin
+        begin_step($sformatf("reverse pseudo-LRU victims, pass %0d", pass));
+        reverse_victims(asid_b, pass);
       end
       for (int way = 0; way < 4; way++) begin
-        begin_step($sformatf("full bank %0d", way + 2));
-        fill_grid(asid_b, 3'(way + 2));
         begin_step($sformatf("virtual pseudo-LRU victims in way %0d", way));
-        virtual_victims(asid_b, 3'(way + 2), way);
-        begin_step($sformatf("reverse entries of bank %0d after the victim sweep", way + 2));
-        expect_grid_cached();
+        virtual_victims(asid_b, way);
       end
+
+      // the check invalidates the grid, so it runs once after the last pass
+      begin_step("reverse entries after the victim sweeps");
+      expect_grid_cached();
     endtask
 
     static task test_parity();
@@ -2817,12 +2831,10 @@ module tic_icache_tb;
       int id;
       int seq;
       int handles[$];
-      logic [2:0] sweep_bank[4];
       string sweep_name[4];
 
       asid_a = 16'h0e01;
       asid_b = 16'h0e02;
-      sweep_bank = '{3'd0, 3'd1, 3'd2, 3'd7};
       sweep_name = '{"tag check", "data check", "invalidate", "reverse tag injection"};
 
       begin_step("configuration write");
@@ -3017,18 +3029,20 @@ module tic_icache_tb;
         expect_fetch(asid_a, target, STATUS_HIT);
       end
 
-      // each sweep in a bank of its own
-      begin_step("empty banks for the set and way sweeps");
+      // set and way sweeps
+      begin_step("empty cache for the set and way sweeps");
       expect_snoop(OP_CONFIGURE, 44'(CHECKS_ON), ACK_DONE);
       expect_snoop(OP_INVALIDATE_ALL, 44'd0, ACK_DONE);
+      begin_step("full grid in all eight banks");
+      fill_grid(asid_b);
       for (int how = 0; how < 4; how++) begin
-        begin_step($sformatf("full bank %0d", sweep_bank[how]));
-        fill_grid(asid_b, sweep_bank[how]);
         begin_step($sformatf("%s in every set and way", sweep_name[how]));
         evict_grid(asid_b, how);
-        begin_step($sformatf("reverse entries of bank %0d after the sweep", sweep_bank[how]));
-        expect_grid_cached();
       end
+
+      // the check invalidates the grid, so it runs once after the last pass
+      begin_step("reverse entries after the sweeps");
+      expect_grid_cached();
     endtask
 
     static task test_reset_idle();
