@@ -30,7 +30,7 @@ between the rows.
 | channel width | at most 12 um | 6.048 um channels, 11.88 um spine and strip | fe9b3d2, `check-channels` on top_place_2 |
 | static IR drop | 3% per rail (1% bank, 2% top) | not measured | none |
 | size | about 173,000 cells placed | 171,787 with `FILL_ENTRIES` = 3 (before the clock tree's hold buffers) | runs/fill_entries.rst |
-| mutants | 26 of 30 and 14 of 20 | bank 27 and 18 (7e25952); top 25 and 13 (open) | `signoff --only mutants`, top at 55b9654 |
+| mutants | 26 of 30 and 14 of 20 | bank 27 and 18 (7e25952); top 26 and 15 (7b29bcd) | `signoff --only mutants` |
 | port budgets | locked limits | in the SDC of both levels; checked by `signoff --early` in CI | CI |
 
 
@@ -49,14 +49,13 @@ Closed:
   flow through placement at both levels with setup met at the bank and within
   5% of the period at the top, the project's own checks, CI.
 
-Open (each stands in `signoff/pending` where `signoff` judges it):
+Open (no `signoff` check run so far fails, so `signoff/pending` is empty):
 
 - Top level: the first global route still overflows (258,407), so the top is
   not routable yet; the west-end units and column 0's return chain need
   regions (runs/top_place_2.rst).
 - Neither level has a clock tree, routing, GDS, views or a whole `signoff
   run`; the top has been placed only against a stand-in bank view.
-- Top-level mutants: 25 of 30 and 13 of 20 (`signoff/pending`).
 - The four-state reset run passes on the RTL and fails on the synthesized
   netlists (unknown bank return status after the first replay, not yet
   explained).
