@@ -30,7 +30,7 @@ between the rows.
 | channel width | at most 12 um | 6.048 um channels, 11.88 um spine and strip | fe9b3d2, `check-channels` on top_place_2 |
 | static IR drop | 3% per rail (1% bank, 2% top) | not measured | none |
 | size | about 173,000 cells placed | 171,787 with `FILL_ENTRIES` = 3 (before the clock tree's hold buffers) | runs/fill_entries.rst |
-| mutants | 26 of 30 and 14 of 20 | bank 27 and 18 (7e25952); top 26 and 15 (7b29bcd) | `signoff --only mutants` |
+| mutants | 26 of 30 and 14 of 20 | bank 27 and 20; top 26 and 15 (both at 7b29bcd) | `signoff --only mutants` |
 | port budgets | locked limits | in the SDC of both levels; checked by `signoff --early` in CI | CI |
 
 
