@@ -368,3 +368,36 @@ a rule that the specification already states, to show that the check fails
 without it. These rules are the bypass of the beat register, the second mark
 check of a fill, the end of a wait when an entry is released whether written
 or not, and two of the rules that L2 keeps.
+
+Reference model
+---------------
+
+The reference model at the ports (``model/tic_model.py``) and its trace checker
+are described in the verification plan. For each transfer they allow every
+outcome that the specification allows, so where the specification leaves an
+order open the model accepts both. One such case is a fill whose last beat is
+taken in the cycle in which a sweep of its ASID, or an invalidate-all, is
+accepted.
+
+- The beat counts as earlier, so the entry is complete and still allocated when
+  the packet reaches the bank, and it receives the mark. The mark is set before
+  the fill's second mark check, so a fill that the mark forbids never sets its
+  valid bit. With no packet ahead of the sweep, the model rejects any hit on
+  the line.
+- The specification does not say whether such a fill starts its write before
+  the sweep takes the bank. If it starts, it evicts its victims and is then
+  stopped by the mark. If it waits, it is released unwritten and its victims
+  stay. The model allows both, so a synonym that the fill would have evicted
+  may still hit after the acknowledge.
+- With a packet ahead of the sweep, the sweep reaches the bank later and the
+  fill may be written first. The model then allows a hit on the line until the
+  acknowledge.
+
+A fill whose last beat came earlier, but which the trace has not yet shown to
+be written, may still wait for the bank and be stopped by the same mark. The
+model therefore no longer takes its victims as evicted when its id is used
+again. A non-global fill whose last beat arrives while a sweep of its ASID with
+no packet ahead is running is never written.
+
+The Bank partition specification should state which of the two orders holds
+when the last beat and the sweep reach the bank on the same edge.

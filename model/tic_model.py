@@ -531,14 +531,29 @@ class IcacheModel:
     def will_write(self, entry):
         outcome = YES
         for packet in self.marking:
-            if packet.op == SWEEP and (packet.asid != entry.asid or entry.global_page):
+            if not self.marked_by(entry, packet):
                 continue
             if entry.allocated_after >= packet.acknowledged:
                 continue
-            if entry.allocated_by <= packet.accepted and packet.acknowledged < FOREVER:
+            if entry.allocated_by <= packet.accepted and (packet.acknowledged < FOREVER or not packet.ahead):
                 return NO
             outcome = MAYBE
         return outcome
+
+    def marked_by(self, entry, packet):
+        return packet.op == INVALIDATE_ALL or (packet.asid == entry.asid and not entry.global_page)
+
+    def stop_fills(self, packet, cycle):
+        # A fill whose last beat came by this cycle may still wait for the bank, and the mark
+        # then keeps it from being written. With no packet ahead, the mark reaches the bank
+        # with a last beat of this cycle, before the fill can set its valid bit.
+        for entry in self.entries.values():
+            line = entry.line
+            if line is None or line.write != YES or line.written_by <= cycle or entry.released_by <= cycle:
+                continue
+            if not self.marked_by(entry, packet):
+                continue
+            line.write = NO if entry.last_beat == cycle and not packet.ahead else MAYBE
 
     def possibly_alive(self, entry, start, end):
         return entry.allocated_after < end and entry.released_by > start
@@ -876,6 +891,7 @@ class IcacheModel:
                     line.remove(packet, cycle)
         elif op == SWEEP:
             self.marking.append(packet)
+            self.stop_fills(packet, cycle)
             self.holds.append((None, packet))
             for lines in self.virtual_sets.values():
                 for line in lines:
@@ -884,6 +900,7 @@ class IcacheModel:
                         line.remove(packet, cycle)
         elif op == INVALIDATE_ALL:
             self.marking.append(packet)
+            self.stop_fills(packet, cycle)
             for lines in self.virtual_sets.values():
                 for line in lines:
                     line.remove(packet, cycle)

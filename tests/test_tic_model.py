@@ -695,6 +695,60 @@ def test_sweep_marked_global_fill_is_written():
     trace.check()
 
 
+def synonym_fill_with_a_packet(op, addr, ack, ahead=False):
+    # The last beat of the synonym's fill comes in the cycle in which the packet is accepted.
+    trace = cached_a()
+    if ahead:
+        trace.snoop(60, 0, physical(PAGE_E, LINE_E), 66, 0)
+    trace.fetch(50, LINE_A | 0x2000, 2, 1)
+    trace.miss(53, LINE_A | 0x2000, 2, 1)
+    trace.beat(60, 1, 0, PAGE_A, block(30))
+    trace.beat(61, 1, 1, PAGE_A, block(31))
+    trace.snoop(61, op, addr, ack, 2)
+    return trace
+
+
+def test_fill_completed_with_a_sweep_of_its_asid_may_leave_its_synonym():
+    trace = synonym_fill_with_a_packet(1, 2, 98)
+    trace.fetch(100, LINE_D, 2, 1)
+    trace.miss(103, LINE_D, 2, 1)
+    trace.fetch(110, LINE_A, 1, 0, block(10))
+    trace.check()
+
+
+@pytest.mark.parametrize("op, addr, ack", [(1, 2, 98), (2, 0, 66)])
+def test_fill_completed_with_a_marking_packet_never_hits(op, addr, ack):
+    trace = synonym_fill_with_a_packet(op, addr, ack)
+    trace.fetch(62, LINE_A | 0x2000, 2, 0, block(30))
+    trace.rejects("accepted at cycle 62 answered hit")
+
+
+def test_fill_completed_with_a_sweep_behind_another_packet_may_hit():
+    trace = synonym_fill_with_a_packet(1, 2, 105, ahead=True)
+    trace.fetch(70, LINE_A | 0x2000, 2, 0, block(30))
+    trace.check()
+
+
+def test_fill_completed_with_a_global_sweep_mark_is_written():
+    trace = Trace()
+    trace.fetch(20, LINE_A, 1, 1)
+    trace.miss(24, LINE_A, 1, 0)
+    trace.fill(30, 0, PAGE_A, 10, global_page=1)
+    trace.snoop(31, 1, 1, 68, 2)
+    trace.fetch(70, LINE_A, 1, 0, block(10))
+    trace.check()
+
+
+def test_fill_completed_during_a_sweep_of_its_asid_never_hits():
+    trace = Trace()
+    trace.fetch(20, LINE_A, 1, 1)
+    trace.miss(24, LINE_A, 1, 0)
+    trace.snoop(30, 1, 1, 67, 2)
+    trace.fill(40, 0, PAGE_A, 10)
+    trace.fetch(50, LINE_A, 1, 0, block(10))
+    trace.rejects("answered hit")
+
+
 def test_only_entry_with_a_mark_answers_retry():
     trace = Trace()
     trace.fetch(20, LINE_A, 1, 1)
