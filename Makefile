@@ -21,10 +21,10 @@ refmodel:
 
 # Sign-off groups that need only the sources; each run gets its own folder.
 function-top:
-	signoff run signoff/tic_icache.toml --only lock,design,bench,mutants -j 3 --out $(SIGNOFF_OUT)/tic_icache
+	signoff run signoff/tic_icache.toml --only lock,design,bench,coverage,mutants -j 3 --out $(SIGNOFF_OUT)/tic_icache
 
 function-bank:
-	signoff run signoff/tic_bank.toml --only lock,design,bench,mutants -j 3 --out $(SIGNOFF_OUT)/tic_bank
+	signoff run signoff/tic_bank.toml --only lock,design,bench,coverage,mutants -j 3 --out $(SIGNOFF_OUT)/tic_bank
 
 early-top:
 	$(MAKE) -C flow top-synth

@@ -2,14 +2,15 @@ source /opt/signoff/sdc.tcl
 
 # MODE
 # func and shift are the sign-off modes. The flow times the functional clock
-# with scan_en left free, so that shift paths get hold repair as well.
+# with scan_en left free, so that shift paths get hold repair as well, and the
+# timing views for the top are written in the same way (view).
 set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
 } elseif {[info exists ::env(SDC_MODE)]} {
     set mode $::env(SDC_MODE)
 }
-if {$mode ni {func shift flow}} {
+if {$mode ni {func shift flow view}} {
     error "tic_bank.sdc: unknown mode $mode"
 }
 
@@ -39,7 +40,11 @@ if {$mode eq "func"} {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# write_timing_model would count a driving cell's delay into every arc of the
+# view, so the views are written without one.
+if {$mode ne "view"} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 6.0 [all_outputs]
 
 # PORT BUDGETS
@@ -89,6 +94,16 @@ budget_inputs $column [get_ports scan_in*]
 budget_outputs $column [get_ports scan_out*]
 
 # scan_en changes only between modes, so the flow gives it the whole cycle.
-if {$mode eq "flow"} {
+if {$mode in {flow view}} {
     set_input_delay {*}$outside 0 [get_ports scan_en]
+}
+
+# SHIFT PATHS IN THE FLOW
+# The flow times shift paths only for their hold repair. Shift runs at the
+# shift mode's 10 ns, and in func mode scan_en holds every scan mux on its
+# functional input, so the flow gives each scan input ten cycles of setup
+# and keeps its hold check at the launching edge.
+if {$mode eq "flow"} {
+    set_multicycle_path -setup 10 -to [get_pins -hierarchical */SI]
+    set_multicycle_path -hold 9 -to [get_pins -hierarchical */SI]
 }

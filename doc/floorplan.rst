@@ -16,11 +16,11 @@ read data comes back down to the return register at the south edge.
      - size (um)
      - note
    * - die (outline)
-     - 98.496 x 123.93
+     - 95.58 x 120.15
      - origin at its south-west corner
    * - core
-     - 97.416 x 122.85
-     - 0.54 um inset on every side, 1,804 sites by 455 rows
+     - 94.50 x 119.07
+     - 0.54 um inset on every side, 1,750 sites by 441 rows
    * - data macro ``fakeram7_256x34``
      - 8.93 x 42.00
      - pins on the west edge in R0, M4
@@ -41,8 +41,8 @@ The outline is set by the area at the start of placement and the start
 utilization of 54% (cells and macros over the core, the tap cells counted as
 cells). Synthesis is flat: on one RTL it gave 18,751 cells and a worst slack of
 -54 ps after placement, against 23,355 cells and -142 ps with every module
-kept. With three fill-buffer entries the RTL synthesizes to 19,336 cells with
-the 16 macros and 3,711 flops. Before placement the flow removes the buffers
+kept. With two fill-buffer entries the RTL synthesizes to 17,609 cells with
+the 16 macros and 3,042 flops. Before placement the flow removes the buffers
 of synthesis and swaps the flops for scan flops.
 
 .. list-table:: Area at the start of placement
@@ -53,22 +53,20 @@ of synthesis and swaps the flops for scan flops.
      - um\ :sup:`2`
    * - eight data and eight tag macros
      - 3,545
-   * - standard cells, with 3,711 scan flops
-     - 2,826
-   * - 2,976 tap cells
-     - 87
+   * - 16,172 standard cells, with 3,042 scan flops
+     - 2,458
+   * - 2,927 tap cells
+     - 85
    * - total
-     - 6,458
+     - 6,088
    * - core at 54%
-     - 11,959
+     - 11,274
 
-The core grows in both directions from the outline of two entries (94.50 by
-119.07 um) by the square root of the area ratio, so that the top keeps close
-to its 1.5 to 1 outline: 11,959 um\ :sup:`2` over 11,252 um\ :sup:`2` is a
-factor of 1.031 on each side. We take 1,804 sites (97.416 um) and 455 rows
-(122.85 um), which gives 53.96%. Four columns with 6 um channels then need
-4 x 98.496 + 3 x 6 = 412 um of width, and two rows with the 12 um south strip
-and spine 2 x 123.93 + 24 = 271.9 um of height, before the top's margins.
+We take 1,750 sites (94.50 um) and 441 rows (119.07 um), 11,252 um\ :sup:`2`,
+which gives 54.11%. Four columns with 6 um channels then need
+4 x 95.58 + 3 x 6 = 400.3 um of width, and two rows with the 12 um south strip
+and spine 2 x 120.15 + 24 = 264.3 um of height, before the top's margins. With
+three entries (bank placement 3) the same rules gave 97.416 by 122.85 um.
 
 The check in ``tests/check_floorplan.py`` holds the start utilization to 54%
 within one point, so an RTL change that moves the area by more than about
@@ -201,10 +199,15 @@ After the floorplan every ``DFFHQN`` becomes the ``SDFH`` of the same drive and
 threshold, with ``SE`` on ``scan_en``. ``SDFH`` has only ``QN``, so each chain
 inverts from flop to flop. After global placement the flops are sorted from
 west to east and cut into 16 strips of equal count. Chain ``i`` runs through
-strip ``i``, north along its west half and back south along its east half, from
-``scan_in[i]`` to ``scan_out[i]``, each through a port buffer. The top holds
-the lock-up latch behind every bank's ``scan_out``. The 3,711 flops give 16
-chains of 231 or 232.
+strip ``i`` from ``scan_in[i]`` to ``scan_out[i]``, each through a port buffer.
+Inside a strip the flops of one clock net (the free-running clock or one clock
+gate's output) follow each other, each net's flops north along the west half
+of their spread and back south along the east half, so that a chain crosses
+between leaf trees only where it changes net. Stitched by location alone, the
+chains crossed between the gated and ungated trees at almost every step, and
+about 600 scan inputs missed hold after the tree (runs/bank_cts_1.rst). The
+top holds the lock-up latch behind every bank's ``scan_out``. The 3,042 flops
+give 16 chains of 190 or 191.
 
 Checks
 ------

@@ -154,7 +154,7 @@ Parameters
      - value
      - meaning
    * - ``FILL_ENTRIES``
-     - 3 (1 to 3)
+     - 2 (1 to 3)
      - fill-buffer entries in each bank, a parameter of ``tic_bank``
    * - fill credits
      - 4

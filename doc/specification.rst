@@ -204,7 +204,7 @@ Fill buffer
 -----------
 
 Each bank has ``FILL_ENTRIES`` entries (a parameter of ``tic_bank``, 1 to 3,
-set to 3, see the run record of the cell count). The miss request carries the entry as the low bits of
+set to 2, see the run record of the cell count). The miss request carries the entry as the low bits of
 ``miss_req_id``.
 
 .. list-table:: Fill-buffer entry

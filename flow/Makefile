@@ -21,7 +21,7 @@ BANK_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(BAN
             WORK_HOME=$(BANK_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 BANK_SLOW_LIBS = $$($(BANK_ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
 
-.PHONY: bank bank-synth bank-floorplan bank-place bank-repair bank-report bank-checks bank-early bank-test bank-test-cases ci-bank clean-bank
+.PHONY: bank bank-gds bank-cts bank-route bank-final bank-views bank-synth bank-floorplan bank-place bank-repair bank-report bank-checks bank-early bank-test bank-test-cases ci-bank clean-bank
 
 # Each stage starts from the results of the one before it.
 bank:
@@ -43,6 +43,41 @@ bank-place:
 	$(BANK_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(ODB_PYTHON) $(ROOT)/scripts/bank_scan.py stitch $(BANK_RESULTS)/3_3_place_gp.odb
 	$(BANK_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Clock tree, routing and the final database, each stage from the database of the one before.
+bank-gds: bank
+	$(MAKE) bank-cts
+	$(MAKE) bank-route
+	$(MAKE) bank-final
+
+bank-cts:
+	$(BANK_ORFS) do-4_1_cts do-4_cts
+
+bank-route:
+	$(BANK_ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+bank-final:
+	$(BANK_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# VIEWS
+# GDS, LEF, netlist, flow SDC, and Liberty and SPEF at each corner, each corner in a session of its own.
+VIEWS = $(ROOT)/build/views
+BANK_LIBS_OF = $$($(BANK_ORFS) print-$(1)_NLDM_LIB_FILES print-ADDITIONAL_LIBS | sed -n 's/^[A-Z_]*: //p' | tr '\n' ' ')
+
+bank-views:
+	mkdir -p $(VIEWS)
+	cp $(BANK_RESULTS)/6_final.gds $(VIEWS)/tic_bank.gds
+	cp $(BANK_RESULTS)/6_final.sdc $(VIEWS)/tic_bank.sdc
+	for pair in SS:WC TT:TC FF:BC; do \
+	  corner=$${pair%%:*}; \
+	  case $$corner in SS) libs="$(call BANK_LIBS_OF,WC)";; TT) libs="$(call BANK_LIBS_OF,TC)";; \
+	    FF) libs="$(call BANK_LIBS_OF,BC)";; esac; \
+	  VIEW_DB=$(BANK_RESULTS)/6_final.odb VIEW_LIBS="$$libs" VIEW_CORNER=$$corner VIEW_NAME=tic_bank \
+	    VIEW_DIR=$(VIEWS) VIEW_LEF=$$([ $$corner = SS ] && echo 1 || echo 0) SDC_MODE=view \
+	    VIEW_SDC=$(ROOT)/constraints/tic_bank.sdc RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	    openroad -no_init -no_splash -exit -threads $(NUM_CORES) $(CURDIR)/lib/write_views.tcl \
+	    > $(VIEWS)/tic_bank_$$corner.log 2>&1 || { tail $(VIEWS)/tic_bank_$$corner.log; exit 1; }; \
+	done
 
 # Setup repair stops at the worst 5% of the violating endpoints, because the
 # rest wait for the RTL. Hold is repaired in full.

@@ -3,7 +3,7 @@ module tic_bank
   import tic_pkg::*;
   import tic_bank_pkg::*;
 #(
-  parameter int FILL_ENTRIES = 3
+  parameter int FILL_ENTRIES = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -71,6 +71,17 @@ def chain_order(flops):
     return west + east
 
 
+def clock_order(flops):
+    """Flops of one clock net after another, so that a chain changes leaf tree
+    only where it changes net; each net's flops in a strip order of their own."""
+    groups = {}
+    for flop in flops:
+        net = flop.findITerm("CLK").getNet()
+        groups.setdefault(net.getName() if net is not None else "", []).append(flop)
+    ranked = sorted(groups.items(), key=lambda item: (sum(centre(f)[1] for f in item[1]) / len(item[1]), item[0]))
+    return [flop for _, group in ranked for flop in chain_order(group)]
+
+
 def place_near_pin(inst, bterm, block):
     box = bterm.getBBox()
     inst.setLocation(box.xMin(), block.getCoreArea().yMin())
@@ -152,7 +163,7 @@ def stitch(db, block, chains):
     lengths = []
     for chain in range(chains):
         strip = flops[len(flops) * chain // chains:len(flops) * (chain + 1) // chains]
-        order = chain_order(strip)
+        order = clock_order(strip)
         order[0].findITerm("SI").connect(chain_head(db, block, chain, vt))
         for previous, flop in zip(order, order[1:]):
             flop.findITerm("SI").connect(previous.findITerm("QN").getNet())

@@ -67,7 +67,7 @@ def check(lines, fill_entries=3):
 def main():
     parser = argparse.ArgumentParser(description="Check a Ticking-IC port trace against the reference model.")
     parser.add_argument("trace", nargs="?", default="-", help="trace file, or - for standard input")
-    parser.add_argument("--fill-entries", type=int, default=3, choices=(1, 2, 3), help="FILL_ENTRIES of the build")
+    parser.add_argument("--fill-entries", type=int, default=2, choices=(1, 2, 3), help="FILL_ENTRIES of the build")
     arguments = parser.parse_args()
     name = "standard input" if arguments.trace == "-" else arguments.trace
     try:

@@ -37,8 +37,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 937
 
 # FLOORPLAN
 # Outline and keep-outs as the bank floorplan notes derive them.
-export DIE_AREA = 0 0 98.496 123.93
-export CORE_AREA = 0.54 0.54 97.956 123.39
+export DIE_AREA = 0 0 95.58 120.15
+export CORE_AREA = 0.54 0.54 95.04 119.61
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = $(BANK_DIR)/pdn.tcl
@@ -60,6 +60,18 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # supply connections after repair
 export POST_DETAIL_PLACE_TCL = $(BANK_DIR)/place.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(BANK_DIR)/place.tcl
+
+# CLOCK TREE
+# LVT BUFx12 alone, with the clock wires estimated on M5 (cts.tcl)
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(BANK_DIR)/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(BANK_DIR)/post_cts.tcl
+export BANK_SDC = $(SDC_FILE)
+
+# Hold inside a bank reads a few picoseconds worse in flat timing than alone,
+# and the SDC keeps 8 ps of hold uncertainty besides.
+export HOLD_SLACK_MARGIN = 5
 
 # REPORTS
 # The stock reports take a minute a stage; flow/lib/report_placed.tcl replaces them.

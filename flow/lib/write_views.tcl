@@ -1,0 +1,30 @@
+# One corner a session: with several loaded, write_timing_model gives the
+# fast view the slow corner's clock-to-output, which hides hold at the top.
+
+# DESIGN
+read_db $::env(VIEW_DB)
+foreach lib $::env(VIEW_LIBS) {
+    read_liberty $lib
+}
+
+# PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set name $::env(VIEW_NAME)
+set corner $::env(VIEW_CORNER)
+write_spef $::env(VIEW_DIR)/${name}_$corner.spef
+
+# CONSTRAINTS
+# The view mode has no driving cell, since write_timing_model counts its delay into every arc.
+set ::clock_tree_built 1
+source $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+set_clock_latency -source 0 [all_clocks]
+
+# VIEWS
+write_timing_model -library_name ${name}_$corner -cell_name $name $::env(VIEW_DIR)/${name}_$corner.lib
+if {$::env(VIEW_LEF)} {
+    write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef
+    write_verilog $::env(VIEW_DIR)/$name.v
+}
+report_checks -path_delay max -group_path_count 1 -format end

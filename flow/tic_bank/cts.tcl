@@ -1,0 +1,2 @@
+# The platform estimates clock wires at 51 ohm/um; the tree is routed on M5 and above at about 19.
+set_wire_rc -clock -layer M5
