@@ -88,9 +88,19 @@ module tic_bank_probe
     if (probe_valid) begin
       inject <= probe_op == OP_INJECT;
       tag <= probe_tag;
-      set <= probe_set;
       inject_half <= probe_half;
       array <= probe_array;
+    end
+  end
+
+  // The bank state reads the set in every cycle without a fill. In the
+  // netlist its decode merges into the valid bits, so an unknown set after
+  // reset would reach them there.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      set <= '0;
+    end else if (probe_valid) begin
+      set <= probe_set;
     end
   end
 

@@ -1,5 +1,6 @@
 import argparse
 import collections
+import math
 import re
 import sys
 
@@ -13,6 +14,31 @@ REVERSE = r"\bu_reverse\b"
 
 def snap(value, origin, step):
     return origin + (value - origin) // step * step
+
+
+def pin_grid(block, master, row_height):
+    """Step and origin of the y positions that keep the master's M4 pins on M4
+    tracks and its edge on a row: fakeram pins are 24 nm squares, and one off
+    its track cannot be reached."""
+    tech = block.getDataBase().getTech()
+    grid = block.findTrackGrid(tech.findLayer("M4"))
+    track_origin, _, pitch = grid.getGridPatternY(0)
+    centres = set()
+    for mterm in master.getMTerms():
+        for mpin in mterm.getMPins():
+            for box in mpin.getGeometry():
+                if box.getTechLayer().getName() == "M4" and mterm.getSigType() == "SIGNAL":
+                    centres.add(((box.yMin() + box.yMax()) // 2 - track_origin) % pitch)
+    if len(centres) != 1:
+        sys.exit(f"place_bank_macros: {master.getName()} has M4 pins on {len(centres)} track phases")
+    phase = centres.pop()
+    step = row_height * pitch // math.gcd(row_height, pitch)
+    core = block.getCoreArea()
+    for rows in range(step // row_height):
+        y = core.yMin() + rows * row_height
+        if (y + phase) % pitch == 0:
+            return step, y
+    sys.exit(f"place_bank_macros: no row puts {master.getName()}'s pins on M4 tracks")
 
 
 def reached_ports(iterm, depth):
@@ -106,7 +132,8 @@ def main():
         sys.exit(f"place_bank_macros: data macros return words {sorted(lanes)}")
     data = [lanes[word] for word in range(8)]
     data_height = data[0].getMaster().getHeight()
-    y_data = snap(core.yMax() - data_height, core.yMin(), row_height)
+    step, origin = pin_grid(block, data[0].getMaster(), row_height)
+    y_data = snap(core.yMax() - data_height, origin, step)
     quarter = core.dx() // 4
     placed = place_pairs(block, data, y_data, block.micronsToDbu(args.data_channel), quarter, core)
 
@@ -114,7 +141,8 @@ def main():
     # Virtual-tag pairs in the middle quarters, under the centre of the data row
     row = reverse[:2] + virtual + reverse[2:]
     tag_height = row[0].getMaster().getHeight()
-    y_tag = snap((core.yMin() + y_data - tag_height) // 2, core.yMin(), row_height)
+    step, origin = pin_grid(block, row[0].getMaster(), row_height)
+    y_tag = snap((core.yMin() + y_data - tag_height) // 2, origin, step)
     placed += place_pairs(block, row, y_tag, block.micronsToDbu(args.tag_channel), quarter, core)
 
     odb.write_db(db, args.database)

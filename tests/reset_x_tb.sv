@@ -5,9 +5,10 @@ module reset_x_tb;
 
   localparam int RESET_CYCLES = 6;
   localparam int SETTLED = 3;         // reset acts at the second edge, the output registers at the third
+  localparam int BANK_SETTLED = 4;    // the gated return data register is cleared one edge later
   localparam int TRAFFIC = 100;
   localparam int CYCLES = 500;
-  localparam int REPORTS = 10;
+  localparam int BANKS = 8;
 
   // DUT PORTS
   logic clk = 1'b0;
@@ -46,23 +47,98 @@ module reset_x_tb;
 
   always #0.5 clk = ~clk;
 
+  // BANK PORTS
+  // The check writes the hierarchical references, which differ between the RTL and the top's netlist.
+  `include "reset_x_banks.svh"
+
   // CHECK
   int cycle = 0;
-  int unknowns = 0;
   int checked = 0;
+  int unknowns = 0;
+  string unknown_names[$];              // each signal seen unknown, in order of first sight
+  int unknown_cycles[$];
+  int first_cycle[$];
+  int unknown_bits[$];
 
-  function automatic void known(string name, logic [63:0] value, int width);
-    string bits = "";
+  function automatic void known(string name, logic [255:0] value, int width);
+    int bits = 0;
+    int found = -1;
     if ($isunknown(value)) begin
-      unknowns++;
-      if (unknowns <= REPORTS) begin
-        for (int bit_index = width - 1; bit_index >= 0; bit_index--) begin
-          bits = {bits, $sformatf("%b", value[bit_index])};
-        end
-        $display("RESET_X unknown %s = %s in cycle %0d", name, bits, cycle);
+      for (int index = 0; index < width; index++) begin
+        bits += $isunknown(value[index]);
       end
+      unknowns++;
+      foreach (unknown_names[index]) begin
+        if (unknown_names[index] == name) found = index;
+      end
+      if (found < 0) begin
+        unknown_names.push_back(name);
+        unknown_cycles.push_back(0);
+        first_cycle.push_back(cycle);
+        unknown_bits.push_back(bits);
+        found = unknown_names.size() - 1;
+      end
+      unknown_cycles[found]++;
     end
   endfunction
+
+  task automatic check_pins();
+    known("fetch_req_ready", fetch_req_ready, 1);
+    known("fetch_rsp_valid", fetch_rsp_valid, 1);
+    known("fetch_rsp_status", fetch_rsp_status, 3);
+    known("miss_req_valid", miss_req_valid, 1);
+    known("fill_credit", fill_credit, 1);
+    known("snoop_credit", snoop_credit, 1);
+    known("snoop_ack_valid", snoop_ack_valid, 1);
+    known("snoop_ack_status", snoop_ack_status, 2);
+    if (miss_req_valid === 1'b1) begin
+      known("miss_req_id", miss_req_id, 5);
+      known("miss_req_addr", miss_req_addr, 33);
+      known("miss_req_asid", miss_req_asid, 16);
+    end
+  endtask
+
+  // The top ORs the return buses of all banks, so ret_data must be known while ret_valid is low.
+  task automatic check_banks();
+    string bank;
+    for (int index = 0; index < BANKS; index++) begin
+      bank = $sformatf("bank %0d ", index);
+      known({bank, "ret_valid"}, bank_ret_valid[index], 1);
+      known({bank, "ret_status"}, bank_ret_status[index], 3);
+      known({bank, "ret_way"}, bank_ret_way[index], 2);
+      known({bank, "ret_parity"}, bank_ret_parity[index], 8);
+      if (bank_ret_valid[index] !== 1'b1) begin
+        known({bank, "ret_data"}, bank_ret_data[index], 256);
+      end
+      known({bank, "miss_valid"}, bank_miss_valid[index], 1);
+      if (bank_miss_valid[index] === 1'b1) begin
+        known({bank, "miss_entry"}, bank_miss_entry[index], 2);
+      end
+      known({bank, "probe_done"}, bank_probe_done[index], 1);
+      known({bank, "probe_status"}, bank_probe_status[index], 2);
+
+      // Inputs from the top
+      known({bank, "rst_n"}, bank_rst_n[index], 1);
+      known({bank, "req_valid"}, bank_req_valid[index], 1);
+      known({bank, "fill_valid"}, bank_fill_valid[index], 1);
+      if (bank_fill_valid[index] === 1'b1) begin
+        known({bank, "fill_entry"}, bank_fill_entry[index], 2);
+        known({bank, "fill_beat"}, bank_fill_beat[index], 1);
+      end
+      known({bank, "probe_valid"}, bank_probe_valid[index], 1);
+      if (bank_probe_valid[index] === 1'b1) begin
+        known({bank, "probe_op"}, bank_probe_op[index], 3);
+      end
+      known({bank, "perr_valid"}, bank_perr_valid[index], 1);
+      if (bank_perr_valid[index] === 1'b1) begin
+        known({bank, "perr_set"}, bank_perr_set[index], 5);
+        known({bank, "perr_way"}, bank_perr_way[index], 2);
+      end
+      known({bank, "miss_ready"}, bank_miss_ready[index], 1);
+      known({bank, "cfg_tag_check"}, bank_cfg_tag_check[index], 1);
+      known({bank, "cfg_data_check"}, bank_cfg_data_check[index], 1);
+    end
+  endtask
 
   // L2 AND FETCH UNIT STATE
   logic [38:0] beats[$];                // {id, line, beat}
@@ -107,19 +183,10 @@ module reset_x_tb;
 
     if (cycle >= SETTLED) begin
       checked++;
-      known("fetch_req_ready", fetch_req_ready, $bits(fetch_req_ready));
-      known("fetch_rsp_valid", fetch_rsp_valid, $bits(fetch_rsp_valid));
-      known("fetch_rsp_status", fetch_rsp_status, $bits(fetch_rsp_status));
-      known("miss_req_valid", miss_req_valid, $bits(miss_req_valid));
-      known("fill_credit", fill_credit, $bits(fill_credit));
-      known("snoop_credit", snoop_credit, $bits(snoop_credit));
-      known("snoop_ack_valid", snoop_ack_valid, $bits(snoop_ack_valid));
-      known("snoop_ack_status", snoop_ack_status, $bits(snoop_ack_status));
-      if (miss_req_valid === 1'b1) begin
-        known("miss_req_addr", miss_req_addr, $bits(miss_req_addr));
-        known("miss_req_asid", miss_req_asid, $bits(miss_req_asid));
-        known("miss_req_id", miss_req_id, $bits(miss_req_id));
-      end
+      check_pins();
+    end
+    if (cycle >= BANK_SETTLED) begin
+      check_banks();
     end
 
     // Outputs of the last edge
@@ -197,7 +264,11 @@ module reset_x_tb;
           acknowledges != snoops_sent || snoops_sent != 4) begin
         $display("RESET_X ERROR the traffic did not complete");
       end
-      $display("RESET_X checked %0d cycles, %0d unknown values", checked, unknowns);
+      foreach (unknown_names[index]) begin
+        $display("RESET_X unknown %s: from cycle %0d, %0d bits, in %0d cycles",
+                 unknown_names[index], first_cycle[index], unknown_bits[index], unknown_cycles[index]);
+      end
+      $display("RESET_X checked %0d cycles, %0d signals unknown", checked, unknown_names.size());
       $display("RESET_X %s", unknowns == 0 ? "PASS" : "FAIL");
       $finish;
     end
