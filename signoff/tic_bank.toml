@@ -37,3 +37,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and the 16 chains stitched after placement"
+
+[[allow]]
+what = "constant_output"
+names = ["miss_entry[1]"]
+reason = "the entry field is two bits wide for up to three fill-buffer entries, and with FILL_ENTRIES = 2 its upper bit is always 0"

@@ -4,7 +4,7 @@ module tic_icache_tb;
 
   import tic_icache_tb_pkg::*;
 
-  localparam int FILL_SETTLE = 64;             // edges an entry may still be writing after its last beat
+  localparam int FILL_SETTLE = 64;             // edges an entry may still be held after its last beat
   localparam int REQUEST_LIMIT = 400;          // edges from a miss answer to its miss request
   localparam int SNOOP_LIMIT = 800;            // edges from a packet to its acknowledge
   localparam int CREDIT_LIMIT = 32;            // edges from the release to the reset credits
@@ -154,7 +154,7 @@ module tic_icache_tb;
   // MISS REQUESTS SEEN BY THE SCOREBOARD
   int      outstanding_key[fetch_key_t];       // fill not fully sent
   longint  expected_request[fetch_key_t];      // miss answered, request not seen yet
-  longint  recent_fill[fetch_key_t];           // edge of the second beat
+  longint  recent_fill[fetch_key_t];           // second beat, or the last edge a packet held its bank
   longint  optional_request[fetch_key_t];      // miss answered while a fill was being written
   int      request_count[fetch_key_t];
   int      request_id[fetch_key_t];
@@ -856,6 +856,21 @@ module tic_icache_tb;
     end
   endfunction
 
+  // A fill with both beats in waits while a sweep scan or an injection holds
+  // its bank, and its entry keeps answering miss without a new request. Its
+  // settle time therefore starts again at every edge such a packet is in flight.
+  function automatic void hold_waiting_fills();
+    logic [7:0] held;
+    held = 8'h00;
+    foreach (acks[k]) begin
+      if (acks[k].op == OP_SWEEP) held = 8'hff;
+      if (acks[k].op == OP_INJECT && acks[k].addr[1:0] != 2'd3) held[acks[k].addr[8:6]] = 1'b1;
+    end
+    foreach (recent_fill[key]) begin
+      if (held[key[2:0]] && recent_fill[key] < now && now <= recent_fill[key] + FILL_SETTLE) recent_fill[key] = now;
+    end
+  endfunction
+
   function automatic void watch_deadlines();
     fetch_key_t keys[$];
     foreach (expected_request[key]) if (now - expected_request[key] > REQUEST_LIMIT) keys.push_back(key);
@@ -942,6 +957,7 @@ module tic_icache_tb;
       end
     end
 
+    hold_waiting_fills();
     watch_deadlines();
   endfunction
 
