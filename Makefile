@@ -45,3 +45,4 @@ clean:
 	rm -rf build/*
 
 include tests/checks.mk
+include tests/timing.mk

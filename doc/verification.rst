@@ -159,10 +159,74 @@ The project adds two simulations.
 
 - A scan shift simulation of the final netlists shifts a pattern through each
   of the 16 chains and checks it at ``scan_out`` after the chain length.
-- A short four-state simulation in Icarus checks that no control output
-  (``fetch_req_ready``, ``fetch_rsp_valid``, ``miss_req_valid``,
-  ``fill_credit``, ``snoop_credit`` and ``snoop_ack_valid``) is unknown after
-  reset.
+- A short four-state simulation in Icarus checks that no control output is
+  unknown after reset, at the pins and at the ports of every bank.
+
+Four-state reset simulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/check_reset_x.py`` runs ``tests/reset_x_tb.sv`` in Icarus with every
+register and macro word unknown at the start. ``rst_n`` is held low for 6
+cycles and the cache idles until cycle 100. The bench then sends misses,
+fills, replays that hit, an invalidate, a configuration write, a sweep and an
+invalidate-all, and stops at cycle 500. We run it at three levels
+(``make check-reset-x``):
+
+- the RTL;
+- the bank's synthesized netlist in all eight places, inside the top's RTL;
+- the top's synthesized netlist with the bank's netlist linked in.
+
+Cells and macros run on the kit's Verilog models, with the macro write made a
+plain write. A macro that is not enabled reads unknown data, and an access at
+an unknown address or write enable makes its whole contents unknown. The
+signals below are checked from cycle 3 at the pins and from cycle 4 at the
+bank ports, because the gated return data register is cleared one edge after
+the reset reaches it. Data buses are checked only where the table names a
+qualifier.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - where
+     - every cycle
+     - while qualified
+   * - pins
+     - ``fetch_req_ready``, ``fetch_rsp_valid``, ``fetch_rsp_status``,
+       ``miss_req_valid``, ``fill_credit``, ``snoop_credit``,
+       ``snoop_ack_valid``, ``snoop_ack_status``
+     - ``miss_req_id``, ``miss_req_addr`` and ``miss_req_asid`` while
+       ``miss_req_valid`` is high
+   * - bank outputs
+     - ``ret_valid``, ``ret_status``, ``ret_way``, ``ret_parity``,
+       ``miss_valid``, ``probe_done``, ``probe_status``
+     - ``miss_entry`` while ``miss_valid`` is high, and ``ret_data`` while
+       ``ret_valid`` is low, since the top ORs it into the other banks' returns
+   * - bank inputs, driven by the top
+     - ``rst_n``, ``req_valid``, ``fill_valid``, ``probe_valid``,
+       ``perr_valid``, ``miss_ready``, ``cfg_tag_check``, ``cfg_data_check``
+     - ``fill_entry`` and ``fill_beat``, ``probe_op``, ``perr_set`` and
+       ``perr_way`` while their valid is high
+
+A run fails (exit status 1, ``FAIL:``) on any unknown bit and names each
+signal with the first cycle in which it was unknown. It stops with exit status
+2 when it cannot compile or run, or when a run without unknown values does not
+complete its traffic. ``make check-bad-reset-x`` removes the reset of the fill
+credit counter in the RTL and in the top's netlist, and that of the bank's
+miss request register in the RTL, and requires each run to fail on that
+register's output.
+
+Without a reset, the bank's probe set register (``tic_bank_probe``) stays
+unknown until the first probe reaches the bank, and the bank state takes it as
+its reverse set in every cycle without a fill. The RTL masks it with the
+reverse ways, which are 0 then, but in the synthesized bank the gate models
+carry it through the set decode merged into the valid bits' next-state logic,
+so a line's valid bit turned unknown on the edge after its fill set it, and a
+replay that hit the line returned unknown ``ret_status``, ``ret_way`` and
+``ret_parity``. This was X-pessimism of the gate models and not a fault of the
+logic (started at each of its 32 values, the register gave a netlist run
+without an unknown value and with the RTL's hits and misses). The check does
+not mask it, so the register is now reset.
 
 Not covered
 -----------
@@ -184,3 +248,111 @@ Not covered
 - The late ECO brings its test changes and sign-off, outside this plan.
 
 This document is the plan and records no results.
+
+Clock skew at port registers
+----------------------------
+
+The port budgets of both levels count from the mean clock arrival at the
+registers, so a register on a port path that is clocked away from that mean
+takes the difference out of its budget. ``tests/check_clock_tree.tcl`` measures
+this in OpenROAD on a database after the clock tree, with the functional
+constraints of its level and one corner a session (``make check-clock-tree``,
+SS and FF at each level).
+
+- Port registers capture an input or launch an output, through any logic.
+  They are traced with the functional constraints read, so that ``scan_en``,
+  held at 0, opens no shift path.
+- At the top, the clock pin of each bank counts as a sink as well, with the
+  insertion delay that the bank's timing view gives for it
+  (``min_clock_tree_path`` and ``max_clock_tree_path``). The top's sign-off
+  counts neither the banks' clock pins nor their registers.
+- The arrival of a sink is that of the clock's rising edge at its pin, midway
+  between the early and the late arrival, as the port budgets take it.
+- The check prints the least, mean and largest arrival at the port
+  registers, their skew, and the mean over all registers that the budgets
+  count from.
+
+It fails (exit status 1, ``FAIL:``) when a port register lies further from
+the port registers' mean than 5% of the period or 30 ps, whichever is larger
+(47 ps in functional mode). The requirements give no figure of their own, so
+the check takes the sign-off command's bound for port registers on ASAP7
+(``signoff help timing``, clocks). It
+stops with exit status 2 when it cannot run: a missing file, a cell without a
+timing view, a database without clock buffers, or no port register found.
+
+The final database is read with the sign-off's extracted parasitics once
+both exist. Before that, the wires are estimated from placement with the
+platform's layer resistance and capacitance and the clock wires on M5, where
+the tree is routed, so those figures are estimates.
+
+``make check-bad-clock-tree`` puts eight ``BUFx2_ASAP7_75t_R`` in front of the
+clock pin of the register behind the bank's ``ret_valid``, in a copy of the
+bank's clock-tree database (``tests/cases/delay_port_register_clock.tcl``),
+and requires the check to fail on it with exit status 1.
+
+Flat timing
+-----------
+
+Each level is signed off alone, and the top's sign-off times the banks by
+their timing view. ``tests/flat_timing.tcl`` times the whole cache flat in
+OpenSTA, so that paths across the bank edge are timed with both sides' real
+cells, wires and clock trees.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - input
+     - read as
+   * - netlists
+     - ``layout/final.v`` of the top's and the bank's sign-off outputs
+       (``build/signoff/tic_icache`` and ``build/signoff/tic_bank``), linked
+       as ``tic_icache`` with the bank's netlist in all eight places
+   * - Liberty
+     - the ASAP7 cells of one corner (SS or FF, every threshold flavour) and
+       the two fakeram views
+   * - parasitics
+     - the top's ``parasitics/CORNER.spef``, and the bank's once for each
+       instance with ``read_spef -path g_bank[b].u_bank``
+   * - constraints
+     - ``constraints/tic_icache_func.sdc`` or ``tic_icache_shift.sdc``, with
+       ``SIGNOFF_MODE`` set as the sign-off sets it, then propagated clocks
+
+The top's files pick the mode by file name, and ``SIGNOFF_MODE`` only reaches
+the bank's constraints, which the flat run does not read. The top's files
+derate the bank only as a view, so the flat run adds the bank's 10% derate on
+the fakeram macros. Every path through a macro therefore rests on its typical
+view, and its slack is an estimate.
+
+``make flat-timing`` runs functional and shift mode, each at SS and FF. Setup
+is judged at SS, hold at both corners. Each run prints the worst slack, TNS
+and count of violating endpoints and the worst paths. The paths that cross a
+bank edge are listed apart, with their count of violations. They are taken as
+the worst path into each endpoint behind a bank pin (a bank's input register
+or a top register that takes a bank output) that starts on the other side of
+the edge, so a crossing path that is not the worst into its endpoint is not
+listed. Each run also prints the clock arrival at the top's and at the banks'
+registers. The top's constraints count the port budgets from the mean over
+every register of the flat design, banks included, while the top's sign-off
+counts its own registers alone, so port paths differ from the top's sign-off
+by the difference of the two means.
+
+A run fails (exit status 1, ``FAIL:``) on any setup or hold violation. It
+stops with exit status 2 when it cannot run: a missing file, a cell without a
+timing view, a bank linked to a view rather than to its netlist, a net with
+loads but no parasitics, or no path timed. A driver without a load (a spare
+macro output, an unread input port) has no parasitics in the extraction and
+times nothing, so it is listed by count only. The allowance for loaded nets
+without parasitics is 0 (``FLAT_UNANNOTATED``). Registers that no clock edge
+reaches are not timed, and each run prints their count.
+
+``make flat-timing-bad`` reads ``tests/cases/flat_tight_clock.sdc``, which
+takes half the period away from every setup check, and requires a failure
+with exit status 1.
+
+Until the sign-off outputs exist, ``make flat-timing-estimate`` writes
+stand-ins under ``build/timing/estimate`` from the latest placed or
+clock-tree databases, with parasitics estimated from placement, and
+``make flat-timing FLAT_TOP=build/timing/estimate/tic_icache
+FLAT_BANK=build/timing/estimate/tic_bank`` times them. Those figures are
+estimates and judge nothing.
