@@ -2,7 +2,8 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_OUT := build/signoff-ci
 
-.PHONY: ci flow-ci designs function-bank function-top early-top model refmodel place-bank place-top signoff clean
+.PHONY: ci flow-ci designs function-bank function-top early-top model refmodel place-bank place-top signoff signoff-bank \
+	signoff-top clean
 
 # TEST COMMAND
 ci: designs refmodel
@@ -40,6 +41,22 @@ place-bank:
 
 place-top:
 	$(MAKE) -C flow top-place
+
+# SIGN-OFF
+# Both levels from a clean checkout to GDS and views, sign-off of each, then
+# the project's own checks. A failing step leaves the others running, and make
+# reports it at the end.
+signoff:
+	$(MAKE) -C flow bank-gds
+	$(MAKE) -C flow bank-views
+	$(MAKE) -C flow top-place top-cts top-route top-final
+	$(MAKE) -k signoff-bank signoff-top checks check-clock-tree flat-timing
+
+signoff-bank:
+	signoff run signoff/tic_bank.toml -j 4
+
+signoff-top:
+	signoff run signoff/tic_icache.toml -j 4
 
 clean:
 	rm -rf build/*

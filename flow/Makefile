@@ -21,7 +21,7 @@ BANK_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(BAN
             WORK_HOME=$(BANK_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 BANK_SLOW_LIBS = $$($(BANK_ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
 
-.PHONY: bank bank-gds bank-cts bank-route bank-final bank-views bank-synth bank-floorplan bank-place bank-repair bank-report bank-checks bank-early bank-test bank-test-cases ci-bank clean-bank
+.PHONY: bank bank-gds bank-cts bank-route bank-final bank-eco bank-views bank-synth bank-floorplan bank-place bank-repair bank-report bank-checks bank-early bank-test bank-test-cases ci-bank clean-bank
 
 # Each stage starts from the results of the one before it.
 bank:
@@ -56,8 +56,23 @@ bank-cts:
 bank-route:
 	$(BANK_ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# The timing ECO works on the routed and filled copy, ahead of the final
+# report: extraction, repair and reroute, and extraction again.
+BANK_EXTRACT = $(BANK_ORFS) RUN_SCRIPT=$(CURDIR)/lib/extract.tcl EXTRACT_SDC=6_1_fill.sdc run
 bank-final:
-	$(BANK_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(BANK_ORFS) do-6_1_fill do-6_1_fill.sdc
+	$(MAKE) bank-eco
+	$(BANK_ORFS) do-6_final.sdc do-6_report do-gds
+
+bank-eco:
+	rm -f $(BANK_RESULTS)/6_eco*
+	$(BANK_EXTRACT) EXTRACT_DB=6_1_fill.odb EXTRACT_SPEF=$(BANK_RESULTS)/6_eco_before.spef RUN_LOG_NAME_STEM=6_eco_before
+	test -f $(BANK_RESULTS)/6_eco_before.spef.done
+	$(BANK_ORFS) RUN_SCRIPT=$(CURDIR)/lib/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco ECO_SPEF=$(BANK_RESULTS)/6_eco_before.spef \
+	  ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=10 run
+	test -f $(BANK_RESULTS)/6_eco.done
+	$(BANK_EXTRACT) EXTRACT_DB=6_1_fill.odb EXTRACT_SPEF=$(BANK_RESULTS)/6_eco_after.spef RUN_LOG_NAME_STEM=6_eco_after
+	test -f $(BANK_RESULTS)/6_eco_after.spef.done
 
 # VIEWS
 # GDS, LEF, netlist, flow SDC, and Liberty and SPEF at each corner, each corner in a session of its own.

@@ -2,10 +2,12 @@ Runs
 ====
 
 One row a run that decided something. Slack is setup at SS in ``func`` mode
-with placement parasitics and ideal clocks, and rests on the typical-only
-macro views (estimates). Hold is at SS after the flow's repair. No run has
-reached routing, so the overflow column is that of the first global route
-where it was run, and no DRC count exists yet.
+and hold at FF, and rests on the typical-only macro views (estimates). For a
+placed run it is taken with placement parasitics and ideal clocks; for a
+routed run it is sign-off's, on extracted parasitics. The overflow column is
+that of the first global route where it was run, and the DRC column is the
+sign-off's count where it ran (markers in the rule classes that stock blocks
+break are left out).
 
 .. list-table::
    :header-rows: 1
@@ -54,6 +56,28 @@ where it was run, and no DRC count exists yet.
      - not run
      - 98.496 x 123.93
      - bank_place_3.rst
+   * - bank_cts_1
+     - tic_bank
+     - 7f6d513 (three entries)
+     - clock tree, hold repair
+     - +3.6 (estimate)
+     - 0
+     - +5.0 after 2,426 endpoints repaired
+     - not run
+     - not run
+     - 98.496 x 123.93
+     - bank_cts_1.rst
+   * - bank_route_1
+     - tic_bank
+     - c94d914
+     - GDS, whole sign-off run
+     - -49.0
+     - -1,398
+     - -0.6
+     - 0
+     - 0
+     - 95.58 x 120.15
+     - bank_route_1.rst
    * - top_place_1
      - tic_icache
      - 5466f92
@@ -76,7 +100,18 @@ where it was run, and no DRC count exists yet.
      - not run
      - 426.87 x 284.58
      - top_place_2.rst
+   * - top_place_3
+     - tic_icache
+     - d044aeb, flow of this record
+     - placement, first global route
+     - -3.5
+     - -9.0
+     - not judged
+     - 4,931 (586 with the final layer adjustments)
+     - not run
+     - 416.34 x 277.56
+     - top_place_3.rst
 
 The cell count and the choice of ``FILL_ENTRIES`` are in ``fill_entries.rst``.
-``signoff.csv`` is not recorded yet: ``signoff run --record`` needs a whole
-run, and no level has a routed database.
+``signoff.csv`` is not recorded yet: ``signoff run --record`` is run on the
+final databases of both levels.

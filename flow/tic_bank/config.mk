@@ -69,9 +69,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BANK_DIR)/post_cts.tcl
 export BANK_SDC = $(SDC_FILE)
 
-# Hold inside a bank reads a few picoseconds worse in flat timing than alone,
-# and the SDC keeps 8 ps of hold uncertainty besides.
-export HOLD_SLACK_MARGIN = 5
+# MARGINS
+# Extracted after routing, the first routed bank read 49 ps worse in setup and
+# 8 ps worse in hold than the flow's last estimate at global route, and nine
+# pins broke the 320 ps slew limit, so repair aims past the limits by about that.
+export SETUP_SLACK_MARGIN = 40
+export HOLD_SLACK_MARGIN = 10
+export SLEW_MARGIN = 15
 
 # REPORTS
 # The stock reports take a minute a stage; flow/lib/report_placed.tcl replaces them.

@@ -16,7 +16,11 @@ add_pdn_connect -grid bank -layers {M2 M5}
 add_pdn_connect -grid bank -layers {M5 M6}
 
 # SRAM GRID
-# The M5 straps cross the macros' M4 supply rails.
+# Straps of the core grid's pitch crossed a tag macro's M4 rails about once a
+# net, and the tag macros dropped 10 mV there (1.5%). Each macro gets its own
+# M5 straps at a fifth of that pitch, joined to its rails and to the M6 straps.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_256x34 fakeram_32x46} \
     -orient {R0 MY} -halo {0.54 0.54 0.54 0.54}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}

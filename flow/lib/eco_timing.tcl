@@ -1,0 +1,55 @@
+# Timing ECO on the routed database: setup, hold and slew repair against the
+# extracted parasitics, and a reroute of only the nets whose cells changed.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_SPEF)
+}
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+# REPAIR
+set before {}
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+detailed_placement
+
+# Every net on a new, moved or resized cell loses its wires and is routed again.
+set changed 0
+set rerouted {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set rerouted [$net getName] $net
+    }
+}
+dict for {name net} $rerouted {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: $changed cells new or changed, [dict size $rerouted] nets rerouted"
+if {$changed == 0} {
+    # Nothing to repair: the routed database stays as it is.
+    close [open $::env(RESULTS_DIR)/6_eco.done w]
+    exit
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+
+# FILL AND SUPPLIES
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+close [open $::env(RESULTS_DIR)/6_eco.done w]
