@@ -95,9 +95,25 @@ def check_macros(block):
 
     # Data row along the north edge, pairs facing, in lane order
     tops = {i.getBBox().yMax() for i in data}
+    # Macro rows keep to a grid of eight rows (2.16 um), on which the pins meet the M4 tracks
     check("data macros in one row at the north edge",
-          len(tops) == 1 and core.yMax() - max(tops) < row_height,
+          len(tops) == 1 and core.yMax() - max(tops) < 8 * row_height,
           f"tops {sorted(um(block, t) for t in tops)}")
+    grid = block.findTrackGrid(block.getDataBase().getTech().findLayer("M4"))
+    origin, _, pitch = grid.getGridPatternY(0)
+    off_track = []
+    for inst in data + tags:
+        for iterm in inst.getITerms():
+            if iterm.getMTerm().getSigType() != "SIGNAL":
+                continue
+            for mpin in iterm.getMTerm().getMPins():
+                for box in mpin.getGeometry():
+                    if box.getTechLayer().getName() != "M4":
+                        continue
+                    centre = inst.getLocation()[1] + (box.yMin() + box.yMax()) // 2
+                    if (centre - origin) % pitch:
+                        off_track.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+    check("every macro pin on an M4 track", not off_track, f"{len(off_track)} off, first {off_track[:3]}")
     words = [data_word(i) for i in data]
     check("data macros in lane order west to east", words == list(range(8)), f"words {words}")
     for group, name in ((data, "data"), (tags, "tag")):

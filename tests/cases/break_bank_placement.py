@@ -13,6 +13,13 @@ data = sorted((i for i in block.getInsts() if i.getMaster().getName() == "fakera
 data[0].setPlacementStatus("PLACED")
 data[0].setOrient("R0")
 
+# tag macro 0 one row up, which puts its pins off the M4 tracks
+tags = sorted((i for i in block.getInsts() if i.getMaster().getName() == "fakeram_32x46"),
+              key=lambda i: i.getBBox().xMin())
+x, y = tags[0].getLocation()
+tags[0].setPlacementStatus("PLACED")
+tags[0].setLocation(x, y + 270)
+
 # a buffer in the keep-out of data macro 1
 buffer = next(i for i in block.getInsts() if i.getMaster().getName().startswith("BUF"))
 box = data[1].getBBox()
