@@ -19,43 +19,47 @@ multiple of the site width (0.054 um) and the pitch of the layer of the bank's
 signal pins (M5, 0.048 um). Mirrored or not, every bank pin then lies on a top
 M5 track, and the floorplan script stops if one does not.
 
-- The depth is two bank heights, the south strip and the spine (44 rows, 11.88
-  um each), a north margin of at least 6 um and two core insets of 1.08 um,
-  rounded up to a multiple of two rows.
+- The depth is two bank heights, a south strip of at least 44 rows, the spine
+  (44 rows, 11.88 um), a north margin of at least 6 um and two core insets of
+  1.08 um, rounded up to a multiple of two rows.
 - The width is 1.5 times the depth. Since the depth is a multiple of 0.54 um,
   the width is a whole number of sites.
 - The column pitch is the bank width and a channel of at least 6 um, rounded up
   to the 0.432 um grid. The four columns are centred on the die, and the west
-  and east margins take what is left, at least 6 um each.
+  and east margins take what is left, at least 6 um each. Where the columns
+  ask for more width than the least depth gives, the depth grows with it.
+- The south strip takes the depth that is left above the least north margin.
+  It is not a channel between banks, so it is not held to 12 um, and it holds
+  most of the top's cells.
 
-.. list-table:: Outline for the bank floorplan's outline of 95.580 by 122.850 um
+.. list-table:: Outline for the bank floorplan's outline of 95.580 by 120.150 um
    :header-rows: 1
    :widths: 50 50
 
    * - figure
      - um
    * - die
-     - 417.150 by 278.100
+     - 416.340 by 277.560
    * - core (inset 1.08)
-     - 414.990 by 275.940
+     - 414.180 by 275.400
    * - south strip, spine
-     - 11.880, 11.880
+     - 17.010, 11.880
    * - channels between columns
      - 6.372
    * - column origins (x)
-     - 7.776, 109.728, 211.680, 313.632
+     - 7.344, 109.296, 211.248, 313.200
    * - near and far row origins (y)
-     - 12.960, 147.690
+     - 18.090, 150.120
    * - west, east and north margins
-     - 6.696, 6.858, 6.480
+     - 6.264, 6.480, 6.210
 
-The depth comes to 2 x 122.85 + 2 x 11.88 + 6 + 2 x 1.08 = 277.62 um, which
-rounds up to 278.10 um. The column pitch is 95.58 + 6 = 101.58 um, rounded up
-to 101.952 um. Every gap between banks is at most 12 um. The banks take 93,936
-um\ :sup:`2` of the core's 114,512 um\ :sup:`2` (82.0%), and the top's own
-cells the rest of the utilization given under `Placement`_. The outline
-follows the bank: for the planned bank of about 92 by 119.9 um the same rules
-give a die of 408.24 by 272.16 um.
+The column pitch is 95.58 + 6 = 101.58 um, rounded up to 101.952 um, so the
+four columns span 3 x 101.952 + 95.58 = 401.436 um. With 6 um margins and the
+insets the width must reach 415.596 um, so the depth is 277.56 um, more than
+the 272.70 um that the banks, the least strip, the spine and the north margin
+need. The strip takes the difference: 275.40 - 240.30 - 11.88 - 6 = 17.22 um,
+or 63 rows (17.01 um). Every gap between banks is at most 12 um. The banks take
+91,872 um\ :sup:`2` of the core's 114,065 um\ :sup:`2` (80.5%).
 
 Banks
 -----
@@ -88,32 +92,89 @@ the west 137 um and each byte lane 8.45 um of the rest.
 Placement regions
 -----------------
 
-Two kinds of logic are held to regions, found by instance name:
+The top's logic is held to regions found by instance name, so that every unit
+stands where the plan's data flow puts it:
 
-- the return reduction (``u_return_reduce``), in the middle half of the spine
-  over the full width, so that the eight bank returns meet in the spine and
-  only the reduced return climbs down to the lane flops;
-- the fill and request registers at the foot of column ``c``
-  (``g_column[c]``), in the upper half of the south strip under bank ``c``.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
 
-The global placer keeps every other cell out of a region, and port buffers,
-port flops and repeaters must still reach the south edge and the edges of the
-spine. The regions therefore take only half the depth of their strips, and the
-rest of the logic is placed freely. The snoop queue and completion table, the
-miss arbiter, the configuration register and the credit counters are not held,
-and the placer puts them in the first channel and the west end of the spine,
-between the narrow pins and the banks, rather than at the west end of the south
-strip. Routability-driven placement is off, since
-its inflation of the port cells along the south edge left them no room next to
-the regions and global placement did not converge.
+   * - region
+     - logic
+     - place
+   * - ``column_c``
+     - request registers and the narrow fill registers of column ``c``
+       (``g_column[c]``), and the column buffers
+     - top 22 rows of the strip, under the banks' narrow pins (the west 22 um
+       of the bank)
+   * - ``lanes_c``
+     - fill data registers of column ``c``
+     - top 22 rows of the strip, under the rest of the bank
+   * - ``west_end``
+     - snoop queue and completion table, miss port registers, configuration,
+       credits, reset synchroniser and distribution
+     - middle rows of the strip, west of the first lane pin
+   * - ``response``
+     - fetch response registers and the data parity check (``u_response``)
+     - middle rows of the strip, east of the first lane pin
+   * - ``miss_c``
+     - miss registers and round-robin choice of column ``c``
+     - the channel west of the column (the west margin for column 0), 22 um
+       below and 22 um above the spine
+   * - ``return_c``
+     - return reduction of column ``c``
+     - middle 32 rows of the spine, in front of the banks' lanes
+
+The lowest 12 rows of the strip stay free for the port flops and port buffers,
+and the outer 6 rows on each side of the spine for the drop buffers in front
+of the bank pins. The miss registers stand in the channels so that their
+wiring stays out of the spine's horizontal tracks. At the first global route
+this did not lower the overflow, since the miss payload then ran from the
+bank pins to the channel instead. The global placer keeps every other cell
+out of a region. Routability-driven placement is off, since its inflation of
+the port cells along the south edge left them no room next to the regions
+and global placement did not converge.
+
+Column buffers
+~~~~~~~~~~~~~~
+
+The snoop broadcast (``probe_*``), the configuration bits, the parity error
+report and the column resets run from the west end of the strip to the banks,
+and the probe answers come back. Left to the router, these 150 or so nets run
+up at the west end and along the spine, where the return already takes most of
+the tracks. Before global placement, ``flow/tic_icache/global_place.tcl`` splits
+every such net by column: a buffer in region ``column_c`` drives the pins of
+the two banks of column ``c`` (or, for an answer, is driven by the bank pin), so
+that the net runs along the strip and climbs over the near bank of its column,
+as the fill and the request do. The 244 buffers and their nets are kept from
+the buffer removal and the repair during global placement, and freed after it.
 
 Routing layers
 --------------
 
 Signals route on M2 to M7 and clocks on M4 to M7. The bank abstract obstructs
-M1 to M6, so the top crosses a bank on M7 only. Global routing gets the same
-rule as a region adjustment of 1.0 on M2 to M6 over each bank, except for the
-last micron before its interface edge, where the pins are reached.
+M1 to M6, so the top crosses a bank on M7 only, and all its horizontal wiring
+runs in the strip, the spine and the north margin.
+
+The global router takes away the area of a block on the layer above its
+highest obstruction as well. For ``tic_bank`` that is M7, and with M7 the top
+layer the router then finds no track at all over the banks: the climbs to the
+spine were routed on the blocked M3 and M5 and counted as overflow.
+``flow/tic_icache/setup.tcl`` therefore wraps the ``global_route`` command so
+that ``tic_bank`` is typed as a core cell for the time of each global route,
+whose obstructions count layer by layer, and is a block again before any other
+command runs. Detailed routing reads the abstract's obstructions as they are.
+The hook is sourced at the floorplan, before global routing
+(``PRE_GLOBAL_ROUTE_TCL``) and by the congestion report.
+
+The top's horizontal wiring is long straight runs through the spine and the
+strip, so global routing keeps back 0.10 of M4 and M6 and 0.15 of the other
+layers, where the platform keeps back 0.25 of every layer. The spine's
+busiest cuts, where the return chain passes the narrow pins at the west end
+of each column, carry 505 to 522 nets against about 500 tracks at the
+platform's figure. With these figures the first global route of the final
+placement left an overflow of 586 (``runs/top_place_3.rst``), and the flow's
+own global route none.
 
 Power grid
 ----------
@@ -178,18 +239,23 @@ After floorplanning, every flip-flop without a reset (``DFFHQN``) becomes the
 scan flop ``SDFH`` of the same drive, with its scan enable on ``scan_en``. The
 two stages of the reset synchroniser have an asynchronous reset and stay
 outside the chains. After global placement, ``flow/tic_icache/scan_chains.tcl``
-splits the scan flops into 16 slices from west to east and stitches slice
-``c`` into chain ``c``: from ``scan_in[c]`` through the slice, in a
-nearest-neighbour walk from the pin, into ``scan_in[c]`` of bank 0. From there
-the chain runs through the eight banks and their lock-up latches, as the RTL
-connects them, to ``scan_out[c]``. Since the scan flops have only an inverted
-output, each chain inverts at every top flop.
+stitches 16 chains. Chain ``c`` takes every sixteenth scan flop of the strip,
+from west to east, then every sixteenth flop of the spine and the channels,
+from east to west, and goes on into ``scan_in[c]`` of bank 0. Each chain thus
+starts next to its ``scan_in`` pin at the west end and ends next to bank 0,
+and crosses every cut between columns once in the strip and once in the spine.
+From bank 0 the chain runs through the eight banks and their lock-up latches,
+as the RTL connects them, to ``scan_out[c]``. Since the scan flops have only an
+inverted output, each chain inverts at every top flop.
 
 Bank views
 ----------
 
 The top is synthesized with ``tic_bank`` as a black box and placed against the
-bank's abstract. Until the bank flow writes its own views, ``make`` builds a
+bank's abstract. Once the bank flow has written its views to ``build/views``
+(``tic_bank.lef``, ``tic_bank.gds`` and ``tic_bank_{SS,TT,FF}.lib``), the flow
+takes them as a whole set: the LEF for the floorplan, the SS view for setup and
+the FF view for hold, and the GDS for the merge. Until then ``make`` builds a
 stand-in with ``scripts/top_bank_abstract.py`` under the build folder, and the
 run says which was used. The stand-in takes its ports from the bank's RTL,
 checked against the `bank partition <partition.html>`__ port table, and its
@@ -213,7 +279,11 @@ sinks of ``scan_en`` while they are still piled in their regions, so that net
 is left alone until global placement ends and then buffered with the rest.
 Placement ends with a setup repair. The report (``make top-place``) times the
 placed top in functional mode with ``scan_en`` held at 0, and groups the
-failing endpoints by the units at their two ends.
+failing endpoints by the units at their two ends. ``make top-congestion``
+runs the first global route, and reports the overflow by layer, the nets at
+the busiest cut of the strip and of the spine, and the overflow of the listed
+tiles by area (strip, spine, banks, channels). The runs that set the present
+floorplan are in ``runs/top_place_3.rst``.
 
 First placement
 ~~~~~~~~~~~~~~~
@@ -256,3 +326,44 @@ column. The synthesized OR of the eight returns is a balanced tree that does
 not follow the columns, so a lane crosses a cut more than once. The south strip's
 busiest cut carries 487 nets, mainly the fill data between the lane flops and
 the column registers, where the specification expects 408.
+
+Clock tree
+----------
+
+The top's registers lie in two thin bands, the strip and the spine, with the
+banks between them. The stock tree builder spans both with one H-tree, whose
+branch points fall over the banks, and its leaves in the two bands came out
+180 ps apart. ``flow/tic_icache/cts.tcl`` therefore splits the clock behind
+three root buffers at the middle of the die: one for the registers of the
+strip, one for those of the spine and the channels, and one for the eight bank
+clock pins, and the tree builder builds a tree for each (``CTS_ARGS`` with
+``-clk_nets``). Clock wires are estimated on M5.
+
+The bank views carry the latency from the bank's clock pin to its registers
+as clock tree path arcs (176 and 284 ps at SS, least and largest). Once the
+trees stand, ``flow/tic_icache/post_cts.tcl`` delays the roots of the strip and
+the spine, one buffer at a time, until the mean clock arrival at their
+registers equals the mean arrival at the bank clock pins plus the midpoint of
+those arcs (230 ps), so that the registers inside the banks and the top's own
+see one clock. It then reads the constraints again against the built tree,
+since the port budgets count from the registers' mean arrival, and repairs
+setup at SS and hold at FF (``CORNERS = slow fast``, with the bank's SS and
+FF views), with a hold margin of 10 ps. ``make top-cts`` ends with
+``flow/tic_icache/report_clock.tcl``, which gives the latency and skew with and
+without the banks' internal latency and each bank's arrival against the
+top's mean.
+
+Routing and the final database
+------------------------------
+
+``make top-cts``, ``make top-route`` and ``make top-final`` each start from the
+database that the stage before saved (``4_cts.odb``, ``5_route.odb``).
+Global routing uses the layer adjustments and the bank typing of
+``setup.tcl`` (``PRE_GLOBAL_ROUTE_TCL``), and repairs timing on the global
+route's parasitics. Antennas are checked and repaired as the stock flow does;
+the kit has no antenna rules. Filler cells follow detailed routing, and the
+final stage writes ``6_final.odb`` and merges ``6_final.gds`` with the bank's
+GDS. A stand-in bank has no layout, so with a stand-in the merge may leave
+``tic_bank`` empty (``GDS_ALLOW_EMPTY``). The final report gives M8 and M9
+the resistance of the extraction rules (``PRE_FINAL_REPORT_TCL``), since the
+platform gives them none and the drop analysis stops without it.

@@ -111,6 +111,18 @@ break are left out).
      - not run
      - 416.34 x 277.56
      - top_place_3.rst
+   * - top_route_1
+     - tic_icache
+     - d044aeb, flow of this record
+     - global route; first round of detailed routing; final database and GDS
+       without detailed routing
+     - +0.6 (global route parasitics)
+     - 0
+     - -0.7 (global route parasitics), one lock-up latch
+     - 0 (flow's global route)
+     - 9,215 after the first round
+     - 416.34 x 277.56
+     - top_route_1.rst
 
 The cell count and the choice of ``FILL_ENTRIES`` are in ``fill_entries.rst``.
 ``signoff.csv`` is not recorded yet: ``signoff run --record`` is run on the

@@ -6,7 +6,7 @@ import sys
 from pathlib import Path
 
 # PLAN
-STRIP = 44              # rows of the south strip, port flops and west-end logic (11.88 um)
+STRIP = 44              # least rows of the south strip, port flops and west-end logic (11.88 um)
 SPINE = 44              # rows between the bank rows
 CHANNEL = 6.0           # least width between columns
 MARGIN = 6.0            # least space west, east and north of the banks
@@ -56,11 +56,14 @@ def derive(width, height, layers):
     first = math.floor((die[0] - row_width) / 2 / grid) * grid
     columns = [round(first + column * pitch, 4) for column in range(COLUMNS)]
     west = first - core[0]
-    near = round(core[1] + STRIP * ROW, 4)
+    # The south strip takes whatever depth the aspect ratio leaves beyond the north margin.
+    strip = math.floor((core[3] - core[1] - SPINE * ROW - 2 * height - MARGIN) / ROW + 1e-9)
+    near = round(core[1] + strip * ROW, 4)
     far = round(near + height + SPINE * ROW, 4)
     return {
         "die": die, "core": core, "bank": (width, height), "columns": columns, "rows": (near, far),
         "west": west, "east": core[2] - columns[-1] - width, "channel": pitch - width, "grid": grid,
+        "strip_rows": strip,
         "north": core[3] - far - height, "strip": (core[0], core[1], core[2], near),
         "spine": (core[0], near + height, core[2], far),
     }
@@ -90,7 +93,7 @@ def summary(geometry):
     rows = [("bank outline", f"{bank[0]:.3f} x {bank[1]:.3f}"),
             ("die", f"{die[0]:.3f} x {die[1]:.3f}"),
             ("core", f"{core[2] - core[0]:.3f} x {core[3] - core[1]:.3f}"),
-            ("strip and spine depth", f"{STRIP * ROW:.3f} {SPINE * ROW:.3f}"),
+            ("strip and spine depth", f"{geometry['strip_rows'] * ROW:.3f} {SPINE * ROW:.3f}"),
             ("channels", f"{geometry['channel']:.3f}"),
             ("west and east margins", f"{geometry['west']:.3f} {geometry['east']:.3f}"),
             ("origin grid", f"{geometry['grid']:.3f}"),

@@ -1,4 +1,4 @@
-include = "signoff/tic_icache.limits.toml"
+include = ["signoff/tic_icache.limits.toml", "flow/tic_icache/bumps.toml"]
 design = "designs/tic_icache.json"
 
 [files]

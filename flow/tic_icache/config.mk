@@ -17,15 +17,20 @@ export SDC_FILE = $(ICACHE_DIR)/flow.sdc
 export ICACHE_FUNC_SDC = $(PROJECT_ROOT)/constraints/tic_icache_func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 937
 
-# BANK ABSTRACT
-# BANK_LEF and BANK_LIB come from rules.mk: the bank flow's views, or a stand-in.
+# BANK VIEWS
+# BANK_LEF, BANK_LIB (SS), BANK_FAST_LIB (FF) and BANK_GDS come from rules.mk: the bank flow's views, or
+# a stand-in without a layout.
 export ADDITIONAL_LEFS = $(BANK_LEF)
 export ADDITIONAL_LIBS = $(BANK_LIB)
 export SYNTH_BLACKBOXES = tic_bank
 
-# CORNER
+# CORNERS
+# Setup is repaired at SS and hold at FF, each with the bank's own view of that corner.
 export ASAP7_USE_VT = LVT RVT
 export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_FAST_LIB)
 
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND = slang
@@ -50,6 +55,31 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(ICACHE_DIR)/global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(ICACHE_DIR)/scan_chains.tcl
 export POST_DETAIL_PLACE_TCL = $(ICACHE_DIR)/place.tcl
+
+# CLOCK TREE
+# cts.tcl splits the clock into the strip, the spine and the bank clock pins, each with a tree of its own,
+# and post_cts.tcl lines the three up against the banks' insertion delay before timing is repaired.
+export PRE_CTS_TCL = $(ICACHE_DIR)/cts.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L \
+                  -clk_nets {clock_strip clock_spine clock_banks}
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(ICACHE_DIR)/post_cts.tcl
+export ICACHE_FLOW_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(ICACHE_DIR)/global_route.tcl
+
+# FINAL DATABASE AND GDS
+# The kit has no layout of the SRAM macros, which the bank's GDS holds as empty cells, and a stand-in bank
+# has none of its own, so the merge may leave those cells empty.
+export ADDITIONAL_GDS = $(BANK_GDS)
+export GDS_ALLOW_EMPTY = $(if $(BANK_GDS),fakeram.*,fakeram.*|tic_bank)
+export PRE_FINAL_REPORT_TCL = $(ICACHE_DIR)/final_report.tcl
+
+# REPORTS
+# The stock reports take minutes a stage at the top; report_place.tcl and report_clock.tcl replace them.
+export SKIP_REPORT_METRICS = 1
 
 # The flow SDC sources the functional one, so a change there starts the flow again from synthesis.
 $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/clock_period.txt: $(ICACHE_FUNC_SDC)

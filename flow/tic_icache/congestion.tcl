@@ -72,3 +72,47 @@ foreach band {strip spine} box [list $strip_box $spine_box] {
         if {$count >= 4} { puts [format "  %5d %s" $count $group] }
     }
 }
+
+# OVERFLOW BY AREA
+# The router's report lists each congested tile with its overflow. The tiles are sorted into the strip,
+# the spine, the banks (both rows), the channels between and beside the banks and the north margin.
+set banks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "tic_bank"} {
+        set box [$inst getBBox]
+        lappend banks [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+    }
+}
+set report [open $reports/congestion_3_place.rpt]
+set overflow [dict create]
+set direction ""
+while {[gets $report line] >= 0} {
+    if {[regexp {violation type: (\w+)} $line -> kind]} {
+        set direction $kind
+    } elseif {[regexp {overflow:(\d+)} $line -> amount]} {
+        set tile_overflow $amount
+    } elseif {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x0 y0 x1 y1]} {
+        set x [expr {($x0 + $x1) / 2}]
+        set y [expr {($y0 + $y1) / 2}]
+        set area channels
+        if {$y < [lindex $strip_box 3]} {
+            set area strip
+        } elseif {$y >= [lindex $spine_box 1] && $y < [lindex $spine_box 3]} {
+            set area spine
+        } elseif {$y >= [lindex $row_y 1] + $bank_height} {
+            set area north
+        } else {
+            foreach box $banks {
+                lassign $box left bottom right top
+                if {$x >= $left && $x < $right && $y >= $bottom && $y < $top} {
+                    set area banks
+                }
+            }
+        }
+        dict incr overflow "$area [string tolower $direction]" $tile_overflow
+    }
+}
+close $report
+foreach key [lsort [dict keys $overflow]] {
+    puts [format "overflow of the listed tiles, %-22s %7d" $key [dict get $overflow $key]]
+}

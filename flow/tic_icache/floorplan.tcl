@@ -62,12 +62,26 @@ foreach inst [$block getInsts] {
 puts "scan flops: $swapped"
 
 # PLACEMENT REGIONS
-# The placer keeps every other cell out of a region, so each region takes only part of its band: the
-# return reduction the middle of the spine, each column's registers the upper half of the strip under its
-# bank. Port flops and buffers keep the lower half of the strip, and drop buffers the edges of the spine.
-proc hold_to_region {block name box pattern} {
+# The placer keeps every other cell out of a region, so the regions leave each band part of its depth:
+# the rows next to the south edge take the port flops and buffers, and the spine keeps its edges for the
+# drop buffers in front of the bank pins.
+# Region edges are snapped inward to the sites and rows, since the legaliser may leave a cell that
+# straddles an edge between sites outside its region.
+proc hold_to_region {block name boxes pattern} {
+    set row [lindex [$block getRows] 0]
+    set site [$row getSite]
+    lassign [$row getOrigin] origin_x origin_y
+    set step_x [$site getWidth]
+    set step_y [$site getHeight]
     set region [odb::dbRegion_create $block $name]
-    odb::dbBox_create $region {*}[lmap value $box {ord::microns_to_dbu $value}]
+    foreach box $boxes {
+        lassign [lmap value $box {ord::microns_to_dbu $value}] left bottom right top
+        set left [expr {$origin_x + int(ceil(double($left - $origin_x) / $step_x)) * $step_x}]
+        set bottom [expr {$origin_y + int(ceil(double($bottom - $origin_y) / $step_y)) * $step_y}]
+        set right [expr {$origin_x + int(floor(double($right - $origin_x) / $step_x)) * $step_x}]
+        set top [expr {$origin_y + int(floor(double($top - $origin_y) / $step_y)) * $step_y}]
+        odb::dbBox_create $region $left $bottom $right $top
+    }
     set group [odb::dbGroup_create $region $name]
     set count 0
     foreach inst [$block getInsts] {
@@ -79,18 +93,55 @@ proc hold_to_region {block name box pattern} {
     if {$count == 0} {
         error "region $name: no instance matches $pattern"
     }
-    puts "region $name: $count instances of $pattern in {$box}"
+    puts "region $name: $count instances of $pattern in {$boxes}"
 }
 
 set row [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
-lassign $spine_box spine_left spine_bottom spine_right spine_top
-set band [expr {round(($spine_top - $spine_bottom) / 4 / $row) * $row}]
-hold_to_region $block spine_return \
-    [list $spine_left [expr {$spine_bottom + $band}] $spine_right [expr {$spine_top - $band}]] {^u_return_reduce/}
 
+# Byte lanes start at the first lane pin; the narrow pins and the west-end units lie west of it.
+set lane_start inf
+foreach bterm [$block getBTerms] {
+    if {[regexp {^(fetch_rsp_data|fill_data)\[} [$bterm getName]]} {
+        set lane_start [expr {min($lane_start, [ord::dbu_to_microns [[$bterm getBBox] xMin]])}]
+    }
+}
+
+# Strip: port rows, then the west-end units and the response, then the column registers under each bank.
+# A column's narrow registers stand under the banks' narrow pins and its fill data under the lanes, so
+# that every climb to the spine runs straight up over the near bank.
 lassign $strip_box strip_left strip_bottom strip_right strip_top
-set middle [expr {$strip_bottom + round(($strip_top - $strip_bottom) / 2 / $row) * $row}]
+set port_top [expr {$strip_bottom + 12 * $row}]
+set column_bottom [expr {$strip_top - 22 * $row}]
+set narrow_width 22.0
+set narrow_fill {fill_(paddr|entry|error|valid|beat|global)}
 foreach x $column_x column {0 1 2 3} {
-    hold_to_region $block column_$column [list $x $middle [expr {$x + $bank_width}] $strip_top] \
-        "^g_column\\\[$column\\\]\\."
+    set narrow_right [expr {$x + $narrow_width}]
+    hold_to_region $block column_$column [list [list $x $column_bottom $narrow_right $strip_top]] \
+        "^g_column\\\[$column\\\]\\.(u_request/|u_fill/$narrow_fill)"
+    hold_to_region $block lanes_$column [list [list $narrow_right $column_bottom [expr {$x + $bank_width}] $strip_top]] \
+        "^g_column\\\[$column\\\]\\.u_fill/(?!$narrow_fill)"
+}
+hold_to_region $block west_end [list [list $strip_left $port_top $lane_start $column_bottom]] \
+    {^(u_snoop_queue|u_snoop_table|u_config|u_snoop_credit|u_fill_credit|u_reset_sync|u_reset_distribution)/|^u_miss_arbiter/(?!g_column)}
+hold_to_region $block response [list [list $lane_start $port_top $strip_right $column_bottom]] {^u_response/}
+
+# Spine: each column's return logic in the middle rows, in front of the banks' lanes. Its miss registers
+# stand in the channel (for column 0 the margin) west of the column, above and below the spine, so that
+# their wiring stays out of the spine's horizontal tracks, which the return fills.
+lassign $spine_box spine_left spine_bottom spine_right spine_top
+set middle_bottom [expr {$spine_bottom + 6 * $row}]
+set middle_top [expr {$spine_top - 6 * $row}]
+set halo 1.08
+set miss_depth 22.0
+foreach x $column_x column {0 1 2 3} {
+    set channel_left [expr {$column ? [lindex $column_x [expr {$column - 1}]] + $bank_width : $spine_left}]
+    set left [expr {$channel_left + ($column ? $halo : 0)}]
+    set right [expr {$x - $halo}]
+    hold_to_region $block miss_$column \
+        [list [list $left [expr {$spine_bottom - $miss_depth}] $right $spine_bottom] \
+            [list $left $spine_top $right [expr {$spine_top + $miss_depth}]]] \
+        "^u_miss_arbiter/g_column\\\[$column\\\]\\."
+    hold_to_region $block return_$column \
+        [list [list [expr {$x + $narrow_width}] $middle_bottom [expr {$x + $bank_width}] $middle_top]] \
+        "^u_return_reduce/g_column\\\[$column\\\]\\."
 }

@@ -7,23 +7,29 @@ ICACHE_THREADS ?= 4
 ICACHE_OPENROAD = openroad -no_init -threads $(ICACHE_THREADS)
 
 # BANK VIEWS
-# The bank flow's abstract when it exists, else a stand-in from the bank's floorplan or its port list.
-ICACHE_BANK_RESULTS ?= build/flow/tic_bank/results/asap7/tic_bank/base
-ifneq ($(wildcard $(ICACHE_ROOT)/$(ICACHE_BANK_RESULTS)/tic_bank.lef),)
-ICACHE_BANK_LEF ?= $(ICACHE_BANK_RESULTS)/tic_bank.lef
-ICACHE_BANK_LIB ?= $(ICACHE_BANK_RESULTS)/tic_bank_slow.lib
+# The bank flow's views when they exist, else a stand-in from the bank's floorplan or its port list.
+ICACHE_VIEWS ?= build/views
+ifneq ($(wildcard $(ICACHE_ROOT)/$(ICACHE_VIEWS)/tic_bank.lef),)
+ICACHE_BANK_LEF ?= $(ICACHE_VIEWS)/tic_bank.lef
+ICACHE_BANK_LIB ?= $(ICACHE_VIEWS)/tic_bank_SS.lib
+ICACHE_BANK_FAST_LIB ?= $(ICACHE_VIEWS)/tic_bank_FF.lib
+ICACHE_BANK_GDS ?= $(ICACHE_VIEWS)/tic_bank.gds
 else
 ICACHE_BANK_LEF ?= $(ICACHE_BUILD)/standin/tic_bank.lef
 ICACHE_BANK_LIB ?= $(ICACHE_BUILD)/standin/tic_bank_slow.lib
+ICACHE_BANK_FAST_LIB ?= $(ICACHE_BUILD)/standin/tic_bank_fast.lib
+ICACHE_BANK_GDS ?=
 endif
+ICACHE_BANK_RESULTS ?= build/flow/tic_bank/results/asap7/tic_bank/base
 
 ICACHE_ORFS = cd $(ICACHE_ROOT) && $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ICACHE_FLOW)/config.mk WORK_HOME=$(ICACHE_BUILD) NUM_CORES=$(ICACHE_THREADS) \
-	BANK_LEF=$(ICACHE_BANK_LEF) BANK_LIB=$(ICACHE_BANK_LIB) \
+	BANK_LEF=$(ICACHE_BANK_LEF) BANK_LIB=$(ICACHE_BANK_LIB) BANK_FAST_LIB=$(ICACHE_BANK_FAST_LIB) \
+	BANK_GDS=$(ICACHE_BANK_GDS) \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" $(if $(RTL_DIR),RTL_DIR=$(RTL_DIR))
 
 .PHONY: top-pin-order top-views top-geometry top-synth top-floorplan top-place top-place-image top-congestion \
-	top-bumps
+	top-bumps top-cts top-route top-final top-final-report
 
 # PIN ORDER
 top-pin-order:
@@ -37,9 +43,12 @@ $(ICACHE_ROOT)/$(ICACHE_BUILD)/standin/tic_bank.lef: $(ICACHE_ROOT)/doc/partitio
 			--output $(ICACHE_BUILD)/standin; \
 	else python3 scripts/top_bank_abstract.py --output $(ICACHE_BUILD)/standin; fi
 
+# The bank flow's views are taken only as a whole set.
 top-views: $(ICACHE_ROOT)/$(ICACHE_BANK_LEF)
 	@cd $(ICACHE_ROOT) && if [ -f $(dir $(ICACHE_BANK_LEF))SOURCE ]; then cat $(dir $(ICACHE_BANK_LEF))SOURCE; \
-	else echo "bank views of the bank flow: $(ICACHE_BANK_LEF) $(ICACHE_BANK_LIB)"; fi
+	else for view in $(ICACHE_BANK_LIB) $(ICACHE_BANK_FAST_LIB) $(ICACHE_BANK_GDS); do \
+		[ -s $$view ] || { echo "bank view $$view is missing"; exit 1; }; done; \
+	echo "bank views of the bank flow: $(ICACHE_BANK_LEF) $(ICACHE_BANK_LIB) $(ICACHE_BANK_FAST_LIB) $(ICACHE_BANK_GDS)"; fi
 
 # GEOMETRY AND PINS
 $(ICACHE_ROOT)/$(ICACHE_BUILD)/geometry/geometry.mk: $(ICACHE_ROOT)/$(ICACHE_BANK_LEF) $(ICACHE_ROOT)/scripts/top_floorplan.py
@@ -80,6 +89,28 @@ top-place-image: $(ICACHE_ROOT)/$(ICACHE_RESULTS)/3_place.odb
 top-congestion: $(ICACHE_ROOT)/$(ICACHE_RESULTS)/3_place.odb
 	cd $(ICACHE_ROOT) && $(ICACHE_REPORT_ENV) $(ICACHE_OPENROAD) -exit $(ICACHE_FLOW)/congestion.tcl \
 		> $(ICACHE_REPORTS)/3_place_congestion.txt && cat $(ICACHE_REPORTS)/3_place_congestion.txt
+
+# CLOCK TREE, ROUTING AND THE FINAL DATABASE
+# Each stage starts from the database that the one before it saved.
+top-cts:
+	$(ICACHE_ORFS) do-4_1_cts do-4_cts
+	cd $(ICACHE_ROOT) && $(ICACHE_REPORT_ENV) ICACHE_STAGE=4_cts $(ICACHE_OPENROAD) -exit $(ICACHE_FLOW)/report_clock.tcl \
+		> $(ICACHE_REPORTS)/4_cts_clock.txt && grep -v "^\[" $(ICACHE_REPORTS)/4_cts_clock.txt
+
+top-route:
+	$(ICACHE_ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+top-final:
+	$(ICACHE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(MAKE) top-final-report
+
+# Setup and hold of the final database at SS and FF, one corner a session.
+top-final-report:
+	cd $(ICACHE_ROOT) && for corner in SLOW FAST; do \
+		ICACHE_BUILD=$(ICACHE_BUILD) ICACHE_FUNC_SDC=constraints/tic_icache_func.sdc ICACHE_CORNER=$$corner \
+		ICACHE_CORNER_LIBS="$$($(ICACHE_ORFS) print-$${corner}_LIB_FILES | sed -n "s/^$${corner}_LIB_FILES: //p")" \
+		$(ICACHE_OPENROAD) -exit $(ICACHE_FLOW)/report_final.tcl || exit 1; \
+	done > $(ICACHE_REPORTS)/6_final_timing.txt && grep -v "^\[" $(ICACHE_REPORTS)/6_final_timing.txt
 
 # BUMP PLAN
 top-bumps: $(ICACHE_ROOT)/$(ICACHE_RESULTS)/2_floorplan.odb

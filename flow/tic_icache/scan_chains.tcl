@@ -1,16 +1,33 @@
-# SCAN ENABLE
+# SCAN ENABLE AND COLUMN BUFFERS
+set block [ord::get_db_block]
 unset_dont_touch [get_nets scan_en]
+foreach inst [$block getInsts] {
+    if {[string match column_buffer_* [$inst getName]]} {
+        foreach object [list $inst [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]] {
+            $object setDoNotTouch 0
+        }
+    }
+}
 
 # SCAN CHAINS
-# Chain c runs from scan_in[c] through one slice of the top's scan flops, taken west to east, and on into
-# chain c of bank 0. Inside a slice the flops follow a nearest-neighbour walk from the scan_in pin.
-set block [ord::get_db_block]
+# Every chain runs east through the strip and back west through the spine, so that it starts next to its
+# scan_in pin at the west end and ends next to bank 0, without a long hop. Chain c takes every sixteenth
+# scan flop of the strip from west to east, then every sixteenth of the rest from east to west, and goes
+# on into chain c of bank 0.
+source $::env(ICACHE_GEOMETRY)
 set chains 16
+set strip_top [ord::microns_to_dbu [lindex $strip_box 3]]
 
-set flops {}
+set strip {}
+set rest {}
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
-        lappend flops [list {*}[$inst getLocation] $inst]
+        lassign [$inst getLocation] x y
+        if {$y < $strip_top} {
+            lappend strip [list $x $inst]
+        } else {
+            lappend rest [list $x $inst]
+        }
     }
     if {[[$inst getMaster] getName] eq "tic_bank" && [regexp {g_bank\\?\[0\\?\]} [$inst getName]]} {
         set first_bank $inst
@@ -19,40 +36,25 @@ foreach inst [$block getInsts] {
 if {![info exists first_bank]} {
     error "no instance g_bank\[0\] of tic_bank"
 }
-set flops [lsort -integer -index 0 $flops]
-set per_chain [expr {([llength $flops] + $chains - 1) / $chains}]
+set strip [lsort -integer -index 0 $strip]
+set rest [lsort -integer -decreasing -index 0 $rest]
 
 for {set chain 0} {$chain < $chains} {incr chain} {
-    set left [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
-    set pin [lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0]
-    set x [[$pin getBBox] xMin]
-    set y [[$pin getBBox] yMin]
-
     set bank_input [$first_bank findITerm "scan_in\[$chain\]"]
     set net [$bank_input getNet]
     $bank_input disconnect
 
-    while {[llength $left]} {
-        set best 0
-        set best_distance inf
-        set index 0
-        foreach flop $left {
-            set distance [expr {abs([lindex $flop 0] - $x) + abs([lindex $flop 1] - $y)}]
-            if {$distance < $best_distance} {
-                set best $index
-                set best_distance $distance
+    foreach part [list $strip $rest] {
+        for {set index $chain} {$index < [llength $part]} {incr index $chains} {
+            set inst [lindex $part $index 1]
+            [$inst findITerm SI] connect $net
+            set net [[$inst findITerm QN] getNet]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block "scan_chain_${chain}_[$inst getName]"]
+                [$inst findITerm QN] connect $net
             }
-            incr index
-        }
-        lassign [lindex $left $best] x y inst
-        set left [lreplace $left $best $best]
-        [$inst findITerm SI] connect $net
-        set net [[$inst findITerm QN] getNet]
-        if {$net eq "NULL"} {
-            set net [odb::dbNet_create $block "scan_chain_${chain}_[$inst getName]"]
-            [$inst findITerm QN] connect $net
         }
     }
     $bank_input connect $net
 }
-puts "scan chains: [llength $flops] flops in $chains chains of up to $per_chain"
+puts "scan chains: [llength $strip] flops in the strip and [llength $rest] in the spine and channels, in $chains chains"

@@ -1,24 +1,25 @@
 # ROUTING LAYERS
+# The top's horizontal wiring is long straight runs through the spine and the strip, so the router keeps
+# back less of M4 and M6 than the platform's 0.25, and 0.15 of the other layers.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2-M3 0.15
+set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M5 0.15
+set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M7 0.15
 
-# Over the banks the top routes on M7 alone, as their obstructions say. The adjustments keep global routing
-# from counting on M2 to M6 there too, except in the last micron before the interface edge.
-set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "tic_bank" || ![$inst isPlaced]} continue
-    set box [$inst getBBox]
-    set margin [ord::microns_to_dbu 1.0]
-    set bottom [$box yMin]
-    set top [$box yMax]
-    if {[$inst getOrient] eq "MX"} { incr top -$margin } else { incr bottom $margin }
-    set region [lmap value [list [$box xMin] $bottom [$box xMax] $top] {ord::dbu_to_microns $value}]
-    foreach layer {M2 M3 M4 M5 M6} {
-        set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+# BANKS IN GLOBAL ROUTING
+# The global router takes a block's area away on the layer above its highest obstruction as well, which
+# leaves no M7 over the banks although their abstract stops at M6. Each global route therefore sees
+# tic_bank as a core cell, whose obstructions count layer by layer, and the master is a block again
+# before any other command runs.
+if {[info commands global_route_stock] eq ""} {
+    rename global_route global_route_stock
+    proc global_route {args} {
+        set master [[ord::get_db] findMaster tic_bank]
+        $master setType CORE
+        catch {uplevel 1 [list global_route_stock {*}$args]} result options
+        $master setType BLOCK
+        return -options $options $result
     }
 }
-
-# M8 AND M9
-# The platform gives the power layers no resistance, which stops the drop analysis.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3

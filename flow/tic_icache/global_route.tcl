@@ -1,0 +1,2 @@
+# LAYERS AND BANKS
+source [file join [file dirname [info script]] setup.tcl]
