@@ -574,7 +574,8 @@ Floorplan
 The die is a rectangle of about 420 by 280 um (1.5 to 1, set from the bank
 outline in the top floorplan notes) with all signal pins on its south edge. The banks stand in four columns and two rows.
 
-- The south strip (12 um) holds the port flops of all lanes and, at the west
+- The south strip (12 um planned, 17.01 um as built, since it takes the
+  margin that the outline leaves in the north) holds the port flops of all lanes and, at the west
   end, the narrow ports, the miss arbiter, the snoop queue, the decoder and the
   sweep control. The fill and the request and snoop broadcasts run across its
   width and climb once per column on M7 over the near bank to the spine.
@@ -585,7 +586,8 @@ outline in the top floorplan notes) with all signal pins on its south edge. The 
   and the banks' narrow outputs. The reduced return comes down to the lane
   flops on M7 over the near bank.
 - The far row holds four banks (R0), with their interface edge facing south.
-- Vertical channels of 6 um between the columns carry clock and power.
+- Vertical channels of 6 um between the columns carry clock and power, and
+  as built the miss request registers of the banks beside the spine.
 
 The top routes on M2 to M7 in the strips and channels and on M7 alone over the
 banks. The bank clock pins are on the interface edges, and all eight therefore
@@ -643,7 +645,10 @@ Routing across the strips
 Wires that cross a cut between columns run on the horizontal layers M2, M4 and
 M6. Pitches are those of the kit's technology LEF, and the M2 track that lies
 on each row's follow-pin rail is not counted. The strips' rails are tied to the
-M7 straps by via stacks, and M4 and M6 carry no power there.
+M7 straps by via stacks, and M4 and M6 carry no power there. As built, the
+top's grid also has M5 and M6 straps outside the banks (`top floorplan
+<floorplan_top.html>`__, section "Power grid"), which take about 15% of M6 in
+the spine.
 
 .. list-table:: Horizontal tracks in 12 um
    :header-rows: 1
@@ -693,6 +698,11 @@ Congestion is judged at the first global route of the top. If the strip
 overflows, the request and snoop broadcasts can climb at the west end and run
 along the spine instead, which moves about 100 wires from the strip to the
 spine.
+
+On the placed top (runs/top_place_3.rst) 505 to 522 nets crossed the spine
+where the return passes each column's narrow bank pins, more than the 348
+estimated here, and the first global route cleared only with the layer
+reductions lowered to 0.10 on M4 and M6 and 0.15 on the other layers.
 
 Over each column the M7 climb carries about 410 wires up and about 70 down,
 against about 1,480 M7 tracks over a bank width, before the M7 straps.

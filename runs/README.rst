@@ -78,6 +78,17 @@ break are left out).
      - 0
      - 95.58 x 120.15
      - bank_route_1.rst
+   * - bank_route_2
+     - tic_bank
+     - caac1d3
+     - GDS, ECO, sign-off PASS
+     - +2.4
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 95.58 x 120.15
+     - bank_route_2.rst
    * - top_place_1
      - tic_icache
      - 5466f92
@@ -125,5 +136,5 @@ break are left out).
      - top_route_1.rst
 
 The cell count and the choice of ``FILL_ENTRIES`` are in ``fill_entries.rst``.
-``signoff.csv`` is not recorded yet: ``signoff run --record`` is run on the
-final databases of both levels.
+``signoff.csv`` holds the figures of the bank's sign-off run of bank route 2
+(``signoff run signoff/tic_bank.toml --record``); the top has no whole run yet.
