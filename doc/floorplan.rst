@@ -235,43 +235,35 @@ checks failing on the bad inputs in ``tests/cases``.
 Placement
 ---------
 
-The figures below are from the RTL of the last run, at SS with placement
-parasitics, in functional mode. The last row is after the flow's repair
-(``make -C flow bank-repair``): setup on the worst 5% of the violating
-endpoints, and hold in full. With ideal clocks no path misses hold yet,
-because the logic in front of every macro input already gives more than the
-50 ps. Hold on the macro inputs is judged again once the clock tree is built.
+The routed bank of bank route 2 (runs/bank_route_2.rst) meets every check of
+sign-off. The figures are sign-off's, on extracted parasitics, in functional
+mode. They rest on the typical-only macro views with their 10% derate and
+are estimates until the views are characterised.
 
 .. list-table::
    :header-rows: 1
 
    * - after
      - cells
-     - setup WNS (ps)
-     - setup TNS (ps)
-     - failing endpoints
+     - setup WNS at SS (ps)
+     - hold WNS at FF (ps)
    * - synthesis
-     - 19,336
+     - 17,374
      -
      -
-     -
-   * - detailed placement
-     - 19,764
-     - 16.7
-     - 0
-     - 0
-   * - repair
-     - 19,764
-     - 15.9
-     - 0
-     - 0
+   * - routing, extracted
+     - 20,091
+     - +7.2
+     - +1.4
+   * - timing ECO, sign-off
+     - 20,091
+     - +2.4
+     - +5.6
 
-These figures are of three fill-buffer entries (runs/bank_place_3.rst). Cell
-counts include the 16 macros and leave out the 2,976 tap cells. The port paths
-meet their budgets: the worst input path (``miss_ready`` into the miss request
-registers) has 16.7 ps to spare and the worst output path (``ret_data``)
-33.2 ps. The slack rests on the typical-only macro views with their 10%
-derate and is an estimate until the views are characterised.
+Cell counts include the 16 macros and leave out tap and filler cells. After
+the clock tree, 1,295 endpoints missed hold, most of them the data macros'
+``wd_in`` (50 ps of hold), scan inputs where a chain changes clock net, and
+port inputs, whose ``-min 0`` counts from the mean clock arrival.
 
 An earlier RTL showed the two cases that the port budgets now allow for: the
 fill data's parity tree on the way from the pins (-56 ps at 60% for the top)
