@@ -6,38 +6,46 @@ ASID-tagged virtual tags without translation and return one 32-byte block a
 cycle; physical snoops search a reverse tag array whose entries point back at
 their virtual lines. The top level `tic_icache` steers fetches, fills and
 snoops to eight placements of the hardened bank partition `tic_bank` (8 KB,
-four virtual-tag, four reverse-tag and eight data macros, and three fill-buffer
+four virtual-tag, four reverse-tag and eight data macros, and two fill-buffer
 entries), 128 SRAM macros in all.
 
-![placed top level](runs/tic_icache_place.png)
+![routed bank](runs/tic_bank_final.png)
 
-The picture is the top level after placement (run `top_place_2`): eight banks
-in grey, the south strip with the port registers along the bottom, the spine
-between the rows.
+The picture is the routed bank (run `bank_route_2`): the eight data macros
+along its far edge, the tag row across the middle, the interface edge at the
+bottom. The top level after placement is in `runs/tic_icache_place_3.png`.
 
 ## Targets
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| clock, setup | 937 ps at SS, 28 ps uncertainty, 5% OCV | bank +16.7 ps placed, +15.9 ps after repair; top -26.1 ps placed (51 of 52 failing endpoints are scan paths timed at the functional period) | bd5223e bank_place_3; 2d546ba top_place_2 (stand-in bank views); estimates |
-| clock, hold | 8 ps at SS and FF | not judged: no clock tree yet | none |
-| sustained hits | at least 34 GB/s | 34.15 GB/s | 7e25952 and d0db5c1 (CI run), `signoff --only lock,design,bench` |
-| fetch latency | at most 8 cycles | 7 | 7e25952, same run |
-| snoop latency | at most 8 cycles | 6 (9 beside a fill write) | 7e25952, same run |
-| sweep | at most 40 cycles | 38 | 7e25952, same run |
-| SLVT share | at most 32% | 0% (171,659 cells) | fe9b3d2, `make -f tests/checks.mk check-slvt` on both placed levels |
-| start utilization | 54% | 53.96% | bd5223e bank_place_3, `tests/check_floorplan.py` |
-| channel width | at most 12 um | 6.048 um channels, 11.88 um spine and strip | fe9b3d2, `check-channels` on top_place_2 |
-| static IR drop | 3% per rail (1% bank, 2% top) | not measured | none |
-| size | about 173,000 cells placed | 171,787 with `FILL_ENTRIES` = 3 (before the clock tree's hold buffers) | runs/fill_entries.rst |
-| mutants | 26 of 30 and 14 of 20 | bank 27 and 20; top 26 and 15 (both at 7b29bcd) | `signoff --only mutants` |
-| port budgets | locked limits | in the SDC of both levels; checked by `signoff --early` in CI | CI |
+| clock, setup | 937 ps at SS, 28 ps uncertainty, 5% OCV | bank +2.4 ps (sign-off, extracted); top +0.6 ps at global route, not routed; flat not run | c06ad38 bank_route_2; 063927e top_route_1 (estimate) |
+| clock, hold | 8 ps uncertainty, SS and FF | bank +5.6 ps at FF (sign-off); top -0.7 ps at global route, one lock-up latch | same runs |
+| clock skew at port registers | within 5% of the period or 30 ps of the mean | bank 61.4 ps skew, 35.8 ps from the mean at SS, 22.1 ps at FF (`make check-clock-tree-bank`); top not measured | c06ad38, bank_route_2 |
+| sustained hits | at least 34 GB/s | 34.15 GB/s | c06ad38, bank sign-off run (bench) |
+| fetch latency | at most 8 cycles | 7 | same run |
+| snoop latency | at most 8 cycles | 6 | same run |
+| sweep | at most 40 cycles | 37 to 38 over the runs | same run |
+| SLVT share | at most 32% | 0% (bank 20,091 cells; cache 178,083 with the top before detailed routing) | caac1d3 flow, `make check-slvt` on bank_route_2 and top_route_1 |
+| start utilization | 54% | bank 54.00% | c94d914, `make check-utilization` |
+| channel width | at most 12 um | channels 6.372 um, spine 11.88 um; the south strip is 17.01 um, which the project's check counts as a channel and fails | 063927e, `make check-channels` |
+| static IR drop | 1% bank, 2% top | bank 0.79% (sign-off); top not measured | c06ad38, bank_route_2 |
+| power | reported | bank 65.2 mW on the workload at TT, 60.9 mW of it in the SRAMs (estimate); top not measured | c06ad38, bank_route_2 |
+| size | about 173,000 cells placed | 178,083: eight banks of 20,091 and a top of 17,355 before detailed routing (estimate) | `make check-slvt` counts, runs/fill_entries.rst |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | c06ad38 (bank), CI (top) |
+| mutants | 26 of 30 and 14 of 20 | bank 27 and 20; top 26 and 15 | c06ad38 bank sign-off; de29bec top, `signoff --only bench,mutants` |
+| port budgets | locked limits | met at the bank (sign-off sdc and slack) | c06ad38 |
 
+Figures from the typical-only SRAM views (every slack, power and drop) are
+estimates. `tic_bank` is **signed off** (SIGNOFF PASS, run `bank_route_2`,
+figures in `runs/signoff.csv`). The top `tic_icache` is **not signed off**:
+it has no routed database yet, so it has no whole `signoff run` and flat
+timing has not been run.
 
-Figures from the typical-only SRAM views (every slack, and power once
-measured) are estimates. The design is **not signed off**: no level has been
-routed, and `signoff run` has been run on the function checks and, early, on
-the constraints only.
+## RTL freeze
+
+The RTL is frozen at commit c94d914. A later change to `rtl/` needs a reason
+from a report, a review finding or a failing test, named in its commit.
 
 ## Status
 
@@ -45,32 +53,44 @@ Closed:
 
 - Specification (`doc/`), review table, reference model and trace checker,
   protocol models (`make model`), RTL of both levels, testbench (twelve runs,
-  all passing on the RTL), constraints for `func` and `shift` at both levels,
-  flow through placement at both levels with setup met at the bank and within
-  5% of the period at the top, the project's own checks, CI.
+  all passing), constraints for `func` and `shift` at both levels.
+- The bank from RTL to GDS with clock tree, routing, fill, a timing ECO on
+  the routed database and its views at SS, TT and FF, signed off.
+- The top through global routing without overflow, with its clock tree
+  balanced to the banks' insertion delay.
+- The project's own checks: four-state reset on the RTL and both netlists,
+  scan shift through every chain, SLVT share, start utilization, channel
+  widths, clock skew and insertion at port registers; flat timing written and
+  seen to fail on its bad input. Coverage runs in CI.
 
-Open (no `signoff` check run so far fails, so `signoff/pending` is empty):
+Open:
 
-- Top level: the first global route still overflows (258,407), so the top is
-  not routable yet; the west-end units and column 0's return chain need
-  regions (runs/top_place_2.rst).
-- Neither level has a clock tree, routing, GDS, views or a whole `signoff
-  run`; the top has been placed only against a stand-in bank view.
-- The four-state reset run passes on the RTL and fails on the synthesized
-  netlists (unknown bank return status after the first replay, not yet
-  explained).
-- IR drop, power, flat timing, coverage and the late ECO are not started.
-
+- The top's detailed routing: the first round took 53 minutes on 4 threads
+  and left 9,215 violations (runs/top_route_1.rst); no routed top, top GDS
+  with signal wires, top sign-off run, flat timing or top IR drop exists yet.
+- The top was placed against the views of bank route 1, whose LEF has two
+  fewer M6 supply shapes than the signed-off bank's; it is to be built again
+  against `build/views` of the signed-off bank.
+- The south strip is 17.01 um, wider than the 12 um of the plan, and fails
+  the project's channel check, which counts it as a channel.
+- Two RTL changes would ease the top: registering the miss request chain at
+  one column (the top's only setup-critical path) and registering the snoop
+  broadcast per column in place of 244 buffers. Neither is made; the RTL is
+  frozen.
+- The late ECO is not started.
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: design files, reference-model tests, `signoff run --only lock,design,bench,mutants` at both levels, the bank flow through placement with its checks, `signoff run --early` at both levels |
+| `make ci` | the test command: design files, reference-model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the bank flow through placement with its checks, `signoff run --early` at both levels |
+| `make signoff` | both levels from a clean checkout to GDS and views, `signoff run` on each, then the project's own checks and flat timing |
 | `make model` | the two protocol models (rumur), outside CI |
-| `make -C flow bank bank-report bank-repair` | bank synthesis through placement and its reports |
-| `make -C flow top-place top-place-image top-congestion` | top synthesis through placement, its picture and the first global route |
+| `make -C flow bank bank-cts bank-route bank-final bank-views` | the bank's stages, each from the database of the one before; `bank-final` runs the timing ECO (`bank-eco`) |
+| `make -C flow top-place top-cts top-route top-final` | the top's stages, against the bank views in `build/views` |
+| `make -C flow top-congestion top-bumps` | the top's first global route, and the bump plan of its floorplan |
 | `make checks` | the project's own checks (reset X, scan shift, SLVT share, utilization, channels) |
+| `make check-clock-tree flat-timing` | clock skew and insertion at port registers, and flat timing across both levels from the sign-off outputs |
 | `make check-bad-inputs` | the same checks on their bad inputs, each of which must fail |
 
 Tools: `signoff` (the project's sign-off command; only its SIGNOFF PASS signs a
