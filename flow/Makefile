@@ -21,7 +21,7 @@ BANK_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(BAN
             WORK_HOME=$(BANK_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 BANK_SLOW_LIBS = $$($(BANK_ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
 
-.PHONY: bank bank-gds bank-cts bank-route bank-final bank-eco bank-views bank-synth bank-floorplan bank-place bank-repair bank-report bank-checks bank-early bank-test bank-test-cases ci-bank clean-bank
+.PHONY: bank bank-gds bank-cts bank-route bank-final bank-eco bank-views top-handoff bank-synth bank-floorplan bank-place bank-repair bank-report bank-checks bank-early bank-test bank-test-cases ci-bank clean-bank
 
 # Each stage starts from the results of the one before it.
 bank:
@@ -92,6 +92,24 @@ bank-views:
 	    VIEW_SDC=$(ROOT)/constraints/tic_bank.sdc RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	    openroad -no_init -no_splash -exit -threads $(NUM_CORES) $(CURDIR)/lib/write_views.tcl \
 	    > $(VIEWS)/tic_bank_$$corner.log 2>&1 || { tail $(VIEWS)/tic_bank_$$corner.log; exit 1; }; \
+	done
+
+# The top's hand-off views, from its functional constraints, with the bank's
+# views of the same corner.
+TOP_RESULTS = $(BUILD)/tic_icache/results/asap7/tic_icache/base
+top-handoff:
+	mkdir -p $(VIEWS)
+	cp $(TOP_RESULTS)/6_final.gds $(VIEWS)/tic_icache.gds
+	cp $(TOP_RESULTS)/6_final.sdc $(VIEWS)/tic_icache.sdc
+	for pair in SS:WC TT:TC FF:BC; do \
+	  corner=$${pair%%:*}; \
+	  case $$corner in SS) libs="$(call BANK_LIBS_OF,WC)";; TT) libs="$(call BANK_LIBS_OF,TC)";; \
+	    FF) libs="$(call BANK_LIBS_OF,BC)";; esac; \
+	  VIEW_DB=$(TOP_RESULTS)/6_final.odb VIEW_LIBS="$$libs $(VIEWS)/tic_bank_$$corner.lib" VIEW_CORNER=$$corner \
+	    VIEW_NAME=tic_icache VIEW_DIR=$(VIEWS) VIEW_LEF=$$([ $$corner = SS ] && echo 1 || echo 0) \
+	    VIEW_SDC=$(ROOT)/constraints/tic_icache_func.sdc RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	    openroad -no_init -no_splash -exit -threads $(NUM_CORES) $(CURDIR)/lib/write_views.tcl \
+	    > $(VIEWS)/tic_icache_$$corner.log 2>&1 || { tail $(VIEWS)/tic_icache_$$corner.log; exit 1; }; \
 	done
 
 # Setup repair stops at the worst 5% of the violating endpoints, because the

@@ -8,6 +8,10 @@ foreach lib $::env(VIEW_LIBS) {
 }
 
 # PARASITICS
+# The database's via layers carry no resistance; these are the platform's.
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set name $::env(VIEW_NAME)
@@ -15,7 +19,8 @@ set corner $::env(VIEW_CORNER)
 write_spef $::env(VIEW_DIR)/${name}_$corner.spef
 
 # CONSTRAINTS
-# The view mode has no driving cell, since write_timing_model counts its delay into every arc.
+# The bank's view mode has no driving cell, since write_timing_model counts
+# its delay into every arc.
 set ::clock_tree_built 1
 source $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
