@@ -21,7 +21,7 @@ bottom. The top level after placement is in `runs/tic_icache_place_3.png`.
 |---|---|---|---|
 | clock, setup | 937 ps at SS, 28 ps uncertainty, 5% OCV | bank +2.4 ps (sign-off, extracted); top +0.6 ps at global route, not routed; flat not run | c06ad38 bank_route_2; 063927e top_route_1 (estimate) |
 | clock, hold | 8 ps uncertainty, SS and FF | bank +5.6 ps at FF (sign-off); top -0.7 ps at global route, one lock-up latch | same runs |
-| clock skew at port registers | within 5% of the period or 30 ps of the mean | bank 61.4 ps skew, 35.8 ps from the mean at SS, 22.1 ps at FF (`make check-clock-tree-bank`); top not measured | c06ad38, bank_route_2 |
+| clock skew at port registers | within 5% of the period or 30 ps of the mean | bank 61.4 ps skew, 35.8 ps from the mean at SS, 22.1 ps at FF (`make check-clock-tree-bank`); top at SS before detailed routing, wires estimated: 59.1 ps skew, two bank clock pins (with their views' insertion) 48.3 and 47.3 ps from the mean, which fails by 1.4 ps | c06ad38, bank_route_2; 063927e, top_route_1 (estimate) |
 | sustained hits | at least 34 GB/s | 34.15 GB/s | c06ad38, bank sign-off run (bench) |
 | fetch latency | at most 8 cycles | 7 | same run |
 | snoop latency | at most 8 cycles | 6 | same run |
@@ -35,6 +35,8 @@ bottom. The top level after placement is in `runs/tic_icache_place_3.png`.
 | coverage | 90% of lines and branches | 100% and 100% at both levels | c06ad38 (bank), CI (top) |
 | mutants | 26 of 30 and 14 of 20 | bank 27 and 20; top 26 and 15 | c06ad38 bank sign-off; de29bec top, `signoff --only bench,mutants` |
 | port budgets | locked limits | met at the bank (sign-off sdc and slack) | c06ad38 |
+| scan | 16 chains through every bank | all 16 top chains shift through the eight banks (27,559 flops, 8 lock-up latches a chain); the bank's 16 chains of 190 or 191 | `make check-scan` on top_route_1's final netlist and bank_route_2 |
+| four-state reset | no control output unknown after reset | none, on the RTL, the bank netlist in eight places and the top netlist | c94d914, `make check-reset-x` |
 
 Figures from the typical-only SRAM views (every slack, power and drop) are
 estimates. `tic_bank` is **signed off** (SIGNOFF PASS, run `bank_route_2`,
