@@ -1,6 +1,9 @@
 include = ["signoff/tic_icache.limits.toml", "flow/tic_icache/bumps.toml"]
 design = "designs/tic_icache.json"
 
+# The layout checks read the eight banks flat, which takes longer than a block of the top's own size.
+patience = 3
+
 [files]
 synth = "build/flow/tic_icache/results/asap7/tic_icache/base/1_2_yosys.v"
 odb = "build/flow/tic_icache/results/asap7/tic_icache/base/6_final.odb"
