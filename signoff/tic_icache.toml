@@ -70,3 +70,21 @@ reason = "the cache returns the whole 32-byte block, so the byte offset is not u
 what = "unread_input"
 names = ["fill_paddr[0]", "fill_paddr[1]", "fill_paddr[2]", "fill_paddr[3]", "fill_paddr[4]", "fill_paddr[5]", "fill_paddr[6]", "fill_paddr[7]", "fill_paddr[8]", "fill_paddr[9]", "fill_paddr[10]", "fill_paddr[11]"]
 reason = "physical address bits 11:6 are taken from the miss's virtual line address and bits 5:0 address bytes inside the line"
+
+[[allow]]
+what = "latch"
+names = ["g_bank[*].g_chain[*].u_lockup.u_latch"]
+reason = "the lock-up latch behind each bank's scan_out holds the last bit for half a cycle, so that a chain can cross from one bank's clock tree to the next"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.first_q", "u_reset_sync.sync_rst_n"]
+modes = ["func"]
+reason = "rst_n is synchronised by the two-stage reset synchroniser and reaches the rest of the cache registered"
+
+[[crossing]]
+scheme = "static"
+from = ["g_bank[*].u_bank.miss_entry"]
+to = ["u_miss_arbiter.g_column[*].u_column.request_q"]
+reason = "with two fill-buffer entries the bank ties miss_entry[1] to 0, so its timing view has no clock arc for that pin and the bit never changes"
