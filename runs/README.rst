@@ -134,7 +134,20 @@ break are left out).
      - 9,215 after the first round
      - 416.34 x 277.56
      - top_route_1.rst
+   * - top_route_2
+     - tic_icache
+     - 063927e, two rounds of detailed routing
+     - GDS, whole sign-off run, flat timing
+     - -88.0 (flat -116.0)
+     - -884 (flat -5,859)
+     - -4.4 (flat -78.9 at FF)
+     - 0 (flow's global route)
+     - 1,109 (router); sign-off below
+     - 416.34 x 277.56
+     - top_route_2.rst
 
 The cell count and the choice of ``FILL_ENTRIES`` are in ``fill_entries.rst``.
 ``signoff.csv`` holds the figures of the bank's sign-off run of bank route 2
-(``signoff run signoff/tic_bank.toml --record``); the top has no whole run yet.
+(``signoff run signoff/tic_bank.toml --record``). The top's first whole run
+(top_route_2) failed, and its misses stand in ``signoff/pending``; its figures
+are not recorded.

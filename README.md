@@ -13,14 +13,15 @@ entries), 128 SRAM macros in all.
 
 The picture is the routed bank (run `bank_route_2`): the eight data macros
 along its far edge, the tag row across the middle, the interface edge at the
-bottom. The top level after placement is in `runs/tic_icache_place_3.png`.
+bottom. The routed top level is in `runs/tic_icache_final.png` (run
+`top_route_2`).
 
 ## Targets
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| clock, setup | 937 ps at SS, 28 ps uncertainty, 5% OCV | bank +2.4 ps (sign-off, extracted); top +0.6 ps at global route, not routed; flat not run | c06ad38 bank_route_2; 063927e top_route_1 (estimate) |
-| clock, hold | 8 ps uncertainty, SS and FF | bank +5.6 ps at FF (sign-off); top -0.7 ps at global route, one lock-up latch | same runs |
+| clock, setup | 937 ps at SS, 28 ps uncertainty, 5% OCV | bank +2.4 ps (sign-off); top -88.0 ps (sign-off, bank views); flat -116.0 ps (148 endpoints) | c06ad38 bank_route_2; 921b359 top_route_2 (sign-off and `make flat-timing`) |
+| clock, hold | 8 ps uncertainty, SS and FF | bank +5.6 ps at FF (sign-off); top -4.4 ps at FF (sign-off); flat -78.9 ps at FF (2,577 endpoints), -39.2 ps at SS | same runs |
 | clock skew at port registers | within 5% of the period or 30 ps of the mean | bank 61.4 ps skew, 35.8 ps from the mean at SS, 22.1 ps at FF (`make check-clock-tree-bank`); top at SS before detailed routing, wires estimated: 59.1 ps skew, two bank clock pins (with their views' insertion) 48.3 and 47.3 ps from the mean, which fails by 1.4 ps | c06ad38, bank_route_2; 063927e, top_route_1 (estimate) |
 | sustained hits | at least 34 GB/s | 34.15 GB/s | c06ad38, bank sign-off run (bench) |
 | fetch latency | at most 8 cycles | 7 | same run |
@@ -29,9 +30,9 @@ bottom. The top level after placement is in `runs/tic_icache_place_3.png`.
 | SLVT share | at most 32% | 0% (bank 20,091 cells; cache 178,083 with the top before detailed routing) | caac1d3 flow, `make check-slvt` on bank_route_2 and top_route_1 |
 | start utilization | 54% | bank 54.00% | c94d914, `make check-utilization` |
 | channel width | at most 12 um | channels 6.372 um, spine 11.88 um; the south strip is 17.01 um, which the project's check counts as a channel and fails | 063927e, `make check-channels` |
-| static IR drop | 1% bank, 2% top | bank 0.79% (sign-off); top not measured | c06ad38, bank_route_2 |
+| static IR drop | 1% bank, 2% top | bank 0.79%; top VDD within 2%, VSS 21.9% (sign-off; cause not found) | c06ad38 bank_route_2; 921b359 top_route_2 |
 | power | reported | bank 65.2 mW on the workload at TT, 60.9 mW of it in the SRAMs (estimate); top not measured | c06ad38, bank_route_2 |
-| size | about 173,000 cells placed | 178,083: eight banks of 20,091 and a top of 17,355 before detailed routing (estimate) | `make check-slvt` counts, runs/fill_entries.rst |
+| size | about 173,000 cells placed | 178,083: eight banks of 20,091 and a top of 17,355 (estimate, 2.9% over) | bank_route_2, top_route_2, runs/fill_entries.rst |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | c06ad38 (bank), CI (top) |
 | mutants | 26 of 30 and 14 of 20 | bank 27 and 20; top 26 and 15 | c06ad38 bank sign-off; de29bec top, `signoff --only bench,mutants` |
 | port budgets | locked limits | met at the bank (sign-off sdc and slack) | c06ad38 |
@@ -41,8 +42,9 @@ bottom. The top level after placement is in `runs/tic_icache_place_3.png`.
 Figures from the typical-only SRAM views (every slack, power and drop) are
 estimates. `tic_bank` is **signed off** (SIGNOFF PASS, run `bank_route_2`,
 figures in `runs/signoff.csv`). The top `tic_icache` is **not signed off**:
-it has no routed database yet, so it has no whole `signoff run` and flat
-timing has not been run.
+its first whole `signoff run` (run `top_route_2`) fails, and each miss stands
+in `signoff/pending` with its figure and cause. Flat timing across both
+levels has been run and misses setup and hold (runs/top_route_2.rst).
 
 ## RTL freeze
 
@@ -58,25 +60,36 @@ Closed:
   all passing), constraints for `func` and `shift` at both levels.
 - The bank from RTL to GDS with clock tree, routing, fill, a timing ECO on
   the routed database and its views at SS, TT and FF, signed off.
-- The top through global routing without overflow, with its clock tree
-  balanced to the banks' insertion delay.
+- The top through clock tree, global routing without overflow, two rounds of
+  detailed routing, fill and GDS, with a whole sign-off run and flat timing.
 - The project's own checks: four-state reset on the RTL and both netlists,
   scan shift through every chain, SLVT share, start utilization, channel
-  widths, clock skew and insertion at port registers; flat timing written and
-  seen to fail on its bad input. Coverage runs in CI.
+  widths, clock skew and insertion at port registers, flat timing; each seen
+  to fail on its bad input. Coverage runs in CI.
 
-Open:
+Open (each sign-off miss also stands in `signoff/pending`):
 
-- The top's detailed routing: the first round took 53 minutes on 4 threads
-  and left 9,215 violations (runs/top_route_1.rst); no routed top, top GDS
-  with signal wires, top sign-off run, flat timing or top IR drop exists yet.
-- The top was placed against the views of bank route 1, whose LEF has two
+- The top's detailed routing stopped after two rounds with 1,109 violations,
+  so its routing and LVS checks fail (84 shorts); the top has had no repair
+  or timing ECO on extracted parasitics (setup -88 ps on the miss request
+  chain, 76 slew misses, three clock pins over the clock slew limit).
+- Flat timing misses hold by up to 78.9 ps at FF and setup by 116 ps at SS:
+  the top balanced its registers to the bank pins plus the midpoint of the
+  bank view's clock-tree arcs (230 ps at SS), while the bank's registers sit
+  348 ps after its pin. The top's tree must aim at the bank's mean register
+  latency at each corner.
+- The top's VSS drops 21.9% in the spine while VDD passes; not explained.
+- Sign-off's equivalence and RTL checks compare the banks' `scan_in` pins,
+  which scan stitching rewires and `[[inserted]]` cannot name (a `tool:`
+  row; the scan shift simulation stands in); ten registers of `u_response`
+  are undecided in the RTL check.
+- The top was built against the views of bank route 1, whose LEF has two
   fewer M6 supply shapes than the signed-off bank's; it is to be built again
-  against `build/views` of the signed-off bank.
+  against the signed-off bank's views.
 - The south strip is 17.01 um, wider than the 12 um of the plan, and fails
   the project's channel check, which counts it as a channel.
 - Two RTL changes would ease the top: registering the miss request chain at
-  one column (the top's only setup-critical path) and registering the snoop
+  one column (the top's setup-critical path) and registering the snoop
   broadcast per column in place of 244 buffers. Neither is made; the RTL is
   frozen.
 - The late ECO is not started.
