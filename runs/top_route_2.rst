@@ -45,8 +45,13 @@ Sign-off of the top
    FAIL  routing      4 of 29 items passed (cut spacing and shorts of the unfinished detailed routing)
    FAIL  ir           fail drop/VSS: 21.922 % (at most 2), 153 mV at clkbuf_leaf_34_clock_spine (263.304, 139.32)
    FAIL  lvs          fail shorts: 84 shorts
+   FAIL  drc          fail rule/M4.AUX.3, M4.S.1, M4.S.2, M5.S.2 ... 172 markers beyond the stock-block rule classes
+   FAIL  levels       fail tic_bank: no run of its own has judged this GDS
+   ERROR record       runs/signoff.csv has no row for tic_icache
    PASS  placement, size, design, grid, parasitics, corners, bench, macros, exceptions, constrained, sdc,
-         coverage, gatesim, power
+         coverage, gatesim, power, mutants, goals
+   SIGNOFF FAIL tic_icache (not signed off): 17 passed; failed: equiv, rtl, structure, crossings, routing,
+         ir, drc, lvs, slack, clocks, electrical, levels, record
 
 Structure and crossings were configuration: the lock-up latches, the reset
 synchroniser and the constant ``miss_entry[1]`` are now listed, and
@@ -58,8 +63,11 @@ in ``signoff/pending`` with its cause:
 - Hold: two lock-up latch inputs by up to 4.4 ps at FF.
 - Slew and clock slew: the top had no repair on extracted parasitics and no
   timing ECO; the worst pins are request and fill drivers in the strip.
-- Routing and LVS: the unfinished detailed routing (1,109 violations, 84
-  shorts).
+- Routing, LVS and DRC: the unfinished detailed routing (1,109 violations,
+  84 shorts, 172 DRC markers in M4 and M5 spacing and bend rules).
+- Levels: the top's layout holds the GDS of bank route 1, which failed its
+  own sign-off; the signed-off bank goes into the next build.
+- Record: the figures of a failing run are not recorded.
 - Drop on VSS: 21.9% at a leaf buffer of the spine tree, while VDD passes.
   The cause has not been found; a VSS strap of the spine without its via
   stack, or bump points of VSS off their straps, are the first suspects.
@@ -67,6 +75,11 @@ in ``signoff/pending`` with its cause:
   scan stitching after synthesis. ``[[inserted]]`` names ports only, so the
   bank pins cannot be declared; with ``scan_en`` held at 0 the bank does not
   read them. The ten undecided registers of ``u_response`` are not explained.
+
+The run took 50 minutes on 10 jobs, 45 of them in DRC on 236 windows. The
+top's own power is 11.8 mW on the workload at TT (the banks' power is not
+added at this level), its mutants 26 of 30 and 15 of 20, and its
+utilization 83% of the core with the banks.
 
 Flat timing
 -----------
