@@ -31,10 +31,10 @@ bottom. The routed top level is in `runs/tic_icache_final.png` (run
 | start utilization | 54% | bank 54.00% | c94d914, `make check-utilization` |
 | channel width | at most 12 um | channels 6.372 um, spine 11.88 um; the south strip is 17.01 um, which the project's check counts as a channel and fails | 063927e, `make check-channels` |
 | static IR drop | 1% bank, 2% top | bank 0.79%; top VDD within 2%, VSS 21.9% (sign-off; cause not found) | c06ad38 bank_route_2; 921b359 top_route_2 |
-| power | reported | bank 65.2 mW on the workload at TT, 60.9 mW of it in the SRAMs (estimate); top not measured | c06ad38, bank_route_2 |
+| power | reported | bank 65.2 mW on the workload at TT, 60.9 mW of it in the SRAMs; the top's own cells 11.8 mW (estimates) | c06ad38 bank_route_2; 921b359 top_route_2 |
 | size | about 173,000 cells placed | 178,083: eight banks of 20,091 and a top of 17,355 (estimate, 2.9% over) | bank_route_2, top_route_2, runs/fill_entries.rst |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | c06ad38 (bank), CI (top) |
-| mutants | 26 of 30 and 14 of 20 | bank 27 and 20; top 26 and 15 | c06ad38 bank sign-off; de29bec top, `signoff --only bench,mutants` |
+| mutants | 26 of 30 and 14 of 20 | bank 27 and 20; top 26 and 15 | c06ad38 bank_route_2; 921b359 top_route_2 |
 | port budgets | locked limits | met at the bank (sign-off sdc and slack) | c06ad38 |
 | scan | 16 chains through every bank | all 16 top chains shift through the eight banks (27,559 flops, 8 lock-up latches a chain); the bank's 16 chains of 190 or 191 | `make check-scan` on top_route_1's final netlist and bank_route_2 |
 | four-state reset | no control output unknown after reset | none, on the RTL, the bank netlist in eight places and the top netlist | c94d914, `make check-reset-x` |
@@ -70,7 +70,8 @@ Closed:
 Open (each sign-off miss also stands in `signoff/pending`):
 
 - The top's detailed routing stopped after two rounds with 1,109 violations,
-  so its routing and LVS checks fail (84 shorts); the top has had no repair
+  so its routing, LVS and DRC checks fail (84 shorts, 172 DRC markers); the
+  top has had no repair
   or timing ECO on extracted parasitics (setup -88 ps on the miss request
   chain, 76 slew misses, three clock pins over the clock slew limit).
 - Flat timing misses hold by up to 78.9 ps at FF and setup by 116 ps at SS:
