@@ -22,7 +22,7 @@ bottom. The routed top level is in `runs/tic_icache_final.png` (run
 |---|---|---|---|
 | clock, setup | 937 ps at SS, 28 ps uncertainty, 5% OCV | bank +2.4 ps (sign-off); top -88.0 ps (sign-off, bank views); flat -116.0 ps (148 endpoints) | c06ad38 bank_route_2; 921b359 top_route_2 (sign-off and `make flat-timing`) |
 | clock, hold | 8 ps uncertainty, SS and FF | bank +5.6 ps at FF (sign-off); top -4.4 ps at FF (sign-off); flat -78.9 ps at FF (2,577 endpoints), -39.2 ps at SS | same runs |
-| clock skew at port registers | within 5% of the period or 30 ps of the mean | bank 61.4 ps skew, 35.8 ps from the mean at SS, 22.1 ps at FF (`make check-clock-tree-bank`); top at SS before detailed routing, wires estimated: 59.1 ps skew, two bank clock pins (with their views' insertion) 48.3 and 47.3 ps from the mean, which fails by 1.4 ps | c06ad38, bank_route_2; 063927e, top_route_1 (estimate) |
+| clock skew at port registers | within 5% of the period or 30 ps of the mean | bank: 61.4 ps skew, 35.8 ps from the mean at SS, 22.1 ps at FF; top: 40.4 ps skew, 30.7 ps from the mean at SS, 47.4 and 38.2 ps at FF, with the banks' clock pins at their views' insertion (`make check-clock-tree`, extracted) | c06ad38 bank_route_2; 921b359 top_route_2 |
 | sustained hits | at least 34 GB/s | 34.15 GB/s | c06ad38, bank sign-off run (bench) |
 | fetch latency | at most 8 cycles | 7 | same run |
 | snoop latency | at most 8 cycles | 6 | same run |
@@ -93,6 +93,8 @@ Open (each sign-off miss also stands in `signoff/pending`):
   one column (the top's setup-critical path) and registering the snoop
   broadcast per column in place of 244 buffers. Neither is made; the RTL is
   frozen.
+- `make signoff` has not been run end to end; its stages were run one by
+  one in the runs above.
 - The late ECO is not started.
 
 ## Use
