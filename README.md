@@ -20,9 +20,9 @@ bottom. The routed top level is in `runs/tic_icache_final.png` (run
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| clock, setup | 937 ps at SS, 28 ps uncertainty, 5% OCV | bank +2.4 ps (sign-off); top -88.0 ps (sign-off, bank views); flat -116.0 ps (148 endpoints) | c06ad38 bank_route_2; 921b359 top_route_2 (sign-off and `make flat-timing`) |
+| clock, setup | 937 ps at SS, 28 ps uncertainty, 5% OCV | bank +2.4 ps (sign-off); top -88.0 ps (sign-off, bank views); flat -116.0 ps (148 endpoints) | c06ad38 bank_route_2; ec95c3e top_route_2 (sign-off and `make flat-timing`) |
 | clock, hold | 8 ps uncertainty, SS and FF | bank +5.6 ps at FF (sign-off); top -4.4 ps at FF (sign-off); flat -78.9 ps at FF (2,577 endpoints), -39.2 ps at SS | same runs |
-| clock skew at port registers | within 5% of the period or 30 ps of the mean | bank: 61.4 ps skew, 35.8 ps from the mean at SS, 22.1 ps at FF; top: 40.4 ps skew, 30.7 ps from the mean at SS, 47.4 and 38.2 ps at FF, with the banks' clock pins at their views' insertion (`make check-clock-tree`, extracted) | c06ad38 bank_route_2; 921b359 top_route_2 |
+| clock skew at port registers | within 5% of the period or 30 ps of the mean | bank: 61.4 ps skew, 35.8 ps from the mean at SS, 22.1 ps at FF; top: 40.4 ps skew, 30.7 ps from the mean at SS, 47.4 and 38.2 ps at FF, with the banks' clock pins at their views' insertion (`make check-clock-tree`, extracted) | c06ad38 bank_route_2; ec95c3e top_route_2 |
 | sustained hits | at least 34 GB/s | 34.15 GB/s | c06ad38, bank sign-off run (bench) |
 | fetch latency | at most 8 cycles | 7 | same run |
 | snoop latency | at most 8 cycles | 6 | same run |
@@ -30,11 +30,11 @@ bottom. The routed top level is in `runs/tic_icache_final.png` (run
 | SLVT share | at most 32% | 0% (bank 20,091 cells; cache 178,083 with the top before detailed routing) | caac1d3 flow, `make check-slvt` on bank_route_2 and top_route_1 |
 | start utilization | 54% | bank 54.00% | c94d914, `make check-utilization` |
 | channel width | at most 12 um | channels 6.372 um, spine 11.88 um; the south strip is 17.01 um, which the project's check counts as a channel and fails | 063927e, `make check-channels` |
-| static IR drop | 1% bank, 2% top | bank 0.79%; top VDD within 2%, VSS 21.9% (sign-off; cause not found) | c06ad38 bank_route_2; 921b359 top_route_2 |
-| power | reported | bank 65.2 mW on the workload at TT, 60.9 mW of it in the SRAMs; the top's own cells 11.8 mW (estimates) | c06ad38 bank_route_2; 921b359 top_route_2 |
+| static IR drop | 1% bank, 2% top | bank 0.79%; top VDD within 2%, VSS 21.9% (sign-off; cause not found) | c06ad38 bank_route_2; ec95c3e top_route_2 |
+| power | reported | bank 65.2 mW on the workload at TT, 60.9 mW of it in the SRAMs; the top's own cells 11.8 mW (estimates) | c06ad38 bank_route_2; ec95c3e top_route_2 |
 | size | about 173,000 cells placed | 178,083: eight banks of 20,091 and a top of 17,355 (estimate, 2.9% over) | bank_route_2, top_route_2, runs/fill_entries.rst |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | c06ad38 (bank), CI (top) |
-| mutants | 26 of 30 and 14 of 20 | bank 27 and 20; top 26 and 15 | c06ad38 bank_route_2; 921b359 top_route_2 |
+| mutants | 26 of 30 and 14 of 20 | bank 27 and 20; top 26 and 15 | c06ad38 bank_route_2; ec95c3e top_route_2 |
 | port budgets | locked limits | met at the bank (sign-off sdc and slack) | c06ad38 |
 | scan | 16 chains through every bank | all 16 top chains shift through the eight banks (27,559 flops, 8 lock-up latches a chain); the bank's 16 chains of 190 or 191 | `make check-scan` on top_route_1's final netlist and bank_route_2 |
 | four-state reset | no control output unknown after reset | none, on the RTL, the bank netlist in eight places and the top netlist | c94d914, `make check-reset-x` |
@@ -71,8 +71,7 @@ Open (each sign-off miss also stands in `signoff/pending`):
 
 - The top's detailed routing stopped after two rounds with 1,109 violations,
   so its routing, LVS and DRC checks fail (84 shorts, 172 DRC markers); the
-  top has had no repair
-  or timing ECO on extracted parasitics (setup -88 ps on the miss request
+  top has had no repair or timing ECO on extracted parasitics (setup -88 ps on the miss request
   chain, 76 slew misses, three clock pins over the clock slew limit).
 - Flat timing misses hold by up to 78.9 ps at FF and setup by 116 ps at SS:
   the top balanced its registers to the bank pins plus the midpoint of the
