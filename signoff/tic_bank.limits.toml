@@ -33,3 +33,8 @@ top_supply_layer = "M6"
 [power.macro_mw]
 fakeram7_256x34 = 1.2
 fakeram_32x46 = 0.4
+
+# Outline at RTL freeze: 54% start utilization
+[[goal]]
+figure = "die_area_um2"
+max = 11485

@@ -75,3 +75,7 @@ max = 8
 [[goal]]
 figure = "bench_max_sweep_cycles"
 max = 40
+# Outline at RTL freeze: eight banks, their channels and the south strip, 1.5 times as wide as deep
+[[goal]]
+figure = "die_area_um2"
+max = 115560
