@@ -6,10 +6,11 @@ import sys
 from pathlib import Path
 
 # PLAN
-STRIP = 44              # least rows of the south strip, port flops and west-end logic (11.88 um)
+STRIP = 44              # rows of the south strip, port flops and west-end logic (11.88 um)
 SPINE = 44              # rows between the bank rows
-CHANNEL = 6.0           # least width between columns
-MARGIN = 6.0            # least space west, east and north of the banks
+CHANNEL = 8.0           # least width between columns
+MARGIN = 6.0            # least space west and north of the banks
+EAST_MARGIN = 1.0       # least space east of the banks, which holds no logic
 ASPECT = 1.5            # die width over depth
 CORE_INSET = 1.08       # four rows between die and core edges
 ROW = 0.27
@@ -49,15 +50,17 @@ def derive(width, height, layers):
     unit = 2 * ROW          # keeps the core depth in rows and 1.5 times the die depth in sites
     depth = math.ceil((inner + MARGIN + 2 * CORE_INSET) / unit - 1e-9) * unit
     row_width = (COLUMNS - 1) * pitch + width
-    while (ASPECT * depth - 2 * CORE_INSET - row_width) / 2 < MARGIN:
+    # The west margin holds the clock trunk and column 0's miss registers; the east margin takes the rest.
+    first = math.ceil((CORE_INSET + MARGIN) / grid - 1e-9) * grid
+    while ASPECT * depth - CORE_INSET - first - row_width < EAST_MARGIN:
         depth += unit
     die = (snap(ASPECT * depth, SITE), snap(depth, ROW))
     core = (CORE_INSET, CORE_INSET, snap(die[0] - CORE_INSET, SITE), snap(die[1] - CORE_INSET, ROW))
-    first = math.floor((die[0] - row_width) / 2 / grid) * grid
     columns = [round(first + column * pitch, 4) for column in range(COLUMNS)]
     west = first - core[0]
-    # The south strip takes whatever depth the aspect ratio leaves beyond the north margin.
-    strip = math.floor((core[3] - core[1] - SPINE * ROW - 2 * height - MARGIN) / ROW + 1e-9)
+    # The south strip is a channel and keeps its least depth; the north margin takes what the aspect ratio
+    # leaves, as room for the grid.
+    strip = STRIP
     near = round(core[1] + strip * ROW, 4)
     far = round(near + height + SPINE * ROW, 4)
     return {
@@ -110,7 +113,7 @@ def main():
     arguments = parser.parse_args()
 
     geometry = derive(*outline(arguments.lef))
-    if geometry["channel"] > 12.0 or SPINE * ROW > 12.0:
+    if geometry["channel"] > 12.0 or SPINE * ROW > 12.0 or STRIP * ROW > 12.0:
         sys.exit("a channel is wider than 12 um")
     arguments.output.mkdir(parents=True, exist_ok=True)
     write_make(arguments.output / "geometry.mk", geometry)

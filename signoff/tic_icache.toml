@@ -55,11 +55,17 @@ lef = "build/views/tic_bank.lef"
 gds = "build/views/tic_bank.gds"
 lib = { SS = "build/views/tic_bank_SS.lib", TT = "build/views/tic_bank_TT.lib", FF = "build/views/tic_bank_FF.lib" }
 
+# Each bank's supply current enters through the top's grid: its SRAMs at the specification's figures
+# (eight at 1.2 mW and eight at 0.4 mW) and its logic at the bank's own sign-off figure of 4.3 mW at TT
+# (65.2 mW in all, 60.9 of it in the SRAMs' typical views), 17.1 mW in all.
+[power.macro_mw]
+tic_bank = 17.1
+
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_out*"]
 stage = "layout"
-reason = "the top's scan flops are swapped and stitched ahead of the banks' chains after placement"
+reason = "the top's scan flops are swapped after synthesis and stitched after placement at the tail of each chain, between the last bank's lock-up latch and scan_out"
 
 [[allow]]
 what = "unread_input"

@@ -39,6 +39,26 @@ proc view_insertion {library cell pin} {
     return $found
 }
 
+# The root buffer of the branch that clocks a pin: the first clock_spine_N or
+# clock_strip_N buffer found walking back along the clock net's drivers.
+proc clock_root {name} {
+    set iterm [[sta::sta_to_db_inst [[get_pins $name] instance]] findITerm [get_property [get_pins $name] lib_pin_name]]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "" }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver $candidate }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        if {[regexp {^clock_(spine|strip)_\d$} [$inst getName]]} { return [$inst getName]/Y }
+        set iterm [$inst findITerm A]
+        if {$iterm eq "NULL"} { return "" }
+    }
+    return ""
+}
+
 set root [setting CLOCK_ROOT [pwd]]
 set database [setting CLOCK_ODB $root/build/flow/tic_bank/results/asap7/tic_bank/base/4_cts.odb]
 set sdc [setting CLOCK_SDC $root/constraints/tic_bank.sdc]
@@ -143,14 +163,26 @@ foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat -trace_arcs ena
     }
 }
 
-# Block clock pins count as sinks, with the insertion that the block's view gives.
+# Block clock pins count as sinks, with the mean latency of the block's
+# registers after its clock pin, which the block's views flow writes beside
+# the Liberty view (NAME.latency), and else the insertion that the view gives.
 set internal {}
+set block_pins {}
 foreach inst [get_cells -quiet * -filter "is_hierarchical == 0"] {
     set cell [get_property $inst ref_name]
     if {![dict exists $blocks $cell]} continue
     set pin [get_pins [get_full_name $inst]/clk]
     dict set clock_pins [get_full_name $pin] block
-    dict set internal [get_full_name $pin] [view_insertion [dict get $blocks $cell] $cell clk]
+    lappend block_pins [get_full_name $pin]
+    set latency_file [file rootname [dict get $blocks $cell]].latency
+    if {[file exists $latency_file]} {
+        set fields [read [set channel [open $latency_file]]]
+        close $channel
+        if {![dict exists $fields mean]} { cannot_run "$latency_file gives no mean latency" }
+        dict set internal [get_full_name $pin] [dict create min [dict get $fields mean] max [dict get $fields mean]]
+    } else {
+        dict set internal [get_full_name $pin] [view_insertion [dict get $blocks $cell] $cell clk]
+    }
 }
 if {![dict size $clock_pins]} { cannot_run "no register on a port path" }
 
@@ -198,6 +230,38 @@ puts [format "insertion delay at port registers: min %.1f, mean %.1f, max %.1f p
 puts [format "skew at port registers: %.1f ps, largest distance from their mean %.1f ps (limit %.1f ps)" $skew \
     [expr {max($maximum - $mean, $mean - $minimum)}] $limit]
 puts [format "mean arrival over all registers, which the port budgets count from: %.1f ps" $budget_mean]
+
+# COMMON PATH
+# A path between the top and a bank shares the clock up to its column's tap
+# (clock_tap_N), and OCV acts on everything after it. The credit that the
+# common path gives back is the spread between the tap's late and early
+# arrival; the uncommon part is the mean register arrival beyond the tap.
+set taps [get_cells -quiet clock_tap_*]
+foreach tap $taps {
+    set output [get_pins [get_full_name $tap]/Y]
+    set early [get_property $output arrival_min_rise]
+    set late [get_property $output arrival_max_rise]
+    set column [string range [get_name $tap] [string length clock_tap_] end]
+    set near {}
+    set bank {}
+    dict for {name arrival} $arrivals {
+        set inst [sta::sta_to_db_inst [[get_pins $name] instance]]
+        set driver_tap {}
+        if {$name in $block_pins} {
+            set source_net [[[$inst findITerm clk] getNet] getName]
+            if {$source_net eq "clock_tap_$column"} { lappend bank $arrival }
+        } elseif {[regexp "^clock_(spine|strip)_${column}\$" [lindex [split [clock_root $name] /] 0]]} {
+            lappend near $arrival
+        }
+    }
+    if {![llength $bank] || ![llength $near]} { cannot_run "tap $column reaches no bank pin or no port register" }
+    set tap_mean [expr {($early + $late) / 2.0}]
+    puts [format "column %s: tap %.1f ps (early %.1f, late %.1f, common-path credit %.1f ps); bank registers %.1f ps, top port registers %.1f ps after the tap" \
+        $column $tap_mean $early $late [expr {$late - $early}] \
+        [expr {[tcl::mathop::+ {*}$bank] / [llength $bank] - $tap_mean}] \
+        [expr {[tcl::mathop::+ {*}$near] / [llength $near] - $tap_mean}]]
+}
+if {[llength $block_pins] && ![llength $taps]} { puts "no column taps (clock_tap_N): common path not measured" }
 
 set outliers {}
 dict for {name arrival} $arrivals {

@@ -26,6 +26,25 @@ source $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
+# CLOCK LATENCY
+# The top balances its own registers to the mean arrival at the bank's
+# registers after the clock pin, which the view's clock tree path arcs do not
+# give (they bound it).
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {$early in {"" INF -INF} || $late in {"" INF -INF}} {
+        error "no clock arrival at [get_full_name $pin]"
+    }
+    lappend arrivals [expr {($early + $late) / 2.0}]
+}
+set latency [open $::env(VIEW_DIR)/${name}_$corner.latency w]
+puts $latency [format "mean %.2f min %.2f max %.2f registers %d" \
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
+close $latency
+
 # VIEWS
 write_timing_model -library_name ${name}_$corner -cell_name $name $::env(VIEW_DIR)/${name}_$corner.lib
 if {$::env(VIEW_LEF)} {

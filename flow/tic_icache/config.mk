@@ -61,7 +61,7 @@ export POST_DETAIL_PLACE_TCL = $(ICACHE_DIR)/place.tcl
 # and post_cts.tcl lines the three up against the banks' insertion delay before timing is repaired.
 export PRE_CTS_TCL = $(ICACHE_DIR)/cts.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L \
-                  -clk_nets {clock_strip clock_spine clock_banks}
+                  -clk_nets {clock_spine_0 clock_spine_1 clock_spine_2 clock_spine_3 clock_strip_0 clock_strip_1 clock_strip_2 clock_strip_3}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ICACHE_DIR)/post_cts.tcl
 export ICACHE_FLOW_SDC = $(SDC_FILE)

@@ -19,6 +19,36 @@ if {$banks != 8} {
     error "found $banks instances of tic_bank, expected 8"
 }
 
+# BANK EDGES
+# The bank's abstract blocks M1 to M6 a little inside its outline on the three sides without pins (0.229 um
+# west, 0.540 um east and 0.256 um on the outer edge), and the router uses the slivers between, where a via
+# does not fit. They are blocked, short of the interface edge and its pins.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "tic_bank"} continue
+    set box [$inst getBBox]
+    set left [$box xMin]
+    set right [$box xMax]
+    set west [expr {$left + [ord::microns_to_dbu 0.3]}]
+    set east [expr {$right - [ord::microns_to_dbu 0.6]}]
+    set clear [ord::microns_to_dbu 1.0]
+    set edge [ord::microns_to_dbu 0.3]
+    # The interface edge faces the spine: north for the mirrored near row, south for the far row.
+    if {[$inst getOrient] eq "MX"} {
+        set bottom [$box yMin]
+        set top [expr {[$box yMax] - $clear}]
+        set outer [list $left $bottom $right [expr {$bottom + $edge}]]
+    } else {
+        set bottom [expr {[$box yMin] + $clear}]
+        set top [$box yMax]
+        set outer [list $left [expr {$top - $edge}] $right $top]
+    }
+    foreach side [list [list $left $bottom $west $top] [list $east $bottom $right $top] $outer] {
+        foreach layer {M2 M3 M4 M5 M6} {
+            odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$side
+        }
+    }
+}
+
 # Every signal pin of a bank must lie on a track of its layer, mirrored or not.
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "tic_bank"} continue
@@ -110,8 +140,8 @@ foreach bterm [$block getBTerms] {
 # A column's narrow registers stand under the banks' narrow pins and its fill data under the lanes, so
 # that every climb to the spine runs straight up over the near bank.
 lassign $strip_box strip_left strip_bottom strip_right strip_top
-set port_top [expr {$strip_bottom + 12 * $row}]
-set column_bottom [expr {$strip_top - 22 * $row}]
+set port_top [expr {$strip_bottom + 10 * $row}]
+set column_bottom [expr {$strip_top - 16 * $row}]
 set narrow_width 22.0
 set narrow_fill {fill_(paddr|entry|error|valid|beat|global)}
 foreach x $column_x column {0 1 2 3} {
@@ -121,13 +151,18 @@ foreach x $column_x column {0 1 2 3} {
     hold_to_region $block lanes_$column [list [list $narrow_right $column_bottom [expr {$x + $bank_width}] $strip_top]] \
         "^g_column\\\[$column\\\]\\.u_fill/(?!$narrow_fill)"
 }
-hold_to_region $block west_end [list [list $strip_left $port_top $lane_start $column_bottom]] \
+# The west-end units need more room than the narrow pins' width gives in the middle rows, and take some of
+# the response's, which is sparse.
+set west_end_right [expr {$lane_start + 50.0}]
+hold_to_region $block west_end [list [list $strip_left $port_top $west_end_right $column_bottom]] \
     {^(u_snoop_queue|u_snoop_table|u_config|u_snoop_credit|u_fill_credit|u_reset_sync|u_reset_distribution)/|^u_miss_arbiter/(?!g_column)}
-hold_to_region $block response [list [list $lane_start $port_top $strip_right $column_bottom]] {^u_response/}
+hold_to_region $block response [list [list $west_end_right $port_top $strip_right $column_bottom]] {^u_response/}
 
 # Spine: each column's return logic in the middle rows, in front of the banks' lanes. Its miss registers
-# stand in the channel (for column 0 the margin) west of the column, above and below the spine, so that
-# their wiring stays out of the spine's horizontal tracks, which the return fills.
+# stand in the channel (for column 0 the margin) west of the column, above, across and below the spine, so
+# that their wiring stays out of the spine's horizontal tracks, which the return fills. With a box above
+# and one below, the global placer left a third of them in the spine between the boxes, and the legaliser
+# then piled them into the rows next to it.
 lassign $spine_box spine_left spine_bottom spine_right spine_top
 set middle_bottom [expr {$spine_bottom + 6 * $row}]
 set middle_top [expr {$spine_top - 6 * $row}]
@@ -138,8 +173,7 @@ foreach x $column_x column {0 1 2 3} {
     set left [expr {$channel_left + ($column ? $halo : 0)}]
     set right [expr {$x - $halo}]
     hold_to_region $block miss_$column \
-        [list [list $left [expr {$spine_bottom - $miss_depth}] $right $spine_bottom] \
-            [list $left $spine_top $right [expr {$spine_top + $miss_depth}]]] \
+        [list [list $left [expr {$spine_bottom - $miss_depth}] $right [expr {$spine_top + $miss_depth}]]] \
         "^u_miss_arbiter/g_column\\\[$column\\\]\\."
     hold_to_region $block return_$column \
         [list [list [expr {$x + $narrow_width}] $middle_bottom [expr {$x + $bank_width}] $middle_top]] \

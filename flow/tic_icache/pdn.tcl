@@ -8,7 +8,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# Each M5 strap takes a via stack down to M2 at every row, which blocks M3 and M4 there. At a pitch of
+# 5.4 um, 495 of the 1,109 markers left after two rounds of detailed routing lay within 0.5 um of one.
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
@@ -22,6 +24,8 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # BANKS
-# M7 straps of the core grid cross the banks' M6 supply pins.
-define_pdn_grid -name bank -macro -cells tic_bank -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
+# M7 straps of the core grid cross the banks' M6 supply pins. Above and below the banks the halo is two
+# rows: at four, the M5 straps stopped just short of the VSS rails on the spine's edges, which then had
+# five via stacks along the die, and VSS dropped 21.9% there.
+define_pdn_grid -name bank -macro -cells tic_bank -voltage_domains CORE -halo {1.08 0.54 1.08 0.54}
 add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch {0.078 0.078}

@@ -1,72 +1,91 @@
 # CLOCK BALANCE
-# The banks' views give the latency from their clock pin to their registers as clock tree path arcs. The
-# strip and spine roots are delayed until the mean arrival at their registers equals the mean arrival at
-# the bank clock pins plus that latency, midway between its least and largest value at SS, so that the
-# banks' registers and the top's see one clock.
+# The bank views' flow writes the mean arrival at the bank's registers after its clock pin for each corner.
+# Each column's two roots are delayed until the mean arrival at their registers equals the mean arrival at
+# the column's bank clock pins plus that latency at SS, so that the banks' registers and the top's see one
+# clock. The flow times SS and FF together, and the latest rising arrival is the one at SS.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 set bank_view [lsearch -inline -glob $::env(ADDITIONAL_LIBS) *tic_bank*]
-set view [open $bank_view]
-set text [read $view]
-close $view
-set arc {timing_type\s*:\s*KIND_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([\d.]+)"\)}
-set insertion {}
-foreach kind {min max} {
-    if {![regexp [string map [list KIND $kind] $arc] $text -> value]} {
-        error "no ${kind}_clock_tree_path arc in $bank_view"
-    }
-    lappend insertion $value
+set latency_file [file rootname $bank_view].latency
+if {![file exists $latency_file]} {
+    error "no bank register latency beside $bank_view"
 }
-set insertion [expr {([lindex $insertion 0] + [lindex $insertion 1]) / 2.0}]
+set handle [open $latency_file]
+set fields [read $handle]
+close $handle
+set latency [dict get $fields mean]
 
 source $::env(ICACHE_GEOMETRY)
-set strip_top [ord::microns_to_dbu [lindex $strip_box 3]]
-proc band_arrivals {strip_top} {
-    sta::worst_slack_cmd max
-    set times [dict create strip {} spine {} banks {}]
+set strip_limit [ord::microns_to_dbu [lindex $strip_box 3]]
+set bounds {}
+foreach column {1 2 3} {
+    lappend bounds [ord::microns_to_dbu [expr {[lindex $column_x $column] - $channel}]]
+}
+
+proc column_arrivals {strip_limit bounds} {
+    set times [dict create]
     foreach pin [concat [sta::all_registers -clock_pins] \
             [get_pins -of_objects [get_cells -hierarchical * -filter "ref_name == tic_bank"] -filter "lib_pin_name == clk"]] {
-        set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max]
-        if {$path eq "NULL"} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival in {"" INF -INF}} continue
         set inst [sta::sta_to_db_inst [$pin instance]]
         lassign [$inst getLocation] x y
+        set column 0
+        foreach bound $bounds {
+            if {$x >= $bound} {
+                incr column
+            }
+        }
         if {[[$inst getMaster] getName] eq "tic_bank"} {
-            set band banks
-        } elseif {$y < $strip_top} {
+            set band bank
+        } elseif {$y < $strip_limit} {
             set band strip
         } else {
             set band spine
         }
-        dict lappend times $band [expr {[$path arrival] * 1e12}]
+        dict lappend times $column,$band $arrival
     }
     set means [dict create]
-    dict for {band values} $times {
-        if {![llength $values]} {
-            error "no clock arrival in the $band"
-        }
-        dict set means $band [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    dict for {key values} $times {
+        dict set means $key [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     }
     return $means
 }
 
+# A root is delayed by a chain of buffers in front of it. The first buffer gives the delay of one, and the
+# rest of the shortfall is taken in as many as it needs, then checked again.
 set delay_master [lindex [get_lib_cells */BUFx4f_ASAP7_75t_L] 0]
-foreach band {strip spine} {
-    set inserted 0
-    while {1} {
-        set means [band_arrivals $strip_top]
-        set short [expr {[dict get $means banks] + $insertion - [dict get $means $band]}]
-        if {$short < 12.0 || $inserted >= 20} break
-        set root [get_pins clock_${band}_root/A]
-        insert_buffer -net [get_nets -of_objects $root] -load_pins $root -buffer_cell $delay_master \
-            -buffer_name clock_${band}_delay_$inserted
-        incr inserted
-        estimate_parasitics -placement
+foreach column {0 1 2 3} {
+    foreach band {spine strip} {
+        set root [get_pins clock_${band}_$column/A]
+        set inserted 0
+        set step 20.0
+        while {1} {
+            set means [column_arrivals $strip_limit $bounds]
+            foreach key [list $column,bank $column,$band] {
+                if {![dict exists $means $key]} {
+                    error "no clock arrival at $key"
+                }
+            }
+            set short [expr {[dict get $means $column,bank] + $latency - [dict get $means $column,$band]}]
+            if {$short < 0.5 * $step || $inserted >= 40} break
+            set count [expr {$inserted ? max(1, int($short / $step)) : 1}]
+            set before [dict get $means $column,$band]
+            for {set index 0} {$index < $count} {incr index} {
+                insert_buffer -net [get_nets -of_objects $root] -load_pins $root -buffer_cell $delay_master \
+                    -buffer_name clock_${band}_${column}_delay_$inserted -net_name clock_${band}_${column}_delay_$inserted
+                incr inserted
+            }
+            estimate_parasitics -placement
+            set after [dict get [column_arrivals $strip_limit $bounds] $column,$band]
+            set step [expr {max(5.0, ($after - $before) / $count)}]
+        }
+        puts [format "clock %s %d: %d delay buffers, %.1f ps short of the banks' registers" $band $column $inserted $short]
     }
-    puts [format "clock %s: %d delay buffers, %.1f ps short of the banks' registers" $band $inserted $short]
 }
-puts "mean clock arrival by band, ps: [band_arrivals $strip_top], bank insertion delay $insertion ps"
+puts "mean clock arrival by column and band, ps: [column_arrivals $strip_limit $bounds], bank register latency $latency ps"
 detailed_placement
 
 # PORT BUDGETS

@@ -22,42 +22,33 @@ report_clock_skew -setup
 report_clock_skew -setup -include_internal_latency
 
 # BANK CLOCK PINS AGAINST THE TOP'S REGISTERS
-# Latest rising arrival at each clock pin, in ps.
+# Latest rising arrival at each clock pin, in ps. The bank's registers lie the mean latency that its views
+# flow writes (NAME.latency) after its clock pin.
 proc arrival {pin} {
-    set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max]
-    return [expr {[$path arrival] * 1e12}]
+    return [get_property $pin arrival_max_rise]
 }
 
 set banks [get_cells -hierarchical * -filter "ref_name == tic_bank"]
-set sum 0.0
-set count 0
-set earliest inf
-set latest -inf
+set times {}
 foreach pin [sta::all_registers -clock_pins] {
     if {[get_property [$pin instance] ref_name] eq "tic_bank"} continue
-    set time [arrival $pin]
-    set sum [expr {$sum + $time}]
-    set earliest [expr {min($earliest, $time)}]
-    set latest [expr {max($latest, $time)}]
-    incr count
+    lappend times [arrival $pin]
 }
-if {$count == 0} {
+if {![llength $times]} {
     error "no register clock pin of the top"
 }
-set mean [expr {$sum / $count}]
-puts [format "top registers: %d clock pins, arrival %.1f to %.1f ps, mean %.1f ps" $count $earliest $latest $mean]
+set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+puts [format "top registers: %d clock pins, arrival %.1f to %.1f ps, mean %.1f ps" [llength $times] \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean]
 
-set view [open [lsearch -inline -glob $::env(ICACHE_LIBS) *tic_bank*]]
-set text [read $view]
-close $view
-set insertion 0.0
-if {[regexp {timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([\d.]+)"\)} $text -> value]} {
-    set insertion $value
-}
-puts [format "bank insertion delay in the view (max_clock_tree_path, rise): %.1f ps" $insertion]
+set latency_file [file rootname [lsearch -inline -glob $::env(ICACHE_LIBS) *tic_bank*]].latency
+set handle [open $latency_file]
+set latency [dict get [read $handle] mean]
+close $handle
+puts [format "bank register latency after the clock pin (mean, %s): %.1f ps" [file tail $latency_file] $latency]
 foreach bank $banks {
     set pin [get_pins -of_objects $bank -filter "lib_pin_name == clk"]
     set time [arrival $pin]
-    puts [format "%-20s clock pin %.1f ps, with the insertion delay %.1f ps, %+.1f ps against the top's mean" \
-        [get_full_name $bank] $time [expr {$time + $insertion}] [expr {$time + $insertion - $mean}]]
+    puts [format "%-20s clock pin %.1f ps, registers %.1f ps, %+.1f ps against the top's mean" \
+        [get_full_name $bank] $time [expr {$time + $latency}] [expr {$time + $latency - $mean}]]
 }

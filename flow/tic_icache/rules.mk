@@ -29,7 +29,7 @@ ICACHE_ORFS = cd $(ICACHE_ROOT) && $(MAKE) -j1 --no-print-directory -f $(FLOW_HO
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" $(if $(RTL_DIR),RTL_DIR=$(RTL_DIR))
 
 .PHONY: top-pin-order top-views top-geometry top-synth top-floorplan top-place top-place-image top-congestion \
-	top-bumps top-cts top-route top-final top-final-report
+	top-bumps top-cts top-route top-final top-eco top-final-report
 
 # PIN ORDER
 top-pin-order:
@@ -101,8 +101,24 @@ top-route:
 	$(ICACHE_ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-final:
-	$(ICACHE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(ICACHE_ORFS) do-6_1_fill do-6_1_fill.sdc
+	$(MAKE) top-eco
+	$(ICACHE_ORFS) do-6_final.sdc do-6_report do-gds
 	$(MAKE) top-final-report
+
+# TIMING ECO
+# As in the bank: extraction, setup, hold and slew repair against it, a reroute of the nets whose cells
+# changed, and extraction again.
+ICACHE_EXTRACT = $(ICACHE_ORFS) RUN_SCRIPT=$(ICACHE_FLOW)/../lib/extract.tcl EXTRACT_SDC=6_1_fill.sdc run
+top-eco:
+	rm -f $(ICACHE_ROOT)/$(ICACHE_RESULTS)/6_eco*
+	$(ICACHE_EXTRACT) EXTRACT_DB=6_1_fill.odb EXTRACT_SPEF=$(ICACHE_RESULTS)/6_eco_before.spef RUN_LOG_NAME_STEM=6_eco_before
+	test -f $(ICACHE_ROOT)/$(ICACHE_RESULTS)/6_eco_before.spef.done
+	$(ICACHE_ORFS) RUN_SCRIPT=$(ICACHE_FLOW)/../lib/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco \
+	  ECO_SPEF=$(ICACHE_RESULTS)/6_eco_before.spef ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=10 run
+	test -f $(ICACHE_ROOT)/$(ICACHE_RESULTS)/6_eco.done
+	$(ICACHE_EXTRACT) EXTRACT_DB=6_1_fill.odb EXTRACT_SPEF=$(ICACHE_RESULTS)/6_eco_after.spef RUN_LOG_NAME_STEM=6_eco_after
+	test -f $(ICACHE_ROOT)/$(ICACHE_RESULTS)/6_eco_after.spef.done
 
 # Setup and hold of the final database at SS and FF, one corner a session.
 top-final-report:

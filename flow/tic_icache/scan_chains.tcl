@@ -10,10 +10,10 @@ foreach inst [$block getInsts] {
 }
 
 # SCAN CHAINS
-# Every chain runs east through the strip and back west through the spine, so that it starts next to its
-# scan_in pin at the west end and ends next to bank 0, without a long hop. Chain c takes every sixteenth
-# scan flop of the strip from west to east, then every sixteenth of the rest from east to west, and goes
-# on into chain c of bank 0.
+# The top's scan flops go at the tail of each chain, between the last bank's lock-up latch and the scan_out
+# port, so that every bank pin keeps the connection of the RTL and only the scan_out ports change. Chain c
+# runs from the lock-up latch beside the east column west through the spine and channels, takes every
+# sixteenth scan flop of each band, then east through the strip, and ends on scan_out[c].
 source $::env(ICACHE_GEOMETRY)
 set chains 16
 set strip_top [ord::microns_to_dbu [lindex $strip_box 3]]
@@ -29,22 +29,20 @@ foreach inst [$block getInsts] {
             lappend rest [list $x $inst]
         }
     }
-    if {[[$inst getMaster] getName] eq "tic_bank" && [regexp {g_bank\\?\[0\\?\]} [$inst getName]]} {
-        set first_bank $inst
-    }
-}
-if {![info exists first_bank]} {
-    error "no instance g_bank\[0\] of tic_bank"
 }
 set strip [lsort -integer -index 0 $strip]
 set rest [lsort -integer -decreasing -index 0 $rest]
 
 for {set chain 0} {$chain < $chains} {incr chain} {
-    set bank_input [$first_bank findITerm "scan_in\[$chain\]"]
-    set net [$bank_input getNet]
-    $bank_input disconnect
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    if {$port eq "NULL"} {
+        error "no port scan_out\[$chain\]"
+    }
+    set net [$port getNet]
+    $port disconnect
+    $net rename "scan_chain_${chain}_lockup"
 
-    foreach part [list $strip $rest] {
+    foreach part [list $rest $strip] {
         for {set index $chain} {$index < [llength $part]} {incr index $chains} {
             set inst [lindex $part $index 1]
             [$inst findITerm SI] connect $net
@@ -55,6 +53,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
             }
         }
     }
-    $bank_input connect $net
+    $port connect $net
 }
-puts "scan chains: [llength $strip] flops in the strip and [llength $rest] in the spine and channels, in $chains chains"
+puts "scan chains: [llength $rest] flops in the spine and channels and [llength $strip] in the strip, in $chains chains"
