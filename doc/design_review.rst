@@ -5,7 +5,10 @@ The architecture was reviewed before design work by working concrete cases
 through it, and only faults that could be shown with a failing case were kept.
 Rows 1 to 11 come from that review. Rows 12 to 15 were found later against the
 same architecture, and rows 16 to 18 by the protocol models, which
-were checked while the fill-buffer and snoop RTL was being written. The design takes all the fixes below. Each row names the
+were checked while the fill-buffer and snoop RTL was being written. Row 19
+came from the first sign-off of the routed top, and rows 20 and 21 from the
+review of its fix, which worked the cases through the specification and the
+change alone. The design takes all the fixes below. Each row names the
 bench run or the flow run that covers it, and a later change to the
 architecture gets the same review.
 
@@ -194,3 +197,34 @@ architecture gets the same review.
      - The snoop's wait set is the entries of its line that hold a beat when
        it reaches the bank, and later fills are not added to it.
      - ``models`` (``bank_later_fills``)
+   * - 19
+     - In the first sign-off of the routed top, 44 endpoints miss setup at SS
+       by up to 88 ps. The miss request runs unregistered from the choice
+       registers in the channel of column 3, through the AND with the request
+       registers and the OR of each column along the spine, down to the port
+       registers at the west end, about 430 um of wire in one period.
+     - serious
+     - A stage register beside column 0 takes the chain, and the port
+       registers load from it one edge later. A grant is made only when the
+       stage will be empty at the transfer. The request leaves at edge 10
+       instead of 9, and the port still sends one request every two cycles.
+     - ``basic`` (miss requests behind a stalled L2), ``workload``,
+       ``random``. Setup at SS stays open until the next routed top is
+       signed off.
+   * - 20
+     - With the port registers loading from the stage on the edge that L2
+       takes their request, two requests left on consecutive edges after
+       ``miss_req_ready`` had been low (banks 0 and 3 held at edge 7, ready
+       low until edge 15: requests taken at edges 15 and 16), against the
+       stated rate of one every two cycles.
+     - minor
+     - The port registers load from the stage only when empty. This also
+       takes ``miss_req_ready`` off the 54 payload enables.
+     - ``basic`` (miss requests behind a stalled L2)
+   * - 21
+     - The latency budget gave the chain from column 3 to the stage 600 ps,
+       while the path that missed by 88 ps was this chain and 130 um more,
+       so the chain alone takes about 730 ps.
+     - minor
+     - The budget row gives 730 ps, derived from the routed figure.
+     - setup at SS in the next sign-off of the routed top

@@ -271,6 +271,13 @@ the fill-buffer entry that will take the fill. An id is not used again until its
 fill has been taken and released. L2 answers every miss request with exactly
 one fill of two beats, unless a reset intervenes.
 
+A fetch that answers miss and queues a new request, while no other miss
+request is waiting, raises ``miss_req_valid`` at edge 10, and L2 can take the
+request at edge 11 at the earliest. The port sends at most one request every
+two cycles, also after ``miss_req_ready`` has been low. While
+``miss_req_ready`` is high, the requests of one bank come at most one every
+three cycles.
+
 Fill
 ----
 

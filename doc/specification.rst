@@ -315,6 +315,54 @@ data, and a failing word makes the response hardware error. The top then sends
 bank, set and way back on ``perr_*``, and the bank clears the line with its
 reverse entry by edge 10.
 
+Miss
+~~~~
+
+A lookup that misses allocates a fill-buffer entry and queues it in its bank,
+and the bank sends its queued misses one at a time in allocation order. The
+top takes each bank's request into a register beside the bank, in the channel
+west of its column. Every column makes the same round-robin choice over the
+eight held requests. The chosen request is gated by its column's choice
+register, ORed west along the spine like the return and registered beside
+column 0. The port registers at the west end of the south strip take it from
+there one edge later.
+
+.. list-table:: First miss request of an idle cache
+   :header-rows: 1
+   :widths: 12 88
+
+   * - edge
+     - action
+   * - 5
+     - entry allocated and queued in the bank
+   * - 6
+     - the bank's miss request register (``miss_valid``)
+   * - 7
+     - request register beside the bank
+   * - 8
+     - round-robin choice registered in every column, grant at the west end
+   * - 9
+     - stage register beside column 0
+   * - 10
+     - port registers, ``miss_req_valid`` high
+
+The stage register beside column 0 was added after the first sign-off of the
+routed top. Without it the chain ran from the choice registers in the channel
+of column 3 along the spine and down to the port registers, about 430 um of
+wire, and missed setup at SS on 44 endpoints, by up to 88 ps. The stage moves
+the first miss request from edge 9 to edge 10.
+
+The arbiter makes a grant only when the stage register will be empty at the
+edge of the transfer. No transfer may be under way, and the stage must be
+empty or move to the port registers on the next edge. The port registers take
+the stage only when they are empty, so the stage holds one more request while
+``miss_req_ready`` is low, and ``miss_req_ready`` reaches no payload enable.
+No grant is made in the cycle of a transfer, which gives the round-robin
+pointer its edge to move. The port therefore sends at most one request every
+two cycles, also after a stall, as it did before the stage was added. While
+``miss_req_ready`` is high, one bank sends at most one request every three
+cycles, because the ready of its request register comes from a register.
+
 Fill
 ~~~~
 
@@ -510,6 +558,18 @@ cross the die are:
      - bank done to the west end of the spine
      - 350
      - 350
+   * - 8 to 9
+     - miss choice register in the channel of column 3 along the spine to
+       the stage register beside column 0, an AND, four OR levels and the
+       stage's load mux (the path without the stage measured about 860 ps
+       over 430 um in the first routed top)
+     - 300
+     - 730
+   * - 9 to 10
+     - stage register beside column 0 down to the miss port registers at the
+       west end
+     - 130
+     - 190
 
 The parity check into ``fetch_rsp_status`` is the top's longest path, because
 its error OR runs from the east lanes to the status flop. That flop is placed
@@ -587,7 +647,9 @@ outline in the top floorplan notes) with all signal pins on its south edge. The 
   flops on M7 over the near bank.
 - The far row holds four banks (R0), with their interface edge facing south.
 - Vertical channels of 6 um between the columns carry clock and power, and
-  as built the miss request registers of the banks beside the spine.
+  as built the miss request registers of the banks beside the spine. The
+  stage register of the miss request stands with column 0's registers in the
+  west margin.
 
 The top routes on M2 to M7 in the strips and channels and on M7 alone over the
 banks. The bank clock pins are on the interface edges, and all eight therefore
@@ -686,9 +748,9 @@ the spine.
      - 408
      - 77%
    * - spine
-     - return 270, miss payload 48 (selected by the arbiter's grant and ORed
-       like the return), valid, ready, done and status of the six banks
-       beyond the cut 30
+     - return 270, miss payload 48 (selected by the arbiter's grant, ORed
+       like the return and registered beside column 0), valid, ready, done
+       and status of the six banks beyond the cut 30
      - 348
      - 66%
 

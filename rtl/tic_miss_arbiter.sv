@@ -20,14 +20,16 @@ module tic_miss_arbiter
   output logic [4:0] miss_req_id
 );
 
-  logic transfer_q;               // the chosen request moves to the port at the next edge
+  logic transfer_q;               // the chosen request moves to the stage register at the next edge
+  logic staged_q;                 // the stage register beside column 0 holds a request
   logic valid_q;
   logic [32:0] addr_q;
   logic [15:0] asid_q;
   logic [4:0] id_q;
 
   // REQUEST REGISTERS BESIDE THE BANKS
-  // Entry c + 1 of the chain enters column c from the east, and the east end is zero.
+  // Entry c + 1 of the chain enters column c from the east, and the east end is zero. Column 0 registers
+  // entry 0.
   logic [BANKS-1:0] held;
   logic [4:0][50:0] westward;
 
@@ -53,17 +55,23 @@ module tic_miss_arbiter
   end
 
   // GRANT
-  // The transfer follows the choice by one edge, so grant only when the port register will be empty by
-  // then.
-  logic port_free;
+  // The transfer follows the choice by one edge, and the stage register loads on the transfer, so grant
+  // only when the stage will be empty by then. A grant is never made in the cycle of a transfer, which
+  // gives the round-robin pointer its edge to move. The port registers load only when empty, which keeps
+  // requests two cycles apart after a stall and miss_req_ready off the payload enables.
+  logic port_load;
+  logic stage_free;
 
-  assign port_free = (!valid_q || miss_req_ready) && !transfer_q;
+  assign port_load = staged_q && !valid_q;
+  assign stage_free = !transfer_q && (!staged_q || port_load);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       transfer_q <= 1'b0;
+      staged_q <= 1'b0;
     end else begin
-      transfer_q <= port_free && (held != '0);
+      transfer_q <= stage_free && (held != '0);
+      staged_q <= transfer_q || (staged_q && !port_load);
     end
   end
 
@@ -71,17 +79,17 @@ module tic_miss_arbiter
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_q <= 1'b0;
-    end else if (transfer_q) begin
+    end else if (port_load) begin
       valid_q <= 1'b1;
     end else if (miss_req_ready) begin
       valid_q <= 1'b0;
     end
   end
 
-  // The payload is read only while valid_q is set, so it has no reset, which keeps a gate off the chain
-  // from the far columns.
+  // The payload is read only while valid_q is set, so it has no reset, which keeps a gate off the path
+  // from the stage register.
   always_ff @(posedge clk) begin
-    if (transfer_q) begin
+    if (port_load) begin
       addr_q <= {westward[0][47:18], westward[0][50:48]};
       asid_q <= westward[0][17:2];
       id_q <= {westward[0][50:48], westward[0][1:0]};

@@ -24,7 +24,7 @@ module tic_miss_column
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [50:0] from_east,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [50:0] to_west               // chosen request {bank, addr, asid, entry}, ORed along the spine
+  output logic [50:0] to_west               // chosen request {bank, addr, asid, entry}, registered in column 0
 );
 
   logic [1:0] held_q;
@@ -104,10 +104,29 @@ module tic_miss_column
 
   // CHOSEN REQUEST
   logic [50:0] east;
+  logic [50:0] chain;
 
   assign east = (COLUMN < 3) ? from_east : '0;
-  assign to_west = ({51{chosen_q[0]}} & {3'(COLUMN), request_q[0]})
-                 | ({51{chosen_q[1]}} & {3'(COLUMN + 4), request_q[1]})
-                 | east;
+  assign chain = ({51{chosen_q[0]}} & {3'(COLUMN), request_q[0]})
+               | ({51{chosen_q[1]}} & {3'(COLUMN + 4), request_q[1]})
+               | east;
+
+  // STAGE REGISTER
+  // The chain from the east column fills the period by the time it reaches column 0, so column 0 registers
+  // it here before it goes down to the port registers. The arbiter grants only while the stage is free,
+  // so the register loads on every transfer and needs no reset.
+  if (COLUMN == 0) begin : g_stage
+    logic [50:0] stage_q;
+
+    always_ff @(posedge clk) begin
+      if (transfer) begin
+        stage_q <= chain;
+      end
+    end
+
+    assign to_west = stage_q;
+  end else begin : g_chain
+    assign to_west = chain;
+  end
 
 endmodule
