@@ -19,18 +19,20 @@ multiple of the site width (0.054 um) and the pitch of the layer of the bank's
 signal pins (M5, 0.048 um). Mirrored or not, every bank pin then lies on a top
 M5 track, and the floorplan script stops if one does not.
 
-- The depth is two bank heights, a south strip of at least 44 rows, the spine
-  (44 rows, 11.88 um), a north margin of at least 6 um and two core insets of
+- The depth is two bank heights, the south strip and the spine (44 rows,
+  11.88 um, each), a north margin of at least 6 um and two core insets of
   1.08 um, rounded up to a multiple of two rows.
 - The width is 1.5 times the depth. Since the depth is a multiple of 0.54 um,
   the width is a whole number of sites.
-- The column pitch is the bank width and a channel of at least 6 um, rounded up
-  to the 0.432 um grid. The four columns are centred on the die, and the west
-  and east margins take what is left, at least 6 um each. Where the columns
-  ask for more width than the least depth gives, the depth grows with it.
-- The south strip takes the depth that is left above the least north margin.
-  It is not a channel between banks, so it is not held to 12 um, and it holds
-  most of the top's cells.
+- The column pitch is the bank width and a channel of at least 8 um, rounded up
+  to the 0.432 um grid. The first column stands at least 6 um inside the core's
+  west edge, where the west margin holds the clock trunk and the miss
+  registers of column 0, and the east margin takes what is left, at least
+  1 um. Where the columns ask for more width than the least depth gives, the
+  depth grows with it.
+- The strip and the spine are channels and keep 44 rows each. The north
+  margin takes the depth that the aspect ratio leaves, and the power grid
+  uses it.
 
 .. list-table:: Outline for the bank floorplan's outline of 95.580 by 120.150 um
    :header-rows: 1
@@ -43,23 +45,28 @@ M5 track, and the floorplan script stops if one does not.
    * - core (inset 1.08)
      - 414.180 by 275.400
    * - south strip, spine
-     - 17.010, 11.880
+     - 11.880, 11.880
    * - channels between columns
-     - 6.372
+     - 8.100
    * - column origins (x)
-     - 7.344, 109.296, 211.248, 313.200
+     - 7.344, 111.024, 214.704, 318.384
    * - near and far row origins (y)
-     - 18.090, 150.120
+     - 12.960, 144.990
    * - west, east and north margins
-     - 6.264, 6.480, 6.210
+     - 6.264, 1.296, 11.340
 
-The column pitch is 95.58 + 6 = 101.58 um, rounded up to 101.952 um, so the
-four columns span 3 x 101.952 + 95.58 = 401.436 um. With 6 um margins and the
-insets the width must reach 415.596 um, so the depth is 277.56 um, more than
-the 272.70 um that the banks, the least strip, the spine and the north margin
-need. The strip takes the difference: 275.40 - 240.30 - 11.88 - 6 = 17.22 um,
-or 63 rows (17.01 um). Every gap between banks is at most 12 um. The banks take
+The column pitch is 95.58 + 8 = 103.58 um, rounded up to 103.68 um, so the
+four columns span 3 x 103.68 + 95.58 = 406.62 um. With the west margin, the
+least east margin and the insets the width must reach 415.044 um, so the depth
+is 277.56 um, more than the 272.34 um that the banks, the strip, the spine and
+the least north margin need. The north margin takes the difference (11.34 um).
+Every gap between banks, and the strip, is at most 12 um. The banks take
 91,872 um\ :sup:`2` of the core's 114,065 um\ :sup:`2` (80.5%).
+
+The first outline gave the strip 63 rows (17.01 um) and the channels
+6.372 um. Its detailed routing left 451 markers where the channels meet the
+spine, and the strip broke the channel limit of the specification. The channels
+took the east margin's width, and the strip gave its extra rows to the north.
 
 Banks
 -----
@@ -71,6 +78,12 @@ mirrored about the x axis (MX), so that its interface edge faces north, and the
 far row stands upright (R0) with its interface edge facing south. All bank
 pins, the clock pins included, therefore lie on the two edges of the spine.
 The rows are cut around the banks with a halo of 1.08 um on each side.
+
+The bank's abstract blocks M1 to M6 slightly inside its outline on the three
+sides without pins (0.229 um on the west, 0.540 um on the east and 0.256 um on
+the outer edge). The router used these slivers, where no via fits, and left 38
+markers there. The floorplan script blocks M2 to M6 over them (0.3, 0.6 and
+0.3 um wide), stopping 1 um short of the interface edge and its pins.
 
 Pins
 ----
@@ -105,32 +118,37 @@ stands where the plan's data flow puts it:
    * - ``column_c``
      - request registers and the narrow fill registers of column ``c``
        (``g_column[c]``), and the column buffers
-     - top 22 rows of the strip, under the banks' narrow pins (the west 22 um
+     - top 16 rows of the strip, under the banks' narrow pins (the west 22 um
        of the bank)
    * - ``lanes_c``
      - fill data registers of column ``c``
-     - top 22 rows of the strip, under the rest of the bank
+     - top 16 rows of the strip, under the rest of the bank
    * - ``west_end``
      - snoop queue and completion table, miss port registers, configuration,
        credits, reset synchroniser and distribution
-     - middle rows of the strip, west of the first lane pin
+     - middle 18 rows of the strip, from the west end to 50 um east of the
+       first lane pin
    * - ``response``
      - fetch response registers and the data parity check (``u_response``)
-     - middle rows of the strip, east of the first lane pin
+     - middle 18 rows of the strip, east of ``west_end``
    * - ``miss_c``
-     - miss registers and round-robin choice of column ``c``
-     - the channel west of the column (the west margin for column 0), 22 um
-       below and 22 um above the spine
+     - miss registers and round-robin choice of column ``c``, and for column 0
+       the stage register of the miss request
+     - the channel west of the column (the west margin for column 0), from
+       22 um below to 22 um above the spine, across it
    * - ``return_c``
      - return reduction of column ``c``
      - middle 32 rows of the spine, in front of the banks' lanes
 
-The lowest 12 rows of the strip stay free for the port flops and port buffers,
+The lowest 10 rows of the strip stay free for the port flops and port buffers,
 and the outer 6 rows on each side of the spine for the drop buffers in front
 of the bank pins. The miss registers stand in the channels so that their
 wiring stays out of the spine's horizontal tracks. At the first global route
 this did not lower the overflow, since the miss payload then ran from the
-bank pins to the channel instead. The global placer keeps every other cell
+bank pins to the channel instead. With one box above and one below the spine,
+the global placer left 680 of the miss cells in the spine between the boxes,
+and the legaliser piled them into the rows next to it (up to 93% full), so
+each miss region now spans the spine's crossing of its channel. The global placer keeps every other cell
 out of a region. Routability-driven placement is off, since its inflation of
 the port cells along the south edge left them no room next to the regions
 and global placement did not converge.
@@ -195,7 +213,7 @@ Power grid
    * - M5
      - vertical
      - 0.12
-     - 5.4
+     - 10.8
      - outside the banks
    * - M6
      - horizontal
@@ -219,7 +237,13 @@ Power grid
      - the whole core
 
 The M7 straps cross the banks' M6 supply pins and are joined to them by a
-macro grid. The via arrays between M6 and M7 use a cut pitch of 0.078 um and
+macro grid. Each M5 strap has a via stack down to the M2 rail of every row,
+which blocks M3 and M4 there. At a pitch of 5.4 um, 495 of the 1,109 markers
+left by two rounds of detailed routing lay within 0.5 um of such a stack, so
+the pitch is 10.8 um. The macro grid's halo is 1.08 um at the banks' sides and
+0.54 um above and below them. With 1.08 um the M5 straps stopped 0.072 um
+short of the VSS rails on both edges of the spine, which then had five via
+stacks along the die, and VSS dropped 21.9% there in the first sign-off run. The via arrays between M6 and M7 use a cut pitch of 0.078 um and
 those between M8 and M9 one of 0.114 um, since the default arrays stand closer
 than the rule deck allows.
 
@@ -239,13 +263,14 @@ After floorplanning, every flip-flop without a reset (``DFFHQN``) becomes the
 scan flop ``SDFH`` of the same drive, with its scan enable on ``scan_en``. The
 two stages of the reset synchroniser have an asynchronous reset and stay
 outside the chains. After global placement, ``flow/tic_icache/scan_chains.tcl``
-stitches 16 chains. Chain ``c`` takes every sixteenth scan flop of the strip,
-from west to east, then every sixteenth flop of the spine and the channels,
-from east to west, and goes on into ``scan_in[c]`` of bank 0. Each chain thus
-starts next to its ``scan_in`` pin at the west end and ends next to bank 0,
-and crosses every cut between columns once in the strip and once in the spine.
-From bank 0 the chain runs through the eight banks and their lock-up latches,
-as the RTL connects them, to ``scan_out[c]``. Since the scan flops have only an
+stitches the top's flops into the tail of the 16 chains. Each chain runs from
+``scan_in[c]`` through the eight banks and their lock-up latches, as the RTL
+connects them. After the lock-up latch behind the last bank, the far bank of
+column 0, chain ``c`` takes every sixteenth scan flop of the spine and the
+channels, from west to east, then every sixteenth flop of the strip, from east
+to west, and ends on ``scan_out[c]`` at the west end. Every bank pin keeps the connection of the RTL, and
+only the ``scan_out`` ports, which the sign-off configuration lists as
+inserted, are driven from another register. Since the scan flops have only an
 inverted output, each chain inverts at every top flop.
 
 Bank views
@@ -330,28 +355,47 @@ the column registers, where the specification expects 408.
 Clock tree
 ----------
 
-The top's registers lie in two thin bands, the strip and the spine, with the
-banks between them. The stock tree builder spans both with one H-tree, whose
-branch points fall over the banks, and its leaves in the two bands came out
-180 ps apart. ``flow/tic_icache/cts.tcl`` therefore splits the clock behind
-three root buffers at the middle of the die: one for the registers of the
-strip, one for those of the spine and the channels, and one for the eight bank
-clock pins, and the tree builder builds a tree for each (``CTS_ARGS`` with
-``-clk_nets``). Clock wires are estimated on M5.
+A path between the top and a bank shares the clock only up to the point
+where the bank's clock leaves the top's, and the 5% OCV of the sign-off acts on
+everything after it. ``flow/tic_icache/cts.tcl`` therefore builds the top of
+the tree by hand, from buffers (``BUFx12``) that it places on sites and fixes:
 
-The bank views carry the latency from the bank's clock pin to its registers
-as clock tree path arcs (176 and 284 ps at SS, least and largest). Once the
-trees stand, ``flow/tic_icache/post_cts.tcl`` delays the roots of the strip and
-the spine, one buffer at a time, until the mean clock arrival at their
-registers equals the mean arrival at the bank clock pins plus the midpoint of
-those arcs (230 ps), so that the registers inside the banks and the top's own
-see one clock. It then reads the constraints again against the built tree,
+- a trunk of six buffers from the ``clk`` pin up the west margin to the spine
+  and along it, about 50 um apart;
+- a balanced tree along the spine, from its centre between the first and the
+  last column to a side buffer between each pair of columns, with a repeater
+  in each 100 um arm;
+- one tap per column in the spine, 1 um west of the column, beside the clock
+  pins of its two banks, which it drives directly;
+- below each tap, two roots: one for the column's registers in the spine and
+  its channel, one for its registers in the strip. A register belongs to the
+  column whose bank and western channel span its x.
+
+The tree builder builds only below the eight roots (``CTS_ARGS`` with
+``-clk_nets``). A bank's registers see the clock a mean 227.3 ps after its
+clock pin at SS (133.9 ps at FF), as the bank's views flow writes next to its
+Liberty views (``tic_bank_SS.latency``), from bank route 2. Once the trees
+stand, ``flow/tic_icache/post_cts.tcl`` delays each root by a chain of buffers
+until the mean rising arrival at its registers equals the mean arrival at its
+column's bank clock pins plus that latency at SS. A path between the top and
+a bank of one column then shares the clock up to the tap, and only the
+latency after it, about 230 ps at SS on each side, is uncommon.
+
+The balance holds at SS alone, since the flow times SS and FF together. The
+top's branches scale less between the corners than the bank's tree (1.5 times
+against 1.7 times), so at FF the strip registers come about 10 ps late. On the
+trial placement of the frozen RTL the bank registers stood 0.9 to 3.8 ps from
+the top registers' mean at SS.
+
+The post-CTS hook then reads the constraints again against the built tree,
 since the port budgets count from the registers' mean arrival, and repairs
-setup at SS and hold at FF (``CORNERS = slow fast``, with the bank's SS and
-FF views), with a hold margin of 10 ps. ``make top-cts`` ends with
-``flow/tic_icache/report_clock.tcl``, which gives the latency and skew with and
-without the banks' internal latency and each bank's arrival against the
-top's mean.
+setup at SS and hold at FF (``CORNERS = slow fast``, with the bank's SS and FF
+views), with a hold margin of 10 ps. ``make top-cts`` ends with
+``flow/tic_icache/report_clock.tcl``, which gives the latency and skew and
+each bank's register arrival against the top's mean. ``make
+check-clock-tree`` measures insertion and skew at the port registers and, for
+each column's tap, the common-path credit and the latency after the tap at the
+bank's and the top's registers, at SS and FF.
 
 Routing and the final database
 ------------------------------

@@ -634,8 +634,7 @@ Floorplan
 The die is a rectangle of about 420 by 280 um (1.5 to 1, set from the bank
 outline in the top floorplan notes) with all signal pins on its south edge. The banks stand in four columns and two rows.
 
-- The south strip (12 um planned, 17.01 um as built, since it takes the
-  margin that the outline leaves in the north) holds the port flops of all lanes and, at the west
+- The south strip (44 rows, 11.88 um) holds the port flops of all lanes and, at the west
   end, the narrow ports, the miss arbiter, the snoop queue, the decoder and the
   sweep control. The fill and the request and snoop broadcasts run across its
   width and climb once per column on M7 over the near bank to the spine.
@@ -646,10 +645,11 @@ outline in the top floorplan notes) with all signal pins on its south edge. The 
   and the banks' narrow outputs. The reduced return comes down to the lane
   flops on M7 over the near bank.
 - The far row holds four banks (R0), with their interface edge facing south.
-- Vertical channels of 6 um between the columns carry clock and power, and
-  as built the miss request registers of the banks beside the spine. The
-  stage register of the miss request stands with column 0's registers in the
-  west margin.
+- Vertical channels of 8.1 um between the columns carry clock and power, and
+  the miss request registers of the banks beside the spine. The stage
+  register of the miss request stands with column 0's registers in the west
+  margin. The north margin (11.34 um) takes the depth that the aspect ratio
+  leaves, and the east margin is 1.3 um.
 
 The top routes on M2 to M7 in the strips and channels and on M7 alone over the
 banks. The bank clock pins are on the interface edges, and all eight therefore
@@ -775,10 +775,15 @@ Clocking and reset
 There is one clock, ``clk``. It runs at 1.067 GHz (937 ps) in functional mode,
 locked to the cluster fabric at one eighth of the LPDDR5X-8533 data rate, and
 at 100 MHz in scan shift. The clock enters at the west end of the south edge,
-runs to the middle of the spine, and is balanced from there to the eight bank
-clock pins and to the top's register groups (west end, column feet, lane flops
-and spine). The top's tree allows for the bank insertion delay that the bank
-timing views give. Clock gates are instantiated through a wrapper around
+runs up the west margin and along the spine, and is balanced from there to one
+tap per column beside the column's two bank clock pins. Each tap drives those
+pins and two roots, one for the column's registers in the spine and its
+channel and one for its registers in the strip. The roots are delayed so that
+the top's registers see the clock when the banks' registers do, the bank's
+mean register latency after its clock pin (227 ps at SS from bank route 2)
+later than the bank pins. A path between the top and a bank then shares the
+clock up to its column's tap, and OCV acts only on the latency after it. The
+top floorplan notes give the structure and its figures. Clock gates are instantiated through a wrapper around
 ``ICGx1_ASAP7_75t_R``, with the test enable on ``scan_en``. The fill-buffer
 data and the beat registers are gated by their load enables.
 
@@ -829,14 +834,16 @@ Scan
 ----
 
 Scan uses 16 top-level chains (``scan_in[15:0]``, ``scan_out[15:0]``), shifted
-at 100 MHz with ``scan_en`` high. Each chain passes through the top's flops and
-then through one chain of each bank, visiting the near row from west to east
-and the far row from east to west, and ends at the west end where its pins are.
+at 100 MHz with ``scan_en`` high. Each chain passes through one chain of each
+bank, visiting the near row from west to east and the far row from east to
+west, then through the top's flops, and ends at the west end where its pins
+are.
 A bank has 16 chains, one for each of its ``scan_in`` and ``scan_out`` ports. A
 lock-up latch, transparent while the clock is low (``DLLx1_ASAP7_75t_R``), sits
-at each bank's scan output and at the end of each top-level chain, because the
-bank and top flops on either side of a boundary see different clock insertion
-delays.
+at each bank's scan output, because the bank and top flops on either side of a
+boundary see different clock insertion delays. As built, the top's flops are
+stitched after the last bank's lock-up latch, so that the banks' scan inputs
+keep the connections of the RTL.
 
 A bank chain holds about 180 flops and a top segment about 120. A chain is then
 about 1,600 flops long, and one load takes about 16 us (estimate).

@@ -141,6 +141,21 @@ read_parasitics
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_256x34 */fakeram_32x46}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_256x34 */fakeram_32x46}]
 
+# SCAN ENABLE
+# In func mode the constraints hold scan_en at 0. Every scan flop's SE pin
+# must see that constant, or the flat run times the scan muxes' shift paths
+# as functional ones. The SI and lock-up latch checks carry no condition on
+# SE in the kit's views, so they stay timed in both modes, on the same paths.
+set scan_pins [get_pins -quiet -hierarchical */SE]
+set held 0
+foreach pin $scan_pins {
+    if {[sta::pin_sim_logic_value $pin] eq "0"} { incr held }
+}
+puts "scan enable: $held of [llength $scan_pins] SE pins held at 0 by case analysis"
+if {$mode eq "func" && $held != [llength $scan_pins]} {
+    cannot_run "case analysis of scan_en reaches only $held of [llength $scan_pins] SE pins"
+}
+
 # CLOCK ARRIVAL
 # The top's constraints count the port budgets from the mean arrival over
 # every register of the flat design, banks included, where the top's sign-off

@@ -11,9 +11,10 @@ foreach inst [$block getInsts] {
 
 # SCAN CHAINS
 # The top's scan flops go at the tail of each chain, between the last bank's lock-up latch and the scan_out
-# port, so that every bank pin keeps the connection of the RTL and only the scan_out ports change. Chain c
-# runs from the lock-up latch beside the east column west through the spine and channels, takes every
-# sixteenth scan flop of each band, then east through the strip, and ends on scan_out[c].
+# port, so that every bank pin keeps the connection of the RTL and only the scan_out ports change. The
+# last bank of every chain is the far bank of column 0, so chain c runs from its lock-up latch east through
+# the spine and channels, taking every sixteenth scan flop, then back west through the strip, and ends on
+# scan_out[c] at the west end.
 source $::env(ICACHE_GEOMETRY)
 set chains 16
 set strip_top [ord::microns_to_dbu [lindex $strip_box 3]]
@@ -30,8 +31,8 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set strip [lsort -integer -index 0 $strip]
-set rest [lsort -integer -decreasing -index 0 $rest]
+set rest [lsort -integer -index 0 $rest]
+set strip [lsort -integer -decreasing -index 0 $strip]
 
 for {set chain 0} {$chain < $chains} {incr chain} {
     set port [$block findBTerm "scan_out\[$chain\]"]
