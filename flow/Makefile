@@ -74,6 +74,7 @@ bank-eco:
 	$(BANK_EXTRACT) EXTRACT_DB=6_1_fill.odb EXTRACT_SPEF=$(BANK_RESULTS)/6_eco_after.spef RUN_LOG_NAME_STEM=6_eco_after
 	test -f $(BANK_RESULTS)/6_eco_after.spef.done
 
+
 # VIEWS
 # GDS, LEF, netlist, flow SDC, and Liberty and SPEF at each corner, each corner in a session of its own.
 VIEWS = $(ROOT)/build/views
@@ -111,6 +112,45 @@ top-handoff:
 	    openroad -no_init -no_splash -exit -threads $(NUM_CORES) $(CURDIR)/lib/write_views.tcl \
 	    > $(VIEWS)/tic_icache_$$corner.log 2>&1 || { tail $(VIEWS)/tic_icache_$$corner.log; exit 1; }; \
 	done
+
+# HAND-OFF
+# Each level's GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and one
+# plain SDC per sign-off mode, in build/handoff/DESIGN/LEVEL. The bank's views
+# are written first, and the top's Liberty is timed with them.
+HANDOFF = $(ROOT)/build/handoff
+RCX = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
+# handoff_views(level, results, out, extra Liberty with CORNER for the corner, view SDC, SDC with MODE for the mode)
+define handoff_views
+	mkdir -p $(3)
+	cp $(2)/6_final.gds $(3)/$(1).gds
+	for pair in SS:WC TT:TC FF:BC; do \
+	  corner=$${pair%%:*}; \
+	  case $$corner in SS) libs="$(call BANK_LIBS_OF,WC)";; TT) libs="$(call BANK_LIBS_OF,TC)";; \
+	    FF) libs="$(call BANK_LIBS_OF,BC)";; esac; \
+	  VIEW_DB=$(2)/6_final.odb VIEW_LIBS="$$libs $(subst CORNER,$$corner,$(4))" VIEW_CORNER=$$corner VIEW_NAME=$(1) \
+	    VIEW_DIR=$(3) VIEW_LEF=$$([ $$corner = SS ] && echo 1 || echo 0) SDC_MODE=view \
+	    VIEW_SDC=$(5) RCX_RULES=$(RCX) \
+	    openroad -no_init -no_splash -exit -threads $(NUM_CORES) $(CURDIR)/lib/write_views.tcl \
+	    > $(3)/$(1)_$$corner.log 2>&1 || { tail $(3)/$(1)_$$corner.log; exit 1; }; \
+	done
+	for mode in func shift; do \
+	  SDC_LIBS="$(call BANK_LIBS_OF,WC) $(subst CORNER,SS,$(4))" SDC_DB=$(2)/6_final.odb SDC_SPEF=$(3)/$(1)_SS.spef \
+	    SDC_MODE_NAME=$$mode SDC_SOURCE=$(subst MODE,$$mode,$(6)) SDC_OUT=$(3)/$(1)_$$mode.sdc \
+	    openroad -no_init -no_splash -exit -threads $(NUM_CORES) $(CURDIR)/lib/write_sdc.tcl \
+	    > $(3)/$(1)_$$mode.sdc.log 2>&1 || { tail $(3)/$(1)_$$mode.sdc.log; exit 1; }; \
+	done
+endef
+
+.PHONY: handoff handoff-bank handoff-top
+handoff: handoff-bank handoff-top
+
+handoff-bank:
+	$(call handoff_views,tic_bank,$(BANK_RESULTS),$(HANDOFF)/frozen/tic_bank,,$(ROOT)/constraints/tic_bank.sdc,$(ROOT)/constraints/tic_bank.sdc)
+
+# The top's SDC is one file a mode.
+handoff-top:
+	$(call handoff_views,tic_icache,$(TOP_RESULTS),$(HANDOFF)/frozen/tic_icache,$(HANDOFF)/frozen/tic_bank/tic_bank_CORNER.lib,$(ROOT)/constraints/tic_icache_func.sdc,$(ROOT)/constraints/tic_icache_MODE.sdc)
 
 # Setup repair stops at the worst 5% of the violating endpoints, because the
 # rest wait for the RTL. Hold is repaired in full.
