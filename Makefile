@@ -63,3 +63,4 @@ clean:
 
 include tests/checks.mk
 include tests/timing.mk
+include eco/eco.mk

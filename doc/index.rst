@@ -37,3 +37,6 @@ Documents
      - testbench runs, reference model, protocol models and sign-off checks
    * - `Integration notes <integration.html>`__
      - what the chip must provide, the views handed over and the pin order
+   * - `Snoop drop ECO <eco.html>`__
+     - the late ECO of the bank: the rule, its cases, the RTL change, the
+       models and what was checked

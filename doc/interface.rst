@@ -571,3 +571,123 @@ Corner cases
   and is then invalidated by it. Either outcome leaves no data older than the
   snoop.
 
+ECO design: snoop drops buffered fills
+--------------------------------------
+
+This section holds for the ECO design only, the bank after the late ECO. The
+sections above describe the frozen design and stay as they are. Where the two
+differ, the rules below replace those of the sections Invalidate, Marks,
+Ordering and Corner cases for the ECO design. Ports, encodings, credits, reset
+and every other operation are unchanged. The bank's side of the change is
+described in the `snoop drop ECO <eco.html>`__.
+
+Invalidate (ECO)
+~~~~~~~~~~~~~~~~
+
+When an invalidate reaches its bank, every buffered fill of its physical line
+gets the drop mark. A buffered fill is a fill-buffer entry that has taken at
+least one beat. The invalidate then looks up the reverse set and invalidates
+the matching entry and its virtual line as in the frozen design, without
+waiting for any fill. An entry that has no beat yet has no physical address.
+It is not marked, and its fill is written normally.
+
+The acknowledge status is 1 (hit) when a cached line was invalidated and 0
+(miss) otherwise. A dropped fill is not a cached line and does not count.
+
+An invalidate with no packet ahead of it is acknowledged at edge 6, or at
+edge 7 or 8 when a fill write holds the bank's reverse-tag macros. No fill
+write starts in the bank on the edge at which an invalidate reaches it.
+
+A dropped fill is never written, whatever its ``fill_global`` and
+``fill_error``. The cache takes its remaining beat, returns a fill credit 2
+cycles after each beat as for any beat, and releases the entry once both
+beats are in. The id is then free for a new miss request. L2 sends both beats
+of every miss, as before, and sees no other change.
+
+.. list-table:: Invalidate accepted at edge 0 with no packet ahead, against a fill of its line
+   :header-rows: 1
+   :widths: 36 64
+
+   * - beats of the fill at the pins
+     - outcome
+   * - first beat at edge 0 or earlier, last beat at edge -3 or later
+     - Dropped. No valid line of the fill exists at any time.
+   * - last beat at edge -4 or earlier
+     - Written before the invalidate reaches the bank, or dropped if it was
+       still waiting for the bank. When written, the invalidate removes it and
+       answers hit. No line of the fill remains after the acknowledge.
+   * - first beat at edge 1 or later
+     - Not dropped and not waited for. The fill may be written before the
+       probe, which then invalidates it and answers hit, or after it.
+
+An invalidate with packets ahead of it reaches its bank later, and it drops
+every fill of its line that has a beat in the bank by then, also one whose
+first beat reached the pins after the invalidate.
+
+A fetch of the line and ASID of a dropped fill answers retry while the marked
+entry waits for its last beat. Once the entry is released, a fetch misses,
+allocates an entry and sends a new miss request, or answers retry for the
+usual reasons. With no packet ahead this gives:
+
+- a fetch accepted before the invalidate answers miss or retry;
+- a fetch accepted at edge 0 or later and before the last beat answers retry;
+- a fetch accepted at edge 1 or later, and no earlier than the last beat,
+  finds no entry and answers miss with a new miss request, or retry.
+
+Marks (ECO)
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mark
+     - set by
+     - when the fill completes
+   * - sweep
+     - a sweep of the entry's ASID
+     - written only if ``fill_global`` is 1
+   * - drop
+     - invalidate all, or an invalidate of the entry's physical line once the
+       entry holds a beat
+     - never written
+
+An entry that carries both marks is never written. A mark set in the last
+cycle of a fill write still stops it.
+
+Ordering (ECO)
+~~~~~~~~~~~~~~
+
+These rows replace the frozen design's rows of the same requests. The other
+rows of the Ordering table hold unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - requests that meet
+     - outcome
+   * - fill and snoop of one physical line
+     - A fill that holds a beat when the snoop reaches its bank is dropped and
+       never written, unless it has already been written, in which case the
+       snoop invalidates it. With no packet ahead, the snoop reaches the bank
+       with the beats of its own cycle. A fill whose first beat comes later is
+       not dropped, and may be written before the probe or after it. The snoop
+       waits for no fill.
+   * - fetch and a dropped fill
+     - Retry while the marked entry is held, then miss with a new miss
+       request.
+   * - injection and fill of one physical line
+     - As in the frozen design: the injection waits until every fill of the
+       line that held a beat on its arrival has been released.
+
+Corner cases (ECO)
+~~~~~~~~~~~~~~~~~~
+
+- A fill whose first beat reaches the pins after a snoop of its line, while
+  that snoop still waits in the queue, is dropped if the beat is in the bank
+  when the snoop reaches it. Otherwise it may be written before the snoop
+  probes and is then invalidated by it, or after.
+- A snoop of a line whose entry already carries the sweep mark drops it too,
+  so a global fill that the sweep would have let through is not written.
+- Two synonym fills of one physical line are in the same bank, and a snoop
+  drops both when both hold a beat.

@@ -1,0 +1,453 @@
+Snoop drop ECO
+==============
+
+After first sign-off the architects changed one rule of the bank. In the
+frozen design an invalidate that matches a buffered fill of its physical line
+waits until the fill has been written or released, and then invalidates the
+line. In the ECO design the invalidate gives every matching fill-buffer entry
+the drop mark and goes on to the reverse-tag macros at once. A dropped fill is
+never written, whether its page is global or not.
+
+The change stays inside ``tic_bank``. The top, the ports, the outline, the
+pins and the macro placement are those of the frozen design. The frozen RTL,
+testbench and models stay as they are, so that ``make`` still rebuilds the
+signed-off database. The ECO lives as patches in ``eco/``, which
+``make eco-sources`` applies to a copy of ``rtl/``, ``tb/``, ``model/`` and
+``tests/`` in ``build/eco/src``. What is seen at the pins is specified in the
+`interface specification <interface.html>`__, section "ECO design: snoop drops
+buffered fills".
+
+The drop mark already existed for invalidate-all, and the frozen
+specification (section "ECO readiness") kept the match of a probe against the
+fill buffer in ``tic_fill_match`` so that this change would stay local.
+
+Invalidate in the bank
+----------------------
+
+An invalidate with no packet ahead reaches the probe register at edge 2. In
+the next cycle, the match cycle, ``tic_fill_match`` compares its physical line
+with every entry that holds at least one beat, as the frozen design did to
+build its wait set.
+Every entry that matches gets the drop mark at edge 3. The probe reads the
+reverse macros in the same cycle unless a fill write holds them, compares at
+edge 4 and sets its done register, and the acknowledge leaves at edge 6.
+
+The drop mark does what it did for invalidate-all:
+
+- An entry whose mark forbids the write never starts a fill write. It is
+  released in the cycle after both beats are in, without taking the bank.
+- A fill that is already writing checks its marks again in its third cycle,
+  with the marks of that cycle included, and does not set its valid bits,
+  pointers or pseudo-LRU state. The commit is therefore the point of no return.
+  A mark set in any cycle up to and including the third write cycle stops the
+  fill.
+- A marked entry never satisfies a lookup, so a lookup of its line and ASID
+  answers retry while the entry is held.
+
+The reverse read still follows the drop, because the line can also be cached
+already, for example under a synonym or from a fill that was written before
+the invalidate arrived. The bank pipeline model shows that an acknowledge
+taken from the fill-buffer match alone leaves such a synonym valid
+(``bank_eco_acknowledge``).
+
+Cases
+~~~~~
+
+The table covers an invalidate of physical line P against every state in
+which a fill-buffer entry of P can be when the invalidate is in its match
+cycle.
+
+.. list-table:: Invalidate against the fill buffer (ECO design)
+   :header-rows: 1
+   :widths: 34 66
+
+   * - case
+     - outcome
+   * - entry allocated, no beat yet (its miss request sent or still queued)
+     - No physical address is known, so there is no match and no mark. The
+       fill is written normally when its beats arrive. L2 must already send
+       data no older than every earlier snoop of the line.
+   * - entry with its first beat
+     - Drop mark. The second beat is taken when it comes, and the entry is
+       released in the cycle after it, unwritten.
+   * - last beat taken at the edge that ends the match cycle
+     - The entry held its first beat, so it matches. The beat and the mark are
+       taken at the same edge, and the entry is released one cycle later,
+       unwritten.
+   * - first beat taken at the edge that ends the match cycle
+     - No match, since the entry had no beat in the match cycle. The fill is
+       written later as usual.
+   * - both beats in, waiting for the bank
+     - Drop mark. No fill write can start in the match cycle, because the
+       probe is neither idle nor waiting, so the entry is released at edge 4
+       without taking the bank. Its victims stay valid.
+   * - writing, in its second cycle (it started on the edge before the
+       invalidate arrived; none starts on the edge of its arrival)
+     - The write runs its three cycles and evicts its virtual and reverse
+       victims, but the last mark check stops the commit. The new tag and data
+       are left in an invalid way, and the entry is released at the end of the
+       third cycle. The probe reads the reverse macros after the write.
+   * - writing, in its third cycle
+     - The same-cycle mark reaches the last check, and the valid bits are not
+       set. The probe reads the reverse macros in the next cycle.
+   * - committed before the match cycle
+     - The entry was released at the commit edge and does not match. The
+       probe finds the line in the reverse set, invalidates it with its
+       virtual line and answers hit.
+   * - several entries of P (synonyms under other virtual addresses or
+       ASIDs)
+     - All entries of P that hold a beat are marked in the same cycle. All are
+       in the same bank, since the bank is chosen by address bits 8:6.
+   * - global or non-global fill
+     - The same. The drop mark forbids the write whatever ``fill_global`` is.
+   * - fill ending in error
+     - The same. Its error code is never stored.
+   * - entry that already has a sweep mark
+     - It also gets the drop mark and is not written, even if its page is
+       global.
+   * - entry that already has a drop mark
+     - No change.
+   * - invalidate behind other packets in the snoop queue
+     - The match is made when the invalidate reaches the bank. An entry whose
+       first beat reached the pins after the invalidate but is in the bank by
+       then is dropped as well. Its data would have been newer, and the cost
+       is a refill.
+
+The acknowledge status reports the reverse-tag lookup only: 1 (hit) when a
+cached line was invalidated, 0 (miss) otherwise. A dropped fill is not a
+cached line and does not count.
+
+Injection, sweep and invalidate-all are unchanged. An injection still waits
+for the buffered fills of its line before it reads the reverse macros, as in
+the frozen design, since dropping fills is no part of an error injection.
+
+The dropped entry
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - item
+     - rule
+   * - later beats
+     - Taken into the entry like any beat and then discarded with the entry.
+   * - fill credit
+     - Returned 2 cycles after each beat is taken at the port, as for every
+       beat. The drop does not change the credit count.
+   * - miss id
+     - Freed when the entry is released, one cycle after its last beat is in
+       the bank, or at the end of the write that the mark stopped. A later
+       miss may then reuse the id. L2 has sent both beats by then, so an id is
+       still never reused while L2 may send a beat for it, and L2 sees no
+       change.
+   * - the fetch that allocated it
+     - It was answered miss at allocation. Its replays answer retry while the
+       marked entry is held. Once the entry is released, a replay misses in
+       the tags and the buffer, allocates an entry and answers miss, and a new
+       miss request is sent. It answers retry instead for the usual reasons
+       (no free entry, a fill write, a sweep scan or an injection).
+
+Acknowledge latency
+~~~~~~~~~~~~~~~~~~~
+
+"At once" means that nothing in the fill buffer delays the acknowledge. The
+invalidate still shares the one-port reverse macros with fill writes, and a
+write holds them for its three cycles.
+
+In the frozen design a fill could start at the edge at which the probe
+register was loaded, which put all three write cycles ahead of the reverse
+read and the acknowledge at edge 9. The ECO design starts no fill on the edge
+that takes a probe. At most two cycles of a write that started at edge 0 or 1
+then remain ahead of the reverse read, and the acknowledge leaves at edge 6
+without a fill write, or at edge 7 or 8 behind one, within the
+specification's 8 cycles. The rule costs a fill at most one cycle when it
+meets a probe, and it also applies to sweeps, invalidate-all and injections,
+none of which it slows.
+
+.. list-table:: Invalidate with no packet ahead
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - edge
+     - without a fill write
+     - behind a fill write that started at edge 1
+   * - 2
+     - probe register; no fill starts
+     - probe register; the write reads its reverse set (cycle 1)
+   * - 3
+     - drop marks, reverse macros read
+     - drop marks; virtual tag and data half 0 written (cycle 2)
+   * - 4
+     - compare, done register
+     - end of cycle 3; a dropped fill is released without its commit
+   * - 5
+     - done at the west end of the spine
+     - reverse macros read
+   * - 6
+     - ``snoop_ack`` port flops
+     - compare, done register
+   * - 7
+     -
+     - done at the west end of the spine
+   * - 8
+     -
+     - ``snoop_ack`` port flops
+
+RTL change
+----------
+
+No register is added. The drop marks that exist in every entry are now also
+set by an invalidate, and the wait register of ``tic_fill_match`` is loaded
+for injections only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - module
+     - change
+   * - ``tic_fill_match``
+     - New input ``probe_drop`` and output ``drop`` (one bit for each entry).
+       ``drop`` is the match of each entry gated by ``probe_drop``. The wait
+       register and ``probe_wait`` are masked by ``probe_drop``, so an
+       invalidate never waits.
+   * - ``tic_bank_probe``
+     - New output ``probe_drop``, asserted in the first cycle of a probe that
+       goes to the reverse read and is not an injection. ``fill_allowed`` is
+       low while ``probe_valid`` is high.
+   * - ``tic_fill_buffer``
+     - ``drop`` becomes one bit for each entry. ``tic_fill_entry`` is
+       unchanged.
+   * - ``tic_bank``
+     - The entries' drop input is ``entry_drop`` from ``tic_fill_match`` ORed
+       with the invalidate-all drop of every entry. Wiring of
+       ``probe_drop``.
+   * - ``tic_fill_write``, ``tic_bank_lookup`` and the rest
+     - Unchanged. The fill sequencer already checks ``drop_mark_next`` at its
+       commit and releases marked entries without the bank.
+
+The new combinational path runs from the buffered physical address through
+the match, the drop and ``drop_mark_next`` into the commit and the valid,
+pointer and pseudo-LRU registers of the bank state. The other new load is
+``probe_valid`` into the start of the fill sequencer, behind the probe input's
+562 ps input delay.
+
+Size and timing
+~~~~~~~~~~~~~~~
+
+We synthesized both RTLs with the bank flow's synthesis (flat, slang front
+end, ABC at 937 ps) and, to see where the change lands, once more with the
+hierarchy kept (yosys ``synth``, ``dfflibmap`` and ``abc -D 937`` on the RVT SS
+libraries).
+
+.. list-table:: Cells after synthesis (estimates, no placement)
+   :header-rows: 1
+
+   * - run
+     - frozen
+     - ECO
+     - change
+   * - bank flow synthesis, flat (cells with the 16 macros)
+     - 17,390
+     - 17,743
+     - +353
+   * - flip-flops in it
+     - 3,042
+     - 3,042
+     - 0
+   * - hierarchy kept, whole bank
+     - 14,472
+     - 14,505
+     - +33
+   * - of which ``tic_fill_match``
+     - 141
+     - 163
+     - +22
+   * - of which ``tic_bank_probe``
+     - 300
+     - 301
+     - +1
+   * - of which the glue in ``tic_bank``
+     - 1,253
+     - 1,263
+     - +10
+
+The logic of the change is about 35 cells, under 0.2% of the bank's 20,091
+placed cells. The flat run grows by 353 cells (2.0%) because ABC maps the
+whole flattened bank afresh, which moves cells that the change does not touch.
+A re-synthesized bank would therefore change far more instances than the
+change needs, and would come near the 3% limit (about 600 instances) before
+placement and hold repair. The ECO is to be put into the frozen netlist as a
+netlist change of a few dozen cells.
+
+OpenSTA on the two synthesized netlists at SS, without wires, with the bank's
+constraints, met setup in both. The new path from the buffered physical
+address to the bank state arrives at 515 ps against 900 ps required (385 ps
+slack), and the path from ``probe_valid`` into the fill sequencer at 713 ps,
+which includes the 562 ps input delay, against 900 ps (187 ps slack). These
+figures have no wire delay and are estimates until the ECO database is timed
+with extracted parasitics.
+
+Models
+------
+
+Reference model
+~~~~~~~~~~~~~~~
+
+``eco/snoop_drop_model.patch`` changes ``model/tic_model.py`` to the ECO rule
+and keeps everything else:
+
+- An invalidate drops the entries of its line that hold a beat when it is
+  accepted. With a packet ahead of it, entries whose first beat comes before
+  its acknowledge may be dropped too. It now takes part in the marks, like a
+  sweep or an invalidate-all, for lookups and for the fills that it stops.
+- A dropped fill is never written. A fill that completed earlier may have been
+  written before the invalidate reached the bank, and it is then removed by the
+  acknowledge.
+- The acknowledge no longer waits for any fill. An invalidate with no packet
+  ahead must be acknowledged at edge 6 when no fill write can be in the way
+  (as before) and by edge 8 in every case.
+- A dropped entry that was complete at the acknowledge counts as released
+  from 3 cycles after its last beat, or from the acknowledge if that is later.
+
+The patch also updates the model's tests: the simple cycle model in
+``tests/test_tic_model.py`` drops instead of waiting and releases marked entries
+without the bank, the waiting cases are replaced by ECO cases (drop with the
+first beat, the status of a dropped fill, retry until the last beat, no drop
+of a later first beat, the bound of edge 8, two synonyms), and the good trace
+case ``good_snoop_waits_for_fill`` becomes ``good_snoop_drops_fill``, with a
+new bad case ``bad_hit_on_dropped_fill``. All 161 tests pass on the patched
+model.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+Both Murphi models already ran with the ECO switch (``ECO=true``): the
+message model drops the buffered entries and clears the line in one step, and
+the bank pipeline model marks the matching entries in the match cycle and
+probes without a wait. The patch adds what the RTL decided:
+
+- In the bank pipeline model, under the ECO, no fill starts on the edge that
+  takes a probe (``ECO_NO_START_ON_PROBE``), and an invalidate that is held in
+  its match cycle for more than one cycle stops the run with "invalidate held
+  by a fill that started with it". With the switch off, rumur must find that
+  error (target ``bank_eco_start_on_probe``).
+- The message model runs once more under the ECO with L2 holding a second
+  beat until no acknowledge is outstanding (``messages_eco_beat_held``). In the
+  frozen design this deadlocks (``message_beat_held``). Under the ECO it must
+  pass, since no snoop waits for a beat. L2 keeps the rule anyway, so that it
+  serves both designs.
+
+The runs below come from ``make -C model all counterexamples`` on the patched
+copy with three threads, on a shared machine.
+
+.. list-table:: Protocol model runs on the patched models
+   :header-rows: 1
+
+   * - run
+     - states
+     - run time
+   * - ``messages``
+     - 1,615,585
+     - 29 s
+   * - ``messages_eco``
+     - 1,622,389
+     - 28 s
+   * - ``messages_eco_beat_held``
+     - 265,621
+     - 5 s
+   * - ``bank_pipeline``
+     - 14,898,795
+     - 190 s
+   * - ``bank_pipeline_eco``
+     - 16,808,324
+     - 189 s
+
+Every run stays under the five-minute limit. ``make -C model all`` took 8.5
+minutes with generation and compilation, and the 13 counterexample targets
+3 minutes more. All 13 found their expected counterexample, the new
+``bank_eco_start_on_probe`` in 7 steps: the last beat of a fill completes its
+entry, the fill starts on the edge that brings an invalidate of P0, and the
+invalidate is held in its match cycle through two write cycles.
+
+Results
+-------
+
+Everything below ran on scratch copies of the patched sources. The bench was
+built with Verilator (``--binary --timing``) as the sign-off builds it, but
+outside the sign-off command, with a behavioural clock gate and lock-up latch
+and the kit's fakeram models with their write made a plain write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - check
+     - result
+   * - patches applied with ``patch -p1 --forward --batch --fuzz=0`` to the
+       frozen sources, by ``make eco-sources``
+     - applied; a patch with a changed context line fails the target
+   * - Verilator lint (``--lint-only -Wall``) of the bank file list, with
+       ``FILL_ENTRIES`` 1, 2 and 3
+     - clean, apart from the unused package parameters that the frozen RTL
+       also shows
+   * - existing testbench, 12 runs, on the patched RTL
+     - 10 pass; ``snoop`` and ``models`` fail on 19 checks whose expectation
+       is the frozen rule (below)
+   * - the 12 runs with ``+trace`` through the patched reference model
+     - all 12 pass
+   * - frozen RTL traces through the patched model, and ECO traces through the
+       frozen model
+     - both fail on their first invalidate of a buffered fill, so the checker
+       tells the two rules apart
+   * - ``tests/test_tic_model.py`` on the patched model
+     - 161 pass
+   * - ``make -C model all`` and ``counterexamples`` on the patched models
+     - all five runs pass within the limit, and all 13 counterexamples are
+       found (see Protocol models)
+
+.. list-table:: Bench checks that fail on the ECO RTL because the rule changed
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - run
+     - step
+     - expectation of the frozen rule
+   * - ``snoop``
+     - snoop after a buffered fill; snoop with the first beat; two synonym
+       fills then a snoop (twice); snoop of an error fill
+     - acknowledge hit after the fill is written, and no acknowledge before
+       the second beat
+   * - ``snoop``
+     - fill after a queued snoop
+     - the fill whose first beat follows a queued invalidate is written and
+       hits; under the ECO it may be dropped and misses
+   * - ``snoop``
+     - acknowledge order behind a waiting snoop
+     - the invalidate waits for its fill, and it answers hit
+   * - ``models``
+     - fill and snoop of one line in one cycle; snoop with the second beat;
+       ``bank_no_bypass`` (both beat orders); ``message_early_data`` (two
+       steps)
+     - acknowledge hit, or a hit on the written line afterwards
+   * - ``models``
+     - ``bank_later_fills``; ``bank_wake_on_write``
+     - the acknowledge waits for the entries found on arrival
+
+No other check failed, and no stale hit was reported in any run. The ten
+runs that print ``FIGURE snoop_latency_cycles`` give 6.
+
+Not run: the sign-off command on the ECO, which has no configuration yet,
+coverage and mutants of the patched RTL, the netlist simulations, the
+four-state reset simulation, and any placement, routing or timing with
+parasitics of the ECO.
+
+ECO bench cases should cover each row of the case table above, the fetch
+answers around a dropped entry, and the acknowledge at edge 7 and 8 behind a
+fill write that starts two edges and one edge before the invalidate reaches
+the bank. The last is the ``bank_eco_start_on_probe`` case: a fill whose last
+beat reaches the pins one cycle before an invalidate of another line of its
+bank would, without the rule, start on the edge at which the invalidate
+reaches the bank and push its acknowledge to edge 9. With the rule, that fill
+starts after the probe and the acknowledge leaves at edge 6.

@@ -1,0 +1,528 @@
+diff --git a/model/Makefile b/model/Makefile
+index 44c53a6..4a99ef2 100644
+--- a/model/Makefile
++++ b/model/Makefile
+@@ -11,11 +11,13 @@ BUILD := $(abspath $(CURDIR)/../build/model)
+ 
+ # MODELS THAT MUST PASS
+ 
+-PASS := messages messages_eco bank_pipeline bank_pipeline_eco
++PASS := messages messages_eco messages_eco_beat_held bank_pipeline bank_pipeline_eco
+ 
+ messages_SOURCE := messages.m
+ messages_eco_SOURCE := messages.m
+ messages_eco_SET := ECO=true
++messages_eco_beat_held_SOURCE := messages.m
++messages_eco_beat_held_SET := ECO=true BEAT_INDEPENDENT_OF_ACK=false
+ bank_pipeline_SOURCE := bank_pipeline.m
+ bank_pipeline_eco_SOURCE := bank_pipeline.m
+ bank_pipeline_eco_SET := ECO=true
+@@ -26,8 +28,8 @@ all: $(PASS:%=$(BUILD)/%.pass)
+ 
+ FAIL := message_beat_held message_early_data message_snoop_passes_fill \
+         bank_reverse_port bank_one_reverse_victim bank_drop_same_cycle \
+-        bank_freed_victim bank_later_fills bank_eco_acknowledge bank_no_bypass \
+-        bank_no_mark_check bank_wake_on_write
++        bank_freed_victim bank_later_fills bank_eco_acknowledge bank_eco_start_on_probe \
++        bank_no_bypass bank_no_mark_check bank_wake_on_write
+ 
+ message_beat_held_SOURCE := messages.m
+ message_beat_held_SET := BEAT_INDEPENDENT_OF_ACK=false
+@@ -65,6 +67,10 @@ bank_eco_acknowledge_SOURCE := bank_pipeline.m
+ bank_eco_acknowledge_SET := ECO=true ECO_PROBES_REVERSE=false
+ bank_eco_acknowledge_EXPECT := no stale line after an acknowledge
+ 
++bank_eco_start_on_probe_SOURCE := bank_pipeline.m
++bank_eco_start_on_probe_SET := ECO=true ECO_NO_START_ON_PROBE=false
++bank_eco_start_on_probe_EXPECT := invalidate held by a fill that started with it
++
+ bank_no_bypass_SOURCE := bank_pipeline.m
+ bank_no_bypass_SET := PROBE_MATCHES_BEAT_REGISTER=false
+ bank_no_bypass_EXPECT := no stale line after an acknowledge
+diff --git a/model/bank_pipeline.m b/model/bank_pipeline.m
+index 5bb0aeb..3f5d987 100644
+--- a/model/bank_pipeline.m
++++ b/model/bank_pipeline.m
+@@ -10,6 +10,7 @@ const
+   LAST_STAMP : 2;                     -- probes in one run
+ 
+   ECO : false;                        -- snoop drops matching fills, no wait
++  ECO_NO_START_ON_PROBE : true;       -- ECO: no fill starts on the edge of a probe
+ 
+   -- decisions that the specification leaves open
+   FILL_SEES_MARK_OF_SAME_CYCLE : true; -- last mark check sees a mark set now
+@@ -96,6 +97,7 @@ type
+     asid : Asid;                      -- sweep
+     stamp : Stamp;
+     matched : boolean;                -- wait set taken
++    held : 0..1;                      -- ECO invalidate: cycles held in the match stage
+     waitFor : array [Entry] of boolean;
+     laterFills : 0..ENTRIES + 1;      -- fills that arrived during the wait
+     hit : array [RWay] of boolean;
+@@ -368,7 +370,7 @@ begin
+   -- DECISIONS
+   now := bank;
+   probeAdvances := probeGoesToRead();
+-  fillStarts := fillMayStart();
++  fillStarts := fillMayStart() & !(ECO & ECO_NO_START_ON_PROBE & probeIn != 0);
+   probeDone := false;
+   wroteEntry := false;
+   for i : Entry do
+@@ -407,6 +409,9 @@ begin
+       case 1, 2:
+         bank.probe.op := INVALIDATE;
+         bank.probe.line := probeIn - 1;
++        if ECO then
++          bank.probe.held := 0;
++        end;
+       case 3:
+         bank.probe.op := SWEEP;
+         bank.probe.asid := 0;
+@@ -445,6 +450,12 @@ begin
+         probeDone := true;
+       elsif probeAdvances then
+         bank.probe.stage := PROBE_READ;
++      elsif ECO then
++        -- at most one write cycle of a fill that started before the probe
++        if now.probe.held = 1 then
++          error "invalidate held by a fill that started with it";
++        end;
++        bank.probe.held := 1;
+       end;
+ 
+     case SWEEP:
+@@ -681,7 +692,8 @@ begin
+   end;
+ 
+   -- A full entry starts its write once the last one has finished, while the
+-  -- probe sequencer is idle or waits for its wait set.
++  -- probe sequencer is idle or waits for its wait set. Under the ECO it does not
++  -- start on the edge that takes a probe.
+   if fillStarts then
+     started := false;
+     for i : Entry do
+diff --git a/model/tic_model.py b/model/tic_model.py
+index dce5ce4..97b9083 100644
+--- a/model/tic_model.py
++++ b/model/tic_model.py
+@@ -46,6 +46,8 @@ CODE_CORRUPT = 2
+ # TIMING AND SIZES
+ FETCH_LATENCY = 7
+ INVALIDATE_LATENCY = 6
++INVALIDATE_LIMIT = 8
++DROP_RELEASE = 3
+ SWEEP_LIMIT = 40
+ PARITY_CLEAR_LIMIT = 4
+ FILL_CREDIT_DELAY = 2
+@@ -193,7 +195,7 @@ class Packet:
+     tag_check: bool
+     data_check: bool
+     acknowledged: float = FOREVER
+-    waits: list = field(default_factory=list)
++    drops: list = field(default_factory=list)
+     saved: list = field(default_factory=list)
+     setting: list | None = None
+ 
+@@ -365,6 +367,8 @@ class IcacheModel:
+         for packet in self.packets:
+             if packet.op == INVALIDATE and packet.accepted + INVALIDATE_LATENCY < cycle and self.uncontended(packet):
+                 raise Violation(f"{packet.describe()} waited for nothing and was not acknowledged at edge 6")
++            if packet.op == INVALIDATE and not packet.ahead and packet.accepted + INVALIDATE_LIMIT < cycle:
++                raise Violation(f"{packet.describe()} had no packet ahead and was not acknowledged by edge 8")
+             if packet.op == SWEEP and not packet.ahead and packet.accepted + SWEEP_LIMIT < cycle:
+                 raise Violation(f"{packet.describe()} not acknowledged within {SWEEP_LIMIT} cycles")
+         for entry, deadline in self.unjustified:
+@@ -521,10 +525,13 @@ class IcacheModel:
+                 continue
+             if packet.op == SWEEP and packet.asid != entry.asid:
+                 continue
+-            if entry.allocated_after < packet.acknowledged and entry.released_by > packet.accepted:
++            if packet.op == INVALIDATE and not self.marked_by(entry, packet):
++                continue
++            earliest, latest = self.exposure(entry, packet)
++            if earliest < packet.acknowledged and entry.released_by > packet.accepted:
+                 possible = True
+             still_allocated = entry.last_beat is None or entry.last_beat >= packet.accepted
+-            if packet.acknowledged <= start and entry.allocated_by <= packet.accepted and still_allocated:
++            if packet.acknowledged <= start and latest <= packet.accepted and still_allocated:
+                 definite = True
+         return possible, definite
+ 
+@@ -533,20 +540,35 @@ class IcacheModel:
+         for packet in self.marking:
+             if not self.marked_by(entry, packet):
+                 continue
+-            if entry.allocated_after >= packet.acknowledged:
++            earliest, latest = self.exposure(entry, packet)
++            if earliest >= packet.acknowledged:
+                 continue
+-            if entry.allocated_by <= packet.accepted and (packet.acknowledged < FOREVER or not packet.ahead):
++            if latest <= packet.accepted and (packet.acknowledged < FOREVER or not packet.ahead):
+                 return NO
+             outcome = MAYBE
+         return outcome
+ 
+     def marked_by(self, entry, packet):
++        # With no packet ahead, an invalidate reaches the bank with the beats of its own
++        # cycle, and a fill whose first beat comes later is not dropped.
++        if packet.op == INVALIDATE:
++            if entry.first_beat is None or entry.pline != packet.line:
++                return False
++            return entry.first_beat <= packet.accepted or packet.ahead > 0
+         return packet.op == INVALIDATE_ALL or (packet.asid == entry.asid and not entry.global_page)
+ 
++    def exposure(self, entry, packet):
++        # An invalidate finds only entries that hold a beat, a sweep or invalidate-all every
++        # allocated entry. The pair is the earliest and latest cycle from which the entry is there.
++        if packet.op == INVALIDATE:
++            return entry.first_beat, entry.first_beat
++        return entry.allocated_after, entry.allocated_by
++
+     def stop_fills(self, packet, cycle):
+         # A fill whose last beat came by this cycle may still wait for the bank, and the mark
+         # then keeps it from being written. With no packet ahead, the mark reaches the bank
+-        # with a last beat of this cycle, before the fill can set its valid bit.
++        # with a last beat of this cycle, before the fill can set its valid bit. An invalidate
++        # marks the fills of its line that hold a beat.
+         for entry in self.entries.values():
+             line = entry.line
+             if line is None or line.write != YES or line.written_by <= cycle or entry.released_by <= cycle:
+@@ -672,7 +694,7 @@ class IcacheModel:
+             unmarked = True
+             earliest = min((other.accepted for other in self.misses[fetch.key]), default=-FOREVER)
+             for packet in self.marking:
+-                if packet.op == SWEEP and packet.asid != fetch.asid:
++                if packet.op == INVALIDATE or (packet.op == SWEEP and packet.asid != fetch.asid):
+                     continue
+                 if packet.accepted < end and packet.acknowledged > earliest:
+                     blocked = True
+@@ -883,9 +905,11 @@ class IcacheModel:
+         tag_check, data_check = self.configuration[-1][2:]
+         packet = Packet(op, addr, cycle, len(self.packets), tag_check, data_check)
+         if op == INVALIDATE:
+-            packet.waits = [entry for entry in self.bank_entries[packet.line & 7]
++            packet.drops = [entry for entry in self.bank_entries[packet.line & 7]
+                             if entry.first_beat is not None and entry.pline == packet.line
+                             and entry.released_by > cycle]
++            self.marking.append(packet)
++            self.stop_fills(packet, cycle)
+             for line in self.reverse_sets[packet.reverse_set]:
+                 if line.pline == packet.line or line.reverse_error[0] < FOREVER:
+                     line.remove(packet, cycle)
+@@ -939,7 +963,7 @@ class IcacheModel:
+                     line.remove(other, cycle)
+ 
+     def uncontended(self, packet):
+-        if packet.ahead or packet.waits:
++        if packet.ahead:
+             return False
+         start = packet.accepted
+         for entry in self.bank_entries[packet.line & 7]:
+@@ -960,6 +984,9 @@ class IcacheModel:
+             if latency > INVALIDATE_LATENCY and self.uncontended(packet):
+                 raise Violation(f"{packet.describe()} waited for nothing and was acknowledged after {latency} "
+                                 "cycles instead of 6")
++            if latency > INVALIDATE_LIMIT and not packet.ahead:
++                raise Violation(f"{packet.describe()} had no packet ahead and was acknowledged after {latency} "
++                                "cycles; the limit is 8")
+         if packet.op == SWEEP and not packet.ahead and latency > SWEEP_LIMIT:
+             raise Violation(f"{packet.describe()} acknowledged after {latency} cycles; the limit is {SWEEP_LIMIT}")
+         allowed = self.snoop_outcomes(packet, cycle)
+@@ -981,18 +1008,13 @@ class IcacheModel:
+ 
+     def invalidate_outcomes(self, packet, end):
+         start = packet.accepted
+-        for entry in packet.waits:
+-            if entry.last_beat is None or entry.last_beat >= end:
+-                raise Violation(
+-                    f"{packet.describe()} acknowledged at cycle {end} before the fill of id {entry.ident:#x}, "
+-                    f"whose first beat came at cycle {entry.first_beat}, was released")
+         possible = definite = False
+         for line in self.reverse_sets[packet.reverse_set]:
+             if packet not in line.removals or not self.possibly_valid(line, start, end):
+                 continue
+             possible = True
+             if line.pline == packet.line:
+-                written = line.written_by <= start or (line.entry in packet.waits and line.write == YES)
++                written = line.written_by <= start
+             else:
+                 written = line.written_by <= start and line.reverse_error[1] <= start
+             if written and line.gone_from(packet) >= end and not self.parity_exposed(line, end):
+@@ -1034,10 +1056,11 @@ class IcacheModel:
+             scope = [line for lines in self.virtual_sets.values() for line in lines]
+         lines = [line for line in scope if packet in line.removals]
+         if packet.op == INVALIDATE:
+-            for entry in packet.waits:
+-                entry.released_by = min(entry.released_by, end)
+-                if entry.line is not None and entry.line.write == YES:
+-                    self.set_written(entry.line, end)
++            # A dropped entry is released a few cycles after its last beat, or after the write
++            # that the mark stopped, which ends before the acknowledge.
++            for entry in packet.drops:
++                if entry.last_beat is not None:
++                    entry.released_by = min(entry.released_by, max(entry.last_beat + DROP_RELEASE, end))
+             candidates = [line for line in lines if self.possibly_valid(line, start, end)]
+             for line in lines:
+                 earlier = line.pline == packet.line and line.entry.first_beat <= start
+diff --git a/tests/cases/bad_hit_on_dropped_fill.trace b/tests/cases/bad_hit_on_dropped_fill.trace
+new file mode 100644
+index 0000000..ee73a01
+--- /dev/null
++++ b/tests/cases/bad_hit_on_dropped_fill.trace
+@@ -0,0 +1,12 @@
++# expect: accepted at cycle 40 answered hit
++TRACE 0 RESET 1
++TRACE 4 RESET 0
++TRACE 10 FREQ 0000001000 0001
++TRACE 13 MISS 000000040 0001 00
++TRACE 17 FRSP 1 0
++TRACE 20 FILL 00 0 00000abcd000 0 0 1111
++TRACE 21 FILL 00 1 00000abcd000 0 0 2222
++TRACE 21 SNOOP 0 00000abcd000
++TRACE 27 ACK 0
++TRACE 40 FREQ 0000001000 0001
++TRACE 47 FRSP 0 1111
+diff --git a/tests/cases/good_snoop_drops_fill.trace b/tests/cases/good_snoop_drops_fill.trace
+new file mode 100644
+index 0000000..20be1e3
+--- /dev/null
++++ b/tests/cases/good_snoop_drops_fill.trace
+@@ -0,0 +1,26 @@
++# the snoop meets the first beat in one cycle, drops the fill and is acknowledged at edge 6
++TRACE 0 RESET 1
++TRACE 4 RESET 0
++TRACE 6 CREDIT F
++TRACE 6 CREDIT S
++TRACE 7 CREDIT F
++TRACE 7 CREDIT S
++TRACE 8 CREDIT F
++TRACE 8 CREDIT S
++TRACE 9 CREDIT F
++TRACE 9 CREDIT S
++TRACE 10 FREQ 0000001000 0001
++TRACE 13 MISS 000000040 0001 00
++TRACE 17 FRSP 1 0
++TRACE 20 SNOOP 0 00000abcd000
++TRACE 20 FILL 00 0 00000abcd000 0 0 1111
++TRACE 21 CREDIT S
++TRACE 22 CREDIT F
++TRACE 23 FREQ 0000001000 0001
++TRACE 25 FILL 00 1 00000abcd000 0 0 2222
++TRACE 26 ACK 0
++TRACE 27 CREDIT F
++TRACE 30 FRSP 2 0
++TRACE 33 FREQ 0000001000 0001
++TRACE 36 MISS 000000040 0001 00
++TRACE 40 FRSP 1 0
+diff --git a/tests/cases/good_snoop_waits_for_fill.trace b/tests/cases/good_snoop_waits_for_fill.trace
+deleted file mode 100644
+index 50a1730..0000000
+--- a/tests/cases/good_snoop_waits_for_fill.trace
++++ /dev/null
+@@ -1,24 +0,0 @@
+-# the snoop meets the first beat in one cycle and waits for the fill
+-TRACE 0 RESET 1
+-TRACE 4 RESET 0
+-TRACE 6 CREDIT F
+-TRACE 6 CREDIT S
+-TRACE 7 CREDIT F
+-TRACE 7 CREDIT S
+-TRACE 8 CREDIT F
+-TRACE 8 CREDIT S
+-TRACE 9 CREDIT F
+-TRACE 9 CREDIT S
+-TRACE 10 FREQ 0000001000 0001
+-TRACE 13 MISS 000000040 0001 00
+-TRACE 17 FRSP 1 0
+-TRACE 20 SNOOP 0 00000abcd000
+-TRACE 20 FILL 00 0 00000abcd000 0 0 1111
+-TRACE 21 CREDIT S
+-TRACE 22 CREDIT F
+-TRACE 25 FILL 00 1 00000abcd000 0 0 2222
+-TRACE 27 CREDIT F
+-TRACE 33 ACK 1
+-TRACE 33 FREQ 0000001000 0001
+-TRACE 36 MISS 000000040 0001 00
+-TRACE 40 FRSP 1 0
+diff --git a/tests/test_tic_model.py b/tests/test_tic_model.py
+index 63aa301..c82542e 100644
+--- a/tests/test_tic_model.py
++++ b/tests/test_tic_model.py
+@@ -811,38 +811,93 @@ def test_invalidate_all_drops_an_outstanding_fill():
+ 
+ # ORDERING
+ 
+-def test_fill_before_the_snoop_is_waited_for():
++def test_fill_before_the_snoop_is_dropped():
+     trace = Trace()
+     trace.fetch(20, LINE_A, 1, 1)
+     trace.miss(24, LINE_A, 1, 0)
+     trace.beat(30, 0, 0, PAGE_A, block(10))
+-    trace.snoop(30, 0, physical(PAGE_A, LINE_A), 45, 1)
++    trace.snoop(30, 0, physical(PAGE_A, LINE_A), 36, 0)
+     trace.beat(40, 0, 1, PAGE_A, block(11))
+     trace.fetch(45, LINE_A, 1, 1)
+     trace.miss(49, LINE_A, 1, 0)
+     trace.check()
+ 
+ 
+-def test_snoop_acknowledged_before_a_waited_fill_is_rejected():
++def test_snoop_of_a_buffered_fill_waits_for_nothing():
+     trace = Trace()
+     trace.fetch(20, LINE_A, 1, 1)
+     trace.miss(24, LINE_A, 1, 0)
+     trace.beat(30, 0, 0, PAGE_A, block(10))
+-    trace.snoop(30, 0, physical(PAGE_A, LINE_A), 36, 0)
++    trace.snoop(30, 0, physical(PAGE_A, LINE_A), 45, 0)
+     trace.beat(40, 0, 1, PAGE_A, block(11))
+-    trace.rejects("before the fill of id 0x0")
++    trace.rejects("not acknowledged at edge 6")
++
++
++def test_dropped_fill_does_not_count_as_a_hit():
++    trace = Trace()
++    trace.fetch(20, LINE_A, 1, 1)
++    trace.miss(24, LINE_A, 1, 0)
++    trace.fill(30, 0, PAGE_A, 10)
++    trace.snoop(31, 0, physical(PAGE_A, LINE_A), 37, 1)
++    trace.rejects("allowed: miss")
+ 
+ 
+-def test_hit_after_a_snoop_that_waited_for_its_fill_is_rejected():
++def test_hit_on_a_dropped_fill_is_rejected():
+     trace = Trace()
+     trace.fetch(20, LINE_A, 1, 1)
+     trace.miss(24, LINE_A, 1, 0)
+     trace.fill(30, 0, PAGE_A, 10)
+-    trace.snoop(31, 0, physical(PAGE_A, LINE_A), 45, 1)
++    trace.snoop(31, 0, physical(PAGE_A, LINE_A), 37, 0)
+     trace.fetch(45, LINE_A, 1, 0, block(10))
+     trace.rejects("answered hit")
+ 
+ 
++def test_fetch_of_a_dropped_fill_retries_until_its_last_beat():
++    trace = Trace()
++    trace.fetch(20, LINE_A, 1, 1)
++    trace.miss(24, LINE_A, 1, 0)
++    trace.beat(30, 0, 0, PAGE_A, block(10))
++    trace.snoop(30, 0, physical(PAGE_A, LINE_A), 36, 0)
++    trace.fetch(37, LINE_A, 1, 2)
++    trace.beat(60, 0, 1, PAGE_A, block(11))
++    trace.check()
++
++
++def test_miss_on_a_held_dropped_fill_is_rejected():
++    trace = Trace()
++    trace.fetch(20, LINE_A, 1, 1)
++    trace.miss(24, LINE_A, 1, 0)
++    trace.beat(30, 0, 0, PAGE_A, block(10))
++    trace.snoop(30, 0, physical(PAGE_A, LINE_A), 36, 0)
++    trace.fetch(37, LINE_A, 1, 1)
++    trace.beat(60, 0, 1, PAGE_A, block(11))
++    trace.rejects("answered miss")
++
++
++def test_first_beat_after_an_idle_snoop_is_not_dropped():
++    trace = Trace()
++    trace.fetch(20, LINE_A, 1, 1)
++    trace.miss(24, LINE_A, 1, 0)
++    trace.snoop(30, 0, physical(PAGE_A, LINE_A), 36, 0)
++    trace.beat(31, 0, 0, PAGE_A, block(10))
++    trace.fetch(33, LINE_A, 1, 2)
++    trace.beat(40, 0, 1, PAGE_A, block(11))
++    trace.rejects("answered retry")
++
++
++@pytest.mark.parametrize("ack, passes", [(38, True), (39, False)])
++def test_invalidate_behind_a_fill_write_is_acknowledged_by_edge_eight(ack, passes):
++    trace = Trace()
++    trace.fetch(20, LINE_D, 1, 1)
++    trace.miss(24, LINE_D, 1, 0)
++    trace.fill(28, 0, PAGE_D, 10)
++    trace.snoop(30, 0, physical(PAGE_A, LINE_A), ack, 0)
++    if passes:
++        trace.check()
++    else:
++        trace.rejects("by edge 8")
++
++
+ def test_fill_after_the_snoop_is_written():
+     trace = Trace()
+     trace.fetch(20, LINE_A, 1, 1)
+@@ -853,7 +908,7 @@ def test_fill_after_the_snoop_is_written():
+     trace.check()
+ 
+ 
+-def test_synonym_fills_of_one_bank_are_both_waited_for():
++def test_synonym_fills_of_one_bank_are_both_dropped():
+     trace = Trace()
+     synonym = LINE_A | 0x2000
+     trace.fetch(20, LINE_A, 1, 1)
+@@ -862,9 +917,12 @@ def test_synonym_fills_of_one_bank_are_both_waited_for():
+     trace.miss(25, synonym, 2, 1)
+     trace.fill(30, 0, PAGE_A, 10)
+     trace.beat(32, 1, 0, PAGE_A, block(30))
+-    trace.snoop(33, 0, physical(PAGE_A, LINE_A), 40, 1)
++    trace.snoop(32, 0, physical(PAGE_A, LINE_A), 38, 0)
+     trace.beat(41, 1, 1, PAGE_A, block(31))
+-    trace.rejects("before the fill of id 0x1")
++    trace.fetch(45, synonym, 2, 1)
++    trace.miss(49, synonym, 2, 1)
++    trace.fetch(46, LINE_A, 1, 0, block(10))
++    trace.rejects("accepted at cycle 46 answered hit")
+ 
+ 
+ def test_injection_holds_its_bank():
+@@ -1247,6 +1305,7 @@ class SimpleCache:
+                 self.invalidate(victim)
+         for bank in range(8):
+             self.fill_write(bank, cycle)
++        self.release_marked()
+         self.serve_snoop(cycle)
+         for accepted, addr, asid in self.lookups.pop(cycle, []):
+             self.responses[accepted + 7] = self.lookup(cycle, addr, asid)
+@@ -1383,6 +1442,15 @@ class SimpleCache:
+         if self.ready_writes[bank] and cycle > self.scan_until and cycle > self.ready_writes[bank][0].ready:
+             self.writing[bank] = (self.ready_writes[bank].popleft(), cycle, None)
+ 
++    def release_marked(self):
++        # A full entry whose marks forbid the write leaves without taking the bank.
++        writing = [item[0] for item in self.writing.values()]
++        for entry in list(self.entries.values()):
++            killed = entry.drop_mark or (entry.sweep_mark and not entry.global_page)
++            if killed and len(entry.beats) == 2 and entry not in writing:
++                del self.entries[entry.ident]
++                self.ready_writes[entry.ident >> 2].remove(entry)
++
+     def evict(self, entry):
+         bank = entry.vline & 7
+         key = (bank, entry.vline >> 3 & 0x1F)
+@@ -1426,15 +1494,15 @@ class SimpleCache:
+             self.current = {"accepted": accepted, "op": op, "addr": addr, "done": False}
+             if op != 0:
+                 self.start_packet(cycle)
++            elif self.mutation != "no_drop":
++                for entry in self.entries.values():
++                    if entry.first_beat is not None and entry.pline == addr >> 6:
++                        entry.drop_mark = True
+             return
+         packet = self.current
+         if packet["op"] != 0 or packet["done"]:
+             return
+         pline = packet["addr"] >> 6
+-        waiting = [entry for entry in self.entries.values()
+-                   if entry.first_beat is not None and entry.first_beat <= packet["accepted"] and entry.pline == pline]
+-        if waiting and self.mutation != "no_wait":
+-            return
+         if cycle < packet["accepted"] + 4:
+             return
+         matches = [line for line in self.reverse_lines(pline) if line.pline == pline or line.reverse_error]
+@@ -1521,7 +1589,7 @@ def test_traces_of_a_simple_cache_pass(fill_entries, settings):
+ 
+ 
+ @pytest.mark.parametrize("mutation", [
+-    "stale_snoop", "no_wait", "sweep_unmarked", "not_dropped", "parity_kept", "synonym_kept"])
++    "stale_snoop", "no_drop", "sweep_unmarked", "not_dropped", "parity_kept", "synonym_kept"])
+ def test_mutations_of_the_simple_cache_are_caught(mutation):
+     for seed in range(40):
+         try:
