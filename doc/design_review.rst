@@ -208,9 +208,10 @@ architecture gets the same review.
        registers load from it one edge later. A grant is made only when the
        stage will be empty at the transfer. The request leaves at edge 10
        instead of 9, and the port still sends one request every two cycles.
-     - ``basic`` (miss requests behind a stalled L2), ``workload``,
-       ``random``. Setup at SS stays open until the next routed top is
-       signed off.
+     - ``basic`` (first miss request in each bank, miss request rate of
+       eight banks, miss requests of eight banks behind a long stall),
+       ``workload``, ``random``. Setup at SS stays open until the next routed
+       top is signed off.
    * - 20
      - With the port registers loading from the stage on the edge that L2
        takes their request, two requests left on consecutive edges after

@@ -128,6 +128,8 @@ module tic_icache_tb;
   int      sweep_latency_max;
   bit      snoop_latency_seen;
   bit      sweep_latency_seen;
+  real     miss_request_cycles;
+  bit      miss_rate_seen;
   int      status_count[8];
   int      ack_count[8][4];                    // by operation and status
   int      late_fill_count;                    // hits and dones legal only through a later fill
@@ -161,6 +163,10 @@ module tic_icache_tb;
   bit      miss_last_valid;
   bit      miss_last_taken;
   logic [53:0] miss_last_payload;
+  longint  miss_shown_edge;                    // first edge of the request now on the port
+  longint  miss_taken_edge;
+  longint  miss_bank_taken_edge[8];
+  longint  miss_ready_low_edge;                // last edge that sampled miss_req_ready low
 
   // L2 STATE
   typedef struct {
@@ -942,6 +948,7 @@ module tic_icache_tb;
     if (miss_last_valid && !miss_last_taken &&
         (!miss_req_valid || {miss_req_addr, miss_req_asid, miss_req_id} != miss_last_payload))
       fail("miss request dropped or changed before it was taken");
+    if (miss_req_valid && (!miss_last_valid || miss_last_taken)) miss_shown_edge = now;
     miss_last_valid = miss_req_valid;
     miss_last_payload = {miss_req_addr, miss_req_asid, miss_req_id};
 
@@ -979,6 +986,19 @@ module tic_icache_tb;
     if (miss_req_id[4:2] != miss_req_addr[2:0])
       fail($sformatf("miss request for a line of bank %0d carries id %h", miss_req_addr[2:0], miss_req_id));
     if (miss_req_id[1:0] >= 2'(MAX_ENTRIES)) fail($sformatf("miss request carries entry %0d", miss_req_id[1:0]));
+    if (now + 1 - miss_taken_edge < MISS_PORT_GAP)
+      fail($sformatf("miss requests taken at edges %0d and %0d", miss_taken_edge, now + 1));
+
+    // The stage and port registers can hold two requests of one bank through
+    // a stall, so the spacing of a bank is judged only when ready has been
+    // high from 10 edges before its earlier request on.
+    if (miss_bank_taken_edge[miss_req_addr[2:0]] - MISS_REQUEST_LATENCY > miss_ready_low_edge &&
+        now + 1 - miss_bank_taken_edge[miss_req_addr[2:0]] < MISS_BANK_GAP)
+      fail($sformatf("miss requests of bank %0d taken at edges %0d and %0d", miss_req_addr[2:0],
+                     miss_bank_taken_edge[miss_req_addr[2:0]], now + 1));
+    miss_taken_edge = now + 1;
+    miss_bank_taken_edge[miss_req_addr[2:0]] = now + 1;
+
     if (misses.exists(id)) fail($sformatf("id %h used again before its fill was sent", miss_req_id));
     if (outstanding_key.exists(key))
       fail($sformatf("second miss request for line %h asid %h while id %h is outstanding", {miss_req_addr, 6'd0},
@@ -1259,6 +1279,7 @@ module tic_icache_tb;
 
   function automatic void drive_miss_ready();
     miss_req_ready = 1'($urandom_range(99) < miss_ready_percent);
+    if (!miss_req_ready) miss_ready_low_edge = now + 1;
     miss_last_taken = 1'b0;
     if (miss_req_valid && miss_req_ready) begin
       miss_last_taken = 1'b1;
@@ -1297,6 +1318,8 @@ module tic_icache_tb;
     last_invalidate.delete();
     invalidate_seq.delete();
     miss_last_valid = 1'b0;
+    miss_taken_edge = -MISS_BANK_GAP;
+    foreach (miss_bank_taken_edge[b]) miss_bank_taken_edge[b] = -MISS_BANK_GAP;
     ready_seen = 1'b0;
   endfunction
 
@@ -1332,6 +1355,7 @@ module tic_icache_tb;
     end
     if (!rst_n) begin
       miss_req_ready = 1'b0;
+      miss_ready_low_edge = now + 1;
       if (entering) return;
       fetch_req_valid = 1'b0;
       if (reset_edges >= RESET_EDGES - 1) drive_fetch();
@@ -1383,6 +1407,7 @@ module tic_icache_tb;
       $display("FIGURE fetch_latency_cycles %0d", fetch_latency_max);
       $display("FIGURE snoop_latency_cycles %0d", snoop_latency_max);
       if (sweep_latency_seen) $display("FIGURE sweep_cycles %0d", sweep_latency_max);
+      if (miss_rate_seen) $display("FIGURE miss_request_cycles %0.2f", miss_request_cycles);
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL %0d errors in %s", errors, test_name);
@@ -1462,6 +1487,51 @@ module tic_icache_tb;
       expect_fetch(asid, addr, STATUS_MISS);
       cycles(12);
       if (requests_for(asid, addr) != count_before) fail($sformatf("pending miss on %h asid %h sent another miss request", addr, asid));
+    endtask
+
+    // The first request of an idle port rises at edge 10 of the fetch that
+    // missed, and L2 takes it at the next edge.
+    static task expect_first_request(logic [15:0] asid, logic [38:0] addr, output int id);
+      int handle;
+      int count_before;
+      longint start;
+      if (miss_req_valid || expected_request.size() > 0) fail("miss request port busy before the first request");
+      count_before = requests_for(asid, addr);
+      handle = fetch_push(asid, addr);
+      cycle();
+      wait_fetch(handle);
+      if (fetches[handle].status != STATUS_MISS)
+        fail($sformatf("fetch of %h asid %h answered %s, expected miss", addr, asid, status_name(fetches[handle].status)));
+      start = now;
+      while (requests_for(asid, addr) == count_before && now - start < 16) cycle();
+      id = -1;
+      if (requests_for(asid, addr) != count_before + 1) begin
+        fail($sformatf("miss on %h asid %h gave %0d miss requests", addr, asid, requests_for(asid, addr) - count_before));
+      end else begin
+        id = request_id[{asid, addr[38:6]}];
+        if (miss_shown_edge - fetches[handle].accept != MISS_REQUEST_LATENCY)
+          fail($sformatf("miss request for %h raised at edge %0d of its fetch, expected edge %0d", addr,
+                         miss_shown_edge - fetches[handle].accept, MISS_REQUEST_LATENCY));
+        if (miss_taken_edge != miss_shown_edge + 1)
+          fail($sformatf("miss request raised at edge %0d taken at edge %0d with ready high", miss_shown_edge, miss_taken_edge));
+      end
+      fetches.delete(handle);
+    endtask
+
+    // edges of the next transfers at the miss request port
+    static task collect_requests(int count, output longint taken[$]);
+      longint last;
+      longint start;
+      taken.delete();
+      last = miss_taken_edge;
+      start = now;
+      while (taken.size() < count && now - start < WAIT_LIMIT) begin
+        cycle();
+        if (miss_taken_edge != last) begin
+          last = miss_taken_edge;
+          taken.push_back(last);
+        end
+      end
     endtask
 
     static task settle();
@@ -2055,9 +2125,18 @@ module tic_icache_tb;
       bit fault_present;
       int count_before;
       line_t line;
+      longint start;
+      longint taken[$];
 
       asid_a = 16'h0011;
       asid_b = 16'h0022;
+
+      begin_step("first miss request in each bank");
+      page[0] = map_fresh(asid_a, 2'd2, 2'd3);
+      for (int bank = 0; bank < 8; bank++) begin
+        expect_first_request(asid_a, va(page[0], {3'd6, 3'(bank)}), id[0]);
+        fill(id[0]);
+      end
 
       begin_step("miss and pending miss");
       page[0] = map_fresh(asid_a, 2'd0, 2'd1);
@@ -2299,6 +2378,76 @@ module tic_icache_tb;
           expect_fetch(asid_a, va(page[4], {3'(n), 3'(bank)}, 1'b1), STATUS_HIT);
         end
       end
+
+      // With L2 always ready and every bank holding misses, the port sends one
+      // request every two edges.
+      begin_step("miss request rate of eight banks");
+      page[1] = map_fresh(asid_a, 2'd3, 2'd2);
+      for (int n = 0; n < entries; n++) begin
+        for (int bank = 0; bank < 8; bank++) handles.push_back(fetch_push(asid_a, va(page[1], {3'(n), 3'(bank)})));
+      end
+      collect_requests(8 * entries, taken);
+      foreach (handles[i]) expect_handle(handles[i], STATUS_MISS);
+      handles.delete();
+      if (taken.size() != 8 * entries) begin
+        fail($sformatf("%0d of %0d miss requests of eight banks taken", taken.size(), 8 * entries));
+      end else begin
+        for (int i = 1; i < taken.size(); i++) begin
+          if (taken[i] - taken[i - 1] != MISS_PORT_GAP)
+            fail($sformatf("miss requests %0d and %0d of eight banks taken %0d edges apart", i - 1, i, taken[i] - taken[i - 1]));
+        end
+        miss_request_cycles = real'(taken[$] - taken[0]) / real'(taken.size() - 1);
+        miss_rate_seen = 1'b1;
+        $display("%0d miss requests of eight banks taken in %0d edges", taken.size(), taken[$] - taken[0] + 1);
+      end
+      fill_all();
+      for (int bank = 0; bank < 8; bank++) expect_fetch(asid_a, va(page[1], {3'd0, 3'(bank)}, 1'b1), STATUS_HIT);
+
+      begin_step("miss requests of one bank");
+      for (int n = 0; n < entries; n++) handles.push_back(fetch_push(asid_a, va(page[1], {3'(n + 4), 3'd5})));
+      collect_requests(entries, taken);
+      foreach (handles[i]) expect_handle(handles[i], STATUS_MISS);
+      handles.delete();
+      if (taken.size() != entries) fail($sformatf("%0d of %0d miss requests of bank 5 taken", taken.size(), entries));
+      else $display("%0d miss requests of bank 5 taken at edges %0d to %0d", entries, taken[0], taken[$]);
+      fill_all();
+
+      // Every entry of every bank misses while L2 holds ready low. Each pulse
+      // of ready takes one request, and the port registers load the next one
+      // from the stage at the following edge.
+      begin_step("miss requests of eight banks behind a long stall");
+      miss_ready_percent = 0;
+      page[0] = map_fresh(asid_b, 2'd2, 2'd1);
+      for (int n = 0; n < entries; n++) begin
+        for (int bank = 0; bank < 8; bank++) handles.push_back(fetch_push(asid_b, va(page[0], {3'(n), 3'(bank)})));
+      end
+      foreach (handles[i]) expect_handle(handles[i], STATUS_MISS);
+      handles.delete();
+      cycles(160);
+      if (!miss_req_valid) fail("no miss request on the port during the stall");
+      for (int pulse = 0; pulse < 4; pulse++) begin
+        miss_ready_percent = 100;
+        cycle();
+        miss_ready_percent = 0;
+        cycles(2);
+        if (!miss_req_valid || miss_shown_edge != miss_taken_edge + 1)
+          fail($sformatf("miss request taken at edge %0d after a stall, the next one not on the port at edge %0d",
+                         miss_taken_edge, miss_taken_edge + 1));
+        cycles(24);
+      end
+      miss_ready_percent = 100;
+      start = now;
+      while (expected_request.size() > 0 && now - start < WAIT_LIMIT) cycle();
+      settle();
+      for (int n = 0; n < entries; n++) begin
+        for (int bank = 0; bank < 8; bank++) begin
+          addr = va(page[0], {3'(n), 3'(bank)});
+          if (requests_for(asid_b, addr) != 1)
+            fail($sformatf("line %h sent %0d miss requests behind the stall", addr, requests_for(asid_b, addr)));
+        end
+      end
+      fill_all();
+      for (int bank = 0; bank < 8; bank++) expect_fetch(asid_b, va(page[0], {3'(entries - 1), 3'(bank)}), STATUS_HIT);
     endtask
 
     static task test_snoop();
@@ -3611,6 +3760,12 @@ module tic_icache_tb;
     miss_last_valid = 1'b0;
     miss_last_taken = 1'b0;
     miss_last_payload = '0;
+    miss_shown_edge = -1;
+    miss_taken_edge = -MISS_BANK_GAP;
+    foreach (miss_bank_taken_edge[b]) miss_bank_taken_edge[b] = -MISS_BANK_GAP;
+    miss_ready_low_edge = 0;
+    miss_request_cycles = 0.0;
+    miss_rate_seen = 1'b0;
     fill_credits = 0;
     fill_initial = 0;
     last_beat_edge = -100;

@@ -49,6 +49,9 @@ package tic_icache_tb_pkg;
   localparam int RESET_EDGES = 4;
   localparam int RESET_DELAY = 2;              // edges from the fall of rst_n to the reset of the logic
   localparam int MAX_ENTRIES = 3;
+  localparam int MISS_REQUEST_LATENCY = 10;    // edges from a fetch that misses to miss_req_valid
+  localparam int MISS_PORT_GAP = 2;            // edges between two miss requests at the port
+  localparam int MISS_BANK_GAP = 3;            // edges between two miss requests of one bank
 
   typedef logic [37:0] line_t;                 // physical address 43:6
   typedef logic [26:0] vpage_t;                // virtual address 38:12
