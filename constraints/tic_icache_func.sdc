@@ -20,7 +20,11 @@ if {[info exists ::env(BANK_VIEWS)] && $::env(BANK_VIEWS) eq "typical"} {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# write_timing_model counts a driving cell on clk into every arc of the view, so the
+# hand-off views (SDC_MODE view) are written without one.
+if {![info exists ::env(SDC_MODE)] || $::env(SDC_MODE) ne "view"} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 3 [get_ports {fetch_req_ready fetch_rsp_*}]
 set_load 6 [get_ports {miss_req_valid miss_req_addr* miss_req_asid* miss_req_id* fill_credit snoop_credit snoop_ack_* scan_out*}]
 

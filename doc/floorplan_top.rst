@@ -98,7 +98,7 @@ lanes 0 to 31, each of 16 pins in bit pairs (``fetch_rsp_data[i]``,
 ``fill_data[i]``).
 
 ``scripts/top_pins.py`` spreads the 771 pins evenly over the south edge on M5,
-on every eleventh track (0.528 um) from x = 5.292 to 411.852 um, with 3 um
+on every eleventh track (0.528 um) from x = 4.908 to 411.468 um, with 3 um
 kept clear at each corner. Each pin is 0.024 by 0.288 um. The narrow pins take
 the west 137 um and each byte lane 8.45 um of the rest.
 

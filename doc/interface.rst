@@ -141,8 +141,9 @@ Ports
      - 16
      - scan chain outputs
 
-Every output is driven from a register, except ``scan_out``, which comes from
-the lock-up latch at the end of each chain.
+Every output is driven from a register. ``scan_out`` comes from the last of
+the top's own scan flops in each chain, which follow the last bank's lock-up
+latch.
 
 Parameters
 ----------
