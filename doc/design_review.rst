@@ -229,3 +229,111 @@ architecture gets the same review.
      - minor
      - The budget row gives 730 ps, derived from the routed figure.
      - setup at SS in the next sign-off of the routed top
+   * - 22
+     - The ECO documents placed the start of a fill write two ways. The cases
+       table started a write "on the edge before the invalidate arrived",
+       which is edge -1 if arrival is at the pins and edge 1 if it is at the
+       bank, and the latency table showed the write's cycle 1 at edge 2, the
+       edge on which the interface specification says no write starts. In
+       the RTL a write starts when ``tic_fill_write`` leaves idle, 3 edges
+       after its last beat at the pins with the bank free, and one started
+       at edge 1 moves the acknowledge to edge 8.
+     - minor
+     - One rule in the snoop drop ECO (section "Invalidate in the bank") and
+       in the interface specification (section "Invalidate (ECO)"): a write
+       starts at edge n+3 at the earliest for a last beat at edge n, holds the
+       reverse macros for the three cycles after its start, and never starts
+       at edge 2. Both tables count from it.
+     - bank simulation of the patched RTL outside the bench (not kept);
+       ``bank_eco_start_on_probe``; ECO bench case of the acknowledge at
+       edges 7 and 8, still to be written
+   * - 23
+     - The ECO notes said that the message model passes with L2 holding a
+       second beat until no acknowledge is outstanding "since no snoop waits
+       for a beat", and that L2 keeps the rule anyway. An injection of line P
+       accepted after the first beat of a fill of P still waits for that
+       fill, and every later packet waits behind it. An L2 built to that
+       wording holds the second beat until the injection is acknowledged, and
+       the cache and L2 wait for each other. The message model leaves
+       injections out.
+     - minor
+     - The interface specification (section "Ordering (ECO)") requires L2 to
+       send every beat without waiting for an acknowledge in the ECO design
+       too, and says why it cannot deadlock: a beat needs only a fill credit,
+       which returns 2 cycles after each beat whatever the snoop channel does.
+       The snoop drop ECO says what the bank does while the injection waits.
+     - bank simulation of the patched RTL outside the bench (not kept): an
+       injection waits as long as the second beat is missing (45 cycles in
+       the run), and its done register follows 8 edges after the beat is
+       stored; ``message_beat_held``
+   * - 24
+     - Line P is cached under ASID A, and a fill of P for ASID B starts its
+       write at edge 0 or 1. The invalidate of P drops it, but the stopped
+       write has already evicted A's line as its reverse victim, so the probe
+       finds nothing and the acknowledge at edge 7 or 8 answers 0. The
+       status was defined as 1 "when a cached line was invalidated", and A's
+       line was valid when the invalidate reached the bank.
+     - minor
+     - The status reports the invalidate's own reverse lookup. The interface
+       specification gives the status, the acknowledge edge and the fetch
+       answers of the synonym for each state of the fill, and the snoop drop
+       ECO the mechanism.
+     - bank simulation of the patched RTL outside the bench (not kept); the
+       patched reference model accepts either status here, so the ECO bench
+       case still to be written must check the status itself
+   * - 25
+     - A fill's last beat is taken at edge 0 or earlier and the invalidate at
+       edge 0. A fetch of the fill's line and ASID accepted at edge 0 fell
+       under neither rule of the list (retry "before the last beat", miss
+       "at edge 1 or later"), and the text gave retry only "while the marked
+       entry waits for its last beat", which it no longer does. The Ordering
+       table and the RTL give retry, since the mark is seen by the fetch's
+       compare and the entry is held until edge 4.
+     - minor
+     - The interface specification gives the fetch answers in a table by
+       acceptance edge, with edge 0 a row of its own, and states how long the
+       marked entry is held.
+     - bank simulation of the patched RTL outside the bench (not kept); the
+       patched reference model also accepts a miss with a new request at
+       edge 0
+   * - 26
+     - The cases row "last beat taken at the edge that ends the match cycle"
+       reads as the pins taking the beat at edge 3, which stores it at edge 5
+       and releases the entry at edge 6, or as the entry storing it at edge 3
+       and releasing it at edge 4. The RTL does the second.
+     - minor
+     - Every row of the cases table names the edge at which a beat is stored
+       in its entry, with the pin edge in parentheses, and gives the release
+       edge.
+     - bank simulation of the patched RTL outside the bench (not kept)
+   * - 27
+     - The ECO notes said that the rule of no write start on a probe's edge
+       costs a fill at most one cycle. A fill of another line whose last beat
+       is taken one edge before an invalidate of its bank would start at
+       edge 2 and starts at edge 5, 3 cycles late. Behind a sweep it starts
+       at edge 37 instead of 2, and behind an injection 1 to 5 cycles late.
+       In the bank pipeline model the delay is 5 edges behind one invalidate
+       and 10 behind two.
+     - minor
+     - The claim is replaced by the delays (snoop drop ECO, section "Cost to
+       fills"). Only the longest wait of a fill behind one probe grows by one
+       cycle, and a held fill never waits for a second probe, because the
+       next probe reaches the bank three edges after the done register. No
+       target covers the fill delay, and the fetch is answered miss
+       meanwhile, so the RTL stays as it is.
+     - bank simulation of the frozen and the patched RTL outside the bench
+       (not kept); a copy of the patched bank pipeline model with a delay
+       counter (not kept), which passed with a limit of 10 edges
+   * - 28
+     - The model check was described as stopping an invalidate "held in its
+       match cycle for more than one cycle", while an invalidate behind a
+       write that started at edge 1 waits two cycles in the RTL and is
+       acknowledged at edge 8. Read on RTL cycles, the check allows only
+       edge 7.
+     - minor
+     - The protocol models (section "Late ECO") and the snoop drop ECO say
+       that the model counts no edges, that its invalidate has a match stage
+       before its read stage, and map the held cycles onto the RTL: one held
+       cycle is the acknowledge at edge 8, a second one edge 9.
+     - ``bank_eco_start_on_probe`` (7 steps); the reference model's bound of
+       edge 8 on the bench traces

@@ -32,6 +32,17 @@ Every entry that matches gets the drop mark at edge 3. The probe reads the
 reverse macros in the same cycle unless a fill write holds them, compares at
 edge 4 and sets its done register, and the acknowledge leaves at edge 6.
 
+Fill beats take the same two edges to the bank, so a beat taken at the pins at
+edge n is in its entry at edge n+2. A fill write starts at the edge at which
+``tic_fill_write`` leaves its idle state, and its first cycle follows that
+edge. With the bank free, a write starts on the edge after its last beat
+reaches the entry, at edge n+3 for a last beat taken at the pins at edge n.
+A write that starts at edge S reads the reverse set in cycle 1, which ends at
+S+1, writes the virtual tag and data half 0 in cycle 2, and in cycle 3 clears
+its reverse victims and commits or is stopped. The entry is released at S+3
+in either case. All edges in this note, and in the interface specification,
+count from the acceptance of the invalidate at the pins and follow this rule.
+
 The drop mark does what it did for invalidate-all:
 
 - An entry whose mark forbids the write never starts a fill write. It is
@@ -53,9 +64,10 @@ taken from the fill-buffer match alone leaves such a synonym valid
 Cases
 ~~~~~
 
-The table covers an invalidate of physical line P against every state in
-which a fill-buffer entry of P can be when the invalidate is in its match
-cycle.
+The table covers an invalidate of physical line P with no packet ahead
+against every state in which a fill-buffer entry of P can be in the match
+cycle, from edge 2 to edge 3. A beat is placed by the edge at which it is
+stored in its entry, with the edge at which the pins took it in parentheses.
 
 .. list-table:: Invalidate against the fill buffer (ECO design)
    :header-rows: 1
@@ -63,63 +75,87 @@ cycle.
 
    * - case
      - outcome
-   * - entry allocated, no beat yet (its miss request sent or still queued)
+   * - entry allocated, no beat in it by edge 2 (its miss request sent or
+       still queued)
      - No physical address is known, so there is no match and no mark. The
        fill is written normally when its beats arrive. L2 must already send
        data no older than every earlier snoop of the line.
-   * - entry with its first beat
-     - Drop mark. The second beat is taken when it comes, and the entry is
-       released in the cycle after it, unwritten.
-   * - last beat taken at the edge that ends the match cycle
-     - The entry held its first beat, so it matches. The beat and the mark are
-       taken at the same edge, and the entry is released one cycle later,
+   * - first beat stored by edge 2 (pins by edge 0), last beat stored at
+       edge 4 or later
+     - Drop mark at edge 3. The last beat is stored when it comes, and the
+       entry is released on the next edge, unwritten.
+   * - first beat stored by edge 2, last beat stored at edge 3 (pins at
+       edge 1)
+     - The entry matches on its first beat. The last beat and the drop mark
+       are stored at the same edge 3, and the entry is released at edge 4,
        unwritten.
-   * - first beat taken at the edge that ends the match cycle
-     - No match, since the entry had no beat in the match cycle. The fill is
+   * - first beat stored at edge 3 (pins at edge 1) or later
+     - No match, since the entry held no beat in the match cycle. The fill is
        written later as usual.
-   * - both beats in, waiting for the bank
-     - Drop mark. No fill write can start in the match cycle, because the
-       probe is neither idle nor waiting, so the entry is released at edge 4
-       without taking the bank. Its victims stay valid.
-   * - writing, in its second cycle (it started on the edge before the
-       invalidate arrived; none starts on the edge of its arrival)
-     - The write runs its three cycles and evicts its virtual and reverse
-       victims, but the last mark check stops the commit. The new tag and data
-       are left in an invalid way, and the entry is released at the end of the
-       third cycle. The probe reads the reverse macros after the write.
-   * - writing, in its third cycle
-     - The same-cycle mark reaches the last check, and the valid bits are not
-       set. The probe reads the reverse macros in the next cycle.
-   * - committed before the match cycle
-     - The entry was released at the commit edge and does not match. The
-       probe finds the line in the reverse set, invalidates it with its
-       virtual line and answers hit.
+   * - both beats stored by edge 2, write not started
+     - Drop mark at edge 3. No write starts at edge 2, the edge that loads
+       the probe register, nor at edge 3 or 4 while the probe sequencer is
+       busy, so the entry is released at edge 4 without taking the bank. Its
+       victims stay valid.
+   * - write started at edge 1 (pins: last beat at edge -2 with the bank
+       free), in cycle 2 during the match cycle
+     - The write runs all three cycles and evicts its virtual and reverse
+       victims, but its last mark check stops the commit. The new tag and
+       data are left in an invalid way, and the entry is released at edge 4.
+       The probe reads the reverse macros at edge 5, after the write.
+   * - write started at edge 0 (pins: last beat at edge -3 with the bank
+       free), in cycle 3 during the match cycle
+     - The mark of this cycle reaches the last check, and the valid bits are
+       not set. The victims are evicted all the same. The entry is released at
+       edge 3, and the probe reads the reverse macros at edge 4.
+   * - write committed at edge 2 or earlier (started at edge -1 or earlier)
+     - The entry was released at its commit and does not match. The probe
+       finds the line in the reverse set, invalidates it with its virtual line
+       and answers hit.
    * - several entries of P (synonyms under other virtual addresses or
        ASIDs)
-     - All entries of P that hold a beat are marked in the same cycle. All are
-       in the same bank, since the bank is chosen by address bits 8:6.
-   * - global or non-global fill
-     - The same. The drop mark forbids the write whatever ``fill_global`` is.
+     - Every entry of P that holds a beat at edge 2 is marked at edge 3. All
+       are in the same bank, since the bank is chosen by address bits 8:6.
+   * - global fill
+     - Dropped like any other fill. The drop mark forbids the write whatever
+       ``fill_global`` is.
    * - fill ending in error
-     - The same. Its error code is never stored.
+     - Dropped like any other fill, and its error code is never stored.
    * - entry that already has a sweep mark
      - It also gets the drop mark and is not written, even if its page is
        global.
    * - entry that already has a drop mark
      - No change.
    * - invalidate behind other packets in the snoop queue
-     - The match is made when the invalidate reaches the bank. An entry whose
-       first beat reached the pins after the invalidate but is in the bank by
-       then is dropped as well. Its data would have been newer, and the cost
-       is a refill.
+     - The match is made when the invalidate reaches the bank, later than
+       edge 2. An entry whose first beat reached the pins after the
+       invalidate but is stored by then is dropped as well. Its data would
+       have been newer, and the cost is a refill.
 
-The acknowledge status reports the reverse-tag lookup only: 1 (hit) when a
-cached line was invalidated, 0 (miss) otherwise. A dropped fill is not a
-cached line and does not count.
+The acknowledge status reports the invalidate's own reverse lookup: 1 (hit)
+when it finds a line of P, or a way whose reverse parity fails, and clears it,
+and 0 (miss) otherwise. A dropped fill is not a cached line and does not count.
+Nor does a line that a stopped write has already evicted. When P is cached
+under a synonym and a write of another fill of P started at edge 0 or 1, that
+write evicts the synonym as its reverse victim by edge 4 and is then stopped
+by the drop mark. The probe reads the reverse set after the write and finds no
+line of P, so the acknowledge answers 0 at edge 7 or 8, although the synonym
+was valid when the invalidate reached the bank. A fill of P whose write has
+not started evicts nothing, and the probe then finds the synonym and answers
+hit. A bank simulation of the patched RTL gave exactly these answers for a
+synonym of P and a fill of P whose last beat was taken at the pins at each
+edge from -4 to 0.
 
 Injection, sweep and invalidate-all are unchanged. An injection still waits
 for the buffered fills of its line before it reads the reverse macros, as in
-the frozen design, since dropping fills is no part of an error injection.
+the frozen design, since dropping fills is no part of an error injection. While
+it waits, fills may start and lookups go on, and every later packet waits
+behind it in the snoop queue. An injection and the packets behind it can
+therefore wait for a beat that L2 has still to send, so L2 must send every
+beat of a fill without waiting for any snoop acknowledge, in the ECO design as
+in the frozen one. A beat needs only a fill credit, and the cache returns each
+credit 2 cycles after its beat whatever the snoop channel is doing, so under
+this rule a beat never waits for anything that waits for the beat.
 
 The dropped entry
 ~~~~~~~~~~~~~~~~~
@@ -136,8 +172,9 @@ The dropped entry
      - Returned 2 cycles after each beat is taken at the port, as for every
        beat. The drop does not change the credit count.
    * - miss id
-     - Freed when the entry is released, one cycle after its last beat is in
-       the bank, or at the end of the write that the mark stopped. A later
+     - Freed when the entry is released, on the edge after its last beat is
+       stored and not before edge 4, or at the end of the write that the mark
+       stopped. A later
        miss may then reuse the id. L2 has sent both beats by then, so an id is
        still never reused while L2 may send a beat for it, and L2 sees no
        change.
@@ -155,15 +192,14 @@ Acknowledge latency
 invalidate still shares the one-port reverse macros with fill writes, and a
 write holds them for its three cycles.
 
-In the frozen design a fill could start at the edge at which the probe
-register was loaded, which put all three write cycles ahead of the reverse
-read and the acknowledge at edge 9. The ECO design starts no fill on the edge
-that takes a probe. At most two cycles of a write that started at edge 0 or 1
-then remain ahead of the reverse read, and the acknowledge leaves at edge 6
-without a fill write, or at edge 7 or 8 behind one, within the
-specification's 8 cycles. The rule costs a fill at most one cycle when it
-meets a probe, and it also applies to sweeps, invalidate-all and injections,
-none of which it slows.
+In the frozen design a fill write could start at edge 2, the edge that loads
+the probe register, which put all three write cycles ahead of the reverse read
+and the acknowledge at edge 9. The ECO design starts no write on the edge that
+loads a probe, since ``fill_allowed`` is low while ``probe_valid`` is high. A
+write that started at edge 0 or 1 then holds the reverse macros for one or two
+cycles after edge 2, the reverse read moves from edge 3 to edge 4 or 5, and
+the acknowledge leaves at edge 7 or 8. Without a write in the way it leaves at
+edge 6. Every case is within the specification's 8 cycles.
 
 .. list-table:: Invalidate with no packet ahead
    :header-rows: 1
@@ -172,18 +208,22 @@ none of which it slows.
    * - edge
      - without a fill write
      - behind a fill write that started at edge 1
+   * - 1
+     -
+     - write starts
    * - 2
-     - probe register; no fill starts
-     - probe register; the write reads its reverse set (cycle 1)
+     - probe register; no write may start
+     - probe register; end of cycle 1, reverse set read by the write
    * - 3
-     - drop marks, reverse macros read
-     - drop marks; virtual tag and data half 0 written (cycle 2)
+     - drop marks; reverse macros read by the probe
+     - drop marks; end of cycle 2, virtual tag and data half 0 written
    * - 4
      - compare, done register
-     - end of cycle 3; a dropped fill is released without its commit
+     - end of cycle 3, victims cleared, commit stopped for a dropped fill,
+       entry released
    * - 5
      - done at the west end of the spine
-     - reverse macros read
+     - reverse macros read by the probe
    * - 6
      - ``snoop_ack`` port flops
      - compare, done register
@@ -193,6 +233,71 @@ none of which it slows.
    * - 8
      -
      - ``snoop_ack`` port flops
+
+Cost to fills
+~~~~~~~~~~~~~
+
+The rule applies to every probe, so sweeps, invalidate-all and injections
+meet it too, and none of them is slowed by it. It delays only a write that
+would have started on the edge that loads a probe, that is, a fill whose last
+beat was stored on the edge before (taken at the pins one edge before the
+packet, with the bank free). That write starts once the probe sequencer is
+idle again, so it waits for the whole probe. A fill whose last beat
+comes one edge later waits just as long in both designs, so the longest wait of
+a fill behind one probe grows by one cycle. We simulated the bank alone, frozen
+and patched, with such a fill of another line (edges of the packet).
+
+.. list-table:: Start of a write whose last beat was taken at edge -1 (bank simulation)
+   :header-rows: 1
+
+   * - packet
+     - write starts, frozen
+     - write starts, ECO
+     - delay
+   * - invalidate
+     - 2
+     - 5
+     - 3
+   * - injection that waits for a fill of its own line
+     - 2
+     - 3
+     - 1
+   * - injection answered failed
+     - 2
+     - 6
+     - 4
+   * - injection that writes its error
+     - 2
+     - 7
+     - 5
+   * - sweep
+     - 2
+     - 37
+     - 35
+   * - invalidate-all
+     - 2
+     - never
+     - none, since the drop mark stops the fill in both designs
+
+A held write waits for one probe only. The top loads the next probe of a bank
+three edges after that bank's done register at the earliest (done collected at
+the west end, issue, probe register), and the sequencer is idle by the edge
+after the done register. A write that is ready therefore starts between two
+probes, at edge 5 after an invalidate (done register at edge 4) and at edge 37
+after a sweep (done register at edge 35), even when another packet of the same
+bank follows at once.
+
+The bank pipeline model gives no such bound. Its invalidate passes a match, a
+read, a compare and a clear stage before the sequencer is idle, and its next
+probe may enter on the first idle edge. We ran a copy of the patched model
+under the ECO with a counter of the edges by which the rule holds a full,
+unmarked entry back, and an error when the counter passes a limit. Rumur found
+the error with limits of 1 and 4, where the shortest trace holds the fill back
+for 5 edges behind one invalidate, and with limits of 5 and 9, where a second
+invalidate enters on the first idle edge and the fill loses 10 edges. With a
+limit of 10 the run passed (18,196,393 states in 260 s with three threads). In
+the model the delay is therefore bounded only by the two probes of a run. The
+counter is not part of the model in ``eco/``.
 
 RTL change
 ----------
@@ -329,18 +434,29 @@ the bank pipeline model marks the matching entries in the match cycle and
 probes without a wait. The patch adds what the RTL decided:
 
 - In the bank pipeline model, under the ECO, no fill starts on the edge that
-  takes a probe (``ECO_NO_START_ON_PROBE``), and an invalidate that is held in
-  its match cycle for more than one cycle stops the run with "invalidate held
-  by a fill that started with it". With the switch off, rumur must find that
-  error (target ``bank_eco_start_on_probe``).
+  takes a probe (``ECO_NO_START_ON_PROBE``). The model counts no edges to the
+  acknowledge. It stops the run with "invalidate held by a fill that started
+  with it" when a fill write holds an invalidate in the model's match stage
+  for a second cycle. One held cycle is a write that started on the edge
+  before the probe, which in the RTL puts the reverse read at edge 5 and the
+  acknowledge at edge 8. A second one would need a write that started on the
+  probe's own edge, with the acknowledge at edge 9. The model thus checks
+  that no write starts with the probe, and the edge count is that of the RTL
+  pipeline above. The `protocol models <models.html>`__, section "Late
+  ECO", give the mapping case by case. With the switch off, rumur must find the
+  error (target ``bank_eco_start_on_probe``). The bound of edge 8 itself is
+  checked on traces by the reference model.
 - The message model runs once more under the ECO with L2 holding a second
   beat until no acknowledge is outstanding (``messages_eco_beat_held``). In the
-  frozen design this deadlocks (``message_beat_held``). Under the ECO it must
-  pass, since no snoop waits for a beat. L2 keeps the rule anyway, so that it
-  serves both designs.
+  frozen design this deadlocks (``message_beat_held``). Under the ECO the run
+  passes, because no invalidate waits for a beat. The model leaves out
+  injections, which still wait for the buffered fills of their line and hold
+  every later packet, so the pass does not release L2 from the rule (see
+  Cases above).
 
-The runs below come from ``make -C model all counterexamples`` on the patched
-copy with three threads, on a shared machine.
+The runs below come from ``make -C model all THREADS=3`` and then
+``make -C model counterexamples THREADS=3`` on the copy that
+``make eco-sources`` patched.
 
 .. list-table:: Protocol model runs on the patched models
    :header-rows: 1
@@ -350,26 +466,26 @@ copy with three threads, on a shared machine.
      - run time
    * - ``messages``
      - 1,615,585
-     - 29 s
+     - 28 s
    * - ``messages_eco``
      - 1,622,389
-     - 28 s
+     - 27 s
    * - ``messages_eco_beat_held``
      - 265,621
-     - 5 s
+     - 4 s
    * - ``bank_pipeline``
      - 14,898,795
-     - 190 s
+     - 225 s
    * - ``bank_pipeline_eco``
      - 16,808,324
-     - 189 s
+     - 235 s
 
-Every run stays under the five-minute limit. ``make -C model all`` took 8.5
+Every run stays under the five-minute limit. ``make -C model all`` took 9.8
 minutes with generation and compilation, and the 13 counterexample targets
-3 minutes more. All 13 found their expected counterexample, the new
+4.7 minutes more. All 13 found their expected counterexample, the new
 ``bank_eco_start_on_probe`` in 7 steps: the last beat of a fill completes its
 entry, the fill starts on the edge that brings an invalidate of P0, and the
-invalidate is held in its match cycle through two write cycles.
+invalidate is held in its match stage through two write cycles.
 
 Results
 -------
@@ -406,6 +522,21 @@ and the kit's fakeram models with their write made a plain write.
    * - ``make -C model all`` and ``counterexamples`` on the patched models
      - all five runs pass within the limit, and all 13 counterexamples are
        found (see Protocol models)
+   * - ``tic_bank`` alone in Verilator, frozen and patched RTL, with plain
+       behavioural SRAMs and clock gate, driven at the bank's ports (not
+       kept)
+     - the edges of the case table, the statuses with a synonym (0 behind a
+       write started at edge 0 or 1, else 1), the fetch answers of the
+       interface specification, and the write starts of Cost to fills
+   * - traces of the synonym and fetch cases through the patched reference
+       model (not kept)
+     - accepted with the RTL's answers, but also with status 1 behind a
+       stopped write, status 0 where the fill had not started, and a miss
+       with a new miss request for a fetch at edge 0, so the model does not
+       check these three rules
+   * - a copy of the patched bank pipeline model with a counter of the edges
+       that the rule costs a fill (not kept)
+     - see Cost to fills
 
 .. list-table:: Bench checks that fail on the ECO RTL because the rule changed
    :header-rows: 1
@@ -444,9 +575,10 @@ four-state reset simulation, and any placement, routing or timing with
 parasitics of the ECO.
 
 ECO bench cases should cover each row of the case table above, the fetch
-answers around a dropped entry, and the acknowledge at edge 7 and 8 behind a
-fill write that starts two edges and one edge before the invalidate reaches
-the bank. The last is the ``bank_eco_start_on_probe`` case: a fill whose last
+answers around a dropped entry with a fetch at edge 0, the status 0 of an
+invalidate whose synonym a stopped write evicted, an injection that waits for
+a second beat, and the acknowledge at edge 7 and 8 behind a fill write that
+starts two edges and one edge before the invalidate reaches the bank. The last is the ``bank_eco_start_on_probe`` case: a fill whose last
 beat reaches the pins one cycle before an invalidate of another line of its
 bank would, without the rule, start on the edge at which the invalidate
 reaches the bank and push its acknowledge to edge 9. With the rule, that fill

@@ -592,12 +592,49 @@ the matching entry and its virtual line as in the frozen design, without
 waiting for any fill. An entry that has no beat yet has no physical address.
 It is not marked, and its fill is written normally.
 
-The acknowledge status is 1 (hit) when a cached line was invalidated and 0
-(miss) otherwise. A dropped fill is not a cached line and does not count.
+With no packet ahead, an invalidate accepted at edge 0 reaches its bank at
+edge 2, and a fill beat taken at the pins at edge n reaches it at edge n+2. A
+fill write starts at edge n+3 at the earliest for a last beat taken at edge n,
+and holds the bank's reverse-tag macros for the three cycles that follow the
+edge at which it starts. No fill write starts at edge 2. The invalidate is
+acknowledged at edge 6 when no write holds the macros after edge 2, at edge 7
+behind a write that started at edge 0, and at edge 8 behind one that started
+at edge 1.
 
-An invalidate with no packet ahead of it is acknowledged at edge 6, or at
-edge 7 or 8 when a fill write holds the bank's reverse-tag macros. No fill
-write starts in the bank on the edge at which an invalidate reaches it.
+The acknowledge status reports the invalidate's own lookup of the reverse
+set: 1 (hit) when it finds and invalidates a line of its physical line, or an
+entry whose parity fails, and 0 (miss) otherwise. A dropped fill is not a
+cached line and does not count. A line that a fill write evicted before that
+lookup does not count either. This decides the status when the line is cached
+under a synonym and a fill of the same physical line under another virtual
+address or ASID meets the invalidate. A write that the drop stops still evicts
+its victims, the synonym among them.
+
+.. list-table:: Invalidate accepted at edge 0 with no packet ahead, line cached under a synonym, against a fill of the line under another name
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - write of the fill
+     - acknowledge
+     - the synonym
+   * - started at edge 0 (last beat at edge -3 with the bank free)
+     - 0 at edge 7
+     - Evicted by the stopped write at edge 3. A fetch of it hits when
+       accepted by edge -3, answers retry from edge -2 to 0, and misses from
+       edge 1.
+   * - started at edge 1 (last beat at edge -2 with the bank free)
+     - 0 at edge 8
+     - Evicted by the stopped write at edge 4. A fetch of it hits when
+       accepted by edge -2, answers retry from edge -1 to 1, and misses from
+       edge 2.
+   * - committed at edge 2 or earlier
+     - 1 at edge 6
+     - Evicted by the fill, whose new line the invalidate removes.
+   * - not started by edge 2 (last beat at edge -1 or later)
+     - 1 at edge 6, or later behind another write
+     - Invalidated by the invalidate. The fill is dropped without evicting
+       anything. A fetch of the synonym accepted before the acknowledge may
+       still hit.
 
 A dropped fill is never written, whatever its ``fill_global`` and
 ``fill_error``. The cache takes its remaining beat, returns a fill credit 2
@@ -612,11 +649,13 @@ of every miss, as before, and sees no other change.
    * - beats of the fill at the pins
      - outcome
    * - first beat at edge 0 or earlier, last beat at edge -3 or later
-     - Dropped. No valid line of the fill exists at any time.
+     - Dropped. No valid line of the fill exists at any time. A write of it
+       that started at edge 0 or 1 has still evicted its victims.
    * - last beat at edge -4 or earlier
-     - Written before the invalidate reaches the bank, or dropped if it was
-       still waiting for the bank. When written, the invalidate removes it and
-       answers hit. No line of the fill remains after the acknowledge.
+     - Written by edge 2, or dropped if its write had not ended by edge 2
+       because it waited for the bank. When written, the invalidate removes
+       it and answers hit. No line of the fill remains after the
+       acknowledge.
    * - first beat at edge 1 or later
      - Not dropped and not waited for. The fill may be written before the
        probe, which then invalidates it and answers hit, or after it.
@@ -626,14 +665,28 @@ every fill of its line that has a beat in the bank by then, also one whose
 first beat reached the pins after the invalidate.
 
 A fetch of the line and ASID of a dropped fill answers retry while the marked
-entry waits for its last beat. Once the entry is released, a fetch misses,
+entry is held. The entry is held until the edge after its last beat reaches
+the bank and at least until edge 4, or, when the drop stopped its write, until
+that write ends at edge 3 or 4. Once the entry is released, a fetch misses,
 allocates an entry and sends a new miss request, or answers retry for the
-usual reasons. With no packet ahead this gives:
+usual reasons. With no packet ahead and the last beat taken at edge L:
 
-- a fetch accepted before the invalidate answers miss or retry;
-- a fetch accepted at edge 0 or later and before the last beat answers retry;
-- a fetch accepted at edge 1 or later, and no earlier than the last beat,
-  finds no entry and answers miss with a new miss request, or retry.
+.. list-table:: Fetch of the line and ASID of a dropped fill
+   :header-rows: 1
+   :widths: 36 64
+
+   * - fetch accepted
+     - answer
+   * - at edge -1 or earlier
+     - Miss without a new miss request (the entry is outstanding), or retry
+       for the usual reasons.
+   * - at edge 0
+     - Retry, whatever the edge of the last beat.
+   * - at edge 1 or later, before edge L
+     - Retry.
+   * - at edge 1 or later, and at edge L or later
+     - Miss with a new miss request, or retry for the usual reasons (a fill
+       write holds the bank, no entry is free).
 
 Marks (ECO)
 ~~~~~~~~~~~
@@ -679,7 +732,17 @@ rows of the Ordering table hold unchanged.
        request.
    * - injection and fill of one physical line
      - As in the frozen design: the injection waits until every fill of the
-       line that held a beat on its arrival has been released.
+       line that held a beat on its arrival has been released, and every
+       later packet waits behind the injection.
+
+L2 must send every fill beat without waiting for a snoop acknowledge, in the
+ECO design as in the frozen one. An invalidate no longer waits for a beat, but
+an injection does, with every packet behind it. An L2 that held the second
+beat of a fill until no acknowledge was outstanding would deadlock as soon as
+an injection of the line arrived between the two beats. A beat needs only a
+fill credit, and the cache returns each credit 2 cycles after its beat whatever
+the snoop channel does. Under this rule the beat always arrives, the entry is
+released, and the injection and the packets behind it complete.
 
 Corner cases (ECO)
 ~~~~~~~~~~~~~~~~~~

@@ -247,11 +247,79 @@ Some choices are shown to be free and need no rule. Any invalid way, and any
 way under the pseudo-LRU, may be the victim. Either full entry may start
 first, and a fill may start at the edge that ends the previous one.
 
+Late ECO
+--------
+
+The ECO patch (``eco/snoop_drop_model.patch``) changes the bank pipeline model
+and adds one run of the message model. ``make eco-sources`` applies it to a
+copy, where ``make -C model all`` and ``counterexamples`` run as here. Under
+the ECO switch both models already dropped the matching entries and probed
+without a wait. The patch adds:
+
+- ``ECO_NO_START_ON_PROBE``. Under the ECO, no fill starts on the edge at which
+  a probe enters the probe register, as in the ECO's bank RTL.
+- The check "invalidate held by a fill that started with it", below, with the
+  target ``bank_eco_start_on_probe``, which switches the rule off and must
+  find that error.
+- ``messages_eco_beat_held``, a run of the message model under the ECO with L2
+  holding the second beat of a fill until no acknowledge is outstanding.
+
+The model counts no edges to the acknowledge, and its invalidate is one stage
+longer than the RTL's. It spends a cycle in a match stage and reads the
+reverse macros in a read stage after it, where the RTL reads them in the
+match cycle when no write holds them. A fill write holds the invalidate in
+the match stage while the write is in its cycle 1 or 2. The check stops the
+run when that happens for a second cycle. Mapped onto the RTL pipeline, with
+the invalidate accepted at edge 0 and in its match stage from edge 2, the held
+cycles give the acknowledge as follows.
+
+.. list-table:: Match-stage hold in the model against the acknowledge in the RTL
+   :header-rows: 1
+
+   * - fill write in the way
+     - held cycles in the model
+     - reverse read in the RTL
+     - acknowledge in the RTL
+   * - none
+     - 0
+     - edge 3
+     - edge 6
+   * - started at edge 0
+     - 0
+     - edge 4
+     - edge 7
+   * - started at edge 1
+     - 1
+     - edge 5
+     - edge 8
+   * - started at edge 2 (rule switched off)
+     - 2, error
+     - edge 6
+     - edge 9
+
+The check therefore holds the acknowledge to edge 8, the specification's
+bound, through the rule that no write starts with the probe. The edge count
+itself comes from the RTL pipeline, and the reference model checks the bound
+of edge 8 on bench traces.
+
+``messages_eco_beat_held`` passes because no invalidate waits for a beat under
+the ECO. The message model leaves out injections, which still wait for the
+buffered fills of their line and hold every later packet. The pass therefore
+does not release L2 from sending beats without waiting for acknowledges (the
+interface specification, section "Ordering (ECO)").
+
+The rule also holds back a fill that would have started on the probe's edge
+until the probe sequencer is idle. The model's invalidate keeps the sequencer
+for 4 cycles and its next probe may enter on the first idle edge, so in the
+model such a fill waits 5 edges behind one invalidate and 10 behind two. The
+bank's own figures are in the snoop drop ECO, section "Cost to fills".
+
 Results
 -------
 
-The figures below come from one run of ``make -C model all`` with four
-threads, on a shared machine.
+The figures below come from one run of ``make model THREADS=3`` on the
+models as they stand here, and one run of ``make -C model all THREADS=3`` on
+the copy that ``make eco-sources`` patched.
 
 .. list-table:: Runs that must pass
    :header-rows: 1
@@ -263,23 +331,35 @@ threads, on a shared machine.
    * - message
      - frozen
      - 1,615,585
-     - 19 s
+     - 31 s
    * - message
      - ECO
      - 1,622,389
-     - 20 s
+     - 28 s
    * - bank pipeline
      - frozen
      - 14,898,795
-     - 155 s
+     - 233 s
    * - bank pipeline
      - ECO
      - 16,600,350
-     - 163 s
+     - 243 s
+   * - message, patched (``messages_eco_beat_held``)
+     - ECO, second beat held
+     - 265,621
+     - 4 s
+   * - bank pipeline, patched (``bank_pipeline_eco``)
+     - ECO
+     - 16,808,324
+     - 235 s
 
-Run times depend on the load of the machine. A whole ``make -C model all``
-takes about 7 minutes, since each verifier is also generated and compiled,
-and the counterexamples take about 2 minutes more.
+The patched copy gives the same counts as here for the other three runs. The
+patch raises the count of the bank pipeline model under the ECO by 207,974
+states.
+
+Run times depend on the load of the machine. The whole ``make model`` above
+took 10 minutes, since each verifier is also generated and compiled, and the
+13 counterexamples of the patched copy took 4.7 minutes more.
 
 Two forms ran past the five-minute limit and were cut down. The message model
 with four snoop credits, a separate snoop queue and an acknowledge channel
