@@ -8,9 +8,10 @@ same architecture, and rows 16 to 18 by the protocol models, which
 were checked while the fill-buffer and snoop RTL was being written. Row 19
 came from the first sign-off of the routed top, and rows 20 and 21 from the
 review of its fix, which worked the cases through the specification and the
-change alone. The design takes all the fixes below. Each row names the
-bench run or the flow run that covers it, and a later change to the
-architecture gets the same review.
+change alone. Rows 22 to 28 come from the review of the late ECO, which worked
+the cases through its specification and patches alone. The design takes all
+the fixes below. Each row names the bench run or the flow run that covers it,
+and a later change to the architecture gets the same review.
 
 .. list-table::
    :header-rows: 1
@@ -245,8 +246,8 @@ architecture gets the same review.
        reverse macros for the three cycles after its start, and never starts
        at edge 2. Both tables count from it.
      - bank simulation of the patched RTL outside the bench (not kept);
-       ``bank_eco_start_on_probe``; ECO bench case of the acknowledge at
-       edges 7 and 8, still to be written
+       ``bank_eco_start_on_probe``; ECO bench, ``snoop`` (beats swept
+       around the invalidate, acknowledge at edges 6, 7 and 8)
    * - 23
      - The ECO notes said that the message model passes with L2 holding a
        second beat until no acknowledge is outstanding "since no snoop waits
@@ -278,9 +279,9 @@ architecture gets the same review.
        specification gives the status, the acknowledge edge and the fetch
        answers of the synonym for each state of the fill, and the snoop drop
        ECO the mechanism.
-     - bank simulation of the patched RTL outside the bench (not kept); the
-       patched reference model accepts either status here, so the ECO bench
-       case still to be written must check the status itself
+     - bank simulation of the patched RTL outside the bench (not kept); ECO
+       bench, ``snoop`` (line cached under a synonym); the patched reference
+       model rejects the wrong status
    * - 25
      - A fill's last beat is taken at edge 0 or earlier and the invalidate at
        edge 0. A fetch of the fill's line and ASID accepted at edge 0 fell
@@ -293,9 +294,9 @@ architecture gets the same review.
      - The interface specification gives the fetch answers in a table by
        acceptance edge, with edge 0 a row of its own, and states how long the
        marked entry is held.
-     - bank simulation of the patched RTL outside the bench (not kept); the
-       patched reference model also accepts a miss with a new request at
-       edge 0
+     - bank simulation of the patched RTL outside the bench (not kept); ECO
+       bench, ``snoop`` (fetch replayed every edge around a drop); the
+       patched reference model rejects a miss at edge 0
    * - 26
      - The cases row "last beat taken at the edge that ends the match cycle"
        reads as the pins taking the beat at edge 3, which stores it at edge 5

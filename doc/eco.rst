@@ -422,8 +422,10 @@ without the bank, the waiting cases are replaced by ECO cases (drop with the
 first beat, the status of a dropped fill, retry until the last beat, no drop
 of a later first beat, the bound of edge 8, two synonyms), and the good trace
 case ``good_snoop_waits_for_fill`` becomes ``good_snoop_drops_fill``, with a
-new bad case ``bad_hit_on_dropped_fill``. All 161 tests pass on the patched
-model.
+new bad case ``bad_hit_on_dropped_fill``. The model also rejects status 1
+behind a stopped write, status 0 when the fill of the line had not started,
+and a miss for a fetch at edge 0 of a dropped fill's line, each with a test
+of its own. All 173 tests pass on the patched model.
 
 Protocol models
 ~~~~~~~~~~~~~~~
@@ -490,55 +492,122 @@ invalidate is held in its match stage through two write cycles.
 Results
 -------
 
-Everything below ran on scratch copies of the patched sources. The bench was
-built with Verilator (``--binary --timing``) as the sign-off builds it, but
-outside the sign-off command, with a behavioural clock gate and lock-up latch
-and the kit's fakeram models with their write made a plain write.
+The bench ran through the sign-off command with the ECO's configuration
+(``signoff/tic_icache_eco.toml``, ``--only bench``), its source paths pointed
+at a copy that ``make eco-sources`` had patched. The ECO cases of the bench
+are listed in the verification plan, section "ECO bench".
 
-.. list-table::
+.. list-table:: Bench of the ECO
    :header-rows: 1
-   :widths: 34 66
+   :widths: 40 60
 
-   * - check
+   * - run
      - result
-   * - patches applied with ``patch -p1 --forward --batch --fuzz=0`` to the
-       frozen sources, by ``make eco-sources``
-     - applied; a patch with a changed context line fails the target
-   * - Verilator lint (``--lint-only -Wall``) of the bank file list, with
-       ``FILL_ENTRIES`` 1, 2 and 3
-     - clean, apart from the unused package parameters that the frozen RTL
-       also shows
-   * - existing testbench, 12 runs, on the patched RTL
-     - 10 pass; ``snoop`` and ``models`` fail on 19 checks whose expectation
-       is the frozen rule (below)
-   * - the 12 runs with ``+trace`` through the patched reference model
-     - all 12 pass
-   * - frozen RTL traces through the patched model, and ECO traces through the
-       frozen model
-     - both fail on their first invalidate of a buffered fill, so the checker
-       tells the two rules apart
-   * - ``tests/test_tic_model.py`` on the patched model
-     - 161 pass
-   * - ``make -C model all`` and ``counterexamples`` on the patched models
-     - all five runs pass within the limit, and all 13 counterexamples are
-       found (see Protocol models)
-   * - ``tic_bank`` alone in Verilator, frozen and patched RTL, with plain
-       behavioural SRAMs and clock gate, driven at the bank's ports (not
-       kept)
-     - the edges of the case table, the statuses with a synonym (0 behind a
-       write started at edge 0 or 1, else 1), the fetch answers of the
-       interface specification, and the write starts of Cost to fills
-   * - traces of the synonym and fetch cases through the patched reference
-       model (not kept)
-     - accepted with the RTL's answers, but also with status 1 behind a
-       stopped write, status 0 where the fill had not started, and a miss
-       with a new miss request for a fetch at edge 0, so the model does not
-       check these three rules
-   * - a copy of the patched bank pipeline model with a counter of the edges
-       that the rule costs a fill (not kept)
-     - see Cost to fills
+   * - patched bench on the patched RTL, 12 runs
+     - PASS, 15 of 15 items in 110 s, 26.7 s of which is RTL simulation.
+       ``bench_hit_gbps`` 34.15, fetch latency 7, snoop latency 6, one miss
+       request every 2 cycles, sweep 37 (38 at most)
+   * - the same, again after the reference model patch below
+     - PASS, 15 of 15 items, with the same figures
+   * - patched bench on the frozen RTL
+     - FAIL, 10 of 15 items. ``snoop``, ``models``, ``reset_traffic`` and
+       ``random`` with both seeds fail, for example on "acknowledged hit"
+       where the ECO drops the fill and on "invalidate with no packet ahead
+       acknowledged after 9 edges"
+   * - frozen bench on the patched RTL
+     - FAIL, 13 of 15 items. ``snoop`` and ``models`` fail on the 19 checks
+       of the table below, and ``models`` stops at its tenth error, after
+       ``bank_wake_on_write``
 
-.. list-table:: Bench checks that fail on the ECO RTL because the rule changed
+The ``snoop`` run prints the acknowledge of each directed case. Against the
+edge of the last beat of a fill, with the invalidate accepted at edge 0, it
+gave the following.
+
+.. list-table:: Acknowledge status and edge in the ``snoop`` run
+   :header-rows: 1
+
+   * - last beat of the fill
+     - fill of the line
+     - line cached under a synonym, fill of it under another name
+     - fill of another line of the bank
+   * - edge -7 or -6
+     - 1 at edge 6 (written first)
+     - not run
+     - edge 6
+   * - edge -5 or -4
+     - 1 at edge 6 (written first)
+     - 1 at edge 6
+     - edge 6
+   * - edge -3
+     - 0 at edge 7
+     - 0 at edge 7
+     - edge 7
+   * - edge -2
+     - 0 at edge 8
+     - 0 at edge 8
+     - edge 8
+   * - edge -1 or 0
+     - 0 at edge 6
+     - 1 at edge 6
+     - edge 6
+   * - edge 1
+     - 0 at edge 6
+     - not run
+     - edge 6
+   * - edge 2 to 4
+     - 0 at edge 6
+     - not run
+     - not run
+
+These are the edges and statuses of the interface specification. A write
+starts 3 edges after its last beat at the pins with the bank free, and one
+that starts at edge 0 or 1 moves the acknowledge to edge 7 or 8.
+
+Reference model checks
+~~~~~~~~~~~~~~~~~~~~~~
+
+The reference model of the patch now checks the answers that it used to
+leave open, each for an invalidate with no packet ahead:
+
+- A fill of the line whose last beat came at edge -1 or later has evicted
+  nothing when the probe reads the reverse set, so a cached synonym makes the
+  status 1.
+- An acknowledge at edge 7 or 8 comes from a write that started at edge 0 or
+  1. When the only entry of the bank that could have started then is a fill
+  of the line, that write cleared the line before the probe, and the status
+  must be 0.
+- A fetch accepted with the invalidate, of the line and ASID of a dropped
+  fill whose last beat came at edge -3 or later or not at all, must not
+  answer miss.
+- Such a fill is never written, so no fetch may hit it.
+
+The simple cycle model in ``tests/test_tic_model.py`` now starts a write no
+earlier than 3 edges after its last beat, never starts a marked entry and
+holds a dropped entry until the probe, so that its traces keep to these
+rules. The tests add 12 cases, among them the bad trace
+``bad_hit_behind_stopped_write``, and all 173 pass (15 s). The model before
+this change accepts 9 of the new cases that must fail.
+
+.. list-table:: Traces through the reference model
+   :header-rows: 1
+   :widths: 50 50
+
+   * - trace
+     - result
+   * - the 12 runs with ``+trace``, patched RTL and bench
+     - all 12 pass
+   * - the ``snoop`` run's trace with status 1 for the invalidate whose
+       synonym a write started at edge 0 evicted (cycle 5133)
+     - fails, "acknowledge 1 (hit) at cycle 5133 ... allowed: miss"
+   * - the same trace with status 0 where the fill's last beat came at edge -1
+     - fails, "allowed: hit"
+   * - the same trace with miss for a fetch at edge 0 of a fill dropped with
+       its last beat at edge -3
+     - fails, "answered miss; allowed: retry"
+
+The model before this change passes all three edited traces.
+
+.. list-table:: Frozen bench checks that fail on the ECO RTL
    :header-rows: 1
    :widths: 12 40 48
 
@@ -566,20 +635,47 @@ and the kit's fakeram models with their write made a plain write.
      - ``bank_later_fills``; ``bank_wake_on_write``
      - the acknowledge waits for the entries found on arrival
 
-No other check failed, and no stale hit was reported in any run. The ten
-runs that print ``FIGURE snoop_latency_cycles`` give 6.
+The bench patch changes these steps, together with ``message_beat_held`` and
+``message_snoop_passes_fill``, which the frozen bench does not reach on the
+ECO RTL.
 
-Not run: the sign-off command on the ECO, which has no configuration yet,
-coverage and mutants of the patched RTL, the netlist simulations, the
-four-state reset simulation, and any placement, routing or timing with
-parasitics of the ECO.
+Earlier checks outside the sign-off command, on scratch copies of the patched
+sources, are listed below. Their simulations were built with Verilator
+(``--binary --timing``), with a behavioural clock gate and lock-up latch and
+the kit's fakeram models with their write made a plain write.
 
-ECO bench cases should cover each row of the case table above, the fetch
-answers around a dropped entry with a fetch at edge 0, the status 0 of an
-invalidate whose synonym a stopped write evicted, an injection that waits for
-a second beat, and the acknowledge at edge 7 and 8 behind a fill write that
-starts two edges and one edge before the invalidate reaches the bank. The last is the ``bank_eco_start_on_probe`` case: a fill whose last
-beat reaches the pins one cycle before an invalidate of another line of its
-bank would, without the rule, start on the edge at which the invalidate
-reaches the bank and push its acknowledge to edge 9. With the rule, that fill
-starts after the probe and the acknowledge leaves at edge 6.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - check
+     - result
+   * - patches applied with ``patch -p1 --forward --batch --fuzz=0`` to the
+       frozen sources, by ``make eco-sources``
+     - applied; a patch with a changed context line fails the target
+   * - Verilator lint (``--lint-only -Wall``) of the bank file list, with
+       ``FILL_ENTRIES`` 1, 2 and 3
+     - clean, apart from the unused package parameters that the frozen RTL
+       also shows
+   * - frozen RTL traces through the patched model, and ECO traces through the
+       frozen model
+     - both fail on their first invalidate of a buffered fill, so the checker
+       tells the two rules apart
+   * - ``make -C model all`` and ``counterexamples`` on the patched models
+     - all five runs pass within the limit, and all 13 counterexamples are
+       found (see Protocol models)
+   * - ``tic_bank`` alone in Verilator, frozen and patched RTL, with plain
+       behavioural SRAMs and clock gate, driven at the bank's ports (not
+       kept)
+     - the edges of the case table, the statuses with a synonym (0 behind a
+       write started at edge 0 or 1, else 1), the fetch answers of the
+       interface specification, and the write starts of Cost to fills
+   * - a copy of the patched bank pipeline model with a counter of the edges
+       that the rule costs a fill (not kept)
+     - see Cost to fills
+
+Not run: the rest of the ECO's sign-off (coverage and mutants of the patched
+RTL, the netlist simulations, and every layout and timing check), the
+four-state reset simulation, and the protocol models after the reference
+model patch, which does not touch them. The bench has no directed case of an
+injection that waits for the second beat of a fill of its line.

@@ -290,7 +290,10 @@ takes a beat in every cycle where ``fill_valid`` is high.
 
 ``fill_paddr``, ``fill_global`` and ``fill_error`` are the same on both beats.
 A beat must carry data no older than every snoop of its line that L2 sent
-before the beat.
+before the beat. L2 must send every beat without waiting for a snoop
+acknowledge. An invalidate or injection of the line waits until a buffered
+fill has been released, and an entry is released only after both beats, so an
+L2 that held the second beat until the acknowledge would deadlock.
 The cache takes physical address bits 43:12 from ``fill_paddr`` and bits 11:6
 from the virtual line address of the miss, so bits 11:0 of ``fill_paddr`` are
 not used. A fill that ends in error (``fill_error`` not 0) is written as an

@@ -367,20 +367,23 @@ Fill
 ~~~~
 
 A beat is taken into port flops at the lanes at edge 0, registered at the foot
-of each column at edge 1, and reaches the bank's beat register at edge 2, the
+of each column at edge 1, and stored in its fill-buffer entry at edge 2, the
 depth at which snoops reach the bank. Snoops may wait in the queue but fills do
 not, and a fill therefore cannot reach a bank later than a snoop that followed
 it at the pins. A beat and a probe that reach the bank on the same edge are
 taken beat first.
 
-Once both beats are in its entry, the fill takes the bank at the next free
-cycle and runs through the fill column of the bank pipeline in the partition
-specification. We call the edge at which it takes the bank F, which is edge 2
-of that table and the beat register of the last beat when the bank is idle. The
-virtual victim is chosen from the set read at F+1 and is invalidated with its
-reverse entry at F+2, on the edge of the first writes. The reverse victim is
-chosen and registered in the second write cycle and is invalidated with its
-virtual line at F+3, when the new line becomes valid.
+Once both beats are in its entry, the fill takes the bank and runs the three
+write cycles of the bank pipeline in the partition specification. We call the
+edge at which it takes the bank F. This is the edge at which
+``tic_fill_write`` leaves its idle state, and the earliest is the edge after
+the last beat is stored. A last beat taken at the pins at edge n therefore
+gives F = n+3 when no other fill is writing and the probe sequencer allows a
+start, and a later F otherwise. The virtual victim is chosen from the set read
+at F+1 and is invalidated with its reverse entry at F+2, on the edge of the
+first writes. The reverse victim is chosen and registered in the second cycle
+of the write and is invalidated with its virtual line at F+3, when the new line
+becomes valid.
 
 The lookups in the lookup register at F and F+1 would meet the fill's writes in
 the tag or data macros, and the one at F+2 would compare against a new tag

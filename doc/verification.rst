@@ -103,6 +103,44 @@ therefore joins one of the runs below.
 Each run ends idle with one isolated invalidate and one last fetch, and each
 run therefore measures the latencies without contention.
 
+ECO bench
+~~~~~~~~~
+
+The late ECO changes the bench by a patch (``eco/snoop_drop_bench.patch``),
+which ``make eco-sources`` applies to the copy that it patches, and the twelve
+runs stay as they are. The ``snoop`` run gains directed cases of an
+invalidate with no packet ahead against a buffered fill of its line. Each case
+checks the acknowledge at the exact edge (6, 7 or 8) that the fill writes of
+its bank give, and its status.
+
+- An entry without a beat, with its miss request taken by L2 and with the
+  request still held at the port.
+- One fill of the line with its last beat at every edge from 7 before the
+  invalidate to 4 after it, and the first beat one or three edges earlier
+  (24 cases).
+- The fetch that allocated the entry, replayed at every edge around the drop,
+  for six placements of the two beats.
+- A fill of another line in the same bank with its last beat at edges -7 to 1,
+  so that its write starts before, with or after the invalidate
+  (``bank_eco_start_on_probe``).
+- The line cached under one name while a fill of it under another name takes
+  its last beat at edges -5 to 0, with the status and the fetch answers of the
+  cached copy at every edge around a write that evicts it.
+- Two synonym fills, with a beat each, with a beat in one of them only, and
+  both complete while waiting for the bank.
+- A global fill, a denied fill and a denied and corrupt fill.
+- Entries that already carry a sweep mark, with a global and a non-global
+  page, or a drop mark, and a second invalidate of a dropped fill.
+- The id of a dropped entry used again by the miss of another line.
+- The return of every fill credit after a dropped fill.
+
+In every run the ECO bench also fails a fetch that finds a dropped fill and an
+invalidate with no packet ahead that is acknowledged after edge 8. Fifteen
+existing steps of ``snoop`` and ``models`` expect the ECO rule in place of the
+frozen one in the patched copy only, and two more
+(``bank_reverse_port`` and ``bank_eco_acknowledge``) check the exact
+acknowledge edge.
+
 Reference model and trace checker
 ---------------------------------
 
@@ -245,7 +283,9 @@ Not covered
 - A reset of L2 alone is not supported and not tested, because the clock domain
   has one reset that covers both ends of the channels.
 - Static IR drop is checked, but dynamic drop and current density are not.
-- The late ECO brings its test changes and sign-off, outside this plan.
+- The ECO copy is judged by its own sign-off configurations. Its bench is the
+  one above with the ECO cases, and the frozen bench is no part of its
+  sign-off.
 
 This document is the plan and records no results.
 

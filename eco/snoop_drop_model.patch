@@ -102,19 +102,35 @@ index 5bb0aeb..3f5d987 100644
      started := false;
      for i : Entry do
 diff --git a/model/tic_model.py b/model/tic_model.py
-index dce5ce4..97b9083 100644
+index dce5ce4..97be892 100644
 --- a/model/tic_model.py
 +++ b/model/tic_model.py
-@@ -46,6 +46,8 @@ CODE_CORRUPT = 2
+@@ -46,6 +46,10 @@ CODE_CORRUPT = 2
  # TIMING AND SIZES
  FETCH_LATENCY = 7
  INVALIDATE_LATENCY = 6
 +INVALIDATE_LIMIT = 8
 +DROP_RELEASE = 3
++PROBE_EDGE = 2
++WRITE_START = 3
  SWEEP_LIMIT = 40
  PARITY_CLEAR_LIMIT = 4
  FILL_CREDIT_DELAY = 2
-@@ -193,7 +195,7 @@ class Packet:
+@@ -160,10 +164,10 @@ class Line:
+     def reverse_set(self):
+         return (self.bank, self.pline >> 3 & 0x1F)
+ 
+-    def gone_from(self, ignore=None):
+-        if ignore is None:
++    def gone_from(self, ignore=()):
++        if not ignore:
+             return self.earliest
+-        return min((window[0] for source, window in self.removals.items() if source is not ignore), default=FOREVER)
++        return min((window[0] for source, window in self.removals.items() if source not in ignore), default=FOREVER)
+ 
+     def gone_by(self):
+         return self.definite
+@@ -193,7 +197,7 @@ class Packet:
      tag_check: bool
      data_check: bool
      acknowledged: float = FOREVER
@@ -123,7 +139,7 @@ index dce5ce4..97b9083 100644
      saved: list = field(default_factory=list)
      setting: list | None = None
  
-@@ -365,6 +367,8 @@ class IcacheModel:
+@@ -365,6 +369,8 @@ class IcacheModel:
          for packet in self.packets:
              if packet.op == INVALIDATE and packet.accepted + INVALIDATE_LATENCY < cycle and self.uncontended(packet):
                  raise Violation(f"{packet.describe()} waited for nothing and was not acknowledged at edge 6")
@@ -132,7 +148,16 @@ index dce5ce4..97b9083 100644
              if packet.op == SWEEP and not packet.ahead and packet.accepted + SWEEP_LIMIT < cycle:
                  raise Violation(f"{packet.describe()} not acknowledged within {SWEEP_LIMIT} cycles")
          for entry, deadline in self.unjustified:
-@@ -521,10 +525,13 @@ class IcacheModel:
+@@ -486,7 +492,7 @@ class IcacheModel:
+         return line.write != NO and line.written_from < end and line.gone_by() > start
+ 
+     def definitely_valid(self, line, start, end, ignore=None):
+-        return line.written_by <= start and line.gone_from(ignore) >= end
++        return line.written_by <= start and line.gone_from(() if ignore is None else (ignore,)) >= end
+ 
+     def parity_exposed(self, line, end):
+         # Fetches still in flight can invalidate a line with a parity error before a snoop probes it.
+@@ -521,10 +527,13 @@ class IcacheModel:
                  continue
              if packet.op == SWEEP and packet.asid != entry.asid:
                  continue
@@ -148,7 +173,7 @@ index dce5ce4..97b9083 100644
                  definite = True
          return possible, definite
  
-@@ -533,20 +540,35 @@ class IcacheModel:
+@@ -533,27 +542,47 @@ class IcacheModel:
          for packet in self.marking:
              if not self.marked_by(entry, packet):
                  continue
@@ -183,11 +208,51 @@ index dce5ce4..97b9083 100644
          # then keeps it from being written. With no packet ahead, the mark reaches the bank
 -        # with a last beat of this cycle, before the fill can set its valid bit.
 +        # with a last beat of this cycle, before the fill can set its valid bit. An invalidate
-+        # marks the fills of its line that hold a beat.
++        # marks the fills of its line that hold a beat, and with no packet ahead its mark also
++        # stops every write that started at edge 0 or later.
          for entry in self.entries.values():
              line = entry.line
-             if line is None or line.write != YES or line.written_by <= cycle or entry.released_by <= cycle:
-@@ -672,7 +694,7 @@ class IcacheModel:
+-            if line is None or line.write != YES or line.written_by <= cycle or entry.released_by <= cycle:
++            if line is None or line.write == NO or line.written_by <= cycle or entry.released_by <= cycle:
+                 continue
+             if not self.marked_by(entry, packet):
+                 continue
+-            line.write = NO if entry.last_beat == cycle and not packet.ahead else MAYBE
++            late = entry.last_beat == cycle or (packet.op == INVALIDATE and entry.last_beat + WRITE_START >= cycle)
++            if late and not packet.ahead:
++                line.write = NO
++            elif line.write == YES:
++                line.write = MAYBE
+ 
+     def possibly_alive(self, entry, start, end):
+         return entry.allocated_after < end and entry.released_by > start
+@@ -642,10 +671,25 @@ class IcacheModel:
+                 allowed.add(RETRY)
+         if self.bank_busy(fetch.bank, start, end):
+             allowed.add(RETRY)
++        if self.held_by_drop(fetch):
++            allowed.discard(MISS)
+         if forced_error:
+             allowed &= {HARDWARE_ERROR, RETRY}
+         return allowed, blocks
+ 
++    def held_by_drop(self, fetch):
++        # With no packet ahead, a fetch accepted with an invalidate sees the drop mark in its
++        # compare while the dropped entry of its line and ASID is held. An entry whose last beat
++        # came at edge -3 or later cannot have committed before the mark.
++        for packet in self.marking:
++            if packet.op != INVALIDATE or packet.ahead or packet.accepted != fetch.accepted:
++                continue
++            for entry in packet.drops:
++                if entry.key == fetch.key and (entry.last_beat is None
++                                               or entry.last_beat + WRITE_START >= packet.accepted):
++                    return True
++        return False
++
+     def bank_busy(self, bank, start, end):
+         for entry in self.bank_entries[bank]:
+             if entry.last_beat is not None and entry.last_beat < end and entry.released_by > start:
+@@ -672,7 +716,7 @@ class IcacheModel:
              unmarked = True
              earliest = min((other.accepted for other in self.misses[fetch.key]), default=-FOREVER)
              for packet in self.marking:
@@ -196,7 +261,7 @@ index dce5ce4..97b9083 100644
                      continue
                  if packet.accepted < end and packet.acknowledged > earliest:
                      blocked = True
-@@ -883,9 +905,11 @@ class IcacheModel:
+@@ -883,9 +927,11 @@ class IcacheModel:
          tag_check, data_check = self.configuration[-1][2:]
          packet = Packet(op, addr, cycle, len(self.packets), tag_check, data_check)
          if op == INVALIDATE:
@@ -209,7 +274,7 @@ index dce5ce4..97b9083 100644
              for line in self.reverse_sets[packet.reverse_set]:
                  if line.pline == packet.line or line.reverse_error[0] < FOREVER:
                      line.remove(packet, cycle)
-@@ -939,7 +963,7 @@ class IcacheModel:
+@@ -939,7 +985,7 @@ class IcacheModel:
                      line.remove(other, cycle)
  
      def uncontended(self, packet):
@@ -218,7 +283,7 @@ index dce5ce4..97b9083 100644
              return False
          start = packet.accepted
          for entry in self.bank_entries[packet.line & 7]:
-@@ -960,6 +984,9 @@ class IcacheModel:
+@@ -960,6 +1006,9 @@ class IcacheModel:
              if latency > INVALIDATE_LATENCY and self.uncontended(packet):
                  raise Violation(f"{packet.describe()} waited for nothing and was acknowledged after {latency} "
                                  "cycles instead of 6")
@@ -228,8 +293,24 @@ index dce5ce4..97b9083 100644
          if packet.op == SWEEP and not packet.ahead and latency > SWEEP_LIMIT:
              raise Violation(f"{packet.describe()} acknowledged after {latency} cycles; the limit is {SWEEP_LIMIT}")
          allowed = self.snoop_outcomes(packet, cycle)
-@@ -981,18 +1008,13 @@ class IcacheModel:
+@@ -979,23 +1028,42 @@ class IcacheModel:
+             return self.inject_outcomes(packet, end)
+         return {ACK_FAILED}
  
++    def cleared_by_stopped_write(self, packet, end):
++        # With no packet ahead, an acknowledge at edge 7 or 8 comes from a write that started at
++        # edge 0 or 1. When the only entry of the bank that could start then is a fill of the
++        # line, that write cleared every way of the line and every failing way of the set before
++        # the probe read it, and the drop mark stopped the write.
++        if packet.ahead or end - packet.accepted <= INVALIDATE_LATENCY:
++            return False
++        start = end - INVALIDATE_LATENCY - 1
++        candidates = [entry for entry in self.bank_entries[packet.line & 7]
++                      if entry.last_beat is not None and entry.last_beat + WRITE_START <= start
++                      and entry.released_by > start]
++        return (len(candidates) == 1 and candidates[0].pline == packet.line
++                and candidates[0].last_beat + WRITE_START == start)
++
      def invalidate_outcomes(self, packet, end):
          start = packet.accepted
 -        for entry in packet.waits:
@@ -237,6 +318,8 @@ index dce5ce4..97b9083 100644
 -                raise Violation(
 -                    f"{packet.describe()} acknowledged at cycle {end} before the fill of id {entry.ident:#x}, "
 -                    f"whose first beat came at cycle {entry.first_beat}, was released")
++        if self.cleared_by_stopped_write(packet, end):
++            return {ACK_MISS}
          possible = definite = False
          for line in self.reverse_sets[packet.reverse_set]:
              if packet not in line.removals or not self.possibly_valid(line, start, end):
@@ -247,8 +330,20 @@ index dce5ce4..97b9083 100644
 +                written = line.written_by <= start
              else:
                  written = line.written_by <= start and line.reverse_error[1] <= start
-             if written and line.gone_from(packet) >= end and not self.parity_exposed(line, end):
-@@ -1034,10 +1056,11 @@ class IcacheModel:
+-            if written and line.gone_from(packet) >= end and not self.parity_exposed(line, end):
++            # With no packet ahead, a fill of the line whose write could start at edge 2 or later
++            # never starts before the reverse read, since no write starts at edge 2 and the drop
++            # mark or the probe holds it from edge 3. It has evicted nothing that the probe reads.
++            ignore = [packet]
++            if not packet.ahead:
++                ignore += [source for source in line.removals if isinstance(source, Line)
++                           and source.pline == packet.line
++                           and source.written_from + WRITE_START >= packet.accepted + PROBE_EDGE]
++            if written and line.gone_from(ignore) >= end and not self.parity_exposed(line, end):
+                 definite = True
+         if definite:
+             return {ACK_HIT}
+@@ -1034,10 +1102,11 @@ class IcacheModel:
              scope = [line for lines in self.virtual_sets.values() for line in lines]
          lines = [line for line in scope if packet in line.removals]
          if packet.op == INVALIDATE:
@@ -264,6 +359,42 @@ index dce5ce4..97b9083 100644
              candidates = [line for line in lines if self.possibly_valid(line, start, end)]
              for line in lines:
                  earlier = line.pline == packet.line and line.entry.first_beat <= start
+diff --git a/tests/cases/bad_hit_behind_stopped_write.trace b/tests/cases/bad_hit_behind_stopped_write.trace
+new file mode 100644
+index 0000000..346172f
+--- /dev/null
++++ b/tests/cases/bad_hit_behind_stopped_write.trace
+@@ -0,0 +1,30 @@
++# expect: acknowledge 1 (hit) at cycle 68 for the invalidate of 0xabcd000 accepted at cycle 61; allowed: miss
++TRACE 0 RESET 1
++TRACE 4 RESET 0
++TRACE 6 CREDIT F
++TRACE 6 CREDIT S
++TRACE 7 CREDIT F
++TRACE 7 CREDIT S
++TRACE 8 CREDIT F
++TRACE 8 CREDIT S
++TRACE 9 CREDIT F
++TRACE 9 CREDIT S
++TRACE 20 FREQ 1000 1
++TRACE 23 MISS 40 1 0
++TRACE 27 FRSP 1 0
++TRACE 30 FILL 0 0 abcd000 0 0 a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a
++TRACE 31 FILL 0 1 abcd000 0 0 b0b0b0b0b0b0b0b0b0b0b0b0b0b0b0b0b0b0b0b0b0b0b0b0b0b0b0b0b0b0b0b
++TRACE 32 CREDIT F
++TRACE 33 CREDIT F
++TRACE 40 FREQ 1000 1
++TRACE 47 FRSP 0 a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a
++TRACE 50 FREQ 3000 2
++TRACE 53 MISS c0 2 1
++TRACE 57 FRSP 1 0
++TRACE 57 FILL 1 0 abcd000 0 0 1e1e1e1e1e1e1e1e1e1e1e1e1e1e1e1e1e1e1e1e1e1e1e1e1e1e1e1e1e1e1e1e
++TRACE 58 FILL 1 1 abcd000 0 0 1f1f1f1f1f1f1f1f1f1f1f1f1f1f1f1f1f1f1f1f1f1f1f1f1f1f1f1f1f1f1f1f
++TRACE 59 CREDIT F
++TRACE 60 CREDIT F
++TRACE 61 SNOOP 0 abcd000
++TRACE 62 CREDIT S
++TRACE 68 ACK 1
 diff --git a/tests/cases/bad_hit_on_dropped_fill.trace b/tests/cases/bad_hit_on_dropped_fill.trace
 new file mode 100644
 index 0000000..ee73a01
@@ -345,10 +476,10 @@ index 50a1730..0000000
 -TRACE 36 MISS 000000040 0001 00
 -TRACE 40 FRSP 1 0
 diff --git a/tests/test_tic_model.py b/tests/test_tic_model.py
-index 63aa301..c82542e 100644
+index 63aa301..5f42c10 100644
 --- a/tests/test_tic_model.py
 +++ b/tests/test_tic_model.py
-@@ -811,38 +811,93 @@ def test_invalidate_all_drops_an_outstanding_fill():
+@@ -811,38 +811,170 @@ def test_invalidate_all_drops_an_outstanding_fill():
  
  # ORDERING
  
@@ -446,10 +577,87 @@ index 63aa301..c82542e 100644
 +        trace.rejects("by edge 8")
 +
 +
++def synonym_against_a_fill(last, ack, status):
++    # Line A is cached under ASID 1, and a fill of its physical line for the synonym under ASID 2
++    # takes its last beat at the given edge of an invalidate accepted at cycle 61.
++    trace = cached_a()
++    synonym = LINE_A | 0x2000
++    trace.fetch(50, synonym, 2, 1)
++    trace.miss(53, synonym, 2, 1)
++    trace.beat(61 + last - 1, 1, 0, PAGE_A, block(30))
++    trace.beat(61 + last, 1, 1, PAGE_A, block(31))
++    trace.snoop(61, 0, physical(PAGE_A, LINE_A), 61 + ack, status)
++    return trace
++
++
++@pytest.mark.parametrize("last", [-1, 0])
++def test_synonym_is_found_when_the_fill_had_not_started(last):
++    synonym_against_a_fill(last, 6, 1).check()
++    synonym_against_a_fill(last, 6, 0).rejects(r"allowed: hit \(")
++
++
++@pytest.mark.parametrize("last, ack", [(-3, 7), (-2, 8)])
++def test_synonym_is_gone_behind_a_stopped_write(last, ack):
++    synonym_against_a_fill(last, ack, 0).check()
++    synonym_against_a_fill(last, ack, 1).rejects(r"allowed: miss \(")
++
++
++def test_another_fill_may_hold_the_bank_instead_of_the_stopped_write():
++    trace = synonym_against_a_fill(-2, 8, 1)
++    trace.fetch(41, LINE_D, 1, 1)
++    trace.miss(45, LINE_D, 1, 0)
++    trace.fill(55, 0, PAGE_D, 10)
++    trace.check()
++
++
++@pytest.mark.parametrize("last", [None, -3, -2])
++def test_fetch_with_the_invalidate_of_its_dropped_fill_retries(last):
++    for status, passes in ((2, True), (1, False)):
++        trace = Trace()
++        trace.fetch(20, LINE_A, 1, 1)
++        trace.miss(24, LINE_A, 1, 0)
++        if last is None:
++            trace.beat(30, 0, 0, PAGE_A, block(10))
++            trace.beat(45, 0, 1, PAGE_A, block(11))
++        else:
++            trace.fill(31 + last - 1, 0, PAGE_A, 10)
++        trace.snoop(31, 0, physical(PAGE_A, LINE_A), 37 if last is None else 37 + max(0, last + 4), 0)
++        trace.fetch(31, LINE_A, 1, status)
++        if passes:
++            trace.check()
++        else:
++            trace.rejects("accepted at cycle 31 answered miss")
++
++
++@pytest.mark.parametrize("last, passes", [(-4, True), (-3, False)])
++def test_fill_stopped_by_the_invalidate_never_hits(last, passes):
++    trace = Trace()
++    trace.fetch(20, LINE_A, 1, 1)
++    trace.miss(24, LINE_A, 1, 0)
++    trace.fill(31 + last - 1, 0, PAGE_A, 10)
++    trace.snoop(31, 0, physical(PAGE_A, LINE_A), 37 if last < -3 else 38, 1 if last < -3 else 0)
++    trace.fetch(34, LINE_A, 1, 0, block(10))
++    if passes:
++        trace.check()
++    else:
++        trace.rejects("accepted at cycle 34 answered hit")
++
++
++def test_fetch_after_the_invalidate_of_its_dropped_fill_may_miss():
++    trace = Trace()
++    trace.fetch(20, LINE_A, 1, 1)
++    trace.miss(24, LINE_A, 1, 0)
++    trace.fill(28, 0, PAGE_A, 10)
++    trace.snoop(31, 0, physical(PAGE_A, LINE_A), 39, 0)
++    trace.fetch(32, LINE_A, 1, 1)
++    trace.miss(36, LINE_A, 1, 0)
++    trace.check()
++
++
  def test_fill_after_the_snoop_is_written():
      trace = Trace()
      trace.fetch(20, LINE_A, 1, 1)
-@@ -853,7 +908,7 @@ def test_fill_after_the_snoop_is_written():
+@@ -853,7 +985,7 @@ def test_fill_after_the_snoop_is_written():
      trace.check()
  
  
@@ -458,7 +666,7 @@ index 63aa301..c82542e 100644
      trace = Trace()
      synonym = LINE_A | 0x2000
      trace.fetch(20, LINE_A, 1, 1)
-@@ -862,9 +917,12 @@ def test_synonym_fills_of_one_bank_are_both_waited_for():
+@@ -862,9 +994,12 @@ def test_synonym_fills_of_one_bank_are_both_waited_for():
      trace.miss(25, synonym, 2, 1)
      trace.fill(30, 0, PAGE_A, 10)
      trace.beat(32, 1, 0, PAGE_A, block(30))
@@ -473,31 +681,78 @@ index 63aa301..c82542e 100644
  
  
  def test_injection_holds_its_bank():
-@@ -1247,6 +1305,7 @@ class SimpleCache:
+@@ -1132,6 +1267,7 @@ class SimEntry:
+     ready: int = 0
+     sweep_mark: bool = False
+     drop_mark: bool = False
++    held_until: int = 0
+ 
+     @property
+     def pline(self):
+@@ -1247,6 +1383,7 @@ class SimpleCache:
                  self.invalidate(victim)
          for bank in range(8):
              self.fill_write(bank, cycle)
-+        self.release_marked()
++        self.release_marked(cycle)
          self.serve_snoop(cycle)
          for accepted, addr, asid in self.lookups.pop(cycle, []):
              self.responses[accepted + 7] = self.lookup(cycle, addr, asid)
-@@ -1383,6 +1442,15 @@ class SimpleCache:
-         if self.ready_writes[bank] and cycle > self.scan_until and cycle > self.ready_writes[bank][0].ready:
-             self.writing[bank] = (self.ready_writes[bank].popleft(), cycle, None)
+@@ -1368,7 +1505,7 @@ class SimpleCache:
+             entry.first_beat = cycle
+             entry.paddr, entry.global_page, entry.error = paddr, global_page, error
+         if len(entry.beats) == 2:
+-            entry.ready = cycle + self.random.randrange(self.write_delay + 1)
++            entry.ready = cycle + 2 + self.random.randrange(self.write_delay + 1)
+             self.ready_writes[ident >> 2].append(entry)
  
-+    def release_marked(self):
-+        # A full entry whose marks forbid the write leaves without taking the bank.
+     def fill_write(self, bank, cycle):
+@@ -1377,11 +1514,26 @@ class SimpleCache:
+             if cycle == start + 1:
+                 self.writing[bank] = (entry, start, self.evict(entry))
+             elif cycle == start + 2:
+-                self.finish_write(entry, plan)
++                self.finish_write(entry, plan, cycle)
+                 del self.writing[bank]
+             return
+-        if self.ready_writes[bank] and cycle > self.scan_until and cycle > self.ready_writes[bank][0].ready:
+-            self.writing[bank] = (self.ready_writes[bank].popleft(), cycle, None)
++        ready = [entry for entry in self.ready_writes[bank] if not self.killed(entry)]
++        if ready and cycle > self.scan_until and cycle > ready[0].ready:
++            self.ready_writes[bank].remove(ready[0])
++            self.writing[bank] = (ready[0], cycle, None)
++
++    def killed(self, entry):
++        return entry.drop_mark or (entry.sweep_mark and not entry.global_page)
++
++    def release_marked(self, cycle):
++        # A full entry whose marks forbid the write leaves without taking the bank, but not
++        # before the probe that dropped it.
 +        writing = [item[0] for item in self.writing.values()]
 +        for entry in list(self.entries.values()):
-+            killed = entry.drop_mark or (entry.sweep_mark and not entry.global_page)
-+            if killed and len(entry.beats) == 2 and entry not in writing:
++            if self.killed(entry) and len(entry.beats) == 2 and entry not in writing and cycle >= entry.held_until:
 +                del self.entries[entry.ident]
-+                self.ready_writes[entry.ident >> 2].remove(entry)
-+
++                if entry in self.ready_writes[entry.ident >> 2]:
++                    self.ready_writes[entry.ident >> 2].remove(entry)
+ 
      def evict(self, entry):
          bank = entry.vline & 7
-         key = (bank, entry.vline >> 3 & 0x1F)
-@@ -1426,15 +1494,15 @@ class SimpleCache:
+@@ -1400,10 +1552,12 @@ class SimpleCache:
+             self.invalidate(ways[self.random.randrange(4)])
+         return ways.index(None), slots.index(None)
+ 
+-    def finish_write(self, entry, plan):
+-        del self.entries[entry.ident]
+-        if entry.drop_mark or (entry.sweep_mark and not entry.global_page):
++    def finish_write(self, entry, plan, cycle):
++        if self.killed(entry):
++            if cycle >= entry.held_until:
++                del self.entries[entry.ident]
+             return
++        del self.entries[entry.ident]
+         way, slot = plan
+         bank = entry.vline & 7
+         code = {0: 0, 1: 1}.get(entry.error, 2)
+@@ -1426,15 +1580,16 @@ class SimpleCache:
              self.current = {"accepted": accepted, "op": op, "addr": addr, "done": False}
              if op != 0:
                  self.start_packet(cycle)
@@ -505,6 +760,7 @@ index 63aa301..c82542e 100644
 +                for entry in self.entries.values():
 +                    if entry.first_beat is not None and entry.pline == addr >> 6:
 +                        entry.drop_mark = True
++                        entry.held_until = cycle + 3
              return
          packet = self.current
          if packet["op"] != 0 or packet["done"]:
@@ -517,7 +773,7 @@ index 63aa301..c82542e 100644
          if cycle < packet["accepted"] + 4:
              return
          matches = [line for line in self.reverse_lines(pline) if line.pline == pline or line.reverse_error]
-@@ -1521,7 +1589,7 @@ def test_traces_of_a_simple_cache_pass(fill_entries, settings):
+@@ -1521,7 +1676,7 @@ def test_traces_of_a_simple_cache_pass(fill_entries, settings):
  
  
  @pytest.mark.parametrize("mutation", [
