@@ -19,9 +19,9 @@ multiple of the site width (0.054 um) and the pitch of the layer of the bank's
 signal pins (M5, 0.048 um). Mirrored or not, every bank pin then lies on a top
 M5 track, and the floorplan script stops if one does not.
 
-- The depth is two bank heights, the south strip and the spine (44 rows,
-  11.88 um, each), a north margin of at least 6 um and two core insets of
-  1.08 um, rounded up to a multiple of two rows.
+- The depth is two bank heights, the south strip (63 rows, 17.01 um), the
+  spine (44 rows, 11.88 um), a north margin of at least 6 um and two core
+  insets of 1.08 um, rounded up to a multiple of two rows.
 - The width is 1.5 times the depth. Since the depth is a multiple of 0.54 um,
   the width is a whole number of sites.
 - The column pitch is the bank width and a channel of at least 8 um, rounded up
@@ -30,9 +30,8 @@ M5 track, and the floorplan script stops if one does not.
   registers of column 0, and the east margin takes what is left, at least
   1 um. Where the columns ask for more width than the least depth gives, the
   depth grows with it.
-- The strip and the spine are channels and keep 44 rows each. The north
-  margin takes the depth that the aspect ratio leaves, and the power grid
-  uses it.
+- The strip and the spine keep their rows. The north margin takes the depth
+  that the aspect ratio leaves, and the power grid uses it.
 
 .. list-table:: Outline for the bank floorplan's outline of 95.580 by 120.150 um
    :header-rows: 1
@@ -45,28 +44,37 @@ M5 track, and the floorplan script stops if one does not.
    * - core (inset 1.08)
      - 414.180 by 275.400
    * - south strip, spine
-     - 11.880, 11.880
+     - 17.010, 11.880
    * - channels between columns
      - 8.100
    * - column origins (x)
      - 7.344, 111.024, 214.704, 318.384
    * - near and far row origins (y)
-     - 12.960, 144.990
+     - 18.090, 150.120
    * - west, east and north margins
-     - 6.264, 1.296, 11.340
+     - 6.264, 1.296, 6.210
 
 The column pitch is 95.58 + 8 = 103.58 um, rounded up to 103.68 um, so the
 four columns span 3 x 103.68 + 95.58 = 406.62 um. With the west margin, the
 least east margin and the insets the width must reach 415.044 um, so the depth
-is 277.56 um, more than the 272.34 um that the banks, the strip, the spine and
-the least north margin need. The north margin takes the difference (11.34 um).
-Every gap between banks, and the strip, is at most 12 um. The banks take
+is 277.56 um, more than the 277.35 um that the banks, the strip, the spine and
+the least north margin need. The north margin takes the difference (6.21 um).
+Every gap between banks is at most 12 um, but the strip is not. The banks take
 91,872 um\ :sup:`2` of the core's 114,065 um\ :sup:`2` (80.5%).
 
 The first outline gave the strip 63 rows (17.01 um) and the channels
 6.372 um. Its detailed routing left 451 markers where the channels meet the
-spine, and the strip broke the channel limit of the specification. The channels
-took the east margin's width, and the strip gave its extra rows to the north.
+spine, so the channels took the east margin's width (8.1 um). The strip then
+gave 19 rows to the north margin to meet the channel limit of the
+specification, but at 44 rows (11.88 um) the top's global route did not
+converge in 30 extra rounds, in top run 3 and again in a stand-in run
+(``runs/top_place_4.rst``). Every cut of the strip between the west end and
+column 3 carries about 510 to 530 nets, 390 of them the fill broadcast to all
+four columns and 80 the probes, against 740 horizontal tracks, and the
+strip's 9,000 cells take much of M2 for their own pins. The strip has 63 rows
+again, and ``make check-channels`` fails on it. Meeting the limit needs a
+floorplan that takes the fill broadcast or the west-end logic out of the
+strip.
 
 Banks
 -----
@@ -126,11 +134,11 @@ stands where the plan's data flow puts it:
    * - ``west_end``
      - snoop queue and completion table, miss port registers, configuration,
        credits, reset synchroniser and distribution
-     - middle 18 rows of the strip, from the west end to 50 um east of the
+     - middle 37 rows of the strip, from the west end to 50 um east of the
        first lane pin
    * - ``response``
      - fetch response registers and the data parity check (``u_response``)
-     - middle 18 rows of the strip, east of ``west_end``
+     - middle 37 rows of the strip, east of ``west_end``
    * - ``miss_c``
      - miss registers and round-robin choice of column ``c``, and for column 0
        the stage register of the miss request

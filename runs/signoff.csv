@@ -1,6 +1,7 @@
 name,figure,value
 tic_bank,bench_fetch_latency_cycles,7
 tic_bank,bench_hit_gbps,34.15
+tic_bank,bench_miss_request_cycles,2
 tic_bank,bench_snoop_latency_cycles,6
 tic_bank,bench_sweep_cycles,37
 tic_bank,cell_area_um2,2885.73
