@@ -69,6 +69,10 @@ export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(ICACHE_DIR)/global_route.tcl
+# With the 63-row strip the global route came down to four tiles of one net each at the edges of column 2's
+# banks (overflow 10) and stayed there from round 25 to 30. The route is kept and handed to the detailed
+# router; the report congestion.rpt lists what is left.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # FINAL DATABASE AND GDS
 # The kit has no layout of the SRAM macros, which the bank's GDS holds as empty cells, and a stand-in bank

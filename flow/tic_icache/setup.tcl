@@ -16,6 +16,11 @@ set_global_routing_layer_adjustment M7 0.15
 if {[info commands global_route_stock] eq ""} {
     rename global_route global_route_stock
     proc global_route {args} {
+        # The flow's incremental routes after repair take no arguments from the config, and stop on the
+        # few tiles that the first route leaves (see GLOBAL_ROUTE_ARGS).
+        if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+            lappend args -allow_congestion
+        }
         set master [[ord::get_db] findMaster tic_bank]
         $master setType CORE
         catch {uplevel 1 [list global_route_stock {*}$args]} result options
