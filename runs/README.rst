@@ -145,6 +145,28 @@ break are left out).
      - 1,109 (router); sign-off below
      - 416.34 x 277.56
      - top_route_2.rst
+   * - bank_route_3
+     - tic_bank
+     - a16afac
+     - GDS and views from a clean build folder, whole sign-off run
+     - +2.4
+     - 0
+     - +5.6
+     - 0 (flow's global route)
+     - 0
+     - 95.58 x 120.15
+     - bank_route_2.rst (same database)
+   * - top_place_4
+     - tic_icache
+     - 5d05763, stand-in bank views
+     - placement, clock tree, global route (stopped)
+     - -21.7 (stand-in ``scan_in`` setup only)
+     - -500
+     - not judged
+     - 980 after three rounds; not removed in 30 extra rounds
+     - not run
+     - 415.53 x 277.02 (stand-in outline)
+     - top_place_4.rst
 
 The cell count and the choice of ``FILL_ENTRIES`` are in ``fill_entries.rst``.
 ``signoff.csv`` holds the figures of the bank's sign-off run of bank route 2

@@ -65,3 +65,21 @@ The top of this session was built against the views of bank route 1, whose
 LEF has the same outline and signal pins and two fewer M6 supply shapes
 (``build/views``); the views of this run are in ``build/views_bank_route2``
 until the top is built again.
+
+Rebuilt from a clean build folder
+---------------------------------
+
+The bank was built again from an empty build folder at commit a16afac (8
+threads, 127 minutes to GDS with other runs beside it) and its views written
+one corner a session. The database came out the same: setup +2.4 ps at SS,
+hold +5.6 ps at FF, DRC 0, and the views' mean register latency 227.28 ps at
+SS, 167.71 ps at TT and 133.92 ps at FF. ``signoff run signoff/tic_bank.toml``
+first failed only ``record``, on the bench's new figure of one miss request
+every two edges; after ``--only bench --record`` the whole run (36 minutes at
+-j 3) gave:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 350 s
+   PASS  mutants      2 of 2 items passed, 2153 s
+   SIGNOFF PASS tic_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
