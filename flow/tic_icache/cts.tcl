@@ -13,7 +13,21 @@ source $::env(ICACHE_GEOMETRY)
 set block [ord::get_db_block]
 set clock [$block findNet clk]
 set strip_top [lindex $strip_box 3]
-set line_y [expr {[lindex $spine_box 1] + 1.5 * 0.27}]
+# The structure stands in the spine's lowest rows, which begin a halo above the near banks: the
+# trunk and the centre in the first, the arms and sides two rows up, the taps and roots two more, so that
+# no two of them overlap where their x positions meet (tap 1 and the west arm, for one).
+set spine_bottom [ord::microns_to_dbu [lindex $spine_box 1]]
+set spine_middle [ord::microns_to_dbu [expr {([lindex $column_x 0] + [lindex $column_x 3]) / 2}]]
+set line_y inf
+foreach row [[ord::get_db_block] getRows] {
+    set row_y [lindex [$row getOrigin] 1]
+    set extent [$row getBBox]
+    if {$row_y >= $spine_bottom && [$extent xMin] <= $spine_middle && [$extent xMax] >= $spine_middle} {
+        set line_y [expr {min($line_y, [ord::dbu_to_microns $row_y])}]
+    }
+}
+set arm_y [expr {$line_y + 2 * 0.27}]
+set tap_y [expr {$line_y + 4 * 0.27}]
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 
 # Every buffer of the structure is placed on a site and kept there, so that the placer builds around it.
@@ -27,6 +41,20 @@ proc place_clock_buffer {block master name input x y} {
     set y [ord::microns_to_dbu $y]
     set x [expr {$origin_x + int(round(double($x - $origin_x) / $step_x)) * $step_x}]
     set y [expr {$origin_y + int(round(double($y - $origin_y) / $step_y)) * $step_y}]
+    # Step east, a site at a time, past the tap and end cells of the row.
+    set width [$master getWidth]
+    set blocked 1
+    while {$blocked} {
+        set blocked 0
+        foreach other [$block getInsts] {
+            set box [$other getBBox]
+            if {[$box yMin] < $y + $step_y && [$box yMax] > $y && [$box xMin] < $x + $width && [$box xMax] > $x} {
+                set blocked 1
+                set x [expr {$x + $step_x}]
+                break
+            }
+        }
+    }
     set inst [odb::dbInst_create $block $master $name]
     [$inst findITerm A] connect $input
     set net [odb::dbNet_create $block $name]
@@ -68,10 +96,10 @@ foreach side {west east} pair {{0 1} {2 3}} {
     set middle [expr {([lindex $tap_x 0] + [lindex $tap_x 1]) / 2}]
     # Each arm of 100 um gets a repeater halfway, which keeps the slew at the side buffers under 40 ps at SS.
     set arm_net [place_clock_buffer $block $buffer_master clock_${side}_arm $root_net \
-        [expr {($middle + $spine_x) / 2}] $line_y]
-    set side_net [place_clock_buffer $block $buffer_master clock_$side $arm_net $middle $line_y]
+        [expr {($middle + $spine_x) / 2}] $arm_y]
+    set side_net [place_clock_buffer $block $buffer_master clock_$side $arm_net $middle $arm_y]
     foreach column $pair x $tap_x {
-        dict set taps $column [place_clock_buffer $block $buffer_master clock_tap_$column $side_net $x $line_y]
+        dict set taps $column [place_clock_buffer $block $buffer_master clock_tap_$column $side_net $x $tap_y]
         dict set tap_position $column $x
     }
 }
@@ -83,7 +111,7 @@ foreach column {0 1 2 3} {
     set x [dict get $tap_position $column]
     foreach band {spine strip} offset {-2.0 2.0} {
         dict set roots $column,$band [place_clock_buffer $block $buffer_master clock_${band}_$column $tap \
-            [expr {$x + $offset}] $line_y]
+            [expr {$x + $offset}] $tap_y]
     }
 }
 
@@ -125,3 +153,6 @@ foreach column {0 1 2 3} {
     }
 }
 detailed_placement
+
+# The structure's buffers are FIRM, and the placer works around them, so a bad position shows only here.
+check_placement -verbose
