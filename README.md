@@ -18,83 +18,76 @@ bottom. The routed top level is in `runs/tic_icache_final.png` (run
 
 ## Targets
 
+Figures from the typical-only SRAM views (every slack, power and drop) are
+estimates.
+
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| clock, setup | 937 ps at SS, 28 ps uncertainty, 5% OCV | bank +2.4 ps (sign-off); top -88.0 ps (sign-off, bank views); flat -116.0 ps (148 endpoints) | c06ad38 bank_route_2; ec95c3e top_route_2 (sign-off and `make flat-timing`) |
-| clock, hold | 8 ps uncertainty, SS and FF | bank +5.6 ps at FF (sign-off); top -4.4 ps at FF (sign-off); flat -78.9 ps at FF (2,577 endpoints), -39.2 ps at SS | same runs |
-| clock skew at port registers | within 5% of the period or 30 ps of the mean | bank: 61.4 ps skew, 35.8 ps from the mean at SS, 22.1 ps at FF; top: 40.4 ps skew, 30.7 ps from the mean at SS, 47.4 and 38.2 ps at FF, with the banks' clock pins at their views' insertion (`make check-clock-tree`, extracted) | c06ad38 bank_route_2; ec95c3e top_route_2 |
-| sustained hits | at least 34 GB/s | 34.15 GB/s | c06ad38, bank sign-off run (bench) |
-| fetch latency | at most 8 cycles | 7 | same run |
-| snoop latency | at most 8 cycles | 6 | same run |
-| sweep | at most 40 cycles | 37 to 38 over the runs | same run |
-| SLVT share | at most 32% | 0% (bank 20,091 cells; cache 178,083 with the top before detailed routing) | caac1d3 flow, `make check-slvt` on bank_route_2 and top_route_1 |
+| clock, setup | 937 ps at SS, 28 ps uncertainty, 5% OCV | bank +2.4 ps (sign-off); top -14.0 ps after the global route stage's repair (flow, global route parasitics, one bank `scan_in`), no sign-off run of this build; flat not run on this build (-116.0 ps on the previous top) | a16afac bank_route_3; 3a02724 top_route_3 (in progress); ec95c3e top_route_2 |
+| clock, hold | 8 ps uncertainty, SS and FF | bank +5.6 ps at FF (sign-off); top not judged on this build; flat not run on this build (-78.9 ps at FF on the previous top) | a16afac bank_route_3; ec95c3e top_route_2 |
+| clock balance, top and banks | bank registers at the top registers' mean | every bank's registers within +2.0 and -0.9 ps of the top registers' mean (624.1 ps) at SS after the tree (flow, placement parasitics); 146 ps in top_route_2 | 8580ee5 top_route_3 (first tree, before the placement fix of 3a02724) |
+| clock skew at port registers | within 5% of the period or 30 ps of the mean | bank: 61.4 ps skew, port skew 39.0 ps at SS (sign-off); top not measured on this build | a16afac bank_route_3 |
+| sustained hits | at least 34 GB/s | 34.15 GB/s (frozen and ECO design) | a16afac bank sign-off run (bench); 33bcd59 ECO bench |
+| fetch latency | at most 8 cycles | 7 | same runs |
+| snoop latency | at most 8 cycles | 6; the ECO's directed cases acknowledge at 6, 7 or 8 | same runs |
+| sweep | at most 40 cycles | 37 to 38 over the runs | a16afac |
+| SLVT share | at most 32% | 0% (bank 20,091 cells) | caac1d3 flow, `make check-slvt` on bank_route_2 |
 | start utilization | 54% | bank 54.00% | c94d914, `make check-utilization` |
-| channel width | at most 12 um | channels 6.372 um, spine 11.88 um; the south strip is 17.01 um, which the project's check counts as a channel and fails | 063927e, `make check-channels` |
-| static IR drop | 1% bank, 2% top | bank 0.79%; top VDD within 2%, VSS 21.9% (sign-off; cause not found) | c06ad38 bank_route_2; ec95c3e top_route_2 |
-| power | reported | bank 65.2 mW on the workload at TT, 60.9 mW of it in the SRAMs; the top's own cells 11.8 mW (estimates) | c06ad38 bank_route_2; ec95c3e top_route_2 |
-| size | about 173,000 cells placed | 178,083: eight banks of 20,091 and a top of 17,355 (estimate, 2.9% over) | bank_route_2, top_route_2, runs/fill_entries.rst |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | c06ad38 (bank), CI (top) |
-| mutants | 26 of 30 and 14 of 20 | bank 27 and 20; top 26 and 15 | c06ad38 bank_route_2; ec95c3e top_route_2 |
-| port budgets | locked limits | met at the bank (sign-off sdc and slack) | c06ad38 |
-| scan | 16 chains through every bank | all 16 top chains shift through the eight banks (27,559 flops, 8 lock-up latches a chain); the bank's 16 chains of 190 or 191 | `make check-scan` on top_route_1's final netlist and bank_route_2 |
+| channel width | at most 12 um | channels 8.1 um, spine 11.88 um; south strip 17.01 um, over the limit (at 11.88 um the top's global route did not converge, twice) | 8580ee5, runs/top_place_4.rst |
+| static IR drop | 1% bank, 2% top | bank 0.79% (5.5 mV); top not run on this build (VSS 0.77% on a rebuilt copy of the previous grid) | a16afac bank_route_3; 50dffde |
+| power | reported | bank 65.2 mW on the workload at TT, 60.9 mW of it in the SRAMs (estimate) | a16afac bank_route_3 |
+| size | about 173,000 cells placed | eight banks of 20,091 and a top of 17,355 (178,083, 2.9% over; estimate from top_route_2, not recounted on this build) | bank_route_3, top_route_2 |
+| coverage | 90% of lines and branches | 100% and 100% | a16afac (bank), CI (top) |
+| mutants | 26 of 30 and 14 of 20 | bank 90% and 100% of controls | a16afac bank_route_3 |
+| port budgets | locked limits | met at the bank (sign-off sdc and slack) | a16afac |
+| scan | 16 chains through every bank | the bank's 16 chains of 190 or 191; the top's chains not flushed on this build | `make check-scan` on bank_route_2 |
 | four-state reset | no control output unknown after reset | none, on the RTL, the bank netlist in eight places and the top netlist | c94d914, `make check-reset-x` |
+| ECO size | under 3% of the bank's instances | not measured yet (layout ECO not landed) | |
 
-Figures from the typical-only SRAM views (every slack, power and drop) are
-estimates. `tic_bank` is **signed off** (SIGNOFF PASS, run `bank_route_2`,
-figures in `runs/signoff.csv`). The top `tic_icache` is **not signed off**:
-its first whole `signoff run` (run `top_route_2`) fails, and each miss stands
-in `signoff/pending` with its figure and cause. Flat timing across both
-levels has been run and misses setup and hold (runs/top_route_2.rst).
+`tic_bank` is **signed off**: SIGNOFF PASS in a whole run at a16afac
+(bank_route_3, figures in `runs/signoff.csv`). The top `tic_icache` is **not
+signed off**: its build against the signed-off bank (top_route_3) had reached
+global routing with repair when this README was written, and its misses of
+the previous build stand in `signoff/pending`. Flat timing has not been run on
+this build. The ECO design is specified, patched and tested on RTL (bench PASS),
+and its layout, sign-off and hand-off are not landed.
 
 ## RTL freeze
 
-The RTL is frozen at commit c94d914. A later change to `rtl/` needs a reason
-from a report, a review finding or a failing test, named in its commit.
+The RTL is frozen at commit e6ad177. Changes after the first freeze at
+c94d914 name their reason in the commit: e6ad177 registers the miss request
+chain beside column 0, for the 88 ps setup miss of top_route_2's sign-off
+run. The late ECO changes the bank only as the patches in `eco/`.
 
 ## Status
 
 Closed:
 
-- Specification (`doc/`), review table, reference model and trace checker,
-  protocol models (`make model`), RTL of both levels, testbench (twelve runs,
-  all passing), constraints for `func` and `shift` at both levels.
+- Specification (`doc/`), review table (rows 1 to 28), reference model and
+  trace checker, protocol models (`make model`), RTL of both levels,
+  testbench (twelve runs, all passing), constraints for `func` and `shift`
+  at both levels.
 - The bank from RTL to GDS with clock tree, routing, fill, a timing ECO on
-  the routed database and its views at SS, TT and FF, signed off.
-- The top through clock tree, global routing without overflow, two rounds of
-  detailed routing, fill and GDS, with a whole sign-off run and flat timing.
-- The project's own checks: four-state reset on the RTL and both netlists,
-  scan shift through every chain, SLVT share, start utilization, channel
-  widths, clock skew and insertion at port registers, flat timing; each seen
-  to fail on its bad input. Coverage runs in CI.
+  the routed database and its views at SS, TT and FF, signed off, and
+  rebuilt from a clean build folder to the same database.
+- The late ECO's specification (`doc/eco.rst`, and the interface
+  specification's ECO section), its RTL, model and bench patches in `eco/`
+  (`make eco-sources`), and its bench on the patched RTL: 15 of 15 items,
+  34.15 GB/s, every case row acknowledged within 8 cycles.
+- The hand-off target (`make -C flow handoff-bank` ran in 4 minutes on the
+  signed-off bank).
+- The project's own checks, each seen to fail on its bad input.
 
 Open (each sign-off miss also stands in `signoff/pending`):
 
-- The top's detailed routing stopped after two rounds with 1,109 violations,
-  so its routing, LVS and DRC checks fail (84 shorts, 172 DRC markers); the
-  top has had no repair or timing ECO on extracted parasitics (setup -88 ps on the miss request
-  chain, 76 slew misses, three clock pins over the clock slew limit).
-- Flat timing misses hold by up to 78.9 ps at FF and setup by 116 ps at SS:
-  the top balanced its registers to the bank pins plus the midpoint of the
-  bank view's clock-tree arcs (230 ps at SS), while the bank's registers sit
-  348 ps after its pin. The top's tree must aim at the bank's mean register
-  latency at each corner.
-- The top's VSS drops 21.9% in the spine while VDD passes; not explained.
-- Sign-off's equivalence and RTL checks compare the banks' `scan_in` pins,
-  which scan stitching rewires and `[[inserted]]` cannot name (a `tool:`
-  row; the scan shift simulation stands in); ten registers of `u_response`
-  are undecided in the RTL check.
-- The top was built against the views of bank route 1, whose LEF has two
-  fewer M6 supply shapes than the signed-off bank's; it is to be built again
-  against the signed-off bank's views.
-- The south strip is 17.01 um, wider than the 12 um of the plan, and fails
-  the project's channel check, which counts it as a channel.
-- Two RTL changes would ease the top: registering the miss request chain at
-  one column (the top's setup-critical path) and registering the snoop
-  broadcast per column in place of 244 buffers. Neither is made; the RTL is
-  frozen.
-- `make signoff` has not been run end to end; its stages were run one by
-  one in the runs above.
-- The late ECO is not started.
+- The top's build against the signed-off bank (top_route_3): detailed
+  routing, the timing ECO on extracted parasitics, the whole sign-off run,
+  flat timing, the clock tree check and the record.
+- The south strip is 17.01 um against the 12 um channel limit.
+- The layout ECO of the bank, the ECO levels' sign-off runs and the ECO
+  top; `signoff/tic_bank_eco.toml` and `signoff/tic_icache_eco.toml` are
+  not landed.
+- `make signoff` has not been run end to end, and release 1.0 is not made.
 
 ## Use
 
