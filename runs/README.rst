@@ -167,6 +167,17 @@ break are left out).
      - not run
      - 415.53 x 277.02 (stand-in outline)
      - top_place_4.rst
+   * - top_route_3
+     - tic_icache
+     - 3a02724, bank views of a16afac
+     - global route with repair (in progress)
+     - -14.0 (global route parasitics, after repair)
+     - -14.0
+     - 282 endpoints repaired (global route parasitics)
+     - 10 in four tiles, kept for the detailed router
+     - not run
+     - 416.34 x 277.56
+     - top_route_3.rst
 
 The cell count and the choice of ``FILL_ENTRIES`` are in ``fill_entries.rst``.
 ``signoff.csv`` holds the figures of the bank's sign-off run of bank route 2
