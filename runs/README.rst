@@ -171,10 +171,10 @@ break are left out).
      - tic_icache
      - 3a02724, bank views of a16afac
      - global route with repair (in progress)
-     - -14.0 (global route parasitics, after repair)
-     - -14.0
-     - 282 endpoints repaired (global route parasitics)
-     - 10 in four tiles, kept for the detailed router
+     - +0.3 (global route parasitics, after repair)
+     - 0
+     - 328 endpoints repaired (global route parasitics)
+     - 7 in two tiles, kept for the detailed router
      - not run
      - 416.34 x 277.56
      - top_route_3.rst

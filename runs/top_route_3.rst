@@ -73,7 +73,13 @@ choice to its stage register, ``to_west``, lengthened by the detours round
 the banks) to -14.0 ps on one bank ``scan_in``, and repaired hold at 282
 endpoints.
 
-The fourth attempt, from the tree with the legal clock structure, was in
-its global route when this record was written. Not run here: detailed
+The fourth attempt, from the tree with the legal clock structure, ran the
+global route in 32 minutes: 551 tiles over after five extra rounds, 198 after
+10, 149 after 15, 16 after 20, four after 25 and two after 30 (overflow 7),
+both one net each inside bank 6, 2.5 um east of its west edge. The stage's
+repair then took setup to +0.3 ps (global route parasitics; the worst
+endpoint again on ``to_west``) and found 328 endpoints with hold misses to
+repair. The detailed route followed; its figures were not in when this
+record was written. Not run here: detailed
 routing, the timing ECO on extracted parasitics, sign-off, flat timing, IR
 drop, the clock tree check.

@@ -23,9 +23,9 @@ estimates.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| clock, setup | 937 ps at SS, 28 ps uncertainty, 5% OCV | bank +2.4 ps (sign-off); top -14.0 ps after the global route stage's repair (flow, global route parasitics, one bank `scan_in`), no sign-off run of this build; flat not run on this build (-116.0 ps on the previous top) | a16afac bank_route_3; 3a02724 top_route_3 (in progress); ec95c3e top_route_2 |
+| clock, setup | 937 ps at SS, 28 ps uncertainty, 5% OCV | bank +2.4 ps (sign-off); top +0.3 ps after the global route stage's repair (flow, global route parasitics), no sign-off run of this build; flat not run on this build (-116.0 ps on the previous top) | a16afac bank_route_3; 3a02724 top_route_3 (in progress); ec95c3e top_route_2 |
 | clock, hold | 8 ps uncertainty, SS and FF | bank +5.6 ps at FF (sign-off); top not judged on this build; flat not run on this build (-78.9 ps at FF on the previous top) | a16afac bank_route_3; ec95c3e top_route_2 |
-| clock balance, top and banks | bank registers at the top registers' mean | every bank's registers within +2.0 and -0.9 ps of the top registers' mean (624.1 ps) at SS after the tree (flow, placement parasitics); 146 ps in top_route_2 | 8580ee5 top_route_3 (first tree, before the placement fix of 3a02724) |
+| clock balance, top and banks | bank registers at the top registers' mean | every bank's registers within -3.6 and -0.7 ps of the top registers' mean (626.7 ps) at SS after the tree (flow, placement parasitics); 146 ps apart in top_route_2 | 3a02724 top_route_3 |
 | clock skew at port registers | within 5% of the period or 30 ps of the mean | bank: 61.4 ps skew, port skew 39.0 ps at SS (sign-off); top not measured on this build | a16afac bank_route_3 |
 | sustained hits | at least 34 GB/s | 34.15 GB/s (frozen and ECO design) | a16afac bank sign-off run (bench); 33bcd59 ECO bench |
 | fetch latency | at most 8 cycles | 7 | same runs |
