@@ -170,7 +170,7 @@ break are left out).
    * - top_route_3
      - tic_icache
      - 3a02724, bank views of a16afac
-     - global route with repair (in progress)
+     - global route with repair; stopped four times in that stage (fixes in the record)
      - +0.3 (global route parasitics, after repair)
      - 0
      - 328 endpoints repaired (global route parasitics)

@@ -79,7 +79,24 @@ global route in 32 minutes: 551 tiles over after five extra rounds, 198 after
 both one net each inside bank 6, 2.5 um east of its west edge. The stage's
 repair then took setup to +0.3 ps (global route parasitics; the worst
 endpoint again on ``to_west``) and found 328 endpoints with hold misses to
-repair. The detailed route followed; its figures were not in when this
-record was written. Not run here: detailed
-routing, the timing ECO on extracted parasitics, sign-off, flat timing, IR
-drop, the clock tree check.
+repair (373 hold buffers). The attempt then stopped in the stage's antenna
+step:
+
+.. code-block:: text
+
+   Repair antennas...
+   [WARNING GRT-0246] No diode with LEF class CORE ANTENNACELL found.
+   [INFO ANT-0002] Found 0 net violations.
+   estimate_parasitics -global_routing
+   [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+The same sequence on the first attempt's routed database, outside the flow,
+gave the parasitics estimate after the incremental route and EST-0005 after
+``repair_antennas``, so the antenna repair on a route kept with overflow
+leaves no global route behind it. The kit has no antenna rules and no diode
+cell (sign-off's ``antenna`` check is not applicable), and the top now sets
+``SKIP_ANTENNA_REPAIR``. None of the four attempts wrote a database past the
+tree, so the next run starts from the tree again (about 65 minutes to the
+end of the global route stage). Not run here: detailed routing, the timing
+ECO on extracted parasitics, sign-off, flat timing, IR drop, the clock tree
+check.

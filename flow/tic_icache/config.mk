@@ -73,6 +73,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(ICACHE_DIR)/global_route.tcl
 # banks (overflow 10) and stayed there from round 25 to 30. The route is kept and handed to the detailed
 # router; the report congestion.rpt lists what is left.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# The kit has no antenna rules and no diode cell. The flow's antenna repair after a route kept with overflow
+# leaves no global route behind it, and the parasitics estimate that follows stops (EST-0005).
+export SKIP_ANTENNA_REPAIR = 1
 
 # FINAL DATABASE AND GDS
 # The kit has no layout of the SRAM macros, which the bank's GDS holds as empty cells, and a stand-in bank
