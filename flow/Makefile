@@ -74,6 +74,7 @@ bank-eco:
 	$(BANK_EXTRACT) EXTRACT_DB=6_1_fill.odb EXTRACT_SPEF=$(BANK_RESULTS)/6_eco_after.spef RUN_LOG_NAME_STEM=6_eco_after
 	test -f $(BANK_RESULTS)/6_eco_after.spef.done
 
+include tic_bank/eco.mk
 
 # VIEWS
 # GDS, LEF, netlist, flow SDC, and Liberty and SPEF at each corner, each corner in a session of its own.
@@ -142,8 +143,8 @@ define handoff_views
 	done
 endef
 
-.PHONY: handoff handoff-bank handoff-top
-handoff: handoff-bank handoff-top
+.PHONY: handoff handoff-bank handoff-top handoff-eco handoff-bank-eco handoff-top-eco
+handoff: handoff-bank handoff-top handoff-eco
 
 handoff-bank:
 	$(call handoff_views,tic_bank,$(BANK_RESULTS),$(HANDOFF)/frozen/tic_bank,,$(ROOT)/constraints/tic_bank.sdc,$(ROOT)/constraints/tic_bank.sdc)
@@ -151,6 +152,17 @@ handoff-bank:
 # The top's SDC is one file a mode.
 handoff-top:
 	$(call handoff_views,tic_icache,$(TOP_RESULTS),$(HANDOFF)/frozen/tic_icache,$(HANDOFF)/frozen/tic_bank/tic_bank_CORNER.lib,$(ROOT)/constraints/tic_icache_func.sdc,$(ROOT)/constraints/tic_icache_MODE.sdc)
+
+# The ECO levels, from their own final databases, with the frozen constraints
+HANDOFF_ECO_BANK = $(ROOT)/build/eco/flow/tic_bank/results/asap7/tic_bank/base
+HANDOFF_ECO_TOP = $(ROOT)/build/eco/flow/tic_icache/results/asap7/tic_icache/base
+handoff-eco: handoff-bank-eco handoff-top-eco
+
+handoff-bank-eco:
+	$(call handoff_views,tic_bank,$(HANDOFF_ECO_BANK),$(HANDOFF)/eco/tic_bank,,$(ROOT)/constraints/tic_bank.sdc,$(ROOT)/constraints/tic_bank.sdc)
+
+handoff-top-eco:
+	$(call handoff_views,tic_icache,$(HANDOFF_ECO_TOP),$(HANDOFF)/eco/tic_icache,$(HANDOFF)/eco/tic_bank/tic_bank_CORNER.lib,$(ROOT)/constraints/tic_icache_func.sdc,$(ROOT)/constraints/tic_icache_MODE.sdc)
 
 # Setup repair stops at the worst 5% of the violating endpoints, because the
 # rest wait for the RTL. Hold is repaired in full.

@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import copy
 import json
 import pathlib
 import sys
@@ -22,8 +23,25 @@ PLUSARGS = [
 ]
 
 
+# The ECO design reads the patched copy that make eco-sources writes.
+ECO_SOURCE = "build/eco/src"
+ECO_TREES = ("rtl/", "tb/", "model/")
+
+
 def rtl(name):
     return f"rtl/{name}.sv"
+
+
+def patched(path):
+    return f"{ECO_SOURCE}/{path}" if path.startswith(ECO_TREES) else path
+
+
+def eco(body):
+    design = copy.deepcopy(body)
+    design["files"] = [patched(f) for f in design["files"]]
+    design["bench"]["files"] = [patched(f) for f in design["bench"]["files"]]
+    design["model"] = patched(design["model"])
+    return design
 
 
 def main():
@@ -73,7 +91,9 @@ def main():
         "goal": {"figure": "bench_hit_gbps", "claimed": None},
         "lineage": lineage,
     }
-    for name, body in (("tic_icache", icache), ("tic_bank", bank_design)):
+    designs = (("tic_icache", icache), ("tic_bank", bank_design),
+               ("tic_icache_eco", eco(icache)), ("tic_bank_eco", eco(bank_design)))
+    for name, body in designs:
         path = ROOT / "designs" / f"{name}.json"
         path.write_text(json.dumps(body, indent=2) + "\n")
         print(f"wrote {path.relative_to(ROOT)}")

@@ -6,7 +6,7 @@ TIMING_STA = timeout 2h sta -no_splash -threads 2 -exit
 TIMING_CORNERS = SS FF
 
 .PHONY: check-clock-tree check-clock-tree-bank check-clock-tree-top check-bad-clock-tree flat-timing \
-	flat-timing-bad flat-timing-estimate
+	flat-timing-eco flat-timing-bad flat-timing-estimate
 
 # CLOCK TREE AT PORT REGISTERS
 # The final database with the sign-off's extracted parasitics once they exist,
@@ -73,6 +73,11 @@ flat-timing:
 	  grep -v '^Warning' $$log; echo "flat timing $$mode $$corner: exit status $$status, $$(( $$(date +%s) - start )) s"; \
 	  [ $$status -eq 0 ] || failed=1; \
 	done; done; exit $$failed
+
+# The ECO levels, from their own sign-off runs, logged apart
+flat-timing-eco:
+	$(MAKE) flat-timing FLAT_TOP=build/signoff/tic_icache_eco FLAT_BANK=build/signoff/tic_bank_eco \
+	  TIMING_WORK=build/timing/eco
 
 # Setup at half the period's uncertainty
 flat-timing-bad:

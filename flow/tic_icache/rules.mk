@@ -131,3 +131,46 @@ top-final-report:
 # BUMP PLAN
 top-bumps: $(ICACHE_ROOT)/$(ICACHE_RESULTS)/2_floorplan.odb
 	cd $(ICACHE_ROOT) && openroad -python -exit scripts/top_bumps.py $(ICACHE_RESULTS)/2_floorplan.odb
+
+# ECO LEVEL
+# The top takes the ECO bank in all eight places. The bank's outline and pins stay, so the frozen top's final
+# database is copied and only repaired for timing against the ECO bank's views, in a work folder of its own.
+ICACHE_ECO_BUILD := build/eco/flow/tic_icache
+ICACHE_ECO_RESULTS := $(ICACHE_ECO_BUILD)/results/asap7/tic_icache/base
+ICACHE_ECO_VIEWS := build/eco/views
+ICACHE_ECO_BANK_RESULTS := build/eco/flow/tic_bank/results/asap7/tic_bank/base
+ICACHE_ECO_LEVEL = ICACHE_BUILD=$(ICACHE_ECO_BUILD) ICACHE_VIEWS=$(ICACHE_ECO_VIEWS)
+
+.PHONY: top-eco-level top-eco-views top-eco-start top-eco-final
+
+top-eco-level:
+	$(MAKE) top-eco-views
+	$(MAKE) top-eco-start
+	$(MAKE) $(ICACHE_ECO_LEVEL) top-eco
+	$(MAKE) $(ICACHE_ECO_LEVEL) top-eco-final
+
+# The frozen bank's view recipe, on the ECO bank's final database
+top-eco-views:
+	test -s $(ICACHE_ROOT)/$(ICACHE_ECO_BANK_RESULTS)/6_final.odb
+	$(MAKE) bank-views BANK_RESULTS=$(ICACHE_ROOT)/$(ICACHE_ECO_BANK_RESULTS) VIEWS=$(ICACHE_ROOT)/$(ICACHE_ECO_VIEWS)
+
+# The copied database keeps the bank master of the abstract that the frozen top was built with. That is
+# right only while the ECO bank's abstract is the same file, so any difference stops the level here.
+top-eco-start:
+	cd $(ICACHE_ROOT) && cmp $(ICACHE_BANK_LEF) $(ICACHE_ECO_VIEWS)/tic_bank.lef || \
+		{ echo "the ECO bank's abstract is not the one that the frozen top was built with"; exit 1; }
+	cd $(ICACHE_ROOT) && rm -rf $(addprefix $(ICACHE_ECO_BUILD)/,geometry results reports logs objects)
+	cd $(ICACHE_ROOT) && mkdir -p $(ICACHE_ECO_RESULTS) $(ICACHE_ECO_BUILD)/reports/asap7/tic_icache/base
+	cd $(ICACHE_ROOT) && cp -R $(ICACHE_BUILD)/geometry $(ICACHE_ECO_BUILD)/
+	cd $(ICACHE_ROOT) && cp $(ICACHE_RESULTS)/1_2_yosys.v $(ICACHE_ECO_RESULTS)/1_2_yosys.v
+	cd $(ICACHE_ROOT) && cp $(ICACHE_RESULTS)/6_final.odb $(ICACHE_ECO_RESULTS)/6_1_fill.odb
+	cd $(ICACHE_ROOT) && cp $(ICACHE_RESULTS)/6_final.sdc $(ICACHE_ECO_RESULTS)/6_1_fill.sdc
+	cd $(ICACHE_ROOT) && cp $(ICACHE_RESULTS)/6_final.sdc $(ICACHE_ECO_RESULTS)/5_route.sdc
+
+# The frozen top's final steps, run with the ECO level's folders after top-eco. The GDS merge takes the ECO
+# bank's GDS from its views.
+top-eco-final:
+	test "$(ICACHE_BUILD)" = "$(ICACHE_ECO_BUILD)"
+	$(ICACHE_ORFS) do-6_final.sdc do-6_report do-gds
+	test -s $(ICACHE_ROOT)/$(ICACHE_RESULTS)/6_final.gds
+	$(MAKE) top-final-report
