@@ -42,7 +42,7 @@ estimates.
 | port budgets | locked limits | met at the bank (sign-off sdc and slack) | a16afac |
 | scan | 16 chains through every bank | the bank's 16 chains of 190 or 191; the top's chains not flushed on this build | `make check-scan` on bank_route_2 |
 | four-state reset | no control output unknown after reset | none, on the RTL, the bank netlist in eight places and the top netlist | c94d914, `make check-reset-x` |
-| ECO size | under 3% of the bank's instances | not measured yet (layout ECO not landed) | |
+| ECO size | under 3% of the bank's instances | 52 new, 140 changed, 36 removed cells: 228, 1.1% of 20,091 (the stage's own list; sign-off's [frozen] figures not yet run) | 21ce99e, `make -C flow bank-eco-gds` on bank_route_3 |
 
 `tic_bank` is **signed off**: SIGNOFF PASS in a whole run at a16afac
 (bank_route_3, figures in `runs/signoff.csv`). The top `tic_icache` is **not
@@ -50,7 +50,8 @@ signed off**: its build against the signed-off bank (top_route_3) had reached
 global routing with repair when this README was written, and its misses of
 the previous build stand in `signoff/pending`. Flat timing has not been run on
 this build. The ECO design is specified, patched and tested on RTL (bench PASS),
-and its layout, sign-off and hand-off are not landed.
+and its bank layout ECO ran to GDS without routing violations; the ECO levels'
+sign-off runs, the ECO top and their hand-off have not been run.
 
 ## RTL freeze
 
@@ -84,9 +85,10 @@ Open (each sign-off miss also stands in `signoff/pending`):
   routing, the timing ECO on extracted parasitics, the whole sign-off run,
   flat timing, the clock tree check and the record.
 - The south strip is 17.01 um against the 12 um channel limit.
-- The layout ECO of the bank, the ECO levels' sign-off runs and the ECO
-  top; `signoff/tic_bank_eco.toml` and `signoff/tic_icache_eco.toml` are
-  not landed.
+- The ECO levels' sign-off runs (`signoff/tic_bank_eco.toml`,
+  `signoff/tic_icache_eco.toml`, whose `[frozen]` except lists are to be
+  filled from the first run), the ECO bank's timing judged at sign-off, the
+  ECO top (`make -C flow top-eco-level`) and the ECO hand-off.
 - `make signoff` has not been run end to end, and release 1.0 is not made.
 
 ## Use
@@ -98,6 +100,8 @@ Open (each sign-off miss also stands in `signoff/pending`):
 | `make model` | the two protocol models (rumur), outside CI |
 | `make -C flow bank bank-cts bank-route bank-final bank-views` | the bank's stages, each from the database of the one before; `bank-final` runs the timing ECO (`bank-eco`) |
 | `make -C flow top-place top-cts top-route top-final` | the top's stages, against the bank views in `build/views` |
+| `make eco-sources`, `make -C flow bank-eco-gds top-eco-level` | the ECO's patched sources in `build/eco/src`, the bank's layout ECO on the signed-off database, and the top with the ECO bank |
+| `make -C flow handoff` | GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and a plain SDC per mode, for each level of both designs, in `build/handoff` |
 | `make -C flow top-congestion top-bumps` | the top's first global route, and the bump plan of its floorplan |
 | `make checks` | the project's own checks (reset X, scan shift, SLVT share, utilization, channels) |
 | `make check-clock-tree flat-timing` | clock skew and insertion at port registers, and flat timing across both levels from the sign-off outputs |
