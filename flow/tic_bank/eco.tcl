@@ -38,7 +38,8 @@ if {$::env(ECO_STEP) eq "free"} {
     exit
 }
 
-# The timing ECO leaves the database as it was when it changes no cell.
+# The timing ECO writes nothing when it changes no cell, which would leave the
+# freed nets without wires.
 if {$::env(ECO_STEP) eq "check"} {
     load_design 6_1_fill.odb 6_1_fill.sdc
     if {![design_is_routed]} {

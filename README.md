@@ -42,7 +42,7 @@ estimates.
 | port budgets | locked limits | met at the bank (sign-off sdc and slack) | a16afac |
 | scan | 16 chains through every bank | the bank's 16 chains of 190 or 191; the top's chains not flushed on this build | `make check-scan` on bank_route_2 |
 | four-state reset | no control output unknown after reset | none, on the RTL, the bank netlist in eight places and the top netlist | c94d914, `make check-reset-x` |
-| ECO size | under 3% of the bank's instances | 52 new, 140 changed, 36 removed cells: 228, 1.1% of 20,091 (the stage's own list; sign-off's [frozen] figures not yet run) | 21ce99e, `make -C flow bank-eco-gds` on bank_route_3 |
+| ECO size | under 3% of the bank's instances | 52 new, 140 changed, 36 removed cells: 228, 1.13% of 20,091 (`eco_count.py`); sign-off's [frozen] figures agree (1.17% by the goal's formula); ECO bank setup +2.3 ps SS, hold +5.1 ps FF in sign-off's slack check (estimates; whole ECO sign-off not run) | 21ce99e, `make -C flow bank-eco-gds` on bank_route_3 |
 
 `tic_bank` is **signed off**: SIGNOFF PASS in a whole run at a16afac
 (bank_route_3, figures in `runs/signoff.csv`). The top `tic_icache` is **not
