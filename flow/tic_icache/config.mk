@@ -76,6 +76,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # The kit has no antenna rules and no diode cell. The flow's antenna repair after a route kept with overflow
 # leaves no global route behind it, and the parasitics estimate that follows stops (EST-0005).
 export SKIP_ANTENNA_REPAIR = 1
+# setup.tcl writes the first route here, ahead of the stage's repair.
+export ICACHE_ROUTE_DB = 5_1_grt_route.odb
 
 # FINAL DATABASE AND GDS
 # The kit has no layout of the SRAM macros, which the bank's GDS holds as empty cells, and a stand-in bank

@@ -29,7 +29,7 @@ ICACHE_ORFS = cd $(ICACHE_ROOT) && $(MAKE) -j1 --no-print-directory -f $(FLOW_HO
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" $(if $(RTL_DIR),RTL_DIR=$(RTL_DIR))
 
 .PHONY: top-pin-order top-views top-geometry top-synth top-floorplan top-place top-place-image top-congestion \
-	top-bumps top-cts top-route top-final top-eco top-final-report
+	top-bumps top-cts top-route top-route-resume top-final top-eco top-final-report
 
 # PIN ORDER
 top-pin-order:
@@ -99,6 +99,15 @@ top-cts:
 
 top-route:
 	$(ICACHE_ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# After a stop in the global route stage's repair: the stage again from the route that it saved
+# (ICACHE_ROUTE_DB), then the rest of the routing.
+top-route-resume:
+	test -s $(ICACHE_ROOT)/$(ICACHE_RESULTS)/5_1_grt_route.odb
+	rm -f $(ICACHE_ROOT)/$(ICACHE_RESULTS)/5_1_grt.odb
+	$(ICACHE_ORFS) RUN_SCRIPT=$(ICACHE_FLOW)/global_route_resume.tcl RUN_LOG_NAME_STEM=5_1_grt_resume run
+	test -s $(ICACHE_ROOT)/$(ICACHE_RESULTS)/5_1_grt.odb
+	$(ICACHE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-final:
 	$(ICACHE_ORFS) do-6_1_fill do-6_1_fill.sdc

@@ -23,8 +23,21 @@ if {[info commands global_route_stock] eq ""} {
         }
         set master [[ord::get_db] findMaster tic_bank]
         $master setType CORE
-        catch {uplevel 1 [list global_route_stock {*}$args]} result options
+        set status [catch {uplevel 1 [list global_route_stock {*}$args]} result options]
         $master setType BLOCK
+
+        # ROUTE SAVED AHEAD OF REPAIR
+        # The stage's first route takes half an hour at the top, and its repair and incremental routes
+        # follow in the same session. The database is written as soon as the route exists, so that a
+        # stop later in the stage restarts from it (make top-route-resume).
+        if {$status == 0 && [info exists ::env(ICACHE_ROUTE_DB)] && [info exists ::env(RESULTS_DIR)]
+                && "-start_incremental" ni $args && "-end_incremental" ni $args
+                && ![info exists ::icache_route_saved]} {
+            set ::icache_route_saved 1
+            write_db $::env(RESULTS_DIR)/$::env(ICACHE_ROUTE_DB)
+            write_guides $::env(RESULTS_DIR)/[file rootname $::env(ICACHE_ROUTE_DB)].guide
+            puts "route saved ahead of repair: $::env(ICACHE_ROUTE_DB)"
+        }
         return -options $options $result
     }
 }
