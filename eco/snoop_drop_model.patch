@@ -102,7 +102,7 @@ index 5bb0aeb..3f5d987 100644
      started := false;
      for i : Entry do
 diff --git a/model/tic_model.py b/model/tic_model.py
-index dce5ce4..97be892 100644
+index dce5ce4..3a1c20b 100644
 --- a/model/tic_model.py
 +++ b/model/tic_model.py
 @@ -46,6 +46,10 @@ CODE_CORRUPT = 2
@@ -130,16 +130,17 @@ index dce5ce4..97be892 100644
  
      def gone_by(self):
          return self.definite
-@@ -193,7 +197,7 @@ class Packet:
+@@ -193,7 +197,8 @@ class Packet:
      tag_check: bool
      data_check: bool
      acknowledged: float = FOREVER
 -    waits: list = field(default_factory=list)
 +    drops: list = field(default_factory=list)
++    hits: list = field(default_factory=list)
      saved: list = field(default_factory=list)
      setting: list | None = None
  
-@@ -365,6 +369,8 @@ class IcacheModel:
+@@ -365,6 +370,8 @@ class IcacheModel:
          for packet in self.packets:
              if packet.op == INVALIDATE and packet.accepted + INVALIDATE_LATENCY < cycle and self.uncontended(packet):
                  raise Violation(f"{packet.describe()} waited for nothing and was not acknowledged at edge 6")
@@ -148,7 +149,7 @@ index dce5ce4..97be892 100644
              if packet.op == SWEEP and not packet.ahead and packet.accepted + SWEEP_LIMIT < cycle:
                  raise Violation(f"{packet.describe()} not acknowledged within {SWEEP_LIMIT} cycles")
          for entry, deadline in self.unjustified:
-@@ -486,7 +492,7 @@ class IcacheModel:
+@@ -486,7 +493,7 @@ class IcacheModel:
          return line.write != NO and line.written_from < end and line.gone_by() > start
  
      def definitely_valid(self, line, start, end, ignore=None):
@@ -157,7 +158,7 @@ index dce5ce4..97be892 100644
  
      def parity_exposed(self, line, end):
          # Fetches still in flight can invalidate a line with a parity error before a snoop probes it.
-@@ -521,10 +527,13 @@ class IcacheModel:
+@@ -521,10 +528,13 @@ class IcacheModel:
                  continue
              if packet.op == SWEEP and packet.asid != entry.asid:
                  continue
@@ -173,7 +174,7 @@ index dce5ce4..97be892 100644
                  definite = True
          return possible, definite
  
-@@ -533,27 +542,47 @@ class IcacheModel:
+@@ -533,27 +543,47 @@ class IcacheModel:
          for packet in self.marking:
              if not self.marked_by(entry, packet):
                  continue
@@ -226,7 +227,7 @@ index dce5ce4..97be892 100644
  
      def possibly_alive(self, entry, start, end):
          return entry.allocated_after < end and entry.released_by > start
-@@ -642,10 +671,25 @@ class IcacheModel:
+@@ -642,10 +672,25 @@ class IcacheModel:
                  allowed.add(RETRY)
          if self.bank_busy(fetch.bank, start, end):
              allowed.add(RETRY)
@@ -252,7 +253,7 @@ index dce5ce4..97be892 100644
      def bank_busy(self, bank, start, end):
          for entry in self.bank_entries[bank]:
              if entry.last_beat is not None and entry.last_beat < end and entry.released_by > start:
-@@ -672,7 +716,7 @@ class IcacheModel:
+@@ -672,7 +717,7 @@ class IcacheModel:
              unmarked = True
              earliest = min((other.accepted for other in self.misses[fetch.key]), default=-FOREVER)
              for packet in self.marking:
@@ -261,7 +262,34 @@ index dce5ce4..97be892 100644
                      continue
                  if packet.accepted < end and packet.acknowledged > earliest:
                      blocked = True
-@@ -883,9 +927,11 @@ class IcacheModel:
+@@ -690,6 +735,7 @@ class IcacheModel:
+         matches = self.matches(fetch, members)
+         if status == HIT:
+             sources = [line for line in matches if line.code == CODE_NONE and line.data[fetch.half] == data]
++            self.note_hit(fetch, sources)
+             if len(sources) == 1:
+                 self.set_written(sources[0], end)
+ 
+@@ -711,6 +757,18 @@ class IcacheModel:
+                 if len(sources) == 1:
+                     self.set_written(sources[0], end)
+ 
++    def note_hit(self, fetch, sources):
++        # A copy of the line from before an invalidate with no packet ahead that a fetch accepted
++        # after the invalidate still hits was valid when the invalidate looked up the reverse set,
++        # so the status must be 1. Responses that come after the acknowledge are judged by the
++        # settled line instead.
++        for packet in self.packets:
++            if packet.op != INVALIDATE or packet.ahead or fetch.accepted <= packet.accepted:
++                continue
++            if sources and all(line.pline == packet.line and line.entry.first_beat <= packet.accepted
++                               for line in sources):
++                packet.hits.append(fetch)
++
+     def parity_invalidation(self, fetch, end, members, matches):
+         start = fetch.accepted
+         half = fetch.half
+@@ -883,9 +941,11 @@ class IcacheModel:
          tag_check, data_check = self.configuration[-1][2:]
          packet = Packet(op, addr, cycle, len(self.packets), tag_check, data_check)
          if op == INVALIDATE:
@@ -274,7 +302,7 @@ index dce5ce4..97be892 100644
              for line in self.reverse_sets[packet.reverse_set]:
                  if line.pline == packet.line or line.reverse_error[0] < FOREVER:
                      line.remove(packet, cycle)
-@@ -939,7 +985,7 @@ class IcacheModel:
+@@ -939,7 +999,7 @@ class IcacheModel:
                      line.remove(other, cycle)
  
      def uncontended(self, packet):
@@ -283,7 +311,7 @@ index dce5ce4..97be892 100644
              return False
          start = packet.accepted
          for entry in self.bank_entries[packet.line & 7]:
-@@ -960,6 +1006,9 @@ class IcacheModel:
+@@ -960,6 +1020,9 @@ class IcacheModel:
              if latency > INVALIDATE_LATENCY and self.uncontended(packet):
                  raise Violation(f"{packet.describe()} waited for nothing and was acknowledged after {latency} "
                                  "cycles instead of 6")
@@ -293,7 +321,18 @@ index dce5ce4..97be892 100644
          if packet.op == SWEEP and not packet.ahead and latency > SWEEP_LIMIT:
              raise Violation(f"{packet.describe()} acknowledged after {latency} cycles; the limit is {SWEEP_LIMIT}")
          allowed = self.snoop_outcomes(packet, cycle)
-@@ -979,23 +1028,42 @@ class IcacheModel:
+@@ -967,6 +1030,10 @@ class IcacheModel:
+             raise Violation(
+                 f"acknowledge {status} ({ACK_NAMES[status]}) at cycle {cycle} for the {packet.describe()}; "
+                 f"allowed: {status_list(allowed, ACK_NAMES)} (acknowledges are matched to packets in order)")
++        if status == ACK_MISS and packet.hits:
++            raise Violation(
++                f"acknowledge 0 (miss) at cycle {cycle} for the {packet.describe()}, but the "
++                f"{packet.hits[0].describe()} hit a copy of the line, which the invalidate must then have found")
+         packet.acknowledged = cycle
+         self.settle(packet, cycle, status)
+ 
+@@ -979,23 +1046,42 @@ class IcacheModel:
              return self.inject_outcomes(packet, end)
          return {ACK_FAILED}
  
@@ -343,7 +382,7 @@ index dce5ce4..97be892 100644
                  definite = True
          if definite:
              return {ACK_HIT}
-@@ -1034,10 +1102,11 @@ class IcacheModel:
+@@ -1034,14 +1120,19 @@ class IcacheModel:
              scope = [line for lines in self.virtual_sets.values() for line in lines]
          lines = [line for line in scope if packet in line.removals]
          if packet.op == INVALIDATE:
@@ -359,6 +398,15 @@ index dce5ce4..97be892 100644
              candidates = [line for line in lines if self.possibly_valid(line, start, end)]
              for line in lines:
                  earlier = line.pline == packet.line and line.entry.first_beat <= start
+-                if earlier or (status == ACK_HIT and len(candidates) == 1 and line in candidates):
++                if earlier and status == ACK_MISS and not packet.ahead:
++                    # The lookup found no copy, so a copy from before the invalidate was already gone
++                    # for every fetch accepted after it.
++                    line.remove(packet, start, start + 1)
++                elif earlier or (status == ACK_HIT and len(candidates) == 1 and line in candidates):
+                     line.remove(packet, start, end)
+                 elif status == ACK_MISS:
+                     line.forget(packet)
 diff --git a/tests/cases/bad_hit_behind_stopped_write.trace b/tests/cases/bad_hit_behind_stopped_write.trace
 new file mode 100644
 index 0000000..346172f
@@ -413,6 +461,59 @@ index 0000000..ee73a01
 +TRACE 27 ACK 0
 +TRACE 40 FREQ 0000001000 0001
 +TRACE 47 FRSP 0 1111
+diff --git a/tests/cases/bad_synonym_hit_after_miss_status.trace b/tests/cases/bad_synonym_hit_after_miss_status.trace
+new file mode 100644
+index 0000000..070d40b
+--- /dev/null
++++ b/tests/cases/bad_synonym_hit_after_miss_status.trace
+@@ -0,0 +1,47 @@
++# expect: fetch of 0x1000 ASID 0x1 accepted at cycle 64 answered hit
++TRACE 0 RESET 1
++TRACE 4 RESET 0
++TRACE 6 CREDIT F
++TRACE 6 CREDIT S
++TRACE 7 CREDIT F
++TRACE 7 CREDIT S
++TRACE 8 CREDIT F
++TRACE 8 CREDIT S
++TRACE 9 CREDIT F
++TRACE 9 CREDIT S
++TRACE 20 FREQ 1000 1
++TRACE 23 MISS 40 1 0
++TRACE 27 FRSP 1 0
++TRACE 30 FILL 0 0 abcd000 0 0 a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a
++TRACE 31 FILL 0 1 abcd000 0 0 b0b0b0b0b0b0b0b0b0b0b0b0b0b0b0b0b0b0b0b0b0b0b0b0b0b0b0b0b0b0b0b
++TRACE 32 CREDIT F
++TRACE 33 CREDIT F
++TRACE 40 FREQ 1000 1
++TRACE 47 FRSP 0 a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a
++TRACE 50 FREQ 3000 2
++TRACE 53 MISS c0 2 1
++TRACE 57 FRSP 1 0
++TRACE 57 FILL 1 0 abcd000 0 0 1e1e1e1e1e1e1e1e1e1e1e1e1e1e1e1e1e1e1e1e1e1e1e1e1e1e1e1e1e1e1e1e
++TRACE 58 FILL 1 1 abcd000 0 0 1f1f1f1f1f1f1f1f1f1f1f1f1f1f1f1f1f1f1f1f1f1f1f1f1f1f1f1f1f1f1f1f
++TRACE 58 FREQ 1000 1
++TRACE 59 CREDIT F
++TRACE 59 FREQ 1000 1
++TRACE 60 CREDIT F
++TRACE 61 FREQ 1000 1
++TRACE 61 SNOOP 0 abcd000
++TRACE 62 FREQ 1000 1
++TRACE 62 CREDIT S
++TRACE 64 FREQ 1000 1
++TRACE 65 FRSP 0 a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a
++TRACE 66 FRSP 2 0
++TRACE 68 FRSP 2 0
++TRACE 68 ACK 0
++TRACE 69 FRSP 1 0
++TRACE 71 FRSP 0 a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a
++TRACE 72 MISS 40 1 0
++TRACE 80 FILL 0 0 abcd000 0 0 c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0
++TRACE 81 FILL 0 1 abcd000 0 0 d0d0d0d0d0d0d0d0d0d0d0d0d0d0d0d0d0d0d0d0d0d0d0d0d0d0d0d0d0d0d0d0
++TRACE 82 CREDIT F
++TRACE 83 CREDIT F
++TRACE 90 FREQ 1000 1
++TRACE 97 FRSP 0 c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0
 diff --git a/tests/cases/good_snoop_drops_fill.trace b/tests/cases/good_snoop_drops_fill.trace
 new file mode 100644
 index 0000000..20be1e3
@@ -475,11 +576,63 @@ index 50a1730..0000000
 -TRACE 33 FREQ 0000001000 0001
 -TRACE 36 MISS 000000040 0001 00
 -TRACE 40 FRSP 1 0
+diff --git a/tests/cases/good_synonym_gone_behind_stopped_write.trace b/tests/cases/good_synonym_gone_behind_stopped_write.trace
+new file mode 100644
+index 0000000..4b59a2c
+--- /dev/null
++++ b/tests/cases/good_synonym_gone_behind_stopped_write.trace
+@@ -0,0 +1,46 @@
++# the write of the synonym's fill starts at edge 0 and evicts the cached copy before it is stopped, so the
++# invalidate answers miss at edge 7, and the cached copy hits at edge -3, retries from edge -2 to 0 and misses from edge 1
++TRACE 0 RESET 1
++TRACE 4 RESET 0
++TRACE 6 CREDIT F
++TRACE 6 CREDIT S
++TRACE 7 CREDIT F
++TRACE 7 CREDIT S
++TRACE 8 CREDIT F
++TRACE 8 CREDIT S
++TRACE 9 CREDIT F
++TRACE 9 CREDIT S
++TRACE 20 FREQ 1000 1
++TRACE 23 MISS 40 1 0
++TRACE 27 FRSP 1 0
++TRACE 30 FILL 0 0 abcd000 0 0 a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a
++TRACE 31 FILL 0 1 abcd000 0 0 b0b0b0b0b0b0b0b0b0b0b0b0b0b0b0b0b0b0b0b0b0b0b0b0b0b0b0b0b0b0b0b
++TRACE 32 CREDIT F
++TRACE 33 CREDIT F
++TRACE 40 FREQ 1000 1
++TRACE 47 FRSP 0 a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a
++TRACE 50 FREQ 3000 2
++TRACE 53 MISS c0 2 1
++TRACE 57 FRSP 1 0
++TRACE 57 FILL 1 0 abcd000 0 0 1e1e1e1e1e1e1e1e1e1e1e1e1e1e1e1e1e1e1e1e1e1e1e1e1e1e1e1e1e1e1e1e
++TRACE 58 FILL 1 1 abcd000 0 0 1f1f1f1f1f1f1f1f1f1f1f1f1f1f1f1f1f1f1f1f1f1f1f1f1f1f1f1f1f1f1f1f
++TRACE 58 FREQ 1000 1
++TRACE 59 CREDIT F
++TRACE 59 FREQ 1000 1
++TRACE 60 CREDIT F
++TRACE 61 FREQ 1000 1
++TRACE 61 SNOOP 0 abcd000
++TRACE 62 FREQ 1000 1
++TRACE 62 CREDIT S
++TRACE 65 FRSP 0 a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a0a
++TRACE 66 FRSP 2 0
++TRACE 68 FRSP 2 0
++TRACE 68 ACK 0
++TRACE 69 FRSP 1 0
++TRACE 72 MISS 40 1 0
++TRACE 80 FILL 0 0 abcd000 0 0 c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0
++TRACE 81 FILL 0 1 abcd000 0 0 d0d0d0d0d0d0d0d0d0d0d0d0d0d0d0d0d0d0d0d0d0d0d0d0d0d0d0d0d0d0d0d0
++TRACE 82 CREDIT F
++TRACE 83 CREDIT F
++TRACE 90 FREQ 1000 1
++TRACE 97 FRSP 0 c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0c0
 diff --git a/tests/test_tic_model.py b/tests/test_tic_model.py
-index 63aa301..5f42c10 100644
+index 63aa301..32bacd5 100644
 --- a/tests/test_tic_model.py
 +++ b/tests/test_tic_model.py
-@@ -811,38 +811,170 @@ def test_invalidate_all_drops_an_outstanding_fill():
+@@ -811,38 +811,192 @@ def test_invalidate_all_drops_an_outstanding_fill():
  
  # ORDERING
  
@@ -610,6 +763,28 @@ index 63aa301..5f42c10 100644
 +    trace.check()
 +
 +
++@pytest.mark.parametrize("last, ack, edge, message", [
++    (-3, 7, 3, "accepted at cycle 64 answered hit"),
++    (-2, 8, 1, "which the invalidate must then have found")])
++def test_hit_on_the_synonym_after_the_invalidate_contradicts_status_zero(last, ack, edge, message):
++    trace = synonym_against_a_fill(last, ack, 0)
++    trace.fetch(61 + edge, LINE_A, 1, 0, block(10))
++    trace.rejects(message)
++
++
++def test_synonym_may_hit_before_an_acknowledge_of_status_one():
++    trace = synonym_against_a_fill(-1, 6, 1)
++    trace.fetch(64, LINE_A, 1, 0, block(10))
++    trace.check()
++
++
++@pytest.mark.parametrize("last, ack, status", [(-3, 7, 0), (-2, 8, 0), (-1, 6, 1)])
++def test_no_copy_of_the_line_hits_after_either_status(last, ack, status):
++    trace = synonym_against_a_fill(last, ack, status)
++    trace.fetch(61 + ack, LINE_A, 1, 0, block(10))
++    trace.rejects(f"accepted at cycle {61 + ack} answered hit")
++
++
 +@pytest.mark.parametrize("last", [None, -3, -2])
 +def test_fetch_with_the_invalidate_of_its_dropped_fill_retries(last):
 +    for status, passes in ((2, True), (1, False)):
@@ -657,7 +832,7 @@ index 63aa301..5f42c10 100644
  def test_fill_after_the_snoop_is_written():
      trace = Trace()
      trace.fetch(20, LINE_A, 1, 1)
-@@ -853,7 +985,7 @@ def test_fill_after_the_snoop_is_written():
+@@ -853,7 +1007,7 @@ def test_fill_after_the_snoop_is_written():
      trace.check()
  
  
@@ -666,7 +841,7 @@ index 63aa301..5f42c10 100644
      trace = Trace()
      synonym = LINE_A | 0x2000
      trace.fetch(20, LINE_A, 1, 1)
-@@ -862,9 +994,12 @@ def test_synonym_fills_of_one_bank_are_both_waited_for():
+@@ -862,9 +1016,12 @@ def test_synonym_fills_of_one_bank_are_both_waited_for():
      trace.miss(25, synonym, 2, 1)
      trace.fill(30, 0, PAGE_A, 10)
      trace.beat(32, 1, 0, PAGE_A, block(30))
@@ -681,7 +856,7 @@ index 63aa301..5f42c10 100644
  
  
  def test_injection_holds_its_bank():
-@@ -1132,6 +1267,7 @@ class SimEntry:
+@@ -1132,6 +1289,7 @@ class SimEntry:
      ready: int = 0
      sweep_mark: bool = False
      drop_mark: bool = False
@@ -689,7 +864,7 @@ index 63aa301..5f42c10 100644
  
      @property
      def pline(self):
-@@ -1247,6 +1383,7 @@ class SimpleCache:
+@@ -1247,6 +1405,7 @@ class SimpleCache:
                  self.invalidate(victim)
          for bank in range(8):
              self.fill_write(bank, cycle)
@@ -697,7 +872,7 @@ index 63aa301..5f42c10 100644
          self.serve_snoop(cycle)
          for accepted, addr, asid in self.lookups.pop(cycle, []):
              self.responses[accepted + 7] = self.lookup(cycle, addr, asid)
-@@ -1368,7 +1505,7 @@ class SimpleCache:
+@@ -1368,7 +1527,7 @@ class SimpleCache:
              entry.first_beat = cycle
              entry.paddr, entry.global_page, entry.error = paddr, global_page, error
          if len(entry.beats) == 2:
@@ -706,7 +881,7 @@ index 63aa301..5f42c10 100644
              self.ready_writes[ident >> 2].append(entry)
  
      def fill_write(self, bank, cycle):
-@@ -1377,11 +1514,26 @@ class SimpleCache:
+@@ -1377,11 +1536,26 @@ class SimpleCache:
              if cycle == start + 1:
                  self.writing[bank] = (entry, start, self.evict(entry))
              elif cycle == start + 2:
@@ -736,7 +911,7 @@ index 63aa301..5f42c10 100644
  
      def evict(self, entry):
          bank = entry.vline & 7
-@@ -1400,10 +1552,12 @@ class SimpleCache:
+@@ -1400,10 +1574,12 @@ class SimpleCache:
              self.invalidate(ways[self.random.randrange(4)])
          return ways.index(None), slots.index(None)
  
@@ -752,7 +927,7 @@ index 63aa301..5f42c10 100644
          way, slot = plan
          bank = entry.vline & 7
          code = {0: 0, 1: 1}.get(entry.error, 2)
-@@ -1426,15 +1580,16 @@ class SimpleCache:
+@@ -1426,15 +1602,16 @@ class SimpleCache:
              self.current = {"accepted": accepted, "op": op, "addr": addr, "done": False}
              if op != 0:
                  self.start_packet(cycle)
@@ -773,7 +948,7 @@ index 63aa301..5f42c10 100644
          if cycle < packet["accepted"] + 4:
              return
          matches = [line for line in self.reverse_lines(pline) if line.pline == pline or line.reverse_error]
-@@ -1521,7 +1676,7 @@ def test_traces_of_a_simple_cache_pass(fill_entries, settings):
+@@ -1521,7 +1698,7 @@ def test_traces_of_a_simple_cache_pass(fill_entries, settings):
  
  
  @pytest.mark.parametrize("mutation", [
