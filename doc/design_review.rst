@@ -9,7 +9,8 @@ were checked while the fill-buffer and snoop RTL was being written. Row 19
 came from the first sign-off of the routed top, and rows 20 and 21 from the
 review of its fix, which worked the cases through the specification and the
 change alone. Rows 22 to 28 come from the review of the late ECO, which worked
-the cases through its specification and patches alone. The design takes all
+the cases through its specification and patches alone, and row 29 from working
+its acknowledge status through what L2 can conclude. The design takes all
 the fixes below. Each row names the bench run or the flow run that covers it,
 and a later change to the architecture gets the same review.
 
@@ -338,3 +339,26 @@ and a later change to the architecture gets the same review.
        cycle is the acknowledge at edge 8, a second one edge 9.
      - ``bank_eco_start_on_probe`` (7 steps); the reference model's bound of
        edge 8 on the bench traces
+   * - 29
+     - Line P is cached under ASID A, and the write of a fill of P for ASID B
+       starts at edge 0 or 1. The write evicts A's line as its reverse victim
+       and is stopped by the drop, so the acknowledge at edge 7 or 8 answers
+       0 for a line that was valid when the invalidate was accepted and when
+       it reached the bank. Row 24 gave the status as the result of the
+       invalidate's own lookup, which says how it is made but not what L2
+       may conclude. An L2 that reads 0 as "no copy was held" counts its own
+       record of the cache's copies as wrong.
+     - minor
+     - The interface specification (section "Invalidate (ECO)") states the
+       status as a guarantee. Either status leaves no copy of data sent by
+       the invalidate's acceptance. Status 1 means that the invalidate
+       removed a valid line of P or a way whose reverse parity failed.
+       Status 0 means that the lookup found none and, with no packet ahead,
+       that no fetch accepted from edge 1 on hits an older copy. L2 must not
+       take status 0 as evidence that no copy was valid at the invalidate's
+       arrival. The RTL stays as it is.
+     - ECO bench, ``snoop`` (line cached under a synonym, last beat at edges
+       -5 to 0: status, acknowledge edge, and the cached copy fetched at
+       every edge from -6 to 8); the patched reference model fails status 0
+       after a hit on an older copy (``bad_synonym_hit_after_miss_status``)
+       and passes the stopped write (``good_synonym_gone_behind_stopped_write``)

@@ -132,19 +132,29 @@ stored in its entry, with the edge at which the pins took it in parentheses.
        invalidate but is stored by then is dropped as well. Its data would
        have been newer, and the cost is a refill.
 
-The acknowledge status reports the invalidate's own reverse lookup: 1 (hit)
-when it finds a line of P, or a way whose reverse parity fails, and clears it,
-and 0 (miss) otherwise. A dropped fill is not a cached line and does not count.
-Nor does a line that a stopped write has already evicted. When P is cached
+The acknowledge status is stated for L2 in the interface specification
+(section "Invalidate (ECO)"). Either status leaves no copy of data that L2
+sent by the invalidate's acceptance. Status 1 means that the invalidate's own
+reverse lookup found a valid line of P, or a way whose reverse parity fails,
+and cleared it. Status 0 means that the lookup found none, and with no packet
+ahead that no fetch accepted from edge 1 on hits an older copy. Status 0 does
+not mean that no copy of P was valid when the invalidate arrived, and L2 must
+not use it as evidence of that.
+
+A copy that was valid at arrival and is missed by the lookup has been evicted
+by a fill write that held the reverse macros ahead of it. When P is cached
 under a synonym and a write of another fill of P started at edge 0 or 1, that
 write evicts the synonym as its reverse victim by edge 4 and is then stopped
 by the drop mark. The probe reads the reverse set after the write and finds no
-line of P, so the acknowledge answers 0 at edge 7 or 8, although the synonym
-was valid when the invalidate reached the bank. A fill of P whose write has
-not started evicts nothing, and the probe then finds the synonym and answers
-hit. A bank simulation of the patched RTL gave exactly these answers for a
-synonym of P and a fill of P whose last beat was taken at the pins at each
-edge from -4 to 0.
+line of P, so the acknowledge answers 0 at edge 7 or 8. The synonym's last hit
+is then a fetch accepted at edge -3 or -2, before the invalidate. A fill of P
+whose write has not started evicts nothing, and the probe then finds the
+synonym and answers hit, while fetches accepted up to edge 2 may still hit
+it. A write of another line that started at edge 0 or 1 can evict a line of P
+as its pseudo-LRU victim in the same way, and that write commits. A dropped
+fill is not a cached line and never counts. A bank simulation of the patched
+RTL gave exactly these answers for a synonym of P and a fill of P whose last
+beat was taken at the pins at each edge from -4 to 0.
 
 Injection, sweep and invalidate-all are unchanged. An injection still waits
 for the buffered fills of its line before it reads the reverse macros, as in
@@ -415,6 +425,10 @@ and keeps everything else:
   (as before) and by edge 8 in every case.
 - A dropped entry that was complete at the acknowledge counts as released
   from 3 cycles after its last beat, or from the acknowledge if that is later.
+- With no packet ahead, status 0 and the older copies of the line must agree.
+  A fetch accepted after the invalidate that hits a copy written from data
+  sent by its acceptance makes status 0 wrong, and after status 0 such a copy
+  counts as gone for every fetch accepted from edge 1 on.
 
 The patch also updates the model's tests: the simple cycle model in
 ``tests/test_tic_model.py`` drops instead of waiting and releases marked entries
@@ -425,7 +439,7 @@ case ``good_snoop_waits_for_fill`` becomes ``good_snoop_drops_fill``, with a
 new bad case ``bad_hit_on_dropped_fill``. The model also rejects status 1
 behind a stopped write, status 0 when the fill of the line had not started,
 and a miss for a fetch at edge 0 of a dropped fill's line, each with a test
-of its own. All 173 tests pass on the patched model.
+of its own. All 181 tests pass on the patched model.
 
 Protocol models
 ~~~~~~~~~~~~~~~
@@ -509,6 +523,9 @@ are listed in the verification plan, section "ECO bench".
        request every 2 cycles, sweep 37 (38 at most)
    * - the same, again after the reference model patch below
      - PASS, 15 of 15 items, with the same figures
+   * - the same, with the cached synonym fetched at every edge from -6 to 8
+       in all six synonym cases (``--only lock,design,bench``, two threads)
+     - PASS, 15 of 15 items in 133 s, with the same figures
    * - patched bench on the frozen RTL
      - FAIL, 10 of 15 items. ``snoop``, ``models``, ``reset_traffic`` and
        ``random`` with both seeds fail, for example on "acknowledged hit"
@@ -528,7 +545,8 @@ gave the following.
 
    * - last beat of the fill
      - fill of the line
-     - line cached under a synonym, fill of it under another name
+     - line cached under a synonym, fill of it under another name (last hit
+       of the synonym)
      - fill of another line of the bank
    * - edge -7 or -6
      - 1 at edge 6 (written first)
@@ -536,19 +554,19 @@ gave the following.
      - edge 6
    * - edge -5 or -4
      - 1 at edge 6 (written first)
-     - 1 at edge 6
+     - 1 at edge 6 (fetch at the edge of the last beat)
      - edge 6
    * - edge -3
      - 0 at edge 7
-     - 0 at edge 7
+     - 0 at edge 7 (fetch at edge -3)
      - edge 7
    * - edge -2
      - 0 at edge 8
-     - 0 at edge 8
+     - 0 at edge 8 (fetch at edge -2)
      - edge 8
    * - edge -1 or 0
      - 0 at edge 6
-     - 1 at edge 6
+     - 1 at edge 6 (fetch at edge 2)
      - edge 6
    * - edge 1
      - 0 at edge 6
@@ -561,7 +579,12 @@ gave the following.
 
 These are the edges and statuses of the interface specification. A write
 starts 3 edges after its last beat at the pins with the bank free, and one
-that starts at edge 0 or 1 moves the acknowledge to edge 7 or 8.
+that starts at edge 0 or 1 moves the acknowledge to edge 7 or 8. In the
+synonym cases the cached copy is fetched at every edge from -6 to 8, and the
+bench fails a hit accepted with the acknowledge or later, and after status 0
+a hit accepted at edge 1 or later. With status 0 the last hit comes before
+the invalidate, and with status 1 at edge 2 at the latest, 4 edges before
+the acknowledge.
 
 Reference model checks
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -606,6 +629,31 @@ this change accepts 9 of the new cases that must fail.
      - fails, "answered miss; allowed: retry"
 
 The model before this change passes all three edited traces.
+
+These checks follow the mechanism. The model also holds status 0 to what the
+interface specification promises L2, for an invalidate with no packet ahead:
+
+- A fetch accepted after the invalidate and answered by the edge of its
+  acknowledge that hits a copy of the line written from data sent by the invalidate's
+  acceptance makes status 0 fail at the acknowledge ("... which the
+  invalidate must then have found").
+- After status 0 such a copy counts as gone for every fetch accepted from
+  edge 1 on, so a later hit on it fails as a hit that is not allowed.
+
+Status 1 with no line of P that can be valid at the lookup was already
+rejected ("allowed: miss"), and so was a hit from the acknowledge on after
+either status. The tests add 8 cases: a hit of the synonym at edge 3 behind a write
+that started at edge 0, and at edge 1 behind one that started at edge 1,
+whose response comes with the acknowledge at edge 8, both with status 0; a
+hit at edge 3 before an acknowledge of status 1, which passes; a hit at the
+acknowledge's edge after either status; and the trace cases
+``good_synonym_gone_behind_stopped_write`` (the stopped write of the interface
+table: the synonym hits at edge -3, answers retry at edges -2 and 0 and misses
+at edge 1, status 0 at edge 7) and ``bad_synonym_hit_after_miss_status`` (the
+same with a hit at edge 3). All 181 pass (16 s). The model before this change
+accepts the three traces that must fail, so those three tests fail on it.
+The 12 runs with ``+trace`` pass the new model, both with the bench before
+this change and with the new one.
 
 .. list-table:: Frozen bench checks that fail on the ECO RTL
    :header-rows: 1
@@ -673,6 +721,15 @@ the kit's fakeram models with their write made a plain write.
    * - a copy of the patched bank pipeline model with a counter of the edges
        that the rule costs a fill (not kept)
      - see Cost to fills
+   * - the bench with the synonym fetches on a copy of the patched RTL whose
+       probe never matches a reverse entry (``good`` tied to 0 in
+       ``tic_bank_probe``), ``snoop`` run with the bench's error limit raised
+       (not kept)
+     - The new synonym check fails in the two cases whose fill had not
+       started: the cached copy hits for fetches accepted at edges 1 to 8
+       after an acknowledge of 0 at edge 6. With the last beat at edge -5 or
+       -4 the status check that was there before fails, and at edge -3 or -2,
+       where the stopped write evicts the copy anyway, nothing fails.
 
 Not run: the rest of the ECO's sign-off (coverage and mutants of the patched
 RTL, the netlist simulations, and every layout and timing check), the

@@ -604,14 +604,48 @@ acknowledged at edge 6 when no write holds the macros after edge 2, at edge 7
 behind a write that started at edge 0, and at edge 8 behind one that started
 at edge 1.
 
-The acknowledge status reports the invalidate's own lookup of the reverse
-set: 1 (hit) when it finds and invalidates a line of its physical line, or an
-entry whose parity fails, and 0 (miss) otherwise. A dropped fill is not a
-cached line and does not count. A line that a fill write evicted before that
-lookup does not count either. This decides the status when the line is cached
-under a synonym and a fill of the same physical line under another virtual
-address or ASID meets the invalidate. A write that the drop stops still evicts
-its victims, the synonym among them.
+The acknowledge completes the invalidate whatever its status. From the
+acknowledge on, no line written from data that L2 sent by the invalidate's
+acceptance is valid, no fill of the line that held a beat when the invalidate
+reached its bank is ever written, and a fetch accepted with the acknowledge or
+later never hits such a copy. A fill whose first beat comes later carries data
+no older than the invalidate and may be cached.
+
+The status reports the invalidate's own lookup of the reverse set, and L2 can
+rely on the following.
+
+.. list-table:: Acknowledge status of an invalidate (ECO)
+   :header-rows: 1
+   :widths: 12 88
+
+   * - status
+     - guarantee
+   * - 1 (hit)
+     - The lookup found a valid line of the physical line, or an entry whose
+       reverse parity fails, and the invalidate removed it. With no packet
+       ahead, a line of the physical line found this way was written from data
+       that L2 sent by the invalidate's acceptance. Behind other packets it can
+       come from a fill whose first beat followed the invalidate.
+   * - 0 (miss)
+     - The lookup found no valid line of the physical line, so this
+       invalidate removed none. With no packet ahead, no fetch accepted at
+       edge 1 or later hits a line written from data that L2 sent by the
+       invalidate's acceptance.
+
+Status 0 does not mean that no copy was valid when the invalidate was accepted
+or when it reached its bank. A fill write that holds the reverse macros ahead
+of the lookup (with no packet ahead, one that started at edge 0 or 1) evicts
+its victims first, and one of them can be a line of the physical line: a
+synonym that a stopped fill of the same line evicts as its reverse victim, or
+a line that a fill of another line evicts as its pseudo-LRU victim. L2 must
+therefore not take status 0 as evidence that the cache held no copy, for
+example to mark its own record of this cache's copies as wrong. Both statuses
+leave no copy, so L2 clears that record after either.
+
+A dropped fill is not a cached line and does not count. The table below gives
+the status when the line is cached under a synonym and a fill of the same
+physical line under another virtual address or ASID meets the invalidate. A
+write that the drop stops still evicts its victims, the synonym among them.
 
 .. list-table:: Invalidate accepted at edge 0 with no packet ahead, line cached under a synonym, against a fill of the line under another name
    :header-rows: 1
