@@ -38,6 +38,9 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # FLOORPLAN
+# spine: each column's miss registers in the spine's middle rows, from the channel west of the column to the
+# end of the bank's narrow pins; channel: in that channel, across the spine
+export ICACHE_MISS_REGION ?= spine
 include $(WORK_HOME)/geometry/geometry.mk
 export ICACHE_GEOMETRY = $(WORK_HOME)/geometry/geometry.tcl
 export ICACHE_PINS = $(WORK_HOME)/geometry/pins.tcl
@@ -69,12 +72,9 @@ export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(ICACHE_DIR)/global_route.tcl
-# With the 63-row strip the global route came down to four tiles of one net each at the edges of column 2's
-# banks (overflow 10) and stayed there from round 25 to 30. The route is kept and handed to the detailed
-# router; the report congestion.rpt lists what is left.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-# The kit has no antenna rules and no diode cell. The flow's antenna repair after a route kept with overflow
-# leaves no global route behind it, and the parasitics estimate that follows stops (EST-0005).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+# The kit has no antenna rules and no diode cell, so the flow's antenna repair has nothing to do. After a
+# route kept with overflow it also left no global route behind it (EST-0005).
 export SKIP_ANTENNA_REPAIR = 1
 # setup.tcl writes the first route here, ahead of the stage's repair.
 export ICACHE_ROUTE_DB = 5_1_grt_route.odb

@@ -168,13 +168,21 @@ set middle_bottom [expr {$spine_bottom + 6 * $row}]
 set middle_top [expr {$spine_top - 6 * $row}]
 set halo 1.08
 set miss_depth 22.0
+# With ICACHE_MISS_REGION = spine the miss registers stand instead in the spine's middle rows from the
+# channel to the end of the bank's narrow pins. The payload from the banks' miss pins, 9 to 14 um east of
+# the column's edge, then stays in front of the pins, and only the chain to the next column west crosses
+# the column's west end, where the spine is fullest.
+set miss_region $::env(ICACHE_MISS_REGION)
 foreach x $column_x column {0 1 2 3} {
     set channel_left [expr {$column ? [lindex $column_x [expr {$column - 1}]] + $bank_width : $spine_left}]
     set left [expr {$channel_left + ($column ? $halo : 0)}]
     set right [expr {$x - $halo}]
-    hold_to_region $block miss_$column \
-        [list [list $left [expr {$spine_bottom - $miss_depth}] $right [expr {$spine_top + $miss_depth}]]] \
-        "^u_miss_arbiter/g_column\\\[$column\\\]\\."
+    if {$miss_region eq "spine"} {
+        set miss_box [list $left $middle_bottom [expr {$x + $narrow_width}] $middle_top]
+    } else {
+        set miss_box [list $left [expr {$spine_bottom - $miss_depth}] $right [expr {$spine_top + $miss_depth}]]
+    }
+    hold_to_region $block miss_$column [list $miss_box] "^u_miss_arbiter/g_column\\\[$column\\\]\\."
     hold_to_region $block return_$column \
         [list [list [expr {$x + $narrow_width}] $middle_bottom [expr {$x + $bank_width}] $middle_top]] \
         "^u_return_reduce/g_column\\\[$column\\\]\\."

@@ -16,20 +16,15 @@ set_global_routing_layer_adjustment M7 0.15
 if {[info commands global_route_stock] eq ""} {
     rename global_route global_route_stock
     proc global_route {args} {
-        # The flow's incremental routes after repair take no arguments from the config, and stop on the
-        # few tiles that the first route leaves (see GLOBAL_ROUTE_ARGS).
-        if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
-            lappend args -allow_congestion
-        }
         set master [[ord::get_db] findMaster tic_bank]
         $master setType CORE
         set status [catch {uplevel 1 [list global_route_stock {*}$args]} result options]
         $master setType BLOCK
 
         # ROUTE SAVED AHEAD OF REPAIR
-        # The stage's first route takes half an hour at the top, and its repair and incremental routes
-        # follow in the same session. The database is written as soon as the route exists, so that a
-        # stop later in the stage restarts from it (make top-route-resume).
+        # The stage's repair and incremental routes follow the first route in the same session. The
+        # database is written as soon as the route exists, so that a stop later in the stage restarts
+        # from it (make top-route-resume).
         if {$status == 0 && [info exists ::env(ICACHE_ROUTE_DB)] && [info exists ::env(RESULTS_DIR)]
                 && "-start_incremental" ni $args && "-end_incremental" ni $args
                 && ![info exists ::icache_route_saved]} {
