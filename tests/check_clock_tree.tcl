@@ -242,6 +242,7 @@ foreach tap $taps {
     set early [get_property $output arrival_min_rise]
     set late [get_property $output arrival_max_rise]
     set column [string range [get_name $tap] [string length clock_tap_] end]
+    set tap_net [[[sta::sta_to_db_inst $tap] findITerm Y] getNet]
     set near {}
     set bank {}
     dict for {name arrival} $arrivals {
@@ -249,7 +250,7 @@ foreach tap $taps {
         set driver_tap {}
         if {$name in $block_pins} {
             set source_net [[[$inst findITerm clk] getNet] getName]
-            if {$source_net eq "clock_tap_$column"} { lappend bank $arrival }
+            if {$source_net eq [$tap_net getName]} { lappend bank $arrival }
         } elseif {[regexp "^clock_(spine|strip)_${column}\$" [lindex [split [clock_root $name] /] 0]]} {
             lappend near $arrival
         }

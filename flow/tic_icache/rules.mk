@@ -111,6 +111,7 @@ top-route-resume:
 
 top-final:
 	$(ICACHE_ORFS) do-6_1_fill do-6_1_fill.sdc
+	$(ICACHE_ORFS) RUN_SCRIPT=$(ICACHE_FLOW)/names.tcl RUN_LOG_NAME_STEM=6_1_names run
 	$(MAKE) top-eco
 	$(ICACHE_ORFS) do-6_final.sdc do-6_report do-gds
 	$(MAKE) top-final-report
