@@ -1,0 +1,97 @@
+Top route 5: the miss registers in the spine
+============================================
+
+Top RTL of e6ad177, the signed-off bank's views (bank route 3, a16afac), the
+63-row strip, and the miss registers of each column in the spine's middle
+rows from the channel west of the column to the end of the bank's narrow pins
+(``ICACHE_MISS_REGION = spine``, 5fdd465). Floorplan, placement, tree and
+global route on 4 threads from the synthesis of top route 3, detailed routing
+and the final stages on 8. Every slack rests on the typical-only SRAM views
+and is an estimate.
+
+Placement and tree
+------------------
+
+Placement took 5 minutes and met setup with placement parasitics and ideal
+clocks (+3.7 ps, TNS 0). The worst paths are still the miss chain from column
+3's choice to column 0's stage register, now with 100.7 ps of wire against
+77.5 in top route 3, since the chain leaves each column from the spine
+instead of the channel. The tree put every bank's registers within -0.6 and
++1.9 ps of the top registers' mean arrival at SS (top route 3: -3.6 to
+-0.7 ps), and its repair inserted 2,243 hold buffers.
+
+.. code-block:: text
+
+   top registers: 3405 clock pins, arrival 612.4 to 641.0 ps, mean 625.6 ps
+   g_bank[3].u_bank     clock pin 397.7 ps, registers 625.0 ps, -0.6 ps against the top's mean
+   g_bank[6].u_bank     clock pin 400.2 ps, registers 627.5 ps, +1.9 ps against the top's mean
+
+.. figure:: tic_icache_place_5.png
+
+   The placed top: miss registers (purple) in the spine at the west end of
+   each column, the return (red) along it, the strip's units below.
+
+Global route
+------------
+
+The first global route ended without overflow after 3 extra rounds, in 2
+minutes, against overflow 7 after 30 rounds and 37.5 minutes in top route 4,
+and with no ``-allow_congestion``. The incremental routes after the repair
+left no overflow either.
+
+.. code-block:: text
+
+   Total          5684952       1162712           20.45%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 701641 um
+   [INFO GRT-0303] Global routing runtime = 00:02:01
+
+.. list-table:: Nets across the spine at each column's west end, top route 4 against top route 5
+   :header-rows: 1
+
+   * - x (um)
+     - 114 (column 1)
+     - 217.7 (column 2)
+     - 225
+     - 318 (column 3)
+   * - top route 4, nets (usage of 743)
+     - 520 (699)
+     - 502 (693)
+     - 502 (675)
+     - 477 (694)
+   * - top route 5, nets (usage of 743)
+     - 446 (661)
+     - 458 (669)
+     - 472 (690)
+     - 455 (662)
+
+At x = 217.74 um the miss payload of column 2's banks no longer crosses (92
+nets); the chain to column 1 (38 nets of ``westward``) and 33 of the miss
+logic remain. The stage's repair started from -76.7 ps (top route 4: -161.4
+ps), again on the chain into column 0's stage register, and ended at
+-10.1 ps on one bank ``scan_in`` (``g_bank[5].u_bank/scan_in[0]``, from the
+lock-up latch behind bank 6) after 419 hold buffers.
+
+.. list-table:: The global route stage, top route 4 against top route 5
+   :header-rows: 1
+
+   * - figure
+     - top route 4
+     - top route 5
+   * - overflow after the route
+     - 7 (2 tiles)
+     - 0
+   * - route time
+     - 37.5 min
+     - 2.0 min
+   * - wire length
+     - 737,235 um
+     - 701,641 um
+   * - setup before the timing repair
+     - -161.4 ps
+     - -76.7 ps
+   * - setup at the end of the stage
+     - -5.6 ps
+     - -10.1 ps
+   * - hold buffers of the stage
+     - 373
+     - 419
