@@ -75,6 +75,9 @@ strip's 9,000 cells take much of M2 for their own pins. The strip has 63 rows
 again, and ``make check-channels`` fails on it. Meeting the limit needs a
 floorplan that takes the fill broadcast or the west-end logic out of the
 strip.
+The `north fill floorplan <floorplan_north.html>`__ is that floorplan: a strip
+and a spine of 44 rows, with the fill's column registers in the north margin,
+selected with ``ICACHE_FLOORPLAN = north``.
 
 Banks
 -----
@@ -279,7 +282,9 @@ channels, from west to east, then every sixteenth flop of the strip, from east
 to west, and ends on ``scan_out[c]`` at the west end. Every bank pin keeps the connection of the RTL, and
 only the ``scan_out`` ports, which the sign-off configuration lists as
 inserted, are driven from another register. Since the scan flops have only an
-inverted output, each chain inverts at every top flop.
+inverted output, each chain inverts at every top flop. In the `north fill
+floorplan <floorplan_north.html>`__ each chain visits the north margin's flops,
+west and back east, between the spine and the strip.
 
 Bank views
 ----------
@@ -380,9 +385,11 @@ the tree by hand, from buffers (``BUFx12``) that it places on sites and fixes:
   column whose bank and western channel span its x.
 
 The tree builder builds only below the eight roots (``CTS_ARGS`` with
-``-clk_nets``). A bank's registers see the clock a mean 227.3 ps after its
-clock pin at SS (133.9 ps at FF), as the bank's views flow writes next to its
-Liberty views (``tic_bank_SS.latency``), from bank route 2. Once the trees
+``-clk_nets``). The `north fill floorplan <floorplan_north.html>`__ adds a
+third root at each tap, for the registers in the north margin, which is
+reached up the channel west of the column. A bank's registers see the clock
+a mean 227.3 ps after its clock pin at SS (133.9 ps at FF), as the bank's
+views flow writes next to its Liberty views (``tic_bank_SS.latency``), from bank route 2. Once the trees
 stand, ``flow/tic_icache/post_cts.tcl`` delays each root by a chain of buffers
 until the mean rising arrival at its registers equals the mean arrival at its
 column's bank clock pins plus that latency at SS. A path between the top and

@@ -6,10 +6,11 @@ import sys
 from pathlib import Path
 
 # PLAN
-# The strip carries the fill broadcast and the probes to every column (about 460 nets across each cut) over
-# 9,000 cells. At 44 rows (11.88 um) global routing did not converge in 30 rounds, twice, so it takes 63 rows
-# (17.01 um), over the 12 um channel limit, which make check-channels reports.
-STRIP = 63              # rows of the south strip, port flops and west-end logic
+# In the strip floorplan the strip carries the fill broadcast and the probes to every column (about 460 nets
+# across each cut) over 9,000 cells. At 44 rows (11.88 um) global routing did not converge in 30 rounds,
+# twice, so it takes 63 rows (17.01 um), over the 12 um channel limit, which make check-channels reports.
+# The north floorplan moves the fill broadcast to the north margin, and the strip keeps 44 rows.
+STRIPS = {"strip": 63, "north": 44}     # rows of the south strip, port flops and west-end logic
 SPINE = 44              # rows between the bank rows
 CHANNEL = 8.0           # least width between columns
 MARGIN = 6.0            # least space west and north of the banks
@@ -45,11 +46,11 @@ def common_grid(pitches):
     return math.lcm(*nanometres) / 1000
 
 
-def derive(width, height, layers):
+def derive(width, height, layers, strip):
     # Bank origins sit on sites and on the tracks of their pin layers, so mirrored pins stay on track.
     grid = common_grid([SITE] + [PITCHES[layer] for layer in layers])
     pitch = math.ceil((width + CHANNEL) / grid - 1e-9) * grid
-    inner = (STRIP + SPINE) * ROW + 2 * height
+    inner = (strip + SPINE) * ROW + 2 * height
     unit = 2 * ROW          # keeps the core depth in rows and 1.5 times the die depth in sites
     depth = math.ceil((inner + MARGIN + 2 * CORE_INSET) / unit - 1e-9) * unit
     row_width = (COLUMNS - 1) * pitch + width
@@ -62,8 +63,7 @@ def derive(width, height, layers):
     columns = [round(first + column * pitch, 4) for column in range(COLUMNS)]
     west = first - core[0]
     # The south strip is a channel and keeps its least depth; the north margin takes what the aspect ratio
-    # leaves, as room for the grid.
-    strip = STRIP
+    # leaves.
     near = round(core[1] + strip * ROW, 4)
     far = round(near + height + SPINE * ROW, 4)
     return {
@@ -113,13 +113,23 @@ def main():
     parser = argparse.ArgumentParser(description="Derive the die, core and bank sites of tic_icache.")
     parser.add_argument("--lef", type=Path, required=True, help="abstract of tic_bank")
     parser.add_argument("--output", type=Path, required=True)
+    parser.add_argument("--floorplan", choices=sorted(STRIPS), default="strip")
     arguments = parser.parse_args()
 
-    geometry = derive(*outline(arguments.lef))
+    strip = STRIPS[arguments.floorplan]
+    geometry = derive(*outline(arguments.lef), strip)
+    # The north floorplan changes only the bands between and beside the rows, so it keeps the outline, the
+    # core and the columns of the strip floorplan.
+    reference = derive(*outline(arguments.lef), STRIPS["strip"])
+    if any(geometry[key] != reference[key] for key in ("die", "core", "columns")):
+        sys.exit(f"the {arguments.floorplan} floorplan's outline {geometry['die']} or columns differ from the strip "
+                 f"floorplan's {reference['die']}")
     if geometry["channel"] > 12.0 or SPINE * ROW > 12.0:
         sys.exit("a channel is wider than 12 um")
-    if STRIP * ROW > 12.0:
-        print(f"the south strip is {STRIP * ROW:.2f} um, wider than 12 um", file=sys.stderr)
+    if arguments.floorplan == "north" and geometry["north"] > 12.0:
+        sys.exit(f"the north margin is {geometry['north']:.2f} um, wider than 12 um")
+    if strip * ROW > 12.0:
+        print(f"the south strip is {strip * ROW:.2f} um, wider than 12 um", file=sys.stderr)
     arguments.output.mkdir(parents=True, exist_ok=True)
     write_make(arguments.output / "geometry.mk", geometry)
     write_tcl(arguments.output / "geometry.tcl", geometry)

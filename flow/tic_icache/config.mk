@@ -38,6 +38,8 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # FLOORPLAN
+# strip: the 63-row south strip; north: 44 rows, with the fill's column registers in the north margin
+export ICACHE_FLOORPLAN ?= strip
 # spine: each column's miss registers in the spine's middle rows, from the channel west of the column to the
 # end of the bank's narrow pins; channel: in that channel, across the spine
 export ICACHE_MISS_REGION ?= spine
@@ -61,10 +63,14 @@ export POST_DETAIL_PLACE_TCL = $(ICACHE_DIR)/place.tcl
 
 # CLOCK TREE
 # cts.tcl splits the clock into the strip, the spine and the bank clock pins, each with a tree of its own,
-# and post_cts.tcl lines the three up against the banks' insertion delay before timing is repaired.
+# and post_cts.tcl lines the three up against the banks' insertion delay before timing is repaired. The north
+# floorplan adds a root for each column's registers in the north margin.
 export PRE_CTS_TCL = $(ICACHE_DIR)/cts.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L \
-                  -clk_nets {clock_spine_0 clock_spine_1 clock_spine_2 clock_spine_3 clock_strip_0 clock_strip_1 clock_strip_2 clock_strip_3}
+ICACHE_ROOTS = clock_spine_0 clock_spine_1 clock_spine_2 clock_spine_3 clock_strip_0 clock_strip_1 clock_strip_2 clock_strip_3
+ifeq ($(ICACHE_FLOORPLAN),north)
+ICACHE_ROOTS += clock_north_0 clock_north_1 clock_north_2 clock_north_3
+endif
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -clk_nets {$(ICACHE_ROOTS)}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ICACHE_DIR)/post_cts.tcl
 export ICACHE_FLOW_SDC = $(SDC_FILE)

@@ -14,13 +14,16 @@ source [file dirname [info script]]/setup.tcl
 global_route -congestion_report_file $reports/congestion_3_place.rpt -allow_congestion -congestion_iterations 3 \
     -verbose
 
-# WIRES ACROSS THE SPINE AND THE STRIP
+# WIRES ACROSS THE STRIP, THE SPINE AND THE NORTH MARGIN
 # A net crosses a cut when one of its guides on a horizontal layer spans the cut line inside the band.
 source $::env(ICACHE_GEOMETRY)
 set block [ord::get_db_block]
 set horizontal {M2 M4 M6}
 set step [ord::microns_to_dbu 2.0]
-foreach band {strip spine} box [list $strip_box $spine_box] {
+set core [$block getCoreArea]
+set north_box [list [lindex $strip_box 0] [expr {[lindex $row_y 1] + $bank_height}] [lindex $strip_box 2] \
+    [ord::dbu_to_microns [$core yMax]]]
+foreach band {strip spine north} box [list $strip_box $spine_box $north_box] {
     lassign [lmap value $box {ord::microns_to_dbu $value}] left bottom right top
     set crossings [dict create]
     set names [dict create]
@@ -71,6 +74,48 @@ foreach band {strip spine} box [list $strip_box $spine_box] {
     foreach {group count} [lsort -stride 2 -index 1 -integer -decreasing $groups] {
         if {$count >= 4} { puts [format "  %5d %s" $count $group] }
     }
+}
+
+# M7 OVER THE BANKS
+# Nets whose M7 guides cross the middle of each bank, against the M7 tracks over it.
+set layer [[ord::get_db_tech] findLayer M7]
+set tracks [[$block findTrackGrid $layer] getGridX]
+set banks_m7 {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "tic_bank"} {
+        lappend banks_m7 [list [string map {\\ ""} [$inst getName]] $inst]
+    }
+}
+set banks_m7 [lsort -index 0 $banks_m7]
+set over_bank [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set seen {}
+    foreach guide [$net getGuides] {
+        if {[$guide getLayer] ne $layer} continue
+        set shape [$guide getBox]
+        foreach entry $banks_m7 {
+            lassign $entry name inst
+            set box [$inst getBBox]
+            set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {$name ni $seen && [$shape yMin] < $middle && [$shape yMax] > $middle
+                    && [$shape xMax] > [$box xMin] && [$shape xMin] < [$box xMax]} {
+                lappend seen $name
+                dict incr over_bank $name
+            }
+        }
+    }
+}
+foreach entry $banks_m7 {
+    lassign $entry name inst
+    set box [$inst getBBox]
+    set count 0
+    foreach x $tracks {
+        if {$x > [$box xMin] && $x < [$box xMax]} { incr count }
+    }
+    puts [format "M7 over %s (%s row, x = %.1f um): %d nets across its middle, against %d tracks" $name \
+        [expr {[$inst getOrient] eq "MX" ? "near" : "far"}] [ord::dbu_to_microns [$box xMin]] \
+        [expr {[dict exists $over_bank $name] ? [dict get $over_bank $name] : 0}] $count]
 }
 
 # OVERFLOW BY AREA

@@ -13,6 +13,7 @@ source $::env(ICACHE_GEOMETRY)
 set block [ord::get_db_block]
 set clock [$block findNet clk]
 set strip_top [lindex $strip_box 3]
+set north_edge [expr {[lindex $row_y 1] + $bank_height}]
 # The structure stands in the spine's lowest rows, which begin a halo above the near banks: the
 # trunk and the centre in the first, the arms and sides two rows up, the taps and roots two more, so that
 # no two of them overlap where their x positions meet (tap 1 and the west arm, for one).
@@ -115,14 +116,32 @@ foreach column {0 1 2 3} {
     }
 }
 
+# NORTH ROOTS
+# In the north floorplan the fill registers of each column stand in the north margin. A buffer beside the
+# tap drives the clock up the channel west of the column (the west margin for column 0, on the trunk's
+# line) to a third root in the north margin's first row, which the tree builder builds from.
+set floorplan $::env(ICACHE_FLOORPLAN)
+set north_y [expr {$north_edge + 1.08}]
+if {$floorplan eq "north"} {
+    foreach column {0 1 2 3} {
+        set x [dict get $tap_position $column]
+        set climb [place_clock_buffer $block $buffer_master clock_climb_$column [dict get $taps $column] \
+            [expr {$x - 4.0}] $tap_y]
+        set channel_x [expr {$column ? [lindex $column_x $column] - $channel / 2 : $trunk_x}]
+        dict set roots $column,north [place_clock_buffer $block $buffer_master clock_north_$column $climb \
+            $channel_x $north_y]
+    }
+}
+
 # SINKS
-# A sink belongs to the column whose bank and western channel span its x, and to the strip or the spine
-# band by its y. The bank clock pins go on their column's tap.
+# A sink belongs to the column whose bank and western channel span its x, and to the strip, the spine or
+# (in the north floorplan) the north band by its y. The bank clock pins go on their column's tap.
 set bounds {}
 foreach column {1 2 3} {
     lappend bounds [ord::microns_to_dbu [expr {[lindex $column_x $column] - $channel}]]
 }
 set strip_limit [ord::microns_to_dbu $strip_top]
+set north_limit [ord::microns_to_dbu $north_edge]
 set counts [dict create]
 foreach iterm [$clock getITerms] {
     set inst [$iterm getInst]
@@ -140,6 +159,9 @@ foreach iterm [$clock getITerms] {
         dict incr counts $column,bank
     } else {
         set band [expr {$y < $strip_limit ? "strip" : "spine"}]
+        if {$floorplan eq "north" && $y >= $north_limit} {
+            set band north
+        }
         $iterm connect [dict get $roots $column,$band]
         dict incr counts $column,$band
     }

@@ -98,6 +98,21 @@ puts "scan flops: $swapped"
 # Region edges are snapped inward to the sites and rows, since the legaliser may leave a cell that
 # straddles an edge between sites outside its region.
 proc hold_to_region {block name boxes pattern} {
+    set group [reserve_region $block $name $boxes]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[regexp $pattern [string map {\\ ""} [$inst getName]]]} {
+            $group addInst $inst
+            incr count
+        }
+    }
+    if {$count == 0} {
+        error "region $name: no instance matches $pattern"
+    }
+    puts "region $name: $count instances of $pattern in {$boxes}"
+}
+
+proc reserve_region {block name boxes} {
     set row [lindex [$block getRows] 0]
     set site [$row getSite]
     lassign [$row getOrigin] origin_x origin_y
@@ -112,18 +127,7 @@ proc hold_to_region {block name boxes pattern} {
         set top [expr {$origin_y + int(floor(double($top - $origin_y) / $step_y)) * $step_y}]
         odb::dbBox_create $region $left $bottom $right $top
     }
-    set group [odb::dbGroup_create $region $name]
-    set count 0
-    foreach inst [$block getInsts] {
-        if {[regexp $pattern [string map {\\ ""} [$inst getName]]]} {
-            $group addInst $inst
-            incr count
-        }
-    }
-    if {$count == 0} {
-        error "region $name: no instance matches $pattern"
-    }
-    puts "region $name: $count instances of $pattern in {$boxes}"
+    return [odb::dbGroup_create $region $name]
 }
 
 set row [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
@@ -144,8 +148,14 @@ set port_top [expr {$strip_bottom + 10 * $row}]
 set column_bottom [expr {$strip_top - 16 * $row}]
 set narrow_width 22.0
 set narrow_fill {fill_(paddr|entry|error|valid|beat|global)}
+set floorplan $::env(ICACHE_FLOORPLAN)
 foreach x $column_x column {0 1 2 3} {
     set narrow_right [expr {$x + $narrow_width}]
+    if {$floorplan eq "north"} {
+        hold_to_region $block column_$column [list [list $x $column_bottom $narrow_right $strip_top]] \
+            "^g_column\\\[$column\\\]\\.u_request/"
+        continue
+    }
     hold_to_region $block column_$column [list [list $x $column_bottom $narrow_right $strip_top]] \
         "^g_column\\\[$column\\\]\\.(u_request/|u_fill/$narrow_fill)"
     hold_to_region $block lanes_$column [list [list $narrow_right $column_bottom [expr {$x + $bank_width}] $strip_top]] \
@@ -186,4 +196,139 @@ foreach x $column_x column {0 1 2 3} {
     hold_to_region $block return_$column \
         [list [list [expr {$x + $narrow_width}] $middle_bottom [expr {$x + $bank_width}] $middle_top]] \
         "^u_return_reduce/g_column\\\[$column\\\]\\."
+}
+
+# NORTH MARGIN
+# In the north floorplan each column's fill registers stand in the north margin over the column, and drop
+# over the far bank to its two banks. Every fill bit climbs above its pin through two repeaters, one in the
+# spine and one in the north margin's lowest rows, each held to its lane's width so that the fill runs
+# along the north margin only; global_place.tcl inserts them. A lane centred over a channel or over a
+# column's return region puts its spine repeaters in that miss or return region, since fences of their
+# own in the spine's top rows took the room that the hold repair needs there. Only the lanes over a
+# column's narrow pins get a box of their own in those rows, clear of the miss regions.
+if {$floorplan eq "north"} {
+    set north_bottom [expr {[lindex $row_y 1] + $bank_height + $halo}]
+    set climb_top [expr {$north_bottom + 3 * $row}]
+    foreach x $column_x column {0 1 2 3} {
+        hold_to_region $block fill_$column \
+            [list [list $x $climb_top [expr {$x + $bank_width}] [expr {$climb_top + 14 * $row}]]] \
+            "^g_column\\\[$column\\\]\\.u_fill/"
+    }
+
+    # The top's reset register reaches every register of the top, and from the west end the fill valid
+    # registers of column 3 would be about 600 um away. It stands in the spine at the middle of the die
+    # instead, beside column 2's narrow pins, which brings every reach under about 350 um.
+    set reset_register NULL
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match {u_reset_distribution/top_rst_n*} $name] && [regexp {^S?DFF?H} [[$inst getMaster] getName]]} {
+            set reset_register $inst
+        }
+    }
+    if {$reset_register eq "NULL"} {
+        error "no top reset register u_reset_distribution/top_rst_n"
+    }
+    set reset_cells [list $reset_register]
+    foreach iterm [[[$reset_register findITerm QN] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [string match u_reset_distribution/* [[$iterm getInst] getName]]} {
+            lappend reset_cells [$iterm getInst]
+        }
+    }
+    # With the miss registers in the spine (ICACHE_MISS_REGION = spine) their region already covers that
+    # place, and the reset cells join it.
+    set reset_x [expr {[lindex $column_x 2] + 2.0}]
+    set reset_y [expr {$spine_bottom + $halo + 16 * $row}]
+    set group NULL
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            if {[ord::microns_to_dbu $reset_x] >= [$box xMin] && [ord::microns_to_dbu $reset_x] < [$box xMax]
+                    && [ord::microns_to_dbu $reset_y] >= [$box yMin] && [ord::microns_to_dbu $reset_y] < [$box yMax]} {
+                set group [$block findGroup [$region getName]]
+            }
+        }
+    }
+    if {$group eq "NULL"} {
+        set group [reserve_region $block reset_top [list [list $reset_x $reset_y [expr {$reset_x + 6.0}] \
+            [expr {$reset_y + 4 * $row}]]]]
+    }
+    foreach inst $reset_cells {
+        if {[$inst getGroup] ne "NULL"} {
+            [$inst getGroup] removeInst $inst
+        }
+        $group addInst $inst
+    }
+    puts "top reset register: [llength $reset_cells] instances in region [$group getName] at x = $reset_x, y = $reset_y um"
+
+    set lanes [dict create]
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[regexp {^fill_data\[(\d+)\]$} $name -> bit]} {
+            set lane [expr {$bit / 8}]
+        } elseif {[regexp {^fill_(id|valid|beat|global|error|paddr)\M} $name]} {
+            set lane header
+        } else {
+            continue
+        }
+        set box [$bterm getBBox]
+        dict lappend lanes $lane [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]
+    }
+    set misses {}
+    set hosts {}
+    foreach column {0 1 2 3} {
+        foreach kind {miss return} {
+            set box [lindex [[$block findRegion ${kind}_$column] getBoundaries] 0]
+            set span [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+            lappend hosts [concat ${kind}_$column $span]
+            if {$kind eq "miss"} {
+                lappend misses $span
+            }
+        }
+    }
+    set spine_rows_top [expr {$spine_top - $halo}]
+    set pin_pitch 0.528
+    dict for {lane edges} $lanes {
+        set left [expr {[tcl::mathfunc::min {*}$edges] - $pin_pitch / 2}]
+        set right [expr {[tcl::mathfunc::max {*}$edges] + $pin_pitch / 2}]
+        reserve_region $block climb_north_$lane [list [list $left $north_bottom $right $climb_top]]
+
+        set centre [expr {($left + $right) / 2}]
+        set host ""
+        foreach entry $hosts {
+            lassign $entry name from to
+            if {$centre > $from && $centre < $to} {
+                set host $name
+            }
+        }
+        if {$host ne ""} {
+            puts [format "climb regions of lane %s: x = %.3f to %.3f um, in the spine in %s" $lane $left $right $host]
+            continue
+        }
+
+        # the widest part of the lane outside the miss regions
+        set pieces [list [list $left $right]]
+        foreach miss $misses {
+            lassign $miss miss_left miss_right
+            set cut {}
+            foreach piece $pieces {
+                lassign $piece from to
+                if {$miss_right <= $from || $miss_left >= $to} {
+                    lappend cut $piece
+                    continue
+                }
+                if {$miss_left > $from} { lappend cut [list $from $miss_left] }
+                if {$miss_right < $to} { lappend cut [list $miss_right $to] }
+            }
+            set pieces $cut
+        }
+        set from 0
+        set to 0
+        foreach piece $pieces {
+            if {[lindex $piece 1] - [lindex $piece 0] > $to - $from} {
+                lassign $piece from to
+            }
+        }
+        reserve_region $block climb_spine_$lane [list [list $from [expr {$spine_rows_top - 2 * $row}] $to $spine_rows_top]]
+        puts [format "climb regions of lane %s: x = %.3f to %.3f um, in the spine %.3f to %.3f um" \
+            $lane $left $right $from $to]
+    }
 }

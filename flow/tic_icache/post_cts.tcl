@@ -19,12 +19,19 @@ set latency [dict get $fields mean]
 
 source $::env(ICACHE_GEOMETRY)
 set strip_limit [ord::microns_to_dbu [lindex $strip_box 3]]
+set north_limit [ord::microns_to_dbu [expr {[lindex $row_y 1] + $bank_height}]]
+set bands {spine strip}
+if {$::env(ICACHE_FLOORPLAN) eq "north"} {
+    lappend bands north
+} else {
+    set north_limit inf
+}
 set bounds {}
 foreach column {1 2 3} {
     lappend bounds [ord::microns_to_dbu [expr {[lindex $column_x $column] - $channel}]]
 }
 
-proc column_arrivals {strip_limit bounds} {
+proc column_arrivals {strip_limit north_limit bounds} {
     set times [dict create]
     foreach pin [concat [sta::all_registers -clock_pins] \
             [get_pins -of_objects [get_cells -hierarchical * -filter "ref_name == tic_bank"] -filter "lib_pin_name == clk"]] {
@@ -42,6 +49,8 @@ proc column_arrivals {strip_limit bounds} {
             set band bank
         } elseif {$y < $strip_limit} {
             set band strip
+        } elseif {$y >= $north_limit} {
+            set band north
         } else {
             set band spine
         }
@@ -58,12 +67,12 @@ proc column_arrivals {strip_limit bounds} {
 # rest of the shortfall is taken in as many as it needs, then checked again.
 set delay_master [lindex [get_lib_cells */BUFx4f_ASAP7_75t_L] 0]
 foreach column {0 1 2 3} {
-    foreach band {spine strip} {
+    foreach band $bands {
         set root [get_pins clock_${band}_$column/A]
         set inserted 0
         set step 20.0
         while {1} {
-            set means [column_arrivals $strip_limit $bounds]
+            set means [column_arrivals $strip_limit $north_limit $bounds]
             foreach key [list $column,bank $column,$band] {
                 if {![dict exists $means $key]} {
                     error "no clock arrival at $key"
@@ -79,13 +88,13 @@ foreach column {0 1 2 3} {
                 incr inserted
             }
             estimate_parasitics -placement
-            set after [dict get [column_arrivals $strip_limit $bounds] $column,$band]
+            set after [dict get [column_arrivals $strip_limit $north_limit $bounds] $column,$band]
             set step [expr {max(5.0, ($after - $before) / $count)}]
         }
         puts [format "clock %s %d: %d delay buffers, %.1f ps short of the banks' registers" $band $column $inserted $short]
     }
 }
-puts "mean clock arrival by column and band, ps: [column_arrivals $strip_limit $bounds], bank register latency $latency ps"
+puts "mean clock arrival by column and band, ps: [column_arrivals $strip_limit $north_limit $bounds], bank register latency $latency ps"
 detailed_placement
 
 # PORT BUDGETS

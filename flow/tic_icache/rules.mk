@@ -4,6 +4,8 @@ ICACHE_BUILD := build/flow/tic_icache
 ICACHE_RESULTS := $(ICACHE_BUILD)/results/asap7/tic_icache/base
 ICACHE_REPORTS := $(ICACHE_BUILD)/reports/asap7/tic_icache/base
 ICACHE_THREADS ?= 4
+# strip: the 63-row south strip; north: 44 rows, with the fill's column registers in the north margin
+ICACHE_FLOORPLAN ?= strip
 ICACHE_OPENROAD = openroad -no_init -threads $(ICACHE_THREADS)
 
 # BANK VIEWS
@@ -25,7 +27,7 @@ ICACHE_BANK_RESULTS ?= build/flow/tic_bank/results/asap7/tic_bank/base
 ICACHE_ORFS = cd $(ICACHE_ROOT) && $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ICACHE_FLOW)/config.mk WORK_HOME=$(ICACHE_BUILD) NUM_CORES=$(ICACHE_THREADS) \
 	BANK_LEF=$(ICACHE_BANK_LEF) BANK_LIB=$(ICACHE_BANK_LIB) BANK_FAST_LIB=$(ICACHE_BANK_FAST_LIB) \
-	BANK_GDS=$(ICACHE_BANK_GDS) \
+	BANK_GDS=$(ICACHE_BANK_GDS) ICACHE_FLOORPLAN=$(ICACHE_FLOORPLAN) \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" $(if $(RTL_DIR),RTL_DIR=$(RTL_DIR))
 
 .PHONY: top-pin-order top-views top-geometry top-synth top-floorplan top-place top-place-image top-congestion \
@@ -52,7 +54,8 @@ top-views: $(ICACHE_ROOT)/$(ICACHE_BANK_LEF)
 
 # GEOMETRY AND PINS
 $(ICACHE_ROOT)/$(ICACHE_BUILD)/geometry/geometry.mk: $(ICACHE_ROOT)/$(ICACHE_BANK_LEF) $(ICACHE_ROOT)/scripts/top_floorplan.py
-	cd $(ICACHE_ROOT) && python3 scripts/top_floorplan.py --lef $(ICACHE_BANK_LEF) --output $(ICACHE_BUILD)/geometry
+	cd $(ICACHE_ROOT) && python3 scripts/top_floorplan.py --lef $(ICACHE_BANK_LEF) --output $(ICACHE_BUILD)/geometry \
+		--floorplan $(ICACHE_FLOORPLAN)
 
 $(ICACHE_ROOT)/$(ICACHE_BUILD)/geometry/pins.tcl: $(ICACHE_ROOT)/$(ICACHE_BUILD)/geometry/geometry.mk \
 		$(ICACHE_FLOW)/pin_order.txt $(ICACHE_ROOT)/scripts/top_pins.py
@@ -71,7 +74,7 @@ top-floorplan: top-geometry
 
 # The report sessions read the views that the flow timed with.
 ICACHE_REPORT_ENV = ICACHE_BUILD=$(ICACHE_BUILD) ICACHE_FUNC_SDC=constraints/tic_icache_func.sdc \
-	ICACHE_GEOMETRY=$(ICACHE_BUILD)/geometry/geometry.tcl \
+	ICACHE_GEOMETRY=$(ICACHE_BUILD)/geometry/geometry.tcl ICACHE_FLOORPLAN=$(ICACHE_FLOORPLAN) \
 	ICACHE_LIBS="$$($(ICACHE_ORFS) print-LIB_FILES | sed -n 's/^LIB_FILES: //p')"
 
 top-place: top-geometry
