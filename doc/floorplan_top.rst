@@ -145,22 +145,27 @@ stands where the plan's data flow puts it:
    * - ``miss_c``
      - miss registers and round-robin choice of column ``c``, and for column 0
        the stage register of the miss request
-     - the channel west of the column (the west margin for column 0), from
-       22 um below to 22 um above the spine, across it
+     - middle 32 rows of the spine, from the channel west of the column (the
+       west margin for column 0) to the end of the bank's narrow pins
    * - ``return_c``
      - return reduction of column ``c``
      - middle 32 rows of the spine, in front of the banks' lanes
 
 The lowest 10 rows of the strip stay free for the port flops and port buffers,
 and the outer 6 rows on each side of the spine for the drop buffers in front
-of the bank pins. The miss registers stand in the channels so that their
-wiring stays out of the spine's horizontal tracks. At the first global route
-this did not lower the overflow, since the miss payload then ran from the
-bank pins to the channel instead. With one box above and one below the spine,
-the global placer left 680 of the miss cells in the spine between the boxes,
-and the legaliser piled them into the rows next to it (up to 93% full), so
-each miss region now spans the spine's crossing of its channel. The global placer keeps every other cell
-out of a region. Routability-driven placement is off, since its inflation of
+of the bank pins. The global placer keeps every other cell out of a region.
+
+The miss registers stand in front of the banks' miss pins, which lie 9.3 to
+14 um east of the column's edge, so that the two banks' payload (92 nets)
+stays there and only the chain to the next column west crosses the column's
+west end. That end is the spine's busiest cut, where the return chain meets
+the narrow pins of both banks. With the registers in the channel, as in top
+routes 1 to 4, the payload crossed it too: 502 nets used 693 of the 743
+horizontal tile tracks at column 2, and the global route left two nets that
+stepped over bank 6 on M7 (``runs/top_route_4.rst``). With them in the spine
+the cut carries 458 nets and the route ends without overflow
+(``runs/top_route_5.rst``). ``ICACHE_MISS_REGION = channel`` restores the
+channel regions. Routability-driven placement is off, since its inflation of
 the port cells along the south edge left them no room next to the regions
 and global placement did not converge.
 
@@ -418,11 +423,16 @@ Routing and the final database
 ``make top-cts``, ``make top-route`` and ``make top-final`` each start from the
 database that the stage before saved (``4_cts.odb``, ``5_route.odb``).
 Global routing uses the layer adjustments and the bank typing of
-``setup.tcl`` (``PRE_GLOBAL_ROUTE_TCL``), and repairs timing on the global
-route's parasitics. Antennas are checked and repaired as the stock flow does;
-the kit has no antenna rules. Filler cells follow detailed routing, and the
-final stage writes ``6_final.odb`` and merges ``6_final.gds`` with the bank's
-GDS. A stand-in bank has no layout, so with a stand-in the merge may leave
+``setup.tcl`` (``PRE_GLOBAL_ROUTE_TCL``), must end without overflow, and
+repairs timing on the global route's parasitics. The route is written to
+``5_1_grt_route.odb`` before that repair, and ``make top-route-resume``
+restarts the stage's repair from it after a stop. The kit has no antenna
+rules and no diode cell, and the flow's antenna repair is skipped. Filler
+cells follow detailed routing. The final stage first renames the nets that
+share a name with an instance (the clock structure's, ``names.tcl``), since a
+Verilog netlist cannot hold both, then runs the timing ECO on extracted
+parasitics (``make top-eco``), writes ``6_final.odb`` and merges
+``6_final.gds`` with the bank's GDS. A stand-in bank has no layout, so with a stand-in the merge may leave
 ``tic_bank`` empty (``GDS_ALLOW_EMPTY``). The final report gives M8 and M9
 the resistance of the extraction rules (``PRE_FINAL_REPORT_TCL``), since the
 platform gives them none and the drop analysis stops without it.
