@@ -77,7 +77,7 @@ bank-eco:
 include tic_bank/eco.mk
 
 # VIEWS
-# GDS, LEF, netlist, flow SDC, and Liberty and SPEF at each corner, each corner in a session of its own.
+# GDS, LEF, netlist, flow SDC and SPEF, and Liberty at each corner, each corner in a session of its own.
 VIEWS = $(ROOT)/build/views
 BANK_LIBS_OF = $$($(BANK_ORFS) print-$(1)_NLDM_LIB_FILES print-ADDITIONAL_LIBS | sed -n 's/^[A-Z_]*: //p' | tr '\n' ' ')
 
@@ -91,6 +91,7 @@ bank-views:
 	    FF) libs="$(call BANK_LIBS_OF,BC)";; esac; \
 	  VIEW_DB=$(BANK_RESULTS)/6_final.odb VIEW_LIBS="$$libs" VIEW_CORNER=$$corner VIEW_NAME=tic_bank \
 	    VIEW_DIR=$(VIEWS) VIEW_LEF=$$([ $$corner = SS ] && echo 1 || echo 0) SDC_MODE=view \
+	    VIEW_SPEF=$$([ $$corner = SS ] && echo $(VIEWS)/tic_bank.spef) \
 	    VIEW_SDC=$(ROOT)/constraints/tic_bank.sdc RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	    openroad -no_init -no_splash -exit -threads $(NUM_CORES) $(CURDIR)/lib/write_views.tcl \
 	    > $(VIEWS)/tic_bank_$$corner.log 2>&1 || { tail $(VIEWS)/tic_bank_$$corner.log; exit 1; }; \
@@ -115,54 +116,126 @@ top-handoff:
 	done
 
 # HAND-OFF
-# Each level's GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and one
-# plain SDC per sign-off mode, in build/handoff/DESIGN/LEVEL. The bank's views
+# Each level's GDS, LEF, netlist, Liberty at SS, TT and FF, SPEF, and one
+# plain SDC per sign-off mode, in build/handoff/DESIGN/LEVEL with a MANIFEST.
+# Logs and the checks' own files go to build/handoff_work. The bank's views
 # are written first, and the top's Liberty is timed with them.
 HANDOFF = $(ROOT)/build/handoff
+HANDOFF_WORK = $(ROOT)/build/handoff_work
 RCX = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+HANDOFF_OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+HANDOFF_STA = sta -no_splash -exit -threads $(NUM_CORES)
+# With scan_en held at 1 the kit's ICG passes no rising edge in OpenSTA, since
+# the condition on its falling arc disables the default arc. The shift mode's
+# budgets would then count from a mean without the gated registers. The SDC
+# sessions read copies of the SEQ Liberty without that condition, as the
+# sign-off does.
+HANDOFF_GATE_FIX = /combinational_fall;/{n;/when : "(ENA) + (!ENA \* SE)";/d;}
+HANDOFF_FILES = $(1).gds $(1).lef $(1).v $(1).spef $(foreach corner,SS TT FF,$(1)_$(corner).lib $(1)_$(corner).latency) \
+                $(1)_func.sdc $(1)_shift.sdc
 
-# handoff_views(level, results, out, extra Liberty with CORNER for the corner, view SDC, SDC with MODE for the mode)
+# handoff_views(level, results, design, extra Liberty with CORNER for the corner, view SDC, SDC with MODE for the mode)
 define handoff_views
-	mkdir -p $(3)
-	cp $(2)/6_final.gds $(3)/$(1).gds
-	for pair in SS:WC TT:TC FF:BC; do \
-	  corner=$${pair%%:*}; \
+	@for input in $(2)/6_final.odb $(2)/6_final.gds $(foreach corner,SS TT FF,$(subst CORNER,$(corner),$(4))) \
+	    $(5) $(foreach mode,func shift,$(subst MODE,$(mode),$(6))); do \
+	  [ -s $$input ] || { echo "handoff: $$input is missing, so $(3) $(1) can't be handed off"; exit 1; }; \
+	done
+	rm -rf $(HANDOFF)/$(3)/$(1) $(HANDOFF_WORK)/$(3)/$(1)
+	mkdir -p $(HANDOFF)/$(3)/$(1) $(HANDOFF_WORK)/$(3)/$(1)
+	cp $(2)/6_final.gds $(HANDOFF)/$(3)/$(1)/$(1).gds
+
+	# Liberty and clock latency a corner, and the LEF, netlist and SPEF with SS
+	for corner in SS TT FF; do \
 	  case $$corner in SS) libs="$(call BANK_LIBS_OF,WC)";; TT) libs="$(call BANK_LIBS_OF,TC)";; \
 	    FF) libs="$(call BANK_LIBS_OF,BC)";; esac; \
+	  spef=$(HANDOFF_WORK)/$(3)/$(1)/$(1)_$$corner.spef; [ $$corner = SS ] && spef=$(HANDOFF)/$(3)/$(1)/$(1).spef; \
 	  VIEW_DB=$(2)/6_final.odb VIEW_LIBS="$$libs $(subst CORNER,$$corner,$(4))" VIEW_CORNER=$$corner VIEW_NAME=$(1) \
-	    VIEW_DIR=$(3) VIEW_LEF=$$([ $$corner = SS ] && echo 1 || echo 0) SDC_MODE=view \
-	    VIEW_SDC=$(5) RCX_RULES=$(RCX) \
-	    openroad -no_init -no_splash -exit -threads $(NUM_CORES) $(CURDIR)/lib/write_views.tcl \
-	    > $(3)/$(1)_$$corner.log 2>&1 || { tail $(3)/$(1)_$$corner.log; exit 1; }; \
+	    VIEW_DIR=$(HANDOFF)/$(3)/$(1) VIEW_LEF=$$([ $$corner = SS ] && echo 1 || echo 0) VIEW_SPEF=$$spef \
+	    SDC_MODE=view VIEW_SDC=$(5) RCX_RULES=$(RCX) $(HANDOFF_OPENROAD) $(CURDIR)/lib/write_views.tcl \
+	    > $(HANDOFF_WORK)/$(3)/$(1)/$(1)_$$corner.log 2>&1 || { tail $(HANDOFF_WORK)/$(3)/$(1)/$(1)_$$corner.log; exit 1; }; \
 	done
+
+	# The one extraction serves every corner, which the TT and FF sessions' own extractions confirm.
+	sed '/^\*DATE /d' $(HANDOFF)/$(3)/$(1)/$(1).spef > $(HANDOFF_WORK)/$(3)/$(1)/$(1)_SS.spef
+	for corner in TT FF; do \
+	  sed -i '/^\*DATE /d' $(HANDOFF_WORK)/$(3)/$(1)/$(1)_$$corner.spef; \
+	  cmp $(HANDOFF_WORK)/$(3)/$(1)/$(1)_SS.spef $(HANDOFF_WORK)/$(3)/$(1)/$(1)_$$corner.spef || \
+	    { echo "handoff: the $$corner extraction differs from the SS one"; exit 1; }; \
+	done
+	rm -f $(HANDOFF_WORK)/$(3)/$(1)/*.spef
+
+	# Liberty for the SDC, with the clock gates' condition taken out of the SEQ copies
+	for lib in $(call BANK_LIBS_OF,WC) $(subst CORNER,SS,$(4)); do \
+	  case $$lib in *_SEQ_*) copy=$(HANDOFF_WORK)/$(3)/$(1)/$$(basename $$lib .gz); \
+	    zcat -f $$lib | sed '$(HANDOFF_GATE_FIX)' > $$copy; \
+	    ! zcat -f $$lib | cmp -s - $$copy || { echo "handoff: no clock gate condition in $$lib" >&2; exit 1; }; \
+	    lib=$$copy;; esac; \
+	  echo $$lib; \
+	done > $(HANDOFF_WORK)/$(3)/$(1)/sdc_libs
+
+	# One plain SDC a mode, read back in a fresh session
 	for mode in func shift; do \
-	  SDC_LIBS="$(call BANK_LIBS_OF,WC) $(subst CORNER,SS,$(4))" SDC_DB=$(2)/6_final.odb SDC_SPEF=$(3)/$(1)_SS.spef \
-	    SDC_MODE_NAME=$$mode SDC_SOURCE=$(subst MODE,$$mode,$(6)) SDC_OUT=$(3)/$(1)_$$mode.sdc \
-	    openroad -no_init -no_splash -exit -threads $(NUM_CORES) $(CURDIR)/lib/write_sdc.tcl \
-	    > $(3)/$(1)_$$mode.sdc.log 2>&1 || { tail $(3)/$(1)_$$mode.sdc.log; exit 1; }; \
+	  SDC_LIBS="$$(cat $(HANDOFF_WORK)/$(3)/$(1)/sdc_libs)" SDC_DB=$(2)/6_final.odb \
+	    SDC_SPEF=$(HANDOFF)/$(3)/$(1)/$(1).spef SDC_MODE_NAME=$$mode SDC_SOURCE=$(subst MODE,$$mode,$(6)) \
+	    SDC_OUT=$(HANDOFF)/$(3)/$(1)/$(1)_$$mode.sdc SDC_FIGURES=$(HANDOFF_WORK)/$(3)/$(1)/$(1)_$$mode.figures \
+	    $(HANDOFF_OPENROAD) $(CURDIR)/lib/write_sdc.tcl \
+	    > $(HANDOFF_WORK)/$(3)/$(1)/$(1)_$$mode.sdc.log 2>&1 || { tail $(HANDOFF_WORK)/$(3)/$(1)/$(1)_$$mode.sdc.log; exit 1; }; \
+	  $(call handoff_round_trip,$(1),$(3),$$mode,$(HANDOFF)/$(3)/$(1)/$(1)_$$mode.sdc,$(HANDOFF_WORK)/$(3)/$(1)/$(1)_$$mode.round_trip) \
+	    || exit 1; \
 	done
+
+	python3 $(ROOT)/scripts/handoff_manifest.py $(HANDOFF)/$(3)/$(1) $(call HANDOFF_FILES,$(1))
 endef
 
-.PHONY: handoff handoff-bank handoff-top handoff-eco handoff-bank-eco handoff-top-eco
-handoff: handoff-bank handoff-top handoff-eco
+# handoff_round_trip(level, design, mode, SDC, stem of the check's own files)
+handoff_round_trip = HANDOFF_DESIGN=$(1) HANDOFF_LIBS="$$(cat $(HANDOFF_WORK)/$(2)/$(1)/sdc_libs)" \
+  HANDOFF_NETLIST=$(HANDOFF)/$(2)/$(1)/$(1).v HANDOFF_SDC=$(4) HANDOFF_SPEF=$(HANDOFF)/$(2)/$(1)/$(1).spef \
+  HANDOFF_FIGURES=$(HANDOFF_WORK)/$(2)/$(1)/$(1)_$(3).figures HANDOFF_REWRITTEN=$(5).sdc \
+  $(HANDOFF_STA) $(ROOT)/tests/check_handoff_sdc.tcl > $(5).log 2>&1; \
+  status=$$?; grep -e '^PASS' -e '^FAIL' -e '^ERROR' -e '^Warning' -e '^Error' -e '^  ' $(5).log; [ $$status -eq 0 ] && grep -q '^PASS:' $(5).log
+
+.PHONY: handoff handoff-bank handoff-top handoff-eco handoff-bank-eco handoff-top-eco handoff-bad-sdc
+handoff:
+	$(MAKE) handoff-bank
+	$(MAKE) handoff-top
+	$(MAKE) handoff-eco
 
 handoff-bank:
-	$(call handoff_views,tic_bank,$(BANK_RESULTS),$(HANDOFF)/frozen/tic_bank,,$(ROOT)/constraints/tic_bank.sdc,$(ROOT)/constraints/tic_bank.sdc)
+	$(call handoff_views,tic_bank,$(BANK_RESULTS),frozen,,$(ROOT)/constraints/tic_bank.sdc,$(ROOT)/constraints/tic_bank.sdc)
 
 # The top's SDC is one file a mode.
 handoff-top:
-	$(call handoff_views,tic_icache,$(TOP_RESULTS),$(HANDOFF)/frozen/tic_icache,$(HANDOFF)/frozen/tic_bank/tic_bank_CORNER.lib,$(ROOT)/constraints/tic_icache_func.sdc,$(ROOT)/constraints/tic_icache_MODE.sdc)
+	$(call handoff_views,tic_icache,$(TOP_RESULTS),frozen,$(HANDOFF)/frozen/tic_bank/tic_bank_CORNER.lib,$(ROOT)/constraints/tic_icache_func.sdc,$(ROOT)/constraints/tic_icache_MODE.sdc)
 
 # The ECO levels, from their own final databases, with the frozen constraints
 HANDOFF_ECO_BANK = $(ROOT)/build/eco/flow/tic_bank/results/asap7/tic_bank/base
 HANDOFF_ECO_TOP = $(ROOT)/build/eco/flow/tic_icache/results/asap7/tic_icache/base
-handoff-eco: handoff-bank-eco handoff-top-eco
+handoff-eco:
+	$(MAKE) handoff-bank-eco
+	$(MAKE) handoff-top-eco
 
 handoff-bank-eco:
-	$(call handoff_views,tic_bank,$(HANDOFF_ECO_BANK),$(HANDOFF)/eco/tic_bank,,$(ROOT)/constraints/tic_bank.sdc,$(ROOT)/constraints/tic_bank.sdc)
+	$(call handoff_views,tic_bank,$(HANDOFF_ECO_BANK),eco,,$(ROOT)/constraints/tic_bank.sdc,$(ROOT)/constraints/tic_bank.sdc)
 
 handoff-top-eco:
-	$(call handoff_views,tic_icache,$(HANDOFF_ECO_TOP),$(HANDOFF)/eco/tic_icache,$(HANDOFF)/eco/tic_bank/tic_bank_CORNER.lib,$(ROOT)/constraints/tic_icache_func.sdc,$(ROOT)/constraints/tic_icache_MODE.sdc)
+	$(call handoff_views,tic_icache,$(HANDOFF_ECO_TOP),eco,$(HANDOFF)/eco/tic_bank/tic_bank_CORNER.lib,$(ROOT)/constraints/tic_icache_func.sdc,$(ROOT)/constraints/tic_icache_MODE.sdc)
+
+# The round trip must fail on the frozen bank's func SDC with one reference
+# pin renamed, which does not read, and with one budget changed, which reads
+# but times differently.
+HANDOFF_BAD = $(HANDOFF_WORK)/bad
+handoff-bad-sdc:
+	test -s $(HANDOFF)/frozen/tic_bank/tic_bank_func.sdc
+	test -s $(HANDOFF_WORK)/frozen/tic_bank/tic_bank_func.figures
+	mkdir -p $(HANDOFF_BAD)
+	for case in handoff_bad_reference handoff_bad_budget; do \
+	  sed -f $(ROOT)/tests/cases/$$case.sed $(HANDOFF)/frozen/tic_bank/tic_bank_func.sdc > $(HANDOFF_BAD)/$$case.sdc; \
+	  ! cmp -s $(HANDOFF)/frozen/tic_bank/tic_bank_func.sdc $(HANDOFF_BAD)/$$case.sdc || { echo "$$case changed nothing"; exit 1; }; \
+	  $(call handoff_round_trip,tic_bank,frozen,func,$(HANDOFF_BAD)/$$case.sdc,$(HANDOFF_BAD)/$$case.round_trip); \
+	  if [ $$status -ne 1 ] || ! grep -q '^FAIL:' $(HANDOFF_BAD)/$$case.round_trip.log; then \
+	    echo "$$case: the round trip did not fail on its bad input"; exit 1; fi; \
+	  echo "$$case: fails on its bad input, as it must"; \
+	done
 
 # Setup repair stops at the worst 5% of the violating endpoints, because the
 # rest wait for the RTL. Hold is repaired in full.

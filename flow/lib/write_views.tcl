@@ -6,6 +6,8 @@ read_db $::env(VIEW_DB)
 foreach lib $::env(VIEW_LIBS) {
     read_liberty $lib
 }
+set name $::env(VIEW_NAME)
+set corner $::env(VIEW_CORNER)
 
 # PARASITICS
 # The database's via layers carry no resistance; these are the platform's.
@@ -14,9 +16,21 @@ foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6
 }
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set name $::env(VIEW_NAME)
-set corner $::env(VIEW_CORNER)
-write_spef $::env(VIEW_DIR)/${name}_$corner.spef
+
+# The timer reads the extraction back from SPEF, because extract_parasitics
+# leaves it without parasitics, and views timed so had their clock 59 ps early
+# at SS. The kit has one set of extraction rules, so every corner extracts the
+# same parasitics. A session without VIEW_SPEF deletes its file once read.
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+    set spef $::env(VIEW_SPEF)
+} else {
+    close [file tempfile spef]
+}
+write_spef $spef
+read_spef $spef
+if {![info exists ::env(VIEW_SPEF)] || $::env(VIEW_SPEF) eq ""} {
+    file delete $spef
+}
 
 # CONSTRAINTS
 # The bank's view mode has no driving cell, since write_timing_model counts
@@ -47,8 +61,26 @@ close $latency
 
 # VIEWS
 write_timing_model -library_name ${name}_$corner -cell_name $name $::env(VIEW_DIR)/${name}_$corner.lib
+
+# LAYOUT VIEWS
+# Fill, decap and tap cells have no Liberty and no signal pin, so the netlist
+# leaves them out, as the sign-off's own netlist does.
 if {$::env(VIEW_LEF)} {
     write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef
-    write_verilog $::env(VIEW_DIR)/$name.v
+    set masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [[$inst getMaster] getName] [$inst getMaster]
+    }
+    set physical {}
+    dict for {master_name master} $masters {
+        if {[llength [get_lib_cells -quiet */$master_name]]} continue
+        foreach term [$master getMTerms] {
+            if {[$term getSigType] ni {POWER GROUND}} {
+                error "$master_name has signal pins but no Liberty cell"
+            }
+        }
+        lappend physical $master_name
+    }
+    write_verilog -remove_cells $physical $::env(VIEW_DIR)/$name.v
 }
 report_checks -path_delay max -group_path_count 1 -format end
