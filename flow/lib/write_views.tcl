@@ -28,17 +28,19 @@ if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
 }
 write_spef $spef
 read_spef $spef
-if {![info exists ::env(VIEW_SPEF)] || $::env(VIEW_SPEF) eq ""} {
-    file delete $spef
-}
 
 # CONSTRAINTS
 # The bank's view mode has no driving cell, since write_timing_model counts
-# its delay into every arc.
+# its delay into every arc. The constraints set the output loads, which
+# OpenSTA times wrongly until the parasitics are read again.
 set ::clock_tree_built 1
 source $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
+read_spef $spef
+if {![info exists ::env(VIEW_SPEF)] || $::env(VIEW_SPEF) eq ""} {
+    file delete $spef
+}
 
 # CLOCK LATENCY
 # The top balances its own registers to the mean arrival at the bank's
