@@ -15,11 +15,55 @@ foreach inst [[ord::get_db_block] getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 remove_fillers
+
+# A functional ECO on a frozen database sets ECO_PATCH_CELLS to its patch's
+# change list (lines "added NAME" and "removed NAME"). Every placed cell that
+# the patch did not add is then locked through repair and legalisation, so
+# that only the patch's cells and the repair's new or resized cells can move.
+# The resizer still resizes locked cells.
+set locked {}
+if {[info exists ::env(ECO_PATCH_CELLS)]} {
+    set stream [open $::env(ECO_PATCH_CELLS)]
+    set patch_cells {}
+    foreach line [split [read $stream] "\n"] {
+        if {[regexp {^added (\S+)$} $line -> name]} {
+            dict set patch_cells $name 1
+        }
+    }
+    close $stream
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $patch_cells [$inst getName]]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked [$inst getName]
+    }
+    puts "eco: [llength $locked] cells locked, [dict size $patch_cells] cells of the patch free"
+}
+
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# Resized cells are freed for legalisation, since a wider cell can overlap
+# its locked neighbours. Buffers that the repair removed are gone.
+if {[llength $locked]} {
+    set still_locked {}
+    foreach name $locked {
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst eq "NULL" || $inst eq ""} continue
+        if {[[$inst getMaster] getName] ne [lindex [dict get $before $name] 0]} {
+            $inst setPlacementStatus PLACED
+        } else {
+            lappend still_locked $inst
+        }
+    }
+    puts "eco: [expr {[llength $locked] - [llength $still_locked]}] locked cells resized or removed"
+    set locked $still_locked
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 
 # Every net on a new, moved or resized cell loses its wires and is routed again.
 set changed 0

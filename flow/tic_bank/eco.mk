@@ -19,7 +19,8 @@ ECO_EXTRACT = $(ECO_ORFS) RUN_SCRIPT=$(CURDIR)/lib/extract.tcl EXTRACT_SDC=6_1_f
 # The specification's limit on new and changed instances of the bank
 ECO_LIMIT_PERCENT ?= 3
 
-.PHONY: bank-eco-gds bank-eco-synth bank-eco-apply bank-eco-timing bank-eco-final bank-eco-count bank-eco-count-case
+.PHONY: bank-eco-gds bank-eco-synth bank-eco-apply bank-eco-timing bank-eco-final bank-eco-count bank-eco-count-case \
+        bank-eco-except bank-eco-except-case
 
 bank-eco-gds:
 	$(MAKE) bank-eco-synth
@@ -47,12 +48,14 @@ bank-eco-apply:
 	$(ECO_ORFS) RUN_SCRIPT=$(CURDIR)/tic_bank/eco.tcl RUN_LOG_NAME_STEM=6_0_patch ECO_STEP=patch \
 	  ECO_EDITS=$(ECO_RESULTS)/6_0_patch.tcl run
 	test -f $(ECO_RESULTS)/6_0_patch.done
+	test -s $(ECO_RESULTS)/6_0_patch_cells.txt
 	cp $(ECO_RESULTS)/6_0_frozen.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_RESULTS)/6_0_frozen.sdc $(ECO_RESULTS)/5_route.sdc
 
 # The frozen bank's timing ECO, with its margins, on the patched database.
 # Nets on paths within 25 ps of setup or 10 ps of hold lose their wires ahead
-# of it (eco.tcl).
+# of it (eco.tcl). The patch's change list has every cell but its own locked
+# there.
 bank-eco-timing:
 	rm -f $(ECO_RESULTS)/6_eco*
 	$(ECO_EXTRACT) EXTRACT_DB=6_1_fill.odb EXTRACT_SPEF=$(ECO_RESULTS)/6_eco_before.spef RUN_LOG_NAME_STEM=6_eco_before
@@ -61,7 +64,7 @@ bank-eco-timing:
 	  ECO_SPEF=$(ECO_RESULTS)/6_eco_before.spef ECO_FREE_SETUP=25 ECO_FREE_HOLD=10 run
 	test -f $(ECO_RESULTS)/6_eco_free.done
 	$(ECO_ORFS) RUN_SCRIPT=$(CURDIR)/lib/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco ECO_SPEF=$(ECO_RESULTS)/6_eco_before.spef \
-	  ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=10 run
+	  ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=10 ECO_PATCH_CELLS=$(ECO_RESULTS)/6_0_patch_cells.txt run
 	test -f $(ECO_RESULTS)/6_eco.done
 	$(ECO_ORFS) RUN_SCRIPT=$(CURDIR)/tic_bank/eco.tcl RUN_LOG_NAME_STEM=6_eco_check ECO_STEP=check run
 	test -f $(ECO_RESULTS)/6_eco_check.done
@@ -81,3 +84,20 @@ bank-eco-count-case:
 	$(ODB_PYTHON) $(ROOT)/tests/cases/break_bank_placement.py $(ECO_RESULTS)/6_final.odb $(ECO_WORK)/broken.odb
 	! $(ODB_PYTHON) $(ROOT)/scripts/eco_count.py $(BANK_RESULTS)/6_final.odb $(ECO_WORK)/broken.odb \
 	  --limit-percent $(ECO_LIMIT_PERCENT)
+
+# FROZEN EXCEPT LIST
+# The list in the ECO's sign-off configuration is written from the two final
+# databases and the patch's change list, and committed. It is not rewritten by
+# bank-eco-gds, so a rebuild that moves other cells fails sign-off's frozen check.
+ECO_SIGNOFF = $(ROOT)/signoff/tic_bank_eco.toml
+ECO_EXCEPT = $(ODB_PYTHON) $(ROOT)/scripts/eco_frozen_except.py $(BANK_RESULTS)/6_final.odb
+
+bank-eco-except:
+	$(ECO_EXCEPT) $(ECO_RESULTS)/6_final.odb --patch-cells $(ECO_RESULTS)/6_0_patch_cells.txt --config $(ECO_SIGNOFF)
+
+# The list must fail on a copy with macros and a pin moved, and on a change
+# list that does not belong to the databases.
+bank-eco-except-case:
+	$(ODB_PYTHON) $(ROOT)/tests/cases/break_bank_placement.py $(ECO_RESULTS)/6_final.odb $(ECO_WORK)/broken.odb
+	! $(ECO_EXCEPT) $(ECO_WORK)/broken.odb --patch-cells $(ECO_RESULTS)/6_0_patch_cells.txt
+	! $(ECO_EXCEPT) $(ECO_RESULTS)/6_final.odb --patch-cells $(ROOT)/tests/cases/bad_eco_patch_cells.txt

@@ -116,13 +116,25 @@ dict for {name pins} [net_pins $block] {
     }
     incr rerouted
 }
+
+# CHANGE LIST
+# The timing ECO leaves the added cells free and locks the rest.
+set stream [open $::env(RESULTS_DIR)/6_0_patch_cells.txt w]
 set added 0
 foreach inst [$block getInsts] {
     if {![dict exists $frozen_cells [$inst getName]]} {
+        puts $stream "added [$inst getName]"
         incr added
     }
 }
-set removed [expr {[dict size $frozen_cells] - [llength [$block getInsts]] + $added}]
+set removed 0
+dict for {name flag} $frozen_cells {
+    if {[$block findInst $name] eq "NULL"} {
+        puts $stream "removed $name"
+        incr removed
+    }
+}
+close $stream
 puts "eco: $added cells added, $removed removed, $rerouted nets to route"
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_patch_drc.rpt -verbose 1
