@@ -10,7 +10,9 @@ came from the first sign-off of the routed top, and rows 20 and 21 from the
 review of its fix, which worked the cases through the specification and the
 change alone. Rows 22 to 28 come from the review of the late ECO, which worked
 the cases through its specification and patches alone, and row 29 from working
-its acknowledge status through what L2 can conclude. The design takes all
+its acknowledge status through what L2 can conclude. Rows 30 to 36 come from
+the review of the north fill floorplan, which worked the cases through the
+specification and that floorplan's note alone. The design takes all
 the fixes below. Each row names the bench run or the flow run that covers it,
 and a later change to the architecture gets the same review.
 
@@ -362,3 +364,89 @@ and a later change to the architecture gets the same review.
        every edge from -6 to 8); the patched reference model fails status 0
        after a hit on an older copy (``bad_synonym_hit_after_miss_status``)
        and passes the stopped write (``good_synonym_gone_behind_stopped_write``)
+   * - 30
+     - The north fill floorplan set the depth from a width of 415.044 um,
+       which leaves out the least east margin of 1 um. At 415.044 um the
+       depth would round to 277.02 um and the die to 415.53 um, with an east
+       margin of 0.486 um.
+     - minor
+     - The note derives the width as 416.044 um, which gives 277.56 um.
+       ``scripts/top_floorplan.py`` already derives the depth with the east
+       margin, and now stops when the north floorplan's die, core or columns
+       differ from the strip floorplan's.
+     - top placement 5 (416.34 by 277.56 um); the script stops on an 80-row
+       strip (423.63 by 282.42 um)
+   * - 31
+     - The north floorplan kept "the regions of the strip floorplan", which
+       the strip notes count in rows of the 63-row strip (10, 37 and 16). A
+       44-row strip has 40 rows with sites, so 37-row regions cannot be
+       built.
+     - minor
+     - The scripts derive the middle rows by subtraction. The note gives the
+       44-row split (10 port rows, 18 middle rows, 12 rows with sites for
+       ``column_c``) and the density of ``west_end`` (38%) and ``response``
+       (16%) in 18 rows.
+     - top placement 5 (regions built, placement legal)
+   * - 32
+     - From the top's reset register at the west end to column 3's fill
+       valid registers in the north margin the reset runs about 600 um and a
+       gate. With 5% OCV on the data and on the clock beyond the spine's
+       centre, about 30 ps of margin is left, before the levels of the reset
+       tree.
+     - serious
+     - The top's reset register and its inverter are placed in the spine at
+       the middle of the die (region ``reset_top``), which brings every reach
+       of the top's reset under about 350 um (about 290 ps of margin by the
+       same figures). The RTL is unchanged. The judging of the floorplan
+       asks for no failing path from that register.
+     - top placement 5, setup on global route parasitics
+   * - 33
+     - The north climb repeaters stood in the north margin's top rows and
+       the column registers in its lowest rows, so the worst fill bit passed
+       its registers and came back (about 590 um). The stage table had no OCV
+       and no clock term, which leave about 105 ps instead of 199, and the
+       judging ("setup within 47 ps") would accept a failing fill path.
+     - serious
+     - The climb repeaters stand in the three rows of sites below the column
+       registers. The stage table carries 5% OCV on the data and on the
+       uncommon clock (about 45 ps), and gives 120 ps for the worst data bit
+       and 112 ps for the header. The floorplan is judged with no failing
+       path into or out of the north margin on global route parasitics.
+     - top placement 5, setup on global route parasitics
+   * - 34
+     - The spine repeaters were placed in "the top two rows of the spine",
+       which lie in the far bank's halo without sites. The two rows of sites
+       below are those kept for the drop buffers, and the miss regions over
+       the channels shut out the repeaters of the bits whose pins lie there.
+     - minor
+     - The note names the rows of sites. In the first placement the lanes'
+       own boxes there took the room of the hold repair at column 3 (375
+       cells not placed). A lane centred over a channel or a return region
+       now puts its spine repeaters in that region. Lanes 9, 10, 21 and 22,
+       over a column's narrow pins, keep a box of their own in those rows
+       while the miss registers stand in the channels; with the miss
+       registers in the spine their region holds these lanes too. The jogs
+       are given (at most 2.4 um, 10.5 um for the header).
+     - top placement 5 (second and third attempts)
+   * - 35
+     - Counts: 62 fill data pins over column 1 and 14 over the channels, not
+       61 and 15; five header pins over column 1; 302 climb repeaters in the
+       north margin, not 600; the bank rows move, which "bank placements
+       kept" denied. The review also counted 298 drop nets a column.
+     - minor
+     - The figures and the opening are corrected. A column has 296 fill
+       registers and drives 296 drop nets (two of them the row valids), as
+       the synthesized netlist has, so that count stays.
+     - synthesized netlist of top placement 5 (296 flip-flops in each
+       ``g_column[c].u_fill``)
+   * - 36
+     - Under the north floorplan the specification's "Fill", "Floorplan",
+       "Routing across the strips" and "Clocking and reset", the port
+       budgets' ``fill_*`` row and the top floorplan's "Clock tree" and
+       "Scan" no longer hold, and the change did not name them.
+     - minor
+     - The north note lists each statement and what replaces it while the
+       north floorplan is selected. The top floorplan's "Clock tree" and
+       "Scan" point to it. The default stays the strip floorplan, which the
+       other documents describe.
+     - reading only

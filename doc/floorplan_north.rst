@@ -118,24 +118,40 @@ The regions of the strip floorplan stay, with these changes:
        267.03 um), over the lane's pins
    * - ``return_c``, ``miss_c``
      - also the spine repeaters of each lane whose pins are centred over the
-       region (lanes 0 to 7, 11 to 19 and 23 to 31 and the header in
-       ``return_c``, lanes 8 and 20 in ``miss_2`` and ``miss_3``)
+       region (lanes 0 to 7, 11 to 19 and 24 to 31 and the header in
+       ``return_c``, lanes 8 to 10 and 20 to 23 in ``miss_2`` and
+       ``miss_3``), and in ``miss_2`` the top's reset register
+       (``top_rst_n``) and its output inverter
      - as in the strip floorplan
    * - ``climb_spine_l``
-     - the spine repeaters of lanes 9, 10, 21 and 22, which lie over a
-       column's narrow pins
+     - with the miss registers in the channels (``ICACHE_MISS_REGION =
+       channel``), the spine repeaters of lanes 9, 10, 21 and 22, which then
+       lie outside every region
      - top two rows of sites of the spine (y = 143.37 to 143.91 um), over the
        lane's pins
    * - ``reset_top``
-     - the top's reset register (``top_rst_n``) and its output inverter
+     - with the miss registers in the channels, the top's reset register and
+       its output inverter
      - 6 um by four rows in the spine, 2 um east of column 2's origin, beside
        its narrow pins
+   * - ``fill_port``
+     - all of ``u_fill_port``: the port flops, their output inverters and the
+       column decode
+     - lowest four rows of sites of the strip, from the first fill pin
+       (x = 84.2 um) to the east end
    * - ``column_c``
      - request registers and column buffers only
      - as in the strip floorplan
    * - ``lanes_c``
      - not used
      -
+
+The fill port is held to the strip because its flops and inverters have no
+other anchor than their pins, and the climbs pull them up. Without the region,
+in the fourth attempt of top placement 5, 81 of the 298 port flops and 204 of
+their 314 gates stood in the spine and the channels, the input paths from the
+pins grew to about 380 ps, and the inverters crowded the spine's free rows at
+its east end. The region fills about 37% of its four rows.
 
 The strip keeps the row split of the strip floorplan's scripts, which take 10
 rows for the port flops and 16 rows (12 with sites, under the halo) for the
@@ -159,17 +175,22 @@ north margin stay free for the repair's repeaters along the north margin.
 
 The spine repeaters stand in the region under the centre of their lane's
 pins. The return regions are 4% to 11% full in the strip floorplan's placed
-top, and a lane's eight repeaters add 0.8 um\ :sup:`2`. Lanes 9, 10, 21 and
-22 lie over a column's narrow pins, outside every region, and get a box of
-their own in the spine's top two rows of sites, which their repeaters fill to
-about 20%. In the first placement of this floorplan every lane had such a box.
+top, and a lane's eight repeaters add 0.8 um\ :sup:`2`. The miss registers
+stand by default in the spine's middle rows from the channel west of each
+column to the end of its narrow pins (``ICACHE_MISS_REGION = spine``, top
+route 5), so every lane has a region under it. With the miss registers in the
+channels, lanes 9, 10, 21 and 22 lie over a column's narrow pins, outside
+every region, and get a box of their own in the spine's top two rows of sites,
+which their repeaters fill to about 20%. In the first placement of this
+floorplan every lane had such a box.
 They fenced off the top rows of the spine over the lanes, where the strip
 floorplan's placement had 126 cells, and the hold repair after the clock tree
 could not place 375 of its buffers next to column 3's return region.
 
 The fill data pins over a channel belong to lanes 7, 8, 19 and 20. Lanes 8 and
 20 are centred over a channel, so their spine repeaters stand in that
-channel's miss region, straight above the pins. A bit of lane 7 or 19 whose
+channel's miss region, straight above the pins, wherever the miss registers
+stand. A bit of lane 7 or 19 whose
 pin lies over the channel moves at most 2.4 um to the return region, and the
 20 header bits east of column 0's return region at most 10.5 um, along the
 spine.
@@ -361,6 +382,14 @@ one to five. The north root has one buffer more before its tree and a local
 tree after it, so it may come out a few picoseconds late, which the record of
 the run reports. A late north register leaves less of the fill's second
 stage (172 ps of margin) and adds to the first.
+
+The hold repair that follows the tree inserts about 2,900 buffers in the north
+floorplan, against about 2,300 in the strip floorplan, and in the fourth
+attempt of top placement 5 the legaliser could not place 47 of them within
+its default window, all at the east end of the spine, where the spine's only
+free rows lie between the miss and return regions and the banks. In the north
+floorplan ``post_cts.tcl`` therefore keeps that database
+(``4_1_hold_unplaced.odb``) and legalises again with a window of 100 um.
 
 Scan
 ----

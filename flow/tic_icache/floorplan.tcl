@@ -259,6 +259,18 @@ if {$floorplan eq "north"} {
     }
     puts "top reset register: [llength $reset_cells] instances in region [$group getName] at x = $reset_x, y = $reset_y um"
 
+    # The fill port's flops and inverters are held to the strip's lowest rows under the fill pins. Left
+    # free, the global placer drew them up their climbs, and a third of them stood in the spine and the
+    # channels, which lengthened the input paths and crowded the spine's free rows.
+    set port_left inf
+    foreach bterm [$block getBTerms] {
+        if {[regexp {^fill_} [$bterm getName]]} {
+            set port_left [expr {min($port_left, [ord::dbu_to_microns [[$bterm getBBox] xMin]])}]
+        }
+    }
+    hold_to_region $block fill_port [list [list [expr {$port_left - 1.0}] $strip_bottom $strip_right \
+        [expr {$strip_bottom + 4 * $row}]]] {^u_fill_port/}
+
     set lanes [dict create]
     foreach bterm [$block getBTerms] {
         set name [$bterm getName]

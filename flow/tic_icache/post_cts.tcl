@@ -106,6 +106,15 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # TIMING REPAIR
+# In the north floorplan the hold repair left 54 buffers that the legaliser could not place within its
+# default window, so the database is kept for a look and the legaliser tries again with a window of 100 um.
+# Hold buffers lose nothing by standing further away.
 repair_timing_helper
-detailed_placement
+if {$::env(ICACHE_FLOORPLAN) eq "north" && [catch {detailed_placement} message]} {
+    write_db $::env(RESULTS_DIR)/4_1_hold_unplaced.odb
+    puts "detailed placement after the repair failed: $message; again with a window of 100 um"
+    detailed_placement -max_displacement {100 100}
+} elseif {$::env(ICACHE_FLOORPLAN) ne "north"} {
+    detailed_placement
+}
 global_connect
