@@ -51,6 +51,11 @@ set_input_delay {*}$outside -max 100 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max 100 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+# Each lock-up latch drives only a chain: the next bank's scan_in, or the top's scan flops behind the last
+# bank. Neither is read while scan_en is 0, since the bank's RTL reads no scan_in and sign-off's rtl check
+# proves each level's final netlist equal to its RTL with scan_en at 0. Setup from the latches is therefore
+# no functional check, and the shift mode times these paths at 10 ns. Their hold check stays.
+set_false_path -setup -from [get_cells {g_bank[*].g_chain[*].u_lockup/u_latch}]
 
 # RESET
 set_input_delay {*}$outside -max 0 [get_ports rst_n]
