@@ -393,13 +393,17 @@ The tree builder builds only below the eight roots (``CTS_ARGS`` with
 ``-clk_nets``). The `north fill floorplan <floorplan_north.html>`__ adds a
 third root at each tap, for the registers in the north margin, which is
 reached up the channel west of the column. A bank's registers see the clock
-a mean 227.3 ps after its clock pin at SS (133.9 ps at FF), as the bank's
-views flow writes next to its Liberty views (``tic_bank_SS.latency``), from bank route 2. Once the trees
+a mean 286.7 ps after its clock pin at SS (175.8 ps at FF), as the bank's
+views flow writes next to its Liberty views (``tic_bank_SS.latency``) from
+the signed-off database of bank route 3. Views written before 579b76c were
+timed without the extracted wires and gave 227.3 and 133.9 ps. Top routes 3
+to 5 were balanced to those figures, so their banks' registers see the clock
+about 59 ps after the top's at SS. Once the trees
 stand, ``flow/tic_icache/post_cts.tcl`` delays each root by a chain of buffers
 until the mean rising arrival at its registers equals the mean arrival at its
 column's bank clock pins plus that latency at SS. A path between the top and
 a bank of one column then shares the clock up to the tap, and only the
-latency after it, about 230 ps at SS on each side, is uncommon.
+latency after it, about 290 ps at SS on each side, is uncommon.
 
 The balance holds at SS alone, since the flow times SS and FF together. The
 top's branches scale less between the corners than the bank's tree (1.5 times

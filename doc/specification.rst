@@ -783,7 +783,7 @@ tap per column beside the column's two bank clock pins. Each tap drives those
 pins and two roots, one for the column's registers in the spine and its
 channel and one for its registers in the strip. The roots are delayed so that
 the top's registers see the clock when the banks' registers do, the bank's
-mean register latency after its clock pin (227 ps at SS from bank route 2)
+mean register latency after its clock pin (287 ps at SS from bank route 3)
 later than the bank pins. A path between the top and a bank then shares the
 clock up to its column's tap, and OCV acts only on the latency after it. The
 top floorplan notes give the structure and its figures. Clock gates are instantiated through a wrapper around
