@@ -239,6 +239,11 @@ so M2 stays mostly free for wires. Every fill data net spans from column 0's
 registers (x = 30 to 102 um) to column 3's (x = 341 to 414 um), so the north
 cuts between those carry all 256.
 
+At the end of the flow's global route stage of top placement 5 (fifth
+attempt) the busiest cuts carried 374 nets in the strip, 520 in the spine and
+402 in the north margin, against 740, 741 and 706 tracks, with no overflow in
+any band. The north margin's busiest cut lies inside the header's climb.
+
 M7 over the banks
 -----------------
 
@@ -276,7 +281,10 @@ between columns. Each column register group drives 296 drop nets (two
      - about 350
      - about 300
 
-The busiest bank uses about a third of its M7. The drops cross the spine
+The busiest bank uses about a third of its M7. In top placement 5 the nets
+across the middle of each bank at the end of the global route stage were 108
+to 198 over the near banks and 253 to 333 over the far banks, against 1,493
+tracks. The drops cross the spine
 vertically between the far and the near bank pins, which stand at the same x,
 as the climbs from the strip did.
 
@@ -383,13 +391,15 @@ tree after it, so it may come out a few picoseconds late, which the record of
 the run reports. A late north register leaves less of the fill's second
 stage (172 ps of margin) and adds to the first.
 
-The hold repair that follows the tree inserts about 2,900 buffers in the north
-floorplan, against about 2,300 in the strip floorplan, and in the fourth
-attempt of top placement 5 the legaliser could not place 47 of them within
-its default window, all at the east end of the spine, where the spine's only
-free rows lie between the miss and return regions and the banks. In the north
-floorplan ``post_cts.tcl`` therefore keeps that database
-(``4_1_hold_unplaced.odb``) and legalises again with a window of 100 um.
+In the fourth attempt of top placement 5, before the fill port was held to the
+strip, the hold repair that follows the tree inserted 2,946 buffers, and the
+legaliser could not place 47 to 54 of them within its default window, all at
+the east end of the spine, where the spine's only free rows lie between the
+miss and return regions and the banks. With the fill port in the strip the
+repair inserts 2,251 (2,243 in top route 5, with the strip floorplan) and the
+default window suffices. In the north floorplan ``post_cts.tcl`` still keeps
+the database (``4_1_hold_unplaced.odb``) and legalises again with a window of
+100 um if the default one fails.
 
 Scan
 ----
