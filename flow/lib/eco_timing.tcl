@@ -60,7 +60,13 @@ if {[llength $locked]} {
     puts "eco: [expr {[llength $locked] - [llength $still_locked]}] locked cells resized or removed"
     set locked $still_locked
 }
-detailed_placement
+# Repair may put a wire's repeater over a hardened block, which has no rows, farther from a row than the
+# legaliser's default reach. ECO_MAX_DISPLACEMENT (um, x and y) widens it.
+if {[info exists ::env(ECO_MAX_DISPLACEMENT)]} {
+    detailed_placement -max_displacement $::env(ECO_MAX_DISPLACEMENT)
+} else {
+    detailed_placement
+}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
