@@ -291,5 +291,47 @@ their tracks.
    repeaters in the north margin, the miss registers (purple) and the return
    (red) in the spine, the west end and the response in the strip.
 
+On the present bank views
+-------------------------
+
+A sixth run took the fifth attempt's scripts to the end of the global route
+stage on the views that 579b76c wrote (``build/views``, register latency
+286.7 ps after the bank's clock pin), in ``build/study/north/current``.
+Placement ended at -4.5 ps (TNS -5.0 ps), and the first route left 29
+(spine 11, channels 7, banks 11, none in the strip or the north margin). The
+tree needed four delay buffers on each north root and put every bank's
+registers 4.9 to 13.0 ps before the top registers' mean (709.6 ps), since each
+root's last delay buffer overshot. The flow's route converged after 9 extra
+rounds (5.5 minutes, 795,486 um), and the stage's timing repair went from
+-112.7 ps to +0.6 ps, but the stage ended at:
+
+.. code-block:: text
+
+   [INFO FLW-0009] Clock clk slack -27.994
+   worst slack max -27.99
+   tns max -29.95
+   worst slack min 8.80
+   u_miss_arbiter/g_column[0].u_column/to_west[25]$_DFFE_PP_/D   -27.99
+   g_column[0].u_fill/fill_data[188]$_DFF_P_/D                     89.35
+   u_snoop_queue/probe_valid[0]$_SDFF_PN0_/D                        0.60
+
+The miss chain into column 0's stage register again sets the worst slack,
+within the 47 ps. The reset register's path to the snoop queue at the west end
+is left 0.6 ps, the least of the paths that the north floorplan adds.
+
+Default floorplan
+-----------------
+
+The strip floorplan, built again from the same synthesis with the scripts of
+d93bd72 in ``build/study/north/strip``, gives a floorplan database whose DEF
+equals that of ``build/flow/tic_icache`` (top route 5) line for line. Its
+global placement follows the same iterations until the first timing-driven
+repair inside global placement, which kept 1,891 buffers against 1,908, and
+placement ended at +6.8 ps against +3.7 ps. That run read the bank views from
+``build/views_nowire`` and top route 5 from ``build/views`` as it stood at
+15:40, so either those views differ or the timing-driven repair does not
+repeat exactly; this was not resolved. Nothing in the placement scripts runs
+differently for the strip floorplan.
+
 Not run here: detailed routing, extraction, sign-off, flat timing, IR drop,
 ``make check-clock-tree`` (whose roots are the spine and strip roots only).
