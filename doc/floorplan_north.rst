@@ -4,10 +4,10 @@ North fill floorplan
 The north floorplan keeps the outline, the pins, the bank columns and the bank
 orientations of the `top floorplan <floorplan_top.html>`__, moves both bank
 rows 5.13 um south, and moves the fill broadcast out of the south strip into
-the north margin. Each fill bit climbs once, at its lane pin,
-over both bank rows on M7, spreads along the north margin to the four columns'
-fill registers, and each column's registers drop on M7 over the far bank to
-the fill pins of its two banks at the spine. The RTL is unchanged: the fill
+the north margin. Each fill bit climbs once, at its lane pin, over both bank
+rows on M7, spreads along the north margin to the four columns' fill
+registers, and each column's registers drop on M7 over the far bank to the
+fill pins of its two banks at the spine. The RTL is unchanged: the fill
 still takes its beat at the port flops at edge 0, in the column registers at
 edge 1 and in the bank at edge 2.
 
@@ -20,10 +20,10 @@ Depths
 
 The strip and the spine are both 44 rows, and the north margin takes what the
 aspect ratio leaves. The depth is set by the width, as in the strip floorplan.
-The die must be 416.044 um wide (the core inset of 1.08 um and the west margin
-to the first column at 7.344 um, four columns over 406.62 um, the least east
-margin of 1 um and the inset again), which at 1.5 to 1 asks for 277.36 um of
-depth, rounded up to 277.56 um. The die therefore stays 416.34 by 277.56 um,
+The die must be 416.044 um wide (the first column at x = 7.344 um, which
+takes in the core inset and the west margin, four columns over 406.62 um, the
+least east margin of 1 um and the east core inset of 1.08 um), which at 1.5 to
+1 asks for 277.36 um of depth, rounded up to 277.56 um. The die therefore stays 416.34 by 277.56 um,
 with an east margin of 1.296 um. With a 44-row strip the bands and banks alone
 would need only 272.70 um, so here the width alone sets the depth.
 ``scripts/top_floorplan.py`` stops if the north floorplan's die, core or
@@ -90,9 +90,10 @@ The fill header (``fill_id``, ``fill_beat``, ``fill_paddr[43:12]``,
 its pins at the west end between x = 85.2 and 113.1 um. Its 42 port flops and
 the eight gates of the column decode stay there, and each of its 46 nets to the
 columns climbs above its pins in the same way. Of the 42 pins, 22 lie over
-column 0, 15 over the channel beside it and 5 over column 1. The header's column registers move north with the data registers,
-so that every register of ``tic_fill_column`` stands in the north margin on
-one clock root, and the header leaves the strip with the data.
+column 0, 15 over the channel beside it and 5 over column 1. The header's
+column registers move north with the data registers, so that every register
+of ``tic_fill_column`` stands in the north margin on one clock root, and the
+header leaves the strip with the data.
 
 Placement regions
 -----------------
