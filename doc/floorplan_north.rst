@@ -22,12 +22,12 @@ The strip and the spine are both 44 rows, and the north margin takes what the
 aspect ratio leaves. The depth is set by the width, as in the strip floorplan.
 The die must be 416.044 um wide (the first column at x = 7.344 um, which
 takes in the core inset and the west margin, four columns over 406.62 um, the
-least east margin of 1 um and the east core inset of 1.08 um), which at 1.5 to
-1 asks for 277.36 um of depth, rounded up to 277.56 um. The die therefore stays 416.34 by 277.56 um,
-with an east margin of 1.296 um. With a 44-row strip the bands and banks alone
-would need only 272.70 um, so here the width alone sets the depth.
-``scripts/top_floorplan.py`` stops if the north floorplan's die, core or
-column origins differ from the strip floorplan's.
+least east margin of 1 um and the east core inset of 1.08 um). At 1.5 to 1
+that asks for 277.36 um of depth, rounded up to 277.56 um, so the die stays
+416.34 by 277.56 um, with an east margin of 1.296 um. With a 44-row strip the
+bands and banks alone would need only 272.70 um, so here the width alone sets
+the depth. ``scripts/top_floorplan.py`` stops if the north floorplan's die,
+core or column origins differ from the strip floorplan's.
 
 .. list-table:: Bands of the north floorplan
    :header-rows: 1
