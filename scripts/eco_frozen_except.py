@@ -111,11 +111,11 @@ def main():
     lines += [f"    {quoted(name)},  # {before[name]['master']}" for name in removed_by_repair]
     lines.append(f"    # RESIZED AND MOVED BY THE TIMING REPAIR ({len(resized)})")
     for name in resized:
-        step = distance(before[name]["centre"], after[name]["centre"], units)
-        lines.append(f"    {quoted(name)},  # {before[name]['master']} to {after[name]['master']}, {step:.3f} um")
+        step = distance(before[name]["place"], after[name]["place"], units)
+        lines.append(f"    {quoted(name)},  # {before[name]['master']} to {after[name]['master']}, moved {step:.3f} um")
     lines.append(f"    # NEIGHBOURS MOVED BY LEGALISATION ({len(neighbours)})")
     for name in neighbours:
-        step = distance(before[name]["centre"], after[name]["centre"], units)
+        step = distance(before[name]["place"], after[name]["place"], units)
         if causes:
             nearest = min(causes, key=lambda other: distance(after[other]["centre"], before[name]["centre"], units))
             kind = "new" if nearest not in before else "resized"
