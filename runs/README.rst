@@ -178,6 +178,28 @@ break are left out).
      - not run
      - 416.34 x 277.56
      - top_route_3.rst
+   * - top_route_4
+     - tic_icache
+     - 03dffb0, bank views of a16afac (timed without wires)
+     - global route with repair (tree of top_route_3); detailed routing stopped
+     - -5.6 (global route parasitics, after repair)
+     - not judged
+     - 373 hold buffers (global route parasitics)
+     - 7 in two tiles (the spine full at column 2's west end)
+     - not run
+     - 416.34 x 277.56
+     - top_route_4.rst
+   * - top_route_5
+     - tic_icache
+     - 5fdd465 (miss registers in the spine), bank views of a16afac (timed without wires)
+     - detailed routing, then the final stages with the views timed on wires
+     - -10.1 (global route parasitics, after repair)
+     - not judged
+     - 419 hold buffers (global route parasitics)
+     - 0 after 3 extra rounds
+     - see the record
+     - 416.34 x 277.56
+     - top_route_5.rst
 
 The cell count and the choice of ``FILL_ENTRIES`` are in ``fill_entries.rst``.
 ``signoff.csv`` holds the figures of the bank's sign-off run of bank route 2

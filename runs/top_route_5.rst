@@ -95,3 +95,28 @@ lock-up latch behind bank 6) after 419 hold buffers.
    * - hold buffers of the stage
      - 373
      - 419
+
+Detailed routing
+----------------
+
+Detailed routing ran from the stage's database with the flow's 64-round
+limit on 8 threads, beside other runs, and took 2 hours 30 minutes (peak
+14.3 GB). The first round left 7,925 violations, the fifth 19, and from the
+seventh round on only one net was left, ``column_fill_paddr[72]``, a fill
+header bit of column 2 that climbs from the strip over bank 2. It ended with
+two shorts on M3, where that net crosses the 0.3 um blockage that the
+floorplan lays over the bank's outer edge (y = 18.09 to 18.39 um):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 7925.
+   [INFO DRT-0199]   Number of violations = 1429.
+   [INFO DRT-0199]   Number of violations = 19.
+   [INFO DRT-0199]   Number of violations = 2.
+   violation type: Short
+     srcs: obstruction: ... net:column_fill_paddr\[72\]
+     bbox = (221.1480, 18.0900) - (221.1660, 18.3900) on Layer M3
+
+The net climbs to M7 in the strip's top row under the bank, where the column
+registers fill the rows and the blockage leaves M3 to M6 no room above them.
+Its cause has not been worked further here.

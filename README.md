@@ -23,9 +23,9 @@ estimates.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| clock, setup | 937 ps at SS, 28 ps uncertainty, 5% OCV | bank +2.4 ps (sign-off); top +0.3 ps after the global route stage's repair (flow, global route parasitics), no sign-off run of this build; flat not run on this build (-116.0 ps on the previous top) | a16afac bank_route_3; 3a02724 top_route_3 (in progress); ec95c3e top_route_2 |
-| clock, hold | 8 ps uncertainty, SS and FF | bank +5.6 ps at FF (sign-off); top not judged on this build; flat not run on this build (-78.9 ps at FF on the previous top) | a16afac bank_route_3; ec95c3e top_route_2 |
-| clock balance, top and banks | bank registers at the top registers' mean | every bank's registers within -3.6 and -0.7 ps of the top registers' mean (626.7 ps) at SS after the tree (flow, placement parasitics); 146 ps apart in top_route_2 | 3a02724 top_route_3 |
+| clock, setup | 937 ps at SS, 28 ps uncertainty, 5% OCV | bank +2.4 ps (sign-off); top: -104.4 ps on extracted parasitics after detailed routing, +15.5 ps after the timing ECO's repair (flow, before its reroute), no sign-off run of this build yet; flat not run on this build (-116.0 ps on top_route_2) | a16afac bank_route_3; ad2b6fc top_route_5 (in progress); ec95c3e top_route_2 |
+| clock, hold | 8 ps uncertainty, SS and FF | bank +5.6 ps at FF (sign-off); top -11.0 ps on extracted parasitics, +5.1 ps after the ECO's repair (flow, before its reroute); flat not run on this build (-78.9 ps at FF on top_route_2) | a16afac bank_route_3; ad2b6fc top_route_5 |
+| clock balance, top and banks | bank registers at the top registers' mean | top_route_5: every bank's registers within -0.6 and +1.9 ps of the top registers' mean (625.6 ps at SS) against bank views timed without wires, so about 59 ps after it with the views timed on wires (286.7 ps bank latency); top_route_6 (views with wires): roots balanced within -12.1 and +6.9 ps at SS after the tree (flow, placement parasitics) | 5fdd465 top_route_5; 92910b8 top_route_6 (in progress) |
 | clock skew at port registers | within 5% of the period or 30 ps of the mean | bank: 61.4 ps skew, port skew 39.0 ps at SS (sign-off); top not measured on this build | a16afac bank_route_3 |
 | sustained hits | at least 34 GB/s | 34.15 GB/s (frozen and ECO design) | a16afac bank sign-off run (bench); 33bcd59 ECO bench |
 | fetch latency | at most 8 cycles | 7 | same runs |
@@ -33,7 +33,7 @@ estimates.
 | sweep | at most 40 cycles | 37 to 38 over the runs | a16afac |
 | SLVT share | at most 32% | 0% (bank 20,091 cells) | caac1d3 flow, `make check-slvt` on bank_route_2 |
 | start utilization | 54% | bank 54.00% | c94d914, `make check-utilization` |
-| channel width | at most 12 um | channels 8.1 um, spine 11.88 um; south strip 17.01 um, over the limit (at 11.88 um the top's global route did not converge, twice) | 8580ee5, runs/top_place_4.rst |
+| channel width | at most 12 um | strip floorplan (release so far): channels 8.1 um, spine 11.88 um, south strip 17.01 um, over the limit; north fill floorplan: widest 11.88 um, `make check-channels` passes, global route stage without overflow at -9.4 ps (views without wires) and -28.0 ps (views with wires), not routed yet | 8580ee5; 17ff12f runs/top_place_5.rst |
 | static IR drop | 1% bank, 2% top | bank 0.79% (5.5 mV); top not run on this build (VSS 0.77% on a rebuilt copy of the previous grid) | a16afac bank_route_3; 50dffde |
 | power | reported | bank 65.2 mW on the workload at TT, 60.9 mW of it in the SRAMs (estimate) | a16afac bank_route_3 |
 | size | about 173,000 cells placed | eight banks of 20,091 and a top of 17,355 (178,083, 2.9% over; estimate from top_route_2, not recounted on this build) | bank_route_3, top_route_2 |
@@ -42,16 +42,21 @@ estimates.
 | port budgets | locked limits | met at the bank (sign-off sdc and slack) | a16afac |
 | scan | 16 chains through every bank | the bank's 16 chains of 190 or 191; the top's chains not flushed on this build | `make check-scan` on bank_route_2 |
 | four-state reset | no control output unknown after reset | none, on the RTL, the bank netlist in eight places and the top netlist | c94d914, `make check-reset-x` |
-| ECO size | under 3% of the bank's instances | 52 new, 140 changed, 36 removed cells: 228, 1.13% of 20,091 (`eco_count.py`); sign-off's [frozen] figures agree (1.17% by the goal's formula); ECO bank setup +2.3 ps SS, hold +5.1 ps FF in sign-off's slack check (estimates; whole ECO sign-off not run) | 21ce99e, `make -C flow bank-eco-gds` on bank_route_3 |
+| ECO size | under 3% of the bank's instances | 52 new, 140 changed, 36 removed cells: 228, 1.13% of 20,091 (`eco_count.py`, first ECO run); with the untouched cells locked through the timing ECO, 82 cells new or changed in its repair against 148 (estimates; whole ECO sign-off not run yet) | 21ce99e; 7bc7353 |
 
 `tic_bank` is **signed off**: SIGNOFF PASS in a whole run at a16afac
 (bank_route_3, figures in `runs/signoff.csv`). The top `tic_icache` is **not
-signed off**: its build against the signed-off bank (top_route_3) had reached
-global routing with repair when this README was written, and its misses of
-the previous build stand in `signoff/pending`. Flat timing has not been run on
-this build. The ECO design is specified, patched and tested on RTL (bench PASS),
-and its bank layout ECO ran to GDS without routing violations; the ECO levels'
-sign-off runs, the ECO top and their hand-off have not been run.
+signed off**. Its present build (top_route_5: the miss registers in the spine,
+global route without overflow, detailed routing to two shorts on one net) is
+in its final stage with the timing ECO, and no whole sign-off run of it has
+been made. Its tree was balanced against bank views that had been timed without
+wires; the views are now timed on their extracted parasitics, and a rebuild
+with them (top_route_6) is in detailed routing. The north fill floorplan,
+which meets the 12 um channel limit, has passed its global route stage and is
+the candidate release floorplan (`runs/top_place_5.rst`). Flat timing has not
+been run on these builds. The ECO design is specified, patched and tested on
+RTL (bench PASS); its bank layout ECO now keeps untouched cells in place; the
+ECO levels' sign-off runs, the ECO top and their hand-off have not been run.
 
 ## RTL freeze
 
@@ -64,32 +69,35 @@ run. The late ECO changes the bank only as the patches in `eco/`.
 
 Closed:
 
-- Specification (`doc/`), review table (rows 1 to 28), reference model and
+- Specification (`doc/`), review table (rows 1 to 36), reference model and
   trace checker, protocol models (`make model`), RTL of both levels,
   testbench (twelve runs, all passing), constraints for `func` and `shift`
   at both levels.
 - The bank from RTL to GDS with clock tree, routing, fill, a timing ECO on
-  the routed database and its views at SS, TT and FF, signed off, and
-  rebuilt from a clean build folder to the same database.
+  the routed database, signed off, and rebuilt from a clean build folder to
+  the same database. Its timing views are now written on their extracted
+  parasitics (mean register latency 286.7 ps at SS, 175.8 ps at FF).
 - The late ECO's specification (`doc/eco.rst`, and the interface
-  specification's ECO section), its RTL, model and bench patches in `eco/`
+  specification's ECO section, with the acknowledge status stated as a
+  guarantee for L2), its RTL, model and bench patches in `eco/`
   (`make eco-sources`), and its bench on the patched RTL: 15 of 15 items,
   34.15 GB/s, every case row acknowledged within 8 cycles.
-- The hand-off target (`make -C flow handoff-bank` ran in 4 minutes on the
-  signed-off bank).
+- The hand-off target for the bank (`make -C flow handoff-bank`, with a
+  manifest, one SPEF for every corner and the SDC round trip).
 - The project's own checks, each seen to fail on its bad input.
 
 Open (each sign-off miss also stands in `signoff/pending`):
 
-- The top's build against the signed-off bank (top_route_3): detailed
-  routing, the timing ECO on extracted parasitics, the whole sign-off run,
-  flat timing, the clock tree check and the record.
-- The south strip is 17.01 um against the 12 um channel limit.
+- The top: the final stage and the first whole sign-off run of top_route_5,
+  the rebuild on the bank views timed with wires (top_route_6, in detailed
+  routing), flat timing, the clock tree check and the record.
+- The channel limit: the strip floorplan's south strip is 17.01 um. The
+  north fill floorplan meets the limit and passed its global route stage; it
+  has not been routed or signed off.
 - The ECO levels' sign-off runs (`signoff/tic_bank_eco.toml`,
-  `signoff/tic_icache_eco.toml`, whose `[frozen]` except lists are to be
-  filled from the first run), the ECO bank's timing judged at sign-off, the
-  ECO top (`make -C flow top-eco-level`) and the ECO hand-off.
-- `make signoff` has not been run end to end, and release 1.0 is not made.
+  `signoff/tic_icache_eco.toml`), the ECO top (`make -C flow top-eco-level`)
+  and the ECO hand-off.
+- The top's hand-off views, `make signoff` end to end, and release 1.0.
 
 ## Use
 
