@@ -189,6 +189,28 @@ break are left out).
      - not run
      - 416.34 x 277.56
      - top_route_4.rst
+   * - top_place_5
+     - tic_icache
+     - 17ff12f, north fill floorplan, bank views timed without wires
+     - global route stage (fifth attempt)
+     - -9.4 (global route parasitics, after repair)
+     - -18.5
+     - +10.0 (global route parasitics)
+     - 0 after 14 extra rounds
+     - not run
+     - 416.34 x 277.56
+     - top_place_5.rst
+   * - top_place_5, present views
+     - tic_icache
+     - 17ff12f, north fill floorplan, bank views timed with wires
+     - global route stage
+     - -28.0 (global route parasitics, after repair)
+     - -30.0
+     - +8.8 (global route parasitics)
+     - 0 after 9 extra rounds
+     - not run
+     - 416.34 x 277.56
+     - top_place_5.rst
    * - top_route_5
      - tic_icache
      - 5fdd465 (miss registers in the spine), bank views of a16afac (timed without wires)
