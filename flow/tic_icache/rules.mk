@@ -31,7 +31,7 @@ ICACHE_ORFS = cd $(ICACHE_ROOT) && $(MAKE) -j1 --no-print-directory -f $(FLOW_HO
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" $(if $(RTL_DIR),RTL_DIR=$(RTL_DIR))
 
 .PHONY: top-pin-order top-views top-geometry top-synth top-floorplan top-place top-place-image top-congestion \
-	top-bumps top-cts top-route top-route-resume top-final top-eco top-final-report
+	top-bumps top-cts top-route top-route-resume top-final top-eco top-final-report top-picture
 
 # PIN ORDER
 top-pin-order:
@@ -141,6 +141,11 @@ top-final-report:
 		ICACHE_CORNER_LIBS="$$($(ICACHE_ORFS) print-$${corner}_LIB_FILES | sed -n "s/^$${corner}_LIB_FILES: //p")" \
 		$(ICACHE_OPENROAD) -exit $(ICACHE_FLOW)/report_final.tcl || exit 1; \
 	done > $(ICACHE_REPORTS)/6_final_timing.txt && grep -v "^\[" $(ICACHE_REPORTS)/6_final_timing.txt
+
+# LAYOUT PICTURE
+top-picture:
+	cd $(ICACHE_ROOT) && FLOW_HOME=$(FLOW_HOME) $${PYTHON_EXE:-python3} scripts/layout_picture.py \
+		$(ICACHE_RESULTS)/6_final.gds $(ICACHE_BUILD)/6_final.png
 
 # BUMP PLAN
 top-bumps: $(ICACHE_ROOT)/$(ICACHE_RESULTS)/2_floorplan.odb
