@@ -214,14 +214,25 @@ break are left out).
    * - top_route_5
      - tic_icache
      - 5fdd465 (miss registers in the spine), bank views of a16afac (timed without wires)
-     - detailed routing, then the final stages with the views timed on wires
-     - -10.1 (global route parasitics, after repair)
-     - not judged
-     - 419 hold buffers (global route parasitics)
+     - detailed routing (2 shorts on one net), final stage's ECO stopped in its reroute
+     - -104.4 (extracted, views with wires, before the ECO)
+     - -3,140
+     - -11.0 (extracted, before the ECO)
      - 0 after 3 extra rounds
-     - see the record
+     - 2 routing violations (router's count)
      - 416.34 x 277.56
      - top_route_5.rst
+   * - top_route_6
+     - tic_icache
+     - 92910b8, bank views timed with wires
+     - detailed routing (in progress)
+     - -54.2 (global route parasitics, after repair; bank ``scan_in`` only)
+     - not judged
+     - 1,172 hold buffers (global route parasitics)
+     - 0 (19 minutes)
+     - not run
+     - 416.34 x 277.56
+     - top_route_6.rst
 
 The cell count and the choice of ``FILL_ENTRIES`` are in ``fill_entries.rst``.
 ``signoff.csv`` holds the figures of the bank's sign-off run of bank route 2

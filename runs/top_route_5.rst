@@ -120,3 +120,61 @@ floorplan lays over the bank's outer edge (y = 18.09 to 18.39 um):
 The net climbs to M7 in the strip's top row under the bank, where the column
 registers fill the rows and the blockage leaves M3 to M6 no room above them.
 Its cause has not been worked further here.
+
+Final stage
+-----------
+
+The final stage ran with the bank views rewritten on their extracted
+parasitics (92910b8). ``names.tcl`` renamed the 23 nets of the clock
+structure that share a name with their buffer (51466c3), and the timing ECO
+extracted the routed top:
+
+.. code-block:: text
+
+   extracted: setup -104.4 ps, hold -11.0 ps, setup tns -3140.2 ps
+   g_column[2].u_fill/_461_/Y            320.00  501.72 -181.72 (VIOLATED)
+   [INFO RSZ-0034] Found 652 slew violations.
+
+The worst setup path ended at ``u_return_reduce/status[0]``, and the worst
+slews are the column fill drivers whose nets climb 120 um over a near bank
+on M7, where no repeater can stand. The global route stage's repair had seen
+11 slew violations on its parasitics estimate, so the flow's layer figures
+(the platform's ``setRC.tcl``) and the extraction disagree on these long M7
+nets; this was not measured further. The ECO's repair resized 354 cells and
+inserted 318 buffers for slew, took setup to +15.5 ps (149 endpoints) and
+hold to +5.1 ps (155 buffers), all on the parasitics before its reroute.
+
+The first attempt stopped in legalisation: six of the new repeaters stood
+over banks, beyond the legaliser's default reach of 100 rows
+(``DPL-0036``). ``ECO_MAX_DISPLACEMENT`` now lets the top's ECO move them up
+to 100 by 70 um (ad2b6fc). The second attempt changed 1,846 cells and
+destroyed the wires of 3,175 nets, and its detailed route was no faster than
+the first full route (6,350 violations at 30% of its first round after 25
+minutes). It was stopped there: this build's tree is balanced against the
+views timed without wires, and top route 6 and the north fill floorplan
+replace it. Not run on this build: the final report, GDS, sign-off, flat
+timing, IR drop.
+
+.. list-table:: Top route 5 at each stage (SS setup, FF hold; estimates)
+   :header-rows: 1
+
+   * - stage
+     - setup (ps)
+     - hold (ps)
+     - parasitics
+   * - placement
+     - +3.7
+     - not judged
+     - placement, ideal clocks
+   * - end of the global route stage
+     - -10.1
+     - +10.0 (repair margin)
+     - global route
+   * - after detailed routing
+     - -104.4
+     - -11.0
+     - extracted, views with wires
+   * - after the ECO's repair, before its reroute
+     - +15.5
+     - +5.1
+     - extracted, views with wires
