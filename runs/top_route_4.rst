@@ -107,3 +107,34 @@ pins and only the chain to the next column crosses the column's west end.
 incremental routes. The result is ``top_route_5.rst``. This run's detailed
 routing was stopped in its pin access when top route 5's global route came
 out clean; its databases are kept outside the flow's folder.
+
+Netlist checks on this database
+-------------------------------
+
+Sign-off's ``equiv`` and ``rtl`` checks were run on this run's global route
+database through a configuration outside the repository that differs from
+``signoff/tic_icache.toml`` only in the database it names. The first attempt
+could not read the netlist:
+
+.. code-block:: text
+
+   ERROR rtl  error run: yosys exited with 1: .../layout/final.v:20155: ERROR: Cannot add cell
+   `\clock_centre' because a signal with the same name was already created
+
+``cts.tcl`` names each buffer of the clock structure and its output net
+alike (23 of them), which a Verilog module cannot hold. The final stage now
+renames those nets (``names.tcl``, 51466c3). On a copy renamed that way both
+checks passed, the banks' ``scan_in`` pins included, so the pending rows for
+``equiv:macros`` and ``rtl:macros`` are gone. The ten ``u_response``
+registers that top route 2 left undecided are now a note: their compare
+points rest on 20,000 random cycles, since the proof did not finish on them.
+They are the fetch status and parity error registers behind the response's
+parity check, an XOR of each 32-bit word and its parity bit, which synthesis
+restructures and which the proof does not settle in its time.
+
+.. code-block:: text
+
+   PASS  equiv  6 of 6 items passed, 39 s
+   PASS  rtl    7 of 7 items passed, 98 s
+         note: not a full proof: 10 of 13625 compare points rest on 20000 random cycles
+               (u_response.fetch_rsp_status[0], u_response.fetch_rsp_status[2], u_response.perr_valid[0] and 7 more)
