@@ -36,7 +36,7 @@ estimates.
 | channel width | at most 12 um | strip floorplan (release so far): channels 8.1 um, spine 11.88 um, south strip 17.01 um, over the limit; north fill floorplan: widest 11.88 um, `make check-channels` passes, global route stage without overflow at -9.4 ps (views without wires) and -28.0 ps (views with wires), not routed yet | 8580ee5; 17ff12f runs/top_place_5.rst |
 | static IR drop | 1% bank, 2% top | bank 0.79% (5.5 mV); top not run on this build (VSS 0.77% on a rebuilt copy of the previous grid) | a16afac bank_route_3; 50dffde |
 | power | reported | bank 65.2 mW on the workload at TT, 60.9 mW of it in the SRAMs (estimate) | a16afac bank_route_3 |
-| size | about 173,000 cells placed | eight banks of 20,091 and a top of 17,355 (178,083, 2.9% over; estimate from top_route_2, not recounted on this build) | bank_route_3, top_route_2 |
+| size | about 173,000 cells placed | eight banks of 20,091 (macros in, taps and fill out) and a top of 17,488 after detailed routing (top_route_5, before its ECO) or 18,830 after the global route stage (top_route_6): 178,216 to 179,558, 3.0 to 3.8% over (estimates) | bank_route_3; 5fdd465 top_route_5; 92910b8 top_route_6 |
 | coverage | 90% of lines and branches | 100% and 100% | a16afac (bank), CI (top) |
 | mutants | 26 of 30 and 14 of 20 | bank 90% and 100% of controls | a16afac bank_route_3 |
 | port budgets | locked limits | met at the bank (sign-off sdc and slack) | a16afac |
