@@ -384,7 +384,7 @@ hold and drop rest on the typical-only SRAM views and are estimates.
      - 175.8 ps
      - ``tic_bank_SS.latency`` and ``tic_bank_FF.latency`` of the hand-off
        at 579b76c (bank_route_3 database)
-   * - the same, in the views that the present top is built with (no wires)
+   * - the same, in the views that top routes 3 to 5 were built with (no wires)
      - 227.3 ps
      - 133.9 ps
      - run record Bank route 2, "Rebuilt from a clean build folder"
@@ -416,16 +416,17 @@ bank's sign-off drives ``clk`` through ``BUFx2_ASAP7_75t_R``, as its
 constraints do for every input, and the views are written without a driving
 cell. In the top each bank pin is driven directly by its column's tap.
 
-The views that the present top is built with were timed without the bank's
+The views that top routes 3 to 5 were built with were timed without the bank's
 wires, since ``extract_parasitics`` leaves the timer without parasitics and
 the view script did not read them back. Their clock arrives 59.4 ps early at
 SS and 41.9 ps early at FF, and their port arcs are optimistic by tens of
 picoseconds (see `Checks of the hand-off`_). The top's roots are balanced to
 the early figure (run record Top route 5: every bank's registers within -0.6
 and +1.9 ps of the top's mean at SS on that figure). With the wires counted,
-the banks' registers therefore stand about 59 ps after the top's at SS, an
-estimate from the two views, until the bank views are written again with
-``make -C flow bank-views`` and the top's clock is balanced to them. ``make
+the banks' registers stand about 59 ps after the top's at SS in those
+builds, an estimate from the two views. The views were written again with
+the wires (92910b8), and top route 6 balances its roots to them (within
+-12.1 and +6.9 ps after the tree, placement parasitics). ``make
 flat-timing`` on the routed top reads both levels' netlists and parasitics
 and gives the true offset.
 
@@ -870,8 +871,9 @@ were:
 - The LEF has the bank's outline (95.58 by 120.15 um), 753 signal pins on M5
   and ``VDD`` and ``VSS`` on M6, and it is the same file as the bank's LEF
   that the top is built with. The signal pins of the LEF, the netlist and the
-  Liberty agree. The Liberty views differ from those that the top is built
-  with, which were timed without wires (see `Clock`_).
+  Liberty agree. The Liberty views differ from those that top routes 3 to 5
+  were built with, which were timed without wires (see `Clock`_). They are
+  the views of ``build/views`` since 92910b8.
 - The three Liberty views scale from SS to FF, and the FF view has its own
   clock-to-output, not the slow corner's (``miss_valid`` into 6 fF: 294 ps
   at FF and 526 ps at SS, against 285 and 504 ps flat).
@@ -944,9 +946,10 @@ Open items
   its final port slack (pending the top's sign-off run).
 - The south strip is 17.01 um deep against the 12 um channel limit.
 - Exact chain lengths of the present top from ``make check-scan``.
-- The bank views that the present top is built with were timed without
-  wires. They are to be written again (``make -C flow bank-views``) and the
-  top's clock balanced to them.
+- The bank views in ``build/views`` were written again with their wires
+  (92910b8), and the top rebuilt on them (run record Top route 6, and the
+  north fill floorplan of run record Top placement 5); neither is routed and
+  signed off yet.
 - The top's hand-off from the routed top.
 - The ECO bank's rebuild, the ECO's sign-off at both levels and its hand-off.
 - The top is not signed off. Its open sign-off checks stand in
