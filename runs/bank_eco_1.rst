@@ -2,10 +2,11 @@ Bank ECO 1: the snoop-drop ECO with its untouched cells locked
 ==============================================================
 
 The layout ECO of the bank was built again on the signed-off bank (bank
-route 3, a16afac) with the flow of 7bc7353 and the except list of 84a98f3: ``make eco-sources`` (ECO bench
-of af77574), ``make -C flow bank-eco-gds NUM_CORES=3``, then
-``make -C flow bank-eco-except`` and ``signoff run signoff/tic_bank_eco.toml
--j 3 --record``. Every slack rests on the typical-only SRAM views and is an
+route 3, a16afac) with the flow of 7bc7353 and the except list of 84a98f3:
+``make eco-sources`` (ECO bench of af77574),
+``make -C flow bank-eco-gds NUM_CORES=3``, then
+``make -C flow bank-eco-except`` and
+``signoff run signoff/tic_bank_eco.toml -j 3 --record``. Every slack rests on the typical-only SRAM views and is an
 estimate.
 
 Cause
