@@ -127,8 +127,9 @@ Notes
   0.2 and 0.3 um. Freeing only cells whose width changed would keep them.
 - This configuration had no row in ``signoff.csv``, and ``record`` cannot run
   without one, so the first whole run was made with ``--record``. Its
-  ``record`` check was therefore not applicable, and no run has yet compared
-  the ECO bank's figures with the recorded ones.
+  ``record`` check was therefore not applicable. A partial run after it
+  (``--only bench,frozen,placement,goals,record``) passed ``record`` on 10 of
+  the 18 recorded figures. No whole run has compared all of them.
 - The DRC deck ran on 36 of the die's 130 windows, as sign-off draws them.
   The ECO top has not been built on this bank.
 - The timing ECO still frees 3,051 nets ahead of its repair to avoid
