@@ -189,6 +189,17 @@ break are left out).
      - not run
      - 416.34 x 277.56
      - top_route_4.rst
+   * - bank_eco_1
+     - tic_bank (ECO)
+     - 7bc7353, except list 84a98f3
+     - layout ECO to GDS on bank_route_3's database, whole sign-off run (``--record``)
+     - +2.5
+     - 0
+     - +5.2
+     - not reported (incremental global route)
+     - 0
+     - 95.58 x 120.15
+     - bank_eco_1.rst
    * - top_place_5
      - tic_icache
      - 17ff12f, north fill floorplan, bank views timed without wires
