@@ -9,12 +9,15 @@ snoops to eight placements of the hardened bank partition `tic_bank` (8 KB,
 four virtual-tag, four reverse-tag and eight data macros, and two fill-buffer
 entries), 128 SRAM macros in all.
 
-![routed bank](runs/tic_bank_final.png)
+![routed cache](runs/tic_icache_routed.png)
 
-The picture is the routed bank (run `bank_route_2`): the eight data macros
-along its far edge, the tag row across the middle, the interface edge at the
-bottom. The routed top level is in `runs/tic_icache_final.png` (run
-`top_route_2`).
+The picture is the whole cache as routed in run `top_route_5` (5fdd465, before
+its timing ECO, with two routing violations left): eight banks from the
+signed-off bank's GDS, each with its eight data macros along the outer edge
+and its tag row across the middle, the spine between the rows, the south
+strip along the interface edge, and the top's M7 climbs over the near banks
+(`make -C flow top-picture`). The routed bank alone is in
+`runs/tic_bank_final.png` (run `bank_route_2`).
 
 ## Targets
 
