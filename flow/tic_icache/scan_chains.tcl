@@ -51,8 +51,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     if {$port eq "NULL"} {
         error "no port scan_out\[$chain\]"
     }
-    set net [$port getNet]
-    $port disconnect
+    # The flow has buffered the port, so the chain starts at that buffer's input, the last latch's output,
+    # and ends on it again. The port then stays behind its buffer, apart from the last flop's other loads.
+    set buffer ""
+    foreach iterm [[$port getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+    }
+    if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
+        error "scan_out\[$chain\] has no port buffer"
+    }
+    set net [[$buffer findITerm A] getNet]
+    [$buffer findITerm A] disconnect
     $net rename "scan_chain_${chain}_lockup"
 
     set order {}
@@ -80,7 +89,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
             [$inst findITerm QN] connect $net
         }
     }
-    $port connect $net
+    [$buffer findITerm A] connect $net
 }
 puts "scan chains: [llength $rest] flops in the spine and channels and [llength $strip] in the strip, in $chains chains"
 if {$floorplan eq "north"} {
