@@ -178,3 +178,56 @@ timing, IR drop.
      - +15.5
      - +5.1
      - extracted, views with wires
+
+Sign-off checks on the routed top, before its ECO
+-------------------------------------------------
+
+``signoff run signoff/tic_icache.toml -j 4`` ran every check but ``lock``,
+``drc``, ``coverage``, ``mutants``, ``frozen``, ``rebuilt``, ``faults`` and
+``record`` on the final database written straight from the routed one
+(``do-6_final.sdc do-6_report do-gds`` after ``names.tcl``, without the
+timing ECO), with the bank views timed on wires. It took 21 minutes.
+
+.. code-block:: text
+
+   PASS  placement, size, structure, design, grid, equiv, macros, crossings, parasitics, corners,
+         exceptions, constrained, sdc, bench, rtl, power, gatesim, goals
+   OPEN  electrical   fail slew/func/SS: 478 pins over; worst g_column[2].u_fill/_461_/Y 0.5017 ns (at most 0.32)
+                      fail port_buffers: 16 ports meet logic with no buffer or pad between: scan_out[0] ...
+   OPEN  slack        fail setup/func/SS: -0.1044 ns, g_bank[7].u_bank/ret_status[0] to u_return_reduce/status[0];
+                      115 of 9855 endpoints miss, by 3.111 ns in all
+                      fail hold/func/FF: -0.004709 ns, fill_data[226] to u_fill_port/data[226]; 13 of 9983 endpoints miss
+   OPEN  routing      fail rules/Short/M3: 2 ... column_fill_paddr[72] ... at 221.157 18.240 um
+   OPEN  ir           fail drop/VDD: 2.1646 % (at most 2), 15.2 mV at place5027 (406.242, 139.59)
+   FAIL  lvs, clocks, levels: only their pending rows, under which nothing fails
+   N/A   antenna      the kit has no antenna rules
+
+.. list-table:: Figures of that run (estimates on the typical-only SRAM views)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup, SS func / shift
+     - -104.4 / +243.7 ps
+   * - hold, FF func and shift; SS
+     - -4.7 ps; +27.6 ps
+   * - clock latency at SS, skew, port skew
+     - 639.1 ps, 121.7 ps, 33.1 ps
+   * - clock slew at TT
+     - 52.0 ps
+   * - static drop, VDD (VSS within 2%)
+     - 2.16%, 15.2 mV at the spine's east end
+   * - power on the workload at TT
+     - 148.9 mW, 136.8 of it in the banks' stated figures
+   * - placed cells of the top, wire length
+     - 17,488, 666,686 um
+
+What the ECO was to repair (slew, the setup misses and the 13 hold misses)
+stands here unrepaired, as the record above explains. Two failures are new
+causes: the scan chains' stitching had moved every ``scan_out`` port onto
+the last flop's output net, which also drives logic, so the ports lost their
+buffers (fixed in ``scan_chains.tcl`` for the next placement), and VDD drops
+2.16% at the east end of the spine, where the grid's last M5 straps stand and
+the return's registers and hold buffers are densest; this was not analysed
+further. LVS, the clock checks and the levels check pass on a routed top for
+the first time, and their pending rows are removed. DRC was not run.
