@@ -26,19 +26,19 @@ estimates.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| clock, setup | 937 ps at SS, 28 ps uncertainty, 5% OCV | bank +2.4 ps (sign-off); top: -104.4 ps on extracted parasitics after detailed routing, +15.5 ps after the timing ECO's repair (flow, before its reroute), no sign-off run of this build yet; flat not run on this build (-116.0 ps on top_route_2) | a16afac bank_route_3; ad2b6fc top_route_5 (in progress); ec95c3e top_route_2 |
-| clock, hold | 8 ps uncertainty, SS and FF | bank +5.6 ps at FF (sign-off); top -11.0 ps on extracted parasitics, +5.1 ps after the ECO's repair (flow, before its reroute); flat not run on this build (-78.9 ps at FF on top_route_2) | a16afac bank_route_3; ad2b6fc top_route_5 |
+| clock, setup | 937 ps at SS, 28 ps uncertainty, 5% OCV | bank +2.4 ps (sign-off); top -104.4 ps at SS func on the routed top before its timing ECO (sign-off's slack check, 115 endpoints; +243.7 ps in shift); flat: see runs/top_route_5.rst | a16afac bank_route_3; 28efaec top_route_5 |
+| clock, hold | 8 ps uncertainty, SS and FF | bank +5.6 ps at FF (sign-off); top -4.7 ps at FF (13 endpoints, fill port inputs) and +27.6 ps at SS on the routed top before its ECO (sign-off's slack check) | a16afac bank_route_3; 28efaec top_route_5 |
 | clock balance, top and banks | bank registers at the top registers' mean | top_route_5: every bank's registers within -0.6 and +1.9 ps of the top registers' mean (625.6 ps at SS) against bank views timed without wires, so about 59 ps after it with the views timed on wires (286.7 ps bank latency); top_route_6 (views with wires): roots balanced within -12.1 and +6.9 ps at SS after the tree (flow, placement parasitics) | 5fdd465 top_route_5; 92910b8 top_route_6 (in progress) |
-| clock skew at port registers | within 5% of the period or 30 ps of the mean | bank: 61.4 ps skew, port skew 39.0 ps at SS (sign-off); top not measured on this build | a16afac bank_route_3 |
+| clock skew at port registers | within 5% of the period or 30 ps of the mean | bank: 61.4 ps skew, port skew 39.0 ps at SS (sign-off); top: clock check passes, latency 639.1 ps, skew 121.7 ps, port skew 33.1 ps, clock slew 52.0 ps at TT (sign-off, routed top_route_5) | a16afac bank_route_3; 28efaec top_route_5 |
 | sustained hits | at least 34 GB/s | 34.15 GB/s (frozen and ECO design) | a16afac bank sign-off run (bench); 33bcd59 ECO bench |
 | fetch latency | at most 8 cycles | 7 | same runs |
 | snoop latency | at most 8 cycles | 6; the ECO's directed cases acknowledge at 6, 7 or 8 | same runs |
 | sweep | at most 40 cycles | 37 to 38 over the runs | a16afac |
-| SLVT share | at most 32% | 0% (bank 20,091 cells) | caac1d3 flow, `make check-slvt` on bank_route_2 |
+| SLVT share | at most 32% | 0% (bank 20,091 cells; the top's flow uses LVT and RVT only) | caac1d3 flow, `make check-slvt` on bank_route_2 |
 | start utilization | 54% | bank 54.00% | c94d914, `make check-utilization` |
 | channel width | at most 12 um | strip floorplan (release so far): channels 8.1 um, spine 11.88 um, south strip 17.01 um, over the limit; north fill floorplan: widest 11.88 um, `make check-channels` passes, global route stage without overflow at -9.4 ps (views without wires) and -28.0 ps (views with wires), not routed yet | 8580ee5; 17ff12f runs/top_place_5.rst |
-| static IR drop | 1% bank, 2% top | bank 0.79% (5.5 mV); top not run on this build (VSS 0.77% on a rebuilt copy of the previous grid) | a16afac bank_route_3; 50dffde |
-| power | reported | bank 65.2 mW on the workload at TT, 60.9 mW of it in the SRAMs (estimate) | a16afac bank_route_3 |
+| static IR drop | 1% bank, 2% top | bank 0.79% (5.5 mV); top VDD 2.16% (15.2 mV) at the spine's east end, over the limit, VSS within it (sign-off, routed top_route_5) | a16afac bank_route_3; 28efaec top_route_5 |
+| power | reported | bank 65.2 mW on the workload at TT, 60.9 mW of it in the SRAMs; cache 148.9 mW, 136.8 mW of it the banks' stated figures (estimates) | a16afac bank_route_3; 28efaec top_route_5 |
 | size | about 173,000 cells placed | eight banks of 20,091 (macros in, taps and fill out) and a top of 17,488 after detailed routing (top_route_5, before its ECO) or 18,830 after the global route stage (top_route_6): 178,216 to 179,558, 3.0 to 3.8% over (estimates) | bank_route_3; 5fdd465 top_route_5; 92910b8 top_route_6 |
 | coverage | 90% of lines and branches | 100% and 100% | a16afac (bank), CI (top) |
 | mutants | 26 of 30 and 14 of 20 | bank 90% and 100% of controls | a16afac bank_route_3 |
@@ -51,18 +51,20 @@ estimates.
 (bank_route_3, figures in `runs/signoff.csv`). The ECO bank
 (`signoff/tic_bank_eco.toml`) is **signed off** too: SIGNOFF PASS in a whole
 run with `--record` (bank_eco_1, 0.89% of the bank changed by sign-off's own
-count). The top `tic_icache` is **not
-signed off**. Its present build (top_route_5: the miss registers in the spine,
-global route without overflow, detailed routing to two shorts on one net) is
-in its final stage with the timing ECO, and no whole sign-off run of it has
-been made. Its tree was balanced against bank views that had been timed without
-wires; the views are now timed on their extracted parasitics, and a rebuild
-with them (top_route_6) is in detailed routing. The north fill floorplan,
-which meets the 12 um channel limit, has passed its global route stage and is
-the candidate release floorplan (`runs/top_place_5.rst`). Flat timing has not
-been run on these builds. The ECO design is specified, patched and tested on
-RTL (bench PASS), and its bank passes sign-off with its untouched cells in
-place; the ECO top, its sign-off and the ECO hand-off have not been run.
+count). The top `tic_icache` is **not signed off**. Its routed build
+(top_route_5: miss registers in the spine, global route without overflow,
+detailed routing to two shorts on one net) passes 18 of sign-off's checks,
+LVS, the clock checks and the levels check among them, but misses setup by
+104.4 ps and hold by 4.7 ps, has 478 slew violations and 16 unbuffered
+`scan_out` ports, and VDD drops 2.16%; its timing ECO was stopped in its
+reroute and DRC was not run (`runs/top_route_5.rst`). Its tree was balanced
+against bank views that had been timed without wires; the views are now
+timed on their extracted parasitics, and the rebuild on them (top_route_6) is
+in detailed routing. The north fill floorplan meets the 12 um channel limit
+and passed its global route stage; its detailed routing on the present views
+has started (`runs/top_place_5.rst`), and it is the candidate release
+floorplan. The ECO top, its sign-off and the hand-off of the top have not
+been run.
 
 ## RTL freeze
 
