@@ -231,3 +231,30 @@ buffers (fixed in ``scan_chains.tcl`` for the next placement), and VDD drops
 the return's registers and hold buffers are densest; this was not analysed
 further. LVS, the clock checks and the levels check pass on a routed top for
 the first time, and their pending rows are removed. DRC was not run.
+
+Flat timing
+-----------
+
+``make flat-timing`` read sign-off's outputs of this top and of bank route 3
+(both netlists, every bank copy with the bank's own SPEF) and timed the whole
+cache flat. In ``func`` mode, case analysis of ``scan_en`` reached every
+scan flop's SE pin (27,715 of 27,715), and the checks from the lock-up
+latches into the next bank's scan flops are excepted by the functional
+constraints (af3ecce).
+
+.. code-block:: text
+
+   flat timing: mode func, corner SS
+   linked: 178344 leaf cells, 8 bank instances
+   scan enable: 27715 of 27715 SE pins held at 0 by case analysis
+   clock arrival, top registers: 3405, min 602.1, mean 633.0, max 666.0 ps
+   clock arrival, bank registers: 24464, min 669.2, mean 718.9, max 774.7 ps
+   setup: worst slack -96.8 ps, TNS -3115.4 ps, 115 violating endpoints, 4 violating paths across a bank edge
+   hold: worst slack 1.0 ps, TNS 0.0 ps, 0 violating endpoints
+
+Flat, the banks' registers see the clock 86 ps after the top's mean, the
+offset that the views timed without wires hid (the top's tree was balanced
+to them). The worst paths are those of the top's own check: bank 7's return
+status into the return reduction (-96.8 ps), the miss chain into column 0's
+stage register (-74.3 ps) and the snoop table's tail pointer into the snoop
+queue (-58.5 ps), all left for the timing ECO that did not finish.
