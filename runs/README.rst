@@ -225,12 +225,12 @@ break are left out).
    * - top_route_5
      - tic_icache
      - 5fdd465 (miss registers in the spine), bank views of a16afac (timed without wires)
-     - detailed routing (2 shorts on one net), final stage's ECO stopped in its reroute
-     - -104.4 (extracted, views with wires, before the ECO)
-     - -3,140
-     - -11.0 (extracted, before the ECO)
+     - detailed routing (2 shorts on one net), final database without the ECO, sign-off checks but DRC, flat func SS
+     - -104.4 (sign-off; flat -96.8)
+     - -3,111
+     - -4.7 at FF (sign-off)
      - 0 after 3 extra rounds
-     - 2 routing violations (router's count)
+     - not run (2 routing shorts)
      - 416.34 x 277.56
      - top_route_5.rst
    * - top_route_6
