@@ -247,6 +247,7 @@ break are left out).
 
 The cell count and the choice of ``FILL_ENTRIES`` are in ``fill_entries.rst``.
 ``signoff.csv`` holds the figures of the bank's sign-off run of bank route 2
-(``signoff run signoff/tic_bank.toml --record``). The top's first whole run
+(``signoff run signoff/tic_bank.toml --record``) and of the ECO bank's run
+bank_eco_1 (``signoff run signoff/tic_bank_eco.toml --record``). The top's first whole run
 (top_route_2) failed, and its misses stand in ``signoff/pending``; its figures
 are not recorded.
