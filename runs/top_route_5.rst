@@ -258,3 +258,12 @@ to them). The worst paths are those of the top's own check: bank 7's return
 status into the return reduction (-96.8 ps), the miss chain into column 0's
 stage register (-74.3 ps) and the snoop table's tail pointer into the snoop
 queue (-58.5 ps), all left for the timing ECO that did not finish.
+
+.. code-block:: text
+
+   flat timing: mode func, corner FF
+   hold: worst slack -6.6 ps, TNS -27.1 ps, 13 violating endpoints, 0 violating paths across a bank edge
+
+At FF the 13 hold misses are the fill port's inputs that the top's own check
+also shows (-4.7 ps there); none crosses a bank edge. The ``shift`` runs had
+not finished when this record was written.

@@ -26,8 +26,8 @@ estimates.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| clock, setup | 937 ps at SS, 28 ps uncertainty, 5% OCV | bank +2.4 ps (sign-off); top -104.4 ps at SS func on the routed top before its timing ECO (sign-off's slack check, 115 endpoints; +243.7 ps in shift); flat: see runs/top_route_5.rst | a16afac bank_route_3; 28efaec top_route_5 |
-| clock, hold | 8 ps uncertainty, SS and FF | bank +5.6 ps at FF (sign-off); top -4.7 ps at FF (13 endpoints, fill port inputs) and +27.6 ps at SS on the routed top before its ECO (sign-off's slack check) | a16afac bank_route_3; 28efaec top_route_5 |
+| clock, setup | 937 ps at SS, 28 ps uncertainty, 5% OCV | bank +2.4 ps (sign-off); top -104.4 ps at SS func on the routed top before its timing ECO (sign-off's slack check, 115 endpoints; +243.7 ps in shift); flat -96.8 ps at SS func (115 endpoints; the banks' registers 86 ps after the top's), shift not finished | a16afac bank_route_3; 28efaec top_route_5 |
+| clock, hold | 8 ps uncertainty, SS and FF | bank +5.6 ps at FF (sign-off); top -4.7 ps at FF (13 endpoints, fill port inputs) and +27.6 ps at SS on the routed top before its ECO (sign-off's slack check); flat func -6.6 ps at FF, +1.0 ps at SS | a16afac bank_route_3; 28efaec top_route_5 |
 | clock balance, top and banks | bank registers at the top registers' mean | top_route_5: every bank's registers within -0.6 and +1.9 ps of the top registers' mean (625.6 ps at SS) against bank views timed without wires, so about 59 ps after it with the views timed on wires (286.7 ps bank latency); top_route_6 (views with wires): roots balanced within -12.1 and +6.9 ps at SS after the tree (flow, placement parasitics) | 5fdd465 top_route_5; 92910b8 top_route_6 (in progress) |
 | clock skew at port registers | within 5% of the period or 30 ps of the mean | bank: 61.4 ps skew, port skew 39.0 ps at SS (sign-off); top: clock check passes, latency 639.1 ps, skew 121.7 ps, port skew 33.1 ps, clock slew 52.0 ps at TT (sign-off, routed top_route_5) | a16afac bank_route_3; 28efaec top_route_5 |
 | sustained hits | at least 34 GB/s | 34.15 GB/s (frozen and ECO design) | a16afac bank sign-off run (bench); 33bcd59 ECO bench |
