@@ -21,7 +21,7 @@ BANK_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(BAN
             WORK_HOME=$(BANK_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 BANK_SLOW_LIBS = $$($(BANK_ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
 
-.PHONY: bank bank-gds bank-cts bank-route bank-final bank-eco bank-views top-handoff bank-synth bank-floorplan bank-place bank-repair bank-report bank-checks bank-early bank-test bank-test-cases ci-bank clean-bank
+.PHONY: bank bank-gds bank-cts bank-route bank-final bank-eco bank-views bank-synth bank-floorplan bank-place bank-repair bank-report bank-checks bank-early bank-test bank-test-cases ci-bank clean-bank
 
 # Each stage starts from the results of the one before it.
 bank:
@@ -97,24 +97,6 @@ bank-views:
 	    > $(VIEWS)/tic_bank_$$corner.log 2>&1 || { tail $(VIEWS)/tic_bank_$$corner.log; exit 1; }; \
 	done
 
-# The top's hand-off views, from its functional constraints, with the bank's
-# views of the same corner.
-TOP_RESULTS = $(BUILD)/tic_icache/results/asap7/tic_icache/base
-top-handoff:
-	mkdir -p $(VIEWS)
-	cp $(TOP_RESULTS)/6_final.gds $(VIEWS)/tic_icache.gds
-	cp $(TOP_RESULTS)/6_final.sdc $(VIEWS)/tic_icache.sdc
-	for pair in SS:WC TT:TC FF:BC; do \
-	  corner=$${pair%%:*}; \
-	  case $$corner in SS) libs="$(call BANK_LIBS_OF,WC)";; TT) libs="$(call BANK_LIBS_OF,TC)";; \
-	    FF) libs="$(call BANK_LIBS_OF,BC)";; esac; \
-	  VIEW_DB=$(TOP_RESULTS)/6_final.odb VIEW_LIBS="$$libs $(VIEWS)/tic_bank_$$corner.lib" VIEW_CORNER=$$corner \
-	    VIEW_NAME=tic_icache VIEW_DIR=$(VIEWS) VIEW_LEF=$$([ $$corner = SS ] && echo 1 || echo 0) \
-	    VIEW_SDC=$(ROOT)/constraints/tic_icache_func.sdc RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
-	    openroad -no_init -no_splash -exit -threads $(NUM_CORES) $(CURDIR)/lib/write_views.tcl \
-	    > $(VIEWS)/tic_icache_$$corner.log 2>&1 || { tail $(VIEWS)/tic_icache_$$corner.log; exit 1; }; \
-	done
-
 # HAND-OFF
 # Each level's GDS, LEF, netlist, Liberty at SS, TT and FF, SPEF, and one
 # plain SDC per sign-off mode, in build/handoff/DESIGN/LEVEL with a MANIFEST.
@@ -122,6 +104,7 @@ top-handoff:
 # are written first, and the top's Liberty is timed with them.
 HANDOFF = $(ROOT)/build/handoff
 HANDOFF_WORK = $(ROOT)/build/handoff_work
+TOP_RESULTS = $(BUILD)/tic_icache/results/asap7/tic_icache/base
 RCX = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 HANDOFF_OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 HANDOFF_STA = sta -no_splash -exit -threads $(NUM_CORES)
