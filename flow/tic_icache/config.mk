@@ -39,7 +39,7 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # FLOORPLAN
 # strip: the 63-row south strip; north: 44 rows, with the fill's column registers in the north margin
-export ICACHE_FLOORPLAN ?= strip
+export ICACHE_FLOORPLAN ?= north
 # spine: each column's miss registers in the spine's middle rows, from the channel west of the column to the
 # end of the bank's narrow pins; channel: in that channel, across the spine
 export ICACHE_MISS_REGION ?= spine

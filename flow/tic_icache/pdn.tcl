@@ -10,7 +10,10 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 # Each M5 strap takes a via stack down to M2 at every row, which blocks M3 and M4 there. At a pitch of
 # 5.4 um, 495 of the 1,109 markers left after two rounds of detailed routing lay within 0.5 um of one.
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+# The straps are 0.216 um wide, the next width of the layer's table after 0.12. At 0.12, top_route_5's VDD
+# dropped 2.16% at the spine's east end, most of it along the M5 straps that carry up to 0.3 mA from the
+# lower VDD M6 strap down to the rows along the bank edge, 2.7 um away.
+add_pdn_stripe -grid top -layer M5 -width 0.216 -spacing 0.072 -pitch 10.8 -offset 0.252
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0

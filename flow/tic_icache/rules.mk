@@ -5,7 +5,7 @@ ICACHE_RESULTS := $(ICACHE_BUILD)/results/asap7/tic_icache/base
 ICACHE_REPORTS := $(ICACHE_BUILD)/reports/asap7/tic_icache/base
 ICACHE_THREADS ?= 4
 # strip: the 63-row south strip; north: 44 rows, with the fill's column registers in the north margin
-ICACHE_FLOORPLAN ?= strip
+ICACHE_FLOORPLAN ?= north
 ICACHE_OPENROAD = openroad -no_init -threads $(ICACHE_THREADS)
 
 # BANK VIEWS
