@@ -39,8 +39,9 @@ proc view_insertion {library cell pin} {
     return $found
 }
 
-# The root buffer of the branch that clocks a pin: the first clock_spine_N or
-# clock_strip_N buffer found walking back along the clock net's drivers.
+# The root buffer of the branch that clocks a pin: the first clock_BAND_N
+# buffer found walking back along the clock net's drivers, for the bands in
+# root_bands.
 proc clock_root {name} {
     set iterm [[sta::sta_to_db_inst [[get_pins $name] instance]] findITerm [get_property [get_pins $name] lib_pin_name]]
     for {set depth 0} {$depth < 64} {incr depth} {
@@ -52,7 +53,7 @@ proc clock_root {name} {
         }
         if {$driver eq ""} { return "" }
         set inst [$driver getInst]
-        if {[regexp {^clock_(spine|strip)_\d$} [$inst getName]]} { return [$inst getName]/Y }
+        if {[regexp "^clock_([join $::root_bands |])_\\d\$" [$inst getName]]} { return [$inst getName]/Y }
         set iterm [$inst findITerm A]
         if {$iterm eq "NULL"} { return "" }
     }
@@ -237,6 +238,35 @@ puts [format "mean arrival over all registers, which the port budgets count from
 # common path gives back is the spread between the tap's late and early
 # arrival; the uncommon part is the mean register arrival beyond the tap.
 set taps [get_cells -quiet clock_tap_*]
+
+# Each tap drives a spine and a strip root, and in the north floorplan a
+# third root for the north margin. Once one north root is in the database,
+# every tap must have one, and every register of the top hangs on a root.
+set root_bands {spine strip}
+set band_arrivals {}
+if {[llength $taps]} {
+    set north_roots [lsearch -all -inline -regexp [lmap cell [get_cells -quiet clock_north_*] { get_name $cell }] {^clock_north_\d$}]
+    if {[llength $north_roots]} {
+        lappend root_bands north
+        foreach tap $taps {
+            set column [string range [get_name $tap] [string length clock_tap_] end]
+            if {"clock_north_$column" ni $north_roots} { cannot_run "north roots [lsort $north_roots], none for tap $column" }
+        }
+    }
+    puts "column roots: [join $root_bands {, }]"
+
+    foreach pin [sta::all_registers -clock_pins] {
+        set name [get_full_name $pin]
+        if {[dict exists $blocks [get_property [$pin instance] ref_name]]} continue
+        set register_root [clock_root $name]
+        if {$register_root eq ""} { cannot_run "register $name hangs on no column root" }
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {$early in {"" INF -INF} || $late in {"" INF -INF}} { cannot_run "no clock arrival at $name" }
+        dict lappend band_arrivals [lindex [split $register_root /] 0] [expr {($early + $late) / 2.0}]
+    }
+}
+
 foreach tap $taps {
     set output [get_pins [get_full_name $tap]/Y]
     set early [get_property $output arrival_min_rise]
@@ -251,7 +281,7 @@ foreach tap $taps {
         if {$name in $block_pins} {
             set source_net [[[$inst findITerm clk] getNet] getName]
             if {$source_net eq [$tap_net getName]} { lappend bank $arrival }
-        } elseif {[regexp "^clock_(spine|strip)_${column}\$" [lindex [split [clock_root $name] /] 0]]} {
+        } elseif {[regexp "^clock_([join $root_bands |])_${column}\$" [lindex [split [clock_root $name] /] 0]]} {
             lappend near $arrival
         }
     }
@@ -261,6 +291,17 @@ foreach tap $taps {
         $column $tap_mean $early $late [expr {$late - $early}] \
         [expr {[tcl::mathop::+ {*}$bank] / [llength $bank] - $tap_mean}] \
         [expr {[tcl::mathop::+ {*}$near] / [llength $near] - $tap_mean}]]
+    set roots {}
+    foreach band $root_bands {
+        if {![dict exists $band_arrivals clock_${band}_$column]} {
+            if {$band eq "north"} { cannot_run "clock_north_$column clocks no register" }
+            continue
+        }
+        set band_values [dict get $band_arrivals clock_${band}_$column]
+        lappend roots [format "%s %.1f ps (%d)" $band \
+            [expr {[tcl::mathop::+ {*}$band_values] / [llength $band_values] - $tap_mean}] [llength $band_values]]
+    }
+    puts "column $column: registers by root, mean after the tap: [join $roots {, }]"
 }
 if {[llength $block_pins] && ![llength $taps]} { puts "no column taps (clock_tap_N): common path not measured" }
 
