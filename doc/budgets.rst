@@ -41,7 +41,8 @@ safe side.
      - 45%
      - 172
    * - ``fill_*``
-     - fill register at the column foot to the far bank, as the request
+     - fill register in the north margin above the column, down over the far
+       bank and across the spine to the near bank's pins
      - 140
      - 250
      - 45%
@@ -82,7 +83,8 @@ safe side.
      - 117
    * - ``miss_*`` out
      - far bank of the east column, along the spine and its OR, down to the
-       miss arbiter at the west end
+       miss arbiter at the west end (the miss requests now go to the request
+       register beside the bank, in the spine, so their budget is generous)
      - 450
      - 525
      - 60%
@@ -95,8 +97,9 @@ safe side.
      - 187
 
 Two shares serve every port: 45% of the period where the top's register
-stands at the column's foot, 60% for the broadcasts and collections that run
-along the south strip and the spine. The bank keeps the rest less the setup
+stands beside the column (at its foot in the strip, or for the fill in the
+north margin above it), 60% for the broadcasts and collections that run along
+the south strip and the spine. The bank keeps the rest less the setup
 uncertainty.
 
 .. list-table::

@@ -63,9 +63,11 @@ of synthesis and swaps the flops for scan flops.
      - 11,274
 
 We take 1,750 sites (94.50 um) and 441 rows (119.07 um), 11,252 um\ :sup:`2`,
-which gives 54.11%. Four columns with 6 um channels then need
-4 x 95.58 + 3 x 6 = 400.3 um of width, and two rows with the 12 um south strip
-and spine 2 x 120.15 + 24 = 264.3 um of height, before the top's margins. With
+which gives 54.11%. In the top floorplan the four columns stand 103.68 um
+apart, with channels of 8.1 um, and span 406.62 um. The two rows with the
+south strip and the spine of 11.88 um each take 2 x 120.15 + 23.76 =
+264.06 um of height, and the north margin, which holds the fill's column
+registers, and the other margins bring the die to 416.34 by 277.56 um. With
 three entries (bank placement 3) the same rules gave 97.416 by 122.85 um.
 
 The check in ``tests/check_floorplan.py`` holds the start utilization to 54%

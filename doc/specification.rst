@@ -319,13 +319,13 @@ Miss
 ~~~~
 
 A lookup that misses allocates a fill-buffer entry and queues it in its bank,
-and the bank sends its queued misses one at a time in allocation order. The
-top takes each bank's request into a register beside the bank, in the channel
-west of its column. Every column makes the same round-robin choice over the
-eight held requests. The chosen request is gated by its column's choice
-register, ORed west along the spine like the return and registered beside
-column 0. The port registers at the west end of the south strip take it from
-there one edge later.
+and the bank sends its queued misses one at a time in allocation order. The top
+takes each bank's request into a register beside the bank, in the spine in
+front of its column's narrow pins. Every column makes the same round-robin
+choice over the eight held requests. The chosen request is gated by its
+column's choice register, ORed west along the spine like the return and
+registered beside column 0. The port registers at the west end of the south
+strip take it from there one edge later.
 
 .. list-table:: First miss request of an idle cache
    :header-rows: 1
@@ -366,12 +366,12 @@ cycles, because the ready of its request register comes from a register.
 Fill
 ~~~~
 
-A beat is taken into port flops at the lanes at edge 0, registered at the foot
-of each column at edge 1, and stored in its fill-buffer entry at edge 2, the
-depth at which snoops reach the bank. Snoops may wait in the queue but fills do
-not, and a fill therefore cannot reach a bank later than a snoop that followed
-it at the pins. A beat and a probe that reach the bank on the same edge are
-taken beat first.
+A beat is taken into port flops at the lanes at edge 0, registered in the north
+margin above each column at edge 1, and stored in its fill-buffer entry at edge
+2, the depth at which snoops reach the bank. Snoops may wait in the queue but
+fills do not, and a fill therefore cannot reach a bank later than a snoop that
+followed it at the pins. A beat and a probe that reach the bank on the same
+edge are taken beat first.
 
 Once both beats are in its entry, the fill takes the bank and runs the three
 write cycles of the bank pipeline in the partition specification. We call the
@@ -574,6 +574,12 @@ cross the die are:
      - 130
      - 190
 
+The fill's two stages run through the north margin and are costed in the
+`north fill floorplan <floorplan_north.html>`__ notes, section "Fill timing".
+Its first stage, from the east lane's port flop up over both bank rows and
+along the north margin to column 0's fill register, is the longest wire of any
+stage, and needs repeaters but no register.
+
 The parity check into ``fetch_rsp_status`` is the top's longest path, because
 its error OR runs from the east lanes to the status flop. That flop is placed
 near the middle of the south strip, about 200 um from the farthest word and
@@ -634,36 +640,45 @@ only to lookups of that bank.
 Floorplan
 ---------
 
-The die is a rectangle of about 420 by 280 um (1.5 to 1, set from the bank
-outline in the top floorplan notes) with all signal pins on its south edge. The banks stand in four columns and two rows.
+The die is a rectangle of 416.34 by 277.56 um (1.5 to 1, set from the bank
+outline in the top floorplan notes) with all signal pins on its south edge.
+The banks stand in four columns and two rows. This is the north fill
+floorplan, named for the fill registers in the north margin.
 
-- The south strip (44 rows, 11.88 um) holds the port flops of all lanes and, at the west
-  end, the narrow ports, the miss arbiter, the snoop queue, the decoder and the
-  sweep control. The fill and the request and snoop broadcasts run across its
-  width and climb once per column on M7 over the near bank to the spine.
+- The south strip (44 rows, 11.88 um) holds the port flops of all lanes and,
+  at the west end, the narrow ports, the miss port registers, the snoop
+  queue, the decoder and the sweep control. The request and snoop broadcasts
+  run across its width and climb once per column on M7 over the near bank to
+  the spine.
 - The near row holds four banks mirrored about the x axis (MX), with their
   interface edge facing north.
-- The spine (12 um) lies between the rows. It holds the drop of each column's
-  fill, request and snoop into its two banks, the lane reduction of the return
-  and the banks' narrow outputs. The reduced return comes down to the lane
-  flops on M7 over the near bank.
+- The spine (44 rows, 11.88 um) lies between the rows. It holds the drop of
+  each column's request and snoop into its two banks, the lane reduction of
+  the return, the miss registers and round-robin choice of each column in
+  front of its banks' narrow pins, and the banks' narrow outputs. The reduced
+  return comes down to the lane flops on M7 over the near bank.
 - The far row holds four banks (R0), with their interface edge facing south.
-- Vertical channels of 8.1 um between the columns carry clock and power, and
-  the miss request registers of the banks beside the spine. The stage
-  register of the miss request stands with column 0's registers in the west
-  margin. The north margin (11.34 um) takes the depth that the aspect ratio
-  leaves, and the east margin is 1.3 um.
+- The north margin (42 rows, 11.34 um) takes the depth that the aspect ratio
+  leaves, and holds each column's fill registers above its far bank. Each fill
+  bit climbs once, above its pin, on M7 over both rows, through a repeater in
+  the spine and one in the north margin, and runs along the north margin to
+  the four columns' registers. Each column's registers drop on M7 over the
+  far bank to the fill pins of its two banks at the spine.
+- Vertical channels of 8.1 um between the columns carry clock and power. The
+  stage register of the miss request stands with column 0's miss registers at
+  the west end of the spine, and the east margin is 1.3 um.
 
-The top routes on M2 to M7 in the strips and channels and on M7 alone over the
-banks. The bank clock pins are on the interface edges, and all eight therefore
-lie on the spine. Inside a bank the eight data macros stand in a row along the
-far edge, in lane order from west to east, in pairs that face each other across
-their pin channels (the macro pins are on one side, on M4). The tag macros
-stand in a row across the middle, with the compare logic between them and the
-data macros. The fill buffer and the return register lie along the interface
-edge, with the return and fill pins in byte-lane order and the narrow ports at
-the west end. The placement scripts and their figures are in the `bank
-floorplan <floorplan.html>`__ and the `top floorplan <floorplan_top.html>`__.
+The top routes on M2 to M7 in the strip, the spine, the north margin and the
+channels and on M7 alone over the banks. The bank clock pins are on the
+interface edges, and all eight therefore lie on the spine. Inside a bank the
+eight data macros stand in a row along the far edge, in lane order from west to
+east, in pairs that face each other across their pin channels (the macro pins
+are on one side, on M4). The tag macros stand in a row across the middle, with
+the compare logic between them and the data macros. The fill buffer and the
+return register lie along the interface edge, with the return and fill pins in
+byte-lane order and the narrow ports at the west end. The placement scripts and
+their figures are in the `bank floorplan <floorplan.html>`__ and the `top
+floorplan <floorplan_top.html>`__.
 
 Area
 ~~~~
@@ -741,36 +756,53 @@ the spine.
    :header-rows: 1
    :widths: 16 62 10 12
 
-   * - strip
+   * - band
      - groups
      - wires
      - use
-   * - south
-     - fill 298, request 51, probe 45, parity repair 11, configuration and
-       reset 3
-     - 408
-     - 77%
+   * - south strip
+     - request 51, probe 45, parity repair 11, configuration and reset 3
+     - 110
+     - 21%
    * - spine
      - return 270, miss payload 48 (selected by the arbiter's grant, ORed
        like the return and registered beside column 0), valid, ready, done
        and status of the six banks beyond the cut 30
      - 348
      - 66%
+   * - north margin
+     - fill 298
+     - 298
+     - 60%
 
-The south strip is the tighter, since its port flops also use M2 for pin
-access, and without M2 it would have 328 usable tracks for 408 wires.
-Congestion is judged at the first global route of the top. If the strip
-overflows, the request and snoop broadcasts can climb at the west end and run
-along the spine instead, which moves about 100 wires from the strip to the
-spine.
+The north margin is 11.34 um deep, which gives 665 tracks (252 on M2, 236 on
+M4 and 177 on M6) and 499 usable, against which its use is counted. The spine
+is the tightest band. Congestion is judged at the first global route of the
+top.
 
-On the placed top (runs/top_place_3.rst) 505 to 522 nets crossed the spine
-where the return passes each column's narrow bank pins, more than the 348
-estimated here, and the first global route cleared only with the layer
-reductions lowered to 0.10 on M4 and M6 and 0.15 on the other layers.
+The fill once ran along the south strip to the column registers at the foot
+of each column. The strip's busiest cut then carried 408 wires (77%), and its
+port flops also use M2 for pin access. At 44 rows its global route did not
+converge in 30 extra rounds (top placement 4), where 510 to 534 nets crossed
+each cut from x = 129 to 193 um, about 390 of them the fill. That floorplan
+took 63 rows (17.01 um) for the strip, over the channel limit, and the north
+floorplan moved the fill to the north margin instead.
 
-Over each column the M7 climb carries about 410 wires up and about 70 down,
-against about 1,480 M7 tracks over a bank width, before the M7 straps.
+On the placed strip floorplan (top placement 3) 505 to 522 nets crossed the
+spine where the return passes each column's narrow bank pins, more than the
+348 estimated here, and the first global route cleared only with the layer
+reductions lowered to 0.10 on M4 and M6 and 0.15 on the other layers. At the
+end of the flow's global route stage of the north floorplan (top placement 5,
+fifth attempt) the busiest cuts carried 374 nets in the strip, 520 in the
+spine and 402 in the north margin, against 740, 741 and 706 tracks as the
+congestion report counts them, with no overflow. Those counts take in the
+bands' own local nets as well as the groups above.
+
+Over a near bank M7 carries the request and snoop climbs of its column, the
+reduced return on its way down and the fill's climb at the lanes above it.
+Over a far bank it carries the fill's climb and the drop of its column's 296
+fill nets. In the same route 108 to 198 nets crossed the middle of a near bank
+and 253 to 333 that of a far bank, against 1,493 M7 tracks over a bank width.
 
 Clocking and reset
 ------------------
@@ -780,24 +812,28 @@ locked to the cluster fabric at one eighth of the LPDDR5X-8533 data rate, and
 at 100 MHz in scan shift. The clock enters at the west end of the south edge,
 runs up the west margin and along the spine, and is balanced from there to one
 tap per column beside the column's two bank clock pins. Each tap drives those
-pins and two roots, one for the column's registers in the spine and its
-channel and one for its registers in the strip. The roots are delayed so that
-the top's registers see the clock when the banks' registers do, the bank's
-mean register latency after its clock pin (287 ps at SS from bank route 3)
-later than the bank pins. A path between the top and a bank then shares the
-clock up to its column's tap, and OCV acts only on the latency after it. The
-top floorplan notes give the structure and its figures. Clock gates are instantiated through a wrapper around
-``ICGx1_ASAP7_75t_R``, with the test enable on ``scan_en``. The fill-buffer
-data and the beat registers are gated by their load enables.
+pins and three roots, one for the column's registers in the spine and its
+channel, one for its registers in the strip and one, reached up the channel
+west of the column, for its fill registers in the north margin. The roots are
+delayed so that the top's registers see the clock when the banks' registers
+do, the bank's mean register latency after its clock pin (287 ps at SS from
+bank route 3) later than the bank pins. A path between the top and a bank then
+shares the clock up to its column's tap, and OCV acts only on the latency
+after it. The top floorplan notes give the structure and its figures. Clock
+gates are instantiated through a wrapper around ``ICGx1_ASAP7_75t_R``, with
+the test enable on ``scan_en``. The fill-buffer data and the beat registers
+are gated by their load enables.
 
 Reset is asserted asynchronously at ``rst_n``, synchronised at the west end by
 a two-stage synchroniser behind a wrapper, and distributed as a registered
-synchronous reset through one register at the foot of each column for its two
-banks and one register for the top's logic. Each bank takes it at its ``rst_n``
-port as a synchronous reset. The ready and the credits are released from a
-register behind the last bank's release, within the interface's 8 cycles. The
-only path without a register at both ends is ``rst_n`` into the synchroniser,
-which is bounded by a maximum delay of one period.
+synchronous reset through one register for each column's two banks and one
+register for the top's logic. Each bank takes it at its ``rst_n`` port as a
+synchronous reset. The top's register stands in the spine at the middle of
+the die, which keeps its reach to the fill registers of every column in the
+north margin within about 350 um. The ready and the credits are released from
+a register behind the last bank's release, within the interface's 8 cycles.
+The only path without a register at both ends is ``rst_n`` into the
+synchroniser, which is bounded by a maximum delay of one period.
 
 The clock domain has one reset, and it covers L2's ends of the miss, fill and
 snoop channels. What the reset clears and what L2 must do with it are given in
@@ -839,8 +875,9 @@ Scan
 Scan uses 16 top-level chains (``scan_in[15:0]``, ``scan_out[15:0]``), shifted
 at 100 MHz with ``scan_en`` high. Each chain passes through one chain of each
 bank, visiting the near row from west to east and the far row from east to
-west, then through the top's flops, and ends at the west end where its pins
-are.
+west, then through the top's flops in the spine, the north margin and the
+strip, and ends at the west end where its pins are.
+
 A bank has 16 chains, one for each of its ``scan_in`` and ``scan_out`` ports. A
 lock-up latch, transparent while the clock is low (``DLLx1_ASAP7_75t_R``), sits
 at each bank's scan output, because the bank and top flops on either side of a
