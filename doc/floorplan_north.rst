@@ -11,9 +11,9 @@ fill pins of its two banks at the spine. The RTL is unchanged: the fill
 still takes its beat at the port flops at edge 0, in the column registers at
 edge 1 and in the bank at edge 2.
 
-The floorplan is selected with ``ICACHE_FLOORPLAN = north``. The default,
-``strip``, is the 63-row floorplan of the top floorplan notes and builds as
-before.
+The north floorplan is the release floorplan and the flow's default
+(``ICACHE_FLOORPLAN = north``). The 63-row strip floorplan of top routes 3 to 6
+still builds with ``ICACHE_FLOORPLAN = strip``.
 
 Depths
 ------
@@ -447,25 +447,6 @@ against its tracks. The runs are recorded in ``runs/top_place_5.rst``.
 Other documents
 ---------------
 
-Under ``ICACHE_FLOORPLAN = north`` these statements of other documents
-change, and this note replaces them:
-
-- the specification, section "Fill": the beat is registered in the north
-  margin above each column at edge 1, not at the foot of the column;
-- the specification, section "Floorplan": the fill climbs once at each lane
-  over both rows and drops once per column over the far bank, instead of
-  climbing once per column over the near bank, and the north margin holds the
-  fill registers;
-- the specification, section "Routing across the strips": the fill's 298
-  wires leave the south strip's busiest cut and cross the north margin's
-  instead;
-- the specification, section "Clocking and reset", and the top floorplan's
-  "Clock tree": each tap drives three roots, the third for the north margin;
-- the port budgets, ``fill_*`` row: the fill register stands in the north
-  margin above the column, and its worst wire is to the near bank, 140 um as
-  before;
-- the top floorplan's "Scan": the top's segment of each chain visits the
-  north margin between the spine and the strip.
-
-The default floorplan is still the strip floorplan, and these documents
-describe it.
+The specification, the port budgets and the top floorplan notes describe the
+north floorplan since it became the default. The strip floorplan stays there
+as the earlier attempt, with its depth and cause.
