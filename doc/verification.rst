@@ -109,9 +109,10 @@ ECO bench
 The late ECO changes the bench by a patch (``eco/snoop_drop_bench.patch``),
 which ``make eco-sources`` applies to the copy that it patches, and the twelve
 runs stay as they are. The ``snoop`` run gains directed cases of an
-invalidate with no packet ahead against a buffered fill of its line. Each case
-checks the acknowledge at the exact edge (6, 7 or 8) that the fill writes of
-its bank give, and its status.
+invalidate with no packet ahead against the fills of its bank. Each such
+invalidate is checked for the exact acknowledge edge (6, 7 or 8) that the fill
+writes of its bank give, and for its status wherever the interface
+specification fixes it.
 
 - An entry without a beat, with its miss request taken by L2 and with the
   request still held at the port.
@@ -124,8 +125,21 @@ its bank give, and its status.
   so that its write starts before, with or after the invalidate
   (``bank_eco_start_on_probe``).
 - The line cached under one name while a fill of it under another name takes
-  its last beat at edges -5 to 0, with the status and the fetch answers of the
-  cached copy at every edge around a write that evicts it.
+  its last beat at edges -5 to 0 (6 cases). The cached copy is fetched at
+  every edge from -6 to 8. A hit accepted with the acknowledge or later fails,
+  and so does a hit accepted at edge 1 or later after status 0. Behind a write
+  that evicts the copy (last beat at edge -3 or -2) every fetch must give the
+  answer of the interface specification: hit up to 3 edges before the write
+  starts, retry until it starts, and miss after that.
+- The line cached in a full set while a fill of another line of that set
+  takes its last beat at edges -4 to -1 (16 cases). In a virtual set the other
+  three lines are hit after it in three orders, and in a reverse set it is
+  filled first. The three other lines show afterwards whether the fill took
+  its way. If it did and the write started by edge 1, the status must be 0,
+  and otherwise 1. The line is fetched at edges 1 to 8 with the same two
+  checks as above, and must miss after the acknowledge. For a last beat at
+  edges -4 to -2 it must have been the victim in at least one virtual order
+  and in the reverse set.
 - Two synonym fills, with a beat each, with a beat in one of them only, and
   both complete while waiting for the bank.
 - A global fill, a denied fill and a denied and corrupt fill.
