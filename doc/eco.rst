@@ -150,9 +150,11 @@ line of P, so the acknowledge answers 0 at edge 7 or 8. The synonym's last hit
 is then a fetch accepted at edge -3 or -2, before the invalidate. A fill of P
 whose write has not started evicts nothing, and the probe then finds the
 synonym and answers hit, while fetches accepted up to edge 2 may still hit
-it. A write of another line that started at edge 0 or 1 can evict a line of P
-as its pseudo-LRU victim in the same way, and that write commits. A dropped
-fill is not a cached line and never counts. A bank simulation of the patched
+it. A write of another line that started by edge 1 can evict a line of P as
+its pseudo-LRU victim in the same way, and that write commits. One that
+started at edge -1 has cleared its victims by edge 2, ahead of the probe's
+read at edge 3, so the status is 0 at edge 6. A dropped fill is not a cached
+line and never counts. A bank simulation of the patched
 RTL gave exactly these answers for a synonym of P and a fill of P whose last
 beat was taken at the pins at each edge from -4 to 0.
 
@@ -509,7 +511,12 @@ Results
 The bench ran through the sign-off command with the ECO's configuration
 (``signoff/tic_icache_eco.toml``, ``--only bench``), its source paths pointed
 at a copy that ``make eco-sources`` had patched. The ECO cases of the bench
-are listed in the verification plan, section "ECO bench".
+are listed in the verification plan, section "ECO bench". The bench patch as
+it stands is that of commit ce244b8, which added the case of a line evicted
+by a fill of another line of its set. Its run, the ECO bench sign-off run, was
+``signoff run`` with ``--only bench`` on a copy of that configuration whose
+design file points at the patched sources. The figures below the table come
+from it.
 
 .. list-table:: Bench of the ECO
    :header-rows: 1
@@ -526,6 +533,17 @@ are listed in the verification plan, section "ECO bench".
    * - the same, with the cached synonym fetched at every edge from -6 to 8
        in all six synonym cases (``--only lock,design,bench``, two threads)
      - PASS, 15 of 15 items in 133 s, with the same figures
+   * - the ECO bench sign-off run, bench patch of commit ce244b8 with the
+       line in a full set beside a fill of another line
+     - PASS, 15 of 15 items in 136 s, 28.3 s of which is RTL simulation,
+       with the same figures. The ``snoop`` run took 12,718 edges
+   * - the same bench on a copy of the patched RTL whose probe answers hit
+       whenever a fill write commits during its read state (not kept)
+     - FAIL, 11 of 15 items. ``snoop`` fails with 6 errors, all in the new
+       case with the other fill's last beat at edge -3 or -2 and the line as
+       its victim ("answered hit, expected miss, since the write evicted the
+       line before the probe"). ``reset_traffic`` and ``random`` with both
+       seeds fail on an acknowledge of hit
    * - patched bench on the frozen RTL
      - FAIL, 10 of 15 items. ``snoop``, ``models``, ``reset_traffic`` and
        ``random`` with both seeds fail, for example on "acknowledged hit"
@@ -537,8 +555,8 @@ are listed in the verification plan, section "ECO bench".
        ``bank_wake_on_write``
 
 The ``snoop`` run prints the acknowledge of each directed case. Against the
-edge of the last beat of a fill, with the invalidate accepted at edge 0, it
-gave the following.
+edge of the last beat of a fill, with the invalidate accepted at edge 0, the
+ECO bench sign-off run gave the following.
 
 .. list-table:: Acknowledge status and edge in the ``snoop`` run
    :header-rows: 1
@@ -585,6 +603,49 @@ bench fails a hit accepted with the acknowledge or later, and after status 0
 a hit accepted at edge 1 or later. With status 0 the last hit comes before
 the invalidate, and with status 1 at edge 2 at the latest, 4 edges before
 the acknowledge.
+
+In the full-set case a line P and three other lines of the same bank fill one
+set, and a fill of another line of that set meets the invalidate of P. The
+ports cannot choose the pseudo-LRU victim. In a virtual set the three other
+lines are therefore hit after P in three orders (0 to 2), and a reverse set,
+which only fills move, is filled with P first. The three other lines show
+afterwards which way the fill took. With the last beat at edge -4 to -2, P was
+the victim in virtual orders 0 and 2 and in the reverse set, and in order 1
+the fill evicted another line.
+
+.. list-table:: Acknowledge status and edge for P in a full set, beside a fill of another line (``snoop`` run)
+   :header-rows: 1
+
+   * - last beat of the other fill
+     - virtual set, orders 0 and 2
+     - virtual set, order 1
+     - reverse set
+   * - edge -4
+     - 0 at edge 6
+     - 1 at edge 6
+     - 0 at edge 6
+   * - edge -3
+     - 0 at edge 7
+     - 1 at edge 7
+     - 0 at edge 7
+   * - edge -2
+     - 0 at edge 8
+     - 1 at edge 8
+     - 0 at edge 8
+   * - edge -1
+     - 1 at edge 6
+     - 1 at edge 6
+     - 1 at edge 6
+
+A write that started by edge 1 (last beat at edge -4 to -2) and took P's way
+evicted P before the probe read the reverse set, so the status was 0. A write
+that took another way left P to the probe, and the status was 1. With the last
+beat at edge -1 the write starts after the probe, and the status was 1 at edge
+6 in all four cases. P is fetched at edges 1 to 8 only, because an earlier hit
+would make it the most recent way, with the same two checks as in the synonym
+cases, and it must miss after the acknowledge. The bench also fails when P was
+never the victim in a virtual order, or not in the reverse set, for a last
+beat at edge -4 to -2.
 
 Reference model checks
 ~~~~~~~~~~~~~~~~~~~~~~
