@@ -19,19 +19,30 @@ Floorplan and banks
 
 The outline and the bank sites are derived from the bank's LEF outline
 (95.58 by 120.15 um) by ``scripts/top_floorplan.py``, as described in the
-`top floorplan <floorplan_top.html>`__, section "Outline". Between the die
-edge and the near row lies the south strip, 63 rows (17.01 um) deep, which
-holds the port registers, the west-end units and the fill broadcast. The
-spine (44 rows, 11.88 um) lies between the rows, and the channels between the
-columns are 8.1 um wide.
+`top floorplan <floorplan_top.html>`__, section "Outline". The release
+floorplan is the north fill floorplan, which the flow builds by default
+(``ICACHE_FLOORPLAN = north``). Between the die edge and the near row lies
+the south strip, 44 rows (11.88 um) deep, which holds the port registers, the
+west-end units and each column's request registers. The spine (44 rows,
+11.88 um) between the rows holds the return and the miss collection. Above
+the far row the north margin (42 rows, 11.34 um) holds the fill's column
+registers, so the fill broadcast runs along the north margin and leaves the
+strip to the rest. The channels between the columns are 8.1 um wide.
 
-The specification limits channels to 12 um. The spine and the channels meet
-that limit, but the south strip does not, and this stands open in the README.
-At 44 rows (11.88 um) the top's global route did not converge, because every
-cut of the strip carries the fill broadcast to all four columns and the
-probes (run record Top placement 4). The top floorplan notes describe a
-floorplan that moves the fill's column registers to the north margin, which
-has not been built to a routed database.
+Every band between or beside the banks is therefore within the
+specification's 12 um channel limit, and ``make check-channels`` passes on
+the floorplan database of top placement 5 (14 gaps, the widest 11.88 um). Each
+fill bit climbs from its port flop in the strip over both bank rows on M7, and
+each column's registers drop over the far bank to the fill pins of its two
+banks, as the `north fill floorplan <floorplan_north.html>`__ notes describe.
+The north floorplan has been taken to the end of the global route stage only
+(top placement 5), and its routed figures are pending.
+
+The earlier strip floorplan ran the fill broadcast along the strip to the
+column registers at the foot of each column. At 44 rows its global route did
+not converge (run record Top placement 4), so its strip took 63 rows
+(17.01 um), over the channel limit. Top routes 3 to 6 were built on it, and
+``ICACHE_FLOORPLAN = strip`` still builds it.
 
 ``flow/tic_icache/floorplan.tcl`` finds the eight instances of ``tic_bank``
 by master name and places bank ``b`` in column ``b`` mod 4 and row ``b``
@@ -41,7 +52,7 @@ facing south. Every bank pin, the clock pins included, therefore lies on an
 edge of the spine. Bank origins are on a 0.432 um grid, so that a mirrored
 bank's M5 pins stay on the top's M5 tracks.
 
-.. list-table:: Bank placements (lower-left corner of each bank, 63-row strip)
+.. list-table:: Bank placements (lower-left corner of each bank, north floorplan)
    :header-rows: 1
 
    * - bank
@@ -57,56 +68,56 @@ bank's M5 pins stay on the top's M5 tracks.
      - near
      - MX
      - 7.344
-     - 18.090
+     - 12.960
    * - 1
      - ``g_bank[1].u_bank``
      - 1
      - near
      - MX
      - 111.024
-     - 18.090
+     - 12.960
    * - 2
      - ``g_bank[2].u_bank``
      - 2
      - near
      - MX
      - 214.704
-     - 18.090
+     - 12.960
    * - 3
      - ``g_bank[3].u_bank``
      - 3
      - near
      - MX
      - 318.384
-     - 18.090
+     - 12.960
    * - 4
      - ``g_bank[4].u_bank``
      - 0
      - far
      - R0
      - 7.344
-     - 150.120
+     - 144.990
    * - 5
      - ``g_bank[5].u_bank``
      - 1
      - far
      - R0
      - 111.024
-     - 150.120
+     - 144.990
    * - 6
      - ``g_bank[6].u_bank``
      - 2
      - far
      - R0
      - 214.704
-     - 150.120
+     - 144.990
    * - 7
      - ``g_bank[7].u_bank``
      - 3
      - far
      - R0
      - 318.384
-     - 150.120
+     - 144.990
 
 A bank is chosen by address bits 8:6, so bank ``b`` holds the lines whose
 bits 8:6 equal ``b``. Inside each bank the eight data macros stand along the
@@ -269,7 +280,8 @@ derivation is in the `bank port budgets <budgets.html>`__, section "Split".
      - shift, top (ps)
      - shift, bank (ps)
    * - ``rst_n``, ``req_*``, ``fill_*``, ``scan_in``, ``scan_out``
-       (top register at the column's foot)
+       (top register beside the column, at its foot or for the fill in the
+       north margin above it)
      - 45%
      - 421.65
      - 487.35
@@ -300,21 +312,26 @@ wires. There is no divided clock.
 Inside the top, a trunk of buffers runs from the pin up the west margin and
 along the spine to a balanced tree with one tap a column, which drives the
 clock pins of the column's two banks. Below each tap, one root serves the
-column's registers in the spine and its channel and one those in the strip.
-Each root is delayed until its registers see the clock when the banks'
-registers do, which is the bank's mean register latency after its clock pin.
-A path between the top and a bank then shares the clock up to its column's
-tap. The structure is described in the top floorplan notes, section "Clock
-tree".
+column's registers in the spine and its channel, one those in the strip, and
+one, reached up the channel west of the column, its fill registers in the
+north margin (``clock_north_c``). Each root is delayed until its registers see
+the clock when the banks' registers do, which is the bank's mean register
+latency after its clock pin. A path between the top and a bank then shares the
+clock up to its column's tap. The structure is described in the top floorplan
+notes, section "Clock tree".
 
 The chip's tree must treat the block's ``clk`` pin as a sink whose insertion
 delay is the mean arrival at the top's registers. The hand-off writes that
 figure for each corner (``tic_icache_SS.latency`` and the others).
 
-The top's figures below will be taken from the routed top's sign-off run and
-its ``make check-clock-tree`` and ``make flat-timing``. The figures of the
-earlier routed tops are not repeated, because the clock tree, the strip and
-the bank views have changed since.
+The top's figures below will be taken from the sign-off run of the routed
+north top and its ``make check-clock-tree`` and ``make flat-timing``, and they
+are pending until that top is routed. The routed tops so far (top routes 3 to
+6) were built on the strip floorplan, and their figures are not repeated,
+because the floorplan, the clock tree and the bank views have changed since.
+The north floorplan's tree has so far been checked only on the pre-route
+study database of top placement 5, whose estimates the top floorplan notes
+give in section "Clock tree".
 
 .. list-table:: Top clock, static drop and budgets
    :header-rows: 1
@@ -326,44 +343,44 @@ the bank views have changed since.
      - source
    * - ``clk`` pin to the mean arrival at the top's registers (insertion
        delay)
-     - pending the top's sign-off run
-     - pending the top's sign-off run
+     - pending the north top's sign-off run
+     - pending the north top's sign-off run
      - top sign-off run, ``make check-clock-tree``
    * - skew at the top's port registers, and the largest distance of one
        from their mean (limit 47 ps)
-     - pending the top's sign-off run
-     - pending the top's sign-off run
+     - pending the north top's sign-off run
+     - pending the north top's sign-off run
      - ``make check-clock-tree``
    * - common-path credit at each column's tap, and the latency after it at
        the banks' and the top's registers
-     - pending the top's sign-off run
-     - pending the top's sign-off run
+     - pending the north top's sign-off run
+     - pending the north top's sign-off run
      - ``make check-clock-tree``
    * - banks' register mean against the top's register mean
-     - pending the top's sign-off run
-     - pending the top's sign-off run
+     - pending the north top's sign-off run
+     - pending the north top's sign-off run
      - ``make flat-timing``
    * - static drop from the bumps to the bank pins, ``VDD`` and ``VSS``
        (limit 2%, at TT)
-     - pending the top's sign-off run
+     - pending the north top's sign-off run
      -
      - top sign-off run, ``ir``
    * - setup slack of the fetch request inputs (330 ps) and fetch response
        outputs (375 ps)
-     - pending the top's sign-off run
+     - pending the north top's sign-off run
      -
      - top sign-off run, ``slack``
    * - setup slack of the L2 inputs and outputs (470 ps)
-     - pending the top's sign-off run
+     - pending the north top's sign-off run
      -
      - top sign-off run, ``slack``
    * - hold slack at the ports
-     - pending the top's sign-off run
-     - pending the top's sign-off run
+     - pending the north top's sign-off run
+     - pending the north top's sign-off run
      - top sign-off run, ``slack``
    * - setup and hold slack across the bank edge, flat
-     - pending the top's sign-off run
-     - pending the top's sign-off run
+     - pending the north top's sign-off run
+     - pending the north top's sign-off run
      - ``make flat-timing``
 
 The bank's figures come from its sign-off run at a16afac (bank_route_3),
@@ -416,19 +433,19 @@ bank's sign-off drives ``clk`` through ``BUFx2_ASAP7_75t_R``, as its
 constraints do for every input, and the views are written without a driving
 cell. In the top each bank pin is driven directly by its column's tap.
 
-The views that top routes 3 to 5 were built with were timed without the bank's
-wires, since ``extract_parasitics`` leaves the timer without parasitics and
-the view script did not read them back. Their clock arrives 59.4 ps early at
-SS and 41.9 ps early at FF, and their port arcs are optimistic by tens of
-picoseconds (see `Checks of the hand-off`_). The top's roots are balanced to
-the early figure (run record Top route 5: every bank's registers within -0.6
-and +1.9 ps of the top's mean at SS on that figure). With the wires counted,
-the banks' registers stand about 59 ps after the top's at SS in those
-builds, an estimate from the two views. The views were written again with
-the wires (92910b8), and top route 6 balances its roots to them (within
--12.1 and +6.9 ps after the tree, placement parasitics). ``make
-flat-timing`` on the routed top reads both levels' netlists and parasitics
-and gives the true offset.
+The views that top routes 3 to 5 (strip floorplan) were built with were timed
+without the bank's wires, since ``extract_parasitics`` leaves the timer
+without parasitics and the view script did not read them back. Their clock
+arrives 59.4 ps early at SS and 41.9 ps early at FF, and their port arcs are
+optimistic by tens of picoseconds (see `Checks of the hand-off`_). The top's
+roots are balanced to the early figure (run record Top route 5: every bank's
+registers within -0.6 and +1.9 ps of the top's mean at SS on that figure).
+With the wires counted, the banks' registers stand about 59 ps after the top's
+at SS in those builds, an estimate from the two views. The views were written
+again with the wires (92910b8), and top route 6 balances its roots to them
+(within -12.1 and +6.9 ps after the tree, placement parasitics). ``make
+flat-timing`` on the routed top reads both levels' netlists and parasitics and
+gives the true offset.
 
 Reset
 -----
@@ -437,7 +454,8 @@ Reset
 two-stage reset synchroniser at the west end of the strip, whose two flops
 have an asynchronous reset and stay outside the scan chains. The synchronised
 reset is distributed as a registered synchronous reset, through one register
-at the foot of each column for its two banks and one for the top's logic.
+at the foot of each column for its two banks and one for the top's logic,
+which stands in the spine at the middle of the die.
 There is one reset for the whole clock domain, and it covers L2's ends of the
 miss, fill and snoop channels. The sequence is:
 
@@ -520,14 +538,16 @@ The block has 16 scan chains, from ``scan_in[c]`` to ``scan_out[c]``.
 since their test enable is ``scan_en``. ``scan_in`` is sampled and
 ``scan_out`` changes on the rising edge.
 
-Chain ``c`` runs through chain ``c`` of every bank, as the RTL connects
-them, east along the near row and back west along the far row (banks 0, 1,
-2, 3, 7, 6, 5, 4). A lock-up latch (``DLLx1_ASAP7_75t_R``) stands behind each
-bank's ``scan_out``. After the latch of bank 4, the far bank of column 0, the
-chain takes every sixteenth scan flop of the spine and the channels
-from west to east, then every sixteenth flop of the strip from east to west,
-and ends on ``scan_out[c]`` at the west end. Every scan flop (``SDFH``) has
-only an inverted output, so a bit is inverted once for each flop that it
+Chain ``c`` runs through chain ``c`` of every bank, as the RTL connects them,
+east along the near row and back west along the far row (banks 0, 1, 2, 3, 7,
+6, 5, 4). A lock-up latch (``DLLx1_ASAP7_75t_R``) stands behind each bank's
+``scan_out``. After the latch of bank 4, the far bank of column 0, the chain
+takes every sixteenth scan flop of the spine and the channels from west to
+east. It then climbs to the north margin over column 3, runs west through
+every other one of its flops there and back east through the rest, drops to
+the strip over column 3, takes every sixteenth flop of the strip from east to
+west, and ends on ``scan_out[c]`` at the west end. Every scan flop (``SDFH``)
+has only an inverted output, so a bit is inverted once for each flop that it
 passes, and the patterns must allow for each chain's inversion count.
 
 We counted the chains from the scan scripts and the recorded flop counts, not
@@ -588,7 +608,7 @@ top's grid is ``flow/tic_icache/pdn.tcl``.
      - strip, spine, channels and margins
    * - M5
      - vertical
-     - 0.12
+     - 0.216
      - 10.8
      - outside the banks
    * - M6
@@ -655,16 +675,19 @@ chip's grid up to the bumps is outside that budget.
      - 0.79%, 5.5 mV
      - run record Bank route 2
    * - static drop from the bumps to the banks (limit 2%)
-     - pending the top's sign-off run
+     - pending the north top's sign-off run
      - `Clock`_, top table
 
 The first sign-off of the top dropped 21.9% on VSS in the spine. The top
 floorplan notes (section "Power grid") trace that to M5 straps that stopped
-short of the spine's VSS rails, and the grid has been changed since. The
-SRAM views give a bank's macros 60.9 mW on the workload against the
-specification's 12.8 mW, and the top's analysis uses the specification's
-figure. We recommend that the chip's power budget take the larger one until
-the macros are characterised.
+short of the spine's VSS rails, and the grid has been changed since. On the
+routed strip floorplan of top route 5, sign-off measured 2.16% on VDD, mostly
+along the M5 straps, which were then 0.12 um wide and are now 0.216 um. The
+drop of the north floorplan with the wider straps is pending. The SRAM views
+give a bank's macros 60.9 mW on the workload against the specification's 12.8
+mW, and the top's analysis uses the specification's figure. We recommend that
+the chip's power budget take the larger one until the macros are
+characterised.
 
 ECO at the ports
 ----------------
@@ -943,13 +966,15 @@ Open items
 
 - The top's clock insertion, skew at the port registers, common-path credit
   and bank-to-top balance at SS and FF, its static drop from the bumps and
-  its final port slack (pending the top's sign-off run).
-- The south strip is 17.01 um deep against the 12 um channel limit.
+  its final port slack (pending the north top's sign-off run).
+- The north floorplan has been taken to the end of the global route stage
+  only (top placement 5). Its detailed routing, final database and flat
+  timing are pending.
 - Exact chain lengths of the present top from ``make check-scan``.
 - The bank views in ``build/views`` were written again with their wires
-  (92910b8), and the top rebuilt on them (run record Top route 6, and the
-  north fill floorplan of run record Top placement 5); neither is routed and
-  signed off yet.
+  (92910b8), and the top rebuilt on them (run record Top route 6 on the strip
+  floorplan, and the north floorplan of run record Top placement 5); neither
+  is signed off yet.
 - The top's hand-off from the routed top.
 - The ECO bank's rebuild, the ECO's sign-off at both levels and its hand-off.
 - The top is not signed off. Its open sign-off checks stand in
