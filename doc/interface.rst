@@ -634,7 +634,7 @@ rely on the following.
 
 Status 0 does not mean that no copy was valid when the invalidate was accepted
 or when it reached its bank. A fill write that holds the reverse macros ahead
-of the lookup (with no packet ahead, one that started at edge 0 or 1) evicts
+of the lookup (with no packet ahead, one that started at edge 1 or earlier) evicts
 its victims first, and one of them can be a line of the physical line: a
 synonym that a stopped fill of the same line evicts as its reverse victim, or
 a line that a fill of another line evicts as its pseudo-LRU victim. L2 must
