@@ -447,6 +447,6 @@ and a later change to the architecture gets the same review.
      - minor
      - The north note lists each statement and what replaces it while the
        north floorplan is selected. The top floorplan's "Clock tree" and
-       "Scan" point to it. The default stays the strip floorplan, which the
-       other documents describe.
+       "Scan" point to it. Since e564103 the north floorplan is the default,
+       and the other documents describe it.
      - reading only
