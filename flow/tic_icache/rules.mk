@@ -31,7 +31,7 @@ ICACHE_ORFS = cd $(ICACHE_ROOT) && $(MAKE) -j1 --no-print-directory -f $(FLOW_HO
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" $(if $(RTL_DIR),RTL_DIR=$(RTL_DIR))
 
 .PHONY: top-pin-order top-views top-geometry top-synth top-floorplan top-place top-place-image top-congestion \
-	top-bumps top-cts top-route top-route-resume top-final top-eco top-final-report top-picture
+	top-bumps top-cts top-route top-detail-route top-route-resume top-final top-eco top-final-report top-picture
 
 # PIN ORDER
 top-pin-order:
@@ -102,6 +102,11 @@ top-cts:
 
 top-route:
 	$(ICACHE_ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Detailed routing alone, from the global route stage's database
+top-detail-route:
+	test -s $(ICACHE_ROOT)/$(ICACHE_RESULTS)/5_1_grt.odb
+	$(ICACHE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # After a stop in the global route stage's repair: the stage again from the route that it saved
 # (ICACHE_ROUTE_DB), then the rest of the routing.
