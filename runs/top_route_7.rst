@@ -1,0 +1,94 @@
+Top route 7: the north fill floorplan as the release top
+=========================================================
+
+The release top: the north fill floorplan of top placement 5 (44-row strip and
+spine, the fill's column registers in the 11.34 um north margin), now the
+flow's default, on the bank views timed with wires, with the ``scan_out``
+port buffers kept by the chain stitching (8d8cd93) and the top's M5 power
+straps widened from 0.12 to 0.216 um (e564103). Floorplan to global route on
+8 threads in ``build/flow/tic_icache``, detailed routing on 14 threads with
+nothing else running. Every slack rests on the typical-only SRAM views and is
+an estimate.
+
+Power straps
+------------
+
+Top route 5's sign-off dropped 15.2 mV (2.16%) on VDD at the spine's east
+end. Its current file put most of that along the M5 straps: up to 0.3 mA in a
+0.12 um strap from the spine's lower VDD M6 strap (y = 142.23 um) down to the
+rows along the near bank's edge (y = 139.59 um), 2.7 um away. The next width
+in the layer's width table is 0.216 um, which cuts that resistance by 44%; the
+straps keep their pitch of 10.8 um and their via stacks to M2.
+
+.. code-block:: text
+
+   (0.0003156, 'M5', 401.172, 141.75, 401.172, 142.29)
+   (0.0003043, 'M5-M6', 401.172, 142.29, 401.172, 142.377)
+
+Layer RC and the slew misses of top route 5
+-------------------------------------------
+
+Top route 5's global route stage found 11 slew violations, and its
+extraction 652 (478 at sign-off). A fit of the extracted capacitance of
+11,312 routed nets against their length on each layer gives 2% to 15% more
+than the flow's layer values on M2 to M5, 32% more on M6 and 3% more on M7;
+10% more in all. That is not the cause. The column fill nets carry 10.5 fF
+at each bank's ``fill_data`` pin in the views timed with wires, against
+0.53 fF in the views without wires that top route 5 was repaired on, so the
+two bank pins added about 20 fF to a 120 um climb. On the present views the
+global route stage of this run found 48 slew violations and repaired them.
+
+Placement and tree
+------------------
+
+Placement ended at -2.7 ps (TNS -6.6 ps, 5 endpoints, the miss chain's
+``to_west`` registers of column 0), with 15,748 instances, the banks in and
+taps and endcaps out. The busiest cuts against their horizontal tracks (M2,
+M4 and M6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - busiest cut
+     - nets across
+     - tracks
+   * - strip
+     - x = 113.1 um
+     - 359
+     - 740
+   * - spine
+     - x = 319.1 um
+     - 560
+     - 741
+   * - north margin
+     - x = 103.1 um
+     - 420
+     - 706
+
+M7 carries 96 to 187 nets across the middle of a near bank and 239 to 322
+across a far bank, against 1,493 tracks. Each of the twelve roots took 3 to 9
+delay buffers, and the banks' registers ended between 12.0 and 3.3 ps ahead
+of the top registers' mean of 708.6 ps at SS (placement parasitics).
+
+Global route
+------------
+
+The route ended without overflow after 5.6 minutes, with 794,181 um of wire.
+The stage's repair started from -122.7 ps on the miss chain
+(``to_west[9]`` of column 0) and ended at +0.03 ps with no violating
+endpoint; repair_design inserted 61 buffers for 48 slew violations, and hold
+repair inserted 416 buffers (1,172 in top route 6).
+
+.. code-block:: text
+
+   [INFO GRT-0018] Total wirelength: 794181 um
+   0* | ... | -122.745 | ... | 69 | u_miss_arbiter/g_column\[0\].u_column/to_west\[9\]$_DFFE_PP_/D
+   final | ... | 0.031 | ... | 0 | ...
+   [INFO RSZ-0032] Inserted 416 hold buffers.
+
+Detailed routing
+----------------
+
+Detailed routing started at 21:40 on 14 threads. Not run yet when this record
+was written: the final stage, the timing ECO, sign-off and flat timing.
