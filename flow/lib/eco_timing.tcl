@@ -20,17 +20,20 @@ remove_fillers
 # change list (lines "added NAME" and "removed NAME"). Every placed cell that
 # the patch did not add is then locked through repair and legalisation, so
 # that only the patch's cells and the repair's new or resized cells can move.
-# The resizer still resizes locked cells.
+# The resizer still resizes locked cells. ECO_LOCK_PLACED = 1 locks every
+# placed cell in the same way, for a timing ECO alone.
 set locked {}
+set patch_cells {}
 if {[info exists ::env(ECO_PATCH_CELLS)]} {
     set stream [open $::env(ECO_PATCH_CELLS)]
-    set patch_cells {}
     foreach line [split [read $stream] "\n"] {
         if {[regexp {^added (\S+)$} $line -> name]} {
             dict set patch_cells $name 1
         }
     }
     close $stream
+}
+if {[info exists ::env(ECO_PATCH_CELLS)] || ([info exists ::env(ECO_LOCK_PLACED)] && $::env(ECO_LOCK_PLACED))} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $patch_cells [$inst getName]]} continue
         $inst setPlacementStatus LOCKED

@@ -126,7 +126,9 @@ top-final:
 
 # TIMING ECO
 # As in the bank: extraction, setup, hold and slew repair against it, a reroute of the nets whose cells
-# changed, and extraction again.
+# changed, and extraction again. Every placed cell is locked through the repair's legalisation, so that only
+# new and resized cells change: top route 5's ECO changed 1,846 cells, and its reroute took as long as a full
+# route.
 ICACHE_EXTRACT = $(ICACHE_ORFS) RUN_SCRIPT=$(ICACHE_FLOW)/../lib/extract.tcl EXTRACT_SDC=6_1_fill.sdc run
 top-eco:
 	rm -f $(ICACHE_ROOT)/$(ICACHE_RESULTS)/6_eco*
@@ -134,7 +136,7 @@ top-eco:
 	test -f $(ICACHE_ROOT)/$(ICACHE_RESULTS)/6_eco_before.spef.done
 	$(ICACHE_ORFS) RUN_SCRIPT=$(ICACHE_FLOW)/../lib/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco \
 	  ECO_SPEF=$(ICACHE_RESULTS)/6_eco_before.spef ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=10 \
-	  ECO_MAX_DISPLACEMENT="100 70" run
+	  ECO_MAX_DISPLACEMENT="100 70" ECO_LOCK_PLACED=1 run
 	test -f $(ICACHE_ROOT)/$(ICACHE_RESULTS)/6_eco.done
 	$(ICACHE_EXTRACT) EXTRACT_DB=6_1_fill.odb EXTRACT_SPEF=$(ICACHE_RESULTS)/6_eco_after.spef RUN_LOG_NAME_STEM=6_eco_after
 	test -f $(ICACHE_ROOT)/$(ICACHE_RESULTS)/6_eco_after.spef.done
