@@ -167,13 +167,14 @@ ICACHE_ECO_VIEWS := build/eco/views
 ICACHE_ECO_BANK_RESULTS := build/eco/flow/tic_bank/results/asap7/tic_bank/base
 ICACHE_ECO_LEVEL = ICACHE_BUILD=$(ICACHE_ECO_BUILD) ICACHE_VIEWS=$(ICACHE_ECO_VIEWS)
 
-.PHONY: top-eco-level top-eco-views top-eco-start top-eco-final
+.PHONY: top-eco-level top-eco-views top-eco-start top-eco-final top-eco-except
 
 top-eco-level:
 	$(MAKE) top-eco-views
 	$(MAKE) top-eco-start
 	$(MAKE) $(ICACHE_ECO_LEVEL) top-eco
 	$(MAKE) $(ICACHE_ECO_LEVEL) top-eco-final
+	$(MAKE) top-eco-except
 
 # The frozen bank's view recipe, on the ECO bank's final database
 top-eco-views:
@@ -200,3 +201,10 @@ top-eco-final:
 	$(ICACHE_ORFS) do-6_final.sdc do-6_report do-gds
 	test -s $(ICACHE_ROOT)/$(ICACHE_RESULTS)/6_final.gds
 	$(MAKE) top-final-report
+
+# The ECO top's [frozen] except list from both final databases. The top has no patch of its own, so the
+# change list is empty and every entry comes from the timing repair.
+top-eco-except:
+	cd $(ICACHE_ROOT) && openroad -python -no_splash -exit scripts/eco_frozen_except.py \
+		$(ICACHE_RESULTS)/6_final.odb $(ICACHE_ECO_RESULTS)/6_final.odb --patch-cells /dev/null \
+		--config signoff/tic_icache_eco.toml --target "make -C flow top-eco-except"
