@@ -90,5 +90,20 @@ repair inserted 416 buffers (1,172 in top route 6).
 Detailed routing
 ----------------
 
-Detailed routing started at 21:40 on 14 threads. Not run yet when this record
-was written: the final stage, the timing ECO, sign-off and flat timing.
+Detailed routing on 14 threads took 1 h 36 min (peak 17.8 GB) and ended with
+no violation after 9 rounds, with 754,245 um of wire (225,178 um of it on
+M7) and 251,828 vias. The first round left 10,138 markers and the second
+1,776; the rest went in short rounds.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 10138.
+   [INFO DRT-0199]   Number of violations = 1776.
+   [INFO DRT-0199]   Number of violations = 1286.
+   [INFO DRT-0199]   Number of violations = 86.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 16:13:18, elapsed time = 01:36:06, ... peak = 17778.88 (MB)
+
+Not run yet when this record was written: the final stage with its timing
+ECO, sign-off and flat timing.
