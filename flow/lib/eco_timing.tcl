@@ -7,7 +7,6 @@ foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(ECO_SPEF)
 }
 set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 # REPAIR
 set before {}
@@ -45,6 +44,9 @@ if {[info exists ::env(ECO_PATCH_CELLS)] || ([info exists ::env(ECO_LOCK_PLACED)
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+# The delay cells serve hold repair alone. Freed for repair_design too, HB1xp67 became the repeater of 259
+# long wires in top route 7's first ECO, whose slew then reached 4 ns.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # Resized cells are freed for legalisation, since a wider cell can overlap
