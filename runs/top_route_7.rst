@@ -105,5 +105,34 @@ M7) and 251,828 vias. The first round left 10,138 markers and the second
    [INFO DRT-0199]   Number of violations = 0.
    [INFO DRT-0267] cpu time = 16:13:18, elapsed time = 01:36:06, ... peak = 17778.88 (MB)
 
-Not run yet when this record was written: the final stage with its timing
-ECO, sign-off and flat timing.
+First timing ECO
+----------------
+
+The final stage's timing ECO (extraction, repair, reroute of the changed
+nets) locked every placed cell (48e812c), so 495 cells were new or changed
+and 996 nets were rerouted (1,846 cells in top route 5). On the extracted
+wires repair_design found 334 slew violations and inserted 281 buffers;
+setup repair started from -111.4 ps on ``u_return_reduce/valid`` and ended at
++15.5 ps; hold repair inserted 93 buffers. The reroute took 95 minutes on 14
+threads (24,293 markers after its first round, then 815, 468, 66, 45 for
+three rounds, and 0).
+
+The database was wrong all the same: the final report read -2,418 ps of
+setup and slews up to 3.99 ns in the return reduction along the spine. The
+ECO script frees the delay cells (HB*xp67) for hold repair, but freed them
+before repair_design, which then took HB1xp67 as the repeater of 259 long
+wires. Their new nets had no parasitics until the reroute, so the repair saw
+no slew on them.
+
+.. code-block:: text
+
+   u_return_reduce/g_column[2].u_column/place3714/A  320.00 3990.71 -3670.71 (VIOLATED)
+   ('HB1xp67_ASAP7_75t_R', 'wireN') 161
+   ('HB1xp67_ASAP7_75t_L', 'wireN') 98
+
+The delay cells are now freed just ahead of hold repair (22a7c2b); the bank's
+ECO databases hold no HB1xp67 repeater, so the bank's ECO is not affected.
+The final stage runs again from the routed database (``5_route.odb``).
+
+Not run yet when this record was written: the second final stage, sign-off
+and flat timing.
