@@ -236,7 +236,7 @@ break are left out).
    * - top_route_6
      - tic_icache
      - 92910b8, bank views timed with wires
-     - detailed routing (in progress)
+     - detailed routing, stopped at the session's end; not resumed, since top_route_7 took the north floorplan
      - -54.2 (global route parasitics, after repair; bank ``scan_in`` only)
      - not judged
      - 1,172 hold buffers (global route parasitics)

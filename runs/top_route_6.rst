@@ -56,6 +56,7 @@ so its flow still counts them.
 Detailed routing
 ----------------
 
-Detailed routing started at 18:05 on 6 threads and was still in its first
-round when this record was written. Not run yet: the final stage, sign-off,
-flat timing, IR drop.
+Detailed routing started on 6 threads and was stopped in its first round by
+the end of the session. It was not resumed: the north fill floorplan became
+the release floorplan (top route 7), so this build has no final stage,
+sign-off, flat timing or drop figure.
