@@ -36,7 +36,7 @@ estimates.
 | sweep | at most 40 cycles | 37 to 38 over the runs | a16afac |
 | SLVT share | at most 32% | 0% (bank 20,091 cells; the top's flow uses LVT and RVT only) | caac1d3 flow, `make check-slvt` on bank_route_2 |
 | start utilization | 54% | bank 54.00% | c94d914, `make check-utilization` |
-| channel width | at most 12 um | strip floorplan (release so far): channels 8.1 um, spine 11.88 um, south strip 17.01 um, over the limit; north fill floorplan: widest 11.88 um, `make check-channels` passes, global route stage without overflow at -9.4 ps (views without wires) and -28.0 ps (views with wires), not routed yet | 8580ee5; 17ff12f runs/top_place_5.rst |
+| channel width | at most 12 um | north fill floorplan (release): channels 8.1 um, spine 11.88 um, south strip 11.88 um, north margin 11.34 um (not a channel); `make check-channels` passes on top_route_7's floorplan. The strip floorplan of top routes 3 to 6 had a 17.01 um strip | e564103 top_route_7; 17ff12f runs/top_place_5.rst |
 | static IR drop | 1% bank, 2% top | bank 0.79% (5.5 mV); top VDD 2.16% (15.2 mV) at the spine's east end, over the limit, VSS within it (sign-off, routed top_route_5) | a16afac bank_route_3; 28efaec top_route_5 |
 | power | reported | bank 65.2 mW on the workload at TT, 60.9 mW of it in the SRAMs; cache 148.9 mW, 136.8 mW of it the banks' stated figures (estimates) | a16afac bank_route_3; 28efaec top_route_5 |
 | size | about 173,000 cells placed | eight banks of 20,091 (macros in, taps and fill out) and a top of 17,488 after detailed routing (top_route_5, before its ECO) or 18,830 after the global route stage (top_route_6): 178,216 to 179,558, 3.0 to 3.8% over (estimates) | bank_route_3; 5fdd465 top_route_5; 92910b8 top_route_6 |
@@ -51,20 +51,14 @@ estimates.
 (bank_route_3, figures in `runs/signoff.csv`). The ECO bank
 (`signoff/tic_bank_eco.toml`) is **signed off** too: SIGNOFF PASS in a whole
 run with `--record` (bank_eco_1, 0.89% of the bank changed by sign-off's own
-count). The top `tic_icache` is **not signed off**. Its routed build
-(top_route_5: miss registers in the spine, global route without overflow,
-detailed routing to two shorts on one net) passes 18 of sign-off's checks,
-LVS, the clock checks and the levels check among them, but misses setup by
-104.4 ps and hold by 4.7 ps, has 478 slew violations and 16 unbuffered
-`scan_out` ports, and VDD drops 2.16%; its timing ECO was stopped in its
-reroute and DRC was not run (`runs/top_route_5.rst`). Its tree was balanced
-against bank views that had been timed without wires; the views are now
-timed on their extracted parasitics, and the rebuild on them (top_route_6) is
-in detailed routing. The north fill floorplan meets the 12 um channel limit
-and passed its global route stage; its detailed routing on the present views
-has started (`runs/top_place_5.rst`), and it is the candidate release
-floorplan. The ECO top, its sign-off and the hand-off of the top have not
-been run.
+count). The top `tic_icache` is **not signed off**. Its release build,
+top_route_7 on the north fill floorplan, meets the 12 um channel limit and
+routes without overflow and with no detailed routing violation; setup was met
+at the end of the global route stage. Its first timing ECO on the extracted
+wires was wrong (delay cells as long-wire repeaters, -2.4 ns), and its
+second, with that fixed, was rerouting when this was written
+(`runs/top_route_7.rst`). No whole sign-off run of the top has passed yet.
+The ECO top, its sign-off and the hand-off of the top have not been run.
 
 ## RTL freeze
 
@@ -96,26 +90,24 @@ Closed:
 
 Open (each sign-off miss also stands in `signoff/pending`):
 
-- The top: the final stage and the first whole sign-off run of top_route_5,
-  the rebuild on the bank views timed with wires (top_route_6, in detailed
-  routing), flat timing, the clock tree check and the record.
-- The channel limit: the strip floorplan's south strip is 17.01 um. The
-  north fill floorplan meets the limit and passed its global route stage; it
-  has not been routed or signed off.
+- The top: the final stage of top_route_7 with its second timing ECO, its
+  first whole sign-off run and record, flat timing, the clock tree check and
+  the scan flush on the routed top.
 - The ECO top (`make -C flow top-eco-level`), its sign-off run
   (`signoff/tic_icache_eco.toml`), ECO flat timing and the ECO hand-off.
-- The top's hand-off views, `make signoff` end to end, and release 1.0.
+- The top's hand-off views, the release run `make -j 6 signoff` (about 7.5
+  hours expected at the middle of the stage times), and release 1.0.
 
 ## Use
 
 | command | what it does |
 |---|---|
 | `make ci` | the test command: design files, reference-model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the bank flow through placement with its checks, `signoff run --early` at both levels |
-| `make signoff` | both levels from a clean checkout to GDS and views, `signoff run` on each, then the project's own checks and flat timing |
+| `make -j 6 signoff` | the release run: both designs at both levels from a clean checkout to GDS and views, `signoff run` on every configuration, the project's own checks and flat timing, stages side by side within 15 threads; each miss is printed at the end, and the run fails while any stands |
 | `make model` | the two protocol models (rumur), outside CI |
 | `make -C flow bank bank-cts bank-route bank-final bank-views` | the bank's stages, each from the database of the one before; `bank-final` runs the timing ECO (`bank-eco`) |
-| `make -C flow top-place top-cts top-route top-final` | the top's stages, against the bank views in `build/views`; `ICACHE_FLOORPLAN=north` selects the north fill floorplan, `top-route-resume` restarts the global route stage's repair from its saved route, `top-picture` draws the routed GDS |
-| `make eco-sources`, `make -C flow bank-eco-gds top-eco-level` | the ECO's patched sources in `build/eco/src`, the bank's layout ECO on the signed-off database, and the top with the ECO bank |
+| `make -C flow top-place top-cts top-route top-final` | the top's stages, against the bank views in `build/views`, on the north fill floorplan (`ICACHE_FLOORPLAN=strip` builds the earlier strip floorplan); `top-detail-route` runs detailed routing alone, `top-route-resume` restarts the global route stage's repair from its saved route, `top-picture` draws the routed GDS |
+| `make eco-sources`, `make -C flow bank-eco-gds top-eco-level` | the ECO's patched sources in `build/eco/src`, the bank's layout ECO on the signed-off database, and the top with the ECO bank, ending with its generated `[frozen]` except list (`top-eco-except`) |
 | `make -C flow handoff` | GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and a plain SDC per mode, for each level of both designs, in `build/handoff` |
 | `make -C flow top-congestion top-bumps` | the top's first global route, and the bump plan of its floorplan |
 | `make checks` | the project's own checks (reset X, scan shift, SLVT share, utilization, channels) |
