@@ -134,5 +134,33 @@ The delay cells are now freed just ahead of hold repair (22a7c2b); the bank's
 ECO databases hold no HB1xp67 repeater, so the bank's ECO is not affected.
 The final stage runs again from the routed database (``5_route.odb``).
 
-Not run yet when this record was written: the second final stage, sign-off
-and flat timing.
+Second timing ECO
+-----------------
+
+The final stage ran again from ``5_route.odb`` with the fix. On the same
+extraction repair_design inserted 289 buffers for the 334 slew violations,
+setup repair went from -111.4 ps to +15.4 ps (78 cells resized), and hold
+repair inserted 93 buffers: 494 cells new or changed and 979 nets rerouted.
+The reroute's first round took about 45 minutes on 14 threads and left
+17,089 markers; the second left 944, and the rounds after it 613, 116, 64,
+48 and 21. From then on 20 markers stayed through round 27 (03:20), while the
+router went on with its later strategies up to its 64th round.
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 334 slew violations.
+   [INFO RSZ-0038] Inserted 289 buffers in 299 nets.
+   0* | ... | -111.408 | ... | 91 | u_return_reduce/valid$_SDFF_PN0_/D
+   final | ... | 15.386 | ... | 0 | ...
+   eco: 494 cells new or changed, 979 nets rerouted
+
+Each reroute of the top costs about as much as the main detailed routing's
+first two rounds, whatever the size of the change, since every round walks
+the whole die. The global route stage's estimate missed the extracted
+setup by 111 ps and the slew count by 286, so a top closed at the global
+route stage still needs an ECO of about 500 cells; a better estimate (layer
+capacitance fitted to the extraction, 32% more on M6) would shrink it.
+
+Not run when this record was written: the end of the second reroute, the
+final database, sign-off, flat timing, the clock tree check and the scan
+flush on the routed top.
