@@ -244,6 +244,17 @@ break are left out).
      - not run
      - 416.34 x 277.56
      - top_route_6.rst
+   * - top_route_7
+     - tic_icache
+     - e564103 to 22a7c2b, north fill floorplan (release), views with wires, M5 straps 0.216 um
+     - detailed routing with no violation; timing ECO rerouting (20 markers left at its 27th round)
+     - +0.03 (global route parasitics); -111.4 on the extraction before the ECO, +15.4 after its repair (flow's estimate)
+     - 0 (global route parasitics)
+     - +5.0 at FF (ECO repair, flow's estimate)
+     - 0 (5.6 minutes)
+     - not run
+     - 416.34 x 277.56
+     - top_route_7.rst
 
 The cell count and the choice of ``FILL_ENTRIES`` are in ``fill_entries.rst``.
 ``signoff.csv`` holds the figures of the bank's sign-off run of bank route 2
