@@ -44,8 +44,9 @@ Placement and tree
 .. image:: top_route_7_place.png
 
 The placed top (``make -C flow top-place-image``): the fill's column
-registers along the north margin, the spine's miss (violet) and return (red)
-regions, and the strip along the south edge.
+registers (blue) along the north margin, the spine's miss (violet) and
+return (red) regions, and the strip along the south edge with the ports'
+registers (green).
 
 Placement ended at -2.7 ps (TNS -6.6 ps, 5 endpoints, the miss chain's
 ``to_west`` registers of column 0), with 15,748 instances, the banks in and
