@@ -247,7 +247,7 @@ break are left out).
    * - top_route_7
      - tic_icache
      - e564103 to 22a7c2b, north fill floorplan (release), views with wires, M5 straps 0.216 um
-     - detailed routing with no violation; timing ECO rerouting (8 markers left at its 45th round)
+     - detailed routing with no violation; timing ECO rerouting (6 markers left at its 54th round)
      - +0.03 (global route parasitics); -111.4 on the extraction before the ECO, +15.4 after its repair (flow's estimate)
      - 0 (global route parasitics)
      - +5.0 at FF (ECO repair, flow's estimate)

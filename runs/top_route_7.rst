@@ -151,7 +151,7 @@ repair inserted 93 buffers: 494 cells new or changed and 979 nets rerouted.
 The reroute's first round took about 45 minutes on 14 threads and left
 17,089 markers; the second left 944, and the rounds after it 613, 116, 64,
 48 and 21. From then on 20 markers stayed for 25 rounds, then 17 and 8; the
-router was in its 45th round of 64, with 8 markers, at the end of the
+router was in its 54th round of 64, with 6 markers, at the end of the
 session's working time.
 
 .. code-block:: text
