@@ -102,6 +102,46 @@ if {$changed == 0} {
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
 
+# Markers that outlast the router's rounds: the nets that they name lose their
+# wires and are routed again, up to ECO_REROUTE_PASSES times (default 2). The
+# flow's check of the final database judges what is left.
+proc eco_marker_nets {report} {
+    set nets {}
+    set count 0
+    set stream [open $report]
+    foreach line [split [read $stream] "\n"] {
+        if {[string match "violation type:*" $line]} { incr count }
+        if {[regexp {^\s*srcs:(.*)$} $line -> srcs]} {
+            foreach src [regexp -all -inline {net:(\S+)} $srcs] {
+                if {[string match "net:*" $src]} continue
+                dict set nets $src 1
+            }
+        }
+    }
+    close $stream
+    return [list $count [dict keys $nets]]
+}
+set passes [expr {[info exists ::env(ECO_REROUTE_PASSES)] ? $::env(ECO_REROUTE_PASSES) : 2}]
+for {set pass 1} {$pass <= $passes} {incr pass} {
+    lassign [eco_marker_nets $::env(REPORTS_DIR)/6_eco_drc.rpt] count names
+    if {$count == 0} break
+    file copy -force $::env(REPORTS_DIR)/6_eco_drc.rpt $::env(REPORTS_DIR)/6_eco_drc_pass$pass.rpt
+    set destroyed 0
+    global_route -start_incremental
+    foreach name $names {
+        # The database keeps the report's escaped brackets.
+        set net [[ord::get_db_block] findNet $name]
+        if {$net eq "NULL" || $net eq ""} { set net [[ord::get_db_block] findNet [string map {"\\" ""} $name]] }
+        if {$net eq "NULL" || $net eq "" || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr destroyed }
+    }
+    puts "eco: reroute pass $pass, $count markers, [llength $names] nets named, $destroyed nets' wires destroyed"
+    if {$destroyed == 0} break
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+}
+
 # FILL AND SUPPLIES
 filler_placement $::env(FILL_CELLS)
 global_connect

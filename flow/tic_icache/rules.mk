@@ -31,7 +31,7 @@ ICACHE_ORFS = cd $(ICACHE_ROOT) && $(MAKE) -j1 --no-print-directory -f $(FLOW_HO
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" $(if $(RTL_DIR),RTL_DIR=$(RTL_DIR))
 
 .PHONY: top-pin-order top-views top-geometry top-synth top-floorplan top-place top-place-image top-congestion \
-	top-bumps top-cts top-route top-detail-route top-route-resume top-final top-eco top-final-report top-picture
+	top-bumps top-cts top-route top-detail-route top-route-resume top-final top-final-resume top-eco top-final-report top-picture
 
 # PIN ORDER
 top-pin-order:
@@ -120,6 +120,10 @@ top-route-resume:
 top-final:
 	$(ICACHE_ORFS) do-6_1_fill do-6_1_fill.sdc
 	$(ICACHE_ORFS) RUN_SCRIPT=$(ICACHE_FLOW)/names.tcl RUN_LOG_NAME_STEM=6_1_names run
+	$(MAKE) top-final-resume
+
+# The final steps from the named 6_1_fill.odb on: the timing ECO, the final database, its report and GDS.
+top-final-resume:
 	$(MAKE) top-eco
 	$(ICACHE_ORFS) do-6_final.sdc do-6_report do-gds
 	$(MAKE) top-final-report
