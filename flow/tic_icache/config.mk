@@ -76,8 +76,21 @@ export POST_CTS_TCL = $(ICACHE_DIR)/post_cts.tcl
 export ICACHE_FLOW_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 
+# MARGINS
+# Extracted after routing, top route 7 read 102 ps worse in setup than its global route stage's last
+# estimate (-111.4 against -9.4 ps at SS): the return reduction's westward chain runs on 100 um M2 nets that
+# carry 27 fF against 19 estimated, and the miss chain's to_west endpoints read 40 to 60 ps worse. The fill
+# climbs and column buses carried up to 1.9 times their estimated capacitance (coupling inside their
+# bundles; 8% more in all over the nets of 5 fF and more), and 334 pins broke the slew limit at a 10% margin,
+# which took a timing ECO of 494 cells and a reroute of 2.5 hours. Repair aims past the limits by about
+# that, as the bank's does, and global_route_post.tcl repairs slew once more on the stage's final route.
+export SETUP_SLACK_MARGIN = 40
+export SLEW_MARGIN = 25
+export CAP_MARGIN = 25
+
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(ICACHE_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(ICACHE_DIR)/global_route_post.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 # The kit has no antenna rules and no diode cell, so the flow's antenna repair has nothing to do. After a
 # route kept with overflow it also left no global route behind it (EST-0005).
