@@ -164,10 +164,56 @@ session's working time.
 
 Each reroute of the top costs about as much as the main detailed routing's
 first two rounds, whatever the size of the change, since every round walks
-the whole die. The global route stage's estimate missed the extracted
-setup by 111 ps and the slew count by 286, so a top closed at the global
-route stage still needs an ECO of about 500 cells; a better estimate (layer
-capacitance fitted to the extraction, 32% more on M6) would shrink it.
+the whole die.
+
+Global route against extraction
+-------------------------------
+
+The global route of the stage's final netlist, run again on one thread from
+``5_1_grt.odb`` with the stage's layer settings and read on its estimate,
+against the extraction that the second ECO started from (both at SS, func):
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - global route estimate
+     - extraction
+   * - worst setup
+     - -31.1 ps (``to_west[27]`` of column 0)
+     - -111.4 ps (``u_return_reduce/valid``)
+   * - ``u_return_reduce/valid``
+     - +40.8 ps
+     - -111.4 ps
+   * - westward_valid[3] (column 3 to 2, 71 um of it on M2)
+     - 19.0 fF, 125 ps slew
+     - 26.9 fF, 180 ps slew
+   * - climb_spine_10_241 (122 um on M7)
+     - 18.6 fF
+     - 34.3 fF
+   * - slew violations (320 ps, no margin)
+     - 30
+     - 286
+
+Over the 6,061 signal nets of 5 fF or more on the estimate, the extraction
+carries 8% more capacitance in all (median 10%). A fit of the extracted
+capacitance of the 6,361 nets of 20 um or more against their routed length
+a layer gives the platform's values within 2% on M2 and M7, and 9 to 26% more
+on M3 to M6, so the layer values are not the cause. The misses sit on the
+long buses: the fill climbs and the column request and fill buses, which run
+over the banks in bundles on adjacent tracks, carry up to 1.9 times their
+estimate (coupling to their neighbours), and the return reduction's westward
+chain runs 100 um on M2 at 40% over its estimate. The stage's final netlist
+also reads 30 slew violations on the new route's estimate, which the stage
+had not repaired: it repairs slew before setup and hold, routes the changed
+nets again after each, and checks slew no more after the last route. The climb buffers in the north
+margin (``climb_north_*``, BUFx4 driving the four columns' registers) drive
+60 to 72 fF on the extraction, and their registers' inputs see 437 to 470 ps.
+
+The top flow now repairs with the bank's margins (40 ps setup, 25% slew and
+capacitance) and repairs slew and hold once more on the stage's final route
+(eca371e), so that the timing ECO on the extraction is small. Top route 7
+predates that change; the next top build is its first run.
 
 Not run when this record was written: the end of the second reroute, the
 final database, sign-off, flat timing, the clock tree check and the scan
