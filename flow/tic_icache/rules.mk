@@ -133,13 +133,17 @@ top-final-resume:
 # changed, and extraction again. Every placed cell is locked through the repair's legalisation, so that only
 # new and resized cells change: top route 5's ECO changed 1,846 cells, and its reroute took as long as a full
 # route.
+# The frozen top's ECO repairs past the limits, since its repair estimates the new wires. The ECO level's
+# top repairs only what the ECO bank's views break (top-eco-level), so that its layout stays the frozen top's
+# wherever the limits hold.
+ICACHE_ECO_MARGINS ?= ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=10
 ICACHE_EXTRACT = $(ICACHE_ORFS) RUN_SCRIPT=$(ICACHE_FLOW)/../lib/extract.tcl EXTRACT_SDC=6_1_fill.sdc run
 top-eco:
 	rm -f $(ICACHE_ROOT)/$(ICACHE_RESULTS)/6_eco*
 	$(ICACHE_EXTRACT) EXTRACT_DB=6_1_fill.odb EXTRACT_SPEF=$(ICACHE_RESULTS)/6_eco_before.spef RUN_LOG_NAME_STEM=6_eco_before
 	test -f $(ICACHE_ROOT)/$(ICACHE_RESULTS)/6_eco_before.spef.done
 	$(ICACHE_ORFS) RUN_SCRIPT=$(ICACHE_FLOW)/../lib/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco \
-	  ECO_SPEF=$(ICACHE_RESULTS)/6_eco_before.spef ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=10 \
+	  ECO_SPEF=$(ICACHE_RESULTS)/6_eco_before.spef $(ICACHE_ECO_MARGINS) \
 	  ECO_MAX_DISPLACEMENT="100 70" ECO_LOCK_PLACED=1 run
 	test -f $(ICACHE_ROOT)/$(ICACHE_RESULTS)/6_eco.done
 	$(ICACHE_EXTRACT) EXTRACT_DB=6_1_fill.odb EXTRACT_SPEF=$(ICACHE_RESULTS)/6_eco_after.spef RUN_LOG_NAME_STEM=6_eco_after
@@ -176,7 +180,7 @@ ICACHE_ECO_LEVEL = ICACHE_BUILD=$(ICACHE_ECO_BUILD) ICACHE_VIEWS=$(ICACHE_ECO_VI
 top-eco-level:
 	$(MAKE) top-eco-views
 	$(MAKE) top-eco-start
-	$(MAKE) $(ICACHE_ECO_LEVEL) top-eco
+	$(MAKE) $(ICACHE_ECO_LEVEL) ICACHE_ECO_MARGINS="ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0 ECO_SLEW_MARGIN=0" top-eco
 	$(MAKE) $(ICACHE_ECO_LEVEL) top-eco-final
 	$(MAKE) top-eco-except
 
