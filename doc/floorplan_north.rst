@@ -82,8 +82,10 @@ A fill data bit runs as follows:
 - The second repeater drives the bit's register in each of the four columns,
   along the north margin (up to 310 um).
 - Each column register drives the pins of its two banks, down over the far
-  bank on M7 to the far bank's pin and across the spine to the near bank's pin
-  (about 140 um).
+  bank on M7 to the far bank's pin and across the spine to the near bank's
+  pin. From a register straight above its pin this is about 140 um. The
+  register's region spans the bank's width, so from its far side the drop is
+  up to about 230 um (226 um in top route 7).
 
 The fill header (``fill_id``, ``fill_beat``, ``fill_paddr[43:12]``,
 ``fill_global``, ``fill_error`` and the column decode of ``fill_valid``) has
@@ -300,8 +302,8 @@ which leave 774 ps of the 937 ps period for logic and wire, and 1 ps per um of
 repeated wire at SS. The sign-off's 5% OCV then takes 5% of the data path and
 5% of the uncommon clock. Launch and capture of these paths hang on different
 column taps, which share only the spine's centre buffer, and each side has
-about 450 ps of clock after it (about 220 ps to the tap and the bank
-register latency of 227 ps after it), so the clock costs about 45 ps.
+about 510 ps of clock after it (about 220 ps to the tap and the bank
+register latency of 287 ps at SS after it), so the clock costs about 51 ps.
 
 .. list-table:: Fill and reset stages at SS (estimates)
    :header-rows: 1
@@ -320,33 +322,35 @@ register latency of 227 ps after it), so the clock costs about 45 ps.
      - 575
      - 575
      - 34
-     - 45
-     - 120
+     - 51
+     - 114
    * - 0 to 1
      - ``fill_valid`` and ``fill_id`` port flops at x = 85 um, the decode gate
        (60 ps), up 266 um and 256 um east to column 3's header registers
      - 522
      - 582
      - 35
-     - 45
-     - 112
+     - 51
+     - 106
    * - reset
-     - top reset register in the spine at x = 217 um to the farthest
-       register of the top (the west end of the strip, or column 0's fill
+     - top reset register in column 2's miss region of the spine
+       (x = 207.7 to 236.7 um) to the farthest register of the top (column
+       3's request registers, the west end of the strip, or column 0's fill
        valid registers), through a reset gate (60 ps)
      - about 350
      - about 410
      - 26
-     - 45
-     - about 290
+     - 51
+     - about 285
    * - 1 to 2
-     - column register in the north margin down over the far bank and across
-       the spine to the near bank's fill pin
-     - 140
-     - 250
+     - column register at the far side of its region in the north margin,
+       down over the far bank and across the spine to the near bank's fill
+       pin
+     - up to about 230
+     - 340
      -
      -
-     - 172 of the port budget's 422
+     - 82 of the port budget's 422
 
 The first stage spends 575 of its 774 ps on wire and needs a repeater about
 every 100 to 150 um. The two climb repeaters stand 130 um apart, and the
@@ -355,18 +359,63 @@ columns. No register is needed between the pins and the column registers.
 The climb repeater stands in the rows just below the column registers, so
 the bit does not pass its registers and come back.
 
+The estimates take each column register straight above the bank pin that it
+drives. The ``fill_c`` regions span the bank's width, and the placer may
+stand a register anywhere in its region, so either stage can come out
+longer. The longest paths of top route 7 are below, measured as in the `port
+budgets <budgets.html>`__ (section "Placed paths") on its routed database
+before the timing ECO, with the margins estimated from those distances as
+above.
+
+.. list-table:: Fill and reset stages placed in top route 7 (margins are estimates)
+   :header-rows: 1
+   :widths: 10 50 14 10 16
+
+   * - stage
+     - worst path
+     - distance (um)
+     - gates
+     - margin (ps)
+   * - 0 to 1
+     - port flop of ``fill_data[204]`` to column 0's register
+     - 629
+     - 0
+     - 63
+   * - 0 to 1
+     - ``fill_valid`` and ``fill_id`` port flops through the decode and
+       reset gates to column 3's ``fill_valid[1]`` register
+     - 517
+     - 2
+     - 54
+   * - reset
+     - top reset register to column 3's request registers in the strip
+       (324 um to the fill registers of column 0)
+     - 438
+     - 1
+     - 200
+   * - 1 to 2
+     - column 0's register to bank 0's ``fill_data[60]`` pin, through a
+       repair buffer in the channel
+     - 226
+     - 0
+     - 86 of the port budget's 422
+
 The top's reset register would otherwise stand at the west end, and its reach
 to column 3's fill valid registers (about 600 um and a gate, 30 ps of margin
 after OCV) would be the longest path of the stage. It is therefore placed in
-the spine at the middle of the die, which shortens every reach of the top's
-reset to at most about 350 um. The register is fed from the synchroniser at
-the west end, about 330 um away, on a path with one load. The RTL is
-unchanged.
+the spine at the middle of the die, which brings its reach to every column's
+fill registers under about 350 um. In top route 7 its longest reach was to
+column 3's request registers in the strip (438 um, above). The register is fed
+from the synchroniser at the west end, about 330 um away (333 um in top
+route 7), on a path with one load. The RTL is unchanged.
 
-The second stage is the same length as from the foot of a column in the strip
-floorplan, so the fill port budget of the `port budgets <budgets.html>`__
-(45% of the period, 140 um of top wire) holds unchanged. It counts from the
-mean register arrival, within one column's tap.
+The second stage is longer than the 140 um of top wire in the fill row of the
+`port budgets <budgets.html>`__, which takes the register straight above its
+pin, as at the foot of a column in the strip floorplan. From the far side of
+its region the drop reaches about 230 um. That still fits the fill's share of
+45% of the period (422 ps) with about 80 ps to spare, and the 226 um of top
+route 7 leaves 86 ps, both estimates. The share counts from the mean register
+arrival, within one column's tap.
 
 Clock
 -----
@@ -384,13 +433,18 @@ north margin above its column:
 A register stands in the north band when it lies above the far row. The north
 roots join the eight others in ``CTS_ARGS``, and ``post_cts.tcl`` delays each
 of the twelve roots until the mean arrival at its registers equals the mean
-arrival at its column's bank clock pins plus the bank's register latency at SS
-(227.3 ps). In top route 3 the strip roots, whose trees also cross a bank row,
-reached that target within 7 ps without delay buffers and the spine roots took
-one to five. The north root has one buffer more before its tree and a local
-tree after it, so it may come out a few picoseconds late, which the record of
-the run reports. A late north register leaves less of the fill's second
-stage (172 ps of margin) and adds to the first.
+arrival at its column's bank clock pins plus the bank's register latency at SS,
+which it reads beside the bank's views (286.7 ps in the views timed with wires
+that top route 7 was built with, 227.3 ps in the earlier views without wires).
+In top route 3 the strip roots, whose trees also cross a bank row, reached that
+target within 7 ps without delay buffers and the spine roots took one to five.
+The north root has one buffer more before its tree and a local tree after it,
+so it may come out a few picoseconds late, which the record of the run
+reports. In top route 7 each of the twelve roots took 3 to 9 delay buffers,
+and the banks' registers ended 3.3 to 12.0 ps ahead of the top registers'
+mean at SS (placement parasitics). A late north register leaves less of the
+fill's second stage (about 80 ps of margin by the estimate above) and adds to
+the first.
 
 In the fourth attempt of top placement 5, before the fill port was held to the
 strip, the hold repair that follows the tree inserted 2,946 buffers, and the

@@ -295,7 +295,7 @@ fetch and an invalidate across the die.
      - compare, valid bits cleared, done register
    * - 5
      - return register (264 bits) at the bank's interface edge
-     - done registered at the west end of the spine
+     - done registered in the completion table, west end of the strip
    * - 6
      - return reduced by byte lane, registered in the spine
      - ``snoop_ack`` port flops
@@ -310,10 +310,11 @@ once. Each column first ORs its two banks. Every lane has an owning column,
 the one under its pins (lanes 0 to 7 column 1, lanes 8 to 19 column 2, lanes 20
 to 31 column 3, since the narrow pins take the west end), and the columns on
 either side pass it their running OR toward that column, where the edge-6
-register stands. Status, way and valid run west to column 0. The data parity check takes the eight stored parity bits with the reduced
-data, and a failing word makes the response hardware error. The top then sends
-bank, set and way back on ``perr_*``, and the bank clears the line with its
-reverse entry by edge 10.
+register stands. Status, way and valid run west through the OR of every column
+to registers of their own at edge 6. The data parity check takes the eight
+stored parity bits with the reduced data, and a failing word makes the
+response hardware error. The top then sends bank, set and way back on
+``perr_*``, and the bank clears the line with its reverse entry by edge 10.
 
 Miss
 ~~~~
@@ -347,10 +348,11 @@ strip take it from there one edge later.
      - port registers, ``miss_req_valid`` high
 
 The stage register beside column 0 was added after the first sign-off of the
-routed top. Without it the chain ran from the choice registers in the channel
-of column 3 along the spine and down to the port registers, about 430 um of
-wire, and missed setup at SS on 44 endpoints, by up to 88 ps. The stage moves
-the first miss request from edge 9 to edge 10.
+routed top (top route 2). The miss registers of that floorplan stood in the
+channel west of each column, and without the stage the chain ran from the
+choice registers of column 3 along the spine and down to the port registers,
+about 430 um of wire. It missed setup at SS on 44 endpoints, by up to 88 ps.
+The stage moves the first miss request from edge 9 to edge 10.
 
 The arbiter makes a grant only when the stage register will be empty at the
 edge of the transfer. No transfer may be under way, and the stage must be
@@ -415,7 +417,7 @@ banks until its scan ends.
    * - 35
      - done register with the last clear
    * - 36
-     - done collected at the west end of the spine
+     - done collected in the completion table at the west end of the strip
    * - 37
      - ``snoop_ack`` port flops
 
@@ -466,7 +468,7 @@ An injection is a probe to the bank of its physical line.
      - the entry or row is written back with its parity bit inverted, done
        register
    * - 7
-     - done collected at the west end of the spine
+     - done collected in the completion table at the west end of the strip
    * - 8
      - ``snoop_ack`` port flops (edge 6 for the reverse tag)
 
@@ -514,65 +516,121 @@ at about 1 ps per um at SS (estimate from the kit's layer resistance and
 capacitance and its buffer delays), and 45 to 80 ps for a gate. The stages that
 cross the die are:
 
-.. list-table:: Stage budgets at SS (estimates)
+.. list-table:: Stage budgets at SS (estimates) and the top's placed wire in top route 7
    :header-rows: 1
-   :widths: 12 48 20 20
+   :widths: 10 46 12 14 18
 
    * - stage
      - path
      - wire (um)
      - estimate (ps)
+     - placed in top route 7 (um)
    * - pin to 0
      - fetch request pins to port flops at the west end (330 ps input delay
        leaves 554 ps)
      - 50
      - 60
+     - 56
    * - 0 to 1
      - west end to the request register of the east column
      - 310
      - 310
+     - 307
    * - 1 to 2
      - column foot over the near bank to the far bank's lookup register (M7)
      - 140
      - 140
+     - 150 to the bank pin
    * - 4 to 5
      - data macros to the return register (240 ps macro output)
      - 100
      - 340
+     - in the bank
    * - 5 to 6
-     - return register along the spine to the lane reduction register, three
-       OR levels
+     - return register along the spine to the lane register of the owning
+       column, four OR levels (the column's two banks, then one in each
+       later column)
      - 300
-     - 420
+     - 480
+     - 370
+   * - 5 to 6
+     - status, way and valid of column 3's banks west along the spine
+       through the OR of every column to their edge-6 registers, four OR
+       levels and the reset gate (no placement region holds these
+       registers, and the estimate takes them beside column 0 in the spine)
+     - 300
+     - 525
+     - 506
    * - 6 to 7
      - down to the lane flops, parity of each word (five XOR levels), error OR
        to the status flop
      - 325
      - 655
+     - 387
    * - 7 to pin
      - status flop to its pin (375 ps output delay leaves 424 ps)
      - 200
      - 200
+     - 162
    * - 1 to 2
      - snoop decoder at the west end to the far bank of the east column
      - 450
      - 450
+     - 463 to the bank pin
    * - 4 to 5
-     - bank done to the west end of the spine
-     - 350
-     - 350
+     - bank done and status down over the near bank to the column buffer at
+       the column's foot, then along the strip to the completion table at
+       the west end, and the reset gate
+     - 450
+     - 495
+     - 327 from the bank pin
+   * - 7 to 8
+     - held flags of column 3's request registers in the spine to the grant
+       register beside the miss port registers in the strip, three gates (the
+       OR of the eight flags, the stage's free term and the reset)
+     - 430
+     - 565
+     - 481
    * - 8 to 9
-     - miss choice register in the channel of column 3 along the spine to
-       the stage register beside column 0, an AND, four OR levels and the
-       stage's load mux (the path without the stage measured about 860 ps
-       over 430 um in the first routed top)
+     - grant register back to the round-robin pointer and request registers
+       of column 3, three gates
+     - 430
+     - 565
+     - 442
+   * - 8 to 9
+     - choice and request registers of column 3, in its miss region of the
+       spine, along the spine to the stage register in column 0's miss region,
+       an AND, four OR levels and the stage's load mux (taken from top route
+       2, in which the path without the stage, about 430 um, missed setup by
+       88 ps, about 860 ps of logic and wire)
      - 300
      - 730
+     - 379
    * - 9 to 10
-     - stage register beside column 0 down to the miss port registers at the
-       west end
-     - 130
-     - 190
+     - stage register in column 0's miss region of the spine down to the miss
+       port registers near their pins at the west end of the strip, through
+       the port registers' load mux (60 ps)
+     - 180
+     - 240
+     - 251
+
+Gates are taken at 45 ps where no other figure is given. The last column is
+the longest top path of each stage in top route 7, measured as in the `port
+budgets <budgets.html>`__ (section "Placed paths") on its routed database
+before the timing ECO. It is the sum of the Manhattan distances between the
+pins of successive cells, repeaters included, and counts only the top's part
+of a stage that starts or ends in a bank.
+
+The miss chain into the stage register has the least margin of these estimates.
+In top route 7 it set the worst setup after placement (-2.7 ps) and at the
+start of the global route stage's repair (-122.7 ps, repaired to +0.03 ps), and
+the global route of that stage's final netlist read -31.1 ps on it. The
+return's status chain ran longer than its budget, since its registers stood
+away from the spine (``status[1]`` in the strip under column 0). On top route
+7's extracted wires ``u_return_reduce/valid`` was the worst setup endpoint
+(-111.4 ps), which the timing ECO brought to +15.4 ps before its reroute. These
+slacks are at SS and rest on the typical-only SRAM views, so they are
+estimates.
 
 The fill's two stages run through the north margin and are costed in the
 `north fill floorplan <floorplan_north.html>`__ notes, section "Fill timing".
@@ -580,12 +638,11 @@ Its first stage, from the east lane's port flop up over both bank rows and
 along the north margin to column 0's fill register, is the longest wire of any
 stage, and needs repeaters but no register.
 
-The parity check into ``fetch_rsp_status`` is the top's longest path, because
-its error OR runs from the east lanes to the status flop. That flop is placed
-near the middle of the south strip, about 200 um from the farthest word and
-about 200 um from its pin at the west end, which its output budget of 424 ps
-allows. The port budgets of the partition are in the `port budgets
-<budgets.html>`__.
+The parity check into ``fetch_rsp_status`` has the most logic of any stage,
+because its error OR gathers all eight words into the status flop. That flop
+is placed near the middle of the south strip, about 200 um from its pin at the
+west end, which its output budget of 424 ps allows. The port budgets of the
+partition are in the `port budgets <budgets.html>`__.
 
 Bank critical path
 ~~~~~~~~~~~~~~~~~~
@@ -646,10 +703,13 @@ The banks stand in four columns and two rows. This is the north fill
 floorplan, named for the fill registers in the north margin.
 
 - The south strip (44 rows, 11.88 um) holds the port flops of all lanes and,
-  at the west end, the narrow ports, the miss port registers, the snoop
-  queue, the decoder and the sweep control. The request and snoop broadcasts
-  run across its width and climb once per column on M7 over the near bank to
-  the spine.
+  at the west end, the narrow ports, the miss grant and port registers, the
+  snoop queue and completion table, the decoder, the sweep control and the
+  columns' reset registers. Each column's request registers and column
+  buffers stand at its foot, under the banks' narrow pins. The request and
+  snoop broadcasts run across its width and climb once per column on M7 over
+  the near bank to the spine, and the banks' probe answers come down the same
+  way.
 - The near row holds four banks mirrored about the x axis (MX), with their
   interface edge facing north.
 - The spine (44 rows, 11.88 um) lies between the rows. It holds the drop of
@@ -761,15 +821,17 @@ the spine.
      - wires
      - use
    * - south strip
-     - request 51, probe 45, parity repair 11, configuration and reset 3
-     - 110
-     - 21%
+     - request 51, probe 45, parity repair 11, configuration and reset 3,
+       done and status of the six banks beyond the cut 18
+     - 128
+     - 24%
    * - spine
-     - return 270, miss payload 48 (selected by the arbiter's grant, ORed
-       like the return and registered beside column 0), valid, ready, done
-       and status of the six banks beyond the cut 30
-     - 348
-     - 66%
+     - return 270, miss chain 51 (payload 48 and bank 3, selected by the
+       choice registers, ORed like the return and registered beside
+       column 0), held flags of all eight banks 8 (every column makes the
+       round-robin choice), grant 1
+     - 330
+     - 63%
    * - north margin
      - fill 298
      - 298
@@ -790,7 +852,7 @@ floorplan moved the fill to the north margin instead.
 
 On the placed strip floorplan (top placement 3) 505 to 522 nets crossed the
 spine where the return passes each column's narrow bank pins, more than the
-348 estimated here, and the first global route cleared only with the layer
+330 estimated here, and the first global route cleared only with the layer
 reductions lowered to 0.10 on M4 and M6 and 0.15 on the other layers. At the
 end of the flow's global route stage of the north floorplan (top placement 5,
 fifth attempt) the busiest cuts carried 374 nets in the strip, 520 in the
@@ -830,10 +892,12 @@ synchronous reset through one register for each column's two banks and one
 register for the top's logic. Each bank takes it at its ``rst_n`` port as a
 synchronous reset. The top's register stands in the spine at the middle of
 the die, which keeps its reach to the fill registers of every column in the
-north margin within about 350 um. The ready and the credits are released from
-a register behind the last bank's release, within the interface's 8 cycles.
-The only path without a register at both ends is ``rst_n`` into the
-synchroniser, which is bounded by a maximum delay of one period.
+north margin within about 350 um (324 um in top route 7, whose longest reach
+from that register was 438 um, to column 3's request registers in the strip).
+The ready and the credits are released from a register behind the last bank's
+release, within the interface's 8 cycles. The only path without a register at
+both ends is ``rst_n`` into the synchroniser, which is bounded by a maximum
+delay of one period.
 
 The clock domain has one reset, and it covers L2's ends of the miss, fill and
 snoop channels. What the reset clears and what L2 must do with it are given in
