@@ -193,9 +193,13 @@ foreach x $column_x column {0 1 2 3} {
         set miss_box [list $left [expr {$spine_bottom - $miss_depth}] $right [expr {$spine_top + $miss_depth}]]
     }
     hold_to_region $block miss_$column [list $miss_box] "^u_miss_arbiter/g_column\\\[$column\\\]\\."
+    # The westward valid, status and way chain ends in column 0, and its registers (u_return_reduce's own)
+    # stand there. Free, top route 7 placed valid in a channel and status[1] in the strip, 506 um from
+    # bank 7, and its extraction read -111.4 ps there.
+    set pattern [expr {$column ? "^u_return_reduce/g_column\\\[$column\\\]\\."
+        : "^u_return_reduce/(g_column\\\[0\\\]\\.|(?!g_column))"}]
     hold_to_region $block return_$column \
-        [list [list [expr {$x + $narrow_width}] $middle_bottom [expr {$x + $bank_width}] $middle_top]] \
-        "^u_return_reduce/g_column\\\[$column\\\]\\."
+        [list [list [expr {$x + $narrow_width}] $middle_bottom [expr {$x + $bank_width}] $middle_top]] $pattern
 }
 
 # NORTH MARGIN
