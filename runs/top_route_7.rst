@@ -162,6 +162,43 @@ session's working time.
    final | ... | 15.386 | ... | 0 | ...
    eco: 494 cells new or changed, 979 nets rerouted
 
+The stop ended that reroute, and the final stage ran again from the named
+``6_1_fill.odb`` with ``make -C flow top-final-resume ICACHE_THREADS=14``
+(8c20762; the ECO script now also destroys and reroutes the nets that
+markers left after the router's last round name, up to twice). At the same
+thread count the run repeated the first one exactly: the same 494 cells and
+979 nets, and the same markers round by round (17,089, 944, 613, 116, 64,
+48, then 20 for 25 rounds, 17, 8, 13 and 12, and 6 from round 53 on). Round
+0 took about 65 minutes this time. Rounds 54 to 57 stayed at 6 markers (the
+54th, a guides-tiles round, took 17 minutes on one thread), and the 58th sat
+at half way with 6 markers from 08:27 for more than 75 minutes, at about 4.7
+cores, and ended at 6 markers after round 63 (10:12). The first reroute pass
+of the ECO script then destroyed the wires of the 3 nets that the markers
+name and routed again: the router walked the whole die for another 76
+minutes and ended with the same 6 markers on the same nets (11:28). The
+second pass was stopped at 11:44 so that this record could land; there is
+still no final database of top route 7.
+
+.. code-block:: text
+
+   eco: reroute pass 1, 6 markers, 3 nets named, 3 nets' wires destroyed
+   violation type: Short
+     srcs: obstruction: ... net:u_return_reduce/g_column\[1\].u_column/net3611
+     bbox = (294.6600, 12.9600) - (294.6780, 13.2600) on Layer M3
+   (6 markers: M3 at y = 12.96 to 13.26 um, the near banks' south edge, on
+   net3611 and net3716; M3 at y = 264.84 to 265.14 um, the far banks' north
+   edge, on net4316)
+
+All six are M3 shorts against the banks' obstructions, 0.3 um deep at a
+bank's edge over the row next to it, on nets of cells that the repair added
+(the ECO's legaliser may move a repeater up to 100 by 70 um). Top route 5's
+two leftover shorts were of the same kind (M3, ``column_fill_paddr[72]``
+against bank 2's outer edge). Rerouting the nets does not help: the cells'
+pins in the row under the bank's edge are the cause. The next attempt should
+keep the rows along the banks' edges free of repair cells (a placement
+blockage or padding there for the ECO's legalisation), or move those cells
+one row away and route only their nets.
+
 Each reroute of the top costs about as much as the main detailed routing's
 first two rounds, whatever the size of the change, since every round walks
 the whole die.
@@ -215,6 +252,5 @@ capacitance) and repairs slew and hold once more on the stage's final route
 (eca371e), so that the timing ECO on the extraction is small. Top route 7
 predates that change; the next top build is its first run.
 
-Not run when this record was written: the end of the second reroute, the
-final database, sign-off, flat timing, the clock tree check and the scan
+Not run when this record was written: the final database, sign-off, flat timing, the clock tree check and the scan
 flush on the routed top.
