@@ -246,8 +246,8 @@ break are left out).
      - top_route_6.rst
    * - top_route_7
      - tic_icache
-     - e564103 to 22a7c2b, north fill floorplan (release), views with wires, M5 straps 0.216 um
-     - detailed routing with no violation; timing ECO rerouting (6 markers left at its 54th round)
+     - e564103 to 8c20762, north fill floorplan (release), views with wires, M5 straps 0.216 um
+     - detailed routing with no violation; timing ECO reroute (run twice, same markers) ends at 6 M3 shorts at the banks' edges; no final database
      - +0.03 (global route parasitics); -111.4 on the extraction before the ECO, +15.4 after its repair (flow's estimate)
      - 0 (global route parasitics)
      - +5.0 at FF (ECO repair, flow's estimate)

@@ -54,10 +54,15 @@ run with `--record` (bank_eco_1, 0.89% of the bank changed by sign-off's own
 count). The top `tic_icache` is **not signed off**. Its release build,
 top_route_7 on the north fill floorplan, meets the 12 um channel limit and
 routes without overflow and with no detailed routing violation; setup was met
-at the end of the global route stage. Its first timing ECO on the extracted
-wires was wrong (delay cells as long-wire repeaters, -2.4 ns), and its
-second, with that fixed, was rerouting when this was written
-(`runs/top_route_7.rst`). No whole sign-off run of the top has passed yet.
+at the end of the global route stage. Its timing ECO on the extracted
+wires (494 cells) reroutes to 6 M3 shorts against the banks' edge
+obstructions, on nets of repair cells in the rows under the banks' edges,
+and two reroute passes of those nets did not clear them
+(`runs/top_route_7.rst`), so it has no final database. The next top build
+carries the fixes that its extraction against its global route calls for
+(eca371e: the bank's repair margins and a slew repair on the final global
+route; return registers in column 0's region) and the ECO level's repair
+without margins. No whole sign-off run of the top has passed yet.
 The ECO top, its sign-off and the hand-off of the top have not been run.
 
 ## RTL freeze
@@ -90,8 +95,9 @@ Closed:
 
 Open (each sign-off miss also stands in `signoff/pending`):
 
-- The top: the final stage of top_route_7 with its second timing ECO, its
-  first whole sign-off run and record, flat timing, the clock tree check and
+- The top: a final database (top_route_7's ECO reroute ends at 6 M3 shorts
+  at the banks' edges; the rows under the banks' edges need keeping free of
+  repair cells), its first whole sign-off run and record, flat timing, the clock tree check and
   the scan flush on the routed top.
 - The ECO top (`make -C flow top-eco-level`), its sign-off run
   (`signoff/tic_icache_eco.toml`), ECO flat timing and the ECO hand-off.
