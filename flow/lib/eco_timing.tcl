@@ -67,6 +67,24 @@ if {[llength $locked]} {
 }
 # Repair may put a wire's repeater over a hardened block, which has no rows, farther from a row than the
 # legaliser's default reach. ECO_MAX_DISPLACEMENT (um, x and y) widens it.
+# The legaliser then takes the nearest row, along the block's edge. In top route 7 the reroute could not
+# reach the pins of such cells without an M3 shape in the block's edge obstruction (6 shorts after 64
+# rounds). ECO_BLOCK_EDGE_ROWS rows past the rows' halo along the north and south edges of every hardened
+# block are blocked for legalisation only, so that moved and new cells keep away; locked cells stay.
+set edge_blockages {}
+if {[info exists ::env(ECO_BLOCK_EDGE_ROWS)] && $::env(ECO_BLOCK_EDGE_ROWS) > 0} {
+    set block [ord::get_db_block]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set halo [expr {[info exists ::env(MACRO_ROWS_HALO_Y)] ? round($::env(MACRO_ROWS_HALO_Y) * [$block getDbUnitsPerMicron]) : 0}]
+    set depth [expr {$halo + $::env(ECO_BLOCK_EDGE_ROWS) * $row_height}]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend edge_blockages [odb::dbBlockage_create $block [$box xMin] [expr {[$box yMin] - $depth}] [$box xMax] [$box yMin]]
+        lappend edge_blockages [odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $depth}]]
+    }
+    puts "eco: [llength $edge_blockages] edge blockages of $::env(ECO_BLOCK_EDGE_ROWS) rows for legalisation"
+}
 if {[info exists ::env(ECO_MAX_DISPLACEMENT)]} {
     detailed_placement -max_displacement $::env(ECO_MAX_DISPLACEMENT)
 } else {
@@ -74,6 +92,29 @@ if {[info exists ::env(ECO_MAX_DISPLACEMENT)]} {
 }
 foreach inst $locked {
     $inst setPlacementStatus PLACED
+}
+# The legaliser is trusted with the blockages only as far as this count: a new or moved cell in an edge
+# band stops the stage.
+set in_band 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lrange [dict get $before $name] 1 end] eq [list {*}[$inst getLocation] [$inst getOrient]]} continue
+    set box [$inst getBBox]
+    foreach blockage $edge_blockages {
+        set area [$blockage getBBox]
+        if {[$box xMin] < [$area xMax] && [$box xMax] > [$area xMin] && [$box yMin] < [$area yMax] && [$box yMax] > [$area yMin]} {
+            puts "eco: $name placed in an edge band at [$inst getLocation]"
+            incr in_band
+            break
+        }
+    }
+}
+if {$in_band} {
+    puts "eco: ERROR: $in_band new or moved cells in the blocks' edge bands"
+    exit 1
+}
+foreach blockage $edge_blockages {
+    odb::dbBlockage_destroy $blockage
 }
 
 # Every net on a new, moved or resized cell loses its wires and is routed again.

@@ -144,7 +144,7 @@ top-eco:
 	test -f $(ICACHE_ROOT)/$(ICACHE_RESULTS)/6_eco_before.spef.done
 	$(ICACHE_ORFS) RUN_SCRIPT=$(ICACHE_FLOW)/../lib/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco \
 	  ECO_SPEF=$(ICACHE_RESULTS)/6_eco_before.spef $(ICACHE_ECO_MARGINS) \
-	  ECO_MAX_DISPLACEMENT="100 70" ECO_LOCK_PLACED=1 run
+	  ECO_MAX_DISPLACEMENT="100 70" ECO_BLOCK_EDGE_ROWS=2 ECO_LOCK_PLACED=1 run
 	test -f $(ICACHE_ROOT)/$(ICACHE_RESULTS)/6_eco.done
 	$(ICACHE_EXTRACT) EXTRACT_DB=6_1_fill.odb EXTRACT_SPEF=$(ICACHE_RESULTS)/6_eco_after.spef RUN_LOG_NAME_STEM=6_eco_after
 	test -f $(ICACHE_ROOT)/$(ICACHE_RESULTS)/6_eco_after.spef.done
