@@ -95,8 +95,9 @@ $(RELEASE)/eco-sources.done:
 $(RELEASE)/bank.done:
 	$(call release_build,bank,$(RELEASE_FLOW) bank-gds NUM_CORES=8)
 
+# The top is built on the committed views, so the bank's own must match them.
 $(RELEASE)/bank-views.done: $(RELEASE)/bank.done
-	$(call release_build,bank-views,$(RELEASE_FLOW) bank-views NUM_CORES=8)
+	$(call release_build,bank-views,$(RELEASE_FLOW) bank-views bank-views-check NUM_CORES=8)
 
 # Three threads, as in bank ECO 1, from which the [frozen] except list of its
 # configuration was written. At another count the reroute can differ, and with
@@ -105,14 +106,16 @@ $(RELEASE)/bank-eco.done: $(RELEASE)/bank.done $(RELEASE)/eco-sources.done
 	$(call release_build,bank-eco,$(RELEASE_FLOW) bank-eco-gds NUM_CORES=3)
 
 # TOP AND ECO TOP
-$(RELEASE)/top-place.done: $(RELEASE)/bank-views.done
-	$(call release_build,top-place,$(RELEASE_FLOW) top-place top-cts ICACHE_THREADS=8)
+# The top starts at once on the committed bank views (views/tic_bank), beside the bank's 8 threads. Its
+# final stage merges the bank's GDS, so it waits for the bank's views.
+$(RELEASE)/top-place.done:
+	$(call release_build,top-place,$(RELEASE_FLOW) top-place top-cts ICACHE_THREADS=7)
 
-# Routing takes 11 threads, so it waits for the bank's sign-off to end.
-$(RELEASE)/top-route.done: $(RELEASE)/top-place.done | $(RELEASE)/signoff-tic_bank.done
+# Routing takes 11 threads, so it waits for the bank's 8 to end.
+$(RELEASE)/top-route.done: $(RELEASE)/top-place.done | $(RELEASE)/bank.done
 	$(call release_build,top-route,$(RELEASE_FLOW) top-route ICACHE_THREADS=11)
 
-$(RELEASE)/top-final.done: $(RELEASE)/top-route.done
+$(RELEASE)/top-final.done: $(RELEASE)/top-route.done $(RELEASE)/bank-views.done
 	$(call release_build,top-final,$(RELEASE_FLOW) top-final ICACHE_THREADS=11)
 
 $(RELEASE)/top-eco.done: $(RELEASE)/top-final.done $(RELEASE)/bank-eco.done

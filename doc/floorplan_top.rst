@@ -377,10 +377,15 @@ Bank views
 ----------
 
 The top is synthesized with ``tic_bank`` as a black box and placed against the
-bank's abstract. Once the bank flow has written its views to ``build/views``
-(``tic_bank.lef``, ``tic_bank.gds`` and ``tic_bank_{SS,TT,FF}.lib``), the flow
-takes them as a whole set: the LEF for the floorplan, the SS view for setup and
-the FF view for hold, and the GDS for the merge. Until then ``make`` builds a
+bank's abstract. The signed-off bank's abstract and timing views are committed
+in ``views/tic_bank`` (``tic_bank.lef`` and ``tic_bank_{SS,TT,FF}.lib``, written
+by ``make -C flow bank-views`` and copied there by ``bank-views-update``), so
+the top can be placed and routed while the bank is built again beside it. The
+flow takes them as a whole set: the LEF for the floorplan, the SS view for setup
+and the FF view for hold. The bank's GDS is not committed. The final stage
+merges the one that the bank build writes to ``build/views``, and
+``make -C flow bank-views-check`` stops the release run if that build's views
+are not the committed files. Without committed views ``make`` builds a
 stand-in with ``scripts/top_bank_abstract.py`` under the build folder, and the
 run says which was used. The stand-in takes its ports from the bank's RTL,
 checked against the `bank partition <partition.html>`__ port table, and its

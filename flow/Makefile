@@ -21,7 +21,7 @@ BANK_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(BAN
             WORK_HOME=$(BANK_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 BANK_SLOW_LIBS = $$($(BANK_ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
 
-.PHONY: bank bank-gds bank-cts bank-route bank-final bank-eco bank-views bank-synth bank-floorplan bank-place bank-repair bank-report bank-checks bank-early bank-test bank-test-cases ci-bank clean-bank
+.PHONY: bank bank-gds bank-cts bank-route bank-final bank-eco bank-views bank-views-check bank-views-update bank-synth bank-floorplan bank-place bank-repair bank-report bank-checks bank-early bank-test bank-test-cases ci-bank clean-bank
 
 # Each stage starts from the results of the one before it.
 bank:
@@ -96,6 +96,21 @@ bank-views:
 	    openroad -no_init -no_splash -exit -threads $(NUM_CORES) $(CURDIR)/lib/write_views.tcl \
 	    > $(VIEWS)/tic_bank_$$corner.log 2>&1 || { tail $(VIEWS)/tic_bank_$$corner.log; exit 1; }; \
 	done
+
+# The top is placed and routed against the views committed in views/tic_bank. The bank built again must
+# give the same files, else the top was built on views of another bank.
+COMMITTED_VIEWS = $(ROOT)/views/tic_bank
+VIEW_FILES = tic_bank.lef tic_bank_SS.lib tic_bank_TT.lib tic_bank_FF.lib
+
+bank-views-check:
+	for view in $(VIEW_FILES); do \
+	  cmp $(VIEWS)/$$view $(COMMITTED_VIEWS)/$$view || { echo "$$view differs from the committed view"; exit 1; }; \
+	done
+	@echo "bank views: the same as views/tic_bank"
+
+bank-views-update:
+	mkdir -p $(COMMITTED_VIEWS)
+	for view in $(VIEW_FILES); do cp $(VIEWS)/$$view $(COMMITTED_VIEWS)/$$view; done
 
 # HAND-OFF
 # Each level's GDS, LEF, netlist, Liberty at SS, TT and FF, SPEF, and one

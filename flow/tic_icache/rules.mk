@@ -9,13 +9,16 @@ ICACHE_FLOORPLAN ?= north
 ICACHE_OPENROAD = openroad -no_init -threads $(ICACHE_THREADS)
 
 # BANK VIEWS
-# The bank flow's views when they exist, else a stand-in from the bank's floorplan or its port list.
-ICACHE_VIEWS ?= build/views
+# The signed-off bank's abstract and timing views as committed in views/tic_bank, so that the top can start
+# while the bank is built again; the bank's GDS comes from that build, for the final merge only. Without
+# them, a stand-in from the bank's floorplan or its port list.
+ICACHE_VIEWS ?= views/tic_bank
+ICACHE_GDS_VIEWS ?= build/views
 ifneq ($(wildcard $(ICACHE_ROOT)/$(ICACHE_VIEWS)/tic_bank.lef),)
 ICACHE_BANK_LEF ?= $(ICACHE_VIEWS)/tic_bank.lef
 ICACHE_BANK_LIB ?= $(ICACHE_VIEWS)/tic_bank_SS.lib
 ICACHE_BANK_FAST_LIB ?= $(ICACHE_VIEWS)/tic_bank_FF.lib
-ICACHE_BANK_GDS ?= $(ICACHE_VIEWS)/tic_bank.gds
+ICACHE_BANK_GDS ?= $(ICACHE_GDS_VIEWS)/tic_bank.gds
 else
 ICACHE_BANK_LEF ?= $(ICACHE_BUILD)/standin/tic_bank.lef
 ICACHE_BANK_LIB ?= $(ICACHE_BUILD)/standin/tic_bank_slow.lib
@@ -45,12 +48,12 @@ $(ICACHE_ROOT)/$(ICACHE_BUILD)/standin/tic_bank.lef: $(ICACHE_ROOT)/doc/partitio
 			--output $(ICACHE_BUILD)/standin; \
 	else python3 scripts/top_bank_abstract.py --output $(ICACHE_BUILD)/standin; fi
 
-# The bank flow's views are taken only as a whole set.
+# The bank's views are taken only as a whole set. The GDS is checked where it is merged.
 top-views: $(ICACHE_ROOT)/$(ICACHE_BANK_LEF)
 	@cd $(ICACHE_ROOT) && if [ -f $(dir $(ICACHE_BANK_LEF))SOURCE ]; then cat $(dir $(ICACHE_BANK_LEF))SOURCE; \
-	else for view in $(ICACHE_BANK_LIB) $(ICACHE_BANK_FAST_LIB) $(ICACHE_BANK_GDS); do \
+	else for view in $(ICACHE_BANK_LIB) $(ICACHE_BANK_FAST_LIB); do \
 		[ -s $$view ] || { echo "bank view $$view is missing"; exit 1; }; done; \
-	echo "bank views of the bank flow: $(ICACHE_BANK_LEF) $(ICACHE_BANK_LIB) $(ICACHE_BANK_FAST_LIB) $(ICACHE_BANK_GDS)"; fi
+	echo "bank views: $(ICACHE_BANK_LEF) $(ICACHE_BANK_LIB) $(ICACHE_BANK_FAST_LIB)"; fi
 
 # GEOMETRY AND PINS
 $(ICACHE_ROOT)/$(ICACHE_BUILD)/geometry/geometry.mk: $(ICACHE_ROOT)/$(ICACHE_BANK_LEF) $(ICACHE_ROOT)/scripts/top_floorplan.py
@@ -124,6 +127,7 @@ top-final:
 
 # The final steps from the named 6_1_fill.odb on: the timing ECO, the final database, its report and GDS.
 top-final-resume:
+	test -s $(ICACHE_ROOT)/$(ICACHE_BANK_GDS)
 	$(MAKE) top-eco
 	$(ICACHE_ORFS) do-6_final.sdc do-6_report do-gds
 	$(MAKE) top-final-report
@@ -173,7 +177,7 @@ ICACHE_ECO_BUILD := build/eco/flow/tic_icache
 ICACHE_ECO_RESULTS := $(ICACHE_ECO_BUILD)/results/asap7/tic_icache/base
 ICACHE_ECO_VIEWS := build/eco/views
 ICACHE_ECO_BANK_RESULTS := build/eco/flow/tic_bank/results/asap7/tic_bank/base
-ICACHE_ECO_LEVEL = ICACHE_BUILD=$(ICACHE_ECO_BUILD) ICACHE_VIEWS=$(ICACHE_ECO_VIEWS)
+ICACHE_ECO_LEVEL = ICACHE_BUILD=$(ICACHE_ECO_BUILD) ICACHE_VIEWS=$(ICACHE_ECO_VIEWS) ICACHE_GDS_VIEWS=$(ICACHE_ECO_VIEWS)
 
 .PHONY: top-eco-level top-eco-views top-eco-start top-eco-final top-eco-except
 
