@@ -100,7 +100,7 @@ bank-views:
 # The top is placed and routed against the views committed in views/tic_bank. The bank built again must
 # give the same files, else the top was built on views of another bank.
 COMMITTED_VIEWS = $(ROOT)/views/tic_bank
-VIEW_FILES = tic_bank.lef tic_bank_SS.lib tic_bank_TT.lib tic_bank_FF.lib
+VIEW_FILES = tic_bank.lef tic_bank_SS.lib tic_bank_TT.lib tic_bank_FF.lib tic_bank_SS.latency tic_bank_TT.latency tic_bank_FF.latency
 
 bank-views-check:
 	for view in $(VIEW_FILES); do \
