@@ -91,7 +91,12 @@ export CAP_MARGIN = 25
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(ICACHE_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ICACHE_DIR)/global_route_post.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+# The top's M7 strap pairs (x = 228.8 to 230.37 um over bank 2, and so on every 10.8 um) stand over the
+# banks' edge pins, six to a tile, whose nets climb over the near bank on M7, the only free layer there.
+# Top route 8's first route kept overflow 1 in two tiles beside such a pair (x = 228.0 um, over banks 2
+# and 6) after 30 rounds. The route is kept with that overflow for detailed routing, which has the spine's
+# horizontal layers for the jog.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 # The kit has no antenna rules and no diode cell, so the flow's antenna repair has nothing to do. After a
 # route kept with overflow it also left no global route behind it (EST-0005).
 export SKIP_ANTENNA_REPAIR = 1
