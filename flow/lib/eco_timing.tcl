@@ -8,6 +8,23 @@ foreach corner $::env(CORNERS) {
 }
 set_dont_use $::env(DONT_USE_CELLS)
 
+# LIMITS ON THE EXTRACTION
+# With ECO_ONLY_IF_VIOLATED = 1 the margins serve only a repair that a broken limit calls for. A routed
+# database that meets every limit on its extraction is kept as it is, since each reroute of the top walks
+# the whole die for an hour or more.
+set broken [list setup [sta::worst_slack_cmd max] hold [sta::worst_slack_cmd min] \
+    slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]]
+puts [format "eco: extraction: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
+    [expr {[dict get $broken setup] * 1e12}] [expr {[dict get $broken hold] * 1e12}] \
+    [dict get $broken slew] [dict get $broken capacitance]]
+if {[info exists ::env(ECO_ONLY_IF_VIOLATED)] && $::env(ECO_ONLY_IF_VIOLATED)
+        && [dict get $broken setup] >= 0 && [dict get $broken hold] >= 0
+        && [dict get $broken slew] == 0 && [dict get $broken capacitance] == 0} {
+    puts "eco: no limit broken, nothing repaired"
+    close [open $::env(RESULTS_DIR)/6_eco.done w]
+    exit
+}
+
 # REPAIR
 set before {}
 foreach inst [[ord::get_db_block] getInsts] {

@@ -1,0 +1,82 @@
+Top route 8: the release top from an empty build folder
+=======================================================
+
+The release top on the north fill floorplan, built from an empty build folder
+with the fixes that top route 7 called for: the bank's repair margins for the
+top (setup 40 ps, slew and capacitance 25%) and a slew and hold repair on the
+global route stage's last route (eca371e), the return reduction's own
+registers in column 0's return region (27937c3), and the timing ECO's keep-out
+of two rows past the rows' halo along the banks' north and south edges
+(0e1458e). Every slack rests on the typical-only SRAM views and is an estimate.
+
+Bank and committed views
+------------------------
+
+The build folder was empty, so the bank was built again first (8 threads, 52
+minutes from synthesis to the final database, 22.6 of them in detailed
+routing). Its sign-off run (``signoff run signoff/tic_bank.toml -j 4``) passed
+again, with the same wire length (196,997 um) and hold slack (+5.6 ps at FF)
+as the recorded run and +2.1 ps of setup against the recorded +2.4 ps; the
+record check passed.
+
+.. code-block:: text
+
+   SIGNOFF PASS tic_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its abstract and Liberty views are now committed in ``views/tic_bank``
+(5898cd0), so that the top no longer waits for the bank. Writing them a second
+time at 2 threads instead of 8 gave the same bytes, and
+``make -C flow bank-views-check`` compares a bank build's views with the
+committed files. The mean register latencies behind the views are 286.8 ps at
+SS, 216.3 ps at TT and 175.9 ps at FF.
+
+Placement and tree
+------------------
+
+Synthesis to placement took 10 minutes on 7 threads (the count that the
+release run now gives the top's placement). Placement ended at -0.04 ps (one
+endpoint, ``u_return_reduce`` to ``u_response``) with 16,729 instances, the
+banks in and taps and endcaps out. The clock tree put every bank's registers
+between 10.8 and 4.4 ps ahead of the top registers' mean of 707.9 ps at SS
+(placement parasitics).
+
+Global route
+------------
+
+The first route ran its 30 rounds in 16 minutes and stopped with overflow 1
+in two tiles, both at x = 228.0 to 228.57 um: one over bank 2 (y = 126.5 um)
+on ``column_buffer_2_129_net``, the column's ``probe_tag[11]`` climb, and one
+over bank 6 (y = 157.9 um) on ``g_bank[2].bank_scan_out[10]``.
+
+.. code-block:: text
+
+   M6              509073        107037           21.03%             1 /  0 /  2
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Over a bank only M7 is free, and the banks' edge pins stand six to a tile on
+M5. One of the top's M7 strap pairs covers x = 228.8 to 230.37 um, over the
+pins of ``probe_op``, ``probe_valid`` and ``probe_tag[0]`` to ``[11]``, so those
+climbs crowd into the tracks beside it, and two of them took a tile of
+horizontal wiring over the bank. Top route 7, from a placement at 8 threads,
+routed without overflow, so the floorplan sits at the limit there. The route
+is now kept with its overflow for detailed routing (5181f6b), which has the
+spine's horizontal layers for the jog. The straps were not moved in this run.
+
+The whole global route stage took 29 minutes. Its repair found 287 slew
+violations at the 25% margin and inserted 283 buffers, and setup repair went
+from -64.2 ps (``to_west[4]`` of column 0's miss chain, 106 endpoints) to
++31.8 ps, short of its 40 ps margin. Hold repair inserted 235 buffers. The
+repair on the stage's last route (``global_route_post.tcl``) found 97 more
+slew violations at the margin and 5 hold endpoints, and the stage ended with
+no slew or capacitance violation at the limits:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 287 slew violations.
+   [INFO RSZ-0038] Inserted 283 buffers in 259 nets.
+   0* | ... | -64.153 | -20962.9 | -1664.8 | 106 | u_miss_arbiter/g_column\[0\].u_column/to_west\[4\]$_DFFE_PP_/D
+   final | ... | 31.836 | -20279.9 | 0.0 | 1 | u_miss_arbiter/g_column\[0\].u_column/to_west\[15\]$_DFFE_PP_/D
+   [INFO RSZ-0032] Inserted 235 hold buffers.
+   [INFO RSZ-0034] Found 97 slew violations.
+   [INFO RSZ-0032] Inserted 5 hold buffers.
+   global route end: setup 21.1 ps, hold 10.0 ps, setup tns 0.0 ps
