@@ -255,6 +255,17 @@ break are left out).
      - not run
      - 416.34 x 277.56
      - top_route_7.rst
+   * - top_route_8
+     - tic_icache
+     - 669d6b6, from an empty build folder, committed bank views, the margins and keep-out of the ECO
+     - detailed routing (in progress at this row's commit)
+     - -0.04 (placement); +21.1 (global route parasitics, end of the stage)
+     - 0 (global route parasitics)
+     - +10.0 (global route parasitics)
+     - 2 (two tiles beside an M7 strap pair, kept for detailed routing)
+     - not run
+     - 416.34 x 277.56
+     - top_route_8.rst
 
 The cell count and the choice of ``FILL_ENTRIES`` are in ``fill_entries.rst``.
 ``signoff.csv`` holds the figures of the bank's sign-off run of bank route 2
