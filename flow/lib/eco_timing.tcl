@@ -8,6 +8,24 @@ foreach corner $::env(CORNERS) {
 }
 set_dont_use $::env(DONT_USE_CELLS)
 
+# The markers of a router's report and the nets that they name
+proc eco_marker_nets {report} {
+    set nets {}
+    set count 0
+    set stream [open $report]
+    foreach line [split [read $stream] "\n"] {
+        if {[string match "violation type:*" $line]} { incr count }
+        if {[regexp {^\s*srcs:(.*)$} $line -> srcs]} {
+            foreach src [regexp -all -inline {net:(\S+)} $srcs] {
+                if {[string match "net:*" $src]} continue
+                dict set nets $src 1
+            }
+        }
+    }
+    close $stream
+    return [list $count [dict keys $nets]]
+}
+
 # LIMITS ON THE EXTRACTION
 # With ECO_ONLY_IF_VIOLATED = 1 the margins serve only a repair that a broken limit calls for. A routed
 # database that meets every limit on its extraction is kept as it is, since each reroute of the top walks
@@ -17,12 +35,29 @@ set broken [list setup [sta::worst_slack_cmd max] hold [sta::worst_slack_cmd min
 puts [format "eco: extraction: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
     [expr {[dict get $broken setup] * 1e12}] [expr {[dict get $broken hold] * 1e12}] \
     [dict get $broken slew] [dict get $broken capacitance]]
+
+# ECO_MARKER_REPORT names the routed database's own DRC report. The nets that its markers name lose their
+# wires and are routed again with the ECO's.
+set marker_nets {}
+if {[info exists ::env(ECO_MARKER_REPORT)]} {
+    if {![file exists $::env(ECO_MARKER_REPORT)]} {
+        puts "eco: ERROR: no routing report $::env(ECO_MARKER_REPORT)"
+        exit 1
+    }
+    lassign [eco_marker_nets $::env(ECO_MARKER_REPORT)] count marker_nets
+    puts "eco: the routed database has $count markers on [llength $marker_nets] nets"
+}
+set repair 1
 if {[info exists ::env(ECO_ONLY_IF_VIOLATED)] && $::env(ECO_ONLY_IF_VIOLATED)
         && [dict get $broken setup] >= 0 && [dict get $broken hold] >= 0
         && [dict get $broken slew] == 0 && [dict get $broken capacitance] == 0} {
-    puts "eco: no limit broken, nothing repaired"
-    close [open $::env(RESULTS_DIR)/6_eco.done w]
-    exit
+    if {[llength $marker_nets] == 0} {
+        puts "eco: no limit broken, nothing repaired"
+        close [open $::env(RESULTS_DIR)/6_eco.done w]
+        exit
+    }
+    puts "eco: no limit broken, only the markers' nets routed again"
+    set repair 0
 }
 
 # REPAIR
@@ -59,12 +94,14 @@ if {[info exists ::env(ECO_PATCH_CELLS)] || ([info exists ::env(ECO_LOCK_PLACED)
 }
 
 global_route -start_incremental
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
-# The delay cells serve hold repair alone. Freed for repair_design too, HB1xp67 became the repeater of 259
-# long wires in top route 7's first ECO, whose slew then reached 4 ns.
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+if {$repair} {
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+    # The delay cells serve hold repair alone. Freed for repair_design too, HB1xp67 became the repeater of
+    # 259 long wires in top route 7's first ECO, whose slew then reached 4 ns.
+    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+}
 
 # Resized cells are freed for legalisation, since a wider cell can overlap
 # its locked neighbours. Buffers that the repair removed are gone.
@@ -147,12 +184,19 @@ foreach inst [[ord::get_db_block] getInsts] {
         dict set rerouted [$net getName] $net
     }
 }
+foreach name $marker_nets {
+    # The report keeps the database's escaped brackets.
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL" || $net eq ""} { set net [[ord::get_db_block] findNet [string map {"\\" ""} $name]] }
+    if {$net eq "NULL" || $net eq "" || [$net isSpecial]} continue
+    dict set rerouted [$net getName] $net
+}
 dict for {name net} $rerouted {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "eco: $changed cells new or changed, [dict size $rerouted] nets rerouted"
-if {$changed == 0} {
+if {[dict size $rerouted] == 0} {
     # Nothing to repair: the routed database stays as it is.
     close [open $::env(RESULTS_DIR)/6_eco.done w]
     exit
@@ -163,22 +207,6 @@ detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
 # Markers that outlast the router's rounds: the nets that they name lose their
 # wires and are routed again, up to ECO_REROUTE_PASSES times (default 2). The
 # flow's check of the final database judges what is left.
-proc eco_marker_nets {report} {
-    set nets {}
-    set count 0
-    set stream [open $report]
-    foreach line [split [read $stream] "\n"] {
-        if {[string match "violation type:*" $line]} { incr count }
-        if {[regexp {^\s*srcs:(.*)$} $line -> srcs]} {
-            foreach src [regexp -all -inline {net:(\S+)} $srcs] {
-                if {[string match "net:*" $src]} continue
-                dict set nets $src 1
-            }
-        }
-    }
-    close $stream
-    return [list $count [dict keys $nets]]
-}
 set passes [expr {[info exists ::env(ECO_REROUTE_PASSES)] ? $::env(ECO_REROUTE_PASSES) : 2}]
 for {set pass 1} {$pass <= $passes} {incr pass} {
     lassign [eco_marker_nets $::env(REPORTS_DIR)/6_eco_drc.rpt] count names

@@ -141,6 +141,9 @@ top-final-resume:
 # top repairs only what the ECO bank's views break (top-eco-level), so that its layout stays the frozen top's
 # wherever the limits hold.
 ICACHE_ECO_MARGINS ?= ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=10
+# The frozen top's ECO also routes again the nets that detailed routing left markers on. The ECO level
+# starts from the frozen top's final database, which has no report of its own.
+ICACHE_ECO_MARKERS ?= ECO_MARKER_REPORT=$(ICACHE_ROOT)/$(ICACHE_REPORTS)/5_route_drc.rpt
 ICACHE_EXTRACT = $(ICACHE_ORFS) RUN_SCRIPT=$(ICACHE_FLOW)/../lib/extract.tcl EXTRACT_SDC=6_1_fill.sdc run
 top-eco:
 	rm -f $(ICACHE_ROOT)/$(ICACHE_RESULTS)/6_eco*
@@ -148,7 +151,8 @@ top-eco:
 	test -f $(ICACHE_ROOT)/$(ICACHE_RESULTS)/6_eco_before.spef.done
 	$(ICACHE_ORFS) RUN_SCRIPT=$(ICACHE_FLOW)/../lib/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco \
 	  ECO_SPEF=$(ICACHE_RESULTS)/6_eco_before.spef $(ICACHE_ECO_MARGINS) \
-	  ECO_MAX_DISPLACEMENT="100 70" ECO_BLOCK_EDGE_ROWS=2 ECO_LOCK_PLACED=1 ECO_ONLY_IF_VIOLATED=1 run
+	  ECO_MAX_DISPLACEMENT="100 70" ECO_BLOCK_EDGE_ROWS=2 ECO_LOCK_PLACED=1 ECO_ONLY_IF_VIOLATED=1 \
+	  $(ICACHE_ECO_MARKERS) run
 	test -f $(ICACHE_ROOT)/$(ICACHE_RESULTS)/6_eco.done
 	$(ICACHE_EXTRACT) EXTRACT_DB=6_1_fill.odb EXTRACT_SPEF=$(ICACHE_RESULTS)/6_eco_after.spef RUN_LOG_NAME_STEM=6_eco_after
 	test -f $(ICACHE_ROOT)/$(ICACHE_RESULTS)/6_eco_after.spef.done
@@ -184,7 +188,8 @@ ICACHE_ECO_LEVEL = ICACHE_BUILD=$(ICACHE_ECO_BUILD) ICACHE_VIEWS=$(ICACHE_ECO_VI
 top-eco-level:
 	$(MAKE) top-eco-views
 	$(MAKE) top-eco-start
-	$(MAKE) $(ICACHE_ECO_LEVEL) ICACHE_ECO_MARGINS="ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0 ECO_SLEW_MARGIN=0" top-eco
+	$(MAKE) $(ICACHE_ECO_LEVEL) ICACHE_ECO_MARGINS="ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0 ECO_SLEW_MARGIN=0" \
+		ICACHE_ECO_MARKERS= top-eco
 	$(MAKE) $(ICACHE_ECO_LEVEL) top-eco-final
 	$(MAKE) top-eco-except
 
