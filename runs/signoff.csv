@@ -4,18 +4,18 @@ tic_bank,bench_hit_gbps,34.15
 tic_bank,bench_miss_request_cycles,2
 tic_bank,bench_snoop_latency_cycles,6
 tic_bank,bench_sweep_cycles,37
-tic_bank,cell_area_um2,2885.73
+tic_bank,cell_area_um2,2885.91
 tic_bank,core_area_um2,11252.1
 tic_bank,die_area_um2,11483.9
 tic_bank,excepted_endpoints,0
 tic_bank,exceptions,2
-tic_bank,hold_slack_ns,0.005633
+tic_bank,hold_slack_ns,0.005632
 tic_bank,period_ns,0.937
-tic_bank,power_mw,65.1786
-tic_bank,setup_slack_ns,0.002389
+tic_bank,power_mw,65.1775
+tic_bank,setup_slack_ns,0.002103
 tic_bank,synth_cells,17374
 tic_bank,timed_endpoints,14318
-tic_bank,wire_length_um,196997
+tic_bank,wire_length_um,197010
 tic_bank_eco,bench_fetch_latency_cycles,7
 tic_bank_eco,bench_hit_gbps,34.15
 tic_bank_eco,bench_miss_request_cycles,2

@@ -80,3 +80,56 @@ no slew or capacitance violation at the limits:
    [INFO RSZ-0034] Found 97 slew violations.
    [INFO RSZ-0032] Inserted 5 hold buffers.
    global route end: setup 21.1 ps, hold 10.0 ps, setup tns 0.0 ps
+
+Detailed routing
+----------------
+
+Detailed routing on 11 threads took 46 minutes (peak 18.5 GB), with 777,036
+um of wire (223,623 um of it on M7) and 263,832 vias. The first round left
+9,881 markers and the second 1,770; from the eighth round on 7 stayed, then
+one from round 38 to the end:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+     srcs: obstruction: (5 times) net:net6467
+     bbox = (214.6350, 58.6880) - (214.7040, 58.7200) on Layer M6
+
+``net6467`` is a repeater net of the repair, from ``wire6471`` in the channel
+west of bank 2 to ``wire10257`` in the strip. It rises from M6 to M7 at x =
+214.608 um, on the last M7 track before the 0.3 um edge block that the
+floorplan puts on M2 to M6 along bank 2's west side. The via's M6 landing
+stands 0.069 um from that block. The block is 0.3 um wide, so the M6 spacing
+table asks 0.072 um, while the router keeps the 0.032 um of a narrow shape
+and puts the landing back on every round.
+
+Timing ECO
+----------
+
+The final stage's ECO now reports the extraction before it repairs:
+
+.. code-block:: text
+
+   eco: extraction: setup -30.4 ps, hold -6.0 ps, 29 slew and 0 capacitance violations
+   eco: the routed database has 1 markers on 1 nets
+   eco: 20576 cells locked, 0 cells of the patch free
+   eco: 16 edge blockages of 2 rows for legalisation
+   0* | ... | -30.440 | ... | 41 | u_miss_arbiter/g_column\[0\].u_column/to_west\[15\]$_DFFE_PP_/D
+   final | ... | 3.395 | ... | 1 | u_miss_arbiter/g_column\[0\].u_column/to_west\[15\]$_DFFE_PP_/D
+   [INFO RSZ-0032] Inserted 44 hold buffers.
+   eco: 366 cells new or changed, 755 nets rerouted
+
+The global route stage's last estimate of +21.1 ps became -30.4 ps on the
+extraction, again on the miss chain's ``to_west`` registers of column 0. The
+repair inserted 62 buffers for 115 slew violations at its 10% margin, resized
+65 cells for setup (to +3.4 ps on its estimate, short of the 15 ps margin) and
+inserted 44 hold buffers. No new or moved cell landed in the banks' edge
+bands. The reroute's first round took about 8 minutes on 11 threads (top route
+7's took 45 to 65 minutes on 14), and the markers went 6,826, 329, 265, 18, 13,
+13 and then 1 for the remaining rounds: the same M6 spacing marker on
+``net6467``. The ECO's first marker pass rerouted that net and was at 10
+markers when it was stopped, since the same router would put the landing back.
+The final stage was started again from the named ``6_1_fill.odb`` without the
+marker passes and with the new marker fix (ab60a26), which blocks the marker's
+box on its layer, grown 0.1 um across and 2 um along, while the net is routed
+again.
