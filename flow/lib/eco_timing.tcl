@@ -2,6 +2,10 @@
 # extracted parasitics, and a reroute of only the nets whose cells changed.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
+# The design's own global route settings (FASTROUTE_TCL), which the top needs for M7 over its banks
+if {[info exists ::env(FASTROUTE_TCL)] && $::env(FASTROUTE_TCL) ne ""} {
+    source $::env(FASTROUTE_TCL)
+}
 set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(ECO_SPEF)

@@ -1,6 +1,10 @@
 # Reroute of the nets that the last detailed route left markers on, on the final routed database.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
+# The design's own global route settings (FASTROUTE_TCL), which the top needs for M7 over its banks
+if {[info exists ::env(FASTROUTE_TCL)] && $::env(FASTROUTE_TCL) ne ""} {
+    source $::env(FASTROUTE_TCL)
+}
 
 # MARKERS
 # Each marker gives its layer, its box and the nets that it names.
