@@ -133,3 +133,85 @@ The final stage was started again from the named ``6_1_fill.odb`` without the
 marker passes and with the new marker fix (ab60a26), which blocks the marker's
 box on its layer, grown 0.1 um across and 2 um along, while the net is routed
 again.
+
+Marker fix and final database
+-----------------------------
+
+The marker fix blocked M6 at x = 214.535 to 214.804 um and y = 56.688 to
+60.720 um while ``net6467`` was routed again. The keep-out covered the wires
+of other nets, so the first round read 64 markers, then 56, 56, 2, 2 and 0:
+the final database has no routing marker. Fill, the final report and GDS
+followed, and the whole final stage took about 70 minutes on 11 threads.
+
+The final report then read setup -607.8 ps at SS and slews up to 1.81 ns,
+on the spine's return and miss chains:
+
+.. code-block:: text
+
+   u_return_reduce/g_column[1].u_column/g_lane[7].g_own.data_q[3]$_DFF_P_/D  -607.76 (VIOLATED)
+   u_miss_arbiter/g_column[0].u_column/to_west[15]$_DFFE_PP_/D               -588.36 (VIOLATED)
+   u_return_reduce/g_column[1].u_column/wire10822/A   320.00 1805.36 -1485.36 (VIOLATED)
+
+The ECO's reroute had made long detours. ``u_return_reduce/chain_data[827]``,
+from an OR3x1 in column 2 to the ECO's buffer ``wire10822`` 47 um west, was
+routed 433 um long, mostly on M2 and M3. Over the nets of more than 20 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - nets
+     - over twice their half perimeter
+     - over four times
+   * - main route (``5_route.odb``)
+     - 7,008
+     - 28
+     - 0
+   * - nets that the ECO routed again (``6_final.odb``)
+     - 194
+     - 19
+     - 8
+
+The ECO's session loads the database without the top's ``setup.tcl``, so its
+incremental global route sees the banks as blocks, with no M7 over them, and
+without the top's layer settings. That is the likely cause; the ECO and the
+marker fix now source the design's ``FASTROUTE_TCL`` first (a2397bd). The
+final stage was run again with that fix in a copy of the build folder on 4
+threads, beside the sign-off run below.
+
+Sign-off run
+------------
+
+``signoff run signoff/tic_icache.toml -j 10 --record`` on the final database
+with the ECO's detours took 25 minutes and failed only slack and electrical.
+Every other group passed, among them DRC, LVS, routing, IR drop, clocks,
+levels, rtl and macros (whose ``tool:`` rows had gone earlier):
+
+.. code-block:: text
+
+   FAIL  electrical   1 of 13 items passed
+   FAIL  slack        33 of 36 items passed
+           fail setup/func/SS: -0.60776 ns ... 138 of 9855 endpoints miss
+   PASS  routing      6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF FAIL tic_icache (not signed off): 27 passed; failed: slack, electrical
+
+The static drop is 7.67 mV (1.10%) on VDD and 7.98 mV (1.14%) on VSS at 149.4
+mW, within the 2% limit (top route 5: 2.16% on VDD with 0.12 um M5 straps).
+Hold passes at every corner (+4.8 ps). The ``rtl`` group's note names the 10
+``u_response`` compare points that rest on 20,000 random cycles rather than a
+proof. The run wrote its figures to ``runs/signoff.csv`` although it failed;
+they were not kept, since that file holds passing runs. Its misses stand in
+``signoff/pending``.
+
+Open
+----
+
+- The final stage again with the ECO's global route settings (a2397bd). A run
+  in a copy of the build folder on 4 threads was in its reroute when this
+  record was written; the release counts are 11 threads.
+- The top's sign-off, flat timing, the clock tree check, the scan flush and
+  the recount on that database.
+- The ECO bank's setup miss on the present flow (``signoff/pending``).
