@@ -257,13 +257,13 @@ break are left out).
      - top_route_7.rst
    * - top_route_8
      - tic_icache
-     - 669d6b6, from an empty build folder, committed bank views, the margins and keep-out of the ECO
-     - detailed routing (in progress at this row's commit)
-     - -0.04 (placement); +21.1 (global route parasitics, end of the stage)
-     - 0 (global route parasitics)
-     - +10.0 (global route parasitics)
+     - 669d6b6 to ab60a26, from an empty build folder, committed bank views, the margins and keep-out of the ECO, the marker fix
+     - GDS, timing ECO (366 cells, reroute with detours), marker fix, whole sign-off run (fails slack and electrical only)
+     - -0.04 (placement); +21.1 (global route parasitics); -30.4 on the flow's extraction before the ECO; -607.8 (sign-off, after the ECO's detours)
+     - -8,648 (sign-off, SS)
+     - +4.8 (sign-off)
      - 2 (two tiles beside an M7 strap pair, kept for detailed routing)
-     - not run
+     - 0 (sign-off's DRC passes)
      - 416.34 x 277.56
      - top_route_8.rst
 

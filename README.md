@@ -26,8 +26,8 @@ estimates.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| clock, setup | 937 ps at SS, 28 ps uncertainty, 5% OCV | bank +2.4 ps (sign-off); top -104.4 ps at SS func on the routed top before its timing ECO (sign-off's slack check, 115 endpoints; +243.7 ps in shift); flat -96.8 ps at SS func (115 endpoints; the banks' registers 86 ps after the top's), shift not finished | a16afac bank_route_3; 28efaec top_route_5 |
-| clock, hold | 8 ps uncertainty, SS and FF | bank +5.6 ps at FF (sign-off); top -4.7 ps at FF (13 endpoints, fill port inputs) and +27.6 ps at SS on the routed top before its ECO (sign-off's slack check); flat func -6.6 ps at FF, +1.0 ps at SS | a16afac bank_route_3; 28efaec top_route_5 |
+| clock, setup | 937 ps at SS, 28 ps uncertainty, 5% OCV | bank +2.1 ps (sign-off, rebuilt); top -607.8 ps at SS func on top_route_8 after a timing ECO whose reroute made detours (sign-off's slack check, 138 endpoints); the flow's extraction before that ECO read -30.4 ps (miss chain); flat timing not run on this build | b38ec1a bank; a991862 top_route_8 |
+| clock, hold | 8 ps uncertainty, SS and FF | bank +5.6 ps at FF (sign-off); top +4.8 ps, every corner (sign-off's slack check, top_route_8); flat timing not run on this build | b38ec1a bank; a991862 top_route_8 |
 | clock balance, top and banks | bank registers at the top registers' mean | top_route_5: every bank's registers within -0.6 and +1.9 ps of the top registers' mean (625.6 ps at SS) against bank views timed without wires, so about 59 ps after it with the views timed on wires (286.7 ps bank latency); top_route_6 (views with wires): roots balanced within -12.1 and +6.9 ps at SS after the tree (flow, placement parasitics) | 5fdd465 top_route_5; 92910b8 top_route_6 (in progress) |
 | clock skew at port registers | within 5% of the period or 30 ps of the mean | bank: 61.4 ps skew, port skew 39.0 ps at SS (sign-off); top: clock check passes, latency 639.1 ps, skew 121.7 ps, port skew 33.1 ps, clock slew 52.0 ps at TT (sign-off, routed top_route_5) | a16afac bank_route_3; 28efaec top_route_5 |
 | sustained hits | at least 34 GB/s | 34.15 GB/s (frozen and ECO design) | a16afac bank sign-off run (bench); 33bcd59 ECO bench |
@@ -37,8 +37,8 @@ estimates.
 | SLVT share | at most 32% | 0% (bank 20,091 cells; the top's flow uses LVT and RVT only) | caac1d3 flow, `make check-slvt` on bank_route_2 |
 | start utilization | 54% | bank 54.00% | c94d914, `make check-utilization` |
 | channel width | at most 12 um | north fill floorplan (release): channels 8.1 um, spine 11.88 um, south strip 11.88 um, north margin 11.34 um (not a channel); `make check-channels` passes on top_route_7's floorplan. The strip floorplan of top routes 3 to 6 had a 17.01 um strip | e564103 top_route_7; 17ff12f runs/top_place_5.rst |
-| static IR drop | 1% bank, 2% top | bank 0.79% (5.5 mV); top VDD 2.16% (15.2 mV) at the spine's east end, over the limit, VSS within it (sign-off, routed top_route_5) | a16afac bank_route_3; 28efaec top_route_5 |
-| power | reported | bank 65.2 mW on the workload at TT, 60.9 mW of it in the SRAMs; cache 148.9 mW, 136.8 mW of it the banks' stated figures (estimates) | a16afac bank_route_3; 28efaec top_route_5 |
+| static IR drop | 1% bank, 2% top | bank 0.79% (5.5 mV); top VDD 1.10% (7.67 mV), VSS 1.14% (7.98 mV) at 149.4 mW (sign-off, routed top_route_8, north floorplan with 0.216 um M5 straps) | a16afac bank_route_3; a991862 top_route_8 |
+| power | reported | bank 65.2 mW on the workload at TT, 60.9 mW of it in the SRAMs; cache 149.4 mW (sign-off, top_route_8), most of it the banks' stated figures (estimates) | b38ec1a bank; a991862 top_route_8 |
 | size | about 173,000 cells placed | eight banks of 20,091 (macros in, taps and fill out) and a top of 17,488 after detailed routing (top_route_5, before its ECO) or 18,830 after the global route stage (top_route_6): 178,216 to 179,558, 3.0 to 3.8% over (estimates) | bank_route_3; 5fdd465 top_route_5; 92910b8 top_route_6 |
 | coverage | 90% of lines and branches | 100% and 100% | a16afac (bank), CI (top) |
 | mutants | 26 of 30 and 14 of 20 | bank 90% and 100% of controls | a16afac bank_route_3 |
@@ -56,10 +56,13 @@ against +2.4 ps). Its abstract and Liberty views are committed in
 the bank changed by sign-off's own count), but built again on the present
 flow it misses setup by 39.1 ps after its reroute (pending row). The top
 `tic_icache` is **not signed off**. Its release build, top_route_8 on the
-north fill floorplan, routed with one M6 spacing marker at bank 2's west edge
-and took a timing ECO of 366 cells on its extraction (-30.4 ps of setup
-before the ECO's repair); its final stage with the new marker fix was running
-at this commit (`runs/top_route_8.rst`). No whole sign-off run of the top has
+north fill floorplan, routes without a routing marker after the new marker
+fix, and its whole sign-off run fails only slack and electrical: DRC, LVS,
+IR drop (1.10% VDD, 1.14% VSS), clocks, levels and hold pass. Both misses
+come from its timing ECO, whose reroute ran without the top's global route
+settings and made long detours on the spine's chains (-607.8 ps); the ECO
+now sources them (a2397bd), and the final stage is to run again
+(`runs/top_route_8.rst`). No whole sign-off run of the top has
 passed yet. The ECO top, its sign-off and the hand-off of the top have not
 been run.
 
@@ -93,9 +96,9 @@ Closed:
 
 Open (each sign-off miss also stands in `signoff/pending`):
 
-- The top: top_route_8's final database, its first whole sign-off run and
-  record, flat timing, the clock tree check and the scan flush on the routed
-  top.
+- The top: top_route_8's final stage again with the ECO's global route
+  settings, a passing whole sign-off run and record, flat timing, the clock
+  tree check and the scan flush on the routed top.
 - The ECO bank on the present flow: a second timing repair on its extraction
   after the reroute (39.1 ps setup miss), then its sign-off and record.
 - The ECO top (`make -C flow top-eco-level`), its sign-off run
