@@ -11,11 +11,12 @@ entries), 128 SRAM macros in all.
 
 ![routed cache](runs/tic_icache_routed.png)
 
-The picture is the whole cache as routed in run `top_route_5` (5fdd465, before
-its timing ECO, with two routing violations left): eight banks from the
-signed-off bank's GDS, each with its eight data macros along the outer edge
-and its tag row across the middle, the spine between the rows, the south
-strip along the interface edge, and the top's M7 climbs over the near banks
+The picture is the whole cache as routed in run `top_route_8` (ab60a26,
+after its timing ECO and marker fix, the database of its sign-off run):
+eight banks from the bank's GDS, each with its data macros along the outer
+edge and its tag row across the middle, the spine between the rows,
+the strip along the south (interface) edge and the north margin along the
+top, and the top's M7 (red) over the banks
 (`make -C flow top-picture`). The routed bank alone is in
 `runs/tic_bank_final.png` (run `bank_route_2`).
 
