@@ -206,12 +206,43 @@ proof. The run wrote its figures to ``runs/signoff.csv`` although it failed;
 they were not kept, since that file holds passing runs. Its misses stand in
 ``signoff/pending``.
 
+Final stage again with the global route settings
+------------------------------------------------
+
+The final stage ran again at 11 threads from the routed database with
+a2397bd, in 63 minutes. The extraction and the repair were the same (366
+cells, 755 nets), the reroute's first round read 5,433 markers instead of
+6,826, and the same M6 marker on ``net6467`` was left, which the marker fix
+cleared again (65, 57, 57, 2, 2, 0). The detours are gone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets over 20 um that the ECO routed again
+     - count
+     - over twice their half perimeter
+     - over four times
+   * - without the top's global route settings
+     - 194
+     - 19
+     - 8
+   * - with them (a2397bd)
+     - 204
+     - 2
+     - 0
+
+Its final report still reads -151.0 ps of setup at SS (TNS -4,111 ps), on the
+miss chain's ``to_west`` registers of column 0, and slews up to 564 ps
+(``place4264/A``, on a 176 um net of the miss chain), against +3.4 ps on the
+ECO's own estimate. The ECO's repair times its new and rerouted nets without
+their wires, so a second repair on the extraction after the reroute is the
+next step, as for the ECO bank.
+
 Open
 ----
 
-- The final stage again with the ECO's global route settings (a2397bd). A run
-  in a copy of the build folder on 4 threads was in its reroute when this
-  record was written; the release counts are 11 threads.
+- A second timing repair on the extraction after the ECO's reroute, at the
+  top as at the ECO bank.
 - The top's sign-off, flat timing, the clock tree check, the scan flush and
   the recount on that database.
 - The ECO bank's setup miss on the present flow (``signoff/pending``).
