@@ -246,3 +246,20 @@ Open
 - The top's sign-off, flat timing, the clock tree check, the scan flush and
   the recount on that database.
 - The ECO bank's setup miss on the present flow (``signoff/pending``).
+
+The second whole sign-off run (``signoff run signoff/tic_icache.toml -j 12``,
+pending rows in place) on that database gives:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 19 pins over; worst u_miss_arbiter/g_column[1].u_column/place4264/A 0.5644 ns (at most 0.32)
+   OPEN  slack        35 of 36 items passed
+           fail setup/func/SS: -0.15098 ns (at least 0), u_miss_arbiter/g_column[3].u_column/chosen_q[0]$_SDFF_PN0_/QN to
+           u_miss_arbiter/g_column[0].u_column/to_west[21]$_DFFE_PP_/D; 127 of 9855 endpoints miss, by 2.958 ns in all
+   PASS  routing      6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          7 of 7 items passed
+
+Every other group passed up to the DRC group, which was still running when
+this was written.

@@ -27,7 +27,7 @@ estimates.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| clock, setup | 937 ps at SS, 28 ps uncertainty, 5% OCV | bank +2.1 ps (sign-off, rebuilt); top -607.8 ps at SS func on top_route_8 after a timing ECO whose reroute made detours (sign-off's slack check, 138 endpoints); the flow's extraction before that ECO read -30.4 ps (miss chain); flat timing not run on this build | b38ec1a bank; a991862 top_route_8 |
+| clock, setup | 937 ps at SS, 28 ps uncertainty, 5% OCV | bank +2.1 ps (sign-off, rebuilt); top -151.0 ps at SS func on top_route_8 after its timing ECO with the top's global route settings (sign-off's slack check, 127 endpoints, the miss chain; TT and FF met); -607.8 ps in its first final stage, whose ECO reroute made detours; flat timing not run on this build | b38ec1a bank; a2397bd top_route_8 |
 | clock, hold | 8 ps uncertainty, SS and FF | bank +5.6 ps at FF (sign-off); top +4.8 ps, every corner (sign-off's slack check, top_route_8); flat timing not run on this build | b38ec1a bank; a991862 top_route_8 |
 | clock balance, top and banks | bank registers at the top registers' mean | top_route_5: every bank's registers within -0.6 and +1.9 ps of the top registers' mean (625.6 ps at SS) against bank views timed without wires, so about 59 ps after it with the views timed on wires (286.7 ps bank latency); top_route_6 (views with wires): roots balanced within -12.1 and +6.9 ps at SS after the tree (flow, placement parasitics) | 5fdd465 top_route_5; 92910b8 top_route_6 (in progress) |
 | clock skew at port registers | within 5% of the period or 30 ps of the mean | bank: 61.4 ps skew, port skew 39.0 ps at SS (sign-off); top: clock check passes, latency 639.1 ps, skew 121.7 ps, port skew 33.1 ps, clock slew 52.0 ps at TT (sign-off, routed top_route_5) | a16afac bank_route_3; 28efaec top_route_5 |
@@ -59,11 +59,12 @@ flow it misses setup by 39.1 ps after its reroute (pending row). The top
 `tic_icache` is **not signed off**. Its release build, top_route_8 on the
 north fill floorplan, routes without a routing marker after the new marker
 fix, and its whole sign-off run fails only slack and electrical: DRC, LVS,
-IR drop (1.10% VDD, 1.14% VSS), clocks, levels and hold pass. Both misses
-come from its timing ECO, whose reroute ran without the top's global route
-settings and made long detours on the spine's chains (-607.8 ps); the ECO
-now sources them (a2397bd), and the final stage is to run again
-(`runs/top_route_8.rst`). No whole sign-off run of the top has
+IR drop (1.10% VDD, 1.14% VSS), clocks, levels and hold pass. Its first
+final stage's ECO rerouted without the top's global route settings and made
+long detours (-607.8 ps). With them (a2397bd) the detours are gone and the
+misses are -151.0 ps of setup at SS on the miss chain and 19 slew pins,
+against +3.4 ps on the ECO's own estimate; a second repair on the extraction
+after the ECO's reroute is next (`runs/top_route_8.rst`). No whole sign-off run of the top has
 passed yet. The ECO top, its sign-off and the hand-off of the top have not
 been run.
 
@@ -97,8 +98,8 @@ Closed:
 
 Open (each sign-off miss also stands in `signoff/pending`):
 
-- The top: top_route_8's final stage again with the ECO's global route
-  settings, a passing whole sign-off run and record, flat timing, the clock
+- The top: a second timing repair on the extraction after the ECO's
+  reroute (-151.0 ps, 19 slew pins), a passing whole sign-off run and record, flat timing, the clock
   tree check and the scan flush on the routed top.
 - The ECO bank on the present flow: a second timing repair on its extraction
   after the reroute (39.1 ps setup miss), then its sign-off and record.
