@@ -261,5 +261,10 @@ pending rows in place) on that database gives:
    PASS  ir           2 of 2 items passed
    PASS  lvs          7 of 7 items passed
 
-Every other group passed up to the DRC group, which was still running when
-this was written.
+Every other group passed, DRC included, and the run ended with the three
+listed misses:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed
+   SIGNOFF OPEN tic_icache (not signed off): 27 passed; open: slack, electrical, record
