@@ -11,6 +11,9 @@ foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(ECO_SPEF)
 }
 set_dont_use $::env(DONT_USE_CELLS)
+# The stage's name (RUN_LOG_NAME_STEM, 6_eco by default) names its done file and its router's report, so
+# that a second pass on the extraction after the first one's reroute keeps the first one's report.
+set stem [expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "6_eco"}]
 
 # The markers of a router's report and the nets that they name
 proc eco_marker_nets {report} {
@@ -57,7 +60,7 @@ if {[info exists ::env(ECO_ONLY_IF_VIOLATED)] && $::env(ECO_ONLY_IF_VIOLATED)
         && [dict get $broken slew] == 0 && [dict get $broken capacitance] == 0} {
     if {[llength $marker_nets] == 0} {
         puts "eco: no limit broken, nothing repaired"
-        close [open $::env(RESULTS_DIR)/6_eco.done w]
+        close [open $::env(RESULTS_DIR)/$stem.done w]
         exit
     }
     puts "eco: no limit broken, only the markers' nets routed again"
@@ -100,29 +103,228 @@ if {[info exists ::env(ECO_PATCH_CELLS)] || ([info exists ::env(ECO_LOCK_PLACED)
 global_route -start_incremental
 if {$repair} {
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+    # No gate cloning: a clone drives a new net, which the repair times without its wire. The ECO bank's
+    # clone6039 (NAND2x1) came out of the reroute driving 11.6 fF at 200 ps of slew, and its path read
+    # -39.1 ps against the repair's +14.7 ps.
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_gate_cloning -verbose
     # The delay cells serve hold repair alone. Freed for repair_design too, HB1xp67 became the repeater of
     # 259 long wires in top route 7's first ECO, whose slew then reached 4 ns.
     unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 }
 
-# Resized cells are freed for legalisation, since a wider cell can overlap
-# its locked neighbours. Buffers that the repair removed are gone.
-if {[llength $locked]} {
-    set still_locked {}
-    foreach name $locked {
-        set inst [[ord::get_db_block] findInst $name]
-        if {$inst eq "NULL" || $inst eq ""} continue
-        if {[[$inst getMaster] getName] ne [lindex [dict get $before $name] 0]} {
-            $inst setPlacementStatus PLACED
-        } else {
-            lappend still_locked $inst
-        }
+# A resized cell keeps its place. The legaliser is not trusted with it: in top route 8 resized and Vt-swapped
+# repeaters of the miss chain that stood in the blocks' edge bands (below) were legalised up to 48 um away,
+# into the channels, since the regions above the bands take no other cell, and the final database read
+# -151 ps against the repair's +3.4 ps. A resized cell whose new footprint overlaps no other cell stays
+# locked where it is; one that fits in its row's gap is slid within it, on the sites; one that does not
+# shoves its row neighbours aside, each by ECO_SHOVE_REACH um at most (default 2); one that has no room even
+# so gets its old master back and stays (ECO_RESIZE_NO_ROOM = revert, the default), or is freed for the
+# legaliser (free). Slid and shoved cells stay in their rows and count as moved: their nets are routed again.
+# The cells that stood before the repair, each row's with its old footprint. New cells are left out, since
+# the legaliser places them round the locked ones.
+proc eco_row_cells {block before} {
+    set rows {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [$inst getPlacementStatus] in {NONE UNPLACED}} continue
+        set box [$inst getBBox]
+        set master [[ord::get_db] findMaster [lindex [dict get $before $name] 0]]
+        dict lappend rows [$box yMin] [list [$box xMin] [expr {[$box xMin] + [$master getWidth]}] $name]
     }
-    puts "eco: [expr {[llength $locked] - [llength $still_locked]}] locked cells resized or removed"
+    return $rows
+}
+# Room for a grown cell by shoving its row neighbours aside, by whole sites and each by at most reach: to the
+# right first, else to the left with the grown cell itself taking its room to the left. Returns the moves
+# as {name x ...} (the grown cell's own among them when it moves), or "no" where neither side has room.
+# Taps, fixed cells and cells whose region would not hold them are not shoved.
+proc eco_shove {block cells name width site origin row_min row_max reach} {
+    set cells [lsort -integer -index 0 $cells]
+    set i [lsearch -exact -index 2 $cells $name]
+    lassign [lindex $cells $i] x0 x1
+    set snap_up [list apply {{v site origin} {expr {$origin + (($v - $origin + $site - 1) / $site) * $site}}}]
+    set snap_down [list apply {{v site origin} {expr {$origin + (($v - $origin) / $site) * $site}}}]
+    foreach side {right left} {
+        set moves {}
+        set ok 1
+        if {$side eq "right"} {
+            set end [expr {$x0 + $width}]
+            for {set j [expr {$i + 1}]} {$j < [llength $cells]} {incr j} {
+                lassign [lindex $cells $j] c0 c1 other
+                if {$c0 >= $end} break
+                set new [{*}$snap_up $end $site $origin]
+                if {$new - $c0 > $reach || $new + $c1 - $c0 > $row_max || ![eco_shovable $block $other $new]} { set ok 0; break }
+                lappend moves $other $new
+                set end [expr {$new + $c1 - $c0}]
+            }
+            if {$ok && $end > $row_max} { set ok 0 }
+        } else {
+            # The grown cell ends where the next cell starts, or where the row ends
+            set limit $row_max
+            if {$i + 1 < [llength $cells]} { set limit [expr {min($row_max, [lindex $cells [expr {$i + 1}] 0])}] }
+            set start [{*}$snap_down [expr {$limit - $width}] $site $origin]
+            if {$x0 - $start > $reach || $start < $row_min} { set ok 0 } else { lappend moves $name $start }
+            for {set j [expr {$i - 1}]} {$ok && $j >= 0} {incr j -1} {
+                lassign [lindex $cells $j] c0 c1 other
+                if {$c1 <= $start} break
+                set new [{*}$snap_down [expr {$start - ($c1 - $c0)}] $site $origin]
+                if {$c0 - $new > $reach || $new < $row_min || ![eco_shovable $block $other $new]} { set ok 0; break }
+                lappend moves $other $new
+                set start $new
+            }
+        }
+        if {$ok} { return $moves }
+    }
+    return no
+}
+
+proc eco_shovable {block name x} {
+    set inst [$block findInst $name]
+    if {[$inst getPlacementStatus] in {FIRM FIXED COVER}} { return 0 }
+    if {[[$inst getMaster] getType] ni {CORE}} { return 0 }
+    set group [$inst getGroup]
+    if {$group eq "NULL" || $group eq ""} { return 1 }
+    set region [$group getRegion]
+    if {$region eq "NULL" || $region eq ""} { return 1 }
+    set box [$inst getBBox]
+    set x1 [expr {$x + [$box xMax] - [$box xMin]}]
+    foreach area [$region getBoundaries] {
+        if {$x >= [$area xMin] && $x1 <= [$area xMax] && [$box yMin] >= [$area yMin] && [$box yMax] <= [$area yMax]} { return 1 }
+    }
+    return 0
+}
+
+set slid_cells {}
+set no_room_mode [expr {[info exists ::env(ECO_RESIZE_NO_ROOM)] ? $::env(ECO_RESIZE_NO_ROOM) : "revert"}]
+if {$no_room_mode ni {revert free}} {
+    puts "eco: ERROR: ECO_RESIZE_NO_ROOM is $no_room_mode, not revert or free"
+    exit 1
+}
+if {[llength $locked]} {
+    set block [ord::get_db_block]
+    set row_cells [eco_row_cells $block $before]
+    set row_spans {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax] [[$row getSite] getWidth]]
+    }
+    set still_locked {}
+    set kept 0
+    set slid 0
+    set made_room 0
+    set shoved 0
+    set shove_reach [expr {round([expr {[info exists ::env(ECO_SHOVE_REACH)] ? $::env(ECO_SHOVE_REACH) : 2.0}] \
+        * [$block getDbUnitsPerMicron])}]
+    set reverted {}
+    set freed 0
+    foreach name $locked {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || $inst eq ""} continue
+        set old_master [lindex [dict get $before $name] 0]
+        if {[[$inst getMaster] getName] eq $old_master} {
+            lappend still_locked $inst
+            continue
+        }
+        set box [$inst getBBox]
+        set y [$box yMin]
+        set width [expr {[$box xMax] - [$box xMin]}]
+        # The gap round the cell: the nearest other cells' edges in its row, and the row's ends
+        set left -1
+        set right -1
+        set site 0
+        foreach span [expr {[dict exists $row_spans $y] ? [dict get $row_spans $y] : {}}] {
+            lassign $span row_min row_max row_site
+            if {[$box xMin] >= $row_min && [$box xMin] < $row_max} {
+                set left $row_min
+                set right $row_max
+                set row_min_of_cell $row_min
+                set row_max_of_cell $row_max
+                set site $row_site
+                set row_origin $row_min
+            }
+        }
+        if {$site == 0} {
+            puts "eco: ERROR: resized $name stands on no row"
+            exit 1
+        }
+        set old_width [expr {[[[ord::get_db] findMaster $old_master] getWidth]}]
+        foreach cell [dict get $row_cells $y] {
+            lassign $cell x0 x1 other
+            if {$other eq $name} continue
+            if {$x1 <= [$box xMin] && $x1 > $left} { set left $x1 }
+            if {$x0 >= [$box xMin] + $old_width && $x0 < $right} { set right $x0 }
+            if {$x0 < [$box xMin] + $old_width && $x1 > [$box xMin]} {
+                puts "eco: ERROR: $name overlapped $other before its repair"
+                exit 1
+            }
+        }
+        if {[$box xMin] + $width <= $right} {
+            incr kept
+            lappend still_locked $inst
+        } elseif {$right - $left >= $width} {
+            # Slid left by whole sites, as little as will do
+            set x [expr {$right - $width}]
+            set x [expr {$row_origin + (($x - $row_origin) / $site) * $site}]
+            if {$x < $left} {
+                set x [expr {$row_origin + (($left - $row_origin + $site - 1) / $site) * $site}]
+            }
+            if {$x + $width > $right} {
+                puts "eco: ERROR: no site for $name in a gap of [expr {$right - $left}] for $width"
+                exit 1
+            }
+            lassign [$inst getLocation] origin_x origin_y
+            $inst setPlacementStatus PLACED
+            $inst setLocation [expr {$origin_x + $x - [$box xMin]}] $origin_y
+            $inst setPlacementStatus LOCKED
+            incr slid
+            dict set slid_cells $name 1
+            lappend still_locked $inst
+        } elseif {[set moves [eco_shove $block [dict get $row_cells $y] $name $width $site $row_origin \
+                    $row_min_of_cell $row_max_of_cell $shove_reach]] ne "no"} {
+            # Row neighbours shoved aside: they stay in their row, as slid cells do
+            foreach {other x} $moves {
+                set moved [$block findInst $other]
+                set moved_box [$moved getBBox]
+                lassign [$moved getLocation] origin_x origin_y
+                set status [$moved getPlacementStatus]
+                $moved setPlacementStatus PLACED
+                $moved setLocation [expr {$origin_x + $x - [$moved_box xMin]}] $origin_y
+                $moved setPlacementStatus $status
+                dict set slid_cells $other 1
+                set cells {}
+                foreach cell [dict get $row_cells $y] {
+                    if {[lindex $cell 2] eq $other} {
+                        set cell [list $x [expr {$x + [lindex $cell 1] - [lindex $cell 0]}] $other]
+                    }
+                    lappend cells $cell
+                }
+                dict set row_cells $y $cells
+                if {$other ne $name} { incr shoved }
+            }
+            lappend still_locked $inst
+            incr made_room
+        } elseif {$no_room_mode eq "revert"} {
+            $inst swapMaster [[ord::get_db] findMaster $old_master]
+            lappend reverted $name
+            lappend still_locked $inst
+        } else {
+            $inst setPlacementStatus PLACED
+            incr freed
+        }
+        # The row's record follows the cell, for the next resized cell in it
+        set cells {}
+        set box [$inst getBBox]
+        foreach cell [dict get $row_cells $y] {
+            if {[lindex $cell 2] eq $name} { set cell [list [$box xMin] [$box xMax] $name] }
+            lappend cells $cell
+        }
+        dict set row_cells $y $cells
+    }
+    puts "eco: resized cells: $kept kept in place, $slid slid in their gap, $made_room given room by shoving $shoved row neighbours, [llength $reverted] given their old master back (no room), $freed freed for the legaliser"
+    foreach name $reverted { puts "eco: no room for the resized $name, old master kept" }
     set locked $still_locked
 }
+
 # Repair may put a wire's repeater over a hardened block, which has no rows, farther from a row than the
 # legaliser's default reach. ECO_MAX_DISPLACEMENT (um, x and y) widens it.
 # The legaliser then takes the nearest row, along the block's edge. In top route 7 the reroute could not
@@ -143,6 +345,10 @@ if {[info exists ::env(ECO_BLOCK_EDGE_ROWS)] && $::env(ECO_BLOCK_EDGE_ROWS) > 0}
     }
     puts "eco: [llength $edge_blockages] edge blockages of $::env(ECO_BLOCK_EDGE_ROWS) rows for legalisation"
 }
+set unplaced_at {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before [$inst getName]]} { dict set unplaced_at [$inst getName] [$inst getLocation] }
+}
 if {[info exists ::env(ECO_MAX_DISPLACEMENT)]} {
     detailed_placement -max_displacement $::env(ECO_MAX_DISPLACEMENT)
 } else {
@@ -151,12 +357,27 @@ if {[info exists ::env(ECO_MAX_DISPLACEMENT)]} {
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+# How far the legaliser took the repair's new cells from where the repair put them
+set moves {}
+dict for {name at} $unplaced_at {
+    set inst [[ord::get_db_block] findInst $name]
+    lassign $at x0 y0
+    lassign [$inst getLocation] x1 y1
+    lappend moves [list [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([[ord::get_db_block] getDbUnitsPerMicron])}] $name]
+}
+set moves [lsort -real -decreasing -index 0 $moves]
+puts [format "eco: %d new cells legalised, %d of them more than 5 um from the repair's place" [llength $moves] \
+    [llength [lmap move $moves {if {[lindex $move 0] > 5.0} {set move} else continue}]]]
+foreach move [lrange $moves 0 9] {
+    puts [format "eco:   %.1f um %s" {*}$move]
+}
 # The legaliser is trusted with the blockages only as far as this count: a new or moved cell in an edge
-# band stops the stage.
+# band stops the stage. A resized cell slid within its own gap in its own row was placed there before.
 set in_band 0
 foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [lrange [dict get $before $name] 1 end] eq [list {*}[$inst getLocation] [$inst getOrient]]} continue
+    if {[dict exists $slid_cells $name]} continue
     set box [$inst getBBox]
     foreach blockage $edge_blockages {
         set area [$blockage getBBox]
@@ -202,20 +423,20 @@ dict for {name net} $rerouted {
 puts "eco: $changed cells new or changed, [dict size $rerouted] nets rerouted"
 if {[dict size $rerouted] == 0} {
     # Nothing to repair: the routed database stays as it is.
-    close [open $::env(RESULTS_DIR)/6_eco.done w]
+    close [open $::env(RESULTS_DIR)/$stem.done w]
     exit
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -verbose 1
 
 # Markers that outlast the router's rounds: the nets that they name lose their
 # wires and are routed again, up to ECO_REROUTE_PASSES times (default 2). The
 # flow's check of the final database judges what is left.
 set passes [expr {[info exists ::env(ECO_REROUTE_PASSES)] ? $::env(ECO_REROUTE_PASSES) : 2}]
 for {set pass 1} {$pass <= $passes} {incr pass} {
-    lassign [eco_marker_nets $::env(REPORTS_DIR)/6_eco_drc.rpt] count names
+    lassign [eco_marker_nets $::env(REPORTS_DIR)/${stem}_drc.rpt] count names
     if {$count == 0} break
-    file copy -force $::env(REPORTS_DIR)/6_eco_drc.rpt $::env(REPORTS_DIR)/6_eco_drc_pass$pass.rpt
+    file copy -force $::env(REPORTS_DIR)/${stem}_drc.rpt $::env(REPORTS_DIR)/${stem}_drc_pass$pass.rpt
     set destroyed 0
     global_route -start_incremental
     foreach name $names {
@@ -229,7 +450,7 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     puts "eco: reroute pass $pass, $count markers, [llength $names] nets named, $destroyed nets' wires destroyed"
     if {$destroyed == 0} break
     global_route -end_incremental
-    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+    detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -verbose 1
 }
 
 # FILL AND SUPPLIES
@@ -237,4 +458,4 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-close [open $::env(RESULTS_DIR)/6_eco.done w]
+close [open $::env(RESULTS_DIR)/$stem.done w]

@@ -19,7 +19,7 @@ ECO_EXTRACT = $(ECO_ORFS) RUN_SCRIPT=$(CURDIR)/lib/extract.tcl EXTRACT_SDC=6_1_f
 # The specification's limit on new and changed instances of the bank
 ECO_LIMIT_PERCENT ?= 3
 
-.PHONY: bank-eco-gds bank-eco-synth bank-eco-apply bank-eco-timing bank-eco-final bank-eco-count bank-eco-count-case \
+.PHONY: bank-eco-gds bank-eco-synth bank-eco-apply bank-eco-timing bank-eco-repair bank-eco-final bank-eco-count bank-eco-count-case \
         bank-eco-except bank-eco-except-case
 
 bank-eco-gds:
@@ -55,14 +55,22 @@ bank-eco-apply:
 # The frozen bank's timing ECO, with its margins, on the patched database.
 # Nets on paths within 25 ps of setup or 10 ps of hold lose their wires ahead
 # of it (eco.tcl). The patch's change list has every cell but its own locked
-# there.
+# there. A second pass repairs on the extraction after the first one's
+# reroute, only where a limit is still broken, since the first times its new
+# nets without their wires.
 bank-eco-timing:
-	rm -f $(ECO_RESULTS)/6_eco*
+	rm -f $(ECO_RESULTS)/6_eco* $(ECO_REPORTS)/6_eco*_drc*.rpt
 	$(ECO_EXTRACT) EXTRACT_DB=6_1_fill.odb EXTRACT_SPEF=$(ECO_RESULTS)/6_eco_before.spef RUN_LOG_NAME_STEM=6_eco_before
 	test -f $(ECO_RESULTS)/6_eco_before.spef.done
 	$(ECO_ORFS) RUN_SCRIPT=$(CURDIR)/tic_bank/eco.tcl RUN_LOG_NAME_STEM=6_eco_free ECO_STEP=free \
 	  ECO_SPEF=$(ECO_RESULTS)/6_eco_before.spef ECO_FREE_SETUP=25 ECO_FREE_HOLD=10 run
 	test -f $(ECO_RESULTS)/6_eco_free.done
+	$(MAKE) bank-eco-repair
+
+# The repair passes alone, from the freed database and its extraction
+bank-eco-repair:
+	test -f $(ECO_RESULTS)/6_eco_free.done
+	rm -f $(ECO_RESULTS)/6_eco.done $(ECO_RESULTS)/6_eco_check.done $(ECO_RESULTS)/6_eco_after* $(ECO_RESULTS)/6_eco2*
 	$(ECO_ORFS) RUN_SCRIPT=$(CURDIR)/lib/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco ECO_SPEF=$(ECO_RESULTS)/6_eco_before.spef \
 	  ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=10 ECO_PATCH_CELLS=$(ECO_RESULTS)/6_0_patch_cells.txt run
 	test -f $(ECO_RESULTS)/6_eco.done
@@ -70,6 +78,12 @@ bank-eco-timing:
 	test -f $(ECO_RESULTS)/6_eco_check.done
 	$(ECO_EXTRACT) EXTRACT_DB=6_1_fill.odb EXTRACT_SPEF=$(ECO_RESULTS)/6_eco_after.spef RUN_LOG_NAME_STEM=6_eco_after
 	test -f $(ECO_RESULTS)/6_eco_after.spef.done
+	$(ECO_ORFS) RUN_SCRIPT=$(CURDIR)/lib/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco2 ECO_SPEF=$(ECO_RESULTS)/6_eco_after.spef \
+	  ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=10 ECO_PATCH_CELLS=$(ECO_RESULTS)/6_0_patch_cells.txt \
+	  ECO_ONLY_IF_VIOLATED=1 run
+	test -f $(ECO_RESULTS)/6_eco2.done
+	$(ECO_EXTRACT) EXTRACT_DB=6_1_fill.odb EXTRACT_SPEF=$(ECO_RESULTS)/6_eco2_after.spef RUN_LOG_NAME_STEM=6_eco2_after
+	test -f $(ECO_RESULTS)/6_eco2_after.spef.done
 
 bank-eco-final:
 	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds

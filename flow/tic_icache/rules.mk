@@ -34,7 +34,7 @@ ICACHE_ORFS = cd $(ICACHE_ROOT) && $(MAKE) -j1 --no-print-directory -f $(FLOW_HO
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" $(if $(RTL_DIR),RTL_DIR=$(RTL_DIR))
 
 .PHONY: top-pin-order top-views top-geometry top-synth top-floorplan top-place top-place-image top-congestion \
-	top-bumps top-cts top-route top-detail-route top-route-resume top-final top-final-resume top-eco top-marker-fix top-final-report top-picture
+	top-bumps top-cts top-route top-detail-route top-route-resume top-final top-final-resume top-eco top-eco-second top-marker-fix top-final-report top-picture
 
 # PIN ORDER
 top-pin-order:
@@ -147,7 +147,7 @@ ICACHE_ECO_MARGINS ?= ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=10
 ICACHE_ECO_MARKERS ?= ECO_MARKER_REPORT=$(ICACHE_ROOT)/$(ICACHE_REPORTS)/5_route_drc.rpt
 ICACHE_EXTRACT = $(ICACHE_ORFS) RUN_SCRIPT=$(ICACHE_FLOW)/../lib/extract.tcl EXTRACT_SDC=6_1_fill.sdc run
 top-eco:
-	rm -f $(ICACHE_ROOT)/$(ICACHE_RESULTS)/6_eco* $(ICACHE_ROOT)/$(ICACHE_REPORTS)/6_eco_drc*.rpt
+	rm -f $(ICACHE_ROOT)/$(ICACHE_RESULTS)/6_eco* $(ICACHE_ROOT)/$(ICACHE_REPORTS)/6_eco*_drc*.rpt
 	$(ICACHE_EXTRACT) EXTRACT_DB=6_1_fill.odb EXTRACT_SPEF=$(ICACHE_RESULTS)/6_eco_before.spef RUN_LOG_NAME_STEM=6_eco_before
 	test -f $(ICACHE_ROOT)/$(ICACHE_RESULTS)/6_eco_before.spef.done
 	$(ICACHE_ORFS) RUN_SCRIPT=$(ICACHE_FLOW)/../lib/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco \
@@ -157,13 +157,32 @@ top-eco:
 	test -f $(ICACHE_ROOT)/$(ICACHE_RESULTS)/6_eco.done
 	$(ICACHE_EXTRACT) EXTRACT_DB=6_1_fill.odb EXTRACT_SPEF=$(ICACHE_RESULTS)/6_eco_after.spef RUN_LOG_NAME_STEM=6_eco_after
 	test -f $(ICACHE_ROOT)/$(ICACHE_RESULTS)/6_eco_after.spef.done
+	$(MAKE) top-eco-second
+
+# SECOND PASS
+# The first pass times its new and rerouted nets without their wires. The second repairs on the extraction
+# after the first one's reroute, only where a limit is still broken, and routes again the nets of the first
+# pass's markers with its own.
+top-eco-second:
+	rm -f $(ICACHE_ROOT)/$(ICACHE_RESULTS)/6_eco2* $(ICACHE_ROOT)/$(ICACHE_REPORTS)/6_eco2_drc*.rpt
+	test -f $(ICACHE_ROOT)/$(ICACHE_RESULTS)/6_eco_after.spef.done
+	cd $(ICACHE_ROOT) && report=$(ICACHE_REPORTS)/6_eco_drc.rpt; \
+	  if [ -f $$report ]; then markers=ECO_MARKER_REPORT=$(ICACHE_ROOT)/$$report; else markers=; fi; \
+	  $(ICACHE_ORFS) RUN_SCRIPT=$(ICACHE_FLOW)/../lib/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco2 \
+	  ECO_SPEF=$(ICACHE_RESULTS)/6_eco_after.spef $(ICACHE_ECO_MARGINS) \
+	  ECO_MAX_DISPLACEMENT="100 70" ECO_BLOCK_EDGE_ROWS=2 ECO_LOCK_PLACED=1 ECO_ONLY_IF_VIOLATED=1 \
+	  ECO_REROUTE_PASSES=0 $$markers run
+	test -f $(ICACHE_ROOT)/$(ICACHE_RESULTS)/6_eco2.done
+	$(ICACHE_EXTRACT) EXTRACT_DB=6_1_fill.odb EXTRACT_SPEF=$(ICACHE_RESULTS)/6_eco2_after.spef RUN_LOG_NAME_STEM=6_eco2_after
+	test -f $(ICACHE_ROOT)/$(ICACHE_RESULTS)/6_eco2_after.spef.done
 
 # The markers that the last detailed route left (the ECO's, or the main route's when the ECO routed
 # nothing) have their nets routed again with a keep-out on the marker's layer (lib/marker_fix.tcl). The
 # ECO's own marker passes are off at the top, since in top routes 7 and 8 each pass walked the whole die
 # and gave back the same markers.
 top-marker-fix:
-	cd $(ICACHE_ROOT) && report=$(ICACHE_REPORTS)/6_eco_drc.rpt; [ -f $$report ] || report=$(ICACHE_REPORTS)/5_route_drc.rpt; \
+	cd $(ICACHE_ROOT) && report=$(ICACHE_REPORTS)/6_eco2_drc.rpt; [ -f $$report ] || report=$(ICACHE_REPORTS)/6_eco_drc.rpt; \
+	  [ -f $$report ] || report=$(ICACHE_REPORTS)/5_route_drc.rpt; \
 	$(ICACHE_ORFS) RUN_SCRIPT=$(ICACHE_FLOW)/../lib/marker_fix.tcl RUN_LOG_NAME_STEM=6_marker_fix \
 	  MARKER_REPORT=$(ICACHE_ROOT)/$$report MARKER_GROW_ACROSS=0.1 MARKER_GROW_ALONG=2.0 run
 
