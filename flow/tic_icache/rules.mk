@@ -34,7 +34,7 @@ ICACHE_ORFS = cd $(ICACHE_ROOT) && $(MAKE) -j1 --no-print-directory -f $(FLOW_HO
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" $(if $(RTL_DIR),RTL_DIR=$(RTL_DIR))
 
 .PHONY: top-pin-order top-views top-geometry top-synth top-floorplan top-place top-place-image top-congestion \
-	top-bumps top-cts top-route top-detail-route top-route-resume top-final top-final-resume top-eco top-eco-second top-marker-fix top-final-report top-picture
+	top-bumps top-cts top-route top-detail-route top-route-resume top-final top-final-resume top-final-finish top-eco top-eco-second top-marker-fix top-final-report top-picture
 
 # PIN ORDER
 top-pin-order:
@@ -129,6 +129,10 @@ top-final:
 top-final-resume:
 	test -s $(ICACHE_ROOT)/$(ICACHE_BANK_GDS)
 	$(MAKE) top-eco
+	$(MAKE) top-final-finish
+
+# The marker fix, the final database, its report and GDS, after the timing ECO
+top-final-finish:
 	$(MAKE) top-marker-fix
 	$(ICACHE_ORFS) do-6_final.sdc do-6_report do-gds
 	$(MAKE) top-final-report
@@ -146,10 +150,17 @@ ICACHE_ECO_MARGINS ?= ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=10
 # starts from the frozen top's final database, which has no report of its own.
 ICACHE_ECO_MARKERS ?= ECO_MARKER_REPORT=$(ICACHE_ROOT)/$(ICACHE_REPORTS)/5_route_drc.rpt
 ICACHE_EXTRACT = $(ICACHE_ORFS) RUN_SCRIPT=$(ICACHE_FLOW)/../lib/extract.tcl EXTRACT_SDC=6_1_fill.sdc run
+# Each repair times the ports from the reference register that the constraints choose on its extraction
+# (lib/reference_pin.tcl), as the sign-off does, not from the one that the tree's stage chose.
+ICACHE_REFERENCE = $(ICACHE_ORFS) RUN_SCRIPT=$(ICACHE_FLOW)/../lib/reference_pin.tcl REFERENCE_DB=6_1_fill.odb \
+	REFERENCE_SDC=6_1_fill.sdc run
 top-eco:
-	rm -f $(ICACHE_ROOT)/$(ICACHE_RESULTS)/6_eco* $(ICACHE_ROOT)/$(ICACHE_REPORTS)/6_eco*_drc*.rpt
+	rm -f $(ICACHE_ROOT)/$(ICACHE_RESULTS)/6_eco* $(ICACHE_ROOT)/$(ICACHE_REPORTS)/6_eco*_drc*.rpt \
+	  $(ICACHE_ROOT)/$(ICACHE_RESULTS)/6_1_fill.sdc.reference.done
 	$(ICACHE_EXTRACT) EXTRACT_DB=6_1_fill.odb EXTRACT_SPEF=$(ICACHE_RESULTS)/6_eco_before.spef RUN_LOG_NAME_STEM=6_eco_before
 	test -f $(ICACHE_ROOT)/$(ICACHE_RESULTS)/6_eco_before.spef.done
+	$(ICACHE_REFERENCE) REFERENCE_SPEF=$(ICACHE_ROOT)/$(ICACHE_RESULTS)/6_eco_before.spef RUN_LOG_NAME_STEM=6_eco_reference
+	test -f $(ICACHE_ROOT)/$(ICACHE_RESULTS)/6_1_fill.sdc.reference.done
 	$(ICACHE_ORFS) RUN_SCRIPT=$(ICACHE_FLOW)/../lib/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco \
 	  ECO_SPEF=$(ICACHE_RESULTS)/6_eco_before.spef $(ICACHE_ECO_MARGINS) \
 	  ECO_MAX_DISPLACEMENT="100 70" ECO_BLOCK_EDGE_ROWS=2 ECO_LOCK_PLACED=1 ECO_ONLY_IF_VIOLATED=1 \
@@ -166,6 +177,9 @@ top-eco:
 top-eco-second:
 	rm -f $(ICACHE_ROOT)/$(ICACHE_RESULTS)/6_eco2* $(ICACHE_ROOT)/$(ICACHE_REPORTS)/6_eco2_drc*.rpt
 	test -f $(ICACHE_ROOT)/$(ICACHE_RESULTS)/6_eco_after.spef.done
+	rm -f $(ICACHE_ROOT)/$(ICACHE_RESULTS)/6_1_fill.sdc.reference.done
+	$(ICACHE_REFERENCE) REFERENCE_SPEF=$(ICACHE_ROOT)/$(ICACHE_RESULTS)/6_eco_after.spef RUN_LOG_NAME_STEM=6_eco2_reference
+	test -f $(ICACHE_ROOT)/$(ICACHE_RESULTS)/6_1_fill.sdc.reference.done
 	cd $(ICACHE_ROOT) && report=$(ICACHE_REPORTS)/6_eco_drc.rpt; \
 	  if [ -f $$report ]; then markers=ECO_MARKER_REPORT=$(ICACHE_ROOT)/$$report; else markers=; fi; \
 	  $(ICACHE_ORFS) RUN_SCRIPT=$(ICACHE_FLOW)/../lib/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco2 \
