@@ -99,11 +99,11 @@ $(RELEASE)/bank.done:
 $(RELEASE)/bank-views.done: $(RELEASE)/bank.done
 	$(call release_build,bank-views,$(RELEASE_FLOW) bank-views bank-views-check NUM_CORES=8)
 
-# Three threads, as in bank ECO 1, from which the [frozen] except list of its
+# Four threads, as in the build from which the [frozen] except list of its
 # configuration was written. At another count the reroute can differ, and with
 # it the cells that the timing repair changes.
 $(RELEASE)/bank-eco.done: $(RELEASE)/bank.done $(RELEASE)/eco-sources.done
-	$(call release_build,bank-eco,$(RELEASE_FLOW) bank-eco-gds NUM_CORES=3)
+	$(call release_build,bank-eco,$(RELEASE_FLOW) bank-eco-gds NUM_CORES=4)
 
 # TOP AND ECO TOP
 # The top starts at once on the committed bank views (views/tic_bank), beside the bank's 8 threads. Its

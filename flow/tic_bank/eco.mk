@@ -15,9 +15,6 @@ ECO_REPORTS = $(ECO_WORK)/reports/asap7/tic_bank/base
 ECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(BANK_CONFIG) \
            WORK_HOME=$(ECO_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 ECO_EXTRACT = $(ECO_ORFS) RUN_SCRIPT=$(CURDIR)/lib/extract.tcl EXTRACT_SDC=6_1_fill.sdc run
-# Each repair times the ports from the reference register that the constraints choose on its extraction
-# (lib/reference_pin.tcl), as the sign-off does.
-ECO_REFERENCE = $(ECO_ORFS) RUN_SCRIPT=$(CURDIR)/lib/reference_pin.tcl REFERENCE_DB=6_1_fill.odb REFERENCE_SDC=6_1_fill.sdc run
 
 # The specification's limit on new and changed instances of the bank
 ECO_LIMIT_PERCENT ?= 3
@@ -55,7 +52,10 @@ bank-eco-apply:
 	cp $(ECO_RESULTS)/6_0_frozen.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_RESULTS)/6_0_frozen.sdc $(ECO_RESULTS)/5_route.sdc
 
-# The frozen bank's timing ECO, with its margins, on the patched database.
+# The frozen bank's timing ECO, with its margins, on the patched database. It
+# keeps the port budgets' reference register of the frozen bank's SDC, as the
+# frozen bank's own ECO does; the top chooses it again on each extraction
+# (lib/reference_pin.tcl).
 # Nets on paths within 25 ps of setup or 10 ps of hold lose their wires ahead
 # of it (eco.tcl). The patch's change list has every cell but its own locked
 # there. A second pass repairs on the extraction after the first one's
@@ -73,10 +73,7 @@ bank-eco-timing:
 # The repair passes alone, from the freed database and its extraction
 bank-eco-repair:
 	test -f $(ECO_RESULTS)/6_eco_free.done
-	rm -f $(ECO_RESULTS)/6_eco.done $(ECO_RESULTS)/6_eco_check.done $(ECO_RESULTS)/6_eco_after* $(ECO_RESULTS)/6_eco2* \
-	  $(ECO_RESULTS)/6_1_fill.sdc.reference.done
-	$(ECO_REFERENCE) REFERENCE_SPEF=$(ECO_RESULTS)/6_eco_before.spef RUN_LOG_NAME_STEM=6_eco_reference
-	test -f $(ECO_RESULTS)/6_1_fill.sdc.reference.done
+	rm -f $(ECO_RESULTS)/6_eco.done $(ECO_RESULTS)/6_eco_check.done $(ECO_RESULTS)/6_eco_after* $(ECO_RESULTS)/6_eco2*
 	$(ECO_ORFS) RUN_SCRIPT=$(CURDIR)/lib/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco ECO_SPEF=$(ECO_RESULTS)/6_eco_before.spef \
 	  ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=10 ECO_PATCH_CELLS=$(ECO_RESULTS)/6_0_patch_cells.txt run
 	test -f $(ECO_RESULTS)/6_eco.done
@@ -84,9 +81,6 @@ bank-eco-repair:
 	test -f $(ECO_RESULTS)/6_eco_check.done
 	$(ECO_EXTRACT) EXTRACT_DB=6_1_fill.odb EXTRACT_SPEF=$(ECO_RESULTS)/6_eco_after.spef RUN_LOG_NAME_STEM=6_eco_after
 	test -f $(ECO_RESULTS)/6_eco_after.spef.done
-	rm -f $(ECO_RESULTS)/6_1_fill.sdc.reference.done
-	$(ECO_REFERENCE) REFERENCE_SPEF=$(ECO_RESULTS)/6_eco_after.spef RUN_LOG_NAME_STEM=6_eco2_reference
-	test -f $(ECO_RESULTS)/6_1_fill.sdc.reference.done
 	$(ECO_ORFS) RUN_SCRIPT=$(CURDIR)/lib/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco2 ECO_SPEF=$(ECO_RESULTS)/6_eco_after.spef \
 	  ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=10 ECO_PATCH_CELLS=$(ECO_RESULTS)/6_0_patch_cells.txt \
 	  ECO_ONLY_IF_VIOLATED=1 run
