@@ -200,6 +200,17 @@ break are left out).
      - 0
      - 95.58 x 120.15
      - bank_eco_1.rst
+   * - bank_eco_2
+     - tic_bank (ECO)
+     - 433db49 flow, except list of the commit that records it
+     - layout ECO to GDS (two repair passes) on the rebuilt bank, whole sign-off run (``--record``)
+     - +1.8
+     - 0
+     - +5.1
+     - not reported (incremental global route)
+     - 0
+     - 95.58 x 120.15
+     - bank_eco_2.rst
    * - top_place_5
      - tic_icache
      - 17ff12f, north fill floorplan, bank views timed without wires

@@ -21,16 +21,16 @@ tic_bank_eco,bench_hit_gbps,34.15
 tic_bank_eco,bench_miss_request_cycles,2
 tic_bank_eco,bench_snoop_latency_cycles,6
 tic_bank_eco,bench_sweep_cycles,37
-tic_bank_eco,cell_area_um2,2888.56
+tic_bank_eco,cell_area_um2,2889.04
 tic_bank_eco,core_area_um2,11252.1
 tic_bank_eco,die_area_um2,11483.9
-tic_bank_eco,eco_changed_pct,0.890946
+tic_bank_eco,eco_changed_pct,0.970584
 tic_bank_eco,excepted_endpoints,0
 tic_bank_eco,exceptions,2
-tic_bank_eco,hold_slack_ns,0.005161
+tic_bank_eco,hold_slack_ns,0.005059
 tic_bank_eco,period_ns,0.937
-tic_bank_eco,power_mw,65.178
-tic_bank_eco,setup_slack_ns,0.002476
+tic_bank_eco,power_mw,65.1773
+tic_bank_eco,setup_slack_ns,0.001826
 tic_bank_eco,synth_cells,17727
 tic_bank_eco,timed_endpoints,14318
-tic_bank_eco,wire_length_um,197539
+tic_bank_eco,wire_length_um,197405
