@@ -60,6 +60,8 @@ if {[info exists ::env(ECO_ONLY_IF_VIOLATED)] && $::env(ECO_ONLY_IF_VIOLATED)
         && [dict get $broken slew] == 0 && [dict get $broken capacitance] == 0} {
     if {[llength $marker_nets] == 0} {
         puts "eco: no limit broken, nothing repaired"
+        # The database is left as it was: a later pass on the same extraction has nothing to do either.
+        close [open $::env(RESULTS_DIR)/$stem.unchanged w]
         close [open $::env(RESULTS_DIR)/$stem.done w]
         exit
     }
@@ -100,9 +102,89 @@ if {[info exists ::env(ECO_PATCH_CELLS)] || ([info exists ::env(ECO_LOCK_PLACED)
     puts "eco: [llength $locked] cells locked, [dict size $patch_cells] cells of the patch free"
 }
 
+# SLEW REPAIR BY DRIVER SIZE
+# repair_design times the nets by its own estimate, not by the extraction (EST-0027): at the top it found 58
+# slew violations where the extraction had 13, left wire6054/A at 404 ps through two passes, and its new
+# repeaters on the fill's climbs over the banks were legalised to the banks' edges, 40 to 62 um from the
+# middle of the wire that they were meant to split (wire11090, a BUFx2 driving the whole 33 fF climb, -36 ps).
+# With ECO_SLEW_REPAIR = size, each net whose pin breaks the slew limit on the extraction has its driver
+# taken one size up within its family (same name stem and Vt, allowed cells only), up to ECO_SLEW_ROUNDS
+# rounds (default 4), and no repeater is added. The default, design, runs repair_design.
+proc eco_slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+    }
+    return $pins
+}
+proc eco_allowed {cell_name} {
+    foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $cell_name]} { return 0 }
+    }
+    return 1
+}
+# The next larger cell of the driver's family by area, or "" where there is none
+proc eco_next_size {cell_name} {
+    if {![regexp {^([A-Za-z0-9]+?)x[0-9p]+f?_(ASAP7_75t_[A-Z]+)$} $cell_name -> stem vt]} { return "" }
+    set area [get_property [lindex [get_lib_cells */$cell_name] 0] area]
+    set best ""
+    set best_area inf
+    foreach cell [get_lib_cells */${stem}x*_$vt] {
+        set name [get_name $cell]
+        if {![regexp "^${stem}x\[0-9p\]+f?_$vt\$" $name] || ![eco_allowed $name]} continue
+        set other [get_property $cell area]
+        if {$other > $area && $other < $best_area} {
+            set best $name
+            set best_area $other
+        }
+    }
+    return $best
+}
+proc eco_size_slew_drivers {rounds} {
+    set sized {}
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set pins [eco_slew_violators]
+        if {![llength $pins]} break
+        set drivers {}
+        foreach name $pins {
+            set pin [get_pins $name]
+            if {[get_property $pin direction] eq "output"} {
+                set driver $pin
+            } else {
+                set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+            }
+            if {$driver eq ""} continue
+            dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+        }
+        set changed 0
+        foreach inst [dict keys $drivers] {
+            set cell [get_name [get_lib_cells -of_objects [get_cells $inst]]]
+            set next [eco_next_size $cell]
+            if {$next eq ""} continue
+            replace_cell [get_cells $inst] [lindex [get_lib_cells */$next] 0]
+            dict set sized $inst $next
+            incr changed
+        }
+        puts "eco: slew round $round: [llength $pins] pins over the limit, $changed drivers sized up"
+        if {!$changed} break
+    }
+    puts "eco: slew repair by driver size: [dict size $sized] drivers sized up, [sta::max_slew_violation_count] pins still over the limit"
+}
+
 global_route -start_incremental
 if {$repair} {
-    repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+    set slew_repair [expr {[info exists ::env(ECO_SLEW_REPAIR)] ? $::env(ECO_SLEW_REPAIR) : "design"}]
+    if {$slew_repair eq "size"} {
+        eco_size_slew_drivers [expr {[info exists ::env(ECO_SLEW_ROUNDS)] ? $::env(ECO_SLEW_ROUNDS) : 4}]
+    } elseif {$slew_repair eq "design"} {
+        repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+    } else {
+        puts "eco: ERROR: ECO_SLEW_REPAIR is $slew_repair, not design or size"
+        exit 1
+    }
     # No gate cloning: a clone drives a new net, which the repair times without its wire. The ECO bank's
     # clone6039 (NAND2x1) came out of the reroute driving 11.6 fF at 200 ps of slew, and its path read
     # -39.1 ps against the repair's +14.7 ps.
@@ -423,6 +505,7 @@ dict for {name net} $rerouted {
 puts "eco: $changed cells new or changed, [dict size $rerouted] nets rerouted"
 if {[dict size $rerouted] == 0} {
     # Nothing to repair: the routed database stays as it is.
+    close [open $::env(RESULTS_DIR)/$stem.unchanged w]
     close [open $::env(RESULTS_DIR)/$stem.done w]
     exit
 }

@@ -34,7 +34,7 @@ ICACHE_ORFS = cd $(ICACHE_ROOT) && $(MAKE) -j1 --no-print-directory -f $(FLOW_HO
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" $(if $(RTL_DIR),RTL_DIR=$(RTL_DIR))
 
 .PHONY: top-pin-order top-views top-geometry top-synth top-floorplan top-place top-place-image top-congestion \
-	top-bumps top-cts top-route top-detail-route top-route-resume top-final top-final-resume top-final-finish top-eco top-eco-second top-marker-fix top-final-report top-picture
+	top-bumps top-cts top-route top-detail-route top-route-resume top-final top-final-resume top-final-finish top-eco top-eco-second top-eco-third top-eco-fourth top-eco-pass-run top-marker-fix top-final-report top-picture
 
 # PIN ORDER
 top-pin-order:
@@ -146,6 +146,11 @@ top-final-finish:
 # top repairs only what the ECO bank's views break (top-eco-level), so that its layout stays the frozen top's
 # wherever the limits hold.
 ICACHE_ECO_MARGINS ?= ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=10
+# Every pass: cells locked but for new and resized ones, slews repaired by driver size on the extraction
+# (repair_design's own estimate sees other slews, and its repeaters over the banks were legalised to their
+# edges), and no marker pass of the ECO's own (the marker fix follows).
+ICACHE_ECO_SETTINGS = ECO_MAX_DISPLACEMENT="100 70" ECO_BLOCK_EDGE_ROWS=2 ECO_LOCK_PLACED=1 ECO_ONLY_IF_VIOLATED=1 \
+	ECO_REROUTE_PASSES=0 ECO_SLEW_REPAIR=size
 # The frozen top's ECO also routes again the nets that detailed routing left markers on. The ECO level
 # starts from the frozen top's final database, which has no report of its own.
 ICACHE_ECO_MARKERS ?= ECO_MARKER_REPORT=$(ICACHE_ROOT)/$(ICACHE_REPORTS)/5_route_drc.rpt
@@ -162,40 +167,68 @@ top-eco:
 	$(ICACHE_REFERENCE) REFERENCE_SPEF=$(ICACHE_ROOT)/$(ICACHE_RESULTS)/6_eco_before.spef RUN_LOG_NAME_STEM=6_eco_reference
 	test -f $(ICACHE_ROOT)/$(ICACHE_RESULTS)/6_1_fill.sdc.reference.done
 	$(ICACHE_ORFS) RUN_SCRIPT=$(ICACHE_FLOW)/../lib/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco \
-	  ECO_SPEF=$(ICACHE_RESULTS)/6_eco_before.spef $(ICACHE_ECO_MARGINS) \
-	  ECO_MAX_DISPLACEMENT="100 70" ECO_BLOCK_EDGE_ROWS=2 ECO_LOCK_PLACED=1 ECO_ONLY_IF_VIOLATED=1 \
-	  ECO_REROUTE_PASSES=0 $(ICACHE_ECO_MARKERS) run
+	  ECO_SPEF=$(ICACHE_RESULTS)/6_eco_before.spef $(ICACHE_ECO_MARGINS) $(ICACHE_ECO_SETTINGS) \
+	  $(ICACHE_ECO_MARKERS) run
 	test -f $(ICACHE_ROOT)/$(ICACHE_RESULTS)/6_eco.done
 	$(ICACHE_EXTRACT) EXTRACT_DB=6_1_fill.odb EXTRACT_SPEF=$(ICACHE_RESULTS)/6_eco_after.spef RUN_LOG_NAME_STEM=6_eco_after
 	test -f $(ICACHE_ROOT)/$(ICACHE_RESULTS)/6_eco_after.spef.done
 	$(MAKE) top-eco-second
+	$(MAKE) top-eco-third
+	$(MAKE) top-eco-fourth
 
-# SECOND PASS
-# The first pass times its new and rerouted nets without their wires. The second repairs on the extraction
-# after the first one's reroute, only where a limit is still broken, and routes again the nets of the first
-# pass's markers with its own.
-top-eco-second:
-	rm -f $(ICACHE_ROOT)/$(ICACHE_RESULTS)/6_eco2* $(ICACHE_ROOT)/$(ICACHE_REPORTS)/6_eco2_drc*.rpt
-	test -f $(ICACHE_ROOT)/$(ICACHE_RESULTS)/6_eco_after.spef.done
+# LATER PASSES
+# The first pass times its new and rerouted nets without their wires. Each later pass repairs on the
+# extraction after the one before it, only where a limit is still broken, and routes again the nets of the
+# last router's markers with its own.
+# A pass after one that left the database as it was (its .unchanged file) has nothing to do, and takes that
+# pass's extraction as its own.
+# top_eco_pass(pass, stem of the extraction that it repairs on, stem of the pass before it)
+define top_eco_pass
+	rm -f $(ICACHE_ROOT)/$(ICACHE_RESULTS)/6_eco$(1)* $(ICACHE_ROOT)/$(ICACHE_REPORTS)/6_eco$(1)_drc*.rpt
+	test -f $(ICACHE_ROOT)/$(ICACHE_RESULTS)/$(2).spef.done
+	if [ -f $(ICACHE_ROOT)/$(ICACHE_RESULTS)/$(3).unchanged ]; then \
+	  echo "6_eco$(1): $(3) left the database as it was, nothing to do"; \
+	  ln -s $(2).spef $(ICACHE_ROOT)/$(ICACHE_RESULTS)/6_eco$(1)_after.spef; \
+	  touch $(ICACHE_ROOT)/$(ICACHE_RESULTS)/6_eco$(1).unchanged $(ICACHE_ROOT)/$(ICACHE_RESULTS)/6_eco$(1).done \
+	    $(ICACHE_ROOT)/$(ICACHE_RESULTS)/6_eco$(1)_after.spef.done; \
+	else $(MAKE) top-eco-pass-run ICACHE_ECO_PASS=$(1) ICACHE_ECO_INPUT=$(2); fi
+endef
+
+top-eco-pass-run:
+	$(call top_eco_pass_run,$(ICACHE_ECO_PASS),$(ICACHE_ECO_INPUT))
+
+define top_eco_pass_run
 	rm -f $(ICACHE_ROOT)/$(ICACHE_RESULTS)/6_1_fill.sdc.reference.done
-	$(ICACHE_REFERENCE) REFERENCE_SPEF=$(ICACHE_ROOT)/$(ICACHE_RESULTS)/6_eco_after.spef RUN_LOG_NAME_STEM=6_eco2_reference
+	$(ICACHE_REFERENCE) REFERENCE_SPEF=$(ICACHE_ROOT)/$(ICACHE_RESULTS)/$(2).spef RUN_LOG_NAME_STEM=6_eco$(1)_reference
 	test -f $(ICACHE_ROOT)/$(ICACHE_RESULTS)/6_1_fill.sdc.reference.done
-	cd $(ICACHE_ROOT) && report=$(ICACHE_REPORTS)/6_eco_drc.rpt; \
-	  if [ -f $$report ]; then markers=ECO_MARKER_REPORT=$(ICACHE_ROOT)/$$report; else markers=; fi; \
-	  $(ICACHE_ORFS) RUN_SCRIPT=$(ICACHE_FLOW)/../lib/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco2 \
-	  ECO_SPEF=$(ICACHE_RESULTS)/6_eco_after.spef $(ICACHE_ECO_MARGINS) \
-	  ECO_MAX_DISPLACEMENT="100 70" ECO_BLOCK_EDGE_ROWS=2 ECO_LOCK_PLACED=1 ECO_ONLY_IF_VIOLATED=1 \
-	  ECO_REROUTE_PASSES=0 $$markers run
-	test -f $(ICACHE_ROOT)/$(ICACHE_RESULTS)/6_eco2.done
-	$(ICACHE_EXTRACT) EXTRACT_DB=6_1_fill.odb EXTRACT_SPEF=$(ICACHE_RESULTS)/6_eco2_after.spef RUN_LOG_NAME_STEM=6_eco2_after
-	test -f $(ICACHE_ROOT)/$(ICACHE_RESULTS)/6_eco2_after.spef.done
+	cd $(ICACHE_ROOT) && markers=; for report in 6_eco3_drc.rpt 6_eco2_drc.rpt 6_eco_drc.rpt; do \
+	    [ -f $(ICACHE_REPORTS)/$$report ] && { markers=ECO_MARKER_REPORT=$(ICACHE_ROOT)/$(ICACHE_REPORTS)/$$report; break; }; \
+	  done; \
+	  $(ICACHE_ORFS) RUN_SCRIPT=$(ICACHE_FLOW)/../lib/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco$(1) \
+	  ECO_SPEF=$(ICACHE_RESULTS)/$(2).spef $(ICACHE_ECO_MARGINS) $(ICACHE_ECO_SETTINGS) $$markers run
+	test -f $(ICACHE_ROOT)/$(ICACHE_RESULTS)/6_eco$(1).done
+	$(ICACHE_EXTRACT) EXTRACT_DB=6_1_fill.odb EXTRACT_SPEF=$(ICACHE_RESULTS)/6_eco$(1)_after.spef \
+	  RUN_LOG_NAME_STEM=6_eco$(1)_after
+	test -f $(ICACHE_ROOT)/$(ICACHE_RESULTS)/6_eco$(1)_after.spef.done
+endef
+
+top-eco-second:
+	$(call top_eco_pass,2,6_eco_after,6_eco)
+
+top-eco-third:
+	$(call top_eco_pass,3,6_eco2_after,6_eco2)
+
+top-eco-fourth:
+	$(call top_eco_pass,4,6_eco3_after,6_eco3)
 
 # The markers that the last detailed route left (the ECO's, or the main route's when the ECO routed
 # nothing) have their nets routed again with a keep-out on the marker's layer (lib/marker_fix.tcl). The
 # ECO's own marker passes are off at the top, since in top routes 7 and 8 each pass walked the whole die
 # and gave back the same markers.
 top-marker-fix:
-	cd $(ICACHE_ROOT) && report=$(ICACHE_REPORTS)/6_eco2_drc.rpt; [ -f $$report ] || report=$(ICACHE_REPORTS)/6_eco_drc.rpt; \
+	cd $(ICACHE_ROOT) && report=$(ICACHE_REPORTS)/6_eco4_drc.rpt; [ -f $$report ] || report=$(ICACHE_REPORTS)/6_eco3_drc.rpt; \
+	  [ -f $$report ] || report=$(ICACHE_REPORTS)/6_eco2_drc.rpt; \
+	  [ -f $$report ] || report=$(ICACHE_REPORTS)/6_eco_drc.rpt; \
 	  [ -f $$report ] || report=$(ICACHE_REPORTS)/5_route_drc.rpt; \
 	$(ICACHE_ORFS) RUN_SCRIPT=$(ICACHE_FLOW)/../lib/marker_fix.tcl RUN_LOG_NAME_STEM=6_marker_fix \
 	  MARKER_REPORT=$(ICACHE_ROOT)/$$report MARKER_GROW_ACROSS=0.1 MARKER_GROW_ALONG=2.0 run
