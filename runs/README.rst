@@ -277,6 +277,17 @@ break are left out).
      - 0 (sign-off's DRC passes)
      - 416.34 x 277.56
      - top_route_8.rst
+   * - top_route_9
+     - tic_icache
+     - 1519f89 (ECO passes of 433db49, f57de4b and 1519f89 on top_route_8's routed database)
+     - final stage with three timing ECO passes, whole sign-off run; ECO top on it, whole sign-off run
+     - -12.1 (sign-off, 2 endpoints)
+     - -15
+     - +5.6
+     - as top_route_8
+     - 0 (sign-off)
+     - 416.34 x 277.56
+     - top_route_9.rst
 
 The cell count and the choice of ``FILL_ENTRIES`` are in ``fill_entries.rst``.
 ``signoff.csv`` holds the figures of the bank's sign-off run of bank route 2

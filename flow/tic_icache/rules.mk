@@ -301,3 +301,14 @@ top-eco-except:
 	cd $(ICACHE_ROOT) && openroad -python -no_splash -exit scripts/eco_frozen_except.py \
 		$(ICACHE_RESULTS)/6_final.odb $(ICACHE_ECO_RESULTS)/6_final.odb --patch-cells /dev/null \
 		--config signoff/tic_icache_eco.toml --target "make -C flow top-eco-except"
+
+# Where the ECO top's timing ECO changes no cell, its final database is the frozen top's byte for byte, and
+# sign-off's frozen check stops on it ("frozen.start is the final layout itself") instead of judging it. This
+# comparison stands in for that check then; top-eco-identical-case shows it fail on another database.
+top-eco-identical:
+	cd $(ICACHE_ROOT) && cmp $(ICACHE_RESULTS)/6_final.odb $(ICACHE_ECO_RESULTS)/6_final.odb && \
+		echo "PASS: the ECO top's final database is the frozen top's, byte for byte"
+
+top-eco-identical-case:
+	cd $(ICACHE_ROOT) && ! cmp -s $(ICACHE_RESULTS)/5_route.odb $(ICACHE_ECO_RESULTS)/6_final.odb && \
+		echo "top-eco-identical-case: a different database fails the comparison, as it must"

@@ -1,0 +1,122 @@
+Top route 9: top route 8's routed database with a timing ECO that keeps resized cells in place
+=============================================================================================
+
+The final stage of the top run again on top route 8's routed database
+(``5_route.odb``, flow a2397bd, north fill floorplan, committed bank views),
+at 11 threads, in three attempts as the timing ECO was mended. Every slack
+rests on the typical-only SRAM views and is an estimate. The flows differ by
+pass, so this database is not what the committed flow builds from scratch:
+
+- pass 1: ``flow/lib/eco_timing.tcl`` of 433db49 (resized cells kept in place,
+  no gate cloning, ``repair_design`` for slews), on the stage SDC's own port
+  reference register;
+- pass 2: the same script, on the reference register chosen again on its
+  extraction (``lib/reference_pin.tcl``, f57de4b);
+- pass 3: slews repaired by driver size on the extraction
+  (``ECO_SLEW_REPAIR=size``, 1519f89);
+- pass 4 (1519f89): stopped in its incremental global route with congestion
+  (GRT-0116), so the database is pass 3's;
+- then ``make -C flow top-final-finish`` (marker fix, final report, GDS).
+
+Cause of top route 8's miss
+---------------------------
+
+Its ECO read -30.4 ps on the extraction and estimated +3.4 ps after repair,
+but the final database read -151.0 ps and 19 slew pins. The repair had resized
+and Vt-swapped 25 repeaters of the miss chain that stand in the two rows along
+the banks' north and south edges, which are blocked for the legaliser since
+0e1458e. Freed for legalisation, they could not stay in the band, could not
+enter the regions above it, and went into the channels, up to 48 um away
+(``place4287``, a BUFx3 taken to BUFx6f, moved 43 um, so that ``_564_``
+drove 32 fF at 285 ps of slew).
+
+Two more causes showed in the passes below:
+
+- The stage SDCs keep the port budgets' reference register that the tree's
+  stage chose with placement wires (``g_column[0].u_fill/fill_data[173]``,
+  732.7 ps at SS on the extraction). The constraints, read on the extraction
+  as the sign-off reads them, choose a register at 759.8 ps. The ECO saw every
+  port path 27 ps better than sign-off does, and its hold repair delayed the
+  fill port's inputs (``hold11043``, an HB4xp67 of 126 ps on
+  ``fill_paddr[24]``) into -65.6 ps of setup.
+- ``repair_design`` times nets by its own estimate (EST-0027), not by the
+  extraction: it found 58 slew violations where the extraction had 13, left
+  ``wire6054/A`` at 404 ps through two passes, and its repeaters on the fill's
+  climbs over the banks were legalised to the banks' edges, 40 to 62 um from
+  the middle of the wire that they were to split (``wire11090``, a BUFx2
+  driving a whole 33 fF climb, -36.1 ps).
+
+Passes
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - extraction before (flow's view)
+     - repair
+     - extraction after
+     - detailed route
+   * - 1
+     - -30.4 ps, hold -6.0 ps, 29 slew pins
+     - 38 resized cells kept, 7 slid, 12 given room by shoving 54 neighbours; 309 new cells, 73 legalised over 5 um away (at most 60.8 um)
+     - -30.1 ps (old reference register), hold +2.9, 13 slew pins
+     - 33 min
+   * - 2
+     - -57.2 ps (reference register chosen again), 13 slew pins
+     - 242 resized (235 Vt), 15 new repeaters from ``repair_design``; estimate +15.0 ps
+     - -36.1 ps, 15 slew pins
+     - 25 min
+   * - 3
+     - -36.1 ps, 15 slew pins
+     - 15 drivers sized up for slew (1 pin left), 16 resized for setup; estimate +15.1 ps; no new cell
+     - -12.1 ps, no slew pin
+     - 28 min, no marker
+   * - 4
+     - -12.1 ps
+     - 31 resized, 1 hold buffer (legalised 19.6 um away); estimate +7.1 ps
+     - not reached: GRT-0116 in the incremental route
+     - not run
+
+The marker fix found no marker after passes 2 and 3.
+
+Final report
+------------
+
+``make -C flow top-final-report`` on pass 3's final database (one corner a
+session, func SDC, extracted parasitics):
+
+.. code-block:: text
+
+   6_final, func mode, corner SLOW, extracted parasitics
+   worst slack max -12.12
+   tns max -15.36
+   u_miss_arbiter/g_column[0].u_column/to_west[15]$_DFFE_PP_/D  1553.79 1565.91  -12.12 (VIOLATED)
+   u_miss_arbiter/g_column[0].u_column/to_west[12]$_DFFE_PP_/D  1553.38 1556.61   -3.23 (VIOLATED)
+   6_final, func mode, corner FAST: worst hold +5.59 ps (request_q[31]/SI)
+   no slew, capacitance or fanout violator at either corner
+
+The two misses are on the miss chain from column 3 to column 0: its launch
+register (``g_column[3].u_column/chosen_q[0]``) has its late clock at
+806.0 ps and its capture register its early clock at 632.0 ps, 31.8 ps of
+common-path credit back. Most of the 174 ps is the 5% OCV derate on about
+710 ps of insertion; the rest is the tree: column 3's tap comes 17.6 ps after
+column 0's, and its spine registers 299.5 ps after their tap against column
+0's 275.3 ps (``make check-clock-tree-top``).
+
+Sign-off run
+------------
+
+See the runs table; the whole run of this database is recorded there.
+
+Open
+----
+
+- Pass 4's incremental global route stopped with congestion near column 0's
+  miss region. Either the incremental route takes the main route's
+  ``-allow_congestion`` with its reason, or the hold repair keeps its buffers
+  out of the miss region.
+- The westward chain loses about 42 ps to the tree's own spread between
+  column 3's spine registers and column 0's (tap and root): column 0's spine
+  root could be balanced later, or the chain's capture registers given a
+  later clock.

@@ -11,8 +11,9 @@ entries), 128 SRAM macros in all.
 
 ![routed cache](runs/tic_icache_routed.png)
 
-The picture is the whole cache as routed in run `top_route_8` (ab60a26,
-after its timing ECO and marker fix, the database of its sign-off run):
+The picture is the whole cache as routed in run `top_route_9` (1519f89,
+top route 8's routed database after its timing ECO in three passes, the
+database of its sign-off run):
 eight banks from the bank's GDS, each with its data macros along the outer
 edge and its tag row across the middle, the spine between the rows,
 the strip along the south (interface) edge and the north margin along the
@@ -27,46 +28,46 @@ estimates.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| clock, setup | 937 ps at SS, 28 ps uncertainty, 5% OCV | bank +2.1 ps (sign-off, rebuilt); top -151.0 ps at SS func on top_route_8 after its timing ECO with the top's global route settings (sign-off's slack check, 127 endpoints, the miss chain; TT and FF met); -607.8 ps in its first final stage, whose ECO reroute made detours; flat timing not run on this build | b38ec1a bank; a2397bd top_route_8 |
-| clock, hold | 8 ps uncertainty, SS and FF | bank +5.6 ps at FF (sign-off); top +4.8 ps, every corner (sign-off's slack check, top_route_8); flat timing not run on this build | b38ec1a bank; a991862 top_route_8 |
+| clock, setup | 937 ps at SS, 28 ps uncertainty, 5% OCV | bank +2.1 ps (sign-off, rebuilt); ECO bank +1.8 ps (sign-off, recorded); top -12.1 ps at SS func on top_route_9 (sign-off's slack check, 2 of 9,855 endpoints, the miss chain from column 3 to column 0, whose launch register's late clock arrives 174 ps after its capture register's early one (5% OCV on about 710 ps of insertion, 31.8 ps of common-path credit back); TT and FF met); ECO top the same -12.1 ps (its layout is the frozen top's); flat timing: see `runs/top_route_9.rst` | b38ec1a bank; 024e79b bank_eco_2; 1519f89 top_route_9 |
+| clock, hold | 8 ps uncertainty, SS and FF | bank +5.6 ps at FF (sign-off); ECO bank +5.1 ps; top +5.6 ps (sign-off's slack check, top_route_9, every corner) | b38ec1a bank; 024e79b bank_eco_2; 1519f89 top_route_9 |
 | clock balance, top and banks | bank registers at the top registers' mean | top_route_5: every bank's registers within -0.6 and +1.9 ps of the top registers' mean (625.6 ps at SS) against bank views timed without wires, so about 59 ps after it with the views timed on wires (286.7 ps bank latency); top_route_6 (views with wires): roots balanced within -12.1 and +6.9 ps at SS after the tree (flow, placement parasitics) | 5fdd465 top_route_5; 92910b8 top_route_6 (in progress) |
-| clock skew at port registers | within 5% of the period or 30 ps of the mean | bank: 61.4 ps skew, port skew 39.0 ps at SS (sign-off); top: clock check passes, latency 639.1 ps, skew 121.7 ps, port skew 33.1 ps, clock slew 52.0 ps at TT (sign-off, routed top_route_5) | a16afac bank_route_3; 28efaec top_route_5 |
+| clock skew at port registers | within 5% of the period or 30 ps of the mean | bank: 61.4 ps skew, port skew 39.0 ps at SS (sign-off); top: sign-off's clock check passes; `make check-clock-tree-top` on top_route_9: 741 port registers within 40.7 ps of their mean (limit 46.9 ps), insertion 707.0 ps and skew 56.3 ps at SS, 451.0 ps and 35.9 ps at FF; column taps 435.0 to 452.6 ps with 51.1 to 53.1 ps of common-path credit at SS | a16afac bank_route_3; 1519f89 top_route_9 |
 | sustained hits | at least 34 GB/s | 34.15 GB/s (frozen and ECO design) | a16afac bank sign-off run (bench); 33bcd59 ECO bench |
 | fetch latency | at most 8 cycles | 7 | same runs |
 | snoop latency | at most 8 cycles | 6; the ECO's directed cases acknowledge at 6, 7 or 8 | same runs |
 | sweep | at most 40 cycles | 37 to 38 over the runs | a16afac |
-| SLVT share | at most 32% | 0% (bank 20,091 cells; the top's flow uses LVT and RVT only) | caac1d3 flow, `make check-slvt` on bank_route_2 |
+| SLVT share | at most 32% | 0% (bank 20,091 cells; the routed top and the whole cache, `make check-slvt` on top_route_9) | caac1d3 flow; 1519f89 top_route_9 |
 | start utilization | 54% | bank 54.00% | c94d914, `make check-utilization` |
 | channel width | at most 12 um | north fill floorplan (release): channels 8.1 um, spine 11.88 um, south strip 11.88 um, north margin 11.34 um (not a channel); `make check-channels` passes on top_route_7's floorplan. The strip floorplan of top routes 3 to 6 had a 17.01 um strip | e564103 top_route_7; 17ff12f runs/top_place_5.rst |
-| static IR drop | 1% bank, 2% top | bank 0.79% (5.5 mV); top VDD 1.10% (7.67 mV), VSS 1.14% (7.98 mV) at 149.4 mW (sign-off, routed top_route_8, north floorplan with 0.216 um M5 straps) | a16afac bank_route_3; a991862 top_route_8 |
-| power | reported | bank 65.2 mW on the workload at TT, 60.9 mW of it in the SRAMs; cache 149.4 mW (sign-off, top_route_8), most of it the banks' stated figures (estimates) | b38ec1a bank; a991862 top_route_8 |
+| static IR drop | 1% bank, 2% top | bank 0.79% (5.5 mV); top 1.14% (7.95 mV), the worse rail, at 149.3 mW (sign-off, routed top_route_9, north floorplan with 0.216 um M5 straps) | a16afac bank_route_3; 1519f89 top_route_9 |
+| power | reported | bank 65.2 mW on the workload at TT, 60.9 mW of it in the SRAMs; cache 149.3 mW (sign-off, top_route_9), most of it the banks' stated figures (estimates) | b38ec1a bank; 1519f89 top_route_9 |
 | size | about 173,000 cells placed | eight banks of 20,091 (macros in, taps and fill out) and a top of 17,488 after detailed routing (top_route_5, before its ECO) or 18,830 after the global route stage (top_route_6): 178,216 to 179,558, 3.0 to 3.8% over (estimates) | bank_route_3; 5fdd465 top_route_5; 92910b8 top_route_6 |
 | coverage | 90% of lines and branches | 100% and 100% | a16afac (bank), CI (top) |
 | mutants | 26 of 30 and 14 of 20 | bank 90% and 100% of controls | a16afac bank_route_3 |
 | port budgets | locked limits | met at the bank (sign-off sdc and slack) | a16afac |
-| scan | 16 chains through every bank | the bank's 16 chains of 190 or 191; the top's chains not flushed on this build | `make check-scan` on bank_route_2 |
+| scan | 16 chains through every bank | the bank's 16 chains of 190 or 191; the routed top's chains through all eight banks shift with 0 failures over 1,797 cycles (`make check-scan-top`) | `make check-scan` on bank_route_2; 1519f89 top_route_9 |
 | four-state reset | no control output unknown after reset | none, on the RTL, the bank netlist in eight places and the top netlist | c94d914, `make check-reset-x` |
-| ECO size | under 3% of the bank's instances | 52 new, 74 changed (resized, 17 of them moved) and 36 removed cells: 162, 0.81% of 20,091 (`eco_count.py`); 0.89% by sign-off's goal; no untouched cell moved (53 names excepted, generated by `scripts/eco_frozen_except.py`); ECO bank setup +2.5 ps SS, hold +5.2 ps FF (estimates) | 7bc7353, 84a98f3 bank_eco_1 (SIGNOFF PASS, recorded) |
+| ECO size | under 3% of the bank's instances | 55 new, 94 changed (76 with another master, 28 moved or turned) and 36 removed cells: 185, 0.92% of 20,091 (`eco_count.py`); 0.97% by sign-off's goal; 64 names excepted from the frozen check (36 removed, 10 resized and moved, 18 row neighbours shoved aside by at most 0.216 um), generated by `scripts/eco_frozen_except.py`; ECO bank setup +1.8 ps SS, hold +5.1 ps FF (estimates) | 024e79b bank_eco_2 (SIGNOFF PASS, recorded) |
 
 `tic_bank` is **signed off**: SIGNOFF PASS with `--record` on the bank
 built from an empty build folder at b38ec1a (figures in `runs/signoff.csv`;
 the same outline, pins and views as bank_route_3 of a16afac, setup +2.1 ps
 against +2.4 ps). Its abstract and Liberty views are committed in
 `views/tic_bank`, and the top is built against them. The ECO bank
-(`signoff/tic_bank_eco.toml`) was signed off in bank_eco_1 (84a98f3, 0.89% of
-the bank changed by sign-off's own count), but built again on the present
-flow it misses setup by 39.1 ps after its reroute (pending row). The top
-`tic_icache` is **not signed off**. Its release build, top_route_8 on the
-north fill floorplan, routes without a routing marker after the new marker
-fix, and its whole sign-off run fails only slack and electrical: DRC, LVS,
-IR drop (1.10% VDD, 1.14% VSS), clocks, levels and hold pass. Its first
-final stage's ECO rerouted without the top's global route settings and made
-long detours (-607.8 ps). With them (a2397bd) the detours are gone and the
-misses are -151.0 ps of setup at SS on the miss chain and 19 slew pins,
-against +3.4 ps on the ECO's own estimate; a second repair on the extraction
-after the ECO's reroute is next (`runs/top_route_8.rst`). No whole sign-off run of the top has
-passed yet. The ECO top, its sign-off and the hand-off of the top have not
-been run.
+(`signoff/tic_bank_eco.toml`) is **signed off** again on the present flow
+(bank_eco_2, 024e79b: SIGNOFF PASS with `--record`, 0.97% of the bank
+changed by sign-off's own count, setup +1.8 ps). The top `tic_icache` is
+**not signed off**. Its release build, top_route_9 (top route 8's routed
+database on the north fill floorplan, with a timing ECO that keeps resized
+cells in place, chooses the port budgets' reference register again on each
+extraction and repairs slews by driver size), passes every sign-off check
+but slack: -12.1 ps at SS on two endpoints of the miss chain from column 3
+to column 0, whose launch register takes the clock 174 ps after its capture
+register (`runs/top_route_9.rst`). DRC, LVS, IR drop, clocks, hold
+(+5.6 ps) and slews pass. The ECO top (`make -C flow top-eco-level`) changed
+no cell of the frozen top, and its sign-off run misses the same 12.1 ps. No
+whole sign-off run of the top has passed yet, so its figures are not
+recorded.
 
 ## RTL freeze
 
@@ -94,19 +95,24 @@ Closed:
   34.15 GB/s, every case row acknowledged within 8 cycles.
 - The hand-off target for the bank (`make -C flow handoff-bank`, with a
   manifest, one SPEF for every corner and the SDC round trip).
-- The project's own checks, each seen to fail on its bad input.
+- The project's own checks, each seen to fail on its bad input; on the
+  routed top_route_9: reset X, SLVT share and the scan flush pass.
+- The ECO bank on the present flow, signed off (bank_eco_2).
 
 Open (each sign-off miss also stands in `signoff/pending`):
 
-- The top: a second timing repair on the extraction after the ECO's
-  reroute (-151.0 ps, 19 slew pins), a passing whole sign-off run and record, flat timing, the clock
-  tree check and the scan flush on the routed top.
-- The ECO bank on the present flow: a second timing repair on its extraction
-  after the reroute (39.1 ps setup miss), then its sign-off and record.
-- The ECO top (`make -C flow top-eco-level`), its sign-off run
-  (`signoff/tic_icache_eco.toml`), ECO flat timing and the ECO hand-off.
-- The top's hand-off views, the release run `make -j 6 signoff` (about 7.5
-  hours expected at the middle of the stage times), and release 1.0.
+- The top's last 12.1 ps of setup on the miss chain (top_route_9): the
+  fourth ECO pass (estimate +7.1 ps) stopped in its incremental global route
+  with congestion (GRT-0116); the structural cause is the 174 ps between the
+  launch register's late and the capture register's early clock (5% OCV on
+  about 710 ps of insertion; column 3's spine registers 24 ps after column
+  0's, and column 3's tap 17.6 ps after column 0's).
+- A passing whole sign-off run of the top and of the ECO top, and their
+  records.
+- `-allow_congestion` in the top's global route (overflow 2 beside an M7
+  strap pair over the banks' edge pins).
+- The hand-off of the top and of the ECO levels, the release run
+  `make -j 6 signoff`, and release 1.0.
 
 ## Use
 
