@@ -107,7 +107,66 @@ column 0's, and its spine registers 299.5 ps after their tap against column
 Sign-off run
 ------------
 
-See the runs table; the whole run of this database is recorded there.
+``signoff run signoff/tic_icache.toml -j 6`` on this database (pending rows
+of 74663f1 in place):
+
+.. code-block:: text
+
+   OPEN  slack        35 of 36 items passed
+           fail setup/func/SS: -0.012124 ns (at least 0), u_miss_arbiter/g_column[3].u_column/chosen_q[0]$_SDFF_PN0_/QN to
+           u_miss_arbiter/g_column[0].u_column/to_west[15]$_DFFE_PP_/D; 2 of 9855 endpoints miss, by 0.01536 ns in all
+   FAIL  electrical   13 of 14 items passed
+           fail pending/*: nothing fails under the pending row tic_icache:electrical: remove the row
+   PASS  drc          3 of 3 items passed
+   PASS  lvs, ir, routing, clocks, rtl, levels, macros, gatesim, bench and the rest
+   figures: setup_slack_ns=-0.012124 hold_slack_ns=0.005586 power_mw=149.33 ir_drop_pct=1.136 (7.95 mV)
+   SIGNOFF FAIL tic_icache (not signed off): 27 passed; failed: electrical; open: slack, record
+
+The electrical group failed only on its stale pending row: no slew,
+capacitance or fanout pin breaks a limit, and the row is gone. Slack is the
+one real miss.
+
+ECO top
+-------
+
+``make -C flow top-eco-level ICACHE_THREADS=7 NUM_CORES=7``: the ECO bank's
+views (bank_eco_2), the frozen top's final database copied, and the timing
+ECO at zero margins. Its extraction read the same -12.1 ps; its repair changed
+no cell, so its final database is the frozen top's byte for byte
+(``make -C flow top-eco-identical``). ``signoff run
+signoff/tic_icache_eco.toml -j 6``: slack fails as in the frozen top
+(-12.1 ps, the same two endpoints), and the frozen check stops with
+"frozen.start is the final layout itself" (``tool:`` row in
+``signoff/pending``; the byte comparison stands in). Every other group passed,
+DRC and LVS included.
+
+Flat timing
+-----------
+
+``make flat-timing`` on the two sign-off runs' outputs (the top's netlist and
+SPEF, each bank copy with the bank's sign-off netlist and SPEF):
+
+.. code-block:: text
+
+   func SS:  setup -17.9 ps, TNS -833.5 ps, 58 endpoints (every one a port input: fill_data, snoop_addr); hold +26.8 ps
+             paths across a bank edge: setup +13.8 ps, hold +82.8 ps
+   func FF:  hold +5.5 ps
+   shift SS: setup +133.0 ps, hold +26.8 ps
+   shift FF: hold +5.5 ps
+   scan enable: 27715 of 27715 SE pins held at 0 by case analysis (func)
+   clock arrival, top registers: 3405, min 659.3, mean 710.5, max 757.6 ps (SS)
+   clock arrival, bank registers: 24464, min 694.1, mean 744.4, max 797.7 ps (SS)
+
+In the flat ``func`` run the case analysis of ``scan_en`` reaches every scan
+enable pin and the lock-up paths: the hold paths into the lock-up latches
+(``g_bank[3].g_chain[2].u_lockup/u_latch/D``, +82.8 ps) are timed as data
+paths, and their setup is false by the constraints' stated reason.
+
+Flat setup misses only on port inputs. Flat, the port budgets count from the
+register nearest the mean of all 27,869 registers, and the banks' registers
+take the clock 33.9 ps after the top's on average (the top was balanced to
+the bank views' mean latency, 286.8 ps at SS), so every input budget starts
+about 30 ps later than in the top's own run.
 
 Open
 ----

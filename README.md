@@ -41,7 +41,7 @@ estimates.
 | channel width | at most 12 um | north fill floorplan (release): channels 8.1 um, spine 11.88 um, south strip 11.88 um, north margin 11.34 um (not a channel); `make check-channels` passes on top_route_7's floorplan. The strip floorplan of top routes 3 to 6 had a 17.01 um strip | e564103 top_route_7; 17ff12f runs/top_place_5.rst |
 | static IR drop | 1% bank, 2% top | bank 0.79% (5.5 mV); top 1.14% (7.95 mV), the worse rail, at 149.3 mW (sign-off, routed top_route_9, north floorplan with 0.216 um M5 straps) | a16afac bank_route_3; 1519f89 top_route_9 |
 | power | reported | bank 65.2 mW on the workload at TT, 60.9 mW of it in the SRAMs; cache 149.3 mW (sign-off, top_route_9), most of it the banks' stated figures (estimates) | b38ec1a bank; 1519f89 top_route_9 |
-| size | about 173,000 cells placed | eight banks of 20,091 (macros in, taps and fill out) and a top of 17,488 after detailed routing (top_route_5, before its ECO) or 18,830 after the global route stage (top_route_6): 178,216 to 179,558, 3.0 to 3.8% over (estimates) | bank_route_3; 5fdd465 top_route_5; 92910b8 top_route_6 |
+| size | about 173,000 cells placed | eight banks of 20,091 (macros in, taps and fill out) and a top of 20,931 after its timing ECO (top_route_9; the final report counts 20,939 with the eight banks): 181,659, 5.0% over (estimate) | bank_route_3; 1519f89 top_route_9 |
 | coverage | 90% of lines and branches | 100% and 100% | a16afac (bank), CI (top) |
 | mutants | 26 of 30 and 14 of 20 | bank 90% and 100% of controls | a16afac bank_route_3 |
 | port budgets | locked limits | met at the bank (sign-off sdc and slack) | a16afac |
@@ -65,7 +65,13 @@ but slack: -12.1 ps at SS on two endpoints of the miss chain from column 3
 to column 0, whose launch register takes the clock 174 ps after its capture
 register (`runs/top_route_9.rst`). DRC, LVS, IR drop, clocks, hold
 (+5.6 ps) and slews pass. The ECO top (`make -C flow top-eco-level`) changed
-no cell of the frozen top, and its sign-off run misses the same 12.1 ps. No
+no cell of the frozen top, and its sign-off run misses the same 12.1 ps.
+Flat timing on the sign-off outputs meets hold in both modes at SS and FF
+and shift-mode setup, and misses func setup at SS by 17.9 ps on 58 port
+inputs: flat, the banks' registers take the clock 33.9 ps after the top's on
+average, so the port budgets start later than in the top's own run. The
+hand-off views of the frozen bank and top and of the ECO bank are built
+(`make -C flow handoff-bank handoff-top handoff-bank-eco`). No
 whole sign-off run of the top has passed yet, so its figures are not
 recorded.
 
