@@ -35,8 +35,8 @@ the floorplan database of top placement 5 (14 gaps, the widest 11.88 um). Each
 fill bit climbs from its port flop in the strip over both bank rows on M7, and
 each column's registers drop over the far bank to the fill pins of its two
 banks, as the `north fill floorplan <floorplan_north.html>`__ notes describe.
-The north floorplan has been taken to the end of the global route stage only
-(top placement 5), and its routed figures are pending.
+The north floorplan is routed (top route 9), and ``make check-channels``
+passes on it.
 
 The earlier strip floorplan ran the fill broadcast along the strip to the
 column registers at the foot of each column. At 44 rows its global route did
@@ -324,14 +324,14 @@ The chip's tree must treat the block's ``clk`` pin as a sink whose insertion
 delay is the mean arrival at the top's registers. The hand-off writes that
 figure for each corner (``tic_icache_SS.latency`` and the others).
 
-The top's figures below will be taken from the sign-off run of the routed
-north top and its ``make check-clock-tree`` and ``make flat-timing``, and they
-are pending until that top is routed. The routed tops so far (top routes 3 to
-6) were built on the strip floorplan, and their figures are not repeated,
-because the floorplan, the clock tree and the bank views have changed since.
-The north floorplan's tree has so far been checked only on the pre-route
-study database of top placement 5, whose estimates the top floorplan notes
-give in section "Clock tree".
+The top's figures below come from top route 9, the routed north top at
+1519f89: its whole sign-off run (which fails setup by 12.1 ps on two internal
+endpoints of the miss chain, so the top is not signed off and its figures are
+not recorded), ``make check-clock-tree-top`` and ``make flat-timing`` on that
+run's outputs. The port slacks come from a one-corner OpenSTA session at SS on
+the final database, its extraction and the ``func`` constraints, as the
+flow's final report times it. Every figure rests on the typical-only SRAM
+views and is an estimate.
 
 .. list-table:: Top clock, static drop and budgets
    :header-rows: 1
@@ -343,44 +343,44 @@ give in section "Clock tree".
      - source
    * - ``clk`` pin to the mean arrival at the top's registers (insertion
        delay)
-     - pending the north top's sign-off run
-     - pending the north top's sign-off run
+     - 707.0 ps (port registers; 716.6 ps over all the top's registers)
+     - 451.0 ps (453.6 ps)
      - top sign-off run, ``make check-clock-tree``
    * - skew at the top's port registers, and the largest distance of one
        from their mean (limit 47 ps)
-     - pending the north top's sign-off run
-     - pending the north top's sign-off run
+     - 56.3 ps; 40.7 ps
+     - 35.9 ps; 24.4 ps
      - ``make check-clock-tree``
    * - common-path credit at each column's tap, and the latency after it at
        the banks' and the top's registers
-     - pending the north top's sign-off run
-     - pending the north top's sign-off run
+     - taps 435.0 to 452.6 ps, credit 51.1 to 53.1 ps; then 290.7 to 293.8 ps to the banks' registers and 242.7 to 279.0 ps to the top's port registers
+     - taps 278.5 to 291.8 ps, credit 32.7 to 34.0 ps; then 179.9 to 182.7 ps and 150.5 to 178.9 ps
      - ``make check-clock-tree``
    * - banks' register mean against the top's register mean
-     - pending the north top's sign-off run
-     - pending the north top's sign-off run
+     - banks 744.4 ps, top 710.5 ps: the banks 33.9 ps later
+     - banks 469.1 ps, top 449.9 ps: 19.2 ps later
      - ``make flat-timing``
    * - static drop from the bumps to the bank pins, ``VDD`` and ``VSS``
        (limit 2%, at TT)
-     - pending the north top's sign-off run
+     - 1.14% (7.95 mV) on the worse rail, at 149.3 mW
      -
      - top sign-off run, ``ir``
    * - setup slack of the fetch request inputs (330 ps) and fetch response
        outputs (375 ps)
-     - pending the north top's sign-off run
+     - fetch inputs +108.9 ps, fetch outputs +221.3 ps
      -
-     - top sign-off run, ``slack``
+     - one-corner session at SS on the final database
    * - setup slack of the L2 inputs and outputs (470 ps)
-     - pending the north top's sign-off run
+     - L2 inputs +7.0 ps, L2 outputs +154.4 ps (flat: -17.9 ps on fill_data and snoop_addr inputs)
      -
-     - top sign-off run, ``slack``
+     - one-corner session at SS; ``make flat-timing``
    * - hold slack at the ports
-     - pending the north top's sign-off run
-     - pending the north top's sign-off run
-     - top sign-off run, ``slack``
+     - +76.3 ps (fetch outputs) at SS
+     - sign-off's hold check passes at FF, +5.6 ps over all paths
+     - one-corner session at SS; top sign-off run, ``slack``
    * - setup and hold slack across the bank edge, flat
-     - pending the north top's sign-off run
-     - pending the north top's sign-off run
+     - setup +13.8 ps, hold +82.8 ps (func)
+     - hold +5.5 ps over all paths
      - ``make flat-timing``
 
 The bank's figures come from its sign-off run at a16afac (bank_route_3),
@@ -675,7 +675,7 @@ chip's grid up to the bumps is outside that budget.
      - 0.79%, 5.5 mV
      - run record Bank route 2
    * - static drop from the bumps to the banks (limit 2%)
-     - pending the north top's sign-off run
+     - 1.14%, 7.95 mV, the worse rail (top route 9)
      - `Clock`_, top table
 
 The first sign-off of the top dropped 21.9% on VSS in the spine. The top
@@ -683,7 +683,8 @@ floorplan notes (section "Power grid") trace that to M5 straps that stopped
 short of the spine's VSS rails, and the grid has been changed since. On the
 routed strip floorplan of top route 5, sign-off measured 2.16% on VDD, mostly
 along the M5 straps, which were then 0.12 um wide and are now 0.216 um. The
-drop of the north floorplan with the wider straps is pending. The SRAM views
+north floorplan with the wider straps drops 1.14% on the worse rail (top
+route 9). The SRAM views
 give a bank's macros 60.9 mW on the workload against the specification's 12.8
 mW, and the top's analysis uses the specification's figure. We recommend that
 the chip's power budget take the larger one until the macros are
@@ -964,12 +965,10 @@ reasons given with them.
 Open items
 ----------
 
-- The top's clock insertion, skew at the port registers, common-path credit
-  and bank-to-top balance at SS and FF, its static drop from the bumps and
-  its final port slack (pending the north top's sign-off run).
-- The north floorplan has been taken to the end of the global route stage
-  only (top placement 5). Its detailed routing, final database and flat
-  timing are pending.
+- The top is not signed off: its setup misses by 12.1 ps on two internal
+  endpoints of the miss chain, and its figures above are not recorded ones.
+- Flat, the banks' registers take the clock 33.9 ps after the top's at SS,
+  and the L2 inputs then miss setup by up to 17.9 ps.
 - Exact chain lengths of the present top from ``make check-scan``.
 - The bank views in ``build/views`` were written again with their wires
   (92910b8), and the top rebuilt on them (run record Top route 6 on the strip
