@@ -509,7 +509,9 @@ if {[dict size $rerouted] == 0} {
     close [open $::env(RESULTS_DIR)/$stem.done w]
     exit
 }
-global_route -end_incremental
+# ECO_GRT_ARGS adds the design's own global route options to the incremental route (the top keeps
+# -allow_congestion, as its main route does).
+global_route -end_incremental {*}[expr {[info exists ::env(ECO_GRT_ARGS)] ? $::env(ECO_GRT_ARGS) : ""}]
 detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -verbose 1
 
 # Markers that outlast the router's rounds: the nets that they name lose their

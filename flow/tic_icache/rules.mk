@@ -148,9 +148,11 @@ top-final-finish:
 ICACHE_ECO_MARGINS ?= ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=10
 # Every pass: cells locked but for new and resized ones, slews repaired by driver size on the extraction
 # (repair_design's own estimate sees other slews, and its repeaters over the banks were legalised to their
-# edges), and no marker pass of the ECO's own (the marker fix follows).
+# edges), and no marker pass of the ECO's own (the marker fix follows). The incremental global route keeps
+# -allow_congestion as the main route does (config.mk gives the reason): top route 9's fourth pass stopped
+# with GRT-0116 without it.
 ICACHE_ECO_SETTINGS = ECO_MAX_DISPLACEMENT="100 70" ECO_BLOCK_EDGE_ROWS=2 ECO_LOCK_PLACED=1 ECO_ONLY_IF_VIOLATED=1 \
-	ECO_REROUTE_PASSES=0 ECO_SLEW_REPAIR=size
+	ECO_REROUTE_PASSES=0 ECO_SLEW_REPAIR=size ECO_GRT_ARGS=-allow_congestion
 # The frozen top's ECO also routes again the nets that detailed routing left markers on. The ECO level
 # starts from the frozen top's final database, which has no report of its own.
 ICACHE_ECO_MARKERS ?= ECO_MARKER_REPORT=$(ICACHE_ROOT)/$(ICACHE_REPORTS)/5_route_drc.rpt
