@@ -70,8 +70,8 @@ Flat timing on the sign-off outputs meets hold in both modes at SS and FF
 and shift-mode setup, and misses func setup at SS by 17.9 ps on 58 port
 inputs: flat, the banks' registers take the clock 33.9 ps after the top's on
 average, so the port budgets start later than in the top's own run. The
-hand-off views of the frozen bank and top and of the ECO bank are built
-(`make -C flow handoff-bank handoff-top handoff-bank-eco`). No
+hand-off views of both levels of both designs are built (`make -C flow
+handoff`). No
 whole sign-off run of the top has passed yet, so its figures are not
 recorded.
 
@@ -99,8 +99,10 @@ Closed:
   guarantee for L2), its RTL, model and bench patches in `eco/`
   (`make eco-sources`), and its bench on the patched RTL: 15 of 15 items,
   34.15 GB/s, every case row acknowledged within 8 cycles.
-- The hand-off target for the bank (`make -C flow handoff-bank`, with a
-  manifest, one SPEF for every corner and the SDC round trip).
+- The hand-off views of every level of both designs (`make -C flow
+  handoff`: frozen bank and top, ECO bank and top, each with a manifest, one
+  SPEF for every corner and the SDC round trip), built on the databases
+  named above; the tops' are not signed off.
 - The project's own checks, each seen to fail on its bad input; on the
   routed top_route_9: reset X, SLVT share and the scan flush pass.
 - The ECO bank on the present flow, signed off (bank_eco_2).
@@ -117,8 +119,9 @@ Open (each sign-off miss also stands in `signoff/pending`):
   records.
 - `-allow_congestion` in the top's global route (overflow 2 beside an M7
   strap pair over the banks' edge pins).
-- The hand-off of the top and of the ECO levels, the release run
-  `make -j 6 signoff`, and release 1.0.
+- Flat func setup at SS on the L2 inputs (-17.9 ps, 58 endpoints): flat,
+  the banks' registers take the clock 33.9 ps after the top's.
+- The release run `make -j 6 signoff`, and release 1.0.
 
 ## Use
 
