@@ -162,6 +162,10 @@ enable pin and the lock-up paths: the hold paths into the lock-up latches
 (``g_bank[3].g_chain[2].u_lockup/u_latch/D``, +82.8 ps) are timed as data
 paths, and their setup is false by the constraints' stated reason.
 
+``make flat-timing-eco`` on the ECO levels' sign-off outputs gives the same
+picture: func SS setup -17.9 ps on the same 58 port inputs, func FF hold
++5.1 ps, shift SS setup +132.7 ps and hold +26.8 ps, shift FF hold +5.5 ps.
+
 Flat setup misses only on port inputs. Flat, the port budgets count from the
 register nearest the mean of all 27,869 registers, and the banks' registers
 take the clock 33.9 ps after the top's on average (the top was balanced to
