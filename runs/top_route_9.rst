@@ -172,13 +172,37 @@ take the clock 33.9 ps after the top's on average (the top was balanced to
 the bank views' mean latency, 286.8 ps at SS), so every input budget starts
 about 30 ps later than in the top's own run.
 
+Fourth pass again (f56f03a)
+---------------------------
+
+With ``-allow_congestion`` in the incremental global route (f56f03a), as the
+main route has, ``make -C flow top-eco-fourth`` ran on pass 3's database
+(11 threads): 31 cells resized, one hold buffer, 44 cells changed and 103
+nets rerouted, detailed routing with no violation left; the extraction after
+it read -0.9 ps and hold +4.8 ps on the flow's two-corner view. Then
+``make -C flow top-final-finish`` (no marker) and
+``signoff run signoff/tic_icache.toml --only slack,electrical --out
+build/signoff/tic_icache_pass4``:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   OPEN  slack        35 of 36 items passed
+           fail setup/func/SS: -0.00085 ns (at least 0), u_miss_arbiter/g_column[3].u_column/chosen_q[0]$_SDFF_PN0_/QN to
+           u_miss_arbiter/g_column[0].u_column/to_west[4]$_DFFE_PP_/D; 1 of 9855 endpoints miss, by 0.00085 ns in all
+   SIGNOFF PARTIAL tic_icache (not signed off): 1 passed; open: slack
+
+Its final report: setup -0.85 ps at SS, hold +4.80 ps at FF, no slew or
+capacitance pin, 20,940 instances with the eight banks. The whole sign-off
+run of this database (DRC, LVS, IR and the rest), the ECO top on it and flat
+timing on it have not been run. The figures in the sections above are pass
+3's.
+
 Open
 ----
 
-- Pass 4's incremental global route stopped with congestion near column 0's
-  miss region. Either the incremental route takes the main route's
-  ``-allow_congestion`` with its reason, or the hold repair keeps its buffers
-  out of the miss region.
+- 0.85 ps of setup on one miss-chain endpoint after pass 4, and the whole
+  sign-off run of that database.
 - The westward chain loses about 42 ps to the tree's own spread between
   column 3's spine registers and column 0's (tap and root): column 0's spine
   root could be balanced later, or the chain's capture registers given a

@@ -28,7 +28,7 @@ estimates.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| clock, setup | 937 ps at SS, 28 ps uncertainty, 5% OCV | bank +2.1 ps (sign-off, rebuilt); ECO bank +1.8 ps (sign-off, recorded); top -12.1 ps at SS func on top_route_9 (sign-off's slack check, 2 of 9,855 endpoints, the miss chain from column 3 to column 0, whose launch register's late clock arrives 174 ps after its capture register's early one (5% OCV on about 710 ps of insertion, 31.8 ps of common-path credit back); TT and FF met); ECO top the same -12.1 ps (its layout is the frozen top's); flat timing: see `runs/top_route_9.rst` | b38ec1a bank; 024e79b bank_eco_2; 1519f89 top_route_9 |
+| clock, setup | 937 ps at SS, 28 ps uncertainty, 5% OCV | bank +2.1 ps (sign-off, rebuilt); ECO bank +1.8 ps (sign-off, recorded); top -0.85 ps at SS func on top_route_9 after its fourth ECO pass (`signoff run --only slack,electrical`, 1 of 9,855 endpoints; electrical passes; whole run not yet), -12.1 ps after its third pass (whole sign-off run, 2 endpoints, the miss chain from column 3 to column 0, whose launch register's late clock arrives 174 ps after its capture register's early one (5% OCV on about 710 ps of insertion, 31.8 ps of common-path credit back); TT and FF met); ECO top the same -12.1 ps (its layout is the frozen top's); flat timing: see `runs/top_route_9.rst` | b38ec1a bank; 024e79b bank_eco_2; 1519f89 top_route_9 (third pass), f56f03a (fourth pass) |
 | clock, hold | 8 ps uncertainty, SS and FF | bank +5.6 ps at FF (sign-off); ECO bank +5.1 ps; top +5.6 ps (sign-off's slack check, top_route_9, every corner) | b38ec1a bank; 024e79b bank_eco_2; 1519f89 top_route_9 |
 | clock balance, top and banks | bank registers at the top registers' mean | top_route_5: every bank's registers within -0.6 and +1.9 ps of the top registers' mean (625.6 ps at SS) against bank views timed without wires, so about 59 ps after it with the views timed on wires (286.7 ps bank latency); top_route_6 (views with wires): roots balanced within -12.1 and +6.9 ps at SS after the tree (flow, placement parasitics) | 5fdd465 top_route_5; 92910b8 top_route_6 (in progress) |
 | clock skew at port registers | within 5% of the period or 30 ps of the mean | bank: 61.4 ps skew, port skew 39.0 ps at SS (sign-off); top: sign-off's clock check passes; `make check-clock-tree-top` on top_route_9: 741 port registers within 40.7 ps of their mean (limit 46.9 ps), insertion 707.0 ps and skew 56.3 ps at SS, 451.0 ps and 35.9 ps at FF; column taps 435.0 to 452.6 ps with 51.1 to 53.1 ps of common-path credit at SS | a16afac bank_route_3; 1519f89 top_route_9 |
@@ -109,9 +109,9 @@ Closed:
 
 Open (each sign-off miss also stands in `signoff/pending`):
 
-- The top's last 12.1 ps of setup on the miss chain (top_route_9): the
-  fourth ECO pass (estimate +7.1 ps) stopped in its incremental global route
-  with congestion (GRT-0116); the structural cause is the 174 ps between the
+- The top's last 0.85 ps of setup on the miss chain (top_route_9 after its
+  fourth ECO pass, whose incremental route now keeps `-allow_congestion`,
+  f56f03a), and the whole sign-off run of that database; the structural cause is the 174 ps between the
   launch register's late and the capture register's early clock (5% OCV on
   about 710 ps of insertion; column 3's spine registers 24 ps after column
   0's, and column 3's tap 17.6 ps after column 0's).
