@@ -64,7 +64,10 @@ extraction and repairs slews by driver size), passes every sign-off check
 but slack: -12.1 ps at SS on two endpoints of the miss chain from column 3
 to column 0, whose launch register takes the clock 174 ps after its capture
 register (`runs/top_route_9.rst`). DRC, LVS, IR drop, clocks, hold
-(+5.6 ps) and slews pass. The ECO top (`make -C flow top-eco-level`) changed
+(+5.6 ps) and slews pass. A fourth ECO pass (f56f03a, with
+`-allow_congestion` in its incremental route) brings setup to -0.85 ps on
+one endpoint by sign-off's slack check (`--only slack,electrical`); the
+whole run of that database is next. The ECO top (`make -C flow top-eco-level`) changed
 no cell of the frozen top, and its sign-off run misses the same 12.1 ps.
 Flat timing on the sign-off outputs meets hold in both modes at SS and FF
 and shift-mode setup, and misses func setup at SS by 17.9 ps on 58 port
