@@ -11,6 +11,8 @@ foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(ECO_SPEF)
 }
 set_dont_use $::env(DONT_USE_CELLS)
+# The port hold trim and the useful skew
+source [file join [file dirname [file normalize [info script]]] eco_trim_skew.tcl]
 # The stage's name (RUN_LOG_NAME_STEM, 6_eco by default) names its done file and its router's report, so
 # that a second pass on the extraction after the first one's reroute keeps the first one's report.
 set stem [expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "6_eco"}]
@@ -54,9 +56,16 @@ if {[info exists ::env(ECO_MARKER_REPORT)]} {
     lassign [eco_marker_nets $::env(ECO_MARKER_REPORT)] count marker_nets
     puts "eco: the routed database has $count markers on [llength $marker_nets] nets"
 }
+# An input port under ECO_PORT_SETUP_TARGET with hold repair's buffers on its chain counts as a broken limit.
+set port_target [expr {[info exists ::env(ECO_PORT_SETUP_TARGET)] ? $::env(ECO_PORT_SETUP_TARGET) : ""}]
+set port_short {}
+if {$port_target ne ""} {
+    set port_short [eco_port_shortfall $port_target]
+    puts "eco: [llength $port_short] input ports under the port setup target of $port_target ps with hold buffers to take back"
+}
 set repair 1
 if {[info exists ::env(ECO_ONLY_IF_VIOLATED)] && $::env(ECO_ONLY_IF_VIOLATED)
-        && [dict get $broken setup] >= 0 && [dict get $broken hold] >= 0
+        && [dict get $broken setup] >= 0 && [dict get $broken hold] >= 0 && ![llength $port_short]
         && [dict get $broken slew] == 0 && [dict get $broken capacitance] == 0} {
     if {[llength $marker_nets] == 0} {
         puts "eco: no limit broken, nothing repaired"
@@ -189,10 +198,28 @@ if {$repair} {
     # clone6039 (NAND2x1) came out of the reroute driving 11.6 fF at 200 ps of slew, and its path read
     # -39.1 ps against the repair's +14.7 ps.
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_gate_cloning -verbose
+    if {[info exists ::env(ECO_USEFUL_SKEW)] && $::env(ECO_USEFUL_SKEW) > 0} {
+        eco_useful_skew $::env(ECO_USEFUL_SKEW) $::env(ECO_SETUP_MARGIN) \
+            [expr {[info exists ::env(ECO_SKEW_OUT_SLACK)] ? $::env(ECO_SKEW_OUT_SLACK) : 100}] \
+            [expr {[info exists ::env(ECO_SKEW_HOLD_SLACK)] ? $::env(ECO_SKEW_HOLD_SLACK) : 30}] \
+            [expr {[info exists ::env(ECO_SKEW_CELL)] ? $::env(ECO_SKEW_CELL) : "BUFx4f_ASAP7_75t_L"}]
+    }
     # The delay cells serve hold repair alone. Freed for repair_design too, HB1xp67 became the repeater of
     # 259 long wires in top route 7's first ECO, whose slew then reached 4 ns.
     unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+}
+# Last, since it edits the netlist by hand: the nets that lost a buffer are routed again below.
+set trimmed_nets {}
+if {$repair && $port_target ne ""} {
+    set trimmed_nets [eco_trim_port_hold $port_target \
+        [expr {[info exists ::env(ECO_PORT_HOLD_GUARD)] ? $::env(ECO_PORT_HOLD_GUARD) : 15}]]
+}
+# ECO_DRY_RUN = 1 stops here, before legalisation, with nothing written: a repair judged on its own report.
+if {[info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN)} {
+    puts [format "eco: dry run: setup %.1f ps, hold %.1f ps after the repair (new nets without wires)" \
+        [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+    exit
 }
 
 # A resized cell keeps its place. The legaliser is not trusted with it: in top route 8 resized and Vt-swapped
@@ -490,6 +517,14 @@ foreach inst [[ord::get_db_block] getInsts] {
         if {$net eq "NULL" || [$net isSpecial]} continue
         dict set rerouted [$net getName] $net
     }
+}
+foreach name $trimmed_nets {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL" || $net eq ""} {
+        puts "eco: ERROR: the trimmed net $name is gone"
+        exit 1
+    }
+    dict set rerouted $name $net
 }
 foreach name $marker_nets {
     # The report keeps the database's escaped brackets.

@@ -34,7 +34,7 @@ ICACHE_ORFS = cd $(ICACHE_ROOT) && $(MAKE) -j1 --no-print-directory -f $(FLOW_HO
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" $(if $(RTL_DIR),RTL_DIR=$(RTL_DIR))
 
 .PHONY: top-pin-order top-views top-geometry top-synth top-floorplan top-place top-place-image top-congestion \
-	top-bumps top-cts top-route top-detail-route top-route-resume top-final top-final-resume top-final-finish top-eco top-eco-second top-eco-third top-eco-fourth top-eco-pass-run top-marker-fix top-final-report top-picture
+	top-bumps top-cts top-route top-detail-route top-route-resume top-final top-final-resume top-final-finish top-eco top-eco-second top-eco-third top-eco-fourth top-eco-fifth top-eco-dry top-eco-pass-run top-marker-fix top-final-report top-picture
 
 # PIN ORDER
 top-pin-order:
@@ -145,7 +145,21 @@ top-final-finish:
 # The frozen top's ECO repairs past the limits, since its repair estimates the new wires. The ECO level's
 # top repairs only what the ECO bank's views break (top-eco-level), so that its layout stays the frozen top's
 # wherever the limits hold.
-ICACHE_ECO_MARGINS ?= ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=10
+ICACHE_ECO_MARGINS ?= ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=10 $(ICACHE_ECO_PORTS) $(ICACHE_ECO_SKEW)
+# Flat timing counts the port budgets from the register nearest the mean clock arrival of all registers,
+# banks included. The banks' registers take the clock about 34 ps after the top's at SS (top route 9's flat
+# run: 744.4 against 710.5 ps), so flat timing reads each input port about 34 ps worse than the top's own
+# view: fill_data[159] +15.8 ps in the top's sign-off view, -17.9 ps flat. Its path carried 8 of the hold
+# repair's buffers (about 300 ps at SS) and 57 ps of hold slack at FF. Input ports under 50 ps of setup slack
+# (34 ps and the setup margin) give back hold buffers while 15 ps of hold slack remain
+# (lib/eco_trim_skew.tcl).
+ICACHE_ECO_PORTS ?= ECO_PORT_SETUP_TARGET=50 ECO_PORT_HOLD_GUARD=15
+# The westward miss chain (column 3 to column 0) is short by what the tree's spread costs it: its capture
+# registers in column 0 take the clock about 42 ps before the launch registers in column 3's spine, and their
+# own paths out have over 400 ps of slack. Up to 8 registers left short after setup repair get one delay
+# buffer in front of their clock pin (lib/eco_trim_skew.tcl), where that slack and 30 ps of hold slack into
+# them allow it.
+ICACHE_ECO_SKEW ?= ECO_USEFUL_SKEW=8
 # Every pass: cells locked but for new and resized ones, slews repaired by driver size on the extraction
 # (repair_design's own estimate sees other slews, and its repeaters over the banks were legalised to their
 # edges), and no marker pass of the ECO's own (the marker fix follows). The incremental global route keeps
@@ -177,6 +191,7 @@ top-eco:
 	$(MAKE) top-eco-second
 	$(MAKE) top-eco-third
 	$(MAKE) top-eco-fourth
+	$(MAKE) top-eco-fifth
 
 # LATER PASSES
 # The first pass times its new and rerouted nets without their wires. Each later pass repairs on the
@@ -203,7 +218,7 @@ define top_eco_pass_run
 	rm -f $(ICACHE_ROOT)/$(ICACHE_RESULTS)/6_1_fill.sdc.reference.done
 	$(ICACHE_REFERENCE) REFERENCE_SPEF=$(ICACHE_ROOT)/$(ICACHE_RESULTS)/$(2).spef RUN_LOG_NAME_STEM=6_eco$(1)_reference
 	test -f $(ICACHE_ROOT)/$(ICACHE_RESULTS)/6_1_fill.sdc.reference.done
-	cd $(ICACHE_ROOT) && markers=; for report in 6_eco3_drc.rpt 6_eco2_drc.rpt 6_eco_drc.rpt; do \
+	cd $(ICACHE_ROOT) && markers=; for report in 6_eco4_drc.rpt 6_eco3_drc.rpt 6_eco2_drc.rpt 6_eco_drc.rpt; do \
 	    [ -f $(ICACHE_REPORTS)/$$report ] && { markers=ECO_MARKER_REPORT=$(ICACHE_ROOT)/$(ICACHE_REPORTS)/$$report; break; }; \
 	  done; \
 	  $(ICACHE_ORFS) RUN_SCRIPT=$(ICACHE_FLOW)/../lib/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco$(1) \
@@ -223,12 +238,29 @@ top-eco-third:
 top-eco-fourth:
 	$(call top_eco_pass,4,6_eco3_after,6_eco3)
 
+top-eco-fifth:
+	$(call top_eco_pass,5,6_eco4_after,6_eco4)
+
+# A pass's repair alone, on the latest extraction, stopped before legalisation with nothing written
+# (ECO_DRY_RUN), to judge a change of the repair before a pass routes it. Its report is logs/.../6_eco_dry.log.
+# It chooses the port reference register on that extraction first, as a pass does.
+top-eco-dry:
+	cd $(ICACHE_ROOT) && spef=; for stem in 6_eco5_after 6_eco4_after 6_eco3_after 6_eco2_after 6_eco_after 6_eco_before; do \
+	    [ -f $(ICACHE_RESULTS)/$$stem.spef.done ] && { spef=$(ICACHE_RESULTS)/$$stem.spef; break; }; \
+	  done; test -n "$$spef"; \
+	  rm -f $(ICACHE_RESULTS)/6_1_fill.sdc.reference.done; \
+	  $(ICACHE_REFERENCE) REFERENCE_SPEF=$(ICACHE_ROOT)/$$spef RUN_LOG_NAME_STEM=6_eco_dry_reference; \
+	  test -f $(ICACHE_RESULTS)/6_1_fill.sdc.reference.done; \
+	  $(ICACHE_ORFS) RUN_SCRIPT=$(ICACHE_FLOW)/../lib/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco_dry ECO_DRY_RUN=1 \
+	  ECO_SPEF=$$spef $(ICACHE_ECO_MARGINS) $(ICACHE_ECO_SETTINGS) run
+
 # The markers that the last detailed route left (the ECO's, or the main route's when the ECO routed
 # nothing) have their nets routed again with a keep-out on the marker's layer (lib/marker_fix.tcl). The
 # ECO's own marker passes are off at the top, since in top routes 7 and 8 each pass walked the whole die
 # and gave back the same markers.
 top-marker-fix:
-	cd $(ICACHE_ROOT) && report=$(ICACHE_REPORTS)/6_eco4_drc.rpt; [ -f $$report ] || report=$(ICACHE_REPORTS)/6_eco3_drc.rpt; \
+	cd $(ICACHE_ROOT) && report=$(ICACHE_REPORTS)/6_eco5_drc.rpt; [ -f $$report ] || report=$(ICACHE_REPORTS)/6_eco4_drc.rpt; \
+	  [ -f $$report ] || report=$(ICACHE_REPORTS)/6_eco3_drc.rpt; \
 	  [ -f $$report ] || report=$(ICACHE_REPORTS)/6_eco2_drc.rpt; \
 	  [ -f $$report ] || report=$(ICACHE_REPORTS)/6_eco_drc.rpt; \
 	  [ -f $$report ] || report=$(ICACHE_REPORTS)/5_route_drc.rpt; \
