@@ -518,13 +518,18 @@ foreach inst [[ord::get_db_block] getInsts] {
         dict set rerouted [$net getName] $net
     }
 }
+# A net that lost a buffer and then went with the next buffer up its chain has joined that buffer's input
+# net, which is in the list too.
+set trimmed_routed 0
 foreach name $trimmed_nets {
     set net [[ord::get_db_block] findNet $name]
-    if {$net eq "NULL" || $net eq ""} {
-        puts "eco: ERROR: the trimmed net $name is gone"
-        exit 1
-    }
+    if {$net eq "NULL" || $net eq ""} continue
     dict set rerouted $name $net
+    incr trimmed_routed
+}
+if {[llength $trimmed_nets] && !$trimmed_routed} {
+    puts "eco: ERROR: none of the [llength $trimmed_nets] nets that lost a buffer is left"
+    exit 1
 }
 foreach name $marker_nets {
     # The report keeps the database's escaped brackets.
