@@ -101,23 +101,21 @@ $(RELEASE)/bank-views.done: $(RELEASE)/bank.done
 
 # Four threads, as in the build from which the [frozen] except list of its
 # configuration was written. At another count the reroute can differ, and with
-# it the cells that the timing repair changes. It and the bank's sign-off run
-# wait for the bank's views, whose 8 threads fill the machine beside the top's 7.
-$(RELEASE)/bank-eco.done: $(RELEASE)/bank.done $(RELEASE)/eco-sources.done | $(RELEASE)/bank-views.done
+# it the cells that the timing repair changes.
+$(RELEASE)/bank-eco.done: $(RELEASE)/bank.done $(RELEASE)/eco-sources.done
 	$(call release_build,bank-eco,$(RELEASE_FLOW) bank-eco-gds NUM_CORES=4)
 
 # TOP AND ECO TOP
-# The top starts at once on the committed bank views (views/tic_bank), and is placed and routed at 7 threads
-# beside the bank's 8, since the top's route and its timing ECO passes are the run's longest chain. Its
-# final stage merges the bank's GDS, so it waits for the bank's views, and takes 11 threads beside the ECO
-# bank's 4.
+# The top starts at once on the committed bank views (views/tic_bank), beside the bank's 8 threads. Its
+# final stage merges the bank's GDS, so it waits for the bank's views.
 $(RELEASE)/top-place.done:
 	$(call release_build,top-place,$(RELEASE_FLOW) top-place top-cts ICACHE_THREADS=7)
 
-$(RELEASE)/top-route.done: $(RELEASE)/top-place.done
-	$(call release_build,top-route,$(RELEASE_FLOW) top-route ICACHE_THREADS=7)
+# Routing takes 11 threads, so it waits for the bank's 8 to end.
+$(RELEASE)/top-route.done: $(RELEASE)/top-place.done | $(RELEASE)/bank.done
+	$(call release_build,top-route,$(RELEASE_FLOW) top-route ICACHE_THREADS=11)
 
-$(RELEASE)/top-final.done: $(RELEASE)/top-route.done $(RELEASE)/bank-views.done | $(RELEASE)/signoff-tic_bank.done
+$(RELEASE)/top-final.done: $(RELEASE)/top-route.done $(RELEASE)/bank-views.done
 	$(call release_build,top-final,$(RELEASE_FLOW) top-final ICACHE_THREADS=11)
 
 $(RELEASE)/top-eco.done: $(RELEASE)/top-final.done $(RELEASE)/bank-eco.done
@@ -127,7 +125,7 @@ $(RELEASE)/top-eco.done: $(RELEASE)/top-final.done $(RELEASE)/bank-eco.done
 # Each run writes build/signoff/NAME, which the top's levels check and flat
 # timing read. The ECO bank's run waits for the bank's, so that the two never
 # meet beside the top's placement.
-$(RELEASE)/signoff-tic_bank.done: $(RELEASE)/bank.done | $(RELEASE)/bank-views.done
+$(RELEASE)/signoff-tic_bank.done: $(RELEASE)/bank.done
 $(RELEASE)/signoff-tic_bank_eco.done: $(RELEASE)/bank-eco.done | $(RELEASE)/signoff-tic_bank.done
 $(RELEASE)/signoff-tic_icache.done: $(RELEASE)/top-final.done $(RELEASE)/signoff-tic_bank.done
 $(RELEASE)/signoff-tic_icache_eco.done: $(RELEASE)/top-eco.done $(RELEASE)/signoff-tic_bank_eco.done

@@ -279,11 +279,11 @@ break are left out).
      - top_route_8.rst
    * - top_route_9
      - tic_icache
-     - 1519f89 (ECO passes of 433db49, f57de4b and 1519f89 on top_route_8's routed database)
-     - final stage with three timing ECO passes, whole sign-off run; ECO top on it, whole sign-off run
-     - -12.1 (sign-off, 2 endpoints)
-     - -15
-     - +5.6
+     - 1519f89 (ECO passes of 433db49, f57de4b and 1519f89 on top_route_8's routed database); fourth pass f56f03a; fifth pass 850a3c1 and c769feb
+     - final stage with five timing ECO passes, whole sign-off run: SIGNOFF PASS, recorded; flat timing passes in both modes; ECO top on it
+     - +6.5 (sign-off, fifth pass); -0.85 after the fourth (slack check alone); -12.1 after the third (whole run)
+     - 0 (fifth pass); -15 (third)
+     - +5.5 (fifth pass); +5.6 (third)
      - as top_route_8
      - 0 (sign-off)
      - 416.34 x 277.56
@@ -291,7 +291,7 @@ break are left out).
 
 The cell count and the choice of ``FILL_ENTRIES`` are in ``fill_entries.rst``.
 ``signoff.csv`` holds the figures of the bank's sign-off run of bank route 2
-(``signoff run signoff/tic_bank.toml --record``) and of the ECO bank's run
-bank_eco_1 (``signoff run signoff/tic_bank_eco.toml --record``). The top's first whole run
-(top_route_2) failed, and its misses stand in ``signoff/pending``; its figures
-are not recorded.
+(``signoff run signoff/tic_bank.toml --record``), of the ECO bank's run
+(``signoff run signoff/tic_bank_eco.toml --record``) and of the top's run
+on top_route_9 after its fifth ECO pass (``signoff run
+signoff/tic_icache.toml --record``, SIGNOFF PASS).

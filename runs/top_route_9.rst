@@ -16,7 +16,13 @@ pass, so this database is not what the committed flow builds from scratch:
   (``ECO_SLEW_REPAIR=size``, 1519f89);
 - pass 4 (1519f89): stopped in its incremental global route with congestion
   (GRT-0116), so the database is pass 3's;
-- then ``make -C flow top-final-finish`` (marker fix, final report, GDS).
+- then ``make -C flow top-final-finish`` (marker fix, final report, GDS);
+- pass 4 again (f56f03a, ``-allow_congestion`` in the incremental route) on
+  pass 3's database;
+- pass 5 (850a3c1 with the fix of c769feb): hold buffers taken back from
+  input ports and one register clocked later (``lib/eco_trim_skew.tcl``),
+  then ``top-final-finish``. This is the signed-off database (sections
+  "Fifth pass" and after).
 
 Cause of top route 8's miss
 ---------------------------
@@ -198,12 +204,103 @@ run of this database (DRC, LVS, IR and the rest), the ECO top on it and flat
 timing on it have not been run. The figures in the sections above are pass
 3's.
 
+Fifth pass
+----------
+
+Two causes, read on pass 4's sign-off outputs:
+
+- Flat, every one of the 58 misses was an input port (``fill_data``,
+  ``snoop_addr``), 33.7 ps worse than in the top's own view
+  (``fill_data[159]``: +15.8 ps in the top's view, -17.9 ps flat), since the
+  flat budgets count from a bank register. Its path carried 8 of the hold
+  repair's buffers (an HB4xp67 of 101 ps and seven BUFx2 of 28 ps at SS) with
+  57.4 ps of hold slack at FF in the top's view, left from the repairs that
+  timed the ports from the tree stage's reference register. All 57 ports
+  under 50 ps had 53 to 63 ps of hold slack.
+- The miss chain's capture register ``to_west[4]`` had -0.9 ps of setup,
+  40.9 ps of hold slack on D at FF and over 400 ps of slack on its paths
+  out.
+
+``lib/eco_trim_skew.tcl`` (850a3c1): an input port under 50 ps of setup
+(34 ps and the setup margin) gives back the hold repair's buffers on its
+chain, cheapest in hold first, while 15 ps of hold slack remain; a register
+left short after setup repair gets one BUFx4f before its clock pin where its
+paths out have 100 ps and its functional inputs 30 ps of hold slack. ``make
+-C flow top-eco-dry`` (the repair alone, stopped before legalisation) on
+pass 4's extraction estimated +15.1 ps against +9.8 ps without them.
+
+``make -C flow top-eco-fifth top-final-finish ICACHE_THREADS=11``: 113 hold
+buffers taken out on 57 ports (each 65 ps or more at SS in the flow's view,
+hold 29.8 ps or more), ``to_west[4]`` clocked later by ``eco_skew_0``
+(legalised 22.6 um from where it was inserted), one cell Vt-swapped, six pin
+swaps and two hold buffers on scan inputs; 4 cells new or changed and 88
+nets rerouted, detailed routing to no violation (24 min with the repair).
+The first try stopped before legalisation on a net that a second removal up
+the same chain had taken (fixed in c769feb) and wrote nothing.
+
+Final report (``make -C flow top-final-report``, one corner a session):
+
+.. code-block:: text
+
+   6_final, func mode, corner SLOW: worst slack max 6.51, tns 0.00; worst slack min 27.88
+   u_response/perr_valid[3]$_SDFF_PP0_/D                          +6.51
+   u_miss_arbiter/g_column[0].u_column/to_west[15]$_DFFE_PP_/D    +8.51
+   6_final, func mode, corner FAST: worst slack max 228.64; worst slack min 5.48 (request_q[31]/SI)
+   instances, the 8 banks included and taps, endcaps and fillers left out: 20830
+
+Sign-off run of the fifth pass
+------------------------------
+
+``signoff run signoff/tic_icache.toml -j 6 --record`` (pending rows
+``tic_icache:slack`` and ``tic_icache:record`` removed first):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  drc          3 of 3 items passed, 1899 s
+           note: the deck ran on 236 of the die's 1176 windows; --seed draws others
+           note: 184550 markers lie in 17 rules that stock blocks break too, and are not judged
+   PASS  lvs, ir, routing, clocks, rtl, equiv, levels, macros, gatesim, bench, mutants and the rest
+   figures: setup_slack_ns=0.006511 hold_slack_ns=0.005481 power_mw=149.34 ir_drop_pct=1.135 (7.95 mV)
+            die_area_um2=1.1556e+05 core_area_um2=1.1407e+05 placed_cells=20822 clock_latency_ns=0.718
+            clock_skew_ns=0.156 port_skew_ns=0.025
+   SIGNOFF PASS tic_icache: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures are in ``runs/signoff.csv``. Setup at TT +180.6 ps, at FF
++228.6 ps; shift mode setup +163.6 ps at SS, hold +5.5 ps at FF. Every
+slack, the power and the drop rest on the typical-only SRAM views
+(estimates).
+
+Flat timing of the fifth pass
+-----------------------------
+
+``make flat-timing`` on that run's outputs and the bank's sign-off outputs
+(each bank copy with its own SPEF):
+
+.. code-block:: text
+
+   func SS:  setup +5.9 ps (u_response/perr_valid[3]), TNS 0, hold +27.5 ps
+             paths across a bank edge: setup +13.8 ps
+   func FF:  hold +5.5 ps
+   shift SS: setup +131.9 ps, hold +27.5 ps
+   shift FF: hold +5.5 ps
+   scan enable: 27715 of 27715 SE pins held at 0 by case analysis (func)
+   clock arrival, top registers: 3405, mean 711.6 ps (SS), 450.7 ps (FF)
+   clock arrival, bank registers: 24464, mean 745.5 ps (SS), 469.9 ps (FF)
+
+Every mode and corner passes. The banks' registers still take the clock
+33.9 ps after the top's at SS: the tree's balance (``post_cts.tcl``) sets
+the top's late arrivals against the bank view's mean of early and late
+latency, and the fill paths into the banks, the worst across a bank edge
+(+13.8 ps), rest on that difference. It is left as it is.
+
 Open
 ----
 
-- 0.85 ps of setup on one miss-chain endpoint after pass 4, and the whole
-  sign-off run of that database.
-- The westward chain loses about 42 ps to the tree's own spread between
-  column 3's spine registers and column 0's (tap and root): column 0's spine
-  root could be balanced later, or the chain's capture registers given a
-  later clock.
+- The top's clock balance against the banks (33.9 ps, above) is measured
+  and used, not designed: a tree that balanced them exactly would take that
+  much from the fill paths into the banks.
+- This database mixes five flow commits; the committed flow (c769feb) builds
+  the top from scratch with up to five passes, and the release run is that
+  build.

@@ -11,9 +11,9 @@ entries), 128 SRAM macros in all.
 
 ![routed cache](runs/tic_icache_routed.png)
 
-The picture is the whole cache as routed in run `top_route_9` (1519f89,
-top route 8's routed database after its timing ECO in three passes, the
-database of its sign-off run):
+The picture is the whole cache as routed and signed off in run
+`top_route_9` (top route 8's routed database after five timing ECO passes,
+the last at 850a3c1 and c769feb):
 eight banks from the bank's GDS, each with its data macros along the outer
 edge and its tag row across the middle, the spine between the rows,
 the strip along the south (interface) edge and the north margin along the
@@ -28,24 +28,24 @@ estimates.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| clock, setup | 937 ps at SS, 28 ps uncertainty, 5% OCV | bank +2.1 ps (sign-off, rebuilt); ECO bank +1.8 ps (sign-off, recorded); top -0.85 ps at SS func on top_route_9 after its fourth ECO pass (`signoff run --only slack,electrical`, 1 of 9,855 endpoints; electrical passes; whole run not yet), -12.1 ps after its third pass (whole sign-off run, 2 endpoints, the miss chain from column 3 to column 0, whose launch register's late clock arrives 174 ps after its capture register's early one (5% OCV on about 710 ps of insertion, 31.8 ps of common-path credit back); TT and FF met); ECO top the same -12.1 ps (its layout is the frozen top's); flat timing: see `runs/top_route_9.rst` | b38ec1a bank; 024e79b bank_eco_2; 1519f89 top_route_9 (third pass), f56f03a (fourth pass) |
-| clock, hold | 8 ps uncertainty, SS and FF | bank +5.6 ps at FF (sign-off); ECO bank +5.1 ps; top +5.6 ps (sign-off's slack check, top_route_9, every corner) | b38ec1a bank; 024e79b bank_eco_2; 1519f89 top_route_9 |
-| clock balance, top and banks | bank registers at the top registers' mean | top_route_5: every bank's registers within -0.6 and +1.9 ps of the top registers' mean (625.6 ps at SS) against bank views timed without wires, so about 59 ps after it with the views timed on wires (286.7 ps bank latency); top_route_6 (views with wires): roots balanced within -12.1 and +6.9 ps at SS after the tree (flow, placement parasitics) | 5fdd465 top_route_5; 92910b8 top_route_6 (in progress) |
-| clock skew at port registers | within 5% of the period or 30 ps of the mean | bank: 61.4 ps skew, port skew 39.0 ps at SS (sign-off); top: sign-off's clock check passes; `make check-clock-tree-top` on top_route_9: 741 port registers within 40.7 ps of their mean (limit 46.9 ps), insertion 707.0 ps and skew 56.3 ps at SS, 451.0 ps and 35.9 ps at FF; column taps 435.0 to 452.6 ps with 51.1 to 53.1 ps of common-path credit at SS | a16afac bank_route_3; 1519f89 top_route_9 |
+| clock, setup | 937 ps at SS, 28 ps uncertainty, 5% OCV | bank +2.1 ps (sign-off, rebuilt); ECO bank +1.8 ps (sign-off, recorded); top +6.5 ps at SS func (sign-off, recorded; TT +180.6 ps, FF +228.6 ps, shift +163.6 ps); ECO top +6.5 ps (sign-off; its layout is the frozen top's); flat, both levels: func +5.9 ps, shift +131.9 ps at SS | b38ec1a bank; 024e79b bank_eco_2; c769feb top_route_9 (fifth pass) |
+| clock, hold | 8 ps uncertainty, SS and FF | bank +5.6 ps at FF (sign-off); ECO bank +5.1 ps; top +5.5 ps at FF, +27.9 ps at SS (sign-off, recorded); flat +5.5 ps at FF and +27.5 ps at SS in both modes | b38ec1a bank; 024e79b bank_eco_2; c769feb top_route_9 |
+| clock balance, top and banks | bank registers at the top registers' mean | flat on the signed-off top_route_9: the banks' registers 33.9 ps after the top's at SS (745.5 against 711.6 ps) and 19.2 ps at FF; the tree (`post_cts.tcl`) sets the top's late arrival against the view's mean of early and late latency, and the fill paths into the banks (+13.8 ps flat) rest on the difference, so it is kept | c769feb top_route_9 |
+| clock skew at port registers | within 5% of the period or 30 ps of the mean | bank: 61.4 ps skew, port skew 39.0 ps at SS (sign-off); top: sign-off's clock check passes; `make check-clock-tree-top` on the signed-off top_route_9: 741 port registers within 40.6 ps of their mean (limit 46.9 ps), insertion 708.1 ps and skew 56.3 ps at SS, 451.8 ps and 35.9 ps at FF; column taps 436.6 to 453.6 ps with 51.3 to 53.1 ps of common-path credit at SS | a16afac bank_route_3; c769feb top_route_9 |
 | sustained hits | at least 34 GB/s | 34.15 GB/s (frozen and ECO design) | a16afac bank sign-off run (bench); 33bcd59 ECO bench |
 | fetch latency | at most 8 cycles | 7 | same runs |
 | snoop latency | at most 8 cycles | 6; the ECO's directed cases acknowledge at 6, 7 or 8 | same runs |
 | sweep | at most 40 cycles | 37 to 38 over the runs | a16afac |
-| SLVT share | at most 32% | 0% (bank 20,091 cells; the routed top and the whole cache, `make check-slvt` on top_route_9) | caac1d3 flow; 1519f89 top_route_9 |
+| SLVT share | at most 32% | 0% (bank 20,091 cells; the routed top and the whole cache, `make check-slvt` on the signed-off top_route_9) | caac1d3 flow; c769feb top_route_9 |
 | start utilization | 54% | bank 54.00% | c94d914, `make check-utilization` |
 | channel width | at most 12 um | north fill floorplan (release): channels 8.1 um, spine 11.88 um, south strip 11.88 um, north margin 11.34 um (not a channel); `make check-channels` passes on top_route_7's floorplan. The strip floorplan of top routes 3 to 6 had a 17.01 um strip | e564103 top_route_7; 17ff12f runs/top_place_5.rst |
-| static IR drop | 1% bank, 2% top | bank 0.79% (5.5 mV); top 1.14% (7.95 mV), the worse rail, at 149.3 mW (sign-off, routed top_route_9, north floorplan with 0.216 um M5 straps) | a16afac bank_route_3; 1519f89 top_route_9 |
-| power | reported | bank 65.2 mW on the workload at TT, 60.9 mW of it in the SRAMs; cache 149.3 mW (sign-off, top_route_9), most of it the banks' stated figures (estimates) | b38ec1a bank; 1519f89 top_route_9 |
-| size | about 173,000 cells placed | eight banks of 20,091 (macros in, taps and fill out) and a top of 20,931 after its timing ECO (top_route_9; the final report counts 20,939 with the eight banks): 181,659, 5.0% over (estimate) | bank_route_3; 1519f89 top_route_9 |
+| static IR drop | 1% bank, 2% top | bank 0.79% (5.5 mV); top 1.14% (7.95 mV), the worse rail, at 149.3 mW (sign-off, recorded, north floorplan with 0.216 um M5 straps) | a16afac bank_route_3; c769feb top_route_9 |
+| power | reported | bank 65.2 mW on the workload at TT, 60.9 mW of it in the SRAMs; cache 149.3 mW (sign-off, recorded), most of it the banks' stated figures (estimates) | b38ec1a bank; c769feb top_route_9 |
+| size | about 173,000 cells placed | eight banks of 20,091 (macros in, taps and fill out) and a top of 20,822 placed cells (sign-off's count on the signed-off top_route_9; its final report counts 20,830 with the eight banks): 181,550, 4.9% over (estimate) | bank_route_3; c769feb top_route_9 |
 | coverage | 90% of lines and branches | 100% and 100% | a16afac (bank), CI (top) |
 | mutants | 26 of 30 and 14 of 20 | bank 90% and 100% of controls | a16afac bank_route_3 |
-| port budgets | locked limits | met at the bank (sign-off sdc and slack) | a16afac |
-| scan | 16 chains through every bank | the bank's 16 chains of 190 or 191; the routed top's chains through all eight banks shift with 0 failures over 1,797 cycles (`make check-scan-top`) | `make check-scan` on bank_route_2; 1519f89 top_route_9 |
+| port budgets | locked limits | met at the bank and at the top (sign-off sdc and slack), and flat across both levels | a16afac; c769feb top_route_9 |
+| scan | 16 chains through every bank | the bank's 16 chains of 190 or 191; the routed top's chains through all eight banks shift with 0 failures over 1,797 cycles (`make check-scan-top`) | `make check-scan` on bank_route_2; c769feb top_route_9 |
 | four-state reset | no control output unknown after reset | none, on the RTL, the bank netlist in eight places and the top netlist | c94d914, `make check-reset-x` |
 | ECO size | under 3% of the bank's instances | 55 new, 94 changed (76 with another master, 28 moved or turned) and 36 removed cells: 185, 0.92% of 20,091 (`eco_count.py`); 0.97% by sign-off's goal; 64 names excepted from the frozen check (36 removed, 10 resized and moved, 18 row neighbours shoved aside by at most 0.216 um), generated by `scripts/eco_frozen_except.py`; ECO bank setup +1.8 ps SS, hold +5.1 ps FF (estimates) | 024e79b bank_eco_2 (SIGNOFF PASS, recorded) |
 
@@ -57,26 +57,24 @@ against +2.4 ps). Its abstract and Liberty views are committed in
 (`signoff/tic_bank_eco.toml`) is **signed off** again on the present flow
 (bank_eco_2, 024e79b: SIGNOFF PASS with `--record`, 0.97% of the bank
 changed by sign-off's own count, setup +1.8 ps). The top `tic_icache` is
-**not signed off**. Its release build, top_route_9 (top route 8's routed
-database on the north fill floorplan, with a timing ECO that keeps resized
-cells in place, chooses the port budgets' reference register again on each
-extraction and repairs slews by driver size), passes every sign-off check
-but slack: -12.1 ps at SS on two endpoints of the miss chain from column 3
-to column 0, whose launch register takes the clock 174 ps after its capture
-register (`runs/top_route_9.rst`). DRC, LVS, IR drop, clocks, hold
-(+5.6 ps) and slews pass. A fourth ECO pass (f56f03a, with
-`-allow_congestion` in its incremental route) brings setup to -0.85 ps on
-one endpoint by sign-off's slack check (`--only slack,electrical`); the
-whole run of that database is next. The ECO top (`make -C flow top-eco-level`) changed
-no cell of the frozen top, and its sign-off run misses the same 12.1 ps.
-Flat timing on the sign-off outputs meets hold in both modes at SS and FF
-and shift-mode setup, and misses func setup at SS by 17.9 ps on 58 port
-inputs: flat, the banks' registers take the clock 33.9 ps after the top's on
-average, so the port budgets start later than in the top's own run. The
-hand-off views of both levels of both designs are built (`make -C flow
-handoff`). No
-whole sign-off run of the top has passed yet, so its figures are not
-recorded.
+**signed off**: SIGNOFF PASS with `--record` on top_route_9 (top route 8's
+routed database on the north fill floorplan after five timing ECO passes,
+the last at 850a3c1 and c769feb): setup +6.5 ps at SS, hold +5.5 ps at FF,
+DRC and LVS clean, IR drop 1.14% (7.95 mV) on the worse rail
+(`runs/top_route_9.rst`). The fifth pass took 113 surplus hold buffers out
+of 57 L2 input ports and clocked one miss-chain register later. Flat timing
+on the sign-off outputs (every bank copy with its SPEF) passes in both modes:
+func setup +5.9 ps and hold +27.5 ps at SS, hold +5.5 ps at FF; shift setup
++131.9 ps. The project's own checks pass on the signed-off top. The ECO top
+(`make -C flow top-eco-level`) changed no cell of it, and its sign-off run is
+OPEN on two items only: its figures are not recorded, and the frozen check
+stops with "frozen.start is the final layout itself", since its database is
+the frozen top's byte for byte (a `tool:` row in `signoff/pending`; the same
+check with the frozen top's exported DEF as its start passes 7 of 7 items).
+The hand-off views of both levels of both designs are built (`make -C flow
+handoff`). The committed flow's own build of the top's final stage from top
+route 8's routed database, which is what the release run makes, is being
+judged.
 
 ## RTL freeze
 
@@ -107,23 +105,18 @@ Closed:
   SPEF for every corner and the SDC round trip), built on the databases
   named above; the tops' are not signed off.
 - The project's own checks, each seen to fail on its bad input; on the
-  routed top_route_9: reset X, SLVT share and the scan flush pass.
+  signed-off top_route_9: reset X, SLVT share, utilization, channels, the
+  scan flush (0 failures over 1,797 cycles) and the clock tree at the port
+  registers pass.
+- The top signed off (top_route_9, SIGNOFF PASS recorded) and flat timing
+  met in both modes.
 - The ECO bank on the present flow, signed off (bank_eco_2).
 
 Open (each sign-off miss also stands in `signoff/pending`):
 
-- The top's last 0.85 ps of setup on the miss chain (top_route_9 after its
-  fourth ECO pass, whose incremental route now keeps `-allow_congestion`,
-  f56f03a), and the whole sign-off run of that database; the structural cause is the 174 ps between the
-  launch register's late and the capture register's early clock (5% OCV on
-  about 710 ps of insertion; column 3's spine registers 24 ps after column
-  0's, and column 3's tap 17.6 ps after column 0's).
-- A passing whole sign-off run of the top and of the ECO top, and their
-  records.
+- The ECO top's SIGNOFF PASS: its frozen check (`tool:` row) and its record.
 - `-allow_congestion` in the top's global route (overflow 2 beside an M7
   strap pair over the banks' edge pins).
-- Flat func setup at SS on the L2 inputs (-17.9 ps, 58 endpoints): flat,
-  the banks' registers take the clock 33.9 ps after the top's.
 - The release run `make -j 6 signoff`, and release 1.0.
 
 ## Use
