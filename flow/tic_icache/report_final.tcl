@@ -22,6 +22,24 @@ report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# PORTS
+# The worst setup and hold slack of each port group that the constraints budget, for the integration notes
+proc port_slack {direction ports check} {
+    set paths [expr {$direction eq "from" ? [find_timing_paths -from $ports -path_delay $check] \
+        : [find_timing_paths -to $ports -path_delay $check]}]
+    if {![llength $paths]} { return "no path" }
+    return [format "%.1f" [get_property [lindex $paths 0] slack]]
+}
+foreach {group direction patterns} {
+    "fetch inputs" from {fetch_req_valid fetch_req_addr* fetch_req_asid*}
+    "fetch outputs" to {fetch_req_ready fetch_rsp_*}
+    "L2 inputs" from {miss_req_ready fill_valid fill_id* fill_beat fill_paddr* fill_global fill_error* fill_data* snoop_valid snoop_op* snoop_addr*}
+    "L2 outputs" to {miss_req_valid miss_req_addr* miss_req_asid* miss_req_id* fill_credit snoop_credit snoop_ack_*}
+} {
+    set ports [get_ports $patterns]
+    puts "ports, $group: setup [port_slack $direction $ports max], hold [port_slack $direction $ports min]"
+}
+
 # CELLS
 set cells 0
 foreach inst [[ord::get_db_block] getInsts] {
