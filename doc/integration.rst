@@ -324,14 +324,14 @@ The chip's tree must treat the block's ``clk`` pin as a sink whose insertion
 delay is the mean arrival at the top's registers. The hand-off writes that
 figure for each corner (``tic_icache_SS.latency`` and the others).
 
-The top's figures below come from top route 9, the routed north top at
-1519f89: its whole sign-off run (which fails setup by 12.1 ps on two internal
-endpoints of the miss chain, so the top is not signed off and its figures are
-not recorded), ``make check-clock-tree-top`` and ``make flat-timing`` on that
-run's outputs. The port slacks come from a one-corner OpenSTA session at SS on
-the final database, its extraction and the ``func`` constraints, as the
-flow's final report times it. Every figure rests on the typical-only SRAM
-views and is an estimate.
+The top's figures below come from top route 9, the routed north top after
+its fifth timing ECO pass (c769feb): its whole sign-off run (SIGNOFF PASS,
+recorded in ``runs/signoff.csv``), ``make check-clock-tree-top`` and ``make
+flat-timing`` on that run's outputs, and the port groups' slacks from the
+flow's final report (``make -C flow top-final-report``: one corner a
+session on the final database, its extraction and the ``func``
+constraints). Every figure rests on the typical-only SRAM views and is an
+estimate.
 
 .. list-table:: Top clock, static drop and budgets
    :header-rows: 1
@@ -343,22 +343,22 @@ views and is an estimate.
      - source
    * - ``clk`` pin to the mean arrival at the top's registers (insertion
        delay)
-     - 707.0 ps (port registers; 716.6 ps over all the top's registers)
-     - 451.0 ps (453.6 ps)
+     - 708.1 ps (port registers; 717.8 ps over all the top's registers)
+     - 451.8 ps (454.4 ps)
      - top sign-off run, ``make check-clock-tree``
    * - skew at the top's port registers, and the largest distance of one
        from their mean (limit 47 ps)
-     - 56.3 ps; 40.7 ps
-     - 35.9 ps; 24.4 ps
+     - 56.3 ps; 40.6 ps
+     - 35.9 ps; 24.2 ps
      - ``make check-clock-tree``
    * - common-path credit at each column's tap, and the latency after it at
        the banks' and the top's registers
-     - taps 435.0 to 452.6 ps, credit 51.1 to 53.1 ps; then 290.7 to 293.8 ps to the banks' registers and 242.7 to 279.0 ps to the top's port registers
-     - taps 278.5 to 291.8 ps, credit 32.7 to 34.0 ps; then 179.9 to 182.7 ps and 150.5 to 178.9 ps
+     - taps 436.6 to 453.6 ps, credit 51.3 to 53.1 ps; then 290.7 to 293.8 ps to the banks' registers and 242.9 to 279.0 ps to the top's port registers
+     - taps 279.8 to 292.3 ps, credit 32.8 to 34.1 ps; then 179.9 to 182.7 ps and 150.6 to 178.9 ps
      - ``make check-clock-tree``
    * - banks' register mean against the top's register mean
-     - banks 744.4 ps, top 710.5 ps: the banks 33.9 ps later
-     - banks 469.1 ps, top 449.9 ps: 19.2 ps later
+     - banks 745.5 ps, top 711.6 ps: the banks 33.9 ps later
+     - banks 469.9 ps, top 450.7 ps: 19.2 ps later
      - ``make flat-timing``
    * - static drop from the bumps to the bank pins, ``VDD`` and ``VSS``
        (limit 2%, at TT)
@@ -367,17 +367,17 @@ views and is an estimate.
      - top sign-off run, ``ir``
    * - setup slack of the fetch request inputs (330 ps) and fetch response
        outputs (375 ps)
-     - fetch inputs +108.9 ps, fetch outputs +221.3 ps
+     - fetch inputs +109.5 ps, fetch outputs +221.3 ps
      -
-     - one-corner session at SS on the final database
+     - final report, SS
    * - setup slack of the L2 inputs and outputs (470 ps)
-     - L2 inputs +7.0 ps, L2 outputs +154.4 ps (flat: -17.9 ps on fill_data and snoop_addr inputs)
+     - L2 inputs +42.9 ps, L2 outputs +153.6 ps; flat, where the budgets count from a bank register 33.9 ps later, every path meets setup (worst +5.9 ps, inside the top)
      -
-     - one-corner session at SS; ``make flat-timing``
+     - final report, SS; ``make flat-timing``
    * - hold slack at the ports
-     - +76.3 ps (fetch outputs) at SS
-     - sign-off's hold check passes at FF, +5.6 ps over all paths
-     - one-corner session at SS; top sign-off run, ``slack``
+     - fetch inputs +102.9 ps, fetch outputs +76.3 ps, L2 inputs +87.5 ps, L2 outputs +112.8 ps
+     - fetch inputs +29.1 ps, fetch outputs +29.3 ps, L2 inputs +26.6 ps, L2 outputs +52.5 ps; +5.5 ps over all paths
+     - final report at SS and FF; top sign-off run, ``slack``
    * - setup and hold slack across the bank edge, flat
      - setup +13.8 ps, hold +82.8 ps (func)
      - hold +5.5 ps over all paths
@@ -550,39 +550,44 @@ west, and ends on ``scan_out[c]`` at the west end. Every scan flop (``SDFH``)
 has only an inverted output, so a bit is inverted once for each flop that it
 passes, and the patterns must allow for each chain's inversion count.
 
-We counted the chains from the scan scripts and the recorded flop counts, not
-from a netlist of the present top. A bank has 3,042 scan flops
-(`bank floorplan <floorplan.html>`__, section "Scan"), and
-``scripts/bank_scan.py`` cuts them west to east into 16 strips of equal
-count. Bank chains 7 and 15 therefore hold 191 flops and the others 190.
-``make check-scan`` on the final netlist of top route 1 counted 27,559 flops
-in the 16 chains and 8 lock-up latches a chain (README, targets). Less the
-eight banks' 24,336, that leaves 3,223 top flops, about 201 a chain.
+``make check-scan-top`` on the signed-off top (top route 9) traced every
+chain on the final databases of both levels and shifted each through
+Verilator with 0 failures over 1,797 cycles: 27,611 scan flops, each chain
+with 8 lock-up latches. A bank has 3,042 scan flops, and
+``scripts/bank_scan.py`` cuts them west to east into 16 strips, so bank
+chains 7 and 15 hold 191 flops and the others 190.
 
-.. list-table:: Chain lengths (estimate)
+.. list-table:: Chain lengths (make check-scan-top)
    :header-rows: 1
 
    * - chains
-     - bank flops (8 banks)
+     - flops
      - lock-up latches
-     - top flops
-     - length
-   * - 0 to 6, 8 to 14
-     - 1,520
+     - value at ``scan_out``
+   * - 0, 1
+     - 1,726
      - 8
-     - about 201
-     - about 1,729
-   * - 7, 15
-     - 1,528
+     - true
+   * - 2 to 6, 8
+     - 1,725
      - 8
-     - about 201
-     - about 1,737
+     - inverted
+   * - 7
+     - 1,733
+     - 8
+     - inverted
+   * - 9 to 14
+     - 1,724
+     - 8
+     - true
+   * - 15
+     - 1,732
+     - 8
+     - true
 
-The length counts the latches as stages. The miss request stage register
-added at the top after that netlist has 52 register bits, about three more a
-chain. One load then takes about 17.4 us at 100 MHz. The exact length and
-inversion count of each chain will come from ``make check-scan`` on the
-routed top. Scan is checked for shift only, and no capture
+"True" means that a bit arrives at ``scan_out`` as it entered ``scan_in``.
+One load of the longest chain takes 17.4 us at 100 MHz, the latches counted
+as stages. Scan is checked for shift only, and no capture
 patterns or fault coverage exist.
 
 Power
@@ -959,22 +964,13 @@ on them and are estimates:
 - The bank's power on the workload and every static drop figure that uses it.
 - The ECO's timing figures.
 
-The chain lengths and the block's power total above are estimates for the
-reasons given with them.
+The block's power total above is an estimate for the reasons given with it.
 
 Open items
 ----------
 
-- The top is not signed off: its setup misses by 12.1 ps on two internal
-  endpoints of the miss chain, and its figures above are not recorded ones.
-- Flat, the banks' registers take the clock 33.9 ps after the top's at SS,
-  and the L2 inputs then miss setup by up to 17.9 ps.
-- Exact chain lengths of the present top from ``make check-scan``.
-- The bank views in ``build/views`` were written again with their wires
-  (92910b8), and the top rebuilt on them (run record Top route 6 on the strip
-  floorplan, and the north floorplan of run record Top placement 5); neither
-  is signed off yet.
-- The top's hand-off from the routed top.
-- The ECO bank's rebuild, the ECO's sign-off at both levels and its hand-off.
-- The top is not signed off. Its open sign-off checks stand in
-  ``signoff/pending`` with their figures.
+- The ECO top's sign-off record and the release run, which builds every
+  figure above again from an empty build folder.
+- Flat, the banks' registers take the clock 33.9 ps after the top's at SS.
+  The fill paths into the banks rest on it (+13.8 ps flat), and the L2
+  inputs carry the difference in their budgets (above).
