@@ -28,7 +28,7 @@ estimates.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| clock, setup | 937 ps at SS, 28 ps uncertainty, 5% OCV | bank +2.1 ps (sign-off, rebuilt); ECO bank +1.8 ps (sign-off, recorded); top +6.5 ps at SS func (sign-off, recorded; TT +180.6 ps, FF +228.6 ps, shift +163.6 ps); ECO top +6.5 ps (sign-off; its layout is the frozen top's); flat, both levels: func +5.9 ps, shift +131.9 ps at SS | b38ec1a bank; 024e79b bank_eco_2; c769feb top_route_9 (fifth pass) |
+| clock, setup | 937 ps at SS, 28 ps uncertainty, 5% OCV | bank +2.1 ps (sign-off, rebuilt); ECO bank +1.8 ps (sign-off, recorded); top +6.5 ps at SS func (sign-off, recorded; TT +180.6 ps, FF +228.6 ps, shift +163.6 ps); ECO top +6.5 ps (sign-off, recorded; its layout is the frozen top's); flat, both levels: func +5.9 ps, shift +131.9 ps at SS | b38ec1a bank; 024e79b bank_eco_2; c769feb top_route_9 (fifth pass) |
 | clock, hold | 8 ps uncertainty, SS and FF | bank +5.6 ps at FF (sign-off); ECO bank +5.1 ps; top +5.5 ps at FF, +27.9 ps at SS (sign-off, recorded); flat +5.5 ps at FF and +27.5 ps at SS in both modes | b38ec1a bank; 024e79b bank_eco_2; c769feb top_route_9 |
 | clock balance, top and banks | bank registers at the top registers' mean | flat on the signed-off top_route_9: the banks' registers 33.9 ps after the top's at SS (745.5 against 711.6 ps) and 19.2 ps at FF; the tree (`post_cts.tcl`) sets the top's late arrival against the view's mean of early and late latency, and the fill paths into the banks (+13.8 ps flat) rest on the difference, so it is kept | c769feb top_route_9 |
 | clock skew at port registers | within 5% of the period or 30 ps of the mean | bank: 61.4 ps skew, port skew 39.0 ps at SS (sign-off); top: sign-off's clock check passes; `make check-clock-tree-top` on the signed-off top_route_9: 741 port registers within 40.6 ps of their mean (limit 46.9 ps), insertion 708.1 ps and skew 56.3 ps at SS, 451.8 ps and 35.9 ps at FF; column taps 436.6 to 453.6 ps with 51.3 to 53.1 ps of common-path credit at SS | a16afac bank_route_3; c769feb top_route_9 |
@@ -66,11 +66,10 @@ of 57 L2 input ports and clocked one miss-chain register later. Flat timing
 on the sign-off outputs (every bank copy with its SPEF) passes in both modes:
 func setup +5.9 ps and hold +27.5 ps at SS, hold +5.5 ps at FF; shift setup
 +131.9 ps. The project's own checks pass on the signed-off top. The ECO top
-(`make -C flow top-eco-level`) changed no cell of it, and its sign-off run is
-OPEN on two items only: its figures are not recorded, and the frozen check
-stops with "frozen.start is the final layout itself", since its database is
-the frozen top's byte for byte (a `tool:` row in `signoff/pending`; the same
-check with the frozen top's exported DEF as its start passes 7 of 7 items).
+(`make -C flow top-eco-level`: the ECO bank's views and GDS in all eight
+places) needed no repair of the frozen top's layout, and is **signed off**:
+SIGNOFF PASS with `--record`, its frozen check (started from the frozen
+top's final database written as DEF) passing 7 of 7 items, setup +6.5 ps.
 The hand-off views of both levels of both designs are built (`make -C flow
 handoff`). The committed flow's own build of the top's final stage from top
 route 8's routed database, which is what the release run makes, is being
@@ -114,7 +113,6 @@ Closed:
 
 Open (each sign-off miss also stands in `signoff/pending`):
 
-- The ECO top's SIGNOFF PASS: its frozen check (`tool:` row) and its record.
 - `-allow_congestion` in the top's global route (overflow 2 beside an M7
   strap pair over the banks' edge pins).
 - The release run `make -j 6 signoff`, and release 1.0.
