@@ -47,7 +47,7 @@ place-top:
 # levels from the frozen databases, signoff run on every configuration, flat
 # timing and the project's own checks. Start it as make -j 6 signoff, since six
 # stages can be ready at once. Each stage pins its own threads, and the order
-# below keeps their sum within 15 whatever -j is given. Stages log to
+# below keeps their sum within about 15 whatever -j is given. Stages log to
 # build/release, and every miss is listed at the end.
 RELEASE = build/release
 RELEASE_FOLDERS = build/flow/tic_bank build/flow/tic_icache build/eco/flow build/views build/eco/views $(RELEASE)
@@ -102,7 +102,7 @@ $(RELEASE)/bank-views.done: $(RELEASE)/bank.done
 # Four threads, as in the build from which the [frozen] except list of its
 # configuration was written. At another count the reroute can differ, and with
 # it the cells that the timing repair changes.
-$(RELEASE)/bank-eco.done: $(RELEASE)/bank.done $(RELEASE)/eco-sources.done
+$(RELEASE)/bank-eco.done: $(RELEASE)/bank.done $(RELEASE)/eco-sources.done | $(RELEASE)/bank-views.done
 	$(call release_build,bank-eco,$(RELEASE_FLOW) bank-eco-gds NUM_CORES=4)
 
 # TOP AND ECO TOP
@@ -111,8 +111,10 @@ $(RELEASE)/bank-eco.done: $(RELEASE)/bank.done $(RELEASE)/eco-sources.done
 $(RELEASE)/top-place.done:
 	$(call release_build,top-place,$(RELEASE_FLOW) top-place top-cts ICACHE_THREADS=7)
 
-# Routing takes 11 threads, so it waits for the bank's 8 to end.
-$(RELEASE)/top-route.done: $(RELEASE)/top-place.done | $(RELEASE)/bank.done
+# Routing at 11 threads, the count of top route 8, whose routed database the signed-off top was finished
+# from. It starts beside the bank's last stages: its global route stage runs on about one thread for most of
+# its 54 minutes, and its detailed routing then meets only the ECO bank's 4.
+$(RELEASE)/top-route.done: $(RELEASE)/top-place.done
 	$(call release_build,top-route,$(RELEASE_FLOW) top-route ICACHE_THREADS=11)
 
 $(RELEASE)/top-final.done: $(RELEASE)/top-route.done $(RELEASE)/bank-views.done
@@ -123,9 +125,10 @@ $(RELEASE)/top-eco.done: $(RELEASE)/top-final.done $(RELEASE)/bank-eco.done
 
 # SIGN-OFF RUNS
 # Each run writes build/signoff/NAME, which the top's levels check and flat
-# timing read. The ECO bank's run waits for the bank's, so that the two never
-# meet beside the top's placement.
-$(RELEASE)/signoff-tic_bank.done: $(RELEASE)/bank.done
+# timing read. The bank's run waits for the top's routing and the ECO bank, and
+# the ECO bank's run for the bank's, so that one at a time meets the top's 11
+# threads.
+$(RELEASE)/signoff-tic_bank.done: $(RELEASE)/bank.done | $(RELEASE)/top-route.done $(RELEASE)/bank-eco.done
 $(RELEASE)/signoff-tic_bank_eco.done: $(RELEASE)/bank-eco.done | $(RELEASE)/signoff-tic_bank.done
 $(RELEASE)/signoff-tic_icache.done: $(RELEASE)/top-final.done $(RELEASE)/signoff-tic_bank.done
 $(RELEASE)/signoff-tic_icache_eco.done: $(RELEASE)/top-eco.done $(RELEASE)/signoff-tic_bank_eco.done

@@ -320,6 +320,9 @@ top-eco-start:
 	cd $(ICACHE_ROOT) && cp $(ICACHE_RESULTS)/6_final.odb $(ICACHE_ECO_RESULTS)/6_1_fill.odb
 	cd $(ICACHE_ROOT) && cp $(ICACHE_RESULTS)/6_final.sdc $(ICACHE_ECO_RESULTS)/6_1_fill.sdc
 	cd $(ICACHE_ROOT) && cp $(ICACHE_RESULTS)/6_final.sdc $(ICACHE_ECO_RESULTS)/5_route.sdc
+	cd $(ICACHE_ROOT) && DEF_ODB=$(ICACHE_RESULTS)/6_final.odb DEF_OUT=$(ICACHE_ECO_RESULTS)/frozen_start.def \
+		$(ICACHE_OPENROAD) -exit $(ICACHE_FLOW)/../lib/write_def.tcl
+	test -s $(ICACHE_ROOT)/$(ICACHE_ECO_RESULTS)/frozen_start.def
 
 # The frozen top's final steps, run with the ECO level's folders after top-eco. The GDS merge takes the ECO
 # bank's GDS from its views.
@@ -337,8 +340,10 @@ top-eco-except:
 		--config signoff/tic_icache_eco.toml --target "make -C flow top-eco-except"
 
 # Where the ECO top's timing ECO changes no cell, its final database is the frozen top's byte for byte, and
-# sign-off's frozen check stops on it ("frozen.start is the final layout itself") instead of judging it. This
-# comparison stands in for that check then; top-eco-identical-case shows it fail on another database.
+# sign-off's frozen check stops on that database as its start ("frozen.start is the final layout itself").
+# Its start is therefore the frozen top's final database written as DEF by top-eco-start (frozen_start.def).
+# This comparison says whether the two databases are the same; top-eco-identical-case shows it fail on
+# another database.
 top-eco-identical:
 	cd $(ICACHE_ROOT) && cmp $(ICACHE_RESULTS)/6_final.odb $(ICACHE_ECO_RESULTS)/6_final.odb && \
 		echo "PASS: the ECO top's final database is the frozen top's, byte for byte"
