@@ -39,19 +39,19 @@ tic_icache,bench_hit_gbps,34.15
 tic_icache,bench_miss_request_cycles,2
 tic_icache,bench_snoop_latency_cycles,6
 tic_icache,bench_sweep_cycles,37
-tic_icache,cell_area_um2,2981.42
+tic_icache,cell_area_um2,2960.37
 tic_icache,core_area_um2,114065
 tic_icache,die_area_um2,115559
 tic_icache,excepted_endpoints,136
 tic_icache,exceptions,7
-tic_icache,hold_slack_ns,0.005481
+tic_icache,hold_slack_ns,0.005636
 tic_icache,max_delays_ns,0.937
 tic_icache,period_ns,0.937
-tic_icache,power_mw,149.342
-tic_icache,setup_slack_ns,0.006511
+tic_icache,power_mw,149.355
+tic_icache,setup_slack_ns,0.001804
 tic_icache,synth_cells,11472
 tic_icache,timed_endpoints,20516
-tic_icache,wire_length_um,778299
+tic_icache,wire_length_um,777253
 tic_icache_eco,bench_fetch_latency_cycles,7
 tic_icache_eco,bench_hit_gbps,34.15
 tic_icache_eco,bench_miss_request_cycles,2

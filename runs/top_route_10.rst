@@ -1,0 +1,101 @@
+Top route 10: the committed flow's final stage on top route 8's routed database
+===============================================================================
+
+Top route 9 reached its signed-off database through five ECO passes made at
+five flow commits. The release run builds the top from an empty build
+folder: the stages up to routing as top route 8 did (placement and tree at
+7 threads, routing at 11, with no change to their inputs since 669d6b6), and
+then the committed final stage. This run is that final stage alone:
+``make -C flow top-final ICACHE_BUILD=build/rehearsal/tic_icache
+ICACHE_THREADS=11`` at 98dc28f, on a copy of top route 8's folder with its
+``6_*`` files removed. Every slack rests on the typical-only SRAM views and
+is an estimate.
+
+The routed database that it starts from is top route 8's ``5_route.odb``
+(md5 ``3de9611ddd4ea98359246085af2859ff``, with ``5_route.sdc``
+``1658ac674d86db82e24be86f9f5bcfab`` and ``1_2_yosys.v``
+``d3ed1733e14dcaa89db30941e9cdcbe1``). The release run's top route is judged
+against these sums: if they match, its final stage is this run.
+
+Passes
+------
+
+The whole stage took 2 h 11 min (06:09 to 08:20), the GDS included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - extraction before (flow's view)
+     - repair
+     - repair and detailed route
+   * - 1
+     - -30.4 ps, hold -2.4 ps, 29 slew pins, 1 marker
+     - 28 drivers sized up for slew (2 pins left), 75 resized (46 up, 29 Vt), 12 hold buffers, ``to_west[15]`` clocked later; no input port under 50 ps with hold buffers to give back; 59 resized cells kept in place, 15 slid, 17 given room by shoving 90 neighbours; 191 cells changed, 396 nets rerouted
+     - 37 min, 1 marker left
+   * - 2
+     - -1.7 ps, hold -6.6 ps, 4 slew pins
+     - 10 resized, 1 hold buffer; 45 cells changed, 98 nets
+     - 29 min, 1 marker left
+   * - 3
+     - -2.2 ps, hold +5.6 ps, 1 slew pin
+     - 31 resized (29 Vt), ``to_west[4]`` and ``to_west[2]`` clocked later; 34 cells changed, 88 nets
+     - 30 min, no marker
+   * - 4
+     - -1.8 ps, hold -6.3 ps (``to_west[2]/SI``, behind its new clock buffer, legalised about 20 um away)
+     - 2 hold buffers; 4 cells changed, 12 nets
+     - 26 min, no marker
+   * - 5
+     - +1.8 ps, hold +5.6 ps, no slew pin
+     - none: no limit broken
+     - not run
+
+The port hold trim found nothing to take back here: the ports' hold repair
+of top route 9's first pass, which had timed them from the tree stage's
+reference register, does not happen once the reference register is chosen
+again on each extraction. The L2 inputs keep 59.2 ps of setup in the top's
+view.
+
+Final report
+------------
+
+``make -C flow top-final-report`` (one corner a session):
+
+.. code-block:: text
+
+   6_final, func mode, corner SLOW: worst slack max 1.80, tns 0.00; worst slack min 27.82
+   u_miss_arbiter/g_column[0].u_column/to_west[15]$_DFFE_PP_/D    +1.80
+   u_miss_arbiter/g_column[0].u_column/to_west[46]$_DFFE_PP_/D   +11.66
+   ports, fetch inputs: setup 217.1, hold 94.2
+   ports, fetch outputs: setup 219.6, hold 75.6
+   ports, L2 inputs: setup 59.2, hold 79.7
+   ports, L2 outputs: setup 153.6, hold 113.2
+   6_final, func mode, corner FAST: worst slack max 216.44; worst slack min 5.64
+   instances, the 8 banks included and taps, endcaps and fillers left out: 20633
+
+Sign-off run
+------------
+
+The folder was then put in place of top route 9's
+(``build/flow/tic_icache``), and ``signoff run signoff/tic_icache.toml -j 6
+--record`` ran on it (30 min):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  drc          3 of 3 items passed, 1884 s
+           note: the deck ran on 236 of the die's 1176 windows; --seed draws others
+           note: 184624 markers lie in 17 rules that stock blocks break too, and are not judged
+   PASS  lvs, ir, routing, clocks, rtl, equiv, levels, macros, gatesim, bench, mutants and the rest
+   figures: setup_slack_ns=0.001804 hold_slack_ns=0.005636 power_mw=149.35 ir_drop_pct=1.134 (7.94 mV)
+            placed_cells=20625 cell_area_um2=2960.4 wire_length_um=777253 clock_latency_ns=0.716
+            clock_skew_ns=0.155 port_skew_ns=0.026
+   SIGNOFF PASS tic_icache: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup at TT +167.0 ps, at FF +216.4 ps; hold at SS +27.8 ps; shift mode
+setup +165.6 ps at SS, hold +5.6 ps at FF. Its figures replace top route
+9's in ``runs/signoff.csv``, since the release run rebuilds this database
+and sign-off's record check compares with them.
+
+SIGNOFF_REST
