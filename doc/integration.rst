@@ -35,7 +35,7 @@ the floorplan database of top placement 5 (14 gaps, the widest 11.88 um). Each
 fill bit climbs from its port flop in the strip over both bank rows on M7, and
 each column's registers drop over the far bank to the fill pins of its two
 banks, as the `north fill floorplan <floorplan_north.html>`__ notes describe.
-The north floorplan is routed (top route 9), and ``make check-channels``
+The north floorplan is routed (top routes 9 and 10), and ``make check-channels``
 passes on it.
 
 The earlier strip floorplan ran the fill broadcast along the strip to the
@@ -324,8 +324,8 @@ The chip's tree must treat the block's ``clk`` pin as a sink whose insertion
 delay is the mean arrival at the top's registers. The hand-off writes that
 figure for each corner (``tic_icache_SS.latency`` and the others).
 
-The top's figures below come from top route 9, the routed north top after
-its fifth timing ECO pass (c769feb): its whole sign-off run (SIGNOFF PASS,
+The top's figures below come from top route 10, the routed north top as the
+committed flow finishes it (98dc28f): its whole sign-off run (SIGNOFF PASS,
 recorded in ``runs/signoff.csv``), ``make check-clock-tree-top`` and ``make
 flat-timing`` on that run's outputs, and the port groups' slacks from the
 flow's final report (``make -C flow top-final-report``: one corner a
@@ -343,44 +343,44 @@ estimate.
      - source
    * - ``clk`` pin to the mean arrival at the top's registers (insertion
        delay)
-     - 708.1 ps (port registers; 717.8 ps over all the top's registers)
-     - 451.8 ps (454.4 ps)
+     - 706.1 ps (port registers; 715.9 ps over all the top's registers)
+     - 450.3 ps (453.0 ps)
      - top sign-off run, ``make check-clock-tree``
    * - skew at the top's port registers, and the largest distance of one
        from their mean (limit 47 ps)
-     - 56.3 ps; 40.6 ps
-     - 35.9 ps; 24.2 ps
+     - 57.2 ps; 40.9 ps
+     - 36.7 ps; 24.5 ps
      - ``make check-clock-tree``
    * - common-path credit at each column's tap, and the latency after it at
        the banks' and the top's registers
-     - taps 436.6 to 453.6 ps, credit 51.3 to 53.1 ps; then 290.7 to 293.8 ps to the banks' registers and 242.9 to 279.0 ps to the top's port registers
-     - taps 279.8 to 292.3 ps, credit 32.8 to 34.1 ps; then 179.9 to 182.7 ps and 150.6 to 178.9 ps
+     - taps 434.6 to 451.9 ps, credit 51.1 to 53.0 ps; then 290.7 to 293.8 ps to the banks' registers and 242.8 to 278.8 ps to the top's port registers
+     - taps 278.3 to 290.9 ps, credit 32.7 to 33.9 ps; then 179.9 to 182.7 ps and 150.5 to 178.7 ps
      - ``make check-clock-tree``
    * - banks' register mean against the top's register mean
-     - banks 745.5 ps, top 711.6 ps: the banks 33.9 ps later
-     - banks 469.9 ps, top 450.7 ps: 19.2 ps later
+     - banks 743.6 ps, top 709.7 ps: the banks 33.9 ps later
+     - banks 468.5 ps, top 449.3 ps: 19.2 ps later
      - ``make flat-timing``
    * - static drop from the bumps to the bank pins, ``VDD`` and ``VSS``
        (limit 2%, at TT)
-     - 1.14% (7.95 mV) on the worse rail, at 149.3 mW
+     - 1.13% (7.94 mV) on the worse rail, at 149.4 mW
      -
      - top sign-off run, ``ir``
    * - setup slack of the fetch request inputs (330 ps) and fetch response
        outputs (375 ps)
-     - fetch inputs +109.5 ps, fetch outputs +221.3 ps
+     - fetch inputs +217.1 ps, fetch outputs +219.6 ps
      -
      - final report, SS
    * - setup slack of the L2 inputs and outputs (470 ps)
-     - L2 inputs +42.9 ps, L2 outputs +153.6 ps; flat, where the budgets count from a bank register 33.9 ps later, every path meets setup (worst +5.9 ps, inside the top)
+     - L2 inputs +59.2 ps, L2 outputs +153.6 ps; flat, where the budgets count from a bank register 33.9 ps later, every path meets setup (worst +1.1 ps, inside the top)
      -
      - final report, SS; ``make flat-timing``
    * - hold slack at the ports
-     - fetch inputs +102.9 ps, fetch outputs +76.3 ps, L2 inputs +87.5 ps, L2 outputs +112.8 ps
-     - fetch inputs +29.1 ps, fetch outputs +29.3 ps, L2 inputs +26.6 ps, L2 outputs +52.5 ps; +5.5 ps over all paths
+     - fetch inputs +94.2 ps, fetch outputs +75.6 ps, L2 inputs +79.7 ps, L2 outputs +113.2 ps
+     - fetch inputs +23.4 ps, fetch outputs +28.7 ps, L2 inputs +18.6 ps, L2 outputs +53.0 ps; +5.6 ps over all paths
      - final report at SS and FF; top sign-off run, ``slack``
    * - setup and hold slack across the bank edge, flat
-     - setup +13.8 ps, hold +82.8 ps (func)
-     - hold +5.5 ps over all paths
+     - setup +16.2 ps, hold +83.8 ps (func)
+     - hold +5.6 ps over all paths
      - ``make flat-timing``
 
 The bank's figures come from its sign-off run at a16afac (bank_route_3),
@@ -550,7 +550,7 @@ west, and ends on ``scan_out[c]`` at the west end. Every scan flop (``SDFH``)
 has only an inverted output, so a bit is inverted once for each flop that it
 passes, and the patterns must allow for each chain's inversion count.
 
-``make check-scan-top`` on the signed-off top (top route 9) traced every
+``make check-scan-top`` on the signed-off top (top route 10) traced every
 chain on the final databases of both levels and shifted each through
 Verilator with 0 failures over 1,797 cycles: 27,611 scan flops, each chain
 with 8 lock-up latches. A bank has 3,042 scan flops, and
@@ -680,7 +680,7 @@ chip's grid up to the bumps is outside that budget.
      - 0.79%, 5.5 mV
      - run record Bank route 2
    * - static drop from the bumps to the banks (limit 2%)
-     - 1.14%, 7.95 mV, the worse rail (top route 9)
+     - 1.13%, 7.94 mV, the worse rail (top route 10)
      - `Clock`_, top table
 
 The first sign-off of the top dropped 21.9% on VSS in the spine. The top
@@ -688,8 +688,8 @@ floorplan notes (section "Power grid") trace that to M5 straps that stopped
 short of the spine's VSS rails, and the grid has been changed since. On the
 routed strip floorplan of top route 5, sign-off measured 2.16% on VDD, mostly
 along the M5 straps, which were then 0.12 um wide and are now 0.216 um. The
-north floorplan with the wider straps drops 1.14% on the worse rail (top
-route 9). The SRAM views
+north floorplan with the wider straps drops 1.13% on the worse rail (top
+route 10). The SRAM views
 give a bank's macros 60.9 mW on the workload against the specification's 12.8
 mW, and the top's analysis uses the specification's figure. We recommend that
 the chip's power budget take the larger one until the macros are
@@ -969,8 +969,8 @@ The block's power total above is an estimate for the reasons given with it.
 Open items
 ----------
 
-- The ECO top's sign-off record and the release run, which builds every
-  figure above again from an empty build folder.
+- The release run, which builds every figure above again from an empty
+  build folder.
 - Flat, the banks' registers take the clock 33.9 ps after the top's at SS.
-  The fill paths into the banks rest on it (+13.8 ps flat), and the L2
+  The fill paths into the banks rest on it (+16.2 ps flat), and the L2
   inputs carry the difference in their budgets (above).

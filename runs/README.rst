@@ -288,10 +288,23 @@ break are left out).
      - 0 (sign-off)
      - 416.34 x 277.56
      - top_route_9.rst
+   * - top_route_10
+     - tic_icache
+     - 98dc28f (the committed final stage on top_route_8's routed database, as the release run builds it)
+     - final stage with four timing ECO passes that changed cells, whole sign-off run: SIGNOFF PASS, recorded; ECO top on it, SIGNOFF PASS, recorded; flat timing and own checks
+     - +1.8 (sign-off)
+     - 0
+     - +5.6
+     - as top_route_8
+     - 0 (sign-off)
+     - 416.34 x 277.56
+     - top_route_10.rst
 
 The cell count and the choice of ``FILL_ENTRIES`` are in ``fill_entries.rst``.
 ``signoff.csv`` holds the figures of the bank's sign-off run of bank route 2
 (``signoff run signoff/tic_bank.toml --record``), of the ECO bank's run
-(``signoff run signoff/tic_bank_eco.toml --record``) and of the top's run
-on top_route_9 after its fifth ECO pass (``signoff run
-signoff/tic_icache.toml --record``, SIGNOFF PASS).
+(``signoff run signoff/tic_bank_eco.toml --record``) and of the top's and
+the ECO top's runs on top_route_10 (``signoff run signoff/tic_icache.toml
+--record`` and ``signoff/tic_icache_eco.toml --record``, SIGNOFF PASS), the
+database that the release run rebuilds. Top route 9's passing runs were
+recorded first and then replaced.

@@ -98,4 +98,48 @@ setup +165.6 ps at SS, hold +5.6 ps at FF. Its figures replace top route
 9's in ``runs/signoff.csv``, since the release run rebuilds this database
 and sign-off's record check compares with them.
 
-SIGNOFF_REST
+Flat timing and the project's checks
+------------------------------------
+
+``make flat-timing`` on this run's outputs and the bank's sign-off outputs
+(each bank copy with its own SPEF):
+
+.. code-block:: text
+
+   func SS:  setup +1.1 ps (the miss chain, to_west[15]), TNS 0, hold +27.4 ps
+             paths across a bank edge: setup +16.2 ps, hold +83.8 ps
+   func FF:  hold +5.6 ps
+   shift SS: setup +134.2 ps, hold +27.4 ps
+   shift FF: hold +5.6 ps
+   scan enable: 27715 of 27715 SE pins held at 0 by case analysis (func)
+   clock arrival, top registers: 3405, mean 709.7 ps (SS), 449.3 ps (FF)
+   clock arrival, bank registers: 24464, mean 743.6 ps (SS), 468.5 ps (FF)
+
+``make checks``: reset X, SLVT share (0%), start utilization (54.00%),
+channels (widest 11.88 um) and the scan flush (16 chains, 0 failures over
+1,797 cycles) pass. ``make check-clock-tree-top``: 741 port registers within
+40.9 ps of their mean (limit 46.9 ps); insertion 706.1 ps and skew 57.2 ps
+at SS, 450.3 ps and 36.7 ps at FF; column taps 434.6 to 451.9 ps with 51.1
+to 53.0 ps of common-path credit at SS.
+
+ECO top
+-------
+
+``make -C flow top-eco-level ICACHE_THREADS=7 NUM_CORES=7`` (665d1c6): the
+ECO bank's views (bank_eco_2) in all eight places, this run's final
+database copied, and the timing ECO at zero margins, which found no limit
+broken (setup +1.8 ps, hold +5.6 ps on its extraction) and changed nothing.
+``signoff run signoff/tic_icache_eco.toml -j 4 --record`` (48 min):
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed, 2753 s
+   figures: setup_slack_ns=0.001808 hold_slack_ns=0.005636
+   SIGNOFF PASS tic_icache_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The frozen check starts from the frozen top's final database written as DEF
+by ``top-eco-start``.
+
+FLATECO_SECTION

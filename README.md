@@ -12,8 +12,8 @@ entries), 128 SRAM macros in all.
 ![routed cache](runs/tic_icache_routed.png)
 
 The picture is the whole cache as routed and signed off in run
-`top_route_9` (top route 8's routed database after five timing ECO passes,
-the last at 850a3c1 and c769feb):
+`top_route_10` (the committed final stage, four timing ECO passes, on top
+route 8's routed database, as the release run builds it):
 eight banks from the bank's GDS, each with its data macros along the outer
 edge and its tag row across the middle, the spine between the rows,
 the strip along the south (interface) edge and the north margin along the
@@ -28,24 +28,24 @@ estimates.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| clock, setup | 937 ps at SS, 28 ps uncertainty, 5% OCV | bank +2.1 ps (sign-off, rebuilt); ECO bank +1.8 ps (sign-off, recorded); top +6.5 ps at SS func (sign-off, recorded; TT +180.6 ps, FF +228.6 ps, shift +163.6 ps); ECO top +6.5 ps (sign-off, recorded; its layout is the frozen top's); flat, both levels: func +5.9 ps, shift +131.9 ps at SS | b38ec1a bank; 024e79b bank_eco_2; c769feb top_route_9 (fifth pass) |
-| clock, hold | 8 ps uncertainty, SS and FF | bank +5.6 ps at FF (sign-off); ECO bank +5.1 ps; top +5.5 ps at FF, +27.9 ps at SS (sign-off, recorded); flat +5.5 ps at FF and +27.5 ps at SS in both modes | b38ec1a bank; 024e79b bank_eco_2; c769feb top_route_9 |
-| clock balance, top and banks | bank registers at the top registers' mean | flat on the signed-off top_route_9: the banks' registers 33.9 ps after the top's at SS (745.5 against 711.6 ps) and 19.2 ps at FF; the tree (`post_cts.tcl`) sets the top's late arrival against the view's mean of early and late latency, and the fill paths into the banks (+13.8 ps flat) rest on the difference, so it is kept | c769feb top_route_9 |
-| clock skew at port registers | within 5% of the period or 30 ps of the mean | bank: 61.4 ps skew, port skew 39.0 ps at SS (sign-off); top: sign-off's clock check passes; `make check-clock-tree-top` on the signed-off top_route_9: 741 port registers within 40.6 ps of their mean (limit 46.9 ps), insertion 708.1 ps and skew 56.3 ps at SS, 451.8 ps and 35.9 ps at FF; column taps 436.6 to 453.6 ps with 51.3 to 53.1 ps of common-path credit at SS | a16afac bank_route_3; c769feb top_route_9 |
+| clock, setup | 937 ps at SS, 28 ps uncertainty, 5% OCV | bank +2.1 ps (sign-off, rebuilt); ECO bank +1.8 ps (sign-off, recorded); top +1.8 ps at SS func (sign-off, recorded; TT +167.0 ps, FF +216.4 ps, shift +165.6 ps); ECO top +1.8 ps (sign-off, recorded; its layout is the frozen top's); flat, both levels: func +1.1 ps, shift +134.2 ps at SS | b38ec1a bank; 024e79b bank_eco_2; 98dc28f top_route_10 |
+| clock, hold | 8 ps uncertainty, SS and FF | bank +5.6 ps at FF (sign-off); ECO bank +5.1 ps; top +5.6 ps at FF, +27.8 ps at SS (sign-off, recorded); flat +5.6 ps at FF and +27.4 ps at SS in both modes | b38ec1a bank; 024e79b bank_eco_2; 98dc28f top_route_10 |
+| clock balance, top and banks | bank registers at the top registers' mean | flat on the signed-off top_route_10: the banks' registers 33.9 ps after the top's at SS (743.6 against 709.7 ps) and 19.2 ps at FF; the tree (`post_cts.tcl`) sets the top's late arrival against the view's mean of early and late latency, and the fill paths into the banks (+16.2 ps flat) rest on the difference, so it is kept | 98dc28f top_route_10 |
+| clock skew at port registers | within 5% of the period or 30 ps of the mean | bank: 61.4 ps skew, port skew 39.0 ps at SS (sign-off); top: sign-off's clock check passes; `make check-clock-tree-top` on the signed-off top_route_10: 741 port registers within 40.9 ps of their mean (limit 46.9 ps), insertion 706.1 ps and skew 57.2 ps at SS, 450.3 ps and 36.7 ps at FF; column taps 434.6 to 451.9 ps with 51.1 to 53.0 ps of common-path credit at SS | a16afac bank_route_3; 98dc28f top_route_10 |
 | sustained hits | at least 34 GB/s | 34.15 GB/s (frozen and ECO design) | a16afac bank sign-off run (bench); 33bcd59 ECO bench |
 | fetch latency | at most 8 cycles | 7 | same runs |
 | snoop latency | at most 8 cycles | 6; the ECO's directed cases acknowledge at 6, 7 or 8 | same runs |
 | sweep | at most 40 cycles | 37 to 38 over the runs | a16afac |
-| SLVT share | at most 32% | 0% (bank 20,091 cells; the routed top and the whole cache, `make check-slvt` on the signed-off top_route_9) | caac1d3 flow; c769feb top_route_9 |
+| SLVT share | at most 32% | 0% (bank 20,091 cells; the routed top and the whole cache, `make check-slvt` on the signed-off top_route_10) | caac1d3 flow; 98dc28f top_route_10 |
 | start utilization | 54% | bank 54.00% | c94d914, `make check-utilization` |
 | channel width | at most 12 um | north fill floorplan (release): channels 8.1 um, spine 11.88 um, south strip 11.88 um, north margin 11.34 um (not a channel); `make check-channels` passes on top_route_7's floorplan. The strip floorplan of top routes 3 to 6 had a 17.01 um strip | e564103 top_route_7; 17ff12f runs/top_place_5.rst |
-| static IR drop | 1% bank, 2% top | bank 0.79% (5.5 mV); top 1.14% (7.95 mV), the worse rail, at 149.3 mW (sign-off, recorded, north floorplan with 0.216 um M5 straps) | a16afac bank_route_3; c769feb top_route_9 |
-| power | reported | bank 65.2 mW on the workload at TT, 60.9 mW of it in the SRAMs; cache 149.3 mW (sign-off, recorded), most of it the banks' stated figures (estimates) | b38ec1a bank; c769feb top_route_9 |
-| size | about 173,000 cells placed | eight banks of 20,091 (macros in, taps and fill out) and a top of 20,822 placed cells (sign-off's count on the signed-off top_route_9; its final report counts 20,830 with the eight banks): 181,550, 4.9% over (estimate) | bank_route_3; c769feb top_route_9 |
+| static IR drop | 1% bank, 2% top | bank 0.79% (5.5 mV); top 1.13% (7.94 mV), the worse rail, at 149.4 mW (sign-off, recorded, north floorplan with 0.216 um M5 straps) | a16afac bank_route_3; 98dc28f top_route_10 |
+| power | reported | bank 65.2 mW on the workload at TT, 60.9 mW of it in the SRAMs; cache 149.4 mW (sign-off, recorded), most of it the banks' stated figures (estimates) | b38ec1a bank; 98dc28f top_route_10 |
+| size | about 173,000 cells placed | eight banks of 20,091 (macros in, taps and fill out) and a top of 20,625 placed cells (sign-off's count on the signed-off top_route_10; its final report counts 20,633 with the eight banks): 181,353, 4.8% over (estimate) | bank_route_3; 98dc28f top_route_10 |
 | coverage | 90% of lines and branches | 100% and 100% | a16afac (bank), CI (top) |
 | mutants | 26 of 30 and 14 of 20 | bank 90% and 100% of controls | a16afac bank_route_3 |
-| port budgets | locked limits | met at the bank and at the top (sign-off sdc and slack), and flat across both levels | a16afac; c769feb top_route_9 |
-| scan | 16 chains through every bank | the bank's 16 chains of 190 or 191; the routed top's chains through all eight banks shift with 0 failures over 1,797 cycles (`make check-scan-top`) | `make check-scan` on bank_route_2; c769feb top_route_9 |
+| port budgets | locked limits | met at the bank and at the top (sign-off sdc and slack), and flat across both levels | a16afac; 98dc28f top_route_10 |
+| scan | 16 chains through every bank | the bank's 16 chains of 190 or 191; the routed top's chains through all eight banks shift with 0 failures over 1,797 cycles (`make check-scan-top`) | `make check-scan` on bank_route_2; 98dc28f top_route_10 |
 | four-state reset | no control output unknown after reset | none, on the RTL, the bank netlist in eight places and the top netlist | c94d914, `make check-reset-x` |
 | ECO size | under 3% of the bank's instances | 55 new, 94 changed (76 with another master, 28 moved or turned) and 36 removed cells: 185, 0.92% of 20,091 (`eco_count.py`); 0.97% by sign-off's goal; 64 names excepted from the frozen check (36 removed, 10 resized and moved, 18 row neighbours shoved aside by at most 0.216 um), generated by `scripts/eco_frozen_except.py`; ECO bank setup +1.8 ps SS, hold +5.1 ps FF (estimates) | 024e79b bank_eco_2 (SIGNOFF PASS, recorded) |
 
@@ -57,23 +57,23 @@ against +2.4 ps). Its abstract and Liberty views are committed in
 (`signoff/tic_bank_eco.toml`) is **signed off** again on the present flow
 (bank_eco_2, 024e79b: SIGNOFF PASS with `--record`, 0.97% of the bank
 changed by sign-off's own count, setup +1.8 ps). The top `tic_icache` is
-**signed off**: SIGNOFF PASS with `--record` on top_route_9 (top route 8's
-routed database on the north fill floorplan after five timing ECO passes,
-the last at 850a3c1 and c769feb): setup +6.5 ps at SS, hold +5.5 ps at FF,
-DRC and LVS clean, IR drop 1.14% (7.95 mV) on the worse rail
-(`runs/top_route_9.rst`). The fifth pass took 113 surplus hold buffers out
-of 57 L2 input ports and clocked one miss-chain register later. Flat timing
-on the sign-off outputs (every bank copy with its SPEF) passes in both modes:
-func setup +5.9 ps and hold +27.5 ps at SS, hold +5.5 ps at FF; shift setup
-+131.9 ps. The project's own checks pass on the signed-off top. The ECO top
-(`make -C flow top-eco-level`: the ECO bank's views and GDS in all eight
-places) needed no repair of the frozen top's layout, and is **signed off**:
-SIGNOFF PASS with `--record`, its frozen check (started from the frozen
-top's final database written as DEF) passing 7 of 7 items, setup +6.5 ps.
-The hand-off views of both levels of both designs are built (`make -C flow
-handoff`). The committed flow's own build of the top's final stage from top
-route 8's routed database, which is what the release run makes, is being
-judged.
+**signed off**: SIGNOFF PASS with `--record` on top_route_10, the
+committed flow's final stage (four timing ECO passes that changed cells, one
+that found nothing to do) on top route 8's routed database, which is what
+the release run builds: setup +1.8 ps at SS, hold +5.6 ps at FF, DRC and LVS
+clean, IR drop 1.13% (7.94 mV) on the worse rail (`runs/top_route_10.rst`).
+Top route 9 had reached SIGNOFF PASS first (+6.5 ps, through passes made at
+five flow commits, `runs/top_route_9.rst`); its record was replaced so that
+the release run's record check compares with the database that it
+rebuilds. Flat timing on the sign-off outputs (every bank copy with its
+SPEF) passes in both modes: func setup +1.1 ps and hold +27.4 ps at SS, hold
++5.6 ps at FF; shift setup +134.2 ps. The project's own checks pass on the
+signed-off top. The ECO top (`make -C flow top-eco-level`: the ECO bank's
+views and GDS in all eight places) needed no repair of the frozen top's
+layout, and is **signed off**: SIGNOFF PASS with `--record`, its frozen
+check (started from the frozen top's final database written as DEF) passing
+7 of 7 items, setup +1.8 ps. The hand-off views of both levels of both
+designs are built (`make -C flow handoff`).
 
 ## RTL freeze
 
@@ -101,14 +101,14 @@ Closed:
   34.15 GB/s, every case row acknowledged within 8 cycles.
 - The hand-off views of every level of both designs (`make -C flow
   handoff`: frozen bank and top, ECO bank and top, each with a manifest, one
-  SPEF for every corner and the SDC round trip), built on the databases
-  named above; the tops' are not signed off.
+  SPEF for every corner and the SDC round trip), built on the signed-off
+  databases named above.
 - The project's own checks, each seen to fail on its bad input; on the
-  signed-off top_route_9: reset X, SLVT share, utilization, channels, the
+  signed-off top_route_10: reset X, SLVT share, utilization, channels, the
   scan flush (0 failures over 1,797 cycles) and the clock tree at the port
   registers pass.
-- The top signed off (top_route_9, SIGNOFF PASS recorded) and flat timing
-  met in both modes.
+- The top and the ECO top signed off (top_route_10, SIGNOFF PASS recorded)
+  and flat timing met in both modes for both designs.
 - The ECO bank on the present flow, signed off (bank_eco_2).
 
 Open (each sign-off miss also stands in `signoff/pending`):
