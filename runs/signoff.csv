@@ -57,16 +57,16 @@ tic_icache_eco,bench_hit_gbps,34.15
 tic_icache_eco,bench_miss_request_cycles,2
 tic_icache_eco,bench_snoop_latency_cycles,6
 tic_icache_eco,bench_sweep_cycles,37
-tic_icache_eco,cell_area_um2,2981.42
+tic_icache_eco,cell_area_um2,2960.37
 tic_icache_eco,core_area_um2,114065
 tic_icache_eco,die_area_um2,115559
 tic_icache_eco,excepted_endpoints,136
 tic_icache_eco,exceptions,7
-tic_icache_eco,hold_slack_ns,0.005481
+tic_icache_eco,hold_slack_ns,0.005636
 tic_icache_eco,max_delays_ns,0.937
 tic_icache_eco,period_ns,0.937
-tic_icache_eco,power_mw,149.342
-tic_icache_eco,setup_slack_ns,0.006513
+tic_icache_eco,power_mw,149.355
+tic_icache_eco,setup_slack_ns,0.001808
 tic_icache_eco,synth_cells,11472
 tic_icache_eco,timed_endpoints,20516
-tic_icache_eco,wire_length_um,778299
+tic_icache_eco,wire_length_um,777253
