@@ -142,4 +142,17 @@ broken (setup +1.8 ps, hold +5.6 ps on its extraction) and changed nothing.
 The frozen check starts from the frozen top's final database written as DEF
 by ``top-eco-start``.
 
-FLATECO_SECTION
+``make flat-timing-eco`` on the ECO levels' sign-off outputs:
+
+.. code-block:: text
+
+   func SS:  setup +1.1 ps, hold +27.4 ps
+   func FF:  hold +5.1 ps
+   shift SS: setup +133.9 ps, hold +27.4 ps
+   shift FF: hold +5.6 ps
+
+Hand-off
+--------
+
+``make -C flow handoff-top handoff-top-eco`` wrote the hand-off views of
+both tops from these databases (``build/handoff``, each with its MANIFEST).

@@ -301,6 +301,6 @@ Open
 - The top's clock balance against the banks (33.9 ps, above) is measured
   and used, not designed: a tree that balanced them exactly would take that
   much from the fill paths into the banks.
-- This database mixes five flow commits; the committed flow (c769feb) builds
-  the top from scratch with up to five passes, and the release run is that
-  build.
+- This database mixes five flow commits. The committed flow's final stage on
+  top route 8's routed database is top route 10, which was signed off and
+  recorded in its place, since the release run rebuilds that one.

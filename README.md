@@ -67,8 +67,9 @@ five flow commits, `runs/top_route_9.rst`); its record was replaced so that
 the release run's record check compares with the database that it
 rebuilds. Flat timing on the sign-off outputs (every bank copy with its
 SPEF) passes in both modes: func setup +1.1 ps and hold +27.4 ps at SS, hold
-+5.6 ps at FF; shift setup +134.2 ps. The project's own checks pass on the
-signed-off top. The ECO top (`make -C flow top-eco-level`: the ECO bank's
++5.6 ps at FF; shift setup +134.2 ps; the ECO design's flat timing passes
+too (hold +5.1 ps at FF). The project's own checks pass on the signed-off
+top. The ECO top (`make -C flow top-eco-level`: the ECO bank's
 views and GDS in all eight places) needed no repair of the frozen top's
 layout, and is **signed off**: SIGNOFF PASS with `--record`, its frozen
 check (started from the frozen top's final database written as DEF) passing
@@ -125,7 +126,7 @@ Open (each sign-off miss also stands in `signoff/pending`):
 | `make -j 6 signoff` | the release run: both designs at both levels from a clean checkout to GDS and views, `signoff run` on every configuration, the project's own checks and flat timing, stages side by side within 15 threads; each miss is printed at the end, and the run fails while any stands |
 | `make model` | the two protocol models (rumur), outside CI |
 | `make -C flow bank bank-cts bank-route bank-final bank-views` | the bank's stages, each from the database of the one before; `bank-final` runs the timing ECO (`bank-eco`) |
-| `make -C flow top-place top-cts top-route top-final` | the top's stages, against the committed bank views in `views/tic_bank` (`bank-views-check` compares them with the bank build's own), on the north fill floorplan (`ICACHE_FLOORPLAN=strip` builds the earlier strip floorplan); `top-detail-route` runs detailed routing alone, `top-route-resume` restarts the global route stage's repair from its saved route, `top-picture` draws the routed GDS |
+| `make -C flow top-place top-cts top-route top-final` | the top's stages, against the committed bank views in `views/tic_bank` (`bank-views-check` compares them with the bank build's own), on the north fill floorplan (`ICACHE_FLOORPLAN=strip` builds the earlier strip floorplan); `top-detail-route` runs detailed routing alone, `top-route-resume` restarts the global route stage's repair from its saved route, `top-eco-dry` runs a timing ECO pass's repair alone on the latest extraction (nothing written), `top-picture` draws the routed GDS |
 | `make eco-sources`, `make -C flow bank-eco-gds top-eco-level` | the ECO's patched sources in `build/eco/src`, the bank's layout ECO on the signed-off database, and the top with the ECO bank, ending with its generated `[frozen]` except list (`top-eco-except`) |
 | `make -C flow handoff` | GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and a plain SDC per mode, for each level of both designs, in `build/handoff` |
 | `make -C flow top-congestion top-bumps` | the top's first global route, and the bump plan of its floorplan |
