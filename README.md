@@ -112,11 +112,16 @@ Closed:
   and flat timing met in both modes for both designs.
 - The ECO bank on the present flow, signed off (bank_eco_2).
 
-Open (each sign-off miss also stands in `signoff/pending`):
+Open (no sign-off miss stands; `signoff/pending` is empty):
 
-- `-allow_congestion` in the top's global route (overflow 2 beside an M7
-  strap pair over the banks' edge pins).
-- The release run `make -j 6 signoff`, and release 1.0.
+- `-allow_congestion` in the top's global route: overflow 2 beside an M7
+  strap pair over the probe pins of banks 2 and 6 (`runs/top_route_8.rst`).
+  Without it the straps must move, which means a new floorplan and a new
+  closure of the top.
+- The release run `make -j 6 signoff` from an empty build folder, and release
+  1.0. The run has not been made yet. By the stage times of top routes 8 and
+  10 it should take about 5.5 hours. Its top route should give the md5 sums
+  in `runs/top_route_10.rst`; its final stage is then top route 10's.
 
 ## Use
 
