@@ -98,6 +98,26 @@ setup +165.6 ps at SS, hold +5.6 ps at FF. Its figures replace top route
 9's in ``runs/signoff.csv``, since the release run rebuilds this database
 and sign-off's record check compares with them.
 
+Surviving mutants
+-----------------
+
+The sign-off run's mutants group passed its bars (26 of 30 and 14 of 20
+controls killed), and named these survivors. No better test has been
+written for them yet, so each stands as a weakness of the bench:
+
+.. code-block:: text
+
+   survivor 2 (all): rtl/tic_bank_evict.sv:34: g_bank[2].u_bank.u_state.u_victim_evict.cleared[1] stuck at 0 in 'cleared[w] && select[s]', in the logic of g_bank[2].u_bank.u_state.u_victim_evict.line_clear
+   survivor 3 (all): rtl/tic_bank_state.sv:161: g_bank[0].u_bank.u_state.reverse_set[2] stuck at 0 in 'reverse_set[2:0] == SET[2:0]', in the logic of g_bank[0].u_bank.u_state.reverse_line_clear (Yosys's $eq, pin A, bit 2 of 3)
+   survivor 16 (all): rtl/tic_bank_pkg.sv:22: g_bank[0].u_bank.u_lookup.hit[1] stuck at 0 in 'ways[1] || !ways[2]', in the logic of g_bank[0].u_bank.u_lookup.data_address
+   survivor 28 (all): rtl/tic_scan_lockup.sv:8: g_bank[0].u_bank.u_fill_buffer.g_entry[0].u_entry.g_half[0].u_data_gate.clk inverted at pin CLK of g_bank[4].g_chain[2].u_lockup.u_latch
+   survivor 92 (control): rtl/tic_bank_miss.sv:74: g_bank[6].u_bank.u_miss.pop stuck at 1 as the condition of 'if (pop) begin', in the logic of g_bank[6].u_bank.u_miss.miss_addr
+   survivor 95 (control): rtl/tic_bank_pkg.sv:37: g_bank[2].u_bank.u_fill_write.commit_reverse_way[1] stuck at 1 as the condition of 'way[1] ? tree[1] : !way[0]', in the logic of g_bank[2].u_bank.u_state.entry_plru_next
+   survivor 97 (control): rtl/tic_fill_write.sv:85: 'state != FILL_IDLE' stuck at 0, in the logic of g_bank[5].u_bank.u_fill_write.writing
+   survivor 100 (control): rtl/tic_fill_write.sv:84: '!global_page[e]' stuck at 0, in the logic of g_bank[6].u_bank.u_fill_write.killed
+   survivor 104 (control): rtl/tic_bank_pkg.sv:37: g_bank[2].u_bank.u_fill_write.line_way[1] inverted as the condition of 'way[1] ? tree[1] : !way[0]', in the logic of g_bank[2].u_bank.u_state.line_plru_next
+   survivor 108 (control): rtl/tic_fill_entry.sv:60: g_bank[6].u_bank.u_fill_buffer.g_entry[0].u_entry.drop stuck at 0 in 'drop && allocated', in the logic of g_bank[6].u_bank.u_fill_buffer.g_entry[0].u_entry.drop_mark_next
+
 Flat timing and the project's checks
 ------------------------------------
 
