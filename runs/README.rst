@@ -299,6 +299,28 @@ break are left out).
      - 0 (sign-off)
      - 416.34 x 277.56
      - top_route_10.rst
+   * - top_route_11
+     - tic_icache
+     - b3f2e4c (branch ``m7-pitch``: M7 straps at 11.52 um, no ``-allow_congestion``)
+     - global route stage on top route 8's tree database with the grid rebuilt; drop on the signed-off database with the grid rebuilt
+     - +31.7 (global route, after repair)
+     - not routed
+     - not routed
+     - 0 (top route 8: 2)
+     - not routed
+     - 416.34 x 277.56
+     - top_route_11.rst
+   * - release_1
+     - both levels, both designs
+     - f5f9e83 (fresh clone, empty build folder)
+     - ``make -j 6 signoff``: all four configurations SIGNOFF PASS, flat timing and own checks, 0 misses in 4 h 7 min; top databases identical to top_route_10's
+     - +1.8 (sign-off, top)
+     - 0
+     - +5.6
+     - as top_route_8
+     - 0 (sign-off)
+     - 416.34 x 277.56
+     - release_1.rst
 
 The cell count and the choice of ``FILL_ENTRIES`` are in ``fill_entries.rst``.
 ``signoff.csv`` holds the figures of the bank's sign-off run of bank route 2

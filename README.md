@@ -13,7 +13,8 @@ entries), 128 SRAM macros in all.
 
 The picture is the whole cache as routed and signed off in run
 `top_route_10` (the committed final stage, four timing ECO passes, on top
-route 8's routed database, as the release run builds it):
+route 8's routed database), which the release run `release_1` rebuilt byte
+for byte:
 eight banks from the bank's GDS, each with its data macros along the outer
 edge and its tag row across the middle, the spine between the rows,
 the strip along the south (interface) edge and the north margin along the
@@ -24,14 +25,16 @@ top, and the top's M7 (red) over the banks
 ## Targets
 
 Figures from the typical-only SRAM views (every slack, power and drop) are
-estimates.
+estimates. The release run `release_1` (f5f9e83, tag `v1.0`) made every
+sign-off, flat timing and own-check figure of this table again, with the same
+values where a row names no other.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
 | clock, setup | 937 ps at SS, 28 ps uncertainty, 5% OCV | bank +2.1 ps (sign-off, rebuilt); ECO bank +1.8 ps (sign-off, recorded); top +1.8 ps at SS func (sign-off, recorded; TT +167.0 ps, FF +216.4 ps, shift +165.6 ps); ECO top +1.8 ps (sign-off, recorded; its layout is the frozen top's); flat, both levels: func +1.1 ps, shift +134.2 ps at SS | b38ec1a bank; 024e79b bank_eco_2; 98dc28f top_route_10 |
 | clock, hold | 8 ps uncertainty, SS and FF | bank +5.6 ps at FF (sign-off); ECO bank +5.1 ps; top +5.6 ps at FF, +27.8 ps at SS (sign-off, recorded); flat +5.6 ps at FF and +27.4 ps at SS in both modes | b38ec1a bank; 024e79b bank_eco_2; 98dc28f top_route_10 |
 | clock balance, top and banks | bank registers at the top registers' mean | flat on the signed-off top_route_10: the banks' registers 33.9 ps after the top's at SS (743.6 against 709.7 ps) and 19.2 ps at FF; the tree (`post_cts.tcl`) sets the top's late arrival against the view's mean of early and late latency, and the fill paths into the banks (+16.2 ps flat) rest on the difference, so it is kept | 98dc28f top_route_10 |
-| clock skew at port registers | within 5% of the period or 30 ps of the mean | bank: 61.4 ps skew, port skew 39.0 ps at SS (sign-off); top: sign-off's clock check passes; `make check-clock-tree-top` on the signed-off top_route_10: 741 port registers within 40.9 ps of their mean (limit 46.9 ps), insertion 706.1 ps and skew 57.2 ps at SS, 450.3 ps and 36.7 ps at FF; column taps 434.6 to 451.9 ps with 51.1 to 53.0 ps of common-path credit at SS | a16afac bank_route_3; 98dc28f top_route_10 |
+| clock skew at port registers | within 5% of the period or 30 ps of the mean | bank: 61.6 ps skew, port skew 39.1 ps at SS (sign-off, release_1; 61.4 and 39.0 ps at a16afac); top: sign-off's clock check passes; `make check-clock-tree-top` on the signed-off top_route_10: 741 port registers within 40.9 ps of their mean (limit 46.9 ps), insertion 706.1 ps and skew 57.2 ps at SS, 450.3 ps and 36.7 ps at FF; column taps 434.6 to 451.9 ps with 51.1 to 53.0 ps of common-path credit at SS | a16afac bank_route_3; 98dc28f top_route_10 |
 | sustained hits | at least 34 GB/s | 34.15 GB/s (frozen and ECO design) | a16afac bank sign-off run (bench); 33bcd59 ECO bench |
 | fetch latency | at most 8 cycles | 7 | same runs |
 | snoop latency | at most 8 cycles | 6; the ECO's directed cases acknowledge at 6, 7 or 8 | same runs |
@@ -59,8 +62,8 @@ against +2.4 ps). Its abstract and Liberty views are committed in
 changed by sign-off's own count, setup +1.8 ps). The top `tic_icache` is
 **signed off**: SIGNOFF PASS with `--record` on top_route_10, the
 committed flow's final stage (four timing ECO passes that changed cells, one
-that found nothing to do) on top route 8's routed database, which is what
-the release run builds: setup +1.8 ps at SS, hold +5.6 ps at FF, DRC and LVS
+that found nothing to do) on top route 8's routed database, which the release run
+rebuilds byte for byte: setup +1.8 ps at SS, hold +5.6 ps at FF, DRC and LVS
 clean, IR drop 1.13% (7.94 mV) on the worse rail (`runs/top_route_10.rst`).
 Top route 9 had reached SIGNOFF PASS first (+6.5 ps, through passes made at
 five flow commits, `runs/top_route_9.rst`); its record was replaced so that
@@ -75,6 +78,11 @@ layout, and is **signed off**: SIGNOFF PASS with `--record`, its frozen
 check (started from the frozen top's final database written as DEF) passing
 7 of 7 items, setup +1.8 ps. The hand-off views of both levels of both
 designs are built (`make -C flow handoff`).
+
+Release 1.0 (tag `v1.0`) is the release run `release_1`: `make -j 6 signoff`
+from a clean clone of f5f9e83 with an empty build folder, 0 misses in 4 h 7
+min. It gave every figure above again, with SIGNOFF PASS on all four
+configurations (`runs/release_1.rst`).
 
 ## RTL freeze
 
@@ -111,17 +119,24 @@ Closed:
 - The top and the ECO top signed off (top_route_10, SIGNOFF PASS recorded)
   and flat timing met in both modes for both designs.
 - The ECO bank on the present flow, signed off (bank_eco_2).
+- Release 1.0: `make -j 6 signoff` in a fresh clone of f5f9e83 with an empty
+  build folder ended with 0 misses after 4 h 7 min (`runs/release_1.rst`).
+  All four configurations reached SIGNOFF PASS, flat timing and the own
+  checks passed, and the top's routed and final databases are byte for byte
+  those of top_route_10. The tag `v1.0` is the commit that adds this record,
+  which changes only `README.md` and `runs/`.
 
 Open (no sign-off miss stands; `signoff/pending` is empty):
 
-- `-allow_congestion` in the top's global route: overflow 2 beside an M7
-  strap pair over the probe pins of banks 2 and 6 (`runs/top_route_8.rst`).
-  Without it the straps must move, which means a new floorplan and a new
-  closure of the top.
-- The release run `make -j 6 signoff` from an empty build folder, and release
-  1.0. The run has not been made yet. By the stage times of top routes 8 and
-  10 it should take about 5.5 hours. Its top route should give the md5 sums
-  in `runs/top_route_10.rst`; its final stage is then top route 10's.
+- `-allow_congestion` in the top's global route: overflow 2 in two M6 tiles
+  over banks 2 and 6 (`runs/top_route_8.rst`). The cause is the M7 strap
+  pitch of 10.8 um, which puts a strap pair inside every bank's cluster of
+  climbing edge pins. Straps at 11.52 um (nine to the column pitch) leave a
+  gap over every cluster, and on top route 8's tree database the global route
+  then ends with overflow 0 and the same setup after repair (+31.7 ps), drop
+  1.14% (`runs/top_route_11.rst`). The change is on branch `m7-pitch`
+  (b3f2e4c). It becomes the release floorplan only after a closure of its
+  own, from placement to sign-off, which has not been run.
 
 ## Use
 
