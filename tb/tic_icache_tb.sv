@@ -872,6 +872,9 @@ module tic_icache_tb;
       if (acks[k].op == OP_SWEEP) held = 8'hff;
       if (acks[k].op == OP_INJECT && acks[k].addr[1:0] != 2'd3) held[acks[k].addr[8:6]] = 1'b1;
     end
+
+    // the table keeps every line ever filled, so it is walked only when a bank is held
+    if (held == 8'h00) return;
     foreach (recent_fill[key]) begin
       if (held[key[2:0]] && recent_fill[key] < now && now <= recent_fill[key] + FILL_SETTLE) recent_fill[key] = now;
     end
