@@ -2382,6 +2382,36 @@ module tic_icache_tb;
         end
       end
 
+      // L2 stalls with requests of two other banks in the port and stage
+      // registers, so a bank's first request waits beside it and its second one
+      // in the bank. Entry 1 waits there first, then entry 0, whose earlier fill
+      // arrives during the stall. Each id must reach L2 once, with its own line.
+      if (entries >= 2) begin
+        for (int bank = 0; bank < 8; bank++) begin
+          begin_step($sformatf("miss request waiting in bank %0d", bank));
+          for (int order = 0; order < 2; order++) begin
+            page[4] = map_fresh(asid_a, 2'(order), 2'(bank));
+            if (order == 1) expect_miss(asid_a, va(page[4], {3'd0, 3'(bank)}), id[0]);
+            miss_ready_percent = 0;
+            for (int n = 1; n <= 2; n++) expect_fetch(asid_a, va(page[4], {3'd1, 3'((bank + n) % 8)}), STATUS_MISS);
+            expect_fetch(asid_a, va(page[4], {3'd2, 3'(bank)}), STATUS_MISS);
+            if (order == 1) begin
+              send_beat(id[0], 1'b0);
+              send_beat(id[0], 1'b1);
+              wait_fills();
+              settle();
+            end
+            expect_fetch(asid_a, va(page[4], {3'd3, 3'(bank)}), STATUS_MISS);
+            cycles(12);
+            miss_ready_percent = 100;
+            fill_all();
+            for (int n = 1; n <= 2; n++) expect_fetch(asid_a, va(page[4], {3'd1, 3'((bank + n) % 8)}), STATUS_HIT);
+            if (order == 1) expect_fetch(asid_a, va(page[4], {3'd0, 3'(bank)}), STATUS_HIT);
+            for (int n = 2; n < 4; n++) expect_fetch(asid_a, va(page[4], {3'(n), 3'(bank)}), STATUS_HIT);
+          end
+        end
+      end
+
       // With L2 always ready and every bank holding misses, the port sends one
       // request every two edges.
       begin_step("miss request rate of eight banks");
