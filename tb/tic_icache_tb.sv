@@ -2803,7 +2803,8 @@ module tic_icache_tb;
       end
 
       // A marked entry is released unwritten once its beats are in, also when
-      // it was the last entry written, and the bank takes as many misses as before.
+      // it was the last entry written. Its line stays absent, and the bank takes as
+      // many misses as before.
       for (int bank = 0; bank < 8; bank++) begin
         begin_step($sformatf("entries of bank %0d released after marked fills", bank));
         find_entries(asid_b, 3'(bank), entries);
@@ -2821,6 +2822,8 @@ module tic_icache_tb;
             wait_fills();
             settle();
             for (int n = 0; n < held; n++) fill(held_id[n]);
+            expect_absent(asid_a, addr);
+            fill_all();
             find_entries(asid_b, 3'(bank), count);
             if (count != entries)
               fail($sformatf("bank %0d took %0d misses after a marked fill, %0d before", bank, count, entries));
