@@ -2701,6 +2701,7 @@ module tic_icache_tb;
       int private_id;
       int global_id;
       int held_id[MAX_ENTRIES];
+      logic [38:0] resident[];
       int entries;
       int count;
       int id;
@@ -2710,6 +2711,7 @@ module tic_icache_tb;
 
       asid_a = 16'h0a0a;
       asid_b = 16'h0b0b;
+      resident = new[4];
 
       begin_step("sweep of one ASID");
       for (int n = 0; n < 8; n++) begin
@@ -2828,6 +2830,31 @@ module tic_icache_tb;
             if (count != entries)
               fail($sformatf("bank %0d took %0d misses after a marked fill, %0d before", bank, count, entries));
           end
+        end
+      end
+
+      // A private fill with the sweep mark is released without taking the bank,
+      // so a full set of another ASID loses no line to it, in either entry.
+      for (int bank = 0; bank < 8; bank++) begin
+        for (int held = 0; held < entries; held++) begin
+          begin_step($sformatf("marked fill into a full set of bank %0d, entry %0d", bank, held));
+          for (int way = 0; way < 4; way++) begin
+            resident[way] = va(map_fresh(asid_b, 2'd2, 2'(way)), {3'(4 + held), 3'(bank)});
+            cache_line(asid_b, resident[way]);
+          end
+          for (int n = 0; n < held; n++)
+            expect_miss(asid_b, va(map_fresh(asid_b, 2'd3, 2'(n)), {3'(n), 3'(bank)}), held_id[n]);
+          addr = va(map_fresh(asid_a, 2'd2, 2'd0), {3'(4 + held), 3'(bank)});
+          expect_miss(asid_a, addr, id);
+          expect_snoop(OP_SWEEP, 44'(asid_a), ACK_DONE);
+          send_beat(id, 1'b0);
+          send_beat(id, 1'b1);
+          wait_fills();
+          settle();
+          expect_hits(asid_b, resident);
+          for (int n = 0; n < held; n++) fill(held_id[n]);
+          expect_absent(asid_a, addr);
+          fill_all();
         end
       end
 
