@@ -3560,19 +3560,26 @@ module tic_icache_tb;
       end
 
       // Only the offset that meets the last write cycle matters, and the
-      // ports do not show which one that is.
-      for (int offset = 0; offset <= 8; offset++) begin
-        begin_step($sformatf("bank_drop_same_cycle, offset %0d", offset));
-        addr = va(map_fresh(asid_a, 2'(offset), 2'(offset + 1)), {3'(offset), 3'd3});
-        expect_miss(asid_a, addr, id);
-        send_beat(id, 1'b0);
-        cycle();
-        send_beat(id, 1'b1);
-        cycles(offset);
-        expect_snoop(OP_INVALIDATE_ALL, 44'd0, ACK_DONE);
-        expect_absent(asid_a, addr);
-        fill_all();
-        expect_fetch(asid_a, addr, STATUS_HIT);
+      // ports do not show which one that is. Every bank and entry is visited,
+      // the lower entries held by misses that the invalidate-all drops too.
+      for (int bank = 0; bank < 8; bank++) begin
+        for (int entry = 0; entry < entries; entry++) begin
+          for (int offset = 0; offset <= 8; offset++) begin
+            begin_step($sformatf("bank_drop_same_cycle, bank %0d, entry %0d, offset %0d", bank, entry, offset));
+            for (int n = 0; n < entry; n++)
+              expect_miss(asid_b, va(map_fresh(asid_b, 2'(n), 2'(offset)), {3'(n + 4), 3'(bank)}), ids[n]);
+            addr = va(map_fresh(asid_a, 2'(offset), 2'(offset + 1)), {3'(offset % 4), 3'(bank)});
+            expect_miss(asid_a, addr, id);
+            send_beat(id, 1'b0);
+            cycle();
+            send_beat(id, 1'b1);
+            cycles(offset);
+            expect_snoop(OP_INVALIDATE_ALL, 44'd0, ACK_DONE);
+            expect_absent(asid_a, addr);
+            fill_all();
+            expect_fetch(asid_a, addr, STATUS_HIT);
+          end
+        end
       end
 
       // The synonym's way has to be the pseudo-LRU way, which the ports cannot
