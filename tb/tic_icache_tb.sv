@@ -2974,9 +2974,19 @@ module tic_icache_tb;
       int count;
       logic [2:0] status;
       logic [31:0] ppage;
+      logic [38:0] addr;
+      line_t private_line;
+      line_t global_line;
+      mapping_t private_map;
+      stale_map_t conflict;
+      int pair_low[8];
+      int pair_high[8];
+      int handle;
 
       asid_a = 16'h0d01;
       asid_b = 16'h0d02;
+      pair_low = '{1, 0, 2, 0, 1, 0, 1, 0};
+      pair_high = '{2, 1, 3, 3, 3, 2, 2, 1};
 
       for (int pass = 0; pass < 2; pass++) begin
         begin_step(pass == 0 ? "synonyms in one ASID" : "synonyms in two ASIDs");
@@ -3022,6 +3032,52 @@ module tic_icache_tb;
         lines[n] = va(map_fresh(owners[n], 2'(n), 2'd2), 6'd23);
       end
       overfill(owners, lines);
+
+      // One page private in ASID A and global through ASID B, which software must
+      // not do: A's fetch then matches two ways, and either line may come back, but
+      // no other line of the set. The scoreboard keeps A's own translation as a
+      // second legal answer. The pair of ways and the filler lines turn with the bank.
+      expect_snoop(OP_INVALIDATE_ALL, 44'd0, ACK_DONE);
+      for (int bank = 0; bank < 8; bank++) begin
+        begin_step($sformatf("page private in one ASID and global in another, ways %0d and %0d of bank %0d",
+                             pair_low[bank], pair_high[bank], bank));
+        first = map_fresh(asid_a, 2'd1, 2'd0);
+        addr = va(first, {3'd5, 3'(bank)});
+        for (int way = 0; way < 4; way++) begin
+          if (way == pair_low[bank]) begin
+            cache_line(asid_a, addr);
+          end else if (way == pair_high[bank]) begin
+            private_map = page_table[page_key(asid_a, first)];
+            set_mapping(asid_b, first, fresh_ppage(2'd1), 1'b1);
+            conflict.key = page_key(asid_a, first);
+            conflict.map = private_map;
+            conflict.kill_seq = -1;
+            conflict.kill_edge = -1;
+            stale_maps.push_back(conflict);
+            cache_line(asid_b, addr);
+          end else begin
+            cache_line(asid_a, va(map_fresh(asid_a, 2'd1, 2'(way)), {3'd5, 3'(bank)}));
+          end
+        end
+        private_line = line_of(private_map, addr);
+        global_line = current_line(asid_b, addr);
+        for (int half = 0; half < 2; half++) begin
+          handle = fetch_push(asid_a, addr ^ (39'(half) << 5));
+          cycle();
+          wait_fetch(handle);
+          if (fetches[handle].status != STATUS_HIT)
+            fail($sformatf("fetch of %h asid %h matching two ways answered %s", addr, asid_a,
+                           status_name(fetches[handle].status)));
+          else if (fetches[handle].data !== block_data(private_line, version_of(private_line), 1'(half)) &&
+                   fetches[handle].data !== block_data(global_line, version_of(global_line), 1'(half)))
+            fail($sformatf("fetch of %h asid %h matching two ways returned %s", addr, asid_a,
+                           describe_block(fetches[handle].data)));
+          fetches.delete(handle);
+          expect_fetch(asid_b, addr ^ (39'(half) << 5), STATUS_HIT);
+        end
+      end
+      expect_snoop(OP_INVALIDATE_ALL, 44'd0, ACK_DONE);
+      foreach (stale_maps[i]) if (stale_maps[i].kill_seq < 0) stale_maps[i].kill_edge = now;
 
       // victim sweeps
       begin_step("empty cache for the victim sweeps");
