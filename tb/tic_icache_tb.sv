@@ -1993,6 +1993,107 @@ module tic_icache_tb;
       end
     endtask
 
+    // Fresh lines fetched back to back, each answered miss, then filled. A line
+    // answered retry (no free entry) is fetched again once the others are in.
+    static task miss_round(logic [15:0] asid, logic [38:0] addrs[$]);
+      logic [38:0] pending[$];
+      logic [38:0] again[$];
+      int handles[$];
+      longint start;
+      pending = addrs;
+      start = now;
+      while (pending.size() > 0) begin
+        if (now - start > 8 * WAIT_LIMIT) begin
+          fail($sformatf("%0d fresh lines still not filled", pending.size()));
+          end_run();
+        end
+        foreach (pending[i]) handles.push_back(fetch_push(asid, pending[i]));
+        again.delete();
+        foreach (handles[i]) begin
+          wait_fetch(handles[i]);
+          if (fetches[handles[i]].status == STATUS_RETRY) again.push_back(fetches[handles[i]].addr);
+          else if (fetches[handles[i]].status != STATUS_MISS)
+            fail($sformatf("fresh line %h asid %h answered %s", fetches[handles[i]].addr, asid,
+                           status_name(fetches[handles[i]].status)));
+          fetches.delete(handles[i]);
+        end
+        handles.delete();
+        while (expected_request.size() > 0 && now - start < 8 * WAIT_LIMIT) cycle();
+        fill_all();
+        pending = again;
+      end
+    endtask
+
+    // Pseudo-LRU under fills alone, in virtual set v and reverse set v ^ 4 of
+    // every bank at once. In the virtual set, lines 0 to 3 take ways 0 to 3, and
+    // hits set the tree before lines 4 to 6 arrive. Each fill then touches the
+    // way that it takes, so after hits on ways 1, 0, 2 and 3 (even sets) the fills
+    // evict ways 1, 2 and 0, and after hits on ways 0, 1, 3 and 2 (odd sets) ways
+    // 0, 3 and 1. In the reverse set, lines 0 to 3 take reverse ways 0 to 3, and
+    // lines 4 to 6 evict reverse ways 0, 2 and 1 with their virtual lines. Their
+    // virtual sets never fill up, nor do the reverse sets of the virtual set's
+    // lines. Every survivor must keep its reverse entry, and no evicted line may.
+    static task fill_order(logic [15:0] asid, int v);
+      logic [38:0] set_lines[8][7];
+      logic [38:0] reverse_lines[8][7];
+      logic [38:0] round[$];
+      logic [38:0] order[];
+      logic [38:0] kept[$];
+      logic [1:0] set_pset[7];
+      int hit_way[4];
+      bit set_kept[7];
+      bit reverse_kept[7];
+      int seqs[$];
+      int r;
+      set_pset = '{2'd1, 2'd2, 2'd0, 2'd3, 2'd0, 2'd1, 2'd2};
+      if (v % 2 == 0) begin
+        hit_way = '{1, 0, 2, 3};
+        set_kept = '{0, 0, 0, 1, 1, 1, 1};
+      end else begin
+        hit_way = '{0, 1, 3, 2};
+        set_kept = '{0, 0, 1, 0, 1, 1, 1};
+      end
+      reverse_kept = '{0, 0, 0, 1, 1, 1, 1};
+      r = v ^ 4;
+      for (int bank = 0; bank < 8; bank++) begin
+        for (int k = 0; k < 7; k++) begin
+          grid_map(asid, 3'(bank), 5'(v), set_pset[k], set_lines[bank][k]);
+          grid_map(asid, 3'(bank), {2'(k % 4), 3'(r % 8)}, 2'(r >> 3), reverse_lines[bank][k]);
+        end
+      end
+
+      // fills, with the hits that set the virtual trees before line 4
+      order = new[32];
+      for (int k = 0; k < 7; k++) begin
+        if (k == 4) begin
+          foreach (order[i]) order[i] = set_lines[i % 8][hit_way[i / 8]];
+          expect_hits(asid, order);
+        end
+        round.delete();
+        for (int bank = 0; bank < 8; bank++) begin
+          round.push_back(set_lines[bank][k]);
+          round.push_back(reverse_lines[bank][k]);
+        end
+        miss_round(asid, round);
+      end
+
+      // survivors hit, then every line is invalidated with the status that its presence gives
+      for (int k = 0; k < 7; k++) begin
+        for (int bank = 0; bank < 8; bank++) begin
+          if (set_kept[k]) kept.push_back(set_lines[bank][k]);
+          if (reverse_kept[k]) kept.push_back(reverse_lines[bank][k]);
+        end
+      end
+      expect_hits(asid, kept);
+      for (int k = 0; k < 7; k++) begin
+        for (int bank = 0; bank < 8; bank++) begin
+          seqs.push_back(send_snoop(OP_INVALIDATE, {current_line(asid, set_lines[bank][k]), 6'd0}));
+          seqs.push_back(send_snoop(OP_INVALIDATE, {current_line(asid, reverse_lines[bank][k]), 6'd0}));
+        end
+      end
+      foreach (seqs[i]) expect_ack(seqs[i], (i % 2 == 0 ? set_kept[i / 16] : reverse_kept[i / 16]) ? ACK_HIT : ACK_MISS);
+    endtask
+
     // RANDOM TRAFFIC
     static task setup_universe();
       vpage_t vpage;
@@ -3078,6 +3179,13 @@ module tic_icache_tb;
       end
       expect_snoop(OP_INVALIDATE_ALL, 44'd0, ACK_DONE);
       foreach (stale_maps[i]) if (stale_maps[i].kill_seq < 0) stale_maps[i].kill_edge = now;
+
+      // pseudo-LRU under fills alone, in every set of every bank
+      for (int v = 0; v < 32; v++) begin
+        begin_step($sformatf("pseudo-LRU order of fills, virtual set %0d and reverse set %0d", v, v ^ 4));
+        fill_order(16'h0d03, v);
+      end
+      expect_snoop(OP_INVALIDATE_ALL, 44'd0, ACK_DONE);
 
       // victim sweeps
       begin_step("empty cache for the victim sweeps");
