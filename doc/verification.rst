@@ -50,7 +50,8 @@ therefore joins one of the runs below.
      - miss, pending miss, fill and replay, beat 1 first, interleaved fills,
        fetches around a fill, no free entry, fills ending in each error code,
        error lines in physical page 0 and their eviction, a fill for an
-       unallocated id, credits
+       unallocated id, credits, miss requests behind a stalled L2, one of them
+       waiting in its bank behind a full column register
      - 3, 14
    * - ``snoop``
      - invalidates that hit and miss, snoops before, with and after the
@@ -60,8 +61,9 @@ therefore joins one of the runs below.
      - 2, 4, 5
    * - ``sweep``
      - a sweep of one ASID, a sweep with a fill outstanding, a global fill
-       with a sweep mark, a sweep while a fill is written, lookups during the
-       scan. Prints ``FIGURE sweep_cycles``.
+       with a sweep mark, a sweep while a fill is written, marked fills in
+       every bank and entry (never written, and evicting nothing from a full
+       set), lookups during the scan. Prints ``FIGURE sweep_cycles``.
      - 1, 7, 12
    * - ``flush``
      - invalidate-all with cached lines and buffered fills, and nothing old
@@ -69,7 +71,9 @@ therefore joins one of the runs below.
      - 6, 12
    * - ``synonym``
      - two virtual addresses and two ASIDs of one physical line, evictions in
-       a virtual set and in a reverse set
+       a virtual set and in a reverse set, a page private in one ASID and
+       global in another, the pseudo-LRU order of fills in every virtual and
+       reverse set of every bank, the pseudo-LRU victim sweeps
      - 4
    * - ``parity``
      - configuration writes, injection into each array, a virtual-tag error
@@ -97,7 +101,8 @@ therefore joins one of the runs below.
    * - ``models``
      - collisions that the protocol models are built around: a fill and a
        snoop of one line in one cycle, a snoop with the second beat, a snoop
-       one cycle before the fill, a sweep racing a fill
+       one cycle before the fill, a sweep racing a fill, and an
+       invalidate-all across a fill write in every bank and entry
      -
 
 Each run ends idle with one isolated invalidate and one last fetch, and each
@@ -200,6 +205,27 @@ The sign-off runs the bench on the RTL and measures line and branch coverage
 and the share of mutants caught, against its bars. Mutants count from the first
 landing whose bench passes and coverage from RTL freeze. A surviving mutant is
 answered with a better test, not with an exclusion.
+
+Three survivors of the sign-off's draws change nothing at the pins under any
+legal stimulus, and we leave them as survivors:
+
+- The victim clear of way 1 in virtual set 17 of bank 2 held at 0
+  (``tic_bank_evict``, top). The missing clear matters only when a fill write
+  evicts its virtual victim and then does not commit. In the frozen design
+  only a sweep or drop mark stops a commit. Invalidate-all clears every valid
+  bit anyway. A sweep reads set 17 well after the write's tag cycle, because a
+  fill that has not started waits for the scan, and the line left valid carries
+  the swept ASID without the global bit, so the scan clears it. In the ECO
+  design an invalidate can stop the write, and there a stopped write into that
+  set with way 1 as the victim would leave a valid line.
+- The clock of the lock-up latch behind chain 2 of bank 4 inverted
+  (``tic_scan_lockup``, top). The bank ties ``scan_out`` to 0 in the RTL, so
+  the latch passes 0 whichever phase opens it. The scan shift simulation of
+  the final netlist tests the latches.
+- Entry bit 0 held at 1 where the miss queue writes its second place
+  (``tic_bank_miss``, bank). A request enters the second place only while
+  another waits in the queue and a third holds the request register, which
+  takes three allocated entries. With ``FILL_ENTRIES`` = 2 that never happens.
 
 The sign-off also runs each bench run on the synthesized and on the final
 netlist of each level, from three random starts and from all ones, with the
