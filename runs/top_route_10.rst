@@ -102,8 +102,10 @@ Surviving mutants
 -----------------
 
 The sign-off run's mutants group passed its bars (26 of 30 and 14 of 20
-controls killed), and named these survivors. No better test has been
-written for them yet, so each stands as a weakness of the bench:
+controls killed), and named these survivors. At this run none had a better
+test yet. The bench has since caught eight of them (3, 16, 92, 95, 97, 100,
+104 and 108), and the verification plan gives the reason why 2 and 28 change
+nothing at the pins:
 
 .. code-block:: text
 
