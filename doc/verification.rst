@@ -227,6 +227,14 @@ legal stimulus, and we leave them as survivors:
   another waits in the queue and a third holds the request register, which
   takes three allocated entries. With ``FILL_ENTRIES`` = 2 that never happens.
 
+The ECO design's draw left the same survivors as the frozen design's, and one
+more of the early release of an entry whose write has started
+(``tic_fill_write``, banks 3 and 5). The frozen bench now catches that one
+through an invalidate-all that meets the write's first cycle. In the ECO design
+no fill starts on the edge that takes a probe, so a mark always reaches a write
+in its last cycle or later, where the normal release and the final mark check
+already stand, and the mutant changes nothing.
+
 The sign-off also runs each bench run on the synthesized and on the final
 netlist of each level, from three random starts and from all ones, with the
 scan inputs held at 0. At the bank's sign-off the bank netlist stands in all
