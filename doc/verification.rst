@@ -145,6 +145,13 @@ specification fixes it.
   checks as above, and must miss after the acknowledge. For a last beat at
   edges -4 to -2 it must have been the victim in at least one virtual order
   and in the reverse set.
+- A fifth line of a full virtual set filled with its last beat at edge -3 or
+  -2 of an invalidate of that line, so that its write is stopped after it has
+  evicted the virtual victim. Hits make a chosen way the pseudo-LRU way, and
+  the choice turns with the set and bank. Virtual sets 16 to 23 of every bank
+  take each way as the victim once, and the other sets one way each. The other
+  three ways must hit, the dropped line and the victim must miss, and an
+  invalidate of the victim must answer miss.
 - Two synonym fills, with a beat each, with a beat in one of them only, and
   both complete while waiting for the bank.
 - A global fill, a denied fill and a denied and corrupt fill.
@@ -210,14 +217,15 @@ Three survivors of the sign-off's draws change nothing at the pins under any
 legal stimulus, and we leave them as survivors:
 
 - The victim clear of way 1 in virtual set 17 of bank 2 held at 0
-  (``tic_bank_evict``, top). The missing clear matters only when a fill write
-  evicts its virtual victim and then does not commit. In the frozen design
-  only a sweep or drop mark stops a commit. Invalidate-all clears every valid
-  bit anyway. A sweep reads set 17 well after the write's tag cycle, because a
-  fill that has not started waits for the scan, and the line left valid carries
-  the swept ASID without the global bit, so the scan clears it. In the ECO
-  design an invalidate can stop the write, and there a stopped write into that
-  set with way 1 as the victim would leave a valid line.
+  (``tic_bank_evict``, top), in the frozen design. The missing clear matters
+  only when a fill write evicts its virtual victim and then does not commit,
+  since the way then stays valid under the tag of the stopped write. In the
+  frozen design only a sweep or drop mark stops a commit. Invalidate-all clears
+  every valid bit anyway. A sweep reads set 17 well after the write's tag
+  cycle, because a fill that has not started waits for the scan, and the line
+  left valid carries the swept ASID without the global bit, so the scan clears
+  it. In the ECO design an invalidate stops such a write, and the ECO bench
+  catches this mutant (see below).
 - The clock of the lock-up latch behind chain 2 of bank 4 inverted
   (``tic_scan_lockup``, top). The bank ties ``scan_out`` to 0 in the RTL, so
   the latch passes 0 whichever phase opens it. The scan shift simulation of
@@ -229,11 +237,44 @@ legal stimulus, and we leave them as survivors:
 
 The ECO design's draw left the same survivors as the frozen design's, and one
 more of the early release of an entry whose write has started
-(``tic_fill_write``, banks 3 and 5). The frozen bench now catches that one
-through an invalidate-all that meets the write's first cycle. In the ECO design
-no fill starts on the edge that takes a probe, so a mark always reaches a write
-in its last cycle or later, where the normal release and the final mark check
-already stand, and the mutant changes nothing.
+(``tic_fill_write``, banks 3 and 5). The ECO bench now catches the victim
+clear with the stopped writes of its ``snoop`` run (see ECO bench). With the
+mutant, way 1 of set 17 in bank 2 keeps its valid bit under the tag of the
+dropped line, which then hits ("fetch of 01045b2280 asid 2101 answered hit,
+expected a miss, since its fill was dropped"). The victim itself misses,
+because the stopped write has already replaced its tag.
+
+The frozen bench catches the early release through an invalidate-all that
+meets the write's first cycle. In the ECO design no fill starts on the edge
+that takes a probe, nor while a sweep or an invalidate-all runs. Every mark
+therefore reaches a write in its last cycle or later, where the normal release
+and the final mark check already stand, and the mutant changes nothing. We
+leave it as a survivor in both banks.
+
+With these tests in, we ran both ECO sign-off configurations with ``--only
+design,bench,coverage,mutants`` on the sources that ``make eco-sources``
+wrote. Every group passed, with 100% of lines and branches covered and the
+same figures as the earlier runs of the ECO bench.
+
+.. list-table:: ECO sign-off, bench, coverage and mutants
+   :header-rows: 1
+   :widths: 18 14 14 38 16
+
+   * - configuration
+     - mutants caught
+     - controls caught
+     - survivors
+     - RTL simulation
+   * - ``tic_icache_eco``
+     - 29 of 30
+     - 18 of 20
+     - the lock-up latch clock, the early release in banks 3 and 5
+     - 6.8 s
+   * - ``tic_bank_eco``
+     - 29 of 30
+     - 20 of 20
+     - the miss queue's second place
+     - 6.5 s
 
 The sign-off also runs each bench run on the synthesized and on the final
 netlist of each level, from three random starts and from all ones, with the
