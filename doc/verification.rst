@@ -50,7 +50,8 @@ therefore joins one of the runs below.
      - miss, pending miss, fill and replay, beat 1 first, interleaved fills,
        fetches around a fill, no free entry, fills ending in each error code,
        error lines in physical page 0 and their eviction, a fill for an
-       unallocated id, credits
+       unallocated id, credits, miss requests behind a stalled L2, one of them
+       waiting in its bank behind a full column register
      - 3, 14
    * - ``snoop``
      - invalidates that hit and miss, snoops before, with and after the
@@ -60,8 +61,9 @@ therefore joins one of the runs below.
      - 2, 4, 5
    * - ``sweep``
      - a sweep of one ASID, a sweep with a fill outstanding, a global fill
-       with a sweep mark, a sweep while a fill is written, lookups during the
-       scan. Prints ``FIGURE sweep_cycles``.
+       with a sweep mark, a sweep while a fill is written, marked fills in
+       every bank and entry (never written, and evicting nothing from a full
+       set), lookups during the scan. Prints ``FIGURE sweep_cycles``.
      - 1, 7, 12
    * - ``flush``
      - invalidate-all with cached lines and buffered fills, and nothing old
@@ -69,7 +71,9 @@ therefore joins one of the runs below.
      - 6, 12
    * - ``synonym``
      - two virtual addresses and two ASIDs of one physical line, evictions in
-       a virtual set and in a reverse set
+       a virtual set and in a reverse set, a page private in one ASID and
+       global in another, the pseudo-LRU order of fills in every virtual and
+       reverse set of every bank, the pseudo-LRU victim sweeps
      - 4
    * - ``parity``
      - configuration writes, injection into each array, a virtual-tag error
@@ -97,7 +101,8 @@ therefore joins one of the runs below.
    * - ``models``
      - collisions that the protocol models are built around: a fill and a
        snoop of one line in one cycle, a snoop with the second beat, a snoop
-       one cycle before the fill, a sweep racing a fill
+       one cycle before the fill, a sweep racing a fill, and an
+       invalidate-all across a fill write in every bank and entry
      -
 
 Each run ends idle with one isolated invalidate and one last fetch, and each
@@ -140,6 +145,13 @@ specification fixes it.
   checks as above, and must miss after the acknowledge. For a last beat at
   edges -4 to -2 it must have been the victim in at least one virtual order
   and in the reverse set.
+- A fifth line of a full virtual set filled with its last beat at edge -3 or
+  -2 of an invalidate of that line, so that its write is stopped after it has
+  evicted the virtual victim. Hits make a chosen way the pseudo-LRU way, and
+  the choice turns with the set and bank. Virtual sets 16 to 23 of every bank
+  take each way as the victim once, and the other sets one way each. The other
+  three ways must hit, the dropped line and the victim must miss, and an
+  invalidate of the victim must answer miss.
 - Two synonym fills, with a beat each, with a beat in one of them only, and
   both complete while waiting for the bank.
 - A global fill, a denied fill and a denied and corrupt fill.
@@ -200,6 +212,69 @@ The sign-off runs the bench on the RTL and measures line and branch coverage
 and the share of mutants caught, against its bars. Mutants count from the first
 landing whose bench passes and coverage from RTL freeze. A surviving mutant is
 answered with a better test, not with an exclusion.
+
+Three survivors of the sign-off's draws change nothing at the pins under any
+legal stimulus, and we leave them as survivors:
+
+- The victim clear of way 1 in virtual set 17 of bank 2 held at 0
+  (``tic_bank_evict``, top), in the frozen design. The missing clear matters
+  only when a fill write evicts its virtual victim and then does not commit,
+  since the way then stays valid under the tag of the stopped write. In the
+  frozen design only a sweep or drop mark stops a commit. Invalidate-all clears
+  every valid bit anyway. A sweep reads set 17 well after the write's tag
+  cycle, because a fill that has not started waits for the scan, and the line
+  left valid carries the swept ASID without the global bit, so the scan clears
+  it. In the ECO design an invalidate stops such a write, and the ECO bench
+  catches this mutant (see below).
+- The clock of the lock-up latch behind chain 2 of bank 4 inverted
+  (``tic_scan_lockup``, top). The bank ties ``scan_out`` to 0 in the RTL, so
+  the latch passes 0 whichever phase opens it. The scan shift simulation of
+  the final netlist tests the latches.
+- Entry bit 0 held at 1 where the miss queue writes its second place
+  (``tic_bank_miss``, bank). A request enters the second place only while
+  another waits in the queue and a third holds the request register, which
+  takes three allocated entries. With ``FILL_ENTRIES`` = 2 that never happens.
+
+The ECO design's draw left the same survivors as the frozen design's, and one
+more of the early release of an entry whose write has started
+(``tic_fill_write``, banks 3 and 5). The ECO bench now catches the victim
+clear with the stopped writes of its ``snoop`` run (see ECO bench). With the
+mutant, way 1 of set 17 in bank 2 keeps its valid bit under the tag of the
+dropped line, which then hits ("fetch of 01045b2280 asid 2101 answered hit,
+expected a miss, since its fill was dropped"). The victim itself misses,
+because the stopped write has already replaced its tag.
+
+The frozen bench catches the early release through an invalidate-all that
+meets the write's first cycle. In the ECO design no fill starts on the edge
+that takes a probe, nor while a sweep or an invalidate-all runs. Every mark
+therefore reaches a write in its last cycle or later, where the normal release
+and the final mark check already stand, and the mutant changes nothing. We
+leave it as a survivor in both banks.
+
+With these tests in, we ran both ECO sign-off configurations with ``--only
+design,bench,coverage,mutants`` on the sources that ``make eco-sources``
+wrote. Every group passed, with 100% of lines and branches covered and the
+same figures as the earlier runs of the ECO bench.
+
+.. list-table:: ECO sign-off, bench, coverage and mutants
+   :header-rows: 1
+   :widths: 18 14 14 38 16
+
+   * - configuration
+     - mutants caught
+     - controls caught
+     - survivors
+     - RTL simulation
+   * - ``tic_icache_eco``
+     - 29 of 30
+     - 18 of 20
+     - the lock-up latch clock, the early release in banks 3 and 5
+     - 6.8 s
+   * - ``tic_bank_eco``
+     - 29 of 30
+     - 20 of 20
+     - the miss queue's second place
+     - 6.5 s
 
 The sign-off also runs each bench run on the synthesized and on the final
 netlist of each level, from three random starts and from all ones, with the

@@ -872,6 +872,9 @@ module tic_icache_tb;
       if (acks[k].op == OP_SWEEP) held = 8'hff;
       if (acks[k].op == OP_INJECT && acks[k].addr[1:0] != 2'd3) held[acks[k].addr[8:6]] = 1'b1;
     end
+
+    // the table keeps every line ever filled, so it is walked only when a bank is held
+    if (held == 8'h00) return;
     foreach (recent_fill[key]) begin
       if (held[key[2:0]] && recent_fill[key] < now && now <= recent_fill[key] + FILL_SETTLE) recent_fill[key] = now;
     end
@@ -1990,6 +1993,107 @@ module tic_icache_tb;
       end
     endtask
 
+    // Fresh lines fetched back to back, each answered miss, then filled. A line
+    // answered retry (no free entry) is fetched again once the others are in.
+    static task miss_round(logic [15:0] asid, logic [38:0] addrs[$]);
+      logic [38:0] pending[$];
+      logic [38:0] again[$];
+      int handles[$];
+      longint start;
+      pending = addrs;
+      start = now;
+      while (pending.size() > 0) begin
+        if (now - start > 8 * WAIT_LIMIT) begin
+          fail($sformatf("%0d fresh lines still not filled", pending.size()));
+          end_run();
+        end
+        foreach (pending[i]) handles.push_back(fetch_push(asid, pending[i]));
+        again.delete();
+        foreach (handles[i]) begin
+          wait_fetch(handles[i]);
+          if (fetches[handles[i]].status == STATUS_RETRY) again.push_back(fetches[handles[i]].addr);
+          else if (fetches[handles[i]].status != STATUS_MISS)
+            fail($sformatf("fresh line %h asid %h answered %s", fetches[handles[i]].addr, asid,
+                           status_name(fetches[handles[i]].status)));
+          fetches.delete(handles[i]);
+        end
+        handles.delete();
+        while (expected_request.size() > 0 && now - start < 8 * WAIT_LIMIT) cycle();
+        fill_all();
+        pending = again;
+      end
+    endtask
+
+    // Pseudo-LRU under fills alone, in virtual set v and reverse set v ^ 4 of
+    // every bank at once. In the virtual set, lines 0 to 3 take ways 0 to 3, and
+    // hits set the tree before lines 4 to 6 arrive. Each fill then touches the
+    // way that it takes, so after hits on ways 1, 0, 2 and 3 (even sets) the fills
+    // evict ways 1, 2 and 0, and after hits on ways 0, 1, 3 and 2 (odd sets) ways
+    // 0, 3 and 1. In the reverse set, lines 0 to 3 take reverse ways 0 to 3, and
+    // lines 4 to 6 evict reverse ways 0, 2 and 1 with their virtual lines. Their
+    // virtual sets never fill up, nor do the reverse sets of the virtual set's
+    // lines. Every survivor must keep its reverse entry, and no evicted line may.
+    static task fill_order(logic [15:0] asid, int v);
+      logic [38:0] set_lines[8][7];
+      logic [38:0] reverse_lines[8][7];
+      logic [38:0] round[$];
+      logic [38:0] order[];
+      logic [38:0] kept[$];
+      logic [1:0] set_pset[7];
+      int hit_way[4];
+      bit set_kept[7];
+      bit reverse_kept[7];
+      int seqs[$];
+      int r;
+      set_pset = '{2'd1, 2'd2, 2'd0, 2'd3, 2'd0, 2'd1, 2'd2};
+      if (v % 2 == 0) begin
+        hit_way = '{1, 0, 2, 3};
+        set_kept = '{0, 0, 0, 1, 1, 1, 1};
+      end else begin
+        hit_way = '{0, 1, 3, 2};
+        set_kept = '{0, 0, 1, 0, 1, 1, 1};
+      end
+      reverse_kept = '{0, 0, 0, 1, 1, 1, 1};
+      r = v ^ 4;
+      for (int bank = 0; bank < 8; bank++) begin
+        for (int k = 0; k < 7; k++) begin
+          grid_map(asid, 3'(bank), 5'(v), set_pset[k], set_lines[bank][k]);
+          grid_map(asid, 3'(bank), {2'(k % 4), 3'(r % 8)}, 2'(r >> 3), reverse_lines[bank][k]);
+        end
+      end
+
+      // fills, with the hits that set the virtual trees before line 4
+      order = new[32];
+      for (int k = 0; k < 7; k++) begin
+        if (k == 4) begin
+          foreach (order[i]) order[i] = set_lines[i % 8][hit_way[i / 8]];
+          expect_hits(asid, order);
+        end
+        round.delete();
+        for (int bank = 0; bank < 8; bank++) begin
+          round.push_back(set_lines[bank][k]);
+          round.push_back(reverse_lines[bank][k]);
+        end
+        miss_round(asid, round);
+      end
+
+      // survivors hit, then every line is invalidated with the status that its presence gives
+      for (int k = 0; k < 7; k++) begin
+        for (int bank = 0; bank < 8; bank++) begin
+          if (set_kept[k]) kept.push_back(set_lines[bank][k]);
+          if (reverse_kept[k]) kept.push_back(reverse_lines[bank][k]);
+        end
+      end
+      expect_hits(asid, kept);
+      for (int k = 0; k < 7; k++) begin
+        for (int bank = 0; bank < 8; bank++) begin
+          seqs.push_back(send_snoop(OP_INVALIDATE, {current_line(asid, set_lines[bank][k]), 6'd0}));
+          seqs.push_back(send_snoop(OP_INVALIDATE, {current_line(asid, reverse_lines[bank][k]), 6'd0}));
+        end
+      end
+      foreach (seqs[i]) expect_ack(seqs[i], (i % 2 == 0 ? set_kept[i / 16] : reverse_kept[i / 16]) ? ACK_HIT : ACK_MISS);
+    endtask
+
     // RANDOM TRAFFIC
     static task setup_universe();
       vpage_t vpage;
@@ -2379,6 +2483,36 @@ module tic_icache_tb;
         end
       end
 
+      // L2 stalls with requests of two other banks in the port and stage
+      // registers, so a bank's first request waits beside it and its second one
+      // in the bank. Entry 1 waits there first, then entry 0, whose earlier fill
+      // arrives during the stall. Each id must reach L2 once, with its own line.
+      if (entries >= 2) begin
+        for (int bank = 0; bank < 8; bank++) begin
+          begin_step($sformatf("miss request waiting in bank %0d", bank));
+          for (int order = 0; order < 2; order++) begin
+            page[4] = map_fresh(asid_a, 2'(order), 2'(bank));
+            if (order == 1) expect_miss(asid_a, va(page[4], {3'd0, 3'(bank)}), id[0]);
+            miss_ready_percent = 0;
+            for (int n = 1; n <= 2; n++) expect_fetch(asid_a, va(page[4], {3'd1, 3'((bank + n) % 8)}), STATUS_MISS);
+            expect_fetch(asid_a, va(page[4], {3'd2, 3'(bank)}), STATUS_MISS);
+            if (order == 1) begin
+              send_beat(id[0], 1'b0);
+              send_beat(id[0], 1'b1);
+              wait_fills();
+              settle();
+            end
+            expect_fetch(asid_a, va(page[4], {3'd3, 3'(bank)}), STATUS_MISS);
+            cycles(12);
+            miss_ready_percent = 100;
+            fill_all();
+            for (int n = 1; n <= 2; n++) expect_fetch(asid_a, va(page[4], {3'd1, 3'((bank + n) % 8)}), STATUS_HIT);
+            if (order == 1) expect_fetch(asid_a, va(page[4], {3'd0, 3'(bank)}), STATUS_HIT);
+            for (int n = 2; n < 4; n++) expect_fetch(asid_a, va(page[4], {3'(n), 3'(bank)}), STATUS_HIT);
+          end
+        end
+      end
+
       // With L2 always ready and every bank holding misses, the port sends one
       // request every two edges.
       begin_step("miss request rate of eight banks");
@@ -2668,6 +2802,7 @@ module tic_icache_tb;
       int private_id;
       int global_id;
       int held_id[MAX_ENTRIES];
+      logic [38:0] resident[];
       int entries;
       int count;
       int id;
@@ -2677,6 +2812,7 @@ module tic_icache_tb;
 
       asid_a = 16'h0a0a;
       asid_b = 16'h0b0b;
+      resident = new[4];
 
       begin_step("sweep of one ASID");
       for (int n = 0; n < 8; n++) begin
@@ -2770,7 +2906,8 @@ module tic_icache_tb;
       end
 
       // A marked entry is released unwritten once its beats are in, also when
-      // it was the last entry written, and the bank takes as many misses as before.
+      // it was the last entry written. Its line stays absent, and the bank takes as
+      // many misses as before.
       for (int bank = 0; bank < 8; bank++) begin
         begin_step($sformatf("entries of bank %0d released after marked fills", bank));
         find_entries(asid_b, 3'(bank), entries);
@@ -2788,10 +2925,37 @@ module tic_icache_tb;
             wait_fills();
             settle();
             for (int n = 0; n < held; n++) fill(held_id[n]);
+            expect_absent(asid_a, addr);
+            fill_all();
             find_entries(asid_b, 3'(bank), count);
             if (count != entries)
               fail($sformatf("bank %0d took %0d misses after a marked fill, %0d before", bank, count, entries));
           end
+        end
+      end
+
+      // A private fill with the sweep mark is released without taking the bank,
+      // so a full set of another ASID loses no line to it, in either entry.
+      for (int bank = 0; bank < 8; bank++) begin
+        for (int held = 0; held < entries; held++) begin
+          begin_step($sformatf("marked fill into a full set of bank %0d, entry %0d", bank, held));
+          for (int way = 0; way < 4; way++) begin
+            resident[way] = va(map_fresh(asid_b, 2'd2, 2'(way)), {3'(4 + held), 3'(bank)});
+            cache_line(asid_b, resident[way]);
+          end
+          for (int n = 0; n < held; n++)
+            expect_miss(asid_b, va(map_fresh(asid_b, 2'd3, 2'(n)), {3'(n), 3'(bank)}), held_id[n]);
+          addr = va(map_fresh(asid_a, 2'd2, 2'd0), {3'(4 + held), 3'(bank)});
+          expect_miss(asid_a, addr, id);
+          expect_snoop(OP_SWEEP, 44'(asid_a), ACK_DONE);
+          send_beat(id, 1'b0);
+          send_beat(id, 1'b1);
+          wait_fills();
+          settle();
+          expect_hits(asid_b, resident);
+          for (int n = 0; n < held; n++) fill(held_id[n]);
+          expect_absent(asid_a, addr);
+          fill_all();
         end
       end
 
@@ -2911,9 +3075,19 @@ module tic_icache_tb;
       int count;
       logic [2:0] status;
       logic [31:0] ppage;
+      logic [38:0] addr;
+      line_t private_line;
+      line_t global_line;
+      mapping_t private_map;
+      stale_map_t conflict;
+      int pair_low[8];
+      int pair_high[8];
+      int handle;
 
       asid_a = 16'h0d01;
       asid_b = 16'h0d02;
+      pair_low = '{1, 0, 2, 0, 1, 0, 1, 0};
+      pair_high = '{2, 1, 3, 3, 3, 2, 2, 1};
 
       for (int pass = 0; pass < 2; pass++) begin
         begin_step(pass == 0 ? "synonyms in one ASID" : "synonyms in two ASIDs");
@@ -2959,6 +3133,59 @@ module tic_icache_tb;
         lines[n] = va(map_fresh(owners[n], 2'(n), 2'd2), 6'd23);
       end
       overfill(owners, lines);
+
+      // One page private in ASID A and global through ASID B, which software must
+      // not do: A's fetch then matches two ways, and either line may come back, but
+      // no other line of the set. The scoreboard keeps A's own translation as a
+      // second legal answer. The pair of ways and the filler lines turn with the bank.
+      expect_snoop(OP_INVALIDATE_ALL, 44'd0, ACK_DONE);
+      for (int bank = 0; bank < 8; bank++) begin
+        begin_step($sformatf("page private in one ASID and global in another, ways %0d and %0d of bank %0d",
+                             pair_low[bank], pair_high[bank], bank));
+        first = map_fresh(asid_a, 2'd1, 2'd0);
+        addr = va(first, {3'd5, 3'(bank)});
+        for (int way = 0; way < 4; way++) begin
+          if (way == pair_low[bank]) begin
+            cache_line(asid_a, addr);
+          end else if (way == pair_high[bank]) begin
+            private_map = page_table[page_key(asid_a, first)];
+            set_mapping(asid_b, first, fresh_ppage(2'd1), 1'b1);
+            conflict.key = page_key(asid_a, first);
+            conflict.map = private_map;
+            conflict.kill_seq = -1;
+            conflict.kill_edge = -1;
+            stale_maps.push_back(conflict);
+            cache_line(asid_b, addr);
+          end else begin
+            cache_line(asid_a, va(map_fresh(asid_a, 2'd1, 2'(way)), {3'd5, 3'(bank)}));
+          end
+        end
+        private_line = line_of(private_map, addr);
+        global_line = current_line(asid_b, addr);
+        for (int half = 0; half < 2; half++) begin
+          handle = fetch_push(asid_a, addr ^ (39'(half) << 5));
+          cycle();
+          wait_fetch(handle);
+          if (fetches[handle].status != STATUS_HIT)
+            fail($sformatf("fetch of %h asid %h matching two ways answered %s", addr, asid_a,
+                           status_name(fetches[handle].status)));
+          else if (fetches[handle].data !== block_data(private_line, version_of(private_line), 1'(half)) &&
+                   fetches[handle].data !== block_data(global_line, version_of(global_line), 1'(half)))
+            fail($sformatf("fetch of %h asid %h matching two ways returned %s", addr, asid_a,
+                           describe_block(fetches[handle].data)));
+          fetches.delete(handle);
+          expect_fetch(asid_b, addr ^ (39'(half) << 5), STATUS_HIT);
+        end
+      end
+      expect_snoop(OP_INVALIDATE_ALL, 44'd0, ACK_DONE);
+      foreach (stale_maps[i]) if (stale_maps[i].kill_seq < 0) stale_maps[i].kill_edge = now;
+
+      // pseudo-LRU under fills alone, in every set of every bank
+      for (int v = 0; v < 32; v++) begin
+        begin_step($sformatf("pseudo-LRU order of fills, virtual set %0d and reverse set %0d", v, v ^ 4));
+        fill_order(16'h0d03, v);
+      end
+      expect_snoop(OP_INVALIDATE_ALL, 44'd0, ACK_DONE);
 
       // victim sweeps
       begin_step("empty cache for the victim sweeps");
@@ -3497,19 +3724,26 @@ module tic_icache_tb;
       end
 
       // Only the offset that meets the last write cycle matters, and the
-      // ports do not show which one that is.
-      for (int offset = 0; offset <= 8; offset++) begin
-        begin_step($sformatf("bank_drop_same_cycle, offset %0d", offset));
-        addr = va(map_fresh(asid_a, 2'(offset), 2'(offset + 1)), {3'(offset), 3'd3});
-        expect_miss(asid_a, addr, id);
-        send_beat(id, 1'b0);
-        cycle();
-        send_beat(id, 1'b1);
-        cycles(offset);
-        expect_snoop(OP_INVALIDATE_ALL, 44'd0, ACK_DONE);
-        expect_absent(asid_a, addr);
-        fill_all();
-        expect_fetch(asid_a, addr, STATUS_HIT);
+      // ports do not show which one that is. Every bank and entry is visited,
+      // the lower entries held by misses that the invalidate-all drops too.
+      for (int bank = 0; bank < 8; bank++) begin
+        for (int entry = 0; entry < entries; entry++) begin
+          for (int offset = 0; offset <= 8; offset++) begin
+            begin_step($sformatf("bank_drop_same_cycle, bank %0d, entry %0d, offset %0d", bank, entry, offset));
+            for (int n = 0; n < entry; n++)
+              expect_miss(asid_b, va(map_fresh(asid_b, 2'(n), 2'(offset)), {3'(n + 4), 3'(bank)}), ids[n]);
+            addr = va(map_fresh(asid_a, 2'(offset), 2'(offset + 1)), {3'(offset % 4), 3'(bank)});
+            expect_miss(asid_a, addr, id);
+            send_beat(id, 1'b0);
+            cycle();
+            send_beat(id, 1'b1);
+            cycles(offset);
+            expect_snoop(OP_INVALIDATE_ALL, 44'd0, ACK_DONE);
+            expect_absent(asid_a, addr);
+            fill_all();
+            expect_fetch(asid_a, addr, STATUS_HIT);
+          end
+        end
       end
 
       // The synonym's way has to be the pseudo-LRU way, which the ports cannot
