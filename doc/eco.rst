@@ -792,8 +792,13 @@ the kit's fakeram models with their write made a plain write.
        -4 the status check that was there before fails, and at edge -3 or -2,
        where the stopped write evicts the copy anyway, nothing fails.
 
-Not run: the rest of the ECO's sign-off (coverage and mutants of the patched
-RTL, the netlist simulations, and every layout and timing check), the
-four-state reset simulation, and the protocol models after the reference
-model patch, which does not touch them. The bench has no directed case of an
+The whole sign-off of both ECO levels (``signoff/tic_bank_eco.toml`` and
+``signoff/tic_icache_eco.toml``) has since passed, coverage, mutants, the
+netlist simulations and the layout and timing checks included (runs
+bank_eco_2, top_route_10 and release_1). After the stopped-write case the
+mutants check on the patched RTL catches 29 of 30 and 18 of 20 controls at
+the top, and 29 of 30 and 20 of 20 at the bank (``signoff run --only
+design,bench,coverage,mutants``). Not run: the four-state reset simulation
+of the patched RTL, and the protocol models after the reference model patch,
+which does not touch them. The bench has no directed case of an
 injection that waits for the second beat of a fill of its line.

@@ -46,7 +46,7 @@ values where a row names no other.
 | power | reported | bank 65.2 mW on the workload at TT, 60.9 mW of it in the SRAMs; cache 149.4 mW (sign-off, recorded), most of it the banks' stated figures (estimates) | b38ec1a bank; 98dc28f top_route_10 |
 | size | about 173,000 cells placed | eight banks of 20,091 (macros in, taps and fill out) and a top of 20,625 placed cells (sign-off's count on the signed-off top_route_10; its final report counts 20,633 with the eight banks): 181,353, 4.8% over (estimate) | bank_route_3; 98dc28f top_route_10 |
 | coverage | 90% of lines and branches | 100% and 100% | a16afac (bank), CI and 98dc28f top_route_10 sign-off (top) |
-| mutants | 26 of 30 and 14 of 20 | bank 29 of 30 (96.7%) and 20 of 20 controls; top 28 of 30 (93.3%) and 20 of 20 controls (`signoff run --only design,bench,coverage,mutants` after the tests for top_route_10's survivors). The three survivors left change nothing at the pins, as the verification plan explains. Before: bank 90%, top 86.7% and 70% of controls | 70b1aa1; top_route_10's list in `runs/top_route_10.rst` |
+| mutants | 26 of 30 and 14 of 20 | bank 29 of 30 (96.7%) and 20 of 20 controls; top 28 of 30 (93.3%) and 20 of 20 controls; ECO bank 29 of 30 and 20 of 20; ECO top 29 of 30 and 18 of 20 (`signoff run --only design,bench,coverage,mutants` after the tests for top_route_10's survivors). The survivors left (the frozen design's victim clear, the lock-up latch clock, the miss queue's second place, and the ECO's early release) change nothing at the pins by the reasoning in the verification plan, which is not a proof. At v1.0 (release_1): bank 90%, top 86.7% and 70% of controls | 70b1aa1, cb039ee; top_route_10's list in `runs/top_route_10.rst` |
 | port budgets | locked limits | met at the bank and at the top (sign-off sdc and slack), and flat across both levels | a16afac; 98dc28f top_route_10 |
 | scan | 16 chains through every bank | the bank's 16 chains of 190 or 191; the routed top's chains through all eight banks shift with 0 failures over 1,797 cycles (`make check-scan-top`) | `make check-scan` on bank_route_2; 98dc28f top_route_10 |
 | four-state reset | no control output unknown after reset | none, on the RTL, the bank netlist in eight places and the top netlist | c94d914, `make check-reset-x` |
