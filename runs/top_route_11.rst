@@ -92,7 +92,12 @@ Both are estimates on the SRAMs' typical-only views.
 Not done
 --------
 
-- No detailed routing, timing ECO or sign-off run on the new straps. The fix
+- A detailed route of this global route was started on 4 threads (outside
+  the repository). After 22 rounds it stood at 14 violations, against 7 for
+  top route 8 at the same round (10,062, 1,703 and 1,258 in the first three,
+  against 9,881, 1,770 and 1,049), with 769,312 um of wire. It had not ended
+  when this record was written, and its result is not judged here.
+- No timing ECO or sign-off run on the new straps. The fix
   becomes the release floorplan only after a closure of its own: top place
   to sign-off, flat timing and the checks, with the branch merged.
 - The run started from the old tree database. A build from the floorplan on
