@@ -95,8 +95,19 @@ export POST_GLOBAL_ROUTE_TCL = $(ICACHE_DIR)/global_route_post.tcl
 # banks' edge pins, six to a tile, whose nets climb over the near bank on M7, the only free layer there.
 # Top route 8's first route kept overflow 1 in two tiles beside such a pair (x = 228.0 um, over banks 2
 # and 6) after 30 rounds. The route is kept with that overflow for detailed routing, which has the spine's
-# horizontal layers for the jog.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+# horizontal layers for the jog. ICACHE_M7_STRAPS = gap moves the straps to a pitch of 11.52 um with a gap
+# over every bank's pin cluster (pdn.tcl), and its global route needs no overflow allowance.
+export ICACHE_M7_STRAPS ?= release
+ifeq ($(ICACHE_M7_STRAPS),gap)
+export ICACHE_M7_PITCH = 11.52
+export ICACHE_M7_OFFSET = 7.2
+ICACHE_ROUTE_CONGESTION =
+else
+export ICACHE_M7_PITCH = 10.8
+export ICACHE_M7_OFFSET = 2.0
+ICACHE_ROUTE_CONGESTION = -allow_congestion
+endif
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 $(strip $(ICACHE_ROUTE_CONGESTION) -verbose)
 # The kit has no antenna rules and no diode cell, so the flow's antenna repair has nothing to do. After a
 # route kept with overflow it also left no global route behind it (EST-0005).
 export SKIP_ANTENNA_REPAIR = 1

@@ -15,7 +15,12 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 # lower VDD M6 strap down to the rows along the bank edge, 2.7 um away.
 add_pdn_stripe -grid top -layer M5 -width 0.216 -spacing 0.072 -pitch 10.8 -offset 0.252
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
+# The banks' edge pins stand packed from 14.1 to 23.0 um east of each bank's west edge, and their nets climb
+# over the bank on M7. At the release pitch of 10.8 um a strap pair falls inside that cluster in every
+# column. The column pitch of 103.68 um is nine pitches of 11.52 um, so at that pitch and an offset of 7.2 um
+# one 9.95 um gap stands over the cluster of every bank (ICACHE_M7_STRAPS = gap in config.mk).
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch $::env(ICACHE_M7_PITCH) \
+    -offset $::env(ICACHE_M7_OFFSET)
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}

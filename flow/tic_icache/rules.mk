@@ -6,6 +6,8 @@ ICACHE_REPORTS := $(ICACHE_BUILD)/reports/asap7/tic_icache/base
 ICACHE_THREADS ?= 4
 # strip: the 63-row south strip; north: 44 rows, with the fill's column registers in the north margin
 ICACHE_FLOORPLAN ?= north
+# release: M7 straps at 10.8 um; gap: at 11.52 um, with a gap over every bank's edge-pin cluster
+ICACHE_M7_STRAPS ?= release
 ICACHE_OPENROAD = openroad -no_init -threads $(ICACHE_THREADS)
 
 # BANK VIEWS
@@ -30,7 +32,7 @@ ICACHE_BANK_RESULTS ?= build/flow/tic_bank/results/asap7/tic_bank/base
 ICACHE_ORFS = cd $(ICACHE_ROOT) && $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ICACHE_FLOW)/config.mk WORK_HOME=$(ICACHE_BUILD) NUM_CORES=$(ICACHE_THREADS) \
 	BANK_LEF=$(ICACHE_BANK_LEF) BANK_LIB=$(ICACHE_BANK_LIB) BANK_FAST_LIB=$(ICACHE_BANK_FAST_LIB) \
-	BANK_GDS=$(ICACHE_BANK_GDS) ICACHE_FLOORPLAN=$(ICACHE_FLOORPLAN) \
+	BANK_GDS=$(ICACHE_BANK_GDS) ICACHE_FLOORPLAN=$(ICACHE_FLOORPLAN) ICACHE_M7_STRAPS=$(ICACHE_M7_STRAPS) \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" $(if $(RTL_DIR),RTL_DIR=$(RTL_DIR))
 
 .PHONY: top-pin-order top-views top-geometry top-synth top-floorplan top-place top-place-image top-congestion \
