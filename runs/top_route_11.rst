@@ -5,7 +5,7 @@ The signed-off top keeps ``-allow_congestion`` in its global route, because
 top route 8's first route left overflow 2 in two M6 tiles over banks 2 and 6
 at x = 228.0 um (``runs/top_route_8.rst``). This run finds the cause and
 judges a fix at global route. It builds nothing for sign-off, and the release
-floorplan is unchanged. The change is on branch ``m7-pitch`` (b3f2e4c).
+floorplan is unchanged. The change was made on branch ``m7-pitch`` (b3f2e4c), and the flow now builds it with ``ICACHE_M7_STRAPS=gap`` (2a16417), while the default keeps the release's straps.
 
 Cause
 -----
