@@ -301,7 +301,7 @@ break are left out).
      - top_route_10.rst
    * - top_route_11
      - tic_icache
-     - b3f2e4c (branch ``m7-pitch``: M7 straps at 11.52 um, no ``-allow_congestion``)
+     - b3f2e4c (branch ``m7-pitch``; in the flow as ``ICACHE_M7_STRAPS=gap`` at 2a16417): M7 straps at 11.52 um, no ``-allow_congestion``
      - global route stage on top route 8's tree database with the grid rebuilt; drop on the signed-off database with the grid rebuilt
      - +31.7 (global route, after repair)
      - not routed

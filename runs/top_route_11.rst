@@ -5,7 +5,9 @@ The signed-off top keeps ``-allow_congestion`` in its global route, because
 top route 8's first route left overflow 2 in two M6 tiles over banks 2 and 6
 at x = 228.0 um (``runs/top_route_8.rst``). This run finds the cause and
 judges a fix at global route. It builds nothing for sign-off, and the release
-floorplan is unchanged. The change was made on branch ``m7-pitch`` (b3f2e4c), and the flow now builds it with ``ICACHE_M7_STRAPS=gap`` (2a16417), while the default keeps the release's straps.
+floorplan is unchanged. The change was made on branch ``m7-pitch``
+(b3f2e4c), and the flow now builds it with ``ICACHE_M7_STRAPS=gap``
+(2a16417), while the default keeps the release's straps.
 
 Cause
 -----
@@ -99,7 +101,7 @@ Not done
   when this record was written, and its result is not judged here.
 - No timing ECO or sign-off run on the new straps. The fix
   becomes the release floorplan only after a closure of its own: top place
-  to sign-off, flat timing and the checks, with the branch merged.
+  to sign-off, flat timing and the checks, with ``ICACHE_M7_STRAPS=gap``.
 - The run started from the old tree database. A build from the floorplan on
   the branch may place differently, since placement reads the grid.
 - The timing ECO's incremental route keeps ``-allow_congestion`` on the
