@@ -91,21 +91,24 @@ export CAP_MARGIN = 25
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(ICACHE_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ICACHE_DIR)/global_route_post.tcl
-# The top's M7 strap pairs (x = 228.8 to 230.37 um over bank 2, and so on every 10.8 um) stand over the
-# banks' edge pins, six to a tile, whose nets climb over the near bank on M7, the only free layer there.
-# Top route 8's first route kept overflow 1 in two tiles beside such a pair (x = 228.0 um, over banks 2
-# and 6) after 30 rounds. The route is kept with that overflow for detailed routing, which has the spine's
-# horizontal layers for the jog. ICACHE_M7_STRAPS = gap moves the straps to a pitch of 11.52 um with a gap
-# over every bank's pin cluster (pdn.tcl), and its global route needs no overflow allowance.
-export ICACHE_M7_STRAPS ?= release
+# The banks' edge pins stand packed from 14.1 to 23.0 um east of each bank's west edge, six to a tile, and
+# their nets climb over the near bank on M7, the only free layer there. At the pitch of release 1.0
+# (ICACHE_M7_STRAPS = release: 10.8 um, offset 2.0 um) a strap pair stands inside that cluster in every
+# column (x = 228.8 to 230.37 um over bank 2), and top route 8's first route kept overflow 1 in two tiles
+# beside it after 30 rounds, so that route needed -allow_congestion. The default (gap) sets the straps at a
+# pitch of 11.52 um, offset 7.2 um, with a gap over every bank's pin cluster (pdn.tcl); top route 11 reached
+# overflow 0 on it after 19 rounds, and its global route has no overflow allowance.
+export ICACHE_M7_STRAPS ?= gap
 ifeq ($(ICACHE_M7_STRAPS),gap)
 export ICACHE_M7_PITCH = 11.52
 export ICACHE_M7_OFFSET = 7.2
 ICACHE_ROUTE_CONGESTION =
-else
+else ifeq ($(ICACHE_M7_STRAPS),release)
 export ICACHE_M7_PITCH = 10.8
 export ICACHE_M7_OFFSET = 2.0
 ICACHE_ROUTE_CONGESTION = -allow_congestion
+else
+$(error ICACHE_M7_STRAPS is gap or release, not $(ICACHE_M7_STRAPS))
 endif
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 $(strip $(ICACHE_ROUTE_CONGESTION) -verbose)
 # The kit has no antenna rules and no diode cell, so the flow's antenna repair has nothing to do. After a

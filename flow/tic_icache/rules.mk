@@ -6,8 +6,8 @@ ICACHE_REPORTS := $(ICACHE_BUILD)/reports/asap7/tic_icache/base
 ICACHE_THREADS ?= 4
 # strip: the 63-row south strip; north: 44 rows, with the fill's column registers in the north margin
 ICACHE_FLOORPLAN ?= north
-# release: M7 straps at 10.8 um; gap: at 11.52 um, with a gap over every bank's edge-pin cluster
-ICACHE_M7_STRAPS ?= release
+# gap: M7 straps at 11.52 um, with a gap over every bank's edge-pin cluster; release: at 10.8 um, as release 1.0
+ICACHE_M7_STRAPS ?= gap
 ICACHE_OPENROAD = openroad -no_init -threads $(ICACHE_THREADS)
 
 # BANK VIEWS
@@ -165,8 +165,9 @@ ICACHE_ECO_SKEW ?= ECO_USEFUL_SKEW=8
 # Every pass: cells locked but for new and resized ones, slews repaired by driver size on the extraction
 # (repair_design's own estimate sees other slews, and its repeaters over the banks were legalised to their
 # edges), and no marker pass of the ECO's own (the marker fix follows). The incremental global route keeps
-# -allow_congestion as the main route does (config.mk gives the reason): top route 9's fourth pass stopped
-# with GRT-0116 without it.
+# -allow_congestion: on the straps of release 1.0, top route 9's fourth pass stopped with GRT-0116 without
+# it. The main route on the default straps needs no allowance (config.mk); no ECO pass has yet been run
+# without it there.
 ICACHE_ECO_SETTINGS = ECO_MAX_DISPLACEMENT="100 70" ECO_BLOCK_EDGE_ROWS=2 ECO_LOCK_PLACED=1 ECO_ONLY_IF_VIOLATED=1 \
 	ECO_REROUTE_PASSES=0 ECO_SLEW_REPAIR=size ECO_GRT_ARGS=-allow_congestion
 # The frozen top's ECO also routes again the nets that detailed routing left markers on. The ECO level
