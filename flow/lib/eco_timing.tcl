@@ -246,7 +246,11 @@ proc eco_row_cells {block before} {
 # Room for a grown cell by shoving its row neighbours aside, by whole sites and each by at most reach: to the
 # right first, else to the left with the grown cell itself taking its room to the left. Returns the moves
 # as {name x ...} (the grown cell's own among them when it moves), or "no" where neither side has room.
-# Taps, fixed cells and cells whose region would not hold them are not shoved.
+# Taps, fixed cells and cells whose region would not hold them are not shoved, and with ECO_SHOVE_NET_LIMIT
+# (um) set, nor is a cell on a signal net routed longer than that: a shoved cell's nets are routed again, and
+# in the top's crowded spine the incremental route took two shoved repeaters' nets (0.16 and 0.22 um moves)
+# from 103 um to 541 um and from 109 um to 428 um, through the channels (top route 12's first pass), which
+# read -845 ps on the next extraction.
 proc eco_shove {block cells name width site origin row_min row_max reach} {
     set cells [lsort -integer -index 0 $cells]
     set i [lsearch -exact -index 2 $cells $name]
@@ -287,10 +291,39 @@ proc eco_shove {block cells name width site origin row_min row_max reach} {
     return no
 }
 
+# A routed wire's length in database units (dbWire's own getLength gives Tcl no number)
+proc eco_wire_length {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set total 0
+    set last {}
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$op == $odb::dbWireDecoder_POINT} {
+            set point [$decoder getPoint]
+            if {[llength $last]} {
+                set total [expr {$total + abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+            }
+            set last $point
+        } elseif {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                $odb::dbWireDecoder_VWIRE]} {
+            set last {}
+        }
+    }
+    return $total
+}
 proc eco_shovable {block name x} {
     set inst [$block findInst $name]
     if {[$inst getPlacementStatus] in {FIRM FIXED COVER}} { return 0 }
     if {[[$inst getMaster] getType] ni {CORE}} { return 0 }
+    if {[info exists ::env(ECO_SHOVE_NET_LIMIT)] && $::env(ECO_SHOVE_NET_LIMIT) > 0} {
+        set limit [expr {round($::env(ECO_SHOVE_NET_LIMIT) * [$block getDbUnitsPerMicron])}]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || $net eq "" || [$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL" && $wire ne "" && [eco_wire_length $wire] > $limit} { return 0 }
+        }
+    }
     set group [$inst getGroup]
     if {$group eq "NULL" || $group eq ""} { return 1 }
     set region [$group getRegion]
@@ -538,9 +571,14 @@ foreach name $marker_nets {
     if {$net eq "NULL" || $net eq "" || [$net isSpecial]} continue
     dict set rerouted [$net getName] $net
 }
+# Each rerouted net's routed length before, for the detour report after the route
+set routed_before {}
 dict for {name net} $rerouted {
     set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    if {$wire ne "NULL"} {
+        dict set routed_before $name [eco_wire_length $wire]
+        odb::dbWire_destroy $wire
+    }
 }
 puts "eco: $changed cells new or changed, [dict size $rerouted] nets rerouted"
 if {[dict size $rerouted] == 0} {
@@ -553,6 +591,26 @@ if {[dict size $rerouted] == 0} {
 # -allow_congestion, as its main route does).
 global_route -end_incremental {*}[expr {[info exists ::env(ECO_GRT_ARGS)] ? $::env(ECO_GRT_ARGS) : ""}]
 detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -verbose 1
+
+# DETOURS
+# A rerouted net that came out more than half as long again as before, and 20 um longer, is named; the next
+# pass's extraction times it.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set detours {}
+dict for {name length} $routed_before {
+    set wire [[dict get $rerouted $name] getWire]
+    if {$wire eq "NULL" || $wire eq ""} continue
+    set after [eco_wire_length $wire]
+    if {$after > 1.5 * $length && $after - $length > 20 * $dbu} {
+        lappend detours [list [expr {($after - $length) / double($dbu)}] $name [expr {$length / double($dbu)}] \
+            [expr {$after / double($dbu)}]]
+    }
+}
+puts "eco: [llength $detours] rerouted nets more than half as long again and 20 um longer than before"
+foreach detour [lsort -real -decreasing -index 0 $detours] {
+    lassign $detour grown name length after
+    puts [format "eco:   detour %s: %.1f um -> %.1f um" $name $length $after]
+}
 
 # Markers that outlast the router's rounds: the nets that they name lose their
 # wires and are routed again, up to ECO_REROUTE_PASSES times (default 2). The

@@ -92,13 +92,14 @@ export CAP_MARGIN = 25
 export PRE_GLOBAL_ROUTE_TCL = $(ICACHE_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ICACHE_DIR)/global_route_post.tcl
 # The banks' edge pins stand packed from 14.1 to 23.0 um east of each bank's west edge, six to a tile, and
-# their nets climb over the near bank on M7, the only free layer there. At the pitch of release 1.0
-# (ICACHE_M7_STRAPS = release: 10.8 um, offset 2.0 um) a strap pair stands inside that cluster in every
-# column (x = 228.8 to 230.37 um over bank 2), and top route 8's first route kept overflow 1 in two tiles
-# beside it after 30 rounds, so that route needed -allow_congestion. The default (gap) sets the straps at a
-# pitch of 11.52 um, offset 7.2 um, with a gap over every bank's pin cluster (pdn.tcl); top route 11 reached
-# overflow 0 on it after 19 rounds, and its global route has no overflow allowance.
-export ICACHE_M7_STRAPS ?= gap
+# their nets climb over the near bank on M7, the only free layer there. At the pitch of release 1.0 (the
+# default, ICACHE_M7_STRAPS = release: 10.8 um, offset 2.0 um) a strap pair stands inside that cluster in
+# every column (x = 228.8 to 230.37 um over bank 2), and top route 8's first route kept overflow 1 in two
+# tiles beside it after 30 rounds, so that route needs -allow_congestion. ICACHE_M7_STRAPS = gap sets the
+# straps at a pitch of 11.52 um, offset 7.2 um, with a gap over every bank's pin cluster (pdn.tcl); top
+# routes 11 and 12 reached overflow 0 on it, and its global route has no overflow allowance. It becomes the
+# default once a top on it has passed sign-off (top route 12 stopped in its timing ECO).
+export ICACHE_M7_STRAPS ?= release
 ifeq ($(ICACHE_M7_STRAPS),gap)
 export ICACHE_M7_PITCH = 11.52
 export ICACHE_M7_OFFSET = 7.2

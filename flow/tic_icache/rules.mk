@@ -6,8 +6,9 @@ ICACHE_REPORTS := $(ICACHE_BUILD)/reports/asap7/tic_icache/base
 ICACHE_THREADS ?= 4
 # strip: the 63-row south strip; north: 44 rows, with the fill's column registers in the north margin
 ICACHE_FLOORPLAN ?= north
-# gap: M7 straps at 11.52 um, with a gap over every bank's edge-pin cluster; release: at 10.8 um, as release 1.0
-ICACHE_M7_STRAPS ?= gap
+# release: M7 straps at 10.8 um, as release 1.0; gap: at 11.52 um, with a gap over every bank's edge-pin
+# cluster (top routes 11 and 12)
+ICACHE_M7_STRAPS ?= release
 ICACHE_OPENROAD = openroad -no_init -threads $(ICACHE_THREADS)
 
 # BANK VIEWS
@@ -168,8 +169,12 @@ ICACHE_ECO_SKEW ?= ECO_USEFUL_SKEW=8
 # -allow_congestion: on the straps of release 1.0, top route 9's fourth pass stopped with GRT-0116 without
 # it. The main route on the default straps needs no allowance (config.mk); no ECO pass has yet been run
 # without it there.
+# On the gap straps no cell on a net routed longer than 30 um is shoved aside for a resized one
+# (lib/eco_timing.tcl gives top route 12's reason); release 1.0's settings stay as they were, so that the
+# default still builds its databases.
 ICACHE_ECO_SETTINGS = ECO_MAX_DISPLACEMENT="100 70" ECO_BLOCK_EDGE_ROWS=2 ECO_LOCK_PLACED=1 ECO_ONLY_IF_VIOLATED=1 \
-	ECO_REROUTE_PASSES=0 ECO_SLEW_REPAIR=size ECO_GRT_ARGS=-allow_congestion
+	ECO_REROUTE_PASSES=0 ECO_SLEW_REPAIR=size ECO_GRT_ARGS=-allow_congestion \
+	$(if $(filter gap,$(ICACHE_M7_STRAPS)),ECO_SHOVE_NET_LIMIT=30)
 # The frozen top's ECO also routes again the nets that detailed routing left markers on. The ECO level
 # starts from the frozen top's final database, which has no report of its own.
 ICACHE_ECO_MARKERS ?= ECO_MARKER_REPORT=$(ICACHE_ROOT)/$(ICACHE_REPORTS)/5_route_drc.rpt
