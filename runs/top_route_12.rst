@@ -1,0 +1,144 @@
+Top route 12: a closure of the top on the gap straps
+====================================================
+
+Top route 11 judged the M7 straps at 11.52 um (a gap over every bank's
+cluster of climbing edge pins) at global route on an older tree database.
+This run builds the top on them from synthesis on, as the release does, to
+see whether they can replace release 1.0's straps and take
+``-allow_congestion`` out of the global route. Every slack rests on the
+typical-only SRAM views and is an estimate.
+
+How it ran
+----------
+
+``make -j 6 signoff`` in a fresh clone of 66dd9a7, whose only change to the
+flow against release 1.0 made the gap straps the default, with ``build``
+linked to an empty folder. It started at 15:25:19 UTC. The top's stages ran
+at release 1.0's thread counts (placement and tree at 7, routing and the
+final stage at 11). The bank and the ECO bank were rebuilt beside it.
+
+=================================  ===========  =====================
+stage                              start (UTC)  duration
+=================================  ===========  =====================
+top-place (to the tree)            15:25:19     7 min 32 s
+top-route                          15:32:51     82 min 41 s
+top-final (first try)              16:55:32     38 min 41 s, stopped
+bank                               15:25:19     55 min 6 s
+bank-eco                           16:22:00     90 min 57 s
+signoff tic_bank                   17:52:57     16 min 47 s
+signoff tic_bank_eco               18:09:44     16 min 6 s
+=================================  ===========  =====================
+
+The bank and the ECO bank ran slower than in release 1 (42 and 78 min),
+since a local CI run shared the machine for its first 9 minutes and the
+stages here met other loads.
+
+The run ended at 18:25:51 UTC with 14 misses: the top's final stage stopped
+(below), and the stages after it did not run. The bank and the ECO bank,
+rebuilt from the empty folder, passed sign-off with release 1's figures
+(the bank's views again the same as ``views/tic_bank``):
+
+.. code-block:: text
+
+   figures: ... setup_slack_ns=0.002103 hold_slack_ns=0.005632 ...
+   SIGNOFF PASS tic_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   figures: ... setup_slack_ns=0.001826 hold_slack_ns=0.005059 ... eco_changed_pct=0.97058
+   SIGNOFF PASS tic_bank_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Placement and tree
+------------------
+
+The floorplan database differs from release 1.0's only in the M7 line. The
+placement's estimate (``3_place_timing.txt``): worst setup -0.04 ps at SS, one
+failing endpoint (``u_return_reduce`` to ``u_response``), 16,729 instances with
+the banks. After the tree the top's registers have 586.7 to 724.1 ps of
+latency at SS (placement parasitics), and each bank's registers lie 4.4 to
+7.3 ps before the top's mean.
+
+Global route
+------------
+
+Without ``-allow_congestion``:
+
+.. code-block:: text
+
+   [INFO GRT-0101] Running extra iterations to remove overflow.
+   ... extra iterations 1 to 19
+   Total          5650249       1343624           23.78%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 812735 um
+   Took 589 seconds: global_route ... -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+   global route end: setup 16.8 ps, hold 10.0 ps, setup tns 0.0 ps
+
+Overflow 0 after 19 rounds, with the wire length of top route 11 to the
+micron. Setup before repair -55.8 ps (102 endpoints, column 0's miss chain
+``to_west``), +31.7 ps after it; 308 and 3 hold buffers. The stage took 17
+min 55 s.
+
+Detailed route
+--------------
+
+The router ran to its own end (no iteration cap) in 64 min 32 s on 11
+threads: 10,062, 1,703 and 1,258 violations after the first three rounds, 78
+after the fourth, and 2 at the end (after about 60 rounds), against 7 for
+top route 8 on release 1.0's straps. Wire 769,324 um. Both markers are metal
+spacing against cell obstructions: one on M2 at (7.33, 68.18) on a net of
+``u_miss_arbiter``, one on M6 at (214.64, 55.30). The final stage's marker
+reroute takes such nets.
+
+Final stage, first try
+----------------------
+
+The first timing ECO pass repaired on the extraction of the routed database
+(setup -40.0 ps, hold -2.8 ps, 27 slew pins, 2 markers): 26 drivers sized
+for slew, three miss-chain registers clocked later, hold buffers, 8 hold
+buffers taken back on 4 input ports, and 70 resized cells, 15 of them given
+room by shoving 42 row neighbours aside. 141 cells changed and 309 nets were
+routed again. The extraction after it read **-845.5 ps**:
+
+.. code-block:: text
+
+   u_miss_arbiter/wire5800/Y (BUFx16f_ASAP7_75t_R)    cap 83.4 fF
+   u_miss_arbiter/wire5799/A (BUFx16f_ASAP7_75t_R)    slew 2006.0 ps, wire delay 666.4 ps
+   ...
+   u_miss_arbiter/g_column[0].u_column/chosen_q[0]$_SDFF_PN0_/D    -845.5 ps (VIOLATED)
+   u_return_reduce/g_column[3].u_column/g_lane[29].g_own.data_q[4]$_DFF_P_/D   -390.6 ps
+
+Comparing every net's routed length before and after the pass
+(``5_route.odb`` against the pass's database) found seven nets grown by more
+than half and 20 um. The two worst were both nets of a shoved neighbour,
+whose master had not changed:
+
+.. code-block:: text
+
+   u_miss_arbiter/net5796           103.4 um -> 540.7 um  (wire5800 shoved by 0.162 um)
+   u_return_reduce/chain_data[492]  109.3 um -> 428.1 um  (g_column[1] _169_ shoved by 0.162 um)
+
+The first one's route went from 57 um of M2, 8 um of M3 and 38 um of M4 to
+185 um of M2, 335 um of M3 and 21 um of M4, although its pins span only 93
+by 4 um in the spine. Where the M3 detour runs was not plotted, and why the
+incremental route found no shorter path was not established. The second
+pass then repaired on -845 ps, and repair_timing stopped with
+RSZ-0074 (no tree from the global routes of ``_0687_`` in column 0).
+
+Cause and fix
+-------------
+
+A shoved cell loses all its nets' wires, so a move of 0.16 um can cost a
+long net its route in the crowded spine. On the gap straps the ECO now
+shoves no cell on a net routed longer than 30 um (``ECO_SHOVE_NET_LIMIT=30``
+in the top's ECO settings), so a resized cell without room keeps its old
+master, and every pass names each rerouted net that came out more than half
+as long again and 20 um longer (``lib/eco_timing.tcl``, 5d3ac35). Release
+1.0's straps keep their settings, so that the default still builds release
+1.0's databases. The default went back to release 1.0's straps until a top
+on the gap straps passes sign-off.
+
+Final stage, second try
+-----------------------
+
+``make -C flow top-final ICACHE_M7_STRAPS=gap ICACHE_THREADS=11`` at 5d3ac35
+in the working build, on a copy of this run's routed database (17:51 UTC).
+Its first pass resized the same cells but gave 14 of them their old master
+back, shoved 1 neighbour, and changed 86 cells and 198 nets.
+
+RESULT-2

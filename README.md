@@ -134,11 +134,14 @@ Open (no sign-off miss stands; `signoff/pending` is empty):
   climbing edge pins. Straps at 11.52 um (nine to the column pitch) leave a
   gap over every cluster, and on top route 8's tree database the global route
   then ends with overflow 0 and the same setup after repair (+31.7 ps), drop
-  1.14% (`runs/top_route_11.rst`). These straps are now the flow's default
-  (`ICACHE_M7_STRAPS=gap`; `ICACHE_M7_STRAPS=release` builds the straps of
-  release 1.0). The top on them has yet to pass its own closure, from
-  placement to sign-off; until then the signed-off figures above are those
-  of release 1.0.
+  1.14% (`runs/top_route_11.rst`). The flow builds them with
+  `ICACHE_M7_STRAPS=gap`; the default keeps release 1.0's straps. Top route
+  12 is the closure on them, from placement on (`runs/top_route_12.rst`):
+  its global route ended with overflow 0 without `-allow_congestion`, and
+  its detailed route with 2 markers, but the first timing ECO pass rerouted
+  two shoved repeaters' nets through the channels (103 to 541 um, -845 ps),
+  and the second pass stopped. The ECO now shoves no cell on a net longer
+  than 30 um on these straps; the final stage is being run again.
 
 ## Use
 
@@ -148,7 +151,7 @@ Open (no sign-off miss stands; `signoff/pending` is empty):
 | `make -j 6 signoff` | the release run: both designs at both levels from a clean checkout to GDS and views, `signoff run` on every configuration, the project's own checks and flat timing, stages side by side within 15 threads; each miss is printed at the end, and the run fails while any stands |
 | `make model` | the two protocol models (rumur), outside CI |
 | `make -C flow bank bank-cts bank-route bank-final bank-views` | the bank's stages, each from the database of the one before; `bank-final` runs the timing ECO (`bank-eco`) |
-| `make -C flow top-place top-cts top-route top-final` | the top's stages, against the committed bank views in `views/tic_bank` (`bank-views-check` compares them with the bank build's own), on the north fill floorplan with the M7 straps of top_route_11 (`ICACHE_FLOORPLAN=strip` builds the earlier strip floorplan, `ICACHE_M7_STRAPS=release` the straps of release 1.0); `top-detail-route` runs detailed routing alone, `top-route-resume` restarts the global route stage's repair from its saved route, `top-eco-dry` runs a timing ECO pass's repair alone on the latest extraction (nothing written), `top-picture` draws the routed GDS |
+| `make -C flow top-place top-cts top-route top-final` | the top's stages, against the committed bank views in `views/tic_bank` (`bank-views-check` compares them with the bank build's own), on the north fill floorplan (`ICACHE_FLOORPLAN=strip` builds the earlier strip floorplan, `ICACHE_M7_STRAPS=gap` the M7 straps of top routes 11 and 12); `top-detail-route` runs detailed routing alone, `top-route-resume` restarts the global route stage's repair from its saved route, `top-eco-dry` runs a timing ECO pass's repair alone on the latest extraction (nothing written), `top-picture` draws the routed GDS |
 | `make eco-sources`, `make -C flow bank-eco-gds top-eco-level` | the ECO's patched sources in `build/eco/src`, the bank's layout ECO on the signed-off database, and the top with the ECO bank, ending with its generated `[frozen]` except list (`top-eco-except`) |
 | `make -C flow handoff` | GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and a plain SDC per mode, for each level of both designs, in `build/handoff` |
 | `make -C flow top-congestion top-bumps` | the top's first global route, and the bump plan of its floorplan |
