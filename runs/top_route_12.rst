@@ -141,4 +141,34 @@ in the working build, on a copy of this run's routed database (17:51 UTC).
 Its first pass resized the same cells but gave 14 of them their old master
 back, shoved 1 neighbour, and changed 86 cells and 198 nets.
 
-RESULT-2
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - extraction before (flow's view)
+     - repair
+   * - 1
+     - -40.0 ps, hold -2.8 ps, 27 slew pins, 2 markers
+     - 86 cells changed, 198 nets rerouted; 14 resized cells without room kept their old master; no rerouted net grew by half and 20 um
+   * - 2
+     - -12.8 ps, hold -5.3 ps, 5 slew pins, 1 marker
+     - 16 cells changed, 38 nets; 7 kept their old master; no detour
+   * - 3
+     - -1.9 ps, hold +3.7 ps
+     - 9 cells changed, 29 nets; no detour
+   * - 4
+     - -4.1 ps (``to_west[21]``), hold +4.9 ps, 2 slew pins, no marker
+     - 3 cells changed, 9 nets; 4 kept their old master (the same repeaters as in pass 2, ``place4287`` and ``place3828`` among them)
+   * - 5
+     - +13.4 ps, hold +5.0 ps, 2 slew pins
+     - 1 cell changed, 2 nets
+
+The passes' own slack estimates (``final`` lines of repair_timing) were
++15.5, +15.3 and +15.2 ps in passes 2 to 4, while each extraction after them
+read less. Resized cells that find no room now
+keep their old master more often (14, 7 and 4 of them), since fewer
+neighbours may be shoved; the repair still reached setup +13.4 ps.
+
+The fifth pass, the marker fix, the final database, its report and GDS were
+still running when this record was written (20:30 UTC); no sign-off run
+has been made on this top yet.

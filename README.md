@@ -141,7 +141,10 @@ Open (no sign-off miss stands; `signoff/pending` is empty):
   its detailed route with 2 markers, but the first timing ECO pass rerouted
   two shoved repeaters' nets through the channels (103 to 541 um, -845 ps),
   and the second pass stopped. The ECO now shoves no cell on a net longer
-  than 30 um on these straps; the final stage is being run again.
+  than 30 um on these straps, and the final stage's second try reached
+  setup +13.4 ps and hold +5.0 ps on the extraction after its fourth pass,
+  with no rerouted net much longer than before. No sign-off run has been
+  made on it yet.
 
 ## Use
 
