@@ -324,10 +324,10 @@ break are left out).
    * - top_route_12
      - tic_icache (bank and ECO bank rebuilt beside it)
      - 66dd9a7 (fresh clone, empty build folder, gap straps as the default); final stage again at 5d3ac35
-     - routed from synthesis on the gap straps without ``-allow_congestion``; first final stage stopped (detours after shoves, -845.5 ps); second try's timing ECO passes; no sign-off run on the top yet. Bank and ECO bank: SIGNOFF PASS
-     - +13.4 (extraction after the fourth ECO pass, flow's view)
+     - routed from synthesis on the gap straps without ``-allow_congestion``; first final stage stopped (detours after shoves, -845.5 ps); second try: five timing ECO passes, final database and GDS; no sign-off result on the top yet. Bank and ECO bank: SIGNOFF PASS
+     - +9.05 (flow's final report)
      - 0
-     - +5.0 (flow's view)
+     - +5.04 (flow's final report)
      - 0 (no allowance)
      - not run; 2 markers after detailed routing
      - 416.34 x 277.56

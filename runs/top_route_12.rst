@@ -169,6 +169,30 @@ read less. Resized cells that find no room now
 keep their old master more often (14, 7 and 4 of them), since fewer
 neighbours may be shoved; the repair still reached setup +13.4 ps.
 
-The fifth pass, the marker fix, the final database, its report and GDS were
-still running when this record was written (20:30 UTC); no sign-off run
-has been made on this top yet.
+The fifth pass left setup +9.0 ps and hold +5.0 ps on its extraction. The
+stage ended at 20:38 UTC (2 h 47 min, exit 0) with the marker fix, the final
+database, its report and GDS. Its final report (``make -C flow
+top-final-report``, one corner a session):
+
+.. code-block:: text
+
+   6_final, func mode, corner SLOW, extracted parasitics
+   worst slack max 9.05, tns max 0.00; worst slack min 28.60
+   ports, fetch inputs: setup 233.6, hold 87.2
+   ports, fetch outputs: setup 205.4, hold 81.8
+   ports, L2 inputs: setup 55.2, hold 75.4
+   ports, L2 outputs: setup 163.4, hold 128.1
+   6_final, func mode, corner FAST: worst slack max 211.44; worst slack min 5.04
+   instances, the 8 banks included and taps, endcaps and fillers left out: 20676
+
+Release 1.0's final report read +1.80 ps and +5.64 ps with 20,633
+instances. The routed picture is ``top_route_12.png`` (``make -C flow
+top-picture``).
+
+Sign-off
+--------
+
+``signoff run signoff/tic_icache.toml -j 8 --record`` and the ECO top
+(``make -C flow top-eco-level ICACHE_M7_STRAPS=gap ICACHE_THREADS=7
+NUM_CORES=7``) started on this database at 20:39 UTC and were running when
+this record was written; neither has a result here.

@@ -141,10 +141,11 @@ Open (no sign-off miss stands; `signoff/pending` is empty):
   its detailed route with 2 markers, but the first timing ECO pass rerouted
   two shoved repeaters' nets through the channels (103 to 541 um, -845 ps),
   and the second pass stopped. The ECO now shoves no cell on a net longer
-  than 30 um on these straps, and the final stage's second try reached
-  setup +13.4 ps and hold +5.0 ps on the extraction after its fourth pass,
-  with no rerouted net much longer than before. No sign-off run has been
-  made on it yet.
+  than 30 um on these straps, and the final stage's second try ended with
+  setup +9.05 ps and hold +5.04 ps in the flow's final report, with no
+  rerouted net much longer than before (`runs/top_route_12.png`). Its
+  sign-off run had not ended when this was written, so the gap straps are
+  not yet the default.
 
 ## Use
 
