@@ -248,8 +248,8 @@ proc eco_row_cells {block before} {
 # as {name x ...} (the grown cell's own among them when it moves), or "no" where neither side has room.
 # Taps, fixed cells and cells whose region would not hold them are not shoved, and with ECO_SHOVE_NET_LIMIT
 # (um) set, nor is a cell on a signal net routed longer than that: a shoved cell's nets are routed again, and
-# in the top's crowded spine the incremental route took two shoved repeaters' nets (0.16 and 0.22 um moves)
-# from 103 um to 541 um and from 109 um to 428 um, through the channels (top route 12's first pass), which
+# in the top's crowded spine the incremental route took the nets of two cells shoved by 0.162 um (a
+# repeater and an OR3) from 103 um to 541 um and from 109 um to 428 um (top route 12's first pass), which
 # read -845 ps on the next extraction.
 proc eco_shove {block cells name width site origin row_min row_max reach} {
     set cells [lsort -integer -index 0 $cells]
