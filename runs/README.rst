@@ -324,12 +324,12 @@ break are left out).
    * - top_route_12
      - tic_icache (bank and ECO bank rebuilt beside it)
      - 66dd9a7 (fresh clone, empty build folder, gap straps as the default); final stage again at 5d3ac35
-     - routed from synthesis on the gap straps without ``-allow_congestion``; first final stage stopped (detours after shoves, -845.5 ps); second try: five timing ECO passes, final database and GDS; no sign-off result on the top yet. Bank and ECO bank: SIGNOFF PASS
-     - +9.05 (flow's final report)
+     - routed from synthesis on the gap straps without ``-allow_congestion``; first final stage stopped (detours after shoves, -845.5 ps); second try: five timing ECO passes, final database and GDS; whole sign-off run: SIGNOFF FAIL on 2 slew pins (0.3327 and 0.3224 ns, limit 0.32), all else passing. Bank and ECO bank: SIGNOFF PASS
+     - +9.05 (sign-off)
      - 0
-     - +5.04 (flow's final report)
+     - +5.04 (sign-off)
      - 0 (no allowance)
-     - not run; 2 markers after detailed routing
+     - 0 (sign-off)
      - 416.34 x 277.56
      - top_route_12.rst
 

@@ -192,7 +192,55 @@ top-picture``).
 Sign-off
 --------
 
-``signoff run signoff/tic_icache.toml -j 8 --record`` and the ECO top
-(``make -C flow top-eco-level ICACHE_M7_STRAPS=gap ICACHE_THREADS=7
-NUM_CORES=7``) started on this database at 20:39 UTC and were running when
-this record was written; neither has a result here.
+``signoff run signoff/tic_icache.toml -j 8 --record`` on this database (20:39
+to 21:14 UTC): **SIGNOFF FAIL**, on two slew pins alone.
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 80 s
+           fail slew/func/SS: 2 pins over; worst climb_north_6_209/A 0.3327 ns (at most 0.32), g_column[1].u_fill/_528_/Y 0.3224 ns (at most 0.32)
+           fail slew/shift/SS: 2 pins over; worst climb_north_6_209/A 0.3327 ns (at most 0.32), g_column[1].u_fill/_528_/Y 0.3224 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed, 1486 s
+   PASS  lvs          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  routing, clocks, rtl, equiv, levels, macros, gatesim, bench, mutants and the rest
+   figures: setup_slack_ns=0.009047 hold_slack_ns=0.005037 power_mw=149.34 ir_drop_pct=1.146 (8.02 mV)
+            placed_cells=20668 cell_area_um2=2954.6 wire_length_um=770060 clock_latency_ns=0.711
+            clock_skew_ns=0.155 port_skew_ns=0.027
+   SIGNOFF FAIL tic_icache (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The run wrote its figures to ``runs/signoff.csv`` although it failed; that
+file was restored to release 1.0's figures, which stay the record.
+
+The two pins are the ones that the ECO passes could not repair: in passes 2,
+4 and 5 the slew repair resized their drivers (``climb_spine_6_209``, which
+drives ``climb_north_6_209/A``, and ``g_column[1].u_fill/_528_``), found no
+room for the larger cell, and kept the old master, since their row
+neighbours lie on nets longer than 30 um and may no longer be shoved. The
+shove limit that removed the detours thus left these two slews. On release
+1.0's straps the same kind of resize was given room by shoving.
+
+Against release 1.0's signed-off top: setup +9.05 against +1.80 ps, hold at
+FF +5.04 against +5.64 ps, drop 1.146% against 1.134%, wire 770,060 against
+777,253 um, 20,668 against 20,625 placed cells, power the same.
+
+ECO top
+-------
+
+``make -C flow top-eco-level ICACHE_M7_STRAPS=gap`` took this top's final
+database with the ECO bank's views: setup +9.1 ps and hold +5.0 ps on its
+extraction, no cell changed, no name excepted from the frozen check. Its
+sign-off run had not ended when this record was written; with the same
+layout it carries the same two slew pins.
+
+Next
+----
+
+- A repair for a resize without room that moves neither a long net's cell
+  nor the long nets themselves: a buffer behind the driver for a slew pin,
+  or the resized cell freed for the legaliser within a few sites, judged by
+  the detour report; then the final stage again from this routed database
+  and a whole sign-off run.
+- After SIGNOFF PASS: the ECO top's run, flat timing and the own checks on
+  it, ``--record``, the gap straps as the default, and a release run.

@@ -141,11 +141,13 @@ Open (no sign-off miss stands; `signoff/pending` is empty):
   its detailed route with 2 markers, but the first timing ECO pass rerouted
   two shoved repeaters' nets through the channels (103 to 541 um, -845 ps),
   and the second pass stopped. The ECO now shoves no cell on a net longer
-  than 30 um on these straps, and the final stage's second try ended with
-  setup +9.05 ps and hold +5.04 ps in the flow's final report, with no
-  rerouted net much longer than before (`runs/top_route_12.png`). Its
-  sign-off run had not ended when this was written, so the gap straps are
-  not yet the default.
+  than 30 um on these straps, and the final stage's second try had no
+  detour (`runs/top_route_12.png`). Its whole sign-off run ended in
+  SIGNOFF FAIL on two slew pins alone (0.3327 and 0.3224 ns against
+  0.32 ns), whose drivers' resizes found no room now that their neighbours
+  may not be shoved; setup +9.05 ps, hold +5.04 ps, drop 1.146%, DRC and
+  LVS passed. The gap straps are therefore not the default, and
+  `-allow_congestion` stays in release 1.0's flow.
 
 ## Use
 
