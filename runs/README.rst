@@ -324,7 +324,7 @@ break are left out).
    * - top_route_12
      - tic_icache (bank and ECO bank rebuilt beside it)
      - 66dd9a7 (fresh clone, empty build folder, gap straps as the default); final stage again at 5d3ac35
-     - routed from synthesis on the gap straps without ``-allow_congestion``; first final stage stopped (detours after shoves, -845.5 ps); second try: five timing ECO passes, final database and GDS; whole sign-off run: SIGNOFF FAIL on 2 slew pins (0.3327 and 0.3224 ns, limit 0.32), all else passing. Bank and ECO bank: SIGNOFF PASS
+     - routed from synthesis on the gap straps without ``-allow_congestion``; first final stage stopped (detours after shoves, -845.5 ps); second try: five timing ECO passes, final database and GDS; whole sign-off run: SIGNOFF FAIL on 2 slew pins (0.3327 and 0.3224 ns, limit 0.32), all else passing; the ECO top on it fails on the same pins alone (frozen 7 of 7). Bank and ECO bank: SIGNOFF PASS
      - +9.05 (sign-off)
      - 0
      - +5.04 (sign-off)

@@ -230,9 +230,24 @@ ECO top
 
 ``make -C flow top-eco-level ICACHE_M7_STRAPS=gap`` took this top's final
 database with the ECO bank's views: setup +9.1 ps and hold +5.0 ps on its
-extraction, no cell changed, no name excepted from the frozen check. Its
-sign-off run had not ended when this record was written; with the same
-layout it carries the same two slew pins.
+extraction, no cell changed, no name excepted from the frozen check.
+``signoff run signoff/tic_icache_eco.toml -j 5 --record`` (20:47 to 21:31
+UTC) failed on the same two pins alone:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 2 pins over; worst climb_north_6_209/A 0.3327 ns (at most 0.32), g_column[1].u_fill/_528_/Y 0.3229 ns (at most 0.32)
+   PASS  drc          3 of 3 items passed, 2243 s
+   figures: setup_slack_ns=0.009052 hold_slack_ns=0.005037 power_mw=149.34
+   SIGNOFF FAIL tic_icache_eco (not signed off): 29 passed; failed: electrical; not applicable: antenna, rebuilt, faults, record
+
+Its figures, written to ``runs/signoff.csv`` by the failing run, were taken
+out again as well.
+
+Not run on this top: flat timing, ``make checks`` and
+``make check-clock-tree``.
 
 Next
 ----

@@ -139,8 +139,8 @@ Open (no sign-off miss stands; `signoff/pending` is empty):
   12 is the closure on them, from placement on (`runs/top_route_12.rst`):
   its global route ended with overflow 0 without `-allow_congestion`, and
   its detailed route with 2 markers, but the first timing ECO pass rerouted
-  two shoved repeaters' nets through the channels (103 to 541 um, -845 ps),
-  and the second pass stopped. The ECO now shoves no cell on a net longer
+  the long nets of two cells shoved by 0.162 um (103 to 541 um and 109 to
+  428 um, -845 ps), and the second pass stopped. The ECO now shoves no cell on a net longer
   than 30 um on these straps, and the final stage's second try had no
   detour (`runs/top_route_12.png`). Its whole sign-off run ended in
   SIGNOFF FAIL on two slew pins alone (0.3327 and 0.3224 ns against
