@@ -229,7 +229,9 @@ if {[info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN)} {
 # locked where it is; one that fits in its row's gap is slid within it, on the sites; one that does not
 # shoves its row neighbours aside, each by ECO_SHOVE_REACH um at most (default 2); one that has no room even
 # so gets its old master back and stays (ECO_RESIZE_NO_ROOM = revert, the default), or is freed for the
-# legaliser (free). Slid and shoved cells stay in their rows and count as moved: their nets are routed again.
+# legaliser (free), or takes its old master's twin in the faster threshold voltage ECO_NO_ROOM_VT (default L)
+# in place (vt; below). Slid and shoved cells stay in their rows and count as moved: their nets are routed
+# again.
 # The cells that stood before the repair, each row's with its old footprint. New cells are left out, since
 # the legaliser places them round the locked ones.
 proc eco_row_cells {block before} {
@@ -311,6 +313,150 @@ proc eco_wire_length {wire} {
     }
     return $total
 }
+# THRESHOLD VOLTAGE TWIN IN PLACE (ECO_RESIZE_NO_ROOM = vt)
+# On the gap straps the shove limit leaves some resized drivers without room: in top route 12 the slew
+# drivers climb_spine_6_209 and g_column[1].u_fill/_528_ kept their old masters through three passes, and
+# sign-off failed on their two slew pins alone (0.3327 and 0.3224 ns against 0.32 ns). Such a cell takes its
+# old master's twin in ECO_NO_ROOM_VT instead, which the kit draws on the same footprint with the same pins
+# (its cell abstracts differ only in the implant layers of the obstructions), so the cell stays where it
+# is, its wires still meet its pins, and no net is routed again. The swap is kept only where every pin of
+# the cell keeps ECO_HOLD_MARGIN of hold slack on the extraction after it, since the hold repair has
+# already run; else the old master comes back.
+# The twin of a master in another threshold voltage, or "" where there is none, it is the same master, it is
+# not allowed, or its outline or any pin shape differs from the master's.
+proc eco_vt_twin {master_name vt} {
+    if {![regexp {^(.+_ASAP7_75t_)([A-Z]+)$} $master_name -> stem own]} { return "" }
+    if {$own eq $vt} { return "" }
+    set twin_name $stem$vt
+    if {![eco_allowed $twin_name]} { return "" }
+    set master [[ord::get_db] findMaster $master_name]
+    set twin [[ord::get_db] findMaster $twin_name]
+    if {$master eq "NULL" || $master eq "" || $twin eq "NULL" || $twin eq ""} { return "" }
+    if {[$master getWidth] != [$twin getWidth] || [$master getHeight] != [$twin getHeight]} { return "" }
+    if {[eco_pin_shapes $master] ne [eco_pin_shapes $twin]} { return "" }
+    return $twin_name
+}
+# Every pin's shapes of a master, by pin name, as layer and box
+proc eco_pin_shapes {master} {
+    set shapes {}
+    foreach mterm [$master getMTerms] {
+        set boxes {}
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        lappend shapes [list [$mterm getName] [lsort $boxes]]
+    }
+    return [lsort -index 0 $shapes]
+}
+# The worst hold slack (ps) over a cell's pins on the extraction, the corners taken together
+proc eco_cell_hold_slack {name} {
+    set worst inf
+    foreach pin [get_pins -of_objects [get_cells $name]] {
+        set slack [get_property $pin slack_min]
+        if {$slack ne "" && $slack ne "INF" && [string is double -strict $slack] && $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+# THE NEAREST GAP (ECO_RESIZE_NO_ROOM = vt, with ECO_NO_ROOM_REACH)
+# A resized cell that has neither room nor a twin moves to the nearest free span of a row that takes it,
+# within ECO_NO_ROOM_REACH um (the x and y moves summed), on the row's sites and in the row's orientation. Its
+# nets are routed again, as any resized cell's are, and they grow by no more than the move. A span in a
+# hardened block's edge band (below) is not taken, nor one outside the cell's region, nor one inside a
+# region or placement blockage where the cell has no region. Returns {x y orient} or "".
+proc eco_near_gap {block row_cells row_spans name x0 y0 width reach bands} {
+    set best ""
+    set best_d [expr {$reach + 1}]
+    set inst [$block findInst $name]
+    set height [expr {[[$inst getBBox] yMax] - [[$inst getBBox] yMin]}]
+    dict for {y spans} $row_spans {
+        set dy [expr {abs($y - $y0)}]
+        if {$dy >= $best_d} continue
+        set cells {}
+        if {[dict exists $row_cells $y]} {
+            foreach cell [dict get $row_cells $y] {
+                if {[lindex $cell 2] ne $name} { lappend cells $cell }
+            }
+        }
+        set cells [lsort -integer -index 0 $cells]
+        foreach span $spans {
+            lassign $span row_min row_max site orient
+            set free_from $row_min
+            set gaps {}
+            foreach cell $cells {
+                lassign $cell c0 c1
+                if {$c1 <= $row_min || $c0 >= $row_max} continue
+                if {$c0 > $free_from} { lappend gaps [list $free_from $c0] }
+                if {$c1 > $free_from} { set free_from $c1 }
+            }
+            if {$row_max > $free_from} { lappend gaps [list $free_from $row_max] }
+            foreach gap $gaps {
+                lassign $gap g0 g1
+                set lo [expr {$row_min + (($g0 - $row_min + $site - 1) / $site) * $site}]
+                set hi [expr {$row_min + (($g1 - $width - $row_min) / $site) * $site}]
+                if {$hi < $lo} continue
+                set x [expr {$row_min + ((min(max($x0, $lo), $hi) - $row_min) / $site) * $site}]
+                if {$x < $lo} { set x $lo }
+                set d [expr {abs($x - $x0) + $dy}]
+                if {$d >= $best_d} continue
+                if {![eco_may_stand $block $inst $x $y [expr {$x + $width}] [expr {$y + $height}] $bands]} continue
+                set best [list $x $y $orient]
+                set best_d $d
+            }
+        }
+    }
+    return $best
+}
+# Whether a cell may stand on the box x0 y0 x1 y1: inside its own region if it has one, else outside every
+# region; outside every placement blockage and every given band.
+proc eco_may_stand {block inst x0 y0 x1 y1 bands} {
+    set overlaps [list apply {{box x0 y0 x1 y1} {
+        expr {$x0 < [lindex $box 2] && $x1 > [lindex $box 0] && $y0 < [lindex $box 3] && $y1 > [lindex $box 1]}
+    }}]
+    foreach band $bands {
+        if {[{*}$overlaps $band $x0 $y0 $x1 $y1]} { return 0 }
+    }
+    foreach blockage [$block getBlockages] {
+        set area [$blockage getBBox]
+        if {[{*}$overlaps [list [$area xMin] [$area yMin] [$area xMax] [$area yMax]] $x0 $y0 $x1 $y1]} { return 0 }
+    }
+    set own ""
+    set group [$inst getGroup]
+    if {$group ne "NULL" && $group ne ""} {
+        set own [$group getRegion]
+        if {$own eq "NULL"} { set own "" }
+    }
+    if {$own ne ""} {
+        foreach area [$own getBoundaries] {
+            if {$x0 >= [$area xMin] && $x1 <= [$area xMax] && $y0 >= [$area yMin] && $y1 <= [$area yMax]} { return 1 }
+        }
+        return 0
+    }
+    foreach region [$block getRegions] {
+        foreach area [$region getBoundaries] {
+            if {[{*}$overlaps [list [$area xMin] [$area yMin] [$area xMax] [$area yMax]] $x0 $y0 $x1 $y1]} { return 0 }
+        }
+    }
+    return 1
+}
+# The edge bands of the hardened blocks that legalisation keeps new and moved cells out of (below), as boxes
+proc eco_edge_bands {block} {
+    set bands {}
+    if {![info exists ::env(ECO_BLOCK_EDGE_ROWS)] || $::env(ECO_BLOCK_EDGE_ROWS) <= 0} { return $bands }
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set halo [expr {[info exists ::env(MACRO_ROWS_HALO_Y)] ? round($::env(MACRO_ROWS_HALO_Y) * [$block getDbUnitsPerMicron]) : 0}]
+    set depth [expr {$halo + $::env(ECO_BLOCK_EDGE_ROWS) * $row_height}]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend bands [list [$box xMin] [expr {[$box yMin] - $depth}] [$box xMax] [$box yMin]]
+        lappend bands [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $depth}]]
+    }
+    return $bands
+}
+
 proc eco_shovable {block name x} {
     set inst [$block findInst $name]
     if {[$inst getPlacementStatus] in {FIRM FIXED COVER}} { return 0 }
@@ -338,18 +484,26 @@ proc eco_shovable {block name x} {
 
 set slid_cells {}
 set no_room_mode [expr {[info exists ::env(ECO_RESIZE_NO_ROOM)] ? $::env(ECO_RESIZE_NO_ROOM) : "revert"}]
-if {$no_room_mode ni {revert free}} {
-    puts "eco: ERROR: ECO_RESIZE_NO_ROOM is $no_room_mode, not revert or free"
+if {$no_room_mode ni {revert free vt}} {
+    puts "eco: ERROR: ECO_RESIZE_NO_ROOM is $no_room_mode, not revert, free or vt"
     exit 1
 }
+set no_room_vt [expr {[info exists ::env(ECO_NO_ROOM_VT)] ? $::env(ECO_NO_ROOM_VT) : "L"}]
+# Cells whose master only changed to its threshold voltage twin: their nets keep their wires
+set vt_swapped {}
 if {[llength $locked]} {
     set block [ord::get_db_block]
     set row_cells [eco_row_cells $block $before]
     set row_spans {}
     foreach row [$block getRows] {
         set box [$row getBBox]
-        dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax] [[$row getSite] getWidth]]
+        dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax] [[$row getSite] getWidth] [$row getOrient]]
     }
+    # ECO_NO_ROOM_REACH (um, 0 by default: off) bounds the move of a resized cell without room to a gap
+    set near_reach [expr {round([expr {[info exists ::env(ECO_NO_ROOM_REACH)] ? $::env(ECO_NO_ROOM_REACH) : 0}] \
+        * [$block getDbUnitsPerMicron])}]
+    set moved_near {}
+    set edge_bands [eco_edge_bands $block]
     set still_locked {}
     set kept 0
     set slid 0
@@ -445,6 +599,40 @@ if {[llength $locked]} {
             }
             lappend still_locked $inst
             incr made_room
+        } elseif {$no_room_mode eq "vt"} {
+            # Its old master's twin in place, else the nearest gap that takes the resized cell, else its
+            # old master
+            set new_master [[$inst getMaster] getName]
+            set done 0
+            if {[set twin [eco_vt_twin $old_master $no_room_vt]] ne ""} {
+                $inst swapMaster [[ord::get_db] findMaster $twin]
+                set hold [eco_cell_hold_slack $name]
+                if {$hold < $::env(ECO_HOLD_MARGIN)} {
+                    $inst swapMaster [[ord::get_db] findMaster $new_master]
+                    puts [format "eco: %s: its twin %s would leave %.1f ps of hold slack" $name $twin $hold]
+                } else {
+                    dict set vt_swapped $name [list $old_master $twin]
+                    set done 1
+                }
+            }
+            if {!$done && $near_reach > 0 && [set spot [eco_near_gap $block $row_cells $row_spans $name \
+                    [$box xMin] $y $width $near_reach $edge_bands]] ne ""} {
+                lassign $spot x_new y_new orient_new
+                $inst setPlacementStatus PLACED
+                $inst setOrient $orient_new
+                set moved_box [$inst getBBox]
+                lassign [$inst getLocation] origin_x origin_y
+                $inst setLocation [expr {$origin_x + $x_new - [$moved_box xMin]}] [expr {$origin_y + $y_new - [$moved_box yMin]}]
+                $inst setPlacementStatus LOCKED
+                dict set slid_cells $name 1
+                lappend moved_near [list $name [expr {(abs($x_new - [$box xMin]) + abs($y_new - $y)) / double([$block getDbUnitsPerMicron])}]]
+                set done 1
+            }
+            if {!$done} {
+                $inst swapMaster [[ord::get_db] findMaster $old_master]
+                lappend reverted $name
+            }
+            lappend still_locked $inst
         } elseif {$no_room_mode eq "revert"} {
             $inst swapMaster [[ord::get_db] findMaster $old_master]
             lappend reverted $name
@@ -453,17 +641,28 @@ if {[llength $locked]} {
             $inst setPlacementStatus PLACED
             incr freed
         }
-        # The row's record follows the cell, for the next resized cell in it
-        set cells {}
+        # The row's record follows the cell, for the next resized cell in it (into another row where it
+        # moved to a gap there)
         set box [$inst getBBox]
+        set cells {}
         foreach cell [dict get $row_cells $y] {
-            if {[lindex $cell 2] eq $name} { set cell [list [$box xMin] [$box xMax] $name] }
+            if {[lindex $cell 2] eq $name} {
+                if {[$box yMin] != $y} continue
+                set cell [list [$box xMin] [$box xMax] $name]
+            }
             lappend cells $cell
         }
         dict set row_cells $y $cells
+        if {[$box yMin] != $y} { dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] $name] }
     }
     puts "eco: resized cells: $kept kept in place, $slid slid in their gap, $made_room given room by shoving $shoved row neighbours, [llength $reverted] given their old master back (no room), $freed freed for the legaliser"
     foreach name $reverted { puts "eco: no room for the resized $name, old master kept" }
+    if {$no_room_mode eq "vt"} {
+        puts "eco: [dict size $vt_swapped] resized cells without room took their old master's $no_room_vt twin in place"
+        dict for {name masters} $vt_swapped { puts "eco:   $name: [lindex $masters 0] -> [lindex $masters 1]" }
+        puts "eco: [llength $moved_near] resized cells without room moved to the nearest gap within $::env(ECO_NO_ROOM_REACH) um"
+        foreach move $moved_near { puts [format "eco:   %s: %.3f um" {*}$move] }
+    }
     set locked $still_locked
 }
 
@@ -541,10 +740,17 @@ foreach blockage $edge_blockages {
 # Every net on a new, moved or resized cell loses its wires and is routed again.
 set changed 0
 set rerouted {}
+set twin_only 0
 foreach inst [[ord::get_db_block] getInsts] {
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
     if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} continue
     incr changed
+    # A threshold voltage twin in place: same place, same pins, the wires stay
+    if {[dict exists $vt_swapped [$inst getName]] && [lrange [dict get $before [$inst getName]] 1 end] eq [lrange $now 1 end]
+            && [lindex [dict get $vt_swapped [$inst getName]] 1] eq [lindex $now 0]} {
+        incr twin_only
+        continue
+    }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial]} continue
@@ -580,17 +786,23 @@ dict for {name net} $rerouted {
         odb::dbWire_destroy $wire
     }
 }
-puts "eco: $changed cells new or changed, [dict size $rerouted] nets rerouted"
-if {[dict size $rerouted] == 0} {
+puts "eco: $changed cells new or changed ($twin_only of them threshold voltage twins in place), [dict size $rerouted] nets rerouted"
+if {[dict size $rerouted] == 0 && $twin_only == 0} {
     # Nothing to repair: the routed database stays as it is.
     close [open $::env(RESULTS_DIR)/$stem.unchanged w]
     close [open $::env(RESULTS_DIR)/$stem.done w]
     exit
 }
+if {[dict size $rerouted] == 0} {
+    # Only threshold voltage twins in place: no net loses its wires, and the router has nothing to do. The
+    # router's report of the last pass that routed stays the one that later passes read.
+    puts "eco: no net to route again"
+} else {
 # ECO_GRT_ARGS adds the design's own global route options to the incremental route (the top keeps
 # -allow_congestion, as its main route does).
 global_route -end_incremental {*}[expr {[info exists ::env(ECO_GRT_ARGS)] ? $::env(ECO_GRT_ARGS) : ""}]
 detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -verbose 1
+}
 
 # DETOURS
 # A rerouted net that came out more than half as long again as before, and 20 um longer, is named; the next
@@ -617,6 +829,7 @@ foreach detour [lsort -real -decreasing -index 0 $detours] {
 # flow's check of the final database judges what is left.
 set passes [expr {[info exists ::env(ECO_REROUTE_PASSES)] ? $::env(ECO_REROUTE_PASSES) : 2}]
 for {set pass 1} {$pass <= $passes} {incr pass} {
+    if {![file exists $::env(REPORTS_DIR)/${stem}_drc.rpt]} break
     lassign [eco_marker_nets $::env(REPORTS_DIR)/${stem}_drc.rpt] count names
     if {$count == 0} break
     file copy -force $::env(REPORTS_DIR)/${stem}_drc.rpt $::env(REPORTS_DIR)/${stem}_drc_pass$pass.rpt

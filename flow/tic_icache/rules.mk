@@ -169,12 +169,13 @@ ICACHE_ECO_SKEW ?= ECO_USEFUL_SKEW=8
 # -allow_congestion: on the straps of release 1.0, top route 9's fourth pass stopped with GRT-0116 without
 # it. The main route on the default straps needs no allowance (config.mk); no ECO pass has yet been run
 # without it there.
-# On the gap straps no cell on a net routed longer than 30 um is shoved aside for a resized one
-# (lib/eco_timing.tcl gives top route 12's reason); release 1.0's settings stay as they were, so that the
-# default still builds its databases.
+# On the gap straps no cell on a net routed longer than 30 um is shoved aside for a resized one, and a
+# resized cell that finds no room then takes its old master's LVT twin in place, on the same footprint and
+# pins, where the hold slack allows (lib/eco_timing.tcl gives top route 12's reasons for both); release 1.0's
+# settings stay as they were, so that the default still builds its databases.
 ICACHE_ECO_SETTINGS = ECO_MAX_DISPLACEMENT="100 70" ECO_BLOCK_EDGE_ROWS=2 ECO_LOCK_PLACED=1 ECO_ONLY_IF_VIOLATED=1 \
 	ECO_REROUTE_PASSES=0 ECO_SLEW_REPAIR=size ECO_GRT_ARGS=-allow_congestion \
-	$(if $(filter gap,$(ICACHE_M7_STRAPS)),ECO_SHOVE_NET_LIMIT=30)
+	$(if $(filter gap,$(ICACHE_M7_STRAPS)),ECO_SHOVE_NET_LIMIT=30 ECO_RESIZE_NO_ROOM=vt ECO_NO_ROOM_VT=L ECO_NO_ROOM_REACH=3)
 # The frozen top's ECO also routes again the nets that detailed routing left markers on. The ECO level
 # starts from the frozen top's final database, which has no report of its own.
 ICACHE_ECO_MARKERS ?= ECO_MARKER_REPORT=$(ICACHE_ROOT)/$(ICACHE_REPORTS)/5_route_drc.rpt
