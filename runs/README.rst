@@ -332,6 +332,17 @@ break are left out).
      - 0 (sign-off)
      - 416.34 x 277.56
      - top_route_12.rst
+   * - top_route_13
+     - tic_icache (bank and ECO bank rebuilt beside it)
+     - 38850b4 (working build from an empty folder, ``ICACHE_M7_STRAPS=gap``): the ECO gives a resized cell without room its LVT twin in place or the nearest gap within 3 um
+     - routed from synthesis on the gap straps without ``-allow_congestion`` (top_route_12's routing figures again); final stage of four ECO passes (2 twins, 3 cells moved one row, no detour); whole sign-off run: SIGNOFF PASS; own checks and clock tree check pass; flat timing fails in func at SS (-15.1 ps, 8 endpoints behind ``fill_data[65]`` of column 3), passes in func at FF and in shift
+     - +8.4 (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - 0 (no allowance)
+     - 0 (sign-off)
+     - 416.34 x 277.56
+     - top_route_13.rst
 
 The cell count and the choice of ``FILL_ENTRIES`` are in ``fill_entries.rst``.
 ``signoff.csv`` holds the figures of the bank's sign-off run of bank route 2

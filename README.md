@@ -138,16 +138,24 @@ Open (no sign-off miss stands; `signoff/pending` is empty):
   `ICACHE_M7_STRAPS=gap`; the default keeps release 1.0's straps. Top route
   12 is the closure on them, from placement on (`runs/top_route_12.rst`):
   its global route ended with overflow 0 without `-allow_congestion`, and
-  its detailed route with 2 markers, but the first timing ECO pass rerouted
-  the long nets of two cells shoved by 0.162 um (103 to 541 um and 109 to
-  428 um, -845 ps), and the second pass stopped. The ECO now shoves no cell on a net longer
-  than 30 um on these straps, and the final stage's second try had no
-  detour (`runs/top_route_12.png`). Its whole sign-off run ended in
+  its detailed route with 2 markers, but its whole sign-off run ended in
   SIGNOFF FAIL on two slew pins alone (0.3327 and 0.3224 ns against
-  0.32 ns), whose drivers' resizes found no room now that their neighbours
-  may not be shoved; setup +9.05 ps, hold +5.04 ps, drop 1.146%, DRC and
-  LVS passed. The gap straps are therefore not the default, and
-  `-allow_congestion` stays in release 1.0's flow.
+  0.32 ns), whose drivers' resizes found no room under the ECO's shove limit.
+  The timing ECO now gives such a cell its old master's LVT twin in place
+  (same footprint and pins, no net routed again) or the nearest gap within
+  3 um (38850b4, gap straps only). Top route 13 (`runs/top_route_13.rst`,
+  `runs/top_route_13.png`) rebuilt the top on the gap straps from synthesis
+  with it and reached **SIGNOFF PASS** (setup +8.4 ps at SS, hold +4.8 ps at
+  FF, drop 1.146%, DRC and LVS clean, no `-allow_congestion` in the global
+  route); the own checks and the clock tree check pass on it. Flat timing
+  fails in `func` at SS by -15.1 ps on 8 endpoints: one BUFx6f drives
+  `fill_data[65]` of both banks of column 3 over 304 um, and behind each
+  bank's pin the bank's own 19 fF wire to its input buffer takes the slew
+  to 1,065 ps, which the bank's view models only as pin capacitance. So the
+  gap straps are not the default yet, `-allow_congestion` stays in release
+  1.0's flow, and `runs/signoff.csv` keeps release 1.0's figures. Next: a
+  slew limit on the top's nets into the bank pins that allows for the wire
+  behind them, from the global route stage's repair on.
 
 ## Use
 
@@ -157,7 +165,7 @@ Open (no sign-off miss stands; `signoff/pending` is empty):
 | `make -j 6 signoff` | the release run: both designs at both levels from a clean checkout to GDS and views, `signoff run` on every configuration, the project's own checks and flat timing, stages side by side within 15 threads; each miss is printed at the end, and the run fails while any stands |
 | `make model` | the two protocol models (rumur), outside CI |
 | `make -C flow bank bank-cts bank-route bank-final bank-views` | the bank's stages, each from the database of the one before; `bank-final` runs the timing ECO (`bank-eco`) |
-| `make -C flow top-place top-cts top-route top-final` | the top's stages, against the committed bank views in `views/tic_bank` (`bank-views-check` compares them with the bank build's own), on the north fill floorplan (`ICACHE_FLOORPLAN=strip` builds the earlier strip floorplan, `ICACHE_M7_STRAPS=gap` the M7 straps of top routes 11 and 12); `top-detail-route` runs detailed routing alone, `top-route-resume` restarts the global route stage's repair from its saved route, `top-eco-dry` runs a timing ECO pass's repair alone on the latest extraction (nothing written), `top-picture` draws the routed GDS |
+| `make -C flow top-place top-cts top-route top-final` | the top's stages, against the committed bank views in `views/tic_bank` (`bank-views-check` compares them with the bank build's own), on the north fill floorplan (`ICACHE_FLOORPLAN=strip` builds the earlier strip floorplan, `ICACHE_M7_STRAPS=gap` the M7 straps of top routes 11 to 13); `top-detail-route` runs detailed routing alone, `top-route-resume` restarts the global route stage's repair from its saved route, `top-eco-dry` runs a timing ECO pass's repair alone on the latest extraction (nothing written), `top-picture` draws the routed GDS |
 | `make eco-sources`, `make -C flow bank-eco-gds top-eco-level` | the ECO's patched sources in `build/eco/src`, the bank's layout ECO on the signed-off database, and the top with the ECO bank, ending with its generated `[frozen]` except list (`top-eco-except`) |
 | `make -C flow handoff` | GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and a plain SDC per mode, for each level of both designs, in `build/handoff` |
 | `make -C flow top-congestion top-bumps` | the top's first global route, and the bump plan of its floorplan |
