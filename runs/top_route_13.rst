@@ -219,11 +219,26 @@ net came out of the global route stage's repair on the gap straps; the
 timing ECO did not touch it (no pass names ``place4456``). Release 1.0's top
 (top_route_10) passes this run's flat timing at +1.1 ps.
 
-Left for the next run: a slew limit on the top's nets into the banks' pins
-that leaves room for the wire behind them (a ``set_max_transition`` on the
-bank instances' input pins in the timing ECO, so that its slew repair
-sizes such drivers), the final stage again from this routed database,
-sign-off and flat timing.
+A later look at the top alone (a scratch OpenROAD session on this run's
+final database and SPEF with the SS libraries and the ``func`` constraints,
+not part of the project) shows that the slew is already there at the banks'
+pins: 988.8 ps (fall) and 1024.4 ps (rise) at ``g_bank[3].u_bank/fill_data[65]``,
+978.4 and 1014.3 ps at bank 7's, and 1,281 bank input pins over 250 ps in all,
+the worst of them ``fill_data`` pins of banks 3, 7, 0 and 4 (869 ps for
+``fill_data[87]``, 823 ps for ``fill_data[96]``, about 640 ps for a dozen
+more). The 0.32 ns slew limit that the flow and sign-off apply comes from the
+cell libraries' pins; the bank's timing view gives its input pins no
+``max_transition`` and the top's constraints set none, so no repair and no
+check of the top limits the slew at the banks' pins. The BUFx6f's own output
+slew is 97.6 ps; the 304 um of wire after it gives the rest. Whether release
+1.0's top has such pins too was not measured here.
+
+Left for the next run: a slew limit at the banks' input pins (the bank's
+view written with the cell libraries' 0.32 ns ``max_transition`` on its
+inputs, or the top's constraints setting it), so that the global route
+stage's repair buffers these nets and sign-off sees them; then the top
+again from the global route stage, sign-off and flat timing, on both strap
+variants.
 
 Outcome
 -------
