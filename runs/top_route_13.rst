@@ -229,7 +229,10 @@ the worst of them ``fill_data`` pins of banks 3, 7, 0 and 4 (869 ps for
 more). The 0.32 ns slew limit that the flow and sign-off apply comes from the
 cell libraries' pins; the bank's timing view gives its input pins no
 ``max_transition`` and the top's constraints set none, so no repair and no
-check of the top limits the slew at the banks' pins. The BUFx6f's own output
+check of the top limits the slew at the banks' pins. With
+``set_max_transition 320 [current_design]`` added in the same scratch
+session, 709 pins break the 0.32 ns limit, all of them bank input pins; no
+other pin does. The BUFx6f's own output
 slew is 97.6 ps; the 304 um of wire after it gives the rest. Whether release
 1.0's top has such pins too was not measured here.
 

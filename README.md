@@ -155,8 +155,8 @@ Open (no sign-off miss stands; `signoff/pending` is empty):
   gap straps are not the default yet, `-allow_congestion` stays in release
   1.0's flow, and `runs/signoff.csv` keeps release 1.0's figures. The
   cause lies before the bank's wire: the slew at the two bank pins is
-  already about 1 ns in the top's own view, and 1,281 bank input pins are
-  over 250 ps, since the bank's timing view gives its inputs no
+  already about 1 ns in the top's own view, and 709 bank input pins are
+  over the cells' 0.32 ns limit (1,281 over 250 ps), since the bank's timing view gives its inputs no
   `max_transition` and the top's constraints set none, so neither the
   flow's repair nor sign-off limits the slew there. Whether release 1.0's
   top has such pins too has not been measured. Next: that limit, then the
