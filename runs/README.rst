@@ -335,7 +335,7 @@ break are left out).
    * - top_route_13
      - tic_icache (bank and ECO bank rebuilt beside it)
      - 38850b4 (working build from an empty folder, ``ICACHE_M7_STRAPS=gap``): the ECO gives a resized cell without room its LVT twin in place or the nearest gap within 3 um
-     - routed from synthesis on the gap straps without ``-allow_congestion`` (top_route_12's routing figures again); final stage of four ECO passes (2 twins, 3 cells moved one row, no detour); whole sign-off run: SIGNOFF PASS; own checks and clock tree check pass; flat timing fails in func at SS (-15.1 ps, 8 endpoints behind ``fill_data[65]`` of column 3), passes in func at FF and in shift
+     - routed from synthesis on the gap straps without ``-allow_congestion`` (top_route_12's routing figures again); final stage of four ECO passes (2 twins, 3 cells moved one row, no detour); whole sign-off run: SIGNOFF PASS; own checks and clock tree check pass; flat timing fails in func at SS (-15.1 ps, 8 endpoints behind ``fill_data[65]`` of column 3), passes in func at FF and in shift; the ECO top on it: SIGNOFF PASS (frozen 7 of 7), its flat timing fails in func at SS (-13.0 ps) on the same net. Bank and ECO bank: SIGNOFF PASS
      - +8.4 (sign-off)
      - 0
      - +4.8 (sign-off)

@@ -243,11 +243,28 @@ stage's repair buffers these nets and sign-off sees them; then the top
 again from the global route stage, sign-off and flat timing, on both strap
 variants.
 
+ECO top
+-------
+
+``make -C flow top-eco-level ICACHE_THREADS=7 NUM_CORES=7
+ICACHE_M7_STRAPS=gap`` took this top's final database with the ECO bank's
+views (7 min 27 s): extraction setup +8.4 ps, hold +4.8 ps, no limit broken,
+no cell changed, 0 names excepted (``signoff/tic_icache_eco.toml`` written
+unchanged). ``signoff run signoff/tic_icache_eco.toml -j 5 --record``
+(ended 03:07:57 UTC): **SIGNOFF PASS**, 30 passed, frozen 7 of 7, electrical
+13 of 13, DRC 3 of 3, ``setup_slack_ns=0.008419 hold_slack_ns=0.004836``.
+Its figures in ``runs/signoff.csv`` were taken out again, as the frozen
+top's were.
+
+Flat timing of the ECO design (``make flat-timing-eco``, one mode and
+corner a run): func SS **FAIL**, setup -13.0 ps on 8 endpoints behind the
+same ``fill_data[65]``; func FF hold +5.0 ps, shift SS setup +141.4 ps and
+hold +28.4 ps, shift FF hold +5.0 ps, all PASS.
+
 Outcome
 -------
 
 The gap straps give a top that passes sign-off without
 ``-allow_congestion``, but not flat timing, so the flow's default stays on
 release 1.0's straps and ``-allow_congestion``, and the record in
-``runs/signoff.csv`` stays release 1.0's. The ECO top and the ECO design's
-flat timing on this top are in the section below where they were run.
+``runs/signoff.csv`` stays release 1.0's.
