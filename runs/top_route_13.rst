@@ -233,8 +233,29 @@ check of the top limits the slew at the banks' pins. With
 ``set_max_transition 320 [current_design]`` added in the same scratch
 session, 709 pins break the 0.32 ns limit, all of them bank input pins; no
 other pin does. The BUFx6f's own output
-slew is 97.6 ps; the 304 um of wire after it gives the rest. Whether release
-1.0's top has such pins too was not measured here.
+slew is 97.6 ps; the 304 um of wire after it gives the rest.
+
+Release 1.0's top has such pins too. A clone of this commit's flow with
+``ICACHE_M7_STRAPS=release`` (release 1.0's straps and settings) was run
+through ``top-place top-cts`` (7 threads) and the global route stage (11
+threads; global route 823,848 um, its end line ``setup 21.1 ps, hold 10.0
+ps``), and then stopped in detailed routing. The same scratch measure, slews
+estimated from the global routes (``estimate_parasitics -global_routing``),
+on both global route stage databases:
+
+.. code-block:: text
+
+   gap straps (this run):   234 bank input pins over 320 ps, 1105 over 250 ps (worst 965 ps, g_bank[3] fill_data[65])
+   release straps:          233 bank input pins over 320 ps, 1142 over 250 ps (worst 1075 ps, g_bank[3] fill_data[65],
+                            then g_bank[7] fill_data[65], g_bank[1] and g_bank[5] fill_data[8])
+
+(The extraction of the gap top's final database finds 709 pins over 320 ps,
+as above; both lines here are estimates on the stage's global routes.)
+So release 1.0's flow, too, leaves slews of about 1 ns on the top's nets
+into the banks after its global route stage, and neither that flow nor its
+sign-off limits them. Its signed-off final database was not measured; its
+timing ECO repairs no slew at the banks' pins, since they carry no limit,
+and its flat timing passed at +1.1 ps.
 
 Left for the next run: a slew limit at the banks' input pins (the bank's
 view written with the cell libraries' 0.32 ns ``max_transition`` on its
