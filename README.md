@@ -158,9 +158,14 @@ Open (no sign-off miss stands; `signoff/pending` is empty):
   already about 1 ns in the top's own view, and 709 bank input pins are
   over the cells' 0.32 ns limit (1,281 over 250 ps), since the bank's timing view gives its inputs no
   `max_transition` and the top's constraints set none, so neither the
-  flow's repair nor sign-off limits the slew there. Whether release 1.0's
-  top has such pins too has not been measured. Next: that limit, then the
-  top again from the global route stage.
+  flow's repair nor sign-off limits the slew there. Next: that limit, then
+  the top again from the global route stage.
+- Slew into the banks, release 1.0 included: release 1.0's flow rebuilt to
+  its global route stage leaves 233 bank input pins over 0.32 ns (up to
+  1,075 ps, estimated on the global routes; `runs/top_route_13.rst`), which
+  no repair and no check of the top limits, for the reason above. Release
+  1.0's sign-off and flat timing passed with them; its final database was
+  not measured.
 
 ## Use
 
