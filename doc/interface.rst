@@ -256,7 +256,9 @@ Retry is answered when:
 
 With the tag check enabled, a lookup that finds a valid way with a failing
 virtual-tag parity answers hardware error, whether another way hits or not,
-and every such way is invalidated with its reverse entry. With the data check
+and every such way is invalidated with its reverse entry. A lookup answered
+hardware error for a tag parity error checks no data parity, so a data error
+of the way that hit is found on that line's next hit. With the data check
 enabled, a hit whose data parity fails in any of the eight 32-bit words answers
 hardware error, and the line is invalidated with its reverse entry within 4
 cycles of the response. The next fetch then misses and refills from L2. A line
@@ -277,7 +279,8 @@ request is waiting, raises ``miss_req_valid`` at edge 10, and L2 can take the
 request at edge 11 at the earliest. The port sends at most one request every
 two cycles, also after ``miss_req_ready`` has been low. While
 ``miss_req_ready`` is high, the requests of one bank come at most one every
-three cycles.
+three cycles, except for requests that already waited in the cache when
+``miss_req_ready`` rose, which leave one every two cycles whatever their bank.
 
 Fill
 ----
@@ -424,7 +427,9 @@ The sweep clears every valid line of the ASID that is not global, and every
 line whose virtual-tag parity fails (with the tag check enabled), with their
 reverse entries. Every allocated fill-buffer entry of that ASID receives the
 sweep mark. Lookups are answered retry and no entry is allocated from the
-cycle in which the sweep reaches the bank until the scan ends. The scan reads
+cycle in which the sweep reaches the bank until the scan ends. With no packet
+ahead, fetches accepted at edges 0 to 33 answer retry, and to edge 34 in a bank
+whose scan a writing fill delays. The scan reads
 the valid bits together with the tags. The acknowledge leaves at most 40 cycles after the sweep is
 accepted, if no earlier packet is ahead of it.
 
@@ -519,7 +524,7 @@ Ordering
        hits.
    * - fetch and snoop of one line
      - A fetch accepted before the snoop's acknowledge may still hit the old
-       copy. A fetch accepted after the acknowledge never does.
+       copy. A fetch accepted with the acknowledge or later never does.
    * - fill and snoop of one physical line
      - A fill whose first beat reaches the pins before the snoop, or in the
        same cycle, is waited for: the snoop invalidates the line after the fill
@@ -557,7 +562,8 @@ Corner cases
 
 - Credit pulses of one channel are returned at most one a cycle. A pulse that
   would coincide with another is delayed by a cycle, never lost. The four
-  initial pulses of each channel start within 8 cycles of ``rst_n`` rising.
+  initial pulses of each channel start within 8 cycles of ``rst_n`` rising
+  and come on four consecutive cycles.
 - Data parity is checked only on a hit. A line that carries an error code
   answers its fault and is not invalidated by a data parity failure.
 - A second injection into the same word inverts the parity bit back, so the
@@ -568,8 +574,9 @@ Corner cases
 - A beat for an entry whose fill is complete but not yet released is dropped
   like a beat for an unallocated id.
 - When a reverse set holds a matching entry and an entry with failing
-  parity, a snoop, fill or injection invalidates both, each with its virtual
-  line.
+  parity, a snoop or fill invalidates both, each with its virtual line. An
+  injection invalidates the failing entry with its virtual line and writes its
+  error into the matching line.
 - A fill whose first beat reaches the pins after a snoop of its line, while
   that snoop still waits in the queue, may be written before the snoop probes
   and is then invalidated by it. Either outcome leaves no data older than the

@@ -362,8 +362,11 @@ the stage only when they are empty, so the stage holds one more request while
 No grant is made in the cycle of a transfer, which gives the round-robin
 pointer its edge to move. The port therefore sends at most one request every
 two cycles, also after a stall, as it did before the stage was added. While
-``miss_req_ready`` is high, one bank sends at most one request every three
-cycles, because the ready of its request register comes from a register.
+``miss_req_ready`` is high, the requests of one bank come at most one every
+three cycles, except for requests that already waited in the cache when
+``miss_req_ready`` rose, which leave one every two cycles whatever their bank.
+The three-cycle spacing comes from the ready of each bank's request register,
+which is itself a register.
 
 Fill
 ~~~~
@@ -381,7 +384,8 @@ edge at which it takes the bank F. This is the edge at which
 ``tic_fill_write`` leaves its idle state, and the earliest is the edge after
 the last beat is stored. A last beat taken at the pins at edge n therefore
 gives F = n+3 when no other fill is writing and the probe sequencer allows a
-start, and a later F otherwise. The virtual victim is chosen from the set read
+start, and a later F otherwise; behind another fill's write, F comes at the
+earliest 4 edges after the F of the write ahead. The virtual victim is chosen from the set read
 at F+1 and is invalidated with its reverse entry at F+2, on the edge of the
 first writes. The reverse victim is chosen and registered in the second cycle
 of the write and is invalidated with its virtual line at F+3, when the new line
@@ -458,19 +462,18 @@ An injection is a probe to the bank of its physical line.
    * - 3
      - reverse set read
    * - 4
-     - compare. For the reverse tag, the matching entry is written back with
-       bit 32 (bit 0 of its way pointer) inverted, and the done register is
-       set. For the virtual tag or the data, the target is registered.
+     - compare; the target is registered
    * - 5
-     - the entry of the virtual line, or row {set, way, half} of data macro 0,
-       is read
+     - the entry of the virtual line, the reverse entry, or row {set, way,
+       half} of data macro 0 is read
    * - 6
-     - the entry or row is written back with its parity bit inverted, done
-       register
+     - it is written back with its parity bit inverted (for the reverse tag,
+       bit 32), done register
    * - 7
-     - done collected in the completion table at the west end of the strip
+     - done collected in the completion table at the west end of the strip;
+       ``snoop_ack`` port flops when nothing is written (status failed)
    * - 8
-     - ``snoop_ack`` port flops (edge 6 for the reverse tag)
+     - ``snoop_ack`` port flops
 
 The lookups in the lookup register at edges 3, 4 and 5 are answered retry. The
 cases in which nothing is written are given in the interface specification
@@ -499,12 +502,12 @@ The fixed latencies against the specification's 8 cycles are:
    * - configuration write
      - 2
      - 6
-   * - injection into the virtual tag or data
+   * - injection that writes its error
      - 8
      - 0
-   * - injection into the reverse tag
-     - 6
-     - 2
+   * - injection answered failed in the bank
+     - 7
+     - 1
    * - sweep, against 40
      - 37, or 38 behind a writing fill
      - 2
