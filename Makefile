@@ -6,7 +6,7 @@ SIGNOFF_OUT := build/signoff-ci
 	signoff-summary clean
 
 # TEST COMMAND
-ci: designs refmodel
+ci: designs refmodel check-gate-liberty
 	$(MAKE) -j 3 --output-sync=target function-top function-bank flow-ci
 
 flow-ci:

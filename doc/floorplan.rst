@@ -232,7 +232,9 @@ these checks on the placed database:
 Shift mode is left to sign-off, because with ``scan_en`` held at 1 OpenSTA
 passes no clock edge through the ``ICGx1`` cells and reports their registers
 as unconstrained. ``make -C flow bank-test-cases`` shows both of the project's
-checks failing on the bad inputs in ``tests/cases``.
+checks failing on the bad inputs in ``tests/cases`` with their own verdict:
+exit status 1 and the check's ``FAIL:`` lines. A check that cannot run (a
+missing database, an exception) exits with status 2, and the case then fails.
 
 Placement
 ---------

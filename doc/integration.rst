@@ -862,9 +862,11 @@ loads. Note that in shift mode OpenSTA, reading the kit's SEQ Liberty as it
 is, passes no rising edge through an ``ICGx1_ASAP7_75t_R`` whose ``SE`` is
 held at 1, because a condition on the cell's falling arc disables its
 default arc. The registers behind the clock gates then lose their clock. The
-sign-off, and the hand-off's SDC sessions, read copies of the SEQ Liberty
-without that condition, and the chip's timer must do the same to time shift
-mode.
+sign-off times the gates without that condition, and the hand-off's SDC
+sessions and the project's flat timing read copies of the SEQ Liberty without
+it, written by ``scripts/gate_liberty.sh``, which takes out that one line of
+each ``ICG`` cell's falling arc. The chip's timer must do the same to time
+shift mode.
 
 For flat timing across both levels, a timer reads ``tic_icache.v`` and
 ``tic_bank.v``, links ``tic_icache``, and reads ``tic_icache.spef`` and

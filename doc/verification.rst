@@ -439,7 +439,8 @@ cells, wires and clock trees.
        as ``tic_icache`` with the bank's netlist in all eight places
    * - Liberty
      - the ASAP7 cells of one corner (SS or FF, every threshold flavour) and
-       the two fakeram views
+       the two fakeram views; the SEQ files as copies from
+       ``scripts/gate_liberty.sh`` (below)
    * - parasitics
      - the top's ``parasitics/CORNER.spef``, and the bank's once for each
        instance with ``read_spef -path g_bank[b].u_bank``
@@ -472,12 +473,26 @@ timing view, a bank linked to a view rather than to its netlist, a net with
 loads but no parasitics, or no path timed. A driver without a load (a spare
 macro output, an unread input port) has no parasitics in the extraction and
 times nothing, so it is listed by count only. The allowance for loaded nets
-without parasitics is 0 (``FLAT_UNANNOTATED``). Registers that no clock edge
-reaches are not timed, and each run prints their count.
+without parasitics is 0 (``FLAT_UNANNOTATED``).
+
+Every register clock pin must be timed. A run fails (exit status 1,
+``FAIL:``) in either mode when a clock pin of a register or latch sees no
+clock edge, and each run prints the count of timed register clock pins, so
+the mean arrival from which the port budgets count is taken over every
+register. As installed, the kit's SEQ Liberty gives each ``ICG`` cell's
+falling arc the condition ``(ENA) + (!ENA * SE)``, and OpenSTA then passes no
+rising edge through a gate whose ``SE`` is held at 1: in shift mode every
+register behind a clock gate would lose its clock. The run therefore reads
+copies of the SEQ files without that condition, written by
+``scripts/gate_liberty.sh``, the project's one definition of the correction,
+which the hand-off's SDC sessions use as well; the sign-off times the gates in
+the same way.
 
 ``make flat-timing-bad`` reads ``tests/cases/flat_tight_clock.sdc``, which
 takes half the period away from every setup check, and requires a failure
-with exit status 1.
+with exit status 1. ``make flat-timing-bad-gate`` runs shift mode at SS with
+the SEQ Liberty as installed (``FLAT_GATE_FIX=0``) and requires the same
+failure, on the registers behind the clock gates.
 
 Until the sign-off outputs exist, ``make flat-timing-estimate`` writes
 stand-ins under ``build/timing/estimate`` from the latest placed or

@@ -127,8 +127,9 @@ HANDOFF_STA = sta -no_splash -exit -threads $(NUM_CORES)
 # the condition on its falling arc disables the default arc. The shift mode's
 # budgets would then count from a mean without the gated registers. The SDC
 # sessions read copies of the SEQ Liberty without that condition, as the
-# sign-off does.
-HANDOFF_GATE_FIX = /combinational_fall;/{n;/when : "(ENA) + (!ENA \* SE)";/d;}
+# sign-off times the gates, written by the project's one definition of the
+# correction (scripts/gate_liberty.sh), which flat timing uses as well.
+GATE_LIBERTY = $(ROOT)/scripts/gate_liberty.sh
 HANDOFF_FILES = $(1).gds $(1).lef $(1).v $(1).spef $(foreach corner,SS TT FF,$(1)_$(corner).lib $(1)_$(corner).latency) \
                 $(1)_func.sdc $(1)_shift.sdc
 
@@ -165,8 +166,7 @@ define handoff_views
 	# Liberty for the SDC, with the clock gates' condition taken out of the SEQ copies
 	for lib in $(call BANK_LIBS_OF,WC) $(subst CORNER,SS,$(4)); do \
 	  case $$lib in *_SEQ_*) copy=$(HANDOFF_WORK)/$(3)/$(1)/$$(basename $$lib .gz); \
-	    zcat -f $$lib | sed '$(HANDOFF_GATE_FIX)' > $$copy; \
-	    ! zcat -f $$lib | cmp -s - $$copy || { echo "handoff: no clock gate condition in $$lib" >&2; exit 1; }; \
+	    $(GATE_LIBERTY) $$lib $$copy >&2 || exit 1; \
 	    lib=$$copy;; esac; \
 	  echo $$lib; \
 	done > $(HANDOFF_WORK)/$(3)/$(1)/sdc_libs
@@ -264,15 +264,29 @@ bank-early:
 bank-test:
 	cd $(ROOT) && $(ODB_PYTHON) tests/check_floorplan.py $(BANK_RESULTS)/2_floorplan.odb $(BANK_PLACED) $(BANK_CONFIG)
 
+# must_fail(case, log folder, command): the check must fail on its bad input
+# with its own verdict, exit status 1 and a FAIL: line. A check that cannot run
+# (a missing database, an exception, an abort) exits otherwise, and the case
+# then fails.
+define must_fail
+	@mkdir -p $(2)
+	@status=0; $(3) > $(2)/$(1).log 2>&1 || status=$$?; \
+	grep -e '^FAIL:' -e '^ERROR' -e 'Error' -e 'Traceback' $(2)/$(1).log | head -n 20; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL:' $(2)/$(1).log; then \
+	  echo "$(1): the check did not fail on its bad input (exit status $$status, $(2)/$(1).log)"; exit 1; fi; \
+	echo "$(1): fails on its bad input, as it must"
+endef
+
 # Both checks must fail on the bad inputs in tests/cases.
 bank-test-cases:
-	! (cd $(ROOT) && $(ODB_PYTHON) tests/check_floorplan.py $(BANK_RESULTS)/2_floorplan.odb $(BANK_PLACED) \
-	     tests/cases/tic_bank_bad.mk)
+	$(call must_fail,bad_floorplan_settings,$(BANK_WORK)/cases,cd $(ROOT) && $(ODB_PYTHON) tests/check_floorplan.py \
+	  $(BANK_RESULTS)/2_floorplan.odb $(BANK_PLACED) tests/cases/tic_bank_bad.mk)
 	$(ODB_PYTHON) $(ROOT)/tests/cases/break_bank_placement.py $(BANK_PLACED) $(BANK_WORK)/broken.odb
-	! (cd $(ROOT) && $(ODB_PYTHON) tests/check_floorplan.py $(BANK_RESULTS)/2_floorplan.odb $(BANK_WORK)/broken.odb \
-	     $(BANK_CONFIG))
-	! (cd $(ROOT) && LIBS="$(BANK_SLOW_LIBS)" PLACED=$(BANK_PLACED) SDC=tests/cases/tic_bank_unmatched.sdc \
-	     SDC_MODE=func openroad -no_init -no_splash -exit -threads $(NUM_CORES) $(CURDIR)/lib/check_placed.tcl)
+	$(call must_fail,bad_floorplan_placement,$(BANK_WORK)/cases,cd $(ROOT) && $(ODB_PYTHON) tests/check_floorplan.py \
+	  $(BANK_RESULTS)/2_floorplan.odb $(BANK_WORK)/broken.odb $(BANK_CONFIG))
+	$(call must_fail,bad_placed_sdc,$(BANK_WORK)/cases,cd $(ROOT) && LIBS="$(BANK_SLOW_LIBS)" PLACED=$(BANK_PLACED) \
+	  SDC=tests/cases/tic_bank_unmatched.sdc SDC_MODE=func \
+	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) $(CURDIR)/lib/check_placed.tcl)
 
 ci-bank:
 	$(MAKE) bank

@@ -10,13 +10,20 @@ import odb
 UNCOUNTED = ("CORE_SPACER", "CORE_WELLTAP", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST")
 
 
+# Exit status 1 is the count's own verdict, with a FAIL: line for each problem;
+# a count that cannot run (a missing or unreadable database) exits 2.
+def cannot_run(text):
+    print(f"ERROR: eco_count cannot run: {text}")
+    sys.exit(2)
+
+
 def load(path):
     if not os.path.isfile(path):
-        sys.exit(f"eco_count: no database {path}")
+        cannot_run(f"no database {path}")
     db = odb.dbDatabase.create()
     odb.read_db(db, path)
     if db.getChip() is None or db.getChip().getBlock() is None:
-        sys.exit(f"eco_count: {path} holds no block")
+        cannot_run(f"{path} holds no block")
     return db.getChip().getBlock()
 
 
@@ -81,7 +88,7 @@ def main():
     before = cells(frozen)
     after = cells(eco)
     if not before or not after:
-        sys.exit("eco_count: a database has no placed cells")
+        cannot_run("a database has no placed cells")
     added = sorted(set(after) - set(before))
     removed = sorted(set(before) - set(after))
     changed = sorted(name for name in set(before) & set(after) if before[name] != after[name])
@@ -110,11 +117,15 @@ def main():
     if touched >= limit:
         problems.append(f"{touched} new, removed and changed cells reach {args.limit_percent}% of {len(before)}")
     for problem in problems[:50]:
-        print("FAIL " + problem)
+        print("FAIL: " + problem)
     if problems:
-        sys.exit(f"eco_count: {len(problems)} problems")
+        print(f"eco_count: {len(problems)} problems")
+        sys.exit(1)
     print("eco_count: pass")
 
 
 if __name__ == "__main__":
-    main()
+    try:
+        main()
+    except Exception as error:  # noqa: BLE001
+        cannot_run(f"{type(error).__name__}: {error}")

@@ -30,7 +30,7 @@ results = []
 
 def check(name, ok, detail=""):
     results.append(ok)
-    print(f"{'PASS' if ok else 'FAIL'} {name}" + ("" if ok or not detail else f": {detail}"))
+    print(f"PASS {name}" if ok else f"FAIL: {name}" + (f": {detail}" if detail else ""))
 
 
 def settings(path):
@@ -42,9 +42,17 @@ def settings(path):
     return found
 
 
+class CannotRun(Exception):
+    pass
+
+
 def load(path):
+    if not os.path.isfile(path):
+        raise CannotRun(f"no database {path}")
     db = odb.dbDatabase.create()
     odb.read_db(db, path)
+    if db.getChip() is None or db.getChip().getBlock() is None:
+        raise CannotRun(f"{path} holds no block")
     return db, db.getChip().getBlock()
 
 
@@ -279,13 +287,15 @@ def check_chains(block):
     check("every scan enable on scan_en", not off, " ".join(off[:5]))
 
 
-def main():
+def run():
     parser = argparse.ArgumentParser()
     parser.add_argument("floorplan", help="database at the start of placement")
     parser.add_argument("placed", help="placed database")
     parser.add_argument("config", help="the flow's config.mk")
     args = parser.parse_args()
 
+    if not os.path.isfile(args.config):
+        raise CannotRun(f"no configuration {args.config}")
     config = settings(args.config)
     check_settings(config)
     _, start = load(args.floorplan)
@@ -299,7 +309,18 @@ def main():
 
     failed = results.count(False)
     print(f"{len(results) - failed} passed, {failed} failed")
-    sys.exit(1 if failed else 0)
+    return 1 if failed else 0
+
+
+# Exit status 1 is the check's own verdict, with a FAIL: line for each miss;
+# a check that cannot run (a missing or unreadable input, an exception) exits 2.
+def main():
+    try:
+        status = run()
+    except Exception as error:  # noqa: BLE001
+        print(f"ERROR: check_floorplan cannot run: {type(error).__name__}: {error}")
+        sys.exit(2)
+    sys.exit(status)
 
 
 if __name__ == "__main__":

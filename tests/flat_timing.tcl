@@ -32,6 +32,8 @@ set corner [setting FLAT_CORNER SS]
 set sdc [setting FLAT_SDC $root/constraints/tic_icache_$mode.sdc]
 set platform [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7
 set path_count [setting FLAT_PATHS 10]
+set gate_fix [setting FLAT_GATE_FIX 1]
+set liberty_dir [setting FLAT_LIBERTY_DIR $root/build/timing/liberty]
 set banks 8
 
 if {$corner ni {SS FF}} { cannot_run "corner $corner: SS or FF" }
@@ -42,16 +44,30 @@ puts "top $top\nbank $bank\nsdc $sdc"
 if {[catch {
 
 # LIBERTY
-# Every threshold flavour is read, so that a cell of any flavour links.
+# Every threshold flavour is read, so that a cell of any flavour links. The
+# SEQ files are read as copies from scripts/gate_liberty.sh, the project's one
+# definition of the clock gates' correction: as installed, a gate whose SE is
+# held at 1 (shift mode) passes no rising edge in OpenSTA, and the registers
+# behind it lose their clock. FLAT_GATE_FIX=0 reads them as installed, for the
+# bad-input case only.
 sta::suppress_msg_id 1212
 set libraries {}
 foreach flavour {LVT RVT SLVT} {
     foreach family {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
                     SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
-        lappend libraries $platform/lib/NLDM/asap7sc7p5t_[format $family $flavour $corner]
+        set library $platform/lib/NLDM/asap7sc7p5t_[format $family $flavour $corner]
+        if {$gate_fix && [string match *_SEQ_* $library]} {
+            set copy $liberty_dir/[file tail $library]
+            if {[catch {exec $root/scripts/gate_liberty.sh [readable $library] $copy} message]} {
+                cannot_run "the clock gates' correction of $library: $message"
+            }
+            set library $copy
+        }
+        lappend libraries $library
     }
 }
 lappend libraries $platform/lib/NLDM/fakeram_32x46.lib $platform/lib/NLDM/fakeram7_256x34.lib
+puts "liberty: SEQ [expr {$gate_fix ? "with the clock gates' correction (scripts/gate_liberty.sh)" : "as installed"}]"
 foreach library $libraries {
     read_liberty [readable $library]
 }
@@ -160,13 +176,17 @@ if {$mode eq "func" && $held != [llength $scan_pins]} {
 # The top's constraints count the port budgets from the mean arrival over
 # every register of the flat design, banks included, where the top's sign-off
 # counts its own registers alone. Both means are shown.
+# Every register clock pin must be timed: one that no clock edge reaches has
+# no setup or hold check and drops out of the mean arrival, so the run fails
+# on it in either mode.
 set arrivals {top {} bank {}}
-set unclocked 0
-foreach pin [all_registers -clock_pins] {
+set unclocked {}
+set register_clocks [all_registers -clock_pins]
+foreach pin $register_clocks {
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
     if {$early in {"" INF -INF} || $late in {"" INF -INF}} {
-        incr unclocked
+        lappend unclocked [get_full_name $pin]
         continue
     }
     set level [expr {[regexp {^g_bank\[\d\]\.u_bank/} [get_full_name $pin]] ? "bank" : "top"}]
@@ -181,7 +201,11 @@ dict for {level values} $arrivals {
 foreach key [array names ::clock_arrival::chosen] {
     puts "port budgets count from [lindex [split $key ,] 1]"
 }
-if {$unclocked} { puts "$unclocked register clock pins see no clock edge and are not timed" }
+puts "register clock pins: [expr {[llength $register_clocks] - [llength $unclocked]}] timed of [llength $register_clocks]"
+if {[llength $unclocked]} {
+    puts "[llength $unclocked] register clock pins see no clock edge and are not timed, among them:"
+    puts "  [join [lrange [lsort $unclocked] 0 9] "\n  "]"
+}
 
 # PATHS
 # The side of a bank edge that a pin lies on: the bank's index, or top.
@@ -263,6 +287,10 @@ foreach check $checks {
 
 # VERDICT
 set failed 0
+if {[llength $unclocked]} {
+    puts "FAIL: $mode $corner: [llength $unclocked] of [llength $register_clocks] register clock pins are not timed"
+    set failed 1
+}
 foreach verdict $verdicts {
     lassign $verdict name slack count
     if {$count} {
@@ -271,6 +299,5 @@ foreach verdict $verdicts {
     }
 }
 if {$failed} { exit 1 }
-if {$unclocked} { puts "NOTE: $unclocked register clock pins were not timed" }
-puts "PASS: $mode $corner, [join [lmap verdict $verdicts { format "%s %s ps" [lindex $verdict 0] [ps [lindex $verdict 1]] }] {, }]"
+puts "PASS: $mode $corner, [llength $register_clocks] register clock pins timed, [join [lmap verdict $verdicts { format "%s %s ps" [lindex $verdict 0] [ps [lindex $verdict 1]] }] {, }]"
 exit 0

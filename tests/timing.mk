@@ -6,7 +6,7 @@ TIMING_STA = timeout 2h sta -no_splash -threads 2 -exit
 TIMING_CORNERS = SS FF
 
 .PHONY: check-clock-tree check-clock-tree-bank check-clock-tree-top check-bad-clock-tree flat-timing \
-	flat-timing-eco flat-timing-bad flat-timing-estimate
+	flat-timing-eco flat-timing-bad flat-timing-bad-gate flat-timing-estimate check-gate-liberty
 
 # CLOCK TREE AT PORT REGISTERS
 # The final database with the sign-off's extracted parasitics once they exist,
@@ -57,6 +57,21 @@ check-bad-clock-tree:
 	$(call timing_must_fail,bad_clock_tree,CLOCK_ODB=$(TIMING_WORK)/cases/bank_delayed_clock.odb \
 	  CLOCK_SDC=constraints/tic_bank.sdc CLOCK_CORNER=SS $(TIMING_OPENROAD) tests/check_clock_tree.tcl)
 
+# CLOCK GATES' CORRECTION
+# scripts/gate_liberty.sh on the SS RVT SEQ file: with its copy a register
+# behind an ICG is clocked with scan_en at 1, and with the file as installed it
+# is not, so the case must fail there.
+GATE_SEQ = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+GATE_STA = timeout 10m sta -no_splash -threads 1 -exit
+
+check-gate-liberty:
+	@mkdir -p $(TIMING_WORK)/gate
+	scripts/gate_liberty.sh $(GATE_SEQ) $(TIMING_WORK)/gate/$(notdir $(GATE_SEQ))
+	GATE_LIBERTY=$(TIMING_WORK)/gate/$(notdir $(GATE_SEQ)) $(GATE_STA) tests/check_gate_liberty.tcl \
+	  > $(TIMING_WORK)/gate/corrected.log 2>&1; status=$$?; grep -v '^Warning' $(TIMING_WORK)/gate/corrected.log; \
+	  [ $$status -eq 0 ] && grep -q '^PASS:' $(TIMING_WORK)/gate/corrected.log
+	$(call timing_must_fail,bad_gate_liberty,GATE_LIBERTY=$(GATE_SEQ) $(GATE_STA) tests/check_gate_liberty.tcl)
+
 # FLAT TIMING
 # The sign-off's outputs of both levels: layout/final.v and parasitics/CORNER.spef.
 FLAT_TOP ?= build/signoff/tic_icache
@@ -84,6 +99,13 @@ flat-timing-bad:
 	@mkdir -p $(TIMING_WORK)
 	$(call timing_must_fail,bad_flat_timing,FLAT_TOP=$(FLAT_TOP) FLAT_BANK=$(FLAT_BANK) FLAT_MODE=func FLAT_CORNER=SS \
 	  FLAT_SDC=tests/cases/flat_tight_clock.sdc $(TIMING_STA) tests/flat_timing.tcl)
+
+# Shift mode with the kit's SEQ Liberty as installed, whose clock gates pass no
+# edge with scan_en at 1: the registers behind them must fail the run untimed.
+flat-timing-bad-gate:
+	@mkdir -p $(TIMING_WORK)
+	$(call timing_must_fail,bad_flat_gate,FLAT_TOP=$(FLAT_TOP) FLAT_BANK=$(FLAT_BANK) FLAT_MODE=shift FLAT_CORNER=SS \
+	  FLAT_GATE_FIX=0 $(TIMING_STA) tests/flat_timing.tcl)
 
 # Stand-ins for the sign-off's outputs, from the latest placed or clock-tree
 # databases with parasitics estimated from placement:

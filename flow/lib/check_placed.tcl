@@ -1,12 +1,27 @@
+# Exit status 1 is the check's own verdict, with a FAIL: line for each
+# problem; a check that cannot run (a missing input, a Tcl error) exits 2.
 set problems {}
 
 proc problem {text} {
     global problems
     lappend problems $text
-    puts "CHECK FAIL: $text"
+    puts "FAIL: $text"
 }
 
+proc cannot_run {text} {
+    puts "ERROR: check_placed cannot run: $text"
+    exit 2
+}
+
+if {[catch {
+
 # DATABASE
+foreach name {LIBS PLACED SDC SDC_MODE} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} { cannot_run "$name is not set" }
+}
+foreach path [concat $::env(LIBS) [list $::env(PLACED) $::env(SDC)]] {
+    if {![file readable $path]} { cannot_run "cannot read $path" }
+}
 foreach lib $::env(LIBS) {
     read_liberty $lib
 }
@@ -108,6 +123,10 @@ foreach net {VDD VSS} {
     if {[catch {check_power_grid -net $net} message]} {
         problem "power grid $net: $message"
     }
+}
+
+} message]} {
+    cannot_run $message
 }
 
 # VERDICT

@@ -99,8 +99,8 @@ bank-eco-count:
 # The count must fail on a copy with a data macro turned, a tag macro and a pin moved.
 bank-eco-count-case:
 	$(ODB_PYTHON) $(ROOT)/tests/cases/break_bank_placement.py $(ECO_RESULTS)/6_final.odb $(ECO_WORK)/broken.odb
-	! $(ODB_PYTHON) $(ROOT)/scripts/eco_count.py $(BANK_RESULTS)/6_final.odb $(ECO_WORK)/broken.odb \
-	  --limit-percent $(ECO_LIMIT_PERCENT)
+	$(call must_fail,bad_eco_count,$(ECO_WORK)/cases,$(ODB_PYTHON) $(ROOT)/scripts/eco_count.py \
+	  $(BANK_RESULTS)/6_final.odb $(ECO_WORK)/broken.odb --limit-percent $(ECO_LIMIT_PERCENT))
 
 # FROZEN EXCEPT LIST
 # The list in the ECO's sign-off configuration is written from the two final
