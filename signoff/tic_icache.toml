@@ -91,6 +91,6 @@ reason = "rst_n is synchronised by the two-stage reset synchroniser and reaches 
 
 [[crossing]]
 scheme = "static"
-from = ["g_bank[*].u_bank.miss_entry"]
-to = ["u_miss_arbiter.g_column[*].u_column.request_q"]
-reason = "with two fill-buffer entries the bank ties miss_entry[1] to 0, so its timing view has no clock arc for that pin and the bit never changes"
+from = ["g_bank[*].u_bank.miss_entry[1]"]
+to = ["u_miss_arbiter.g_column[*].u_column.request_q[1]", "u_miss_arbiter.g_column[*].u_column.request_q[49]"]
+reason = "with two fill-buffer entries the bank ties miss_entry[1] to 0, so its timing view has no clock arc for that pin and the bit never changes; it reaches bit 1 of its column's request register for banks 0 to 3 (row 0) and bit 49 for banks 4 to 7 (row 1), each request being {addr, asid, entry[1:0]}"
