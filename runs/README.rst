@@ -343,6 +343,17 @@ break are left out).
      - 0 (sign-off)
      - 416.34 x 277.56
      - top_route_13.rst
+   * - rebuild_2
+     - tic_bank, tic_icache (release 1.0 again)
+     - 81f032d flow in a clone on the working build folder; checks of ba5d140 and 3fa4a1b
+     - bank to GDS and views (the committed views again); top routed, byte for byte top route 10's ``5_route.odb``; top final stage and ECO bank not ended when recorded; restored bad-input cases and the clock gates' Liberty check pass; crossings alone pass on the top's pre-ECO database; flat timing not yet run
+     - not judged
+     - not judged
+     - not judged
+     - as top_route_8
+     - not run
+     - 416.34 x 277.56
+     - rebuild_2.rst
 
 The cell count and the choice of ``FILL_ENTRIES`` are in ``fill_entries.rst``.
 ``signoff.csv`` holds the figures of the bank's sign-off run of bank route 2

@@ -31,8 +31,8 @@ values where a row names no other.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| clock, setup | 937 ps at SS, 28 ps uncertainty, 5% OCV | bank +2.1 ps (sign-off, rebuilt); ECO bank +1.8 ps (sign-off, recorded); top +1.8 ps at SS func (sign-off, recorded; TT +167.0 ps, FF +216.4 ps, shift +165.6 ps); ECO top +1.8 ps (sign-off, recorded; its layout is the frozen top's); flat, both levels: func +1.1 ps, shift +134.2 ps at SS | b38ec1a bank; 024e79b bank_eco_2; 98dc28f top_route_10 |
-| clock, hold | 8 ps uncertainty, SS and FF | bank +5.6 ps at FF (sign-off); ECO bank +5.1 ps; top +5.6 ps at FF, +27.8 ps at SS (sign-off, recorded); flat +5.6 ps at FF and +27.4 ps at SS in both modes | b38ec1a bank; 024e79b bank_eco_2; 98dc28f top_route_10 |
+| clock, setup | 937 ps at SS, 28 ps uncertainty, 5% OCV | bank +2.1 ps (sign-off, rebuilt); ECO bank +1.8 ps (sign-off, recorded); top +1.8 ps at SS func (sign-off, recorded; TT +167.0 ps, FF +216.4 ps, shift +165.6 ps); ECO top +1.8 ps (sign-off, recorded; its layout is the frozen top's); flat, both levels: func +1.1 ps, shift +134.2 ps at SS (release_1; in shift mode only the registers outside the clock gates were timed, and the run with every register timed is still to be made, `runs/rebuild_2.rst`) | b38ec1a bank; 024e79b bank_eco_2; 98dc28f top_route_10 |
+| clock, hold | 8 ps uncertainty, SS and FF | bank +5.6 ps at FF (sign-off); ECO bank +5.1 ps; top +5.6 ps at FF, +27.8 ps at SS (sign-off, recorded); flat +5.6 ps at FF and +27.4 ps at SS in both modes (release_1; shift mode as in the row above) | b38ec1a bank; 024e79b bank_eco_2; 98dc28f top_route_10 |
 | clock balance, top and banks | bank registers at the top registers' mean | flat on the signed-off top_route_10: the banks' registers 33.9 ps after the top's at SS (743.6 against 709.7 ps) and 19.2 ps at FF; the tree (`post_cts.tcl`) sets the top's late arrival against the view's mean of early and late latency, and the fill paths into the banks (+16.2 ps flat) rest on the difference, so it is kept | 98dc28f top_route_10 |
 | clock skew at port registers | within 5% of the period or 30 ps of the mean | bank: 61.6 ps skew, port skew 39.1 ps at SS (sign-off, release_1; 61.4 and 39.0 ps at a16afac); top: sign-off's clock check passes; `make check-clock-tree-top` on the signed-off top_route_10: 741 port registers within 40.9 ps of their mean (limit 46.9 ps), insertion 706.1 ps and skew 57.2 ps at SS, 450.3 ps and 36.7 ps at FF; column taps 434.6 to 451.9 ps with 51.1 to 53.0 ps of common-path credit at SS | a16afac bank_route_3; 98dc28f top_route_10 |
 | sustained hits | at least 34 GB/s | 34.15 GB/s (frozen and ECO design) | a16afac bank sign-off run (bench); 33bcd59 ECO bench |
@@ -69,9 +69,12 @@ Top route 9 had reached SIGNOFF PASS first (+6.5 ps, through passes made at
 five flow commits, `runs/top_route_9.rst`); its record was replaced so that
 the release run's record check compares with the database that it
 rebuilds. Flat timing on the sign-off outputs (every bank copy with its
-SPEF) passes in both modes: func setup +1.1 ps and hold +27.4 ps at SS, hold
-+5.6 ps at FF; shift setup +134.2 ps; the ECO design's flat timing passes
-too (hold +5.1 ps at FF). The project's own checks pass on the signed-off
+SPEF) passed in both modes in release_1: func setup +1.1 ps and hold +27.4 ps
+at SS, hold +5.6 ps at FF; shift setup +134.2 ps; the ECO design's flat
+timing passed too (hold +5.1 ps at FF). Those runs read the kit's SEQ
+Liberty as installed, so in shift mode every register behind a clock gate
+went untimed; flat timing now reads the corrected copies and fails on any
+untimed register (ba5d140), and has not yet run on the signed-off outputs. The project's own checks pass on the signed-off
 top. The ECO top (`make -C flow top-eco-level`: the ECO bank's
 views and GDS in all eight places) needed no repair of the frozen top's
 layout, and is **signed off**: SIGNOFF PASS with `--record`, its frozen
@@ -117,7 +120,7 @@ Closed:
   scan flush (0 failures over 1,797 cycles) and the clock tree at the port
   registers pass.
 - The top and the ECO top signed off (top_route_10, SIGNOFF PASS recorded)
-  and flat timing met in both modes for both designs.
+  and flat timing met in `func` mode for both designs (release_1).
 - The ECO bank on the present flow, signed off (bank_eco_2).
 - Release 1.0: `make -j 6 signoff` in a fresh clone of f5f9e83 with an empty
   build folder ended with 0 misses after 4 h 7 min (`runs/release_1.rst`).
@@ -127,6 +130,18 @@ Closed:
   which changes only `README.md` and `runs/`.
 
 Open (no sign-off miss stands; `signoff/pending` is empty):
+
+- Flat timing with every register timed: `tests/flat_timing.tcl` reads the
+  SEQ Liberty through `scripts/gate_liberty.sh` and fails on any untimed
+  register clock pin (ba5d140), with `make flat-timing-bad-gate` as its bad
+  input. It has not run on the signed-off outputs of either design yet, so
+  flat timing in shift mode is not judged for the registers behind the clock
+  gates (among them the fill-buffer data, the beat registers and every scan
+  hop into or out of them). Release 1.0 is being rebuilt for it
+  (`runs/rebuild_2.rst`: its routed top is top route 10's byte for byte).
+- The narrowed crossing entry of both tops (3fa4a1b) has passed the
+  crossings check on the top's database before its final stage only; the
+  check on both tops' final databases is still to be run.
 
 - `-allow_congestion` in the top's global route: overflow 2 in two M6 tiles
   over banks 2 and 6 (`runs/top_route_8.rst`). The cause is the M7 strap
@@ -171,7 +186,7 @@ Open (no sign-off miss stands; `signoff/pending` is empty):
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: design files, reference-model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the bank flow through placement with its checks, `signoff run --early` at both levels |
+| `make ci` | the test command: design files, reference-model tests, the clock gates' Liberty correction (`check-gate-liberty`), `signoff run --only lock,design,bench,coverage,mutants` at both levels, the bank flow through placement with its checks, `signoff run --early` at both levels |
 | `make -j 6 signoff` | the release run: both designs at both levels from a clean checkout to GDS and views, `signoff run` on every configuration, the project's own checks and flat timing, stages side by side within 15 threads; each miss is printed at the end, and the run fails while any stands |
 | `make model` | the two protocol models (rumur), outside CI |
 | `make -C flow bank bank-cts bank-route bank-final bank-views` | the bank's stages, each from the database of the one before; `bank-final` runs the timing ECO (`bank-eco`) |
@@ -180,7 +195,8 @@ Open (no sign-off miss stands; `signoff/pending` is empty):
 | `make -C flow handoff` | GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and a plain SDC per mode, for each level of both designs, in `build/handoff` |
 | `make -C flow top-congestion top-bumps` | the top's first global route, and the bump plan of its floorplan |
 | `make checks` | the project's own checks (reset X, scan shift, SLVT share, utilization, channels) |
-| `make check-clock-tree flat-timing` | clock skew and insertion at port registers, and flat timing across both levels from the sign-off outputs |
+| `make check-clock-tree flat-timing` | clock skew and insertion at port registers, and flat timing across both levels from the sign-off outputs, every register clock pin timed; `make flat-timing-bad flat-timing-bad-gate` must fail |
+| `make check-gate-liberty` | the clock gates' Liberty correction (`scripts/gate_liberty.sh`) on one gated and one plain register with `scan_en` at 1 (in CI) |
 | `make check-bad-inputs` | the same checks on their bad inputs, each of which must fail |
 
 Tools: `signoff` (the project's sign-off command; only its SIGNOFF PASS signs a
