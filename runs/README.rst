@@ -346,7 +346,7 @@ break are left out).
    * - rebuild_2
      - tic_bank, tic_icache (release 1.0 again)
      - 81f032d flow in a clone on the working build folder; checks of ba5d140 and 3fa4a1b
-     - bank to GDS and views (the committed views again); top routed, byte for byte top route 10's ``5_route.odb``; top final stage and ECO bank not ended when recorded; restored bad-input cases and the clock gates' Liberty check pass; crossings alone pass on the top's pre-ECO database; flat timing not yet run
+     - bank to GDS and views (the committed views again); top routed, byte for byte top route 10's ``5_route.odb``; ECO bank rebuilt (185 cells, 0.92%); top final stage not ended when recorded; restored bad-input cases and the clock gates' Liberty check pass, and the cases fail on a missing database; crossings alone pass on the top's pre-ECO database; flat timing not yet run
      - not judged
      - not judged
      - not judged

@@ -19,13 +19,13 @@ stage                    threads  start (UTC)  duration
 =======================  =======  ===========  ================================
 bank (to GDS)            8        15:39:05     1 h 47 min 34 s
 bank-views               8        17:26:39     2 min 44 s
-bank-eco                 4        17:29:23     over 2 h 33 min, not ended at 20:02
+bank-eco                 4        17:29:23     3 h 46 min 55 s
 top-place (to tree)      7        15:39:05     13 min 12 s
 top-route                11       15:52:17     2 h 51 min 3 s
-top-final                11       18:43:20     not ended at 20:02 (first ECO pass)
+top-final                11       18:43:20     not ended at 21:25 (second pass)
 =======================  =======  ===========  ================================
 
-The stages ran 2 to 2.5 times as long as in ``release_1`` (bank 41 min 50 s,
+The stages ran 2 to 3 times as long as in ``release_1`` (bank 41 min 50 s,
 top-route 70 min 4 s). The bank's views matched the committed ones
 (``bank views: the same as views/tic_bank``), and the top's routed database
 is byte for byte top route 10's:
@@ -34,7 +34,9 @@ is byte for byte top route 10's:
 
    3de9611ddd4ea98359246085af2859ff  5_route.odb
 
-so its final stage is top route 10's final stage again.
+so its final stage is top route 10's final stage again. The ECO bank's own
+count is that of bank_eco_2 again (``new, removed and changed: 185, 0.92%
+against a limit of 3.0% (603)``, ``eco_count: pass``).
 
 Flat timing with every register timed
 -------------------------------------
@@ -113,5 +115,19 @@ fails:
    bad_floorplan_settings: the check did not fail on its bad input (exit status 2, ...)
    make: *** [Makefile:282: bank-test-cases] Error 1
 
-Not run yet: ``make -C flow bank-eco-count-case``, which waits for the ECO
-bank.
+``make -C flow bank-eco-count-case`` on the rebuilt ECO bank:
+
+.. code-block:: text
+
+   FAIL: pin rst_n: frozen ('INPUT', (('M5', 624, 0, 648, 192, 'FIRM'),)), ECO (...)
+   FAIL: macro g_data\[0\].u_data.u_macro: frozen ('fakeram7_256x34', 1242, 75600, 'MY', 'FIRM'), ECO (...)
+   FAIL: macro g_reverse\[0\].u_reverse.u_macro: frozen (...), ECO (...)
+   bad_eco_count: fails on its bad input, as it must
+
+and with ``BANK_RESULTS`` naming a folder without the frozen database:
+
+.. code-block:: text
+
+   ERROR: eco_count cannot run: no database /work/main/build/missing/6_final.odb
+   bad_eco_count: the check did not fail on its bad input (exit status 2, ...)
+   make: *** [tic_bank/eco.mk:102: bank-eco-count-case] Error 1
