@@ -22,7 +22,7 @@ bank-views               8        17:26:39     2 min 44 s
 bank-eco                 4        17:29:23     3 h 46 min 55 s
 top-place (to tree)      7        15:39:05     13 min 12 s
 top-route                11       15:52:17     2 h 51 min 3 s
-top-final                11       18:43:20     not ended at 21:25 (second pass)
+top-final                11       18:43:20     stopped in the second pass; resumed from that pass at 22:19:36
 =======================  =======  ===========  ================================
 
 The stages ran 2 to 3 times as long as in ``release_1`` (bank 41 min 50 s,
@@ -62,11 +62,65 @@ clock, ``scan_en`` at 1, SS RVT SEQ file):
    FAIL: no hold path to u_gated/D
    bad_gate_liberty: fails on its bad input, as it must
 
-Not run yet: flat timing of the frozen and the ECO design in both modes on
-this rebuild, and ``make flat-timing-bad-gate``. They wait for the top's
-final stage. Release 1.0's flat figures (``release_1.rst``: shift setup
-+134.2 ps and hold +27.4 ps at SS, hold +5.6 ps at FF) timed the ungated
-registers alone in shift mode.
+Release 1.0's flat figures (``release_1.rst``: shift setup +134.2 ps and
+hold +27.4 ps at SS, hold +5.6 ps at FF) timed the ungated registers alone in
+shift mode.
+
+Probe before the final database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The final stage of this rebuild stopped in its second ECO pass when the
+machine's previous session ended, and was resumed from that pass. Its named
+``6_1_fill.odb`` after the first pass (md5
+``2f6ea292ead5e33739b6486fa358c360``) was copied aside and exported with
+``signoff run --only parasitics`` through a scratch copy of
+``signoff/tic_icache.toml`` whose database is that copy. Flat timing in shift
+mode on it, with the rebuilt bank's sign-off outputs
+(``make flat-timing FLAT_MODES=shift``), is a probe of the restored check
+before the final database exists; it is not a figure of the signed-off
+design.
+
+.. code-block:: text
+
+   liberty: SEQ with the clock gates' correction (scripts/gate_liberty.sh)
+   clock arrival, top registers: 3405, min 659.6, mean 709.4, max 755.3 ps
+   clock arrival, bank registers: 24464, min 693.7, mean 743.3, max 796.3 ps
+   register clock pins: 27869 timed of 27869
+   PASS: shift SS, 27869 register clock pins timed, setup 136.6 ps, hold 7.3 ps
+
+   clock arrival, top registers: 3405, min 409.4, mean 449.1, max 490.3 ps
+   clock arrival, bank registers: 24464, min 436.4, mean 468.4, max 501.4 ps
+   register clock pins: 27869 timed of 27869
+          -6.6  u_miss_arbiter/g_column[0].u_column/request_q[53]$_DFFE_PN_/QN    u_miss_arbiter/g_column[0].u_column/to_west[15]$_DFFE_PP_/SI
+   FAIL: shift FF hold: 1 endpoints violate, worst -6.6 ps
+
+The one FF miss is a scan hop inside the top's miss arbiter, with no clock
+gate on either side. It is the hold miss of -6.6 ps that top route 10's
+second ECO pass starts from (``top_route_10.rst``, Passes), which the later
+passes repair; it is not a path that the correction brought in. The
+worst hold across a bank edge was +16.7 ps at FF (bank 0's fill entry into
+its lock-up latch) and +83.9 ps at SS.
+
+``make flat-timing-bad-gate`` on the same outputs (shift mode at SS, the SEQ
+files as installed):
+
+.. code-block:: text
+
+   liberty: SEQ as installed
+   clock arrival, bank registers: 9712, min 728.1, mean 757.8, max 796.3 ps
+   register clock pins: 13117 timed of 27869
+   14752 register clock pins see no clock edge and are not timed, among them:
+     g_bank[0].u_bank/u_fill_buffer.g_entry[0].u_entry.asid[0]$_DFF_P_/CLK
+   FAIL: shift SS: 14752 of 27869 register clock pins are not timed
+   bad_flat_gate: fails on its bad input, as it must
+
+So release 1.0's shift runs, which read the files as installed, left 14,752
+of the 27,869 register clock pins (1,844 in each bank) untimed, and took the
+banks' mean arrival over the other 9,712: 757.8 ps against 743.3 ps over all
+24,464. The port budgets count from the register nearest the mean, so the
+mean's move changes the port figures: the worst shift setup path
+(``rst_n`` into the reset synchroniser) reads +134.0 ps as installed and
++136.6 ps corrected.
 
 Crossing entry
 --------------
