@@ -38,6 +38,27 @@ so its final stage is top route 10's final stage again. The ECO bank's own
 count is that of bank_eco_2 again (``new, removed and changed: 185, 0.92%
 against a limit of 3.0% (603)``, ``eco_count: pass``).
 
+Sign-off of the rebuilt banks
+-----------------------------
+
+Both banks' whole sign-off runs ran on this rebuild at 4 threads: the frozen
+bank's in the clone at 81f032d (21:16 to 21:54, where the lock item is not
+applicable, since the clone has no locked limits beside it), the ECO bank's
+in the working checkout at df10f41 (22:20 to 22:50). Neither configuration
+changed after release 1.0.
+
+.. code-block:: text
+
+   figures: ... setup_slack_ns=0.002103 hold_slack_ns=0.005632 timed_endpoints=14318 ...
+   SIGNOFF PASS tic_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   figures: ... setup_slack_ns=0.001826 hold_slack_ns=0.005059 timed_endpoints=14318 ... eco_changed_pct=0.97058
+   SIGNOFF PASS tic_bank_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+These are release 1.0's figures (bank +2.1 / +5.6 ps, ECO bank +1.8 / +5.1
+ps, 0.97% changed), and the record item passed in both (19 of 19 and 20 of
+20). Their outputs, in ``build/signoff/tic_bank`` and
+``build/signoff/tic_bank_eco``, are the banks' side of the flat runs below.
+
 Flat timing with every register timed
 -------------------------------------
 
