@@ -22,11 +22,16 @@ bank-views               8        17:26:39     2 min 44 s
 bank-eco                 4        17:29:23     3 h 46 min 55 s
 top-place (to tree)      7        15:39:05     13 min 12 s
 top-route                11       15:52:17     2 h 51 min 3 s
-top-final                11       18:43:20     stopped in the second pass; resumed from that pass at 22:19:36
+top-final                11       18:43:20     3 h 18 min to the stop in the second pass; resumed from that pass 22:19:36 to 02:23:18 (4 h 4 min)
+top-eco                  7        02:23:33     10 min 9 s
 =======================  =======  ===========  ================================
 
 The stages ran 2 to 3 times as long as in ``release_1`` (bank 41 min 50 s,
-top-route 70 min 4 s). The bank's views matched the committed ones
+top-route 70 min 4 s, top-final 112 min 17 s). The final stage's ECO passes
+each write the named ``6_1_fill.odb`` and then its extraction, so the stage
+was resumed with ``top-eco-second`` to ``top-eco-fifth`` and
+``top-final-finish`` at the same 11 threads, from the first pass's database
+and extraction. The bank's views matched the committed ones
 (``bank views: the same as views/tic_bank``), and the top's routed database
 is byte for byte top route 10's:
 
@@ -86,6 +91,130 @@ clock, ``scan_en`` at 1, SS RVT SEQ file):
 Release 1.0's flat figures (``release_1.rst``: shift setup +134.2 ps and
 hold +27.4 ps at SS, hold +5.6 ps at FF) timed the ungated registers alone in
 shift mode.
+
+On the final databases
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top's final stage ended at 02:23:18, and its final database is release
+1.0's (top route 10's) byte for byte:
+
+.. code-block:: text
+
+   4b69fcad984872a8e4e542cda4bc5cb5  6_final.odb
+   worst slack max 1.80    worst slack min 27.82    (SS)
+   worst slack max 216.44  worst slack min 5.64     (FF)
+   instances, the 8 banks included and taps, endcaps and fillers left out: 20633
+
+The ECO top (``make -C flow top-eco-level ICACHE_THREADS=7 NUM_CORES=7`` in
+the clone, 02:23 to 02:33) found no limit broken (``eco: extraction: setup
+1.8 ps, hold 5.6 ps``; ``eco: no limit broken, nothing repaired``), excepts 0
+names, and its final database is the frozen top's byte for byte (``cmp``).
+
+Each top's outputs were written with ``signoff run --only parasitics`` into
+a folder of its own (``layout/final.v`` and ``parasitics/CORNER.spef``), and
+``make flat-timing`` ran each mode and corner on them with the banks' sign-off
+outputs (``build/signoff/tic_bank`` and ``build/signoff/tic_bank_eco``), at
+df10f41's ``tests/flat_timing.tcl``, two threads a run:
+
+.. list-table:: Flat timing, every register clock pin timed (ps)
+   :header-rows: 1
+
+   * - design
+     - mode
+     - register clock pins timed
+     - setup at SS
+     - hold at SS
+     - hold at FF
+     - release_1 (ungated only in shift)
+   * - frozen
+     - func
+     - 27,869 of 27,869
+     - +1.1
+     - +27.4
+     - +5.6
+     - +1.1 / +27.4 / +5.6
+   * - frozen
+     - shift
+     - 27,869 of 27,869
+     - +137.5
+     - +27.4
+     - +5.6
+     - +134.2 / +27.4 / +5.6
+   * - ECO
+     - func
+     - 27,869 of 27,869
+     - +1.1
+     - +27.4
+     - +5.1
+     - +1.1 / +27.4 / +5.1
+   * - ECO
+     - shift
+     - 27,869 of 27,869
+     - +136.5
+     - +27.4
+     - +5.1
+     - +133.9 / +27.4 / +5.6
+
+All eight runs passed (exit status 0), with no violating path across a bank
+edge. The frozen design's shift runs:
+
+.. code-block:: text
+
+   clock arrival, top registers: 3405, min 659.8, mean 709.7, max 756.0 ps
+   clock arrival, bank registers: 24464, min 693.7, mean 743.6, max 797.0 ps
+   port budgets count from g_bank[6].u_bank/u_lookup.result_asid[7]$_DFF_P_/CLK
+   register clock pins: 27869 timed of 27869
+         137.5  rst_n                                                             u_reset_sync/sync_rst_n$_DFF_PN0_/RESETN
+          27.4  g_column[0].u_fill/fill_data[116]$_DFF_P_/QN                      g_column[1].u_fill/fill_paddr[21]$_DFF_P_/SI
+   PASS: shift SS, 27869 register clock pins timed, setup 137.5 ps, hold 27.4 ps
+
+   clock arrival, bank registers: 24464, min 436.4, mean 468.5, max 501.9 ps
+   register clock pins: 27869 timed of 27869
+           5.6  g_bank[7].u_bank/u_fill_buffer.g_entry[1].u_entry.data[459]$_DFF_P_/QN  g_bank[7].u_bank/g_data[6].u_data.u_macro/wd_in[11]
+          16.6  g_bank[0].u_bank/u_fill_buffer.g_entry[0].u_entry.data[4]$_DFF_P_/QN  g_bank[0].g_chain[1].u_lockup/u_latch/D
+   PASS: shift FF, 27869 register clock pins timed, hold 5.6 ps
+
+The ECO design's shift FF run:
+
+.. code-block:: text
+
+           5.1  g_bank[1].u_bank/u_fill_buffer.g_entry[1].u_entry.data[459]$_DFF_P_/QN  g_bank[1].u_bank/g_data[6].u_data.u_macro/wd_in[11]
+          16.6  g_bank[0].u_bank/u_fill_buffer.g_entry[0].u_entry.data[4]$_DFF_P_/QN  g_bank[0].g_chain[1].u_lockup/u_latch/D
+   PASS: shift FF, 27869 register clock pins timed, hold 5.1 ps
+
+Before and after:
+
+- Shift setup at SS: +137.5 ps frozen and +136.5 ps ECO, against +134.2 and
+  +133.9 ps with the gated registers untimed. The worst path is ``rst_n``
+  into the reset synchroniser in both; it is a port path, and it gains
+  3.3 ps because the banks' mean arrival over all their registers
+  (743.6 ps) is 14.5 ps earlier than over the ungated ones alone
+  (758.1 ps), which moves the register the port budgets count from.
+- Shift hold at FF: the worst path in both designs is now a fill-buffer data
+  register behind its clock gate into an SRAM write-data pin, the bank's
+  own worst hold path in functional mode too. In the ECO design it is
+  +5.1 ps, against +5.6 ps when that register went untimed in shift mode.
+- Scan hops into and out of the gated registers, across the bank edge
+  through the top's lock-up latches included, are timed: the worst hold
+  across a bank edge is +16.6 ps at FF and +83.8 ps (frozen) or +83.1 ps
+  (ECO) at SS, bank 0's and bank 3's fill-buffer data into their chain's
+  lock-up latch.
+
+``make flat-timing-bad-gate`` on the frozen design's final outputs (shift mode
+at SS, SEQ files as installed) gives release 1.0's figure back and fails, as
+it must:
+
+.. code-block:: text
+
+   liberty: SEQ as installed
+   clock arrival, bank registers: 9712, min 728.1, mean 758.1, max 797.0 ps
+   register clock pins: 13117 timed of 27869
+   setup: worst slack 134.2 ps, TNS 0.0 ps, 0 violating endpoints, 0 violating paths across a bank edge (38 s)
+   FAIL: shift SS: 14752 of 27869 register clock pins are not timed
+   bad_flat_gate: fails on its bad input, as it must
+
+No layout change was needed, so neither design was repaired or built again
+for this check.
 
 Probe before the final database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -160,8 +289,21 @@ registers (3fa4a1b). The crossings check alone, with a scratch copy of
 The entry took exactly eight crossings, ``g_bank[b].u_bank.miss_entry[1]``
 to ``u_miss_arbiter.g_column[b mod 4].u_column.request_q[1]`` for banks 0 to
 3 and ``request_q[49]`` for banks 4 to 7, and ``miss_entry[0]`` is not a
-crossing. Not run yet: the crossings check on the final databases of both
-tops.
+crossing.
+
+On the final databases, ``signoff run --only crossings`` with
+``signoff/tic_icache.toml`` and ``signoff/tic_icache_eco.toml`` as committed
+(finished at 02:26 and 02:38, each with a folder of its own):
+
+.. code-block:: text
+
+   PASS  crossings    4 of 4 items passed, 48 s          (tic_icache)
+   PASS  crossings    4 of 4 items passed, 51 s          (tic_icache_eco)
+         note: listed with a reason, and not verified: static/g_bank[*].u_bank.miss_entry[1]
+
+In both, ``crossings/crossings.tsv`` lists the same eight crossings under
+the entry and the two of ``reset/rst_n`` into the reset synchroniser, and no
+crossing from ``miss_entry[0]``.
 
 Bad-input cases of the floorplan, placement and ECO-count checks
 ----------------------------------------------------------------

@@ -31,8 +31,8 @@ values where a row names no other.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| clock, setup | 937 ps at SS, 28 ps uncertainty, 5% OCV | bank +2.1 ps (sign-off, rebuilt); ECO bank +1.8 ps (sign-off, recorded); top +1.8 ps at SS func (sign-off, recorded; TT +167.0 ps, FF +216.4 ps, shift +165.6 ps); ECO top +1.8 ps (sign-off, recorded; its layout is the frozen top's); flat, both levels: func +1.1 ps, shift +134.2 ps at SS (release_1; in shift mode only the registers outside the clock gates were timed, and the run with every register timed is still to be made, `runs/rebuild_2.rst`) | b38ec1a bank; 024e79b bank_eco_2; 98dc28f top_route_10 |
-| clock, hold | 8 ps uncertainty, SS and FF | bank +5.6 ps at FF (sign-off); ECO bank +5.1 ps; top +5.6 ps at FF, +27.8 ps at SS (sign-off, recorded); flat +5.6 ps at FF and +27.4 ps at SS in both modes (release_1; shift mode as in the row above) | b38ec1a bank; 024e79b bank_eco_2; 98dc28f top_route_10 |
+| clock, setup | 937 ps at SS, 28 ps uncertainty, 5% OCV | bank +2.1 ps (sign-off, rebuilt); ECO bank +1.8 ps (sign-off, recorded); top +1.8 ps at SS func (sign-off, recorded; TT +167.0 ps, FF +216.4 ps, shift +165.6 ps); ECO top +1.8 ps (sign-off, recorded; its layout is the frozen top's); flat, both levels, every register clock pin timed (27,869 of 27,869): func +1.1 ps, shift +137.5 ps at SS (ECO design +1.1 and +136.5 ps; rebuild_2, on release 1.0's databases rebuilt byte for byte) | b38ec1a bank; 024e79b bank_eco_2; 98dc28f top_route_10; ba5d140 rebuild_2 (flat, `runs/rebuild_2.rst`) |
+| clock, hold | 8 ps uncertainty, SS and FF | bank +5.6 ps at FF (sign-off); ECO bank +5.1 ps; top +5.6 ps at FF, +27.8 ps at SS (sign-off, recorded); flat +5.6 ps at FF and +27.4 ps at SS in both modes, every register timed (ECO design +5.1 and +27.4 ps; rebuild_2) | b38ec1a bank; 024e79b bank_eco_2; 98dc28f top_route_10; ba5d140 rebuild_2 (flat) |
 | clock balance, top and banks | bank registers at the top registers' mean | flat on the signed-off top_route_10: the banks' registers 33.9 ps after the top's at SS (743.6 against 709.7 ps) and 19.2 ps at FF; the tree (`post_cts.tcl`) sets the top's late arrival against the view's mean of early and late latency, and the fill paths into the banks (+16.2 ps flat) rest on the difference, so it is kept | 98dc28f top_route_10 |
 | clock skew at port registers | within 5% of the period or 30 ps of the mean | bank: 61.6 ps skew, port skew 39.1 ps at SS (sign-off, release_1; 61.4 and 39.0 ps at a16afac); top: sign-off's clock check passes; `make check-clock-tree-top` on the signed-off top_route_10: 741 port registers within 40.9 ps of their mean (limit 46.9 ps), insertion 706.1 ps and skew 57.2 ps at SS, 450.3 ps and 36.7 ps at FF; column taps 434.6 to 451.9 ps with 51.1 to 53.0 ps of common-path credit at SS | a16afac bank_route_3; 98dc28f top_route_10 |
 | sustained hits | at least 34 GB/s | 34.15 GB/s (frozen and ECO design) | a16afac bank sign-off run (bench); 33bcd59 ECO bench |
@@ -69,13 +69,12 @@ Top route 9 had reached SIGNOFF PASS first (+6.5 ps, through passes made at
 five flow commits, `runs/top_route_9.rst`); its record was replaced so that
 the release run's record check compares with the database that it
 rebuilds. Flat timing on the sign-off outputs (every bank copy with its
-SPEF) passed in both modes in release_1: func setup +1.1 ps and hold +27.4 ps
-at SS, hold +5.6 ps at FF; shift setup +134.2 ps; the ECO design's flat
-timing passed too (hold +5.1 ps at FF). Those runs read the kit's SEQ
-Liberty as installed, so in shift mode every register behind a clock gate
-went untimed; flat timing now reads the corrected copies and fails on any
-untimed register (ba5d140), and has not yet run on the signed-off outputs. The project's own checks pass on the signed-off
-top. The ECO top (`make -C flow top-eco-level`: the ECO bank's
+SPEF, all 27,869 register clock pins timed in both modes) passes on release
+1.0's databases, rebuilt byte for byte (`runs/rebuild_2.rst`): func setup
++1.1 ps and hold +27.4 ps at SS, hold +5.6 ps at FF; shift setup +137.5 ps,
+hold +27.4 ps and +5.6 ps; the ECO design's passes too (shift setup
++136.5 ps, hold +5.1 ps at FF in both modes). The project's own checks pass
+on the signed-off top. The ECO top (`make -C flow top-eco-level`: the ECO bank's
 views and GDS in all eight places) needed no repair of the frozen top's
 layout, and is **signed off**: SIGNOFF PASS with `--record`, its frozen
 check (started from the frozen top's final database written as DEF) passing
@@ -120,8 +119,14 @@ Closed:
   scan flush (0 failures over 1,797 cycles) and the clock tree at the port
   registers pass.
 - The top and the ECO top signed off (top_route_10, SIGNOFF PASS recorded)
-  and flat timing met in `func` mode for both designs (release_1).
+  and flat timing met in both modes for both designs with every register
+  clock pin timed (`runs/rebuild_2.rst`; release_1 had timed shift mode
+  without the registers behind the clock gates).
 - The ECO bank on the present flow, signed off (bank_eco_2).
+- The static crossing entry of both tops names `miss_entry[1]` of each bank
+  and the one request register bit that it reaches (3fa4a1b); the crossings
+  check passes on both tops' final databases with exactly those eight
+  crossings under it (`runs/rebuild_2.rst`).
 - Release 1.0: `make -j 6 signoff` in a fresh clone of f5f9e83 with an empty
   build folder ended with 0 misses after 4 h 7 min (`runs/release_1.rst`).
   All four configurations reached SIGNOFF PASS, flat timing and the own
@@ -130,18 +135,6 @@ Closed:
   which changes only `README.md` and `runs/`.
 
 Open (no sign-off miss stands; `signoff/pending` is empty):
-
-- Flat timing with every register timed: `tests/flat_timing.tcl` reads the
-  SEQ Liberty through `scripts/gate_liberty.sh` and fails on any untimed
-  register clock pin (ba5d140), with `make flat-timing-bad-gate` as its bad
-  input. It has not run on the signed-off outputs of either design yet, so
-  flat timing in shift mode is not judged for the registers behind the clock
-  gates (among them the fill-buffer data, the beat registers and every scan
-  hop into or out of them). Release 1.0 is being rebuilt for it
-  (`runs/rebuild_2.rst`: its routed top is top route 10's byte for byte).
-- The narrowed crossing entry of both tops (3fa4a1b) has passed the
-  crossings check on the top's database before its final stage only; the
-  check on both tops' final databases is still to be run.
 
 - `-allow_congestion` in the top's global route: overflow 2 in two M6 tiles
   over banks 2 and 6 (`runs/top_route_8.rst`). The cause is the M7 strap
