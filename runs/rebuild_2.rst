@@ -213,6 +213,10 @@ it must:
    FAIL: shift SS: 14752 of 27869 register clock pins are not timed
    bad_flat_gate: fails on its bad input, as it must
 
+On the ECO design's outputs it fails in the same way, with 13,117 of 27,869
+pins timed and release 1.0's ECO figure back (``setup: worst slack 133.9
+ps``).
+
 No layout change was needed, so neither design was repaired or built again
 for this check.
 
