@@ -309,6 +309,32 @@ In both, ``crossings/crossings.tsv`` lists the same eight crossings under
 the entry and the two of ``reset/rst_n`` into the reset synchroniser, and no
 crossing from ``miss_entry[0]``.
 
+Whole sign-off of both tops on the changed configurations
+---------------------------------------------------------
+
+With the narrowed crossing entry, both tops' whole sign-off runs ran on the
+rebuilt final databases in the working checkout (configurations as at
+3fa4a1b, without ``--record``, 6 threads each): the frozen top 02:35 to
+03:39, the ECO top 02:48 to 03:59.
+
+.. code-block:: text
+
+   PASS  crossings    4 of 4 items passed, 88 s
+   PASS  slack        36 of 36 items passed, 139 s
+   PASS  drc          3 of 3 items passed, 3810 s
+   PASS  record       20 of 20 items passed, 0 s
+   figures: ... power_mw=149.35 period_ns=0.937 setup_slack_ns=0.001804 hold_slack_ns=0.005636 timed_endpoints=20516 ...
+   SIGNOFF PASS tic_icache: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+   PASS  frozen       7 of 7 items passed, 129 s
+   PASS  crossings    4 of 4 items passed, 201 s
+   PASS  drc          3 of 3 items passed, 3933 s
+   figures: ... power_mw=149.35 period_ns=0.937 setup_slack_ns=0.001808 hold_slack_ns=0.005636 timed_endpoints=20516 ...
+   SIGNOFF PASS tic_icache_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The figures are release 1.0's, and each run's record item compared them with
+``runs/signoff.csv`` and passed, so the file keeps its rows.
+
 Bad-input cases of the floorplan, placement and ECO-count checks
 ----------------------------------------------------------------
 

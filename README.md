@@ -126,7 +126,9 @@ Closed:
 - The static crossing entry of both tops names `miss_entry[1]` of each bank
   and the one request register bit that it reaches (3fa4a1b); the crossings
   check passes on both tops' final databases with exactly those eight
-  crossings under it (`runs/rebuild_2.rst`).
+  crossings under it, and both tops' whole sign-off runs on the changed
+  configurations end in SIGNOFF PASS with release 1.0's figures
+  (`runs/rebuild_2.rst`).
 - Release 1.0: `make -j 6 signoff` in a fresh clone of f5f9e83 with an empty
   build folder ended with 0 misses after 4 h 7 min (`runs/release_1.rst`).
   All four configurations reached SIGNOFF PASS, flat timing and the own
