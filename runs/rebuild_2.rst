@@ -223,8 +223,8 @@ for this check.
 Probe before the final database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The final stage of this rebuild stopped in its second ECO pass when the
-machine's previous session ended, and was resumed from that pass. Its named
+The final stage of this rebuild stopped in its second ECO pass when all runs on
+the machine were stopped at 22:00, and was resumed from that pass. Its named
 ``6_1_fill.odb`` after the first pass (md5
 ``2f6ea292ead5e33739b6486fa358c360``) was copied aside and exported with
 ``signoff run --only parasitics`` through a scratch copy of
