@@ -346,7 +346,7 @@ break are left out).
    * - rebuild_2
      - tic_bank, tic_icache (release 1.0 again)
      - 81f032d flow in a clone on the working build folder; checks of ba5d140 and 3fa4a1b
-     - bank to GDS and views (the committed views again); top final, byte for byte top route 10's ``5_route.odb`` and ``6_final.odb``; ECO bank rebuilt (185 cells, 0.92%), ECO top identical to the frozen top; both banks' sign-off runs pass; restored bad-input cases and the clock gates' Liberty check pass, and the cases fail on a missing database; crossings pass on both tops' final databases, and both tops' whole sign-off runs on the changed configurations end in SIGNOFF PASS; flat timing with all 27,869 register clock pins timed passes in both modes for both designs (shift setup +137.5 / +136.5 ps)
+     - bank to GDS and views (the committed views again); top final, byte for byte top route 10's ``5_route.odb`` and ``6_final.odb``; ECO bank rebuilt (185 cells, 0.92%), ECO top identical to the frozen top; both banks' sign-off runs pass; restored bad-input cases (the ECO's frozen except list's among them) and the clock gates' Liberty check pass, and the cases fail on a missing database; crossings pass on both tops' final databases, and both tops' whole sign-off runs on the changed configurations end in SIGNOFF PASS; flat timing with all 27,869 register clock pins timed passes in both modes for both designs (shift setup +137.5 / +136.5 ps)
      - +1.8 (top, SS); flat +1.1
      - 0
      - +5.6 ps FF (top); flat +5.6 frozen, +5.1 ECO

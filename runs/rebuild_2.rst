@@ -378,3 +378,53 @@ and with ``BANK_RESULTS`` naming a folder without the frozen database:
    ERROR: eco_count cannot run: no database /work/main/build/missing/6_final.odb
    bad_eco_count: the check did not fail on its bad input (exit status 2, ...)
    make: *** [tic_bank/eco.mk:102: bank-eco-count-case] Error 1
+
+Bad-input cases of the ECO's frozen except list
+-----------------------------------------------
+
+``scripts/eco_frozen_except.py`` prints each problem as a ``FAIL:`` line and
+exits 1 on its own verdict, and exits 2 when it cannot run (a missing or
+unreadable database, change list or configuration, a malformed change list,
+or an exception). ``bank-eco-except-case`` runs both of its bad inputs under
+the same rule as ``bank-test-cases`` and ``bank-eco-count-case``: exit status
+1 and the list's own ``FAIL:`` lines, else the case fails.
+
+Before the change, the target wrapped each run in ``!``, and with
+``BANK_RESULTS`` naming a folder without the frozen database it passed
+(exit 0) on the loader's own error:
+
+.. code-block:: text
+
+   ! openroad -python -no_splash -exit .../scripts/eco_frozen_except.py .../build/missing/6_final.odb ...
+   ERROR: eco_count cannot run: no database /work/main/build/missing/6_final.odb
+
+``make -C flow bank-eco-except-case`` on the rebuilt bank and ECO bank, after
+the change:
+
+.. code-block:: text
+
+   FAIL: pin rst_n: frozen ('INPUT', (('M5', 624, 0, 648, 192, 'FIRM'),)), ECO ('INPUT', (('M5', 50000, 119958, 50024, 120150, 'FIRM'),))
+   FAIL: macro g_data\[0\].u_data.u_macro: frozen ('fakeram7_256x34', 1242, 75600, 'MY', 'FIRM'), ECO ('fakeram7_256x34', 10172, 75600, 'R0', 'PLACED')
+   FAIL: macro g_reverse\[0\].u_reverse.u_macro: frozen ('fakeram_32x46', 3024, 32400, 'MY', 'FIRM'), ECO ('fakeram_32x46', 3024, 32670, 'MY', 'PLACED')
+   bad_eco_except_placement: fails on its bad input, as it must
+   FAIL: the patch removed error_select[0]$_SDFF_PP0_, which the ECO database still holds
+   bad_eco_except_changes: fails on its bad input, as it must
+
+(exit 0), and with ``BANK_RESULTS`` naming a folder without the frozen
+database, the target fails:
+
+.. code-block:: text
+
+   ERROR: eco_frozen_except cannot run: no database /work/main/build/missing/6_final.odb
+   bad_eco_except_placement: the check did not fail on its bad input (exit status 2, .../cases/bad_eco_except_placement.log)
+   make: *** [tic_bank/eco.mk:120: bank-eco-except-case] Error 1
+
+The script alone, on the rebuilt databases: a change list that does not exist
+and one whose line reads ``added`` without a name each exit 2 (``ERROR:
+eco_frozen_except cannot run: no readable change list ...`` and ``... line 1
+is not 'added NAME' or 'removed NAME'``); a database file that is not a
+database aborts OpenROAD (exit 134), which the rule does not take as the
+list's verdict. On the real change list the script's output is the same,
+byte for byte, as before the change, and ``make -C flow bank-eco-except`` and
+``make -C flow top-eco-except`` leave both committed except lists as they are
+(64 names for the ECO bank, none for the ECO top).

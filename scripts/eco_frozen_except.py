@@ -4,12 +4,31 @@ import os
 import re
 import sys
 
-from eco_count import box, compare, load, macros, pins
+import odb
+
+from eco_count import box, compare, macros, pins
 
 # Fill, decap, taps and end caps are placed again or belong to the floorplan,
 # and sign-off's placement item leaves them out too.
 PHYSICAL = ("CORE_SPACER", "CORE_WELLTAP", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST")
 ARRAY = re.compile(r"^except = \[\n.*?^\]\n", re.M | re.S)
+
+
+# Exit status 1 is the list's own verdict, with a FAIL: line for each problem;
+# a list that cannot run (a missing or unreadable database, change list or
+# configuration, or an exception) exits 2.
+class CannotRun(Exception):
+    pass
+
+
+def load(path):
+    if not os.path.isfile(path):
+        raise CannotRun(f"no database {path}")
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    if db.getChip() is None or db.getChip().getBlock() is None:
+        raise CannotRun(f"{path} holds no block")
+    return db.getChip().getBlock()
 
 
 def plain(name):
@@ -37,14 +56,18 @@ def cells(block):
 
 def read_changes(path):
     changes = {"added": set(), "removed": set()}
-    with open(path) as stream:
-        for number, line in enumerate(stream, 1):
-            words = line.split()
-            if not words:
-                continue
-            if len(words) != 2 or words[0] not in changes:
-                sys.exit(f"eco_frozen_except: {path} line {number} is not 'added NAME' or 'removed NAME'")
-            changes[words[0]].add(plain(words[1]))
+    try:
+        with open(path) as stream:
+            text = stream.readlines()
+    except OSError as error:
+        raise CannotRun(f"no readable change list {path}: {error.strerror}")
+    for number, line in enumerate(text, 1):
+        words = line.split()
+        if not words:
+            continue
+        if len(words) != 2 or words[0] not in changes:
+            raise CannotRun(f"{path} line {number} is not 'added NAME' or 'removed NAME'")
+        changes[words[0]].add(plain(words[1]))
     return changes
 
 
@@ -52,7 +75,7 @@ def distance(a, b, units):
     return math.hypot(a[0] - b[0], a[1] - b[1]) / units
 
 
-def main():
+def run():
     parser = argparse.ArgumentParser(
         description="The [frozen] except list of an ECO from the frozen and ECO final databases and the "
                     "patch's change list, in openroad -python.")
@@ -65,6 +88,7 @@ def main():
 
     frozen = load(args.frozen)
     eco = load(args.eco)
+    patch = read_changes(args.patch_cells)
     units = frozen.getDbUnitsPerMicron()
     problems = []
 
@@ -78,7 +102,8 @@ def main():
     # CHANGE LIST AGAINST THE DATABASES
     before = cells(frozen)
     after = cells(eco)
-    patch = read_changes(args.patch_cells)
+    if not before or not after:
+        raise CannotRun("a database has no placed cells")
     for name in sorted(patch["removed"]):
         if name not in before:
             problems.append(f"the patch removed {name}, which the frozen database does not hold")
@@ -89,8 +114,9 @@ def main():
             problems.append(f"the patch added {name}, which the frozen database already holds")
     if problems:
         for problem in problems[:50]:
-            print("FAIL " + problem)
-        sys.exit(f"eco_frozen_except: {len(problems)} problems")
+            print("FAIL: " + problem)
+        print(f"eco_frozen_except: {len(problems)} problems, no list written")
+        return 1
 
     # GROUPS
     removed_by_repair = sorted(set(before) - set(after) - patch["removed"])
@@ -136,17 +162,33 @@ def main():
 
     if not args.config:
         print(text, end="")
-        return
+        return 0
+    if not os.path.isfile(args.config):
+        raise CannotRun(f"no configuration {args.config}")
     with open(args.config) as stream:
         config = stream.read()
     if len(ARRAY.findall(config)) != 1:
-        sys.exit(f"eco_frozen_except: {args.config} needs exactly one 'except = [' ... ']' block")
+        raise CannotRun(f"{args.config} needs exactly one 'except = [' ... ']' block")
     updated = ARRAY.sub(lambda match: text, config)
     if updated != config:
         with open(args.config + ".new", "w") as stream:
             stream.write(updated)
         os.replace(args.config + ".new", args.config)
     print(f"eco_frozen_except: {args.config} written")
+    return 0
+
+
+def main():
+    try:
+        status = run()
+    except CannotRun as error:
+        print(f"ERROR: eco_frozen_except cannot run: {error}")
+        status = 2
+    except Exception as error:  # any other failure is a list that did not run
+        print(f"ERROR: eco_frozen_except cannot run: {type(error).__name__}: {error}")
+        status = 2
+    sys.stdout.flush()
+    sys.exit(status)
 
 
 if __name__ == "__main__":

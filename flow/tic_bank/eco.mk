@@ -112,9 +112,12 @@ ECO_EXCEPT = $(ODB_PYTHON) $(ROOT)/scripts/eco_frozen_except.py $(BANK_RESULTS)/
 bank-eco-except:
 	$(ECO_EXCEPT) $(ECO_RESULTS)/6_final.odb --patch-cells $(ECO_RESULTS)/6_0_patch_cells.txt --config $(ECO_SIGNOFF)
 
-# The list must fail on a copy with macros and a pin moved, and on a change
-# list that does not belong to the databases.
+# The list must fail, with exit status 1 and its own FAIL: lines, on a copy
+# with macros and a pin moved, and on a change list that does not belong to the
+# databases.
 bank-eco-except-case:
 	$(ODB_PYTHON) $(ROOT)/tests/cases/break_bank_placement.py $(ECO_RESULTS)/6_final.odb $(ECO_WORK)/broken.odb
-	! $(ECO_EXCEPT) $(ECO_WORK)/broken.odb --patch-cells $(ECO_RESULTS)/6_0_patch_cells.txt
-	! $(ECO_EXCEPT) $(ECO_RESULTS)/6_final.odb --patch-cells $(ROOT)/tests/cases/bad_eco_patch_cells.txt
+	$(call must_fail,bad_eco_except_placement,$(ECO_WORK)/cases,$(ECO_EXCEPT) $(ECO_WORK)/broken.odb \
+	  --patch-cells $(ECO_RESULTS)/6_0_patch_cells.txt)
+	$(call must_fail,bad_eco_except_changes,$(ECO_WORK)/cases,$(ECO_EXCEPT) $(ECO_RESULTS)/6_final.odb \
+	  --patch-cells $(ROOT)/tests/cases/bad_eco_patch_cells.txt)
