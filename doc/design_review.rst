@@ -190,8 +190,10 @@ and a later change to the architecture gets the same review.
        The fill evicts only one of them, and the physical line is then cached
        twice (found by the bank pipeline model).
      - serious
-     - The fill, the snoop and the injection clear every matching or failing
-       way of the reverse set, each with its virtual line.
+     - The fill and the snoop clear every matching or failing way of the
+       reverse set, each with its virtual line. An injection clears every
+       failing way with its virtual line and writes its error into the
+       matching line.
      - ``models`` (``bank_one_reverse_victim``)
    * - 18
      - Read literally, an invalidate waits for every fill of its line, so a
